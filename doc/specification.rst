@@ -1,0 +1,487 @@
+SSTable output builder
+======================
+
+The SSTable output builder turns a sorted stream of key-value records into SSTable files, one at a time. It is one of four identical builders of the compaction offload chip, one for each compaction channel. Records arrive from the merge engine on a 512-bit stream, at one beat and up to two records each cycle of the 1.48 GHz core clock ``clk``. Keys are prefix-encoded into data blocks of up to 4 KiB, each with a restart array and a CRC32C trailer. Every key is hashed into a partitioned, blocked Bloom filter, and every data block gets a slot in a partitioned index. The builder sends the data blocks, filter partitions, index partitions, the top-level index and a footer to the output DMA writer, each beat tagged with its offset in the file. An AHB-Lite slave on the 400 MHz fabric clock ``hclk`` holds the configuration, counters and interrupt.
+
+The ports, stream protocols, register map and resets are given in the interface document. This document defines the file that the builder writes and how the block is built.
+
+Design parameters
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - meaning
+   * - ``RECORD_LANES``
+     - 2 (1 or 2)
+     - records that the intake handles in one cycle; with 1, a beat with two record starts takes two cycles
+   * - core clock
+     - 676 ps
+     - 1.48 GHz
+   * - fabric clock
+     - 2.5 ns
+     - 400 MHz, asynchronous to the core clock
+
+A third lane would never be used, because a beat carries at most two record starts, so ``RECORD_LANES`` stops at 2.
+
+File format
+-----------
+
+All multi-byte integers are little-endian. A varint is the usual base-128 encoding, low seven bits first, with bit 7 set on every byte but the last.
+
+A file consists of, in this order of offsets:
+
+#. The data blocks of partition 0, then its filter partition, then its index partition.
+#. The same for partitions 1, 2 and so on, to the last partition of the file.
+#. The top-level index.
+#. The footer.
+
+The filter and index partitions of a partition are placed at the offset that follows the partition's last data block, and the next data block follows them. A file has at most 128 partitions.
+
+Data block
+~~~~~~~~~~
+
+A data block holds entries, then the restart array, then the trailer. Entry *i* of a block is a restart entry when *i* is a multiple of ``RESTART_INTERVAL``, so entry 0 always is one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - size
+     - content
+   * - shared length
+     - 1 byte varint
+     - bytes that the key shares with the previous entry's key; 0 in a restart entry
+   * - unshared length
+     - 1 byte varint
+     - key length less the shared length
+   * - value length
+     - 1 or 2 byte varint
+     - *V*
+   * - key suffix
+     - unshared length
+     - the key from byte *shared length* on
+   * - value
+     - *V*
+     - the value
+
+The shared length is the length of the longest common prefix of the key and the previous entry's key. Because keys strictly increase, the unshared length is at least 1. An entry is therefore 3 bytes longer than its key suffix and value when *V* is below 128, and 4 bytes longer otherwise.
+
+The restart array follows the last entry. It holds the 4-byte offset, from the start of the block, of each restart entry in order, then the 4-byte number of restart entries.
+
+The trailer is 5 bytes: a type byte of 0, then the masked CRC32C. The CRC is CRC32C (Castagnoli polynomial 0x1EDC6F41, reflected, initial value and final XOR 0xFFFFFFFF) over the entries, the restart array and the type byte. It is masked as ((crc >> 15) | (crc << 17)) + 0xA282EAD8, modulo 2^32.
+
+Filter partition
+~~~~~~~~~~~~~~~~
+
+Each partition has a filter of 2048 words of 64 bits (16 KiB). Word *w* lies at bytes 8w to 8w+7 of the partition, and bit *b* of the word is bit *b* mod 8 of byte *b*/8 of the word.
+
+Every key accepted into the partition is hashed to 64 bits *h* and sets six bits in one word:
+
+- the word is *w* = h[10:0], where h[2:0] selects one of eight banks and h[10:3] the word within the bank;
+- the bits are h[16:11], h[22:17], h[28:23], h[34:29], h[40:35] and h[46:41]; two fields may name the same bit.
+
+The hash is CRC-64 with the ECMA-182 polynomial 0x42F0E1EBA9EA3693, not reflected, with initial value 0 and no final XOR. It runs, most significant bit of each byte first, over 25 bytes: the key padded with zero bytes to 24, then the key length. Every bit of *h* is therefore an XOR of key and length bits.
+
+A reader tests a key by checking its six bits. A key that was added always tests positive.
+
+Index partition and top-level index
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An index partition has one 32-byte slot for each data block of its partition, in block order. The top-level index has one slot for each partition of the file, in partition order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - index partition slot
+     - top-level index slot
+   * - 0
+     - separator length (1 to 24)
+     - separator length
+   * - 1 to 24
+     - separator, padded with zero bytes
+     - separator of the partition's last data block
+   * - 25 to 29
+     - offset of the data block
+     - offset of the partition's index partition
+   * - 30, 31
+     - size of the data block, trailer included
+     - size of the index partition (32 bytes a slot)
+
+The filter partition of a partition starts 16384 bytes before its index partition.
+
+The separator of a block is chosen from its last key *L* and the first key *F* of the next block in the same file. Let *p* be the length of their common prefix. If *p* is shorter than both keys and *L*\ [p] + 1 < *F*\ [p], the separator is the first *p* bytes of *L* followed by the byte *L*\ [p] + 1. Otherwise it is *L*. The last block of a file has *L* as its separator. Every separator *S* of a block meets *L* <= *S* < *F*.
+
+Footer
+~~~~~~
+
+The footer is 64 bytes at the end of the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - content
+   * - 0 to 7
+     - offset of the top-level index
+   * - 8 to 11
+     - size of the top-level index
+   * - 12 to 15
+     - number of partitions
+   * - 16 to 19
+     - number of data blocks
+   * - 20 to 23
+     - number of records
+   * - 24
+     - ``BITS_PER_KEY`` of the file
+   * - 25
+     - ``RESTART_INTERVAL`` of the file
+   * - 26, 27
+     - ``BLOCK_SIZE`` of the file
+   * - 28
+     - ``PARTITION_BLOCKS`` of the file
+   * - 29 to 55
+     - zero
+   * - 56 to 63
+     - the ASCII string ``SSTBLDR1``
+
+A file in which every record was dropped is a footer alone, with the top-level index at offset 0 and every count zero.
+
+Close rules
+-----------
+
+The configuration of a file is the one that the core holds when it accepts the file's first beat. Let *B* be ``BLOCK_SIZE`` and *C* = floor(131072 / ``BITS_PER_KEY``) the key capacity of a partition.
+
+Each accepted record is appended in order, after these decisions:
+
+#. If the open partition already holds *C* keys, the open block and then the open partition close.
+#. The record's entry is sized as the next entry of the open block, a restart entry or not by its position. If the block already holds an entry, and either the block with this entry, its restart array and the trailer would exceed *B* bytes, or the block would need more than 64 restart entries, the block closes. The record then becomes entry 0 of a new block.
+#. After the entry is appended, nothing closes.
+
+A block that closes is added to the open partition. If the partition then holds ``PARTITION_BLOCKS`` blocks, the partition closes. When a partition closes, its filter partition and index partition take the next offsets. If that was the 128th partition of the file, the file closes and the next record starts a new file.
+
+A block's first entry is always taken, so a block can exceed *B*. The largest block holds one entry of a 24-byte key and a 2048-byte value, 2,089 bytes with its restart array and trailer.
+
+At ``rec_last`` the open block, then the open partition, then the file close. A file closes by writing the top-level index and the footer.
+
+Output budget and rates
+-----------------------
+
+The output stream carries 64 bytes a beat at most, and the output writer sends the objects as the interface document's table of kinds lays out. The input rate can therefore stay at one beat a cycle only while a beat's records give at most 64 output bytes, counting the data block's beats, its trailer beat, 32 bytes of index for each block and 16 KiB of filter for each partition. The sustained input rate is
+
+   *R* = 1000 x min(1, *I* / *O*) beats per 1000 cycles,
+
+where *I* is the number of input beats and *O* the number of output beats over a long stretch of records of one shape. With 10 bits per key and 4 KiB blocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record shape
+     - output beats for each input beat
+     - *R*
+   * - workload: 16-byte keys (8-byte prefix and 8-byte big-endian sequence number), 13-byte values, two records a beat
+     - about 0.6
+     - 1000 beats, 2000 records
+   * - 16-byte random keys, 13-byte values, two records a beat
+     - 1.08 (126 entries and 65 beats a block)
+     - about 927 beats, 1854 records
+   * - 16-byte keys, 2048-byte values
+     - 1.07 (one entry and 34 beats a block)
+     - about 935 beats, 29 records
+
+Pipeline
+--------
+
+Each record is handled in the slot of the beat in which it starts. A header and key are at most 27 bytes, so they end within the next beat, and key extraction reads a window of the start beat and the next one. A beat therefore waits in the intake until the next beat arrives, or until it carries ``rec_last``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after acceptance
+     - register loaded
+   * - 0
+     - pin registers
+   * - 1
+     - start and header decode, beat window
+   * - 2
+     - extracted keys
+   * - 3
+     - shared lengths, restart, block and partition decisions, encoded headers
+   * - 4
+     - first record of the beat edited
+   * - 5
+     - second record edited
+   * - 6
+     - row staging, rotated to the write offset
+   * - 7
+     - block buffer write
+
+A byte reaches the block buffer at edge 7 after its beat's acceptance, or after the next beat's acceptance when its record's header and key run into the next beat. The count assumes that the output does not hold the intake back.
+
+The edit network (edges 4 and 5) removes each record's header and shared key bytes and inserts its entry header. The row rotators (edge 6) are 64 bytes wide with six mux levels. Each of the two block buffers has its own row staging and rotator, so a beat whose first record closes a block and whose second starts the next writes both buffers in the same cycle. The closing block's restart array is written through its own buffer's path while the next block fills.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - record intake
+     - ``record_intake``
+     - pin registers, start and header decode, key extraction for each lane, prefix compare, record checks, restart and close decisions, entry header encode
+   * - block assembler
+     - ``block_assembler``
+     - edit network, row rotators and staging for each buffer, restart array, block buffer writes
+   * - hash lane
+     - ``hash_lane``
+     - CRC-64 of a key in two stages, bank, word and bit fields
+   * - filter engine
+     - ``filter_engine``, ``filter_bank``
+     - distribution of bit sets to 16 banks, a queue and read-modify-write pipeline for each bank, set switch, drain and clear
+   * - index builder
+     - ``index_builder``
+     - separators, index slots, ping-pong index partition buffer, top-level index
+   * - output writer
+     - ``output_writer``
+     - offsets, arbitration between blocks, partitions and footer, CRC32C, trailers
+   * - control port
+     - ``control_port``
+     - AHB-Lite registers, counters, interrupt, clock-domain crossings
+   * - wrappers
+     - ``sram_64x256``, ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_bit``, ``reset_sync``
+     - kit macros and cells
+
+Filter engine
+~~~~~~~~~~~~~
+
+The engine has two sets of eight banks. The active set takes the bit sets of the open partition. When the partition closes, the sets switch, and the closed set is drained to the output writer one row of eight words (one 64-byte beat) at a time and cleared behind the read. A set switch needs the other set to be cleared. After every core reset both sets are cleared, 256 cycles with all 16 banks writing at once, before ``rec_ready`` rises.
+
+Each bank has one queue and one read-modify-write pipeline. In one cycle, the queue selects the requests of both lanes that target its bank, compares their words with every queued and in-flight word, and merges bit masks by OR, so a bit set to a word between its read and its write-back is merged into the write data. Requests are registered twice on their way from the hash lanes, and the second register stands beside its bank. A single-port bank completes one read-modify-write every two cycles.
+
+The intake stops taking beats while any queue has fewer free entries than the requests that can still reach it, so a bit set is never dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``filter_engine`` port
+     - direction
+     - function
+   * - ``key_valid[l]``, ``key_data[l]`` (192 bits), ``key_length[l]`` (5 bits)
+     - in
+     - a key of lane *l*, byte *i* on bits [8i+7:8i], zero beyond its length
+   * - ``partition_close``
+     - in
+     - the open partition closes; keys offered in the same cycle belong to the next partition
+   * - ``switch_ready``
+     - out
+     - the other set is cleared, so ``partition_close`` may be offered
+   * - ``hold``
+     - out
+     - when high, keys may still be offered in the next two cycles and then not until it falls
+   * - ``filter_ready``
+     - out
+     - the clear after reset is done
+   * - ``drain_valid``, ``drain_ready``, ``drain_data`` (512 bits), ``drain_last``
+     - out, in, out, out
+     - rows 0 to 255 of the closed partition's filter, in order; byte *j* of row *r* is byte 64r + *j* of the filter partition
+
+Control port
+~~~~~~~~~~~~
+
+The control port holds the registers in the ``hclk`` domain and the counters in the ``clk`` domain. Its core-side outputs are the configuration (``cfg_block_size``, ``cfg_partition_blocks``, ``cfg_restart_interval``, ``cfg_bits_per_key``, ``cfg_key_capacity``) and ``cfg_loaded``, which rises once the configuration has arrived after a core reset. Its core-side inputs are event pulses and counts for each cycle: files done, blocks done, records accepted (0 to 2), records dropped (0 to 2), framing errors, output bytes (0 to 64), stall cycles, and the level ``file_open``.
+
+Block assembler, index builder and output writer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block buffer macros stand in the block assembler. The output writer reads a closed buffer through the assembler's drain port and releases it when the block has gone out. The output writer allocates every file offset, in the order in which blocks and partitions close. The index builder pairs each block's offset and size from the writer with the separator from the intake, and sends index partitions and the top-level index to the writer as beats that already carry their offsets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - function
+   * - ``done_valid``, ``done_ready``
+     - assembler, writer
+     - one event for each closed block, or for a file that closes without a block
+   * - ``done_buffer``, ``done_bytes`` (12 bits), ``done_entries`` (12 bits)
+     - assembler, writer
+     - the buffer, its bytes of entries and restart array, and its number of entries
+   * - ``done_partition_close``, ``done_file_close``, ``done_empty``
+     - assembler, writer
+     - the block also closes its partition, or its file; ``done_empty`` marks a file close without a block
+   * - ``done_block_size``, ``done_partition_blocks``, ``done_restart_interval``, ``done_bits_per_key``
+     - assembler, writer
+     - the file's configuration, for the footer
+   * - ``drain_read[1:0]``, ``drain_address`` (6 bits), ``drain_row[b]`` (512 bits)
+     - writer, assembler
+     - read of one row of buffer *b*, data in the next cycle
+   * - ``buffer_release[1:0]``
+     - writer, assembler
+     - buffer *b* has gone out and may fill again
+   * - ``separator_valid``, ``separator_ready``, ``separator_data`` (192 bits), ``separator_length`` (5 bits)
+     - intake, index builder
+     - one separator for each block, in block order
+   * - ``slot_valid``, ``slot_offset`` (40 bits), ``slot_size`` (16 bits), ``slot_partition_close``, ``slot_file_close``, ``slot_index_offset`` (32 bits), ``slot_top_offset`` (32 bits)
+     - writer, index builder
+     - the offset and size of each block as it is allocated, with the offsets of the index partition when the block closes its partition and of the top-level index when it closes the file
+   * - ``index_valid``, ``index_ready``, ``index_data`` (512 bits), ``index_bytes``, ``index_offset`` (32 bits), ``index_kind``, ``index_last``
+     - index builder, writer
+     - index partition and top-level index beats; ``index_last`` marks an object's last beat
+   * - ``index_release``, ``top_release``
+     - index builder, intake
+     - an index partition buffer, or the top-level index, has gone out and may fill again
+
+The intake holds one credit for the free index partition buffer and one for the top-level index. It closes a partition only with an index buffer credit, the top-level credit and the filter engine's ``switch_ready``, and otherwise stops taking beats until they are there. A file close takes the top-level credit, and a partition close an index buffer credit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organization
+   * - block buffer
+     - ``fakeram7_64x256``
+     - 4
+     - two 4 KiB buffers, each two macros side by side as one 512-bit row, 64 rows
+   * - filter banks
+     - ``fakeram_256x64``
+     - 16
+     - banks 0 to 7 and 8 to 15 form the two sets, 2048 words a set
+   * - index partition buffer
+     - ``fakeram_256x128``
+     - 2
+     - ping-pong, 128 slots of two words
+   * - top-level index
+     - ``fakeram_256x128``
+     - 1
+     - 128 slots of two words
+
+All are single-port without a write mask, and a read gives its data after the rising edge that takes the address. The project's own models write the whole word, because the kit's models of the 256x64 and 256x128 macros OR a write into the old word, and the kit ships no model of the 64x256. Memories start with random contents. Their Liberty views are typical only, so every figure that depends on them is an estimate.
+
+A block buffer row holds 64 bytes, so one buffer holds 4096 bytes of entries and restart array, more than the 2,084 bytes of the largest block without its trailer. A slot of an index SRAM is two words, the low word first.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - domain
+   * - ``clk``
+     - 676 ps
+     - 20 ps
+     - 8 ps
+     - intake, assembler, filter, index, output, core side of the control port
+   * - ``hclk``
+     - 2.5 ns
+     - 75 ps
+     - 8 ps
+     - AHB-Lite registers, interrupt
+
+The clocks are asynchronous. The hold uncertainty of ``hclk`` is not given by the requirements, so the core clock's 8 ps is used. Every crossing has a two-flop synchronizer (``sync_bit``) and a maximum delay of one destination period.
+
+- Configuration crosses from ``hclk`` to ``clk`` as held registers qualified by a request level. The ``hclk`` side loads the held copy and inverts the request. The core copies the held registers when the synchronized request differs from its acknowledge, and then sets the acknowledge equal to it. The held copy changes only while request and synchronized acknowledge are equal.
+- Counters cross from ``clk`` to ``hclk`` as a held snapshot with the same request and acknowledge scheme, refreshed continuously.
+- Interrupt events cross as toggles.
+
+Because the handshakes compare levels, a reset of one side alone can cause at most a repeated copy, which is harmless. Each domain's reset state also crosses to the other through a reset synchronizer that asserts at once. While the sender is in reset, for three cycles after, and while the receiver itself is in reset, the receiver takes its synchronizer's output as the last value seen, so no toggle is faked or lost. The ``hclk`` side starts a configuration transfer whenever the core leaves reset, so the core reloads the whole configuration.
+
+Resets
+------
+
+The core reset ``rst_n`` is asserted asynchronously and released synchronously by ``reset_sync``. The core logic uses that output as a synchronous reset, because no scan flop of the kit has an asynchronous reset. ``rec_ready`` and ``out_valid`` are gated by the synchronizer's output, so neither stream accepts a transfer from the moment ``rst_n`` asserts. In ``test_mode`` the synchronizer is bypassed and ``rst_n`` drives the core reset directly.
+
+The fabric reset ``hresetn`` is released synchronously to ``hclk`` by the chip, as AHB-Lite defines it, so the fabric logic uses it directly as a synchronous reset and takes a transfer in the first cycle after release. ``hreadyout`` is high during reset.
+
+The minimum lengths in the interface document cover the synchronizer in each domain, one edge of the synchronous reset, and the other domain's view of the reset.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - clocks
+     - held
+   * - ``func``
+     - ``constraints/func.sdc``
+     - ``clk`` 676 ps, ``hclk`` 2.5 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - ``clk`` and ``hclk`` 5 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+
+Clock gates (``clock_gate``, an ICG cell of the kit) stay in the clock path in both modes, and ``scan_en`` drives their test enable, which opens them during shift.
+
+Scan is full, with eight chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, so no chain crosses a domain. The reset synchronizer flops keep their asynchronous reset and stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after global placement. No chain ends on a synchronizer's first stage. The SRAMs are not scanned. The kit's scan flop has only an inverted output, so a chain inverts at every flop.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box *W* wide and *H* tall with *W* = 2\ *H*, less a notch of *W*/3 by 0.4\ *H* at the northwest corner, where the merge engine sits. The notch holds no cells, rows or grid.
+
+The first estimate is 12,000 um2 of standard cells (80,000 instances at 0.15 um2, scan flops included) and 21,673 um2 of macros. At 55% utilization the L's area is 61,300 um2. The L's area is 2\ *H*\ :sup:`2` less 0.267\ *H*\ :sup:`2`, so *H* is about 188 um, *W* about 376 um and the notch 125 um by 75 um. The outline is fixed at RTL freeze from the measured cell area.
+
+Data flows from west to east along the upper arm, 0.4\ *H* tall, which carries every 512-bit bus and the byte shifters past the notch's inner corner. A fakeram blocks M1 to M4 over its area, so the block buffer macros straddle the arm's south boundary, leaving at least 54 um of full M2 and M4 above them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+     - contents
+   * - intake
+     - *W*/3 to 0.45\ *W*
+     - 0.6\ *H* to *H*
+     - pin registers, decode, key extraction, prefix compare, hash lanes
+   * - assembler and block buffer
+     - 0.45\ *W* to 0.85\ *W*
+     - about 0.46\ *H* to *H*
+     - block buffer macros as two mirrored pairs straddling the arm's south boundary, edit network, rotators and staging above them
+   * - output writer
+     - 0.85\ *W* to *W*
+     - 0 to *H*
+     - block drain, CRC32C, arbitration, output pin registers
+   * - filter
+     - *W*/3 to 0.85\ *W*
+     - 0 to about 0.46\ *H*
+     - two rows of eight banks in the lowest 87 um, mirrored pairs facing a shared channel that holds their queues
+   * - foot
+     - 0 to *W*/3
+     - 0 to 0.6\ *H*
+     - index builder and its three macros, control port
+
+The record input pins lie on the notch's east-facing inner edge, the output stream pins on the east edge, and the AHB-Lite, interrupt, clock, reset and test pins on the south edge. The east strip (0.94\ *W* to *W*) holds standard cells only, so that revision B0 keeps the macro placement.
+
+Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's supply pins, which the chip's M8 and M9 straps reach.
+
+Revision B0 gives up a strip 0.06\ *W* wide along the east edge and is placed and routed again from the frozen netlist. The east-edge pins move with the edge in the same order and on the same layers, and every other pin keeps its position and layer.
+
+Timing budget
+-------------
+
+At the slow corner a scan flop's clock-to-output is 63 to 73 ps. A stage has 676 ps, less 20 ps of uncertainty, 30 ps of skew, about 66 ps of clock-to-output and 25 ps of setup, which leaves about 510 ps of logic and wire after the 5% derate, so the plan is 500 ps. After a fakeram read (218 ps, 240 ps with the 10% derate on a typical-only view) about 340 ps remain, and a path into a fakeram pin has 25 ps less because its setup is 50 ps. The core clock tree is planned at 300 ps of insertion delay and 30 ps of skew at the slow corner.
+
+Power and IR drop
+-----------------
+
+The macros take 39.5 mW (2.0 mW for each 64x256, 1.5 mW for each 256x64 and 2.5 mW for each 256x128, all active every cycle), and the standard cells about 150 mW at the slow corner, about 300 mA at 0.63 V. The 3% limit is 19 mV on each rail. It is this block's own share, measured from feed points at the crossings of its M7 straps with the chip's M8 straps.

@@ -164,10 +164,11 @@ The sender must keep these rules:
 
 - Every record start is marked by ``rec_sop_valid`` and ``rec_sop_pos``, at most two in a beat. If two are marked, start 0 lies before start 1. Start 1 is never marked without start 0.
 - A record starts at the byte that follows the end of the previous record. The sender ends a beat early with ``rec_bytes`` rather than start a third record in it.
+- A beat shorter than 64 bytes ends exactly at the end of a record. This keeps every record's header and key within its start beat and the next beat.
 - The first record of a file starts at byte 0 of a beat, and the beat that carries ``rec_last`` ends exactly with the last byte of the file's last record.
 - Keys are strictly increasing within a file, compared as unsigned byte strings, where a proper prefix is the smaller.
 
-A beat that breaks one of the first three rules is a framing error. The builder then sets ``FRAMING_ERROR`` in ``IRQ_STATUS``. The content of that file is unspecified from the faulty beat on, but the file still ends with a footer beat after ``rec_last``, every beat keeps the rules of the output stream, and the next file is built correctly.
+A beat that breaks one of the first four rules is a framing error. The builder then sets ``FRAMING_ERROR`` in ``IRQ_STATUS``. The content of that file is unspecified from the faulty beat on, but the file still ends with a footer beat after ``rec_last``, every beat keeps the rules of the output stream, and the next file is built correctly.
 
 A record whose key length is 0 or above 24, whose value length is above 2048, or whose key is not greater than the last key accepted into the same file, is dropped. None of its bytes reach the file, ``DROP_COUNT`` counts it and ``RECORD_ERROR`` is set in ``IRQ_STATUS``. The record's extent is still taken from its header, so the stream stays in step. A file in which every record was dropped consists of its footer alone.
 
@@ -229,22 +230,22 @@ The control port is an AHB-Lite slave with 32-bit registers at word addresses. A
      - ``BLOCK_SIZE``
      - RW
      - 4096
-     - [12:0] target data block size in bytes, trailer included; a written value is clamped to 256 to 4096
+     - [12:0] target data block size in bytes, trailer included
    * - 0x004
      - ``PARTITION_BLOCKS``
      - RW
      - 128
-     - [7:0] data blocks in a partition; clamped to 1 to 128
+     - [7:0] data blocks in a partition
    * - 0x008
      - ``RESTART_INTERVAL``
      - RW
      - 16
-     - [5:0] entries between restart points; clamped to 1 to 32
+     - [5:0] entries between restart points
    * - 0x00C
      - ``BITS_PER_KEY``
      - RW
      - 10
-     - [5:0] filter bits for each key; clamped to 4 to 32
+     - [5:0] filter bits for each key
    * - 0x010
      - ``STATUS``
      - RO
@@ -295,6 +296,22 @@ The control port is an AHB-Lite slave with 32-bit registers at word addresses. A
      - RO
      - 0
      - cycles of ``clk`` with ``rec_valid`` high and ``rec_ready`` low, outside reset
+
+A write to a configuration register clamps the whole 32-bit value to the register's range, so a value above the range gives the maximum and a value below it the minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - range
+   * - ``BLOCK_SIZE``
+     - 256 to 4096
+   * - ``PARTITION_BLOCKS``
+     - 1 to 128
+   * - ``RESTART_INTERVAL``
+     - 1 to 32
+   * - ``BITS_PER_KEY``
+     - 4 to 32
 
 Unused bits read as zero. ``irq`` is high while any bit of ``IRQ_STATUS`` and its enable are both set. When an event and a write that clears its bit meet in the same cycle, the bit stays set.
 

@@ -167,6 +167,12 @@ A block's first entry is always taken, so a block can exceed *B*. The largest bl
 
 At ``rec_last`` the open block, then the open partition, then the file close. A file closes by writing the top-level index and the footer.
 
+Every close is decided when the next accepted record arrives, or at ``rec_last``. A dropped record closes nothing. A block's separator therefore needs the first key of the next block, and the index builder holds a closing partition's last slot until that key is known.
+
+When the 128th partition closes, the accepted record that caused the close starts the new file, even in the middle of a beat, and the new file keeps the configuration of the file before it. That record was checked against the last key of the closed file. The closed file's last block takes its own last key as separator.
+
+The footer counts accepted records only. A file without any accepted record still carries its four configuration fields in the footer.
+
 Output budget and rates
 -----------------------
 
@@ -183,14 +189,19 @@ where *I* is the number of input beats and *O* the number of output beats over a
      - output beats for each input beat
      - *R*
    * - workload: 16-byte keys (8-byte prefix and 8-byte big-endian sequence number), 13-byte values, two records a beat
-     - about 0.6
+     - 0.63
      - 1000 beats, 2000 records
-   * - 16-byte random keys, 13-byte values, two records a beat
-     - 1.08 (126 entries and 65 beats a block)
-     - about 927 beats, 1854 records
-   * - 16-byte keys, 2048-byte values
-     - 1.07 (one entry and 34 beats a block)
-     - about 935 beats, 29 records
+   * - 16-byte random keys, 13-byte values, two records a beat (sorted random keys share about 2 bytes)
+     - 1.04
+     - about 959 beats, 1918 records
+   * - the same with no shared bytes at all
+     - 1.07
+     - about 933 beats, 1866 records
+   * - 16-byte keys, 2048-byte values (one entry a block, so the filter costs two beats a block)
+     - 1.13
+     - about 884 beats, 27 records
+
+These figures come from the reference model (``model/sstb_model.py``) over long record streams of each shape.
 
 Pipeline
 --------
@@ -260,7 +271,7 @@ Units
 Filter engine
 ~~~~~~~~~~~~~
 
-The engine has two sets of eight banks. The active set takes the bit sets of the open partition. When the partition closes, the sets switch, and the closed set is drained to the output writer one row of eight words (one 64-byte beat) at a time and cleared behind the read. A set switch needs the other set to be cleared. After every core reset both sets are cleared, 256 cycles with all 16 banks writing at once, before ``rec_ready`` rises.
+The engine has two sets of eight banks. The active set takes the bit sets of the open partition. When the partition closes, the sets switch, and the closed set is drained to the output writer one row of eight words (one 64-byte beat) at a time and cleared behind the read. A set switch needs the other set to be cleared. Every bit set of the closing partition, queued or in flight, completes before its set drains. After every core reset both sets are cleared, 256 cycles with all 16 banks writing at once, before ``rec_ready`` rises.
 
 Each bank has one queue and one read-modify-write pipeline. In one cycle, the queue selects the requests of both lanes that target its bank, compares their words with every queued and in-flight word, and merges bit masks by OR, so a bit set to a word between its read and its write-back is merged into the write data. Requests are registered twice on their way from the hash lanes, and the second register stands beside its bank. A single-port bank completes one read-modify-write every two cycles.
 
@@ -283,7 +294,7 @@ The intake stops taking beats while any queue has fewer free entries than the re
      - the other set is cleared, so ``partition_close`` may be offered
    * - ``hold``
      - out
-     - when high, keys may still be offered in the next two cycles and then not until it falls
+     - registered; keys may still be offered in the cycle in which it rises and in the two cycles after it, and then not until it falls
    * - ``filter_ready``
      - out
      - the clear after reset is done

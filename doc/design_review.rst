@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the timing, area, pin and power budgets. Each fault below was shown with a failing case, and the plan and the specification were fixed. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding; runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR1
+     - serious
+     - A 24-byte key that starts late in a beat completes in the next beat, which already holds two starts, so three records finish in one beat and two lanes stall every other beat (667 beats per kcycle).
+     - Each record is handled in its start beat's slot, from a window of the start beat and the next. The pipeline gained edge 7.
+     - ``straddle``: keys that straddle beats at full rate, with the rate checked
+   * - DR2
+     - serious
+     - Output bytes exceed input bytes when keys share little prefix or values are near 2 KiB, so the unconditional rate cannot hold on a 512-bit output.
+     - The specification states the output budget and the rates for shapes beyond it. The workload's keys are defined.
+     - ``workload`` (rate goals), ``shapes`` (output-limited rates against the specification's)
+   * - DR3
+     - serious
+     - A beat whose first record closes a block and whose second opens the next needs two rotations and the restart array in one cycle.
+     - Each buffer has its own row staging and rotator. The restart array leaves through the closing buffer's path.
+     - ``straddle``: block closes in every position of a beat, at full rate
+   * - DR4
+     - serious
+     - After ``rec_last`` the next file's first block could leave while the previous file's partitions, top-level index and footer drain, and the single top-level index could be overwritten.
+     - The beats of two files never interleave, and a partition close waits for the previous top-level index.
+     - ``files``: back-to-back short files and an empty file
+   * - DR5
+     - serious
+     - The kit's models of the 256x64 and 256x128 macros OR a write into the old word, and memories start random, so the first partition after reset holds stray bits.
+     - The project's own plain-write models. Both filter sets are cleared after every core reset before ``rec_ready`` rises.
+     - every run, from random memory contents in the sign-off gate-level runs; ``resets`` checks the first file after each core reset
+   * - DR6
+     - serious
+     - Block buffer macros on the upper arm's north edge leave about 2,500 horizontal tracks where the buses and shifters need about 3,000.
+     - The block buffer pairs straddle the arm's south boundary, and the filter rows pack into the lowest 87 um.
+     - trial global route of the floorplan, with congestion and track counts in ``runs/``
+   * - DR7
+     - serious
+     - The whole 3% drop could be taken inside the block, measured from every M7 strap, while the chip's grid adds its own drop.
+     - The drop is measured from feed points at the chip's M8 strap crossings only, and the integration notes give the feed pitch and the measured drop.
+     - sign-off IR check with those feed points
+   * - DR8
+     - serious
+     - The per-stage budget used the typical clock-to-output and left out skew.
+     - The budget is about 500 ps of logic a stage, 340 ps after an SRAM read, 25 ps less into a fakeram pin.
+     - placed timing at the slow corner, worst paths in ``runs/``
+   * - DR9
+     - serious
+     - A full filter queue stops the intake too late, a request in flight is lost, and the filter gives a false negative.
+     - The intake stalls on credits, keeping a reserve for the requests in flight in every queue.
+     - ``hotbank``: many keys to one bank, every filter bit checked
+   * - DR10
+     - serious
+     - A reset of one domain alone returns its toggles to 0, so the other side sees a false event or misses a real one.
+     - Each domain's reset state crosses through its own synchronizer, the receiver holds its last value while the sender is in reset and three cycles after, and the core reloads its configuration.
+     - ``resets``: each reset alone after odd and even event counts, in each cycle of a configuration transfer
+   * - DR11
+     - serious
+     - An AHB transfer in the first cycle after ``hresetn`` is lost behind a two-flop synchronizer, and a slave holding ``hreadyout`` low in reset breaks AHB-Lite.
+     - ``hresetn`` is used as AHB-Lite defines it, and ``hreadyout`` is high in reset.
+     - ``resets``: a write and a read in the first cycle after ``hresetn`` rises
+   * - DR12
+     - minor
+     - With a small configured block size, an entry larger than the block never fits.
+     - A block's first entry is always taken, and the buffer holds the largest such block.
+     - ``oversize``: 2 KiB values with a 1 KiB block size
+   * - DR13
+     - minor
+     - A flow SDC that holds ``scan_en`` at 1 stops the timer's clock at every gate, so shift hold behind gates is not repaired.
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and the sign-off modes hold them.
+     - shift-mode hold at the fast corner in the first whole sign-off run

@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from multiprocessing import Pool
+
+BANKS = 8
+BANK_WORDS = 256
+LANES = 2
+
+# a key offered in cycle t is in hash stage 1 in t+1, hash stage 2 in t+2,
+# request register 1 in t+3 and request register 2 in t+4, and the queue
+# select writes it into its queue at the end of t+4
+PIPELINE_STAGES = 4
+
+# hold is taken from the queue counts at the start of the cycle in which it
+# is high, and keys offered in that cycle and in the next two still arrive
+HOLD_CYCLES = 3
+
+RESERVE = LANES * (PIPELINE_STAGES + HOLD_CYCLES)
+
+
+class Bank:
+    __slots__ = ("queue", "word", "phase", "merged", "served")
+
+    def __init__(self):
+        self.queue = []
+        self.word = None
+        self.phase = 0
+        self.merged = 0
+        self.served = 0
+
+    def step(self, arrivals):
+        if self.phase == 0 and self.queue:
+            self.word = self.queue.pop(0)
+            self.phase = 1
+            self.served += 1
+
+        for word in arrivals:
+            if self.phase and word == self.word:
+                self.merged += 1
+            elif word in self.queue:
+                self.merged += 1
+            else:
+                self.queue.append(word)
+
+        occupancy = len(self.queue)
+        if self.phase == 2:
+            self.phase = 0
+            self.word = None
+        elif self.phase == 1:
+            self.phase = 2
+        return occupancy
+
+
+def traffic(kind, rng):
+    if kind == "random":
+        return lambda: rng.getrandbits(11)
+    if kind == "hot bank":
+        return lambda: rng.getrandbits(8) << 3
+    if kind == "one word":
+        return lambda: 0x2A << 3
+    raise ValueError(kind)
+
+
+def simulate(kind, seed, cycles, depth=None):
+    """Cycle-by-cycle run of the active set. Without depth the queues are unbounded and hold never rises."""
+    rng = random.Random(seed)
+    request = traffic(kind, rng)
+    banks = [Bank() for _ in range(BANKS)]
+    counts = [0] * BANKS
+    pipeline = [[] for _ in range(PIPELINE_STAGES)]
+    holds = [False] * HOLD_CYCLES
+    window = RESERVE // LANES
+    recent = []
+    rises = []
+    histogram = {}
+    worst_histogram = {}
+    offered = 0
+    stalls = 0
+    overflow = 0
+    after_hold = 0
+
+    for cycle in range(cycles):
+        hold = depth is not None and depth - max(counts) < RESERVE
+        if hold and not holds[-1]:
+            rises.append(cycle)
+        allowed = not holds[0]
+        holds = holds[1:] + [hold]
+
+        arrivals = [[] for _ in range(BANKS)]
+        for address in pipeline.pop():
+            arrivals[address & 7].append(address >> 3)
+        counts = [bank.step(words) for bank, words in zip(banks, arrivals)]
+        for occupancy in counts:
+            histogram[occupancy] = histogram.get(occupancy, 0) + 1
+            if depth is not None and occupancy > depth:
+                overflow += 1
+        worst = max(counts)
+        worst_histogram[worst] = worst_histogram.get(worst, 0) + 1
+
+        # requests that reach each queue in the cycles after hold rose
+        recent = (recent + [[len(words) for words in arrivals]])[-window:]
+        if rises and rises[0] == cycle - window + 1:
+            rises.pop(0)
+            after_hold = max(after_hold, max(sum(column) for column in zip(*recent)))
+
+        if allowed:
+            pipeline.insert(0, [request() for _ in range(LANES)])
+            offered += LANES
+        else:
+            pipeline.insert(0, [])
+            stalls += 1
+
+    return dict(histogram=histogram, worst=worst_histogram, offered=offered, stalls=stalls, overflow=overflow,
+                served=sum(bank.served for bank in banks), merged=sum(bank.merged for bank in banks),
+                after_hold=after_hold)
+
+
+def percentile(histogram, fraction):
+    total = sum(histogram.values())
+    running = 0
+    for value in sorted(histogram):
+        running += histogram[value]
+        if running >= fraction * total:
+            return value
+    return max(histogram)
+
+
+def merge_histograms(histograms):
+    merged = {}
+    for histogram in histograms:
+        for value, count in histogram.items():
+            merged[value] = merged.get(value, 0) + count
+    return merged
+
+
+def run(job):
+    return simulate(*job)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="occupancy of the filter bank queues")
+    parser.add_argument("--cycles", type=int, default=1_000_000)
+    parser.add_argument("--seeds", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=2)
+    arguments = parser.parse_args()
+
+    seeds = list(range(1, arguments.seeds + 1))
+    with Pool(arguments.jobs) as pool:
+        free = pool.map(run, [("random", seed, arguments.cycles) for seed in seeds])
+
+    # occupancy with unbounded queues
+    print(f"random keys, two a cycle, {arguments.cycles} cycles a seed, unbounded queues")
+    print(f"{'seed':>6} {'p99':>5} {'p99.9':>6} {'p99.99':>7} {'p99.999':>8} {'max':>4} {'max any bank':>13}")
+    for seed, result in zip(seeds, free):
+        histogram = result["histogram"]
+        print(f"{seed:>6} {percentile(histogram, 0.99):>5} {percentile(histogram, 0.999):>6} "
+              f"{percentile(histogram, 0.9999):>7} {percentile(histogram, 0.99999):>8} "
+              f"{max(histogram):>4} {max(result['worst']):>13}")
+    histogram = merge_histograms(result["histogram"] for result in free)
+    worst = merge_histograms(result["worst"] for result in free)
+    occupancy = max(histogram)
+    print(f"{'all':>6} {percentile(histogram, 0.99):>5} {percentile(histogram, 0.999):>6} "
+          f"{percentile(histogram, 0.9999):>7} {percentile(histogram, 0.99999):>8} {occupancy:>4} {max(worst):>13}")
+    samples = sum(histogram.values())
+    print("bank-cycles at or above an occupancy:",
+          ", ".join(f">={level} {sum(count for value, count in histogram.items() if value >= level) / samples:.1e}"
+                    for level in range(4, occupancy + 1, 2)))
+    merges = sum(result["merged"] for result in free)
+    print(f"merged requests {merges} of {sum(result['offered'] for result in free)}")
+
+    # reserve and depth
+    depth = RESERVE + occupancy
+    print()
+    print(f"reserve {RESERVE}: {LANES} lanes x ({PIPELINE_STAGES} pipeline registers + {HOLD_CYCLES} cycles of offers once hold is high)")
+    print(f"depth = reserve + occupancy = {RESERVE} + {occupancy} = {depth}")
+
+    # held runs at that depth
+    cycles = arguments.cycles // 4
+    jobs = [("random", 11, cycles, depth), ("hot bank", 12, cycles, depth), ("one word", 13, cycles, depth),
+            ("random", 14, cycles, depth - 4), ("hot bank", 15, cycles, RESERVE)]
+    with Pool(arguments.jobs) as pool:
+        held = pool.map(run, jobs)
+    print()
+    print(f"with hold, {cycles} cycles")
+    print(f"{'traffic':>10} {'depth':>6} {'keys/cycle':>11} {'stall':>7} {'max occ':>8} {'overflow':>9} {'after hold':>11}")
+    failed = 0
+    for (kind, _, _, run_depth), result in zip(jobs, held):
+        rate = result["offered"] / cycles
+        stall = result["stalls"] / cycles
+        print(f"{kind:>10} {run_depth:>6} {rate:>11.3f} {stall:>7.4f} {max(result['histogram']):>8} "
+              f"{result['overflow']:>9} {result['after_hold']:>11}")
+        failed += result["overflow"] > 0 or result["after_hold"] > RESERVE
+    print(f"{len(jobs) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

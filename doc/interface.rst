@@ -216,7 +216,7 @@ With an always-ready output, ``rec_ready`` stays high and the builder takes one 
 Register map
 ------------
 
-The control port is an AHB-Lite slave with 32-bit registers at word addresses. A transfer's address phase is taken at a rising edge of ``hclk`` where ``hsel``, ``hready`` and ``htrans[1]`` are high. Every transfer completes with zero wait states. A transfer with ``hsize`` other than 2 (a word) or with ``haddr[1:0]`` not zero gets the two-cycle ERROR response and has no effect. Addresses from 0x040 to 0xFFC read as zero and ignore writes, with an OKAY response. A write to a read-only register is ignored. A read returns the value that a write in the previous transfer left.
+The control port is an AHB-Lite slave with 32-bit registers at word addresses. A transfer's address phase is taken at a rising edge of ``hclk`` where ``hsel``, ``hready`` and ``htrans[1]`` are high. Every transfer completes with zero wait states. A transfer with ``hsize`` other than 2 (a word) or with ``haddr[1:0]`` not zero gets the two-cycle ERROR response and has no effect. Addresses from 0x038 to 0xFFC read as zero and ignore writes, with an OKAY response. A write to a read-only register is ignored. A read returns the value that a write in the previous transfer left.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +323,7 @@ The four configuration registers are copied to the core domain by a handshake th
 Counters
 ~~~~~~~~
 
-The counters count in the core domain and wrap at 2^32. The control port refreshes its copy of them continuously, so a read returns values at most 40 cycles of ``hclk`` old. Counts of two events in the same cycle, for example two accepted records, are both counted.
+The counters count in the core domain and wrap at 2^32. The control port refreshes its copy of them continuously, so a read returns values at most 40 cycles of ``hclk`` old. Events while the core is in reset are not counted. Counts of two events in the same cycle, for example two accepted records, are both counted.
 
 Resets
 ------
@@ -341,7 +341,7 @@ Each reset acts on its own domain. Neither stream accepts a transfer while the c
      - ``rec_ready`` and ``out_valid`` fall as soon as ``rst_n`` is asserted. Every core register returns to its reset state, the open file is abandoned and its remaining beats are never sent, and the core counters return to zero. After release the core clears both filter sets and reloads the configuration from the control port, and ``rec_ready`` rises between 258 and 320 cycles of ``clk`` after release. The control port keeps its registers and answers transfers throughout; ``STATUS.CORE_RESET`` reads 1 while the core is in reset. No interrupt event is raised or lost by the reset itself.
    * - ``hresetn`` alone
      - 2 cycles of ``hclk`` and 4 cycles of ``clk``
-     - Every control port register returns to its reset value and ``irq`` falls. ``hreadyout`` is high during reset. The core goes on with the open file and its configuration, and the default configuration reaches the core for the next file. Interrupt events during the reset are lost, and none is raised by the reset itself. The counters read their core values again within 40 cycles of ``hclk`` after release. A transfer whose address phase is at the first rising edge of ``hclk`` after release is taken.
+     - Every control port register returns to its reset value and ``irq`` falls. ``hreadyout`` is high from the first rising edge of ``hclk`` in reset. The core goes on with the open file and its configuration, and the default configuration reaches the core for the next file. Interrupt events during the reset are lost, and none is raised by the reset itself. The counters read their core values again within 40 cycles of ``hclk`` after release. A transfer whose address phase is at the first rising edge of ``hclk`` after release is taken.
    * - both
      - the longer of the two
      - as each alone; the core takes the default configuration

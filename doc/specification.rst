@@ -273,9 +273,13 @@ Filter engine
 
 The engine has two sets of eight banks. The active set takes the bit sets of the open partition. When the partition closes, the sets switch, and the closed set is drained to the output writer one row of eight words (one 64-byte beat) at a time and cleared behind the read. A set switch needs the other set to be cleared. Every bit set of the closing partition, queued or in flight, completes before its set drains. After every core reset both sets are cleared, 256 cycles with all 16 banks writing at once, before ``rec_ready`` rises.
 
-Each bank has one queue and one read-modify-write pipeline. In one cycle, the queue selects the requests of both lanes that target its bank, compares their words with every queued and in-flight word, and merges bit masks by OR, so a bit set to a word between its read and its write-back is merged into the write data. Requests are registered twice on their way from the hash lanes, and the second register stands beside its bank. A single-port bank completes one read-modify-write every two cycles.
+Bank *i* of both sets shares one queue and one read-modify-write engine, because only the active set takes new keys. The queue is therefore the active bank's own queue, and the engine drives both macros, so the drain and clear of the closed set run on the other macro at the same time. A queue entry holds the set, the word and the six 6-bit bit indices (45 bits), and the mask is decoded beside the macros.
 
-The intake stops taking beats while any queue has fewer free entries than the requests that can still reach it, so a bit set is never dropped.
+A single-port bank completes one read-modify-write every two cycles: the head entry is read in one cycle and written back in the next. In one cycle, the queue selects the requests of both lanes that target its bank, compares their words with the word being read and the word being written back, and merges a match by OR into that word's write data. A bit set that targets a word in flight is therefore never lost or written twice. Requests to a word that is only queued take their own entry and their own read-modify-write, which gives the same result. Requests are registered twice on their way from the hash lanes, and the second register stands beside its bank.
+
+The intake stops taking beats while any queue, counted with the requests still in the hash lanes' second stage and the two request registers, holds 8 or more. At most 7 more requests can then reach a queue before it drains, and the queue is 16 entries deep, so a bit set is never dropped. The reference model's study (``model/filter_queue.py``) and a cycle model of this pipeline both saw at most 9 entries in a queue for two random keys a cycle, and 14 when every key targets one bank.
+
+The closed set drains at one row every two cycles, because each row is read and then cleared on a single-port macro. A filter partition therefore takes at least 512 cycles to go out, which matters only when partitions hold very few blocks.
 
 .. list-table::
    :header-rows: 1
@@ -407,17 +411,19 @@ Clocks and crossings
 The clocks are asynchronous. The hold uncertainty of ``hclk`` is not given by the requirements, so the core clock's 8 ps is used. Every crossing has a two-flop synchronizer (``sync_bit``) and a maximum delay of one destination period.
 
 - Configuration crosses from ``hclk`` to ``clk`` as held registers qualified by a request level. The ``hclk`` side loads the held copy and inverts the request. The core copies the held registers when the synchronized request differs from its acknowledge, and then sets the acknowledge equal to it. The held copy changes only while request and synchronized acknowledge are equal.
-- Counters cross from ``clk`` to ``hclk`` as a held snapshot with the same request and acknowledge scheme, refreshed continuously.
-- Interrupt events cross as toggles.
+- Counters cross from ``clk`` to ``hclk`` as a held snapshot with the same request and acknowledge scheme, refreshed continuously. A counter event can be read about 7 cycles of ``hclk`` after it happens.
+- Interrupt events travel inside the counter snapshot, as one toggle for each kind that flips at most once in a snapshot, and every snapshot is taken. Two events of one kind in quick succession therefore never cancel, and ``FILE_DONE`` agrees with ``FILE_COUNT``.
 
-Because the handshakes compare levels, a reset of one side alone can cause at most a repeated copy, which is harmless. Each domain's reset state also crosses to the other through a reset synchronizer that asserts at once. While the sender is in reset, for three cycles after, and while the receiver itself is in reset, the receiver takes its synchronizer's output as the last value seen, so no toggle is faked or lost. The ``hclk`` side starts a configuration transfer whenever the core leaves reset, so the core reloads the whole configuration.
+Each domain's reset state crosses to the other through a reset synchronizer that asserts at once. The request and acknowledge levels are cleared only when both domains are in reset, so a reset of one side alone leaves a handshake in progress intact and no copy is torn. While a side is in reset its receivers follow their synchronizers' outputs, so nothing is taken as new when it leaves reset. A sender starts no transfer while the other side is in reset and for three of its own cycles after. The ``hclk`` side starts a configuration transfer whenever the core leaves reset, so the core reloads the whole configuration, and ``cfg_loaded`` holds the intake until it has.
+
+Events that happen while the core is in reset are not counted. Events pending in the core at a core reset are still raised afterwards. Events that reach the ``hclk`` side while it is in reset, or in the three core cycles after, are lost.
 
 Resets
 ------
 
 The core reset ``rst_n`` is asserted asynchronously and released synchronously by ``reset_sync``. The core logic uses that output as a synchronous reset, because no scan flop of the kit has an asynchronous reset. ``rec_ready`` and ``out_valid`` are gated by the synchronizer's output, so neither stream accepts a transfer from the moment ``rst_n`` asserts. In ``test_mode`` the synchronizer is bypassed and ``rst_n`` drives the core reset directly.
 
-The fabric reset ``hresetn`` is released synchronously to ``hclk`` by the chip, as AHB-Lite defines it, so the fabric logic uses it directly as a synchronous reset and takes a transfer in the first cycle after release. ``hreadyout`` is high during reset.
+The fabric reset ``hresetn`` is released synchronously to ``hclk`` by the chip, as AHB-Lite defines it, so the fabric logic uses it directly as a synchronous reset and takes a transfer in the first cycle after release. ``hreadyout`` is high from the first rising edge of ``hclk`` with ``hresetn`` low.
 
 The minimum lengths in the interface document cover the synchronizer in each domain, one edge of the synchronous reset, and the other domain's view of the reset.
 

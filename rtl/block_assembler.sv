@@ -1,0 +1,718 @@
+module block_assembler #(
+  parameter int RECORD_LANES = 2
+) (
+  input  logic                           clk,
+  input  logic                           reset,
+  input  logic                           scan_en,
+
+  input  logic                           pipe_advance,
+  input  logic                           slot_go,
+  output logic                           assembler_stall,
+  input  logic                           slot_valid,
+  input  logic [511:0]                   slot_data,
+  input  logic [6:0]                     slot_end,
+  input  logic [RECORD_LANES-1:0][6:0]   lane_start,
+  input  logic [RECORD_LANES:0][7:0]     region_record,
+  input  logic [RECORD_LANES:0]          region_keep,
+  input  logic [RECORD_LANES:0][4:0]     region_shared,
+  input  logic [RECORD_LANES:0]          region_long,
+  input  logic [RECORD_LANES:0][31:0]    region_header,
+  input  logic [RECORD_LANES-1:0]        restart_write,
+  input  logic [RECORD_LANES-1:0][5:0]   restart_index,
+  input  logic [RECORD_LANES-1:0][11:0]  restart_offset,
+  input  logic                           slot_buffer,
+  input  logic                           slot_open,
+  input  logic                           slot_open_lane,
+  input  logic                           slot_close_old,
+  input  logic                           slot_close_partition,
+  input  logic                           slot_close_file,
+  input  logic                           slot_close_end,
+  input  logic                           slot_empty_file,
+  input  logic [12:0]                    slot_block_size,
+  input  logic [7:0]                     slot_partition_blocks,
+  input  logic [5:0]                     slot_restart_interval,
+  input  logic [5:0]                     slot_bits_per_key,
+
+  output logic                           done_valid,
+  input  logic                           done_ready,
+  output logic                           done_buffer,
+  output logic [11:0]                    done_bytes,
+  output logic [11:0]                    done_entries,
+  output logic                           done_partition_close,
+  output logic                           done_file_close,
+  output logic                           done_empty,
+  output logic [12:0]                    done_block_size,
+  output logic [7:0]                     done_partition_blocks,
+  output logic [5:0]                     done_restart_interval,
+  output logic [5:0]                     done_bits_per_key,
+
+  input  logic [1:0]                     drain_read,
+  input  logic [5:0]                     drain_address,
+  output logic [1:0][511:0]              drain_row,
+  input  logic [1:0]                     buffer_release
+);
+
+  localparam int LANES = RECORD_LANES;
+  localparam int REGIONS = RECORD_LANES + 1;
+  localparam int CONFIG_BITS = 33;
+
+  logic advance;
+  logic back_advance;
+  logic s4_clk;
+  logic s5_clk;
+
+  // a slot waiting at s4 for a resource leaves s5 and s6 running, because the
+  // block it waits for may still be closing behind it
+  assign advance = pipe_advance;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      back_advance <= 1'b1;
+    end else begin
+      back_advance <= ~assembler_stall;
+    end
+  end
+
+  clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (back_advance),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  // edit network, first half: deletion runs, header overlay, insertion
+  logic [REGIONS-1:0][6:0]  region_low;
+  logic [REGIONS-1:0][6:0]  region_high;
+  logic [REGIONS-1:0][6:0]  run_low;
+  logic [REGIONS-1:0][6:0]  run_high;
+  logic [REGIONS-1:0][6:0]  run_total;
+  logic                     insert;
+  logic [5:0]               insert_at;
+  logic [7:0]               insert_byte;
+  logic [63:0][7:0]         edit_byte;
+  logic [63:0]              edit_keep;
+  logic [63:0][5:0]         edit_shift;
+  logic [64:0][7:0]         spread_byte;
+  logic [64:0]              spread_keep;
+  logic [64:0][5:0]         spread_shift;
+  logic [6:0]               edit_count;
+  logic [6:0]               edit_split;
+
+  function automatic logic [6:0] clip(input logic signed [9:0] value, input logic [6:0] low, input logic [6:0] high);
+    if (value < $signed({3'd0, low})) begin
+      return low;
+    end
+    if (value > $signed({3'd0, high})) begin
+      return high;
+    end
+    return value[6:0];
+  endfunction
+
+  always_comb begin
+    logic signed [9:0] start;
+    logic signed [9:0] key_low;
+    logic signed [9:0] key_high;
+    logic signed [9:0] offset;
+    logic [6:0]        previous_high;
+    logic [6:0]        removed;
+
+    // region bounds, kept in order even for a faulty beat
+    previous_high = 7'd0;
+    removed = 7'd0;
+    insert = 1'b0;
+    insert_at = 6'd0;
+    insert_byte = 8'd0;
+    for (int r = 0; r < REGIONS; r++) begin
+      region_low[r] = (r == 0) ? 7'd0 : previous_high;
+      if (r == REGIONS - 1) begin
+        region_high[r] = slot_end;
+      end else begin
+        region_high[r] = (lane_start[r] > slot_end) ? slot_end : lane_start[r];
+      end
+      if (region_high[r] < region_low[r]) begin
+        region_high[r] = region_low[r];
+      end
+      previous_high = region_high[r];
+      start = 10'($signed(region_record[r]));
+      key_low = start + 10'sd3;
+      key_high = key_low + $signed({5'd0, region_shared[r]});
+      if (region_keep[r]) begin
+        run_low[r] = clip(key_low, region_low[r], region_high[r]);
+        run_high[r] = clip(key_high, region_low[r], region_high[r]);
+        if (region_long[r] && key_low >= $signed({3'd0, region_low[r]}) && key_low < $signed({3'd0, region_high[r]})) begin
+          insert = 1'b1;
+          insert_at = key_low[5:0];
+          insert_byte = region_header[r][31:24];
+        end
+      end else begin
+        run_low[r] = region_low[r];
+        run_high[r] = region_high[r];
+      end
+      removed = removed + (run_high[r] - run_low[r]);
+      run_total[r] = removed;
+    end
+
+    for (int j = 0; j < 64; j++) begin
+      edit_byte[j] = slot_data[8*j +: 8];
+      edit_keep[j] = 7'(j) < slot_end;
+      edit_shift[j] = 6'd0;
+      for (int r = 0; r < REGIONS; r++) begin
+        if (7'(j) >= run_low[r] && 7'(j) < run_high[r]) begin
+          edit_keep[j] = 1'b0;
+        end
+        if (run_high[r] <= 7'(j)) begin
+          edit_shift[j] = run_total[r][5:0];
+        end
+        offset = 10'(j) - 10'($signed(region_record[r]));
+        if (7'(j) >= region_low[r] && 7'(j) < region_high[r] && offset >= 10'sd0 && offset < 10'sd3) begin
+          edit_byte[j] = region_header[r][8*offset[1:0] +: 8];
+        end
+      end
+    end
+
+    // the fourth header byte goes ahead of the first key byte
+    for (int i = 0; i < 65; i++) begin
+      if (i < 64 && (!insert || 6'(i) < insert_at)) begin
+        spread_byte[i] = edit_byte[i];
+        spread_keep[i] = edit_keep[i];
+        spread_shift[i] = edit_shift[i];
+      end else if (insert && i < 64 && 6'(i) == insert_at) begin
+        spread_byte[i] = insert_byte;
+        spread_keep[i] = 1'b1;
+        spread_shift[i] = edit_shift[i];
+      end else if (insert) begin
+        spread_byte[i] = edit_byte[i - 1];
+        spread_keep[i] = edit_keep[i - 1];
+        spread_shift[i] = edit_shift[i - 1];
+      end else begin
+        spread_byte[i] = 8'd0;
+        spread_keep[i] = 1'b0;
+        spread_shift[i] = 6'd0;
+      end
+    end
+
+    edit_count = slot_end - run_total[REGIONS - 1] + {6'd0, insert};
+    edit_split = 7'd0;
+    for (int k = 0; k < LANES; k++) begin
+      if (slot_open_lane == 1'(k)) begin
+        edit_split = region_low[k + 1] - run_total[k] + {6'd0, insert && {1'b0, insert_at} < region_low[k + 1]};
+      end
+    end
+  end
+
+  // s4 registers
+  logic                    s4_valid;
+  logic [64:0][7:0]        s4_byte;
+  logic [64:0]             s4_keep;
+  logic [64:0][5:0]        s4_shift;
+  logic [1:0][6:0]         s4_low;
+  logic [1:0][6:0]         s4_high;
+  logic [1:0]              s4_open;
+  logic [1:0]              s4_close;
+  logic                    s4_old;
+  logic                    s4_new_block;
+  logic                    s4_close_old;
+  logic                    s4_close_partition;
+  logic                    s4_close_file;
+  logic                    s4_close_end;
+  logic                    s4_empty_file;
+  logic [LANES-1:0]        s4_entry;
+  logic                    s4_open_lane;
+  logic [LANES-1:0]        s4_restart_write;
+  logic [LANES-1:0][5:0]   s4_restart_index;
+  logic [LANES-1:0][11:0]  s4_restart_offset;
+  logic [CONFIG_BITS-1:0]  s4_config;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s4_valid <= 1'b0;
+    end else if (advance) begin
+      s4_valid <= slot_valid;
+    end else if (s4_leave) begin
+      s4_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge s4_clk) begin
+    logic final_buffer;
+    s4_byte <= spread_byte;
+    s4_keep <= spread_keep;
+    s4_shift <= spread_shift;
+    s4_old <= slot_buffer;
+    s4_new_block <= slot_open;
+    s4_close_old <= slot_close_old;
+    s4_close_partition <= slot_close_partition;
+    s4_close_file <= slot_close_file;
+    s4_close_end <= slot_close_end;
+    s4_empty_file <= slot_empty_file;
+    s4_open_lane <= slot_open_lane;
+    s4_restart_write <= restart_write;
+    s4_restart_index <= restart_index;
+    s4_restart_offset <= restart_offset;
+    s4_config <= {slot_bits_per_key, slot_restart_interval, slot_partition_blocks, slot_block_size};
+    for (int k = 0; k < LANES; k++) begin
+      s4_entry[k] <= region_keep[k + 1];
+    end
+    final_buffer = slot_open ? ~slot_buffer : slot_buffer;
+    for (int b = 0; b < 2; b++) begin
+      s4_open[b] <= slot_open & (1'(b) != slot_buffer);
+      s4_close[b] <= (slot_close_old & (1'(b) == slot_buffer)) | (slot_close_end & (1'(b) == final_buffer));
+      if (slot_open) begin
+        s4_low[b] <= (1'(b) == slot_buffer) ? 7'd0 : edit_split;
+        s4_high[b] <= (1'(b) == slot_buffer) ? edit_split : edit_count;
+      end else begin
+        s4_low[b] <= 7'd0;
+        s4_high[b] <= (1'(b) == slot_buffer) ? edit_count : 7'd0;
+      end
+    end
+  end
+
+  // block state taken as the slot leaves s4
+  logic [1:0][63:0][11:0]      restart_table;
+  logic [1:0][6:0]             restart_count;
+  logic [1:0][11:0]            entry_count;
+  logic [1:0][CONFIG_BITS-1:0] block_config;
+  logic [1:0]                  block_partition_close;
+  logic [1:0]                  block_file_close;
+  logic                        empty_pending;
+  logic [CONFIG_BITS-1:0]      empty_config;
+  logic                        s4_leave;
+
+  assign s4_leave = back_advance & s4_valid & slot_go;
+
+  always_ff @(posedge clk) begin
+    logic [1:0][1:0] entries;
+    logic [1:0][1:0] restarts;
+    logic            lane_buffer;
+    entries = '0;
+    restarts = '0;
+    if (s4_leave) begin
+      for (int k = 0; k < LANES; k++) begin
+        lane_buffer = (s4_new_block && 1'(k) >= s4_open_lane) ? ~s4_old : s4_old;
+        if (s4_entry[k]) begin
+          entries[lane_buffer] = entries[lane_buffer] + 2'd1;
+        end
+        if (s4_restart_write[k]) begin
+          restarts[lane_buffer] = restarts[lane_buffer] + 2'd1;
+          restart_table[lane_buffer][s4_restart_index[k]] <= s4_restart_offset[k];
+        end
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (s4_open[b]) begin
+          restart_count[b] <= {5'd0, restarts[b]};
+          entry_count[b] <= {10'd0, entries[b]};
+          block_config[b] <= s4_config;
+        end else begin
+          restart_count[b] <= restart_count[b] + {5'd0, restarts[b]};
+          entry_count[b] <= entry_count[b] + {10'd0, entries[b]};
+        end
+      end
+      if (s4_close_old) begin
+        block_partition_close[s4_old] <= s4_close_partition;
+        block_file_close[s4_old] <= s4_close_file;
+      end
+      if (s4_close_end) begin
+        block_partition_close[s4_new_block ? ~s4_old : s4_old] <= 1'b1;
+        block_file_close[s4_new_block ? ~s4_old : s4_old] <= 1'b1;
+      end
+      if (s4_empty_file) begin
+        empty_config <= s4_config;
+      end
+    end
+  end
+
+  // edit network, second half: compaction in six shift levels
+  logic [64:0][7:0] pack_byte;
+  logic [64:0]      pack_keep;
+  logic             pack_clash;
+
+  always_comb begin
+    logic [64:0][7:0] level_byte;
+    logic [64:0]      level_keep;
+    logic [64:0][5:0] level_shift;
+    logic             from_right;
+    logic             stay;
+    pack_byte = s4_byte;
+    pack_keep = s4_keep;
+    level_shift = s4_shift;
+    pack_clash = 1'b0;
+    for (int level = 0; level < 6; level++) begin
+      for (int p = 0; p < 65; p++) begin
+        from_right = (p + (1 << level) < 65) && pack_keep[(p + (1 << level)) % 65] && level_shift[(p + (1 << level)) % 65][level];
+        stay = pack_keep[p] && !level_shift[p][level];
+        pack_clash = pack_clash | (from_right & stay);
+        level_byte[p] = from_right ? pack_byte[(p + (1 << level)) % 65] : pack_byte[p];
+        level_keep[p] = from_right | stay;
+        level_shift[p] = from_right ? level_shift[(p + (1 << level)) % 65] : level_shift[p];
+      end
+      pack_byte = level_byte;
+      pack_keep = level_keep;
+    end
+  end
+
+  logic             s5_valid;
+  logic [64:0][7:0] s5_byte;
+  logic [1:0][6:0]  s5_low;
+  logic [1:0][6:0]  s5_high;
+  logic [1:0]       s5_open;
+  logic [1:0]       s5_close;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s5_valid <= 1'b0;
+    end else if (back_advance) begin
+      s5_valid <= s4_leave;
+    end
+  end
+
+  always_ff @(posedge s5_clk) begin
+    s5_byte <= pack_byte;
+    s5_low <= s4_low;
+    s5_high <= s4_high;
+    s5_open <= s4_open;
+    s5_close <= s4_close;
+  end
+
+  // row rotators and staging, one path for each buffer
+  logic [1:0][5:0]    fill;
+  logic [1:0][5:0]    row;
+  logic [1:0][11:0]   total;
+  logic [1:0]         emit_wait;
+  logic [1:0]         emit_active;
+  logic [1:0][2:0]    emit_chunk;
+
+  logic [1:0]         s6_fresh;
+  logic [1:0][511:0]  s6_rotated;
+  logic [1:0][63:0]   s6_low_mask;
+  logic [1:0][5:0]    s6_offset;
+  logic [1:0][6:0]    s6_count;
+  logic [1:0][5:0]    s6_row;
+  logic [1:0][7:0]    s6_extra;
+  logic [1:0]         s6_extra_valid;
+  logic [1:0]         s6_flush;
+
+  logic [1:0][511:0]  partial;
+  logic [1:0]         partial_write;
+  logic [1:0]         partial_flush;
+  logic [1:0][5:0]    partial_row;
+
+  logic [1:0]         path_load;
+  logic [1:0][511:0]  path_rotated;
+  logic [1:0][63:0]   path_low_mask;
+  logic [1:0][5:0]    path_offset;
+  logic [1:0][6:0]    path_count;
+  logic [1:0][5:0]    path_row;
+  logic [1:0][7:0]    path_extra;
+  logic [1:0]         path_extra_valid;
+  logic [1:0]         path_flush;
+  logic [1:0]         path_last_chunk;
+  logic [1:0]         path_two_rows;
+
+  always_comb begin
+    logic [63:0][7:0] source;
+    logic [63:0][7:0] turned;
+    logic [5:0]       base;
+    logic [5:0]       amount;
+    logic [8:0]       restart_bytes;
+    logic [2:0]       last_chunk;
+    logic [6:0]       word;
+    logic [11:0]      value;
+    source = '0;
+    turned = '0;
+    base = '0;
+    amount = '0;
+    restart_bytes = '0;
+    last_chunk = '0;
+    word = '0;
+    value = '0;
+    path_row = '0;
+    path_count = '0;
+    path_load = '0;
+    path_rotated = '0;
+    path_offset = '0;
+    path_low_mask = '0;
+    path_two_rows = '0;
+    for (int b = 0; b < 2; b++) begin
+      restart_bytes = {restart_count[b], 2'b00} + 9'd4;
+      last_chunk = restart_bytes[8:6] - {2'd0, restart_bytes[5:0] == 6'd0};
+      path_last_chunk[b] = emit_chunk[b] == last_chunk;
+      path_extra[b] = s5_byte[64];
+      path_extra_valid[b] = 1'b0;
+      path_flush[b] = 1'b0;
+      if (emit_active[b]) begin
+        // restart array words in order, then their count
+        for (int i = 0; i < 16; i++) begin
+          word = {emit_chunk[b], 4'(i)};
+          value = restart_table[b][word[5:0]];
+          if (word == restart_count[b]) begin
+            value = {5'd0, restart_count[b]};
+          end else if (word > restart_count[b]) begin
+            value = 12'd0;
+          end
+          source[4*i] = value[7:0];
+          source[4*i + 1] = {4'd0, value[11:8]};
+          source[4*i + 2] = 8'd0;
+          source[4*i + 3] = 8'd0;
+        end
+        base = fill[b];
+        path_row[b] = row[b];
+        amount = base;
+        path_count[b] = path_last_chunk[b] ? 7'(restart_bytes - {emit_chunk[b], 6'd0}) : 7'd64;
+        path_flush[b] = path_last_chunk[b];
+        path_load[b] = 1'b1;
+      end else begin
+        for (int i = 0; i < 64; i++) begin
+          source[i] = s5_byte[i];
+        end
+        base = s5_open[b] ? 6'd0 : fill[b];
+        path_row[b] = s5_open[b] ? 6'd0 : row[b];
+        amount = base - s5_low[b][5:0];
+        path_count[b] = s5_high[b] - s5_low[b];
+        path_load[b] = back_advance & s5_valid & (s5_high[b] != s5_low[b]);
+      end
+      turned = source;
+      for (int level = 0; level < 6; level++) begin
+        if (amount[level]) begin
+          for (int i = 0; i < 64; i++) begin
+            turned[i] = source[(i + 64 - (1 << level)) % 64];
+          end
+        end
+        source = turned;
+      end
+      if (!emit_active[b] && s5_high[b] == 7'd65) begin
+        if (s5_low[b] == 7'd0) begin
+          path_extra_valid[b] = 1'b1;
+        end else begin
+          turned[amount] = s5_byte[64];
+        end
+      end
+      path_rotated[b] = turned;
+      path_offset[b] = base;
+      for (int i = 0; i < 64; i++) begin
+        path_low_mask[b][i] = 6'(i) < base;
+      end
+      path_two_rows[b] = ({2'd0, base} + {1'b0, path_count[b]}) >= 8'd128;
+    end
+    assembler_stall = back_advance & s5_valid & (|(path_two_rows & ~emit_active));
+  end
+
+  always_ff @(posedge clk) begin
+    logic [7:0] reach;
+    if (reset) begin
+      fill <= '0;
+      row <= '0;
+      total <= '0;
+      emit_wait <= '0;
+      emit_active <= '0;
+      emit_chunk <= '0;
+      s6_fresh <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        s6_fresh[b] <= path_load[b];
+        if (path_load[b]) begin
+          reach = {2'd0, path_offset[b]} + {1'b0, path_count[b]};
+          fill[b] <= reach[5:0];
+          row[b] <= path_row[b] + {4'd0, reach[7:6]};
+          total[b] <= ((!emit_active[b] && s5_open[b]) ? 12'd0 : total[b]) + {5'd0, path_count[b]};
+        end else if (back_advance && s5_valid && s5_open[b]) begin
+          fill[b] <= 6'd0;
+          row[b] <= 6'd0;
+          total[b] <= 12'd0;
+        end
+        emit_wait[b] <= back_advance & s5_valid & s5_close[b];
+        if (emit_wait[b]) begin
+          emit_active[b] <= 1'b1;
+          emit_chunk[b] <= 3'd0;
+        end else if (emit_active[b]) begin
+          emit_chunk[b] <= emit_chunk[b] + 3'd1;
+          if (path_last_chunk[b]) begin
+            emit_active[b] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (path_load[b]) begin
+        s6_rotated[b] <= path_rotated[b];
+        s6_low_mask[b] <= path_low_mask[b];
+        s6_offset[b] <= path_offset[b];
+        s6_count[b] <= path_count[b];
+        s6_row[b] <= path_row[b];
+        s6_extra[b] <= path_extra[b];
+        s6_extra_valid[b] <= path_extra_valid[b];
+        s6_flush[b] <= path_flush[b];
+      end
+    end
+  end
+
+  // row merge and block buffer writes
+  logic [1:0]         write;
+  logic [1:0][5:0]    write_row;
+  logic [1:0][511:0]  write_data;
+  logic [1:0][511:0]  merged;
+  logic [1:0]         block_done;
+
+  always_comb begin
+    logic [7:0] reach;
+    logic       complete;
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 64; i++) begin
+        merged[b][8*i +: 8] = s6_low_mask[b][i] ? partial[b][8*i +: 8] : s6_rotated[b][8*i +: 8];
+      end
+      reach = {2'd0, s6_offset[b]} + {1'b0, s6_count[b]};
+      complete = reach >= 8'd64;
+      write[b] = (s6_fresh[b] & (complete | s6_flush[b])) | partial_write[b];
+      write_row[b] = partial_write[b] ? partial_row[b] : s6_row[b];
+      write_data[b] = partial_write[b] ? partial[b] : merged[b];
+      block_done[b] = (s6_fresh[b] & s6_flush[b] & ~(complete & (reach > 8'd64))) | (partial_write[b] & partial_flush[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [7:0] reach;
+    logic       complete;
+    if (reset) begin
+      partial_write <= '0;
+      partial_flush <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        reach = {2'd0, s6_offset[b]} + {1'b0, s6_count[b]};
+        complete = reach >= 8'd64;
+        partial_write[b] <= s6_fresh[b] & ((reach >= 8'd128) | (s6_flush[b] & complete & (reach > 8'd64)));
+        partial_flush[b] <= s6_fresh[b] & s6_flush[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [7:0] reach;
+    for (int b = 0; b < 2; b++) begin
+      reach = {2'd0, s6_offset[b]} + {1'b0, s6_count[b]};
+      if (s6_fresh[b]) begin
+        partial_row[b] <= s6_row[b] + 6'd1;
+        if (reach >= 8'd64) begin
+          partial[b] <= s6_rotated[b];
+          if (s6_extra_valid[b]) begin
+            partial[b][8*s6_offset[b] +: 8] <= s6_extra[b];
+          end
+        end else begin
+          partial[b] <= merged[b];
+        end
+      end
+    end
+  end
+
+  // block buffer: two macros side by side for each buffer
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      sram_64x256 u_sram (
+        .clk          (clk),
+        .enable       (write[b] | drain_read[b]),
+        .write_enable (write[b]),
+        .address      (write[b] ? write_row[b] : drain_address),
+        .write_data   (write_data[b][256*h +: 256]),
+        .read_data    (drain_row[b][256*h +: 256])
+      );
+    end
+  end
+
+  // done events in block order
+  logic [1:0]                  done_pending;
+  logic [1:0][11:0]            done_size;
+  logic                        done_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_pending <= '0;
+      done_next <= 1'b0;
+      empty_pending <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (block_done[b]) begin
+          done_pending[b] <= 1'b1;
+          done_size[b] <= total[b];
+        end
+      end
+      if (done_valid && done_ready) begin
+        if (done_empty) begin
+          empty_pending <= 1'b0;
+        end else begin
+          done_pending[done_next] <= 1'b0;
+          done_next <= ~done_next;
+        end
+      end
+      if (s4_leave && s4_empty_file) begin
+        empty_pending <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    // an empty file closes only with the top-level credit, so every older
+    // block has already gone and the empty file goes first
+    done_empty = empty_pending;
+    done_valid = done_pending[done_next] | done_empty;
+    done_buffer = done_next;
+    done_bytes = done_size[done_next];
+    done_entries = entry_count[done_next];
+    done_partition_close = block_partition_close[done_next];
+    done_file_close = block_file_close[done_next];
+    {done_bits_per_key, done_restart_interval, done_partition_blocks, done_block_size} = done_empty ? empty_config : block_config[done_next];
+    if (done_empty) begin
+      done_bytes = 12'd0;
+      done_entries = 12'd0;
+      done_partition_close = 1'b0;
+      done_file_close = 1'b1;
+    end
+  end
+
+  // checks
+  logic [1:0] buffer_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_busy <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (s4_leave && s4_open[b]) begin
+          buffer_busy[b] <= 1'b1;
+        end
+        if (buffer_release[b]) begin
+          buffer_busy[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!pack_clash)
+        else $error("block_assembler: compaction clash");
+      for (int b = 0; b < 2; b++) begin
+        assert (!(write[b] && drain_read[b]))
+          else $error("block_assembler: write and drain meet on one buffer");
+        assert (!(s6_fresh[b] && partial_write[b]))
+          else $error("block_assembler: two row writes in one cycle");
+        assert (!(back_advance && s5_valid && s5_high[b] != s5_low[b] && (emit_active[b] || emit_wait[b])))
+          else $error("block_assembler: slot bytes meet a restart array");
+        assert (!(s4_leave && s4_open[b] && buffer_busy[b]))
+          else $error("block_assembler: block opened in a busy buffer");
+        assert (!(block_done[b] && done_pending[b]))
+          else $error("block_assembler: done event overflow");
+        assert (!(path_load[b] && {1'b0, total[b]} + {6'd0, path_count[b]} > 13'd4095 && !(s5_open[b] && !emit_active[b])))
+          else $error("block_assembler: block buffer overflow");
+      end
+    end
+  end
+
+endmodule

@@ -104,6 +104,16 @@ module block_assembler #(
   logic [64:0][5:0]         spread_shift;
   logic [6:0]               edit_count;
   logic [6:0]               edit_split;
+  logic [REGIONS-1:0][63:0] region_mask;
+  logic [REGIONS-1:0][2:0][63:0] header_at;
+
+  function automatic logic [63:0] from_position(input logic [6:0] position);
+    logic [63:0] mask;
+    for (int j = 0; j < 64; j++) begin
+      mask[j] = 7'(j) >= position;
+    end
+    return mask;
+  endfunction
 
   function automatic logic [6:0] clip(input logic signed [9:0] value, input logic [6:0] low, input logic [6:0] high);
     if (value < $signed({3'd0, low})) begin
@@ -159,6 +169,16 @@ module block_assembler #(
       run_total[r] = removed;
     end
 
+    // header bytes replace the old header in place, one decoded position each
+    for (int r = 0; r < REGIONS; r++) begin
+      region_mask[r] = from_position(region_low[r]) & ~from_position(region_high[r]);
+      for (int d = 0; d < 3; d++) begin
+        offset = 10'($signed(region_record[r])) + 10'(d);
+        header_at[r][d] = (offset >= 10'sd0 && offset < 10'sd64) ? 64'd1 << offset[5:0] : 64'd0;
+        header_at[r][d] = header_at[r][d] & region_mask[r];
+      end
+    end
+
     for (int j = 0; j < 64; j++) begin
       edit_byte[j] = slot_data[8*j +: 8];
       edit_keep[j] = 7'(j) < slot_end;
@@ -170,9 +190,10 @@ module block_assembler #(
         if (run_high[r] <= 7'(j)) begin
           edit_shift[j] = run_total[r][5:0];
         end
-        offset = 10'(j) - 10'($signed(region_record[r]));
-        if (7'(j) >= region_low[r] && 7'(j) < region_high[r] && offset >= 10'sd0 && offset < 10'sd3) begin
-          edit_byte[j] = region_header[r][8*offset[1:0] +: 8];
+        for (int d = 0; d < 3; d++) begin
+          if (header_at[r][d][j]) begin
+            edit_byte[j] = region_header[r][8*d +: 8];
+          end
         end
       end
     end
@@ -209,6 +230,7 @@ module block_assembler #(
 
   // s4 registers
   logic                    s4_valid;
+  logic                    s4_leave;
   logic [64:0][7:0]        s4_byte;
   logic [64:0]             s4_keep;
   logic [64:0][5:0]        s4_shift;
@@ -283,8 +305,6 @@ module block_assembler #(
   logic [1:0]                  block_file_close;
   logic                        empty_pending;
   logic [CONFIG_BITS-1:0]      empty_config;
-  logic                        s4_leave;
-
   assign s4_leave = back_advance & s4_valid & slot_go;
 
   always_ff @(posedge clk) begin

@@ -525,7 +525,7 @@ module index_builder (
     assign index_data[128 * lane +: 128] = word;
   end
 
-  // two memories never serve the same side at once
+  // slot writes and stream reads never meet on one memory
   assert property (@(posedge clk) disable iff (reset) (write_select & read_select) == 3'd0);
 
 endmodule

@@ -285,7 +285,7 @@ module record_intake #(
     end
   end
 
-  // start and header decode over the window of the head beat and the next
+  // start and header decode
   logic [727:0]                 window;
   logic [LANES-1:0]             issue_present;
   logic [LANES-1:0][5:0]        issue_pos;
@@ -374,7 +374,7 @@ module record_intake #(
     end
   end
 
-  // framing against the running record extent, order against the previous key
+  // framing and key order
   logic                         s2_valid;
   logic [511:0]                 s2_data;
   logic [LANES-1:0]             s2_present;
@@ -829,7 +829,7 @@ module record_intake #(
     end
   end
 
-  // s2 advances into s3
+  // decision registers
   logic                         s3_valid;
   logic [LANES-1:0]             s3_accept;
   logic [LANES-1:0][191:0]      s3_key;
@@ -944,9 +944,9 @@ module record_intake #(
 
   // filter offers and credits
   //
-  // A slot offers its keys in up to three phases: keys ahead of a partition
-  // close, the close with the keys behind it, and the close at a file end.
-  // Each phase is granted one cycle ahead, so the stall is a flop.
+  // a slot offers in up to three phases: keys ahead of a partition close, the
+  // close with the keys behind it, then the close at a file end. each phase is
+  // granted one cycle ahead so that the stall comes from a flop.
   logic                         s4_valid;
   logic [LANES-1:0][191:0]      s4_key;
   logic [LANES-1:0][4:0]        s4_key_length;
@@ -1012,7 +1012,7 @@ module record_intake #(
     phase_need[1] = split_partition & (s3_split_lane != 1'b0);
     phase_need[2] = phase_file_third;
 
-    // shortest separator between the closing block's last key and the next first key
+    // shortest separator
     low_key = s3_previous_key;
     low_length = s3_previous_length;
     if (s3_split_lane != 1'b0 && s3_accept[0]) begin
@@ -1050,8 +1050,8 @@ module record_intake #(
 
   // resources as they will stand next cycle
   logic [1:0]                   buffer_free;
-  logic                         index_credit;
-  logic                         top_credit;
+  logic [1:0]                   index_credit;
+  logic [1:0]                   top_credit;
   logic [1:0]                   separator_fill;
   logic [1:0][191:0]            separator_queue;
   logic [1:0][4:0]              separator_queue_length;
@@ -1059,8 +1059,8 @@ module record_intake #(
 
   logic [2:0]                   current_phase;
   logic [1:0]                   buffer_free_next;
-  logic                         index_credit_next;
-  logic                         top_credit_next;
+  logic [1:0]                   index_credit_next;
+  logic [1:0]                   top_credit_next;
   logic [1:0]                   separator_fill_next;
   logic                         separator_pop;
   logic                         take_close;
@@ -1087,8 +1087,10 @@ module record_intake #(
     if (take_claim && s4_open) begin
       buffer_free_next[s4_open_buffer] = 1'b0;
     end
-    index_credit_next = (index_credit & ~take_close) | index_release;
-    top_credit_next = (top_credit & ~take_file) | top_release;
+    // a credit can come back before the close that took it is offered to
+    // the filter, because the block itself has already gone out
+    index_credit_next = index_credit - {1'b0, take_close} + {1'b0, index_release};
+    top_credit_next = top_credit - {1'b0, take_file} + {1'b0, top_release};
     separator_fill_next = separator_fill - {1'b0, separator_pop} + (take_claim ? s4_separators : 2'd0);
 
     // the slot in s4 next cycle, and its phase
@@ -1115,10 +1117,10 @@ module record_intake #(
     if (next_keys && hold) begin
       next_ok = 1'b0;
     end
-    if (next_close && !(switch_ready && !switch_taken && !take_close && index_credit_next && top_credit_next)) begin
+    if (next_close && !(switch_ready && !switch_taken && !take_close && index_credit_next != 2'd0 && top_credit_next != 2'd0)) begin
       next_ok = 1'b0;
     end
-    if (next_file && !top_credit_next) begin
+    if (next_file && top_credit_next == 2'd0) begin
       next_ok = 1'b0;
     end
     if (next_claim) begin
@@ -1157,8 +1159,8 @@ module record_intake #(
       s4_claim <= 1'b0;
       offer <= 1'b0;
       buffer_free <= 2'b11;
-      index_credit <= 1'b1;
-      top_credit <= 1'b1;
+      index_credit <= 2'd1;
+      top_credit <= 2'd1;
       separator_fill <= '0;
       switch_taken <= 1'b0;
     end else begin
@@ -1245,9 +1247,9 @@ module record_intake #(
         else $error("record_intake: beat queue overflow");
       assert (separator_fill_next <= 2'd2)
         else $error("record_intake: separator queue overflow");
-      assert (!(index_release && index_credit))
+      assert (!(index_release && index_credit == 2'd2))
         else $error("record_intake: index credit returned twice");
-      assert (!(top_release && top_credit))
+      assert (!(top_release && top_credit == 2'd2))
         else $error("record_intake: top-level credit returned twice");
       assert (!(advance && s4_valid && (s4_remain & ~(offer ? current_phase : 3'd0)) != 3'd0))
         else $error("record_intake: slot left with offers pending");

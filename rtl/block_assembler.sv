@@ -130,26 +130,16 @@ module block_assembler #(
     logic signed [9:0] key_low;
     logic signed [9:0] key_high;
     logic signed [9:0] offset;
-    logic [6:0]        previous_high;
     logic [6:0]        removed;
 
-    // region bounds, kept in order even for a faulty beat
-    previous_high = 7'd0;
+    // region bounds, which the intake keeps in order and inside the beat
     removed = 7'd0;
     insert = 1'b0;
     insert_at = 6'd0;
     insert_byte = 8'd0;
     for (int r = 0; r < REGIONS; r++) begin
-      region_low[r] = (r == 0) ? 7'd0 : previous_high;
-      if (r == REGIONS - 1) begin
-        region_high[r] = slot_end;
-      end else begin
-        region_high[r] = (lane_start[r] > slot_end) ? slot_end : lane_start[r];
-      end
-      if (region_high[r] < region_low[r]) begin
-        region_high[r] = region_low[r];
-      end
-      previous_high = region_high[r];
+      region_low[r] = (r == 0) ? 7'd0 : lane_start[(r + LANES - 1) % LANES];
+      region_high[r] = (r == REGIONS - 1) ? slot_end : lane_start[r % LANES];
       start = 10'($signed(region_record[r]));
       key_low = start + 10'sd3;
       key_high = key_low + $signed({5'd0, region_shared[r]});
@@ -414,9 +404,8 @@ module block_assembler #(
   logic [1:0][5:0]    s6_offset;
   logic [1:0][6:0]    s6_count;
   logic [1:0][5:0]    s6_row;
-  logic [1:0][7:0]    s6_extra;
-  logic [1:0]         s6_extra_valid;
   logic [1:0]         s6_flush;
+  logic [1:0]         s6_complete;
 
   logic [1:0][511:0]  partial;
   logic [1:0]         partial_write;
@@ -560,19 +549,72 @@ module block_assembler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (path_load[b]) begin
-        s6_rotated[b] <= path_rotated[b];
-        s6_low_mask[b] <= path_low_mask[b];
-        s6_offset[b] <= path_offset[b];
-        s6_count[b] <= path_count[b];
-        s6_row[b] <= path_row[b];
-        s6_extra[b] <= path_extra[b];
-        s6_extra_valid[b] <= path_extra_valid[b];
-        s6_flush[b] <= path_flush[b];
+  // row staging and partial rows, clocked only when they load
+  logic [1:0] s6_clk;
+  logic [1:0] partial_clk;
+
+  for (genvar b = 0; b < 2; b++) begin : g_staging
+    clock_gate u_s6_gate (
+      .clk         (clk),
+      .enable      (path_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (s6_clk[b])
+    );
+
+    clock_gate u_partial_gate (
+      .clk         (clk),
+      .enable      (s6_fresh[b]),
+      .test_enable (scan_en),
+      .gated_clk   (partial_clk[b])
+    );
+
+    logic [511:0] staged_rotated;
+    logic [63:0] staged_low_mask;
+    logic [5:0] staged_offset;
+    logic [6:0] staged_count;
+    logic [5:0] staged_row;
+    logic [7:0] staged_extra;
+    logic       staged_extra_valid;
+    logic       staged_flush;
+    logic       staged_complete;
+    logic [5:0] held_row;
+    logic [511:0] held;
+
+    always_ff @(posedge s6_clk[b]) begin
+      staged_rotated <= path_rotated[b];
+      staged_low_mask <= path_low_mask[b];
+      staged_offset <= path_offset[b];
+      staged_count <= path_count[b];
+      staged_row <= path_row[b];
+      staged_extra <= path_extra[b];
+      staged_extra_valid <= path_extra_valid[b];
+      staged_flush <= path_flush[b];
+      staged_complete <= {2'd0, path_offset[b]} + {1'b0, path_count[b]} >= 8'd64;
+    end
+
+    always_ff @(posedge partial_clk[b]) begin
+      logic [7:0] reach;
+      reach = {2'd0, staged_offset} + {1'b0, staged_count};
+      held_row <= staged_row + 6'd1;
+      if (reach >= 8'd64) begin
+        held <= staged_rotated;
+        if (staged_extra_valid) begin
+          held[8*staged_offset +: 8] <= staged_extra;
+        end
+      end else begin
+        held <= merged[b];
       end
     end
+
+    assign s6_rotated[b] = staged_rotated;
+    assign s6_low_mask[b] = staged_low_mask;
+    assign s6_offset[b] = staged_offset;
+    assign s6_count[b] = staged_count;
+    assign s6_row[b] = staged_row;
+    assign s6_flush[b] = staged_flush;
+    assign s6_complete[b] = staged_complete;
+    assign partial_row[b] = held_row;
+    assign partial[b] = held;
   end
 
   // row merge and block buffer writes
@@ -591,7 +633,7 @@ module block_assembler #(
       end
       reach = {2'd0, s6_offset[b]} + {1'b0, s6_count[b]};
       complete = reach >= 8'd64;
-      write[b] = (s6_fresh[b] & (complete | s6_flush[b])) | partial_write[b];
+      write[b] = (s6_fresh[b] & (s6_complete[b] | s6_flush[b])) | partial_write[b];
       write_row[b] = partial_write[b] ? partial_row[b] : s6_row[b];
       write_data[b] = partial_write[b] ? partial[b] : merged[b];
       block_done[b] = (s6_fresh[b] & s6_flush[b] & ~(complete & (reach > 8'd64))) | (partial_write[b] & partial_flush[b]);
@@ -610,24 +652,6 @@ module block_assembler #(
         complete = reach >= 8'd64;
         partial_write[b] <= s6_fresh[b] & ((reach >= 8'd128) | (s6_flush[b] & complete & (reach > 8'd64)));
         partial_flush[b] <= s6_fresh[b] & s6_flush[b];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [7:0] reach;
-    for (int b = 0; b < 2; b++) begin
-      reach = {2'd0, s6_offset[b]} + {1'b0, s6_count[b]};
-      if (s6_fresh[b]) begin
-        partial_row[b] <= s6_row[b] + 6'd1;
-        if (reach >= 8'd64) begin
-          partial[b] <= s6_rotated[b];
-          if (s6_extra_valid[b]) begin
-            partial[b][8*s6_offset[b] +: 8] <= s6_extra[b];
-          end
-        end else begin
-          partial[b] <= merged[b];
-        end
       end
     end
   end

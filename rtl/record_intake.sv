@@ -107,31 +107,27 @@ module record_intake #(
     return greater[0];
   endfunction
 
-  // common prefix length
+  // common prefix length, found as the first unequal byte
   function automatic logic [4:0] key_common(
     input logic [191:0] key,
     input logic [23:0]  key_mask,
     input logic [191:0] base,
     input logic [23:0]  base_mask
   );
-    logic [31:0]     ones;
-    logic [31:0][5:0] count;
-    ones = '0;
+    logic [23:0] ones;
+    logic [23:0] below;
+    logic [4:0]  count;
     for (int i = 0; i < 24; i++) begin
       ones[i] = (key[8*i +: 8] == base[8*i +: 8]) & key_mask[i] & base_mask[i];
     end
-    for (int i = 0; i < 32; i++) begin
-      count[i] = {5'd0, ones[i]};
-    end
-    for (int level = 1; level < 32; level = level * 2) begin
-      for (int i = 0; i < 32; i = i + 2 * level) begin
-        if (ones[i]) begin
-          count[i] = count[i] + count[i + level];
-        end
-        ones[i] = ones[i] & ones[i + level];
+    count = '0;
+    for (int i = 0; i <= 24; i++) begin
+      below = 24'((25'd1 << i) - 25'd1);
+      if ((ones & below) == below && (i == 24 || !ones[i % 24])) begin
+        count = count | 5'(i);
       end
     end
-    return count[0][4:0];
+    return count;
   endfunction
 
   function automatic logic [23:0] length_mask(input logic [7:0] length);
@@ -290,7 +286,6 @@ module record_intake #(
   logic [LANES-1:0]             issue_present;
   logic [LANES-1:0][5:0]        issue_pos;
   logic [LANES-1:0][215:0]      issue_bytes;
-  logic [LANES-1:0][191:0]      issue_key;
   logic [LANES-1:0][23:0]       issue_mask;
   logic [6:0]                   issue_size;
   logic [6:0]                   issue_end;
@@ -309,9 +304,6 @@ module record_intake #(
       end
       issue_bytes[k] = 216'(window >> {issue_pos[k], 3'b000});
       issue_mask[k] = length_mask(issue_bytes[k][7:0]);
-      for (int i = 0; i < 24; i++) begin
-        issue_key[k][8*i +: 8] = issue_mask[k][i] ? issue_bytes[k][24 + 8*i +: 8] : 8'd0;
-      end
     end
     issue_size = (head_bytes > 7'd64) ? 7'd64 : head_bytes;
     issue_end = issue_size;
@@ -335,6 +327,7 @@ module record_intake #(
   logic [LANES-1:0][5:0]        s1_pos;
   logic [LANES-1:0][7:0]        s1_key_length;
   logic [LANES-1:0][15:0]       s1_value_length;
+  logic [LANES-1:0][191:0]      s1_key_bytes;
   logic [LANES-1:0][191:0]      s1_key;
   logic [LANES-1:0][23:0]       s1_key_mask;
   logic [6:0]                   s1_size;
@@ -369,8 +362,17 @@ module record_intake #(
       s1_pos[k] <= issue_pos[k];
       s1_key_length[k] <= issue_bytes[k][7:0];
       s1_value_length[k] <= issue_bytes[k][23:8];
-      s1_key[k] <= issue_key[k];
+      s1_key_bytes[k] <= issue_bytes[k][215:24];
       s1_key_mask[k] <= issue_mask[k];
+    end
+  end
+
+  // keys are zero padded behind their length here, off the extraction path
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = 0; i < 24; i++) begin
+        s1_key[k][8*i +: 8] = s1_key_mask[k][i] ? s1_key_bytes[k][8*i +: 8] : 8'd0;
+      end
     end
   end
 
@@ -457,6 +459,7 @@ module record_intake #(
     logic        have_same;
     logic [4:0]  common;
     logic [LANES-1:0] accepted;
+    logic [LANES-1:0] ordered;
 
     // last accepted key ahead of this slot
     base_select = '0;
@@ -501,19 +504,22 @@ module record_intake #(
     remain_next = s1_beat_last ? 17'd0 : expect_start - {10'd0, s1_size};
     drop_all = framing_error | resync;
 
+    // a framing error drops every lane, so the lanes are chained without it
     accepted = '0;
+    ordered = '0;
     for (int k = 0; k < LANES; k++) begin
       have_same = 1'b0;
       order_ok = ~base_valid | after_candidate[k][base_select];
       common = base_valid ? common_candidate[k][base_select] : 5'd0;
       for (int j = 0; j < k; j++) begin
-        if (accepted[j]) begin
+        if (ordered[j]) begin
           have_same = 1'b1;
           order_ok = after_lane[k][j];
           common = common_same[k][j];
         end
       end
-      accepted[k] = s1_present[k] & length_ok[k] & ~drop_all & order_ok;
+      ordered[k] = s1_present[k] & length_ok[k] & order_ok;
+      accepted[k] = ordered[k] & ~drop_all;
       drop_lane[k] = s1_present[k] & ~drop_all & ~accepted[k];
       common_lane[k] = (have_same | base_valid) ? common : 5'd0;
     end
@@ -614,11 +620,143 @@ module record_intake #(
   end
 
   // close decisions, restarts and entry headers
+  typedef struct packed {
+    logic                   open;
+    logic                   buffer;
+    logic [11:0]            bytes;
+    logic signed [14:0]     room;
+    logic [6:0]             restarts;
+    logic [5:0]             phase;
+    logic [17:0]            keys;
+    logic [7:0]             blocks;
+    logic [7:0]             partitions;
+    logic [CONFIG_BITS-1:0] settings;
+    logic                   file_start;
+  } block_state_t;
+
+  typedef struct packed {
+    block_state_t           state;
+    logic                   close;
+    logic                   close_partition;
+    logic                   close_file;
+    logic                   open;
+    logic                   restart;
+    logic [5:0]             restart_index;
+    logic [11:0]            restart_offset;
+    logic [4:0]             shared;
+    logic [31:0]            header;
+  } lane_step_t;
+
+  // lane modes: decide, or assume the block stays open, or assume it closes
+  localparam logic [1:0] STEP_DECIDE = 2'd0;
+  localparam logic [1:0] STEP_APPEND = 2'd1;
+  localparam logic [1:0] STEP_REOPEN = 2'd2;
+
+  // room is the block size less bytes, restart array and trailer
+  function automatic lane_step_t lane_step(
+    input block_state_t           state,
+    input logic                   taken,
+    input logic [1:0]             mode,
+    input logic [11:0]            size,
+    input logic [4:0]             common,
+    input logic                   long,
+    input logic [4:0]             length,
+    input logic [11:0]            value_length,
+    input logic [CONFIG_BITS-1:0] next_config
+  );
+    lane_step_t  step;
+    logic        restart_position;
+    logic [12:0] grow;
+    logic        full;
+    logic        over;
+    logic        close;
+    logic        restart_kept;
+    logic [4:0]  shared_kept;
+    logic [5:0]  phase_kept;
+    logic [5:0]  phase_fresh;
+    logic [5:0]  phase_next;
+    logic signed [14:0] room_fresh;
+    logic signed [14:0] room_next;
+
+    step = '0;
+    step.state = state;
+    restart_position = state.phase == 6'd0;
+    grow = restart_position ? {1'b0, size} + 13'd4 : {1'b0, size} - {8'd0, common};
+    full = state.keys >= state.settings[KEY_CAPACITY_AT +: 18];
+    over = ($signed({2'b00, grow}) > state.room) | (state.restarts + {6'd0, restart_position} > 7'd64);
+    case (mode)
+      STEP_APPEND: close = 1'b0;
+      STEP_REOPEN: close = state.open;
+      default:     close = state.open & (full | over);
+    endcase
+    // both outcomes are worked out ahead of the close decision, which only selects
+    restart_kept = restart_position;
+    shared_kept = restart_kept ? 5'd0 : common;
+    phase_kept = (state.phase + 6'd1 == state.settings[RESTART_INTERVAL_AT +: 6]) ? 6'd0 : state.phase + 6'd1;
+    room_fresh = 15'($signed({2'b00, state.settings[BLOCK_SIZE_AT +: 13]}) - 15'sd13 - 15'(size));
+    room_next = 15'($signed({2'b00, next_config[BLOCK_SIZE_AT +: 13]}) - 15'sd13 - 15'(size));
+    phase_fresh = (state.settings[RESTART_INTERVAL_AT +: 6] == 6'd1) ? 6'd0 : 6'd1;
+    phase_next = (next_config[RESTART_INTERVAL_AT +: 6] == 6'd1) ? 6'd0 : 6'd1;
+    if (taken) begin
+      step.close = close;
+      step.close_partition = close & (full | (state.blocks + 8'd1 >= state.settings[PARTITION_BLOCKS_AT +: 8]));
+      step.close_file = step.close_partition & (state.partitions == 8'd127);
+      step.state.keys = state.keys + 18'd1;
+      if (close) begin
+        step.state.blocks = step.close_partition ? 8'd0 : state.blocks + 8'd1;
+        if (step.close_partition) begin
+          step.state.keys = 18'd1;
+          step.state.partitions = state.partitions + 8'd1;
+        end
+        if (step.close_file) begin
+          step.state.partitions = 8'd0;
+          step.state.settings = next_config;
+          step.state.file_start = 1'b1;
+        end
+      end
+      step.open = close | ~state.open;
+      step.state.open = 1'b1;
+      if (step.open) begin
+        step.state.buffer = ~state.buffer;
+        step.restart = 1'b1;
+        step.shared = 5'd0;
+        step.restart_index = 6'd0;
+        step.restart_offset = 12'd0;
+        step.state.bytes = size;
+        step.state.room = step.close_file ? room_next : room_fresh;
+        step.state.restarts = 7'd1;
+        step.state.phase = step.close_file ? phase_next : phase_fresh;
+      end else begin
+        step.restart = restart_kept;
+        step.shared = shared_kept;
+        step.restart_index = state.restarts[5:0];
+        step.restart_offset = state.bytes;
+        step.state.bytes = state.bytes + size - {7'd0, shared_kept};
+        step.state.room = state.room - 15'(grow);
+        step.state.restarts = state.restarts + {6'd0, restart_kept};
+        step.state.phase = phase_kept;
+      end
+      step.header = {3'd0, value_length[11:7], long, value_length[6:0], 3'd0, length - step.shared, 3'd0, step.shared};
+    end
+    return step;
+  endfunction
+
+  // the first lane under an assumed outcome, of which only the state is read
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic block_state_t first_state(input block_state_t state, input logic [1:0] mode, input logic [11:0] size,
+                                               input logic [4:0] common, input logic [CONFIG_BITS-1:0] next_config);
+    lane_step_t step;
+    step = lane_step(state, 1'b1, mode, size, common, 1'b0, 5'd0, 12'd0, next_config);
+    return step.state;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   logic                         file_active;
   logic [CONFIG_BITS-1:0]       file_config;
   logic                         block_open;
   logic                         block_buffer;
   logic [11:0]                  block_bytes;
+  logic signed [14:0]           block_room;
   logic [6:0]                   block_restarts;
   logic [5:0]                   block_phase;
   logic [17:0]                  partition_keys;
@@ -630,22 +768,13 @@ module record_intake #(
   logic                         continue_long;
   logic [31:0]                  continue_header;
 
+  block_state_t                 decide_state;
   logic                         decide_file_active;
-  logic [CONFIG_BITS-1:0]       decide_config;
-  logic                         decide_block_open;
-  logic                         decide_block_buffer;
-  logic [11:0]                  decide_block_bytes;
-  logic [6:0]                   decide_block_restarts;
-  logic [5:0]                   decide_block_phase;
-  logic [17:0]                  decide_partition_keys;
-  logic [7:0]                   decide_partition_blocks;
-  logic [7:0]                   decide_file_partitions;
   logic [7:0]                   decide_continue_record;
   logic                         decide_continue_keep;
   logic [4:0]                   decide_continue_shared;
   logic                         decide_continue_long;
   logic [31:0]                  decide_continue_header;
-  logic                         decide_file_start;
   logic                         decide_open;
   logic                         decide_open_lane;
   logic                         decide_close_old;
@@ -668,6 +797,8 @@ module record_intake #(
   logic [LANES-1:0]             pass_present;
   logic                         pass_file_end;
   logic                         pass_lead_drop;
+  block_state_t                 state_now;
+  lane_step_t [LANES-1:0]       lane_result;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -679,40 +810,50 @@ module record_intake #(
   end
 
   always_comb begin
-    logic        partition_full;
-    logic        restart_position;
-    logic [11:0] entry_size;
-    logic [13:0] block_total;
-    logic [6:0]  restarts_after;
-    logic        over;
-    logic        close_block;
-    logic        close_part;
-    logic [4:0]  shared;
-    logic [6:0]  last_start;
-    logic        last_found;
+    state_now.open = block_open;
+    state_now.buffer = block_buffer;
+    state_now.bytes = block_bytes;
+    state_now.room = block_room;
+    state_now.restarts = block_restarts;
+    state_now.phase = block_phase;
+    state_now.keys = partition_keys;
+    state_now.blocks = partition_blocks;
+    state_now.partitions = file_partitions;
+    state_now.settings = file_active ? file_config : s2_config;
+    state_now.file_start = ~file_active;
+  end
 
-    partition_full = 1'b0;
-    restart_position = 1'b0;
-    entry_size = '0;
-    restarts_after = '0;
-    block_total = '0;
-    over = 1'b0;
-    close_block = 1'b0;
-    close_part = 1'b0;
-    shared = '0;
-    last_start = '0;
-    last_found = 1'b0;
-    decide_file_active = file_active;
-    decide_config = file_active ? file_config : s2_config;
-    decide_block_open = block_open;
-    decide_block_buffer = block_buffer;
-    decide_block_bytes = block_bytes;
-    decide_block_restarts = block_restarts;
-    decide_block_phase = block_phase;
-    decide_partition_keys = partition_keys;
-    decide_partition_blocks = partition_blocks;
-    decide_file_partitions = file_partitions;
-    decide_file_start = ~file_active;
+  // the second lane is decided for each outcome of the first, in parallel
+  assign lane_result[0] = lane_step(state_now, pass_accept[0], STEP_DECIDE, s2_entry_size[0], s2_common[0], s2_long[0],
+                                    s2_key_length[0], s2_value_length[0], s2_config);
+
+  if (LANES == 2) begin : g_second
+    block_state_t first_append;
+    block_state_t first_reopen;
+    lane_step_t second_keep;
+    lane_step_t second_append;
+    lane_step_t second_reopen;
+
+    assign first_append = first_state(state_now, STEP_APPEND, s2_entry_size[0], s2_common[0], s2_config);
+    assign first_reopen = first_state(state_now, STEP_REOPEN, s2_entry_size[0], s2_common[0], s2_config);
+    assign second_keep = lane_step(state_now, pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
+                                   s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
+                                   s2_value_length[LANES - 1], s2_config);
+    assign second_append = lane_step(first_append, pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
+                                     s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
+                                     s2_value_length[LANES - 1], s2_config);
+    assign second_reopen = lane_step(first_reopen, pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
+                                     s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
+                                     s2_value_length[LANES - 1], s2_config);
+    assign lane_result[LANES - 1] = !pass_accept[0] ? second_keep : (lane_result[0].open ? second_reopen : second_append);
+  end
+
+  always_comb begin
+    logic [6:0] last_start;
+    logic       last_found;
+    logic [6:0] start_floor;
+
+    decide_state = lane_result[LANES - 1].state;
     decide_open = 1'b0;
     decide_open_lane = 1'b0;
     decide_close_old = 1'b0;
@@ -721,9 +862,6 @@ module record_intake #(
     decide_split_lane = 1'b0;
     decide_close_end = 1'b0;
     decide_empty_file = 1'b0;
-    decide_restart = '0;
-    decide_restart_index = '0;
-    decide_restart_offset = '0;
 
     // continuation of the record open at the beat start
     decide_region_record[0] = continue_record;
@@ -732,58 +870,37 @@ module record_intake #(
     decide_region_long[0] = continue_long;
     decide_region_header[0] = continue_header;
 
+    // record starts kept in order and inside the beat, even for a faulty beat
+    start_floor = 7'd0;
     for (int k = 0; k < LANES; k++) begin
       decide_lane_start[k] = s2_present[k] ? {1'b0, s2_pos[k]} : s2_end;
+      if (decide_lane_start[k] > s2_end) begin
+        decide_lane_start[k] = s2_end;
+      end
+      if (decide_lane_start[k] < start_floor) begin
+        decide_lane_start[k] = start_floor;
+      end
+      start_floor = decide_lane_start[k];
+    end
+
+    for (int k = 0; k < LANES; k++) begin
       decide_region_record[k + 1] = {2'b00, s2_pos[k]};
       decide_region_keep[k + 1] = pass_accept[k];
-      decide_region_shared[k + 1] = 5'd0;
+      decide_region_shared[k + 1] = lane_result[k].shared;
       decide_region_long[k + 1] = s2_long[k];
-      decide_region_header[k + 1] = '0;
-      if (pass_accept[k]) begin
-        partition_full = decide_partition_keys >= decide_config[KEY_CAPACITY_AT +: 18];
-        restart_position = decide_block_phase == 6'd0;
-        entry_size = restart_position ? s2_entry_size[k] : s2_entry_size[k] - {7'd0, s2_common[k]};
-        restarts_after = decide_block_restarts + {6'd0, restart_position};
-        block_total = {2'd0, decide_block_bytes} + {2'd0, entry_size} + {5'd0, restarts_after, 2'b00} + 14'd9;
-        over = (block_total > {1'b0, decide_config[BLOCK_SIZE_AT +: 13]}) | (restarts_after > 7'd64);
-        close_block = decide_block_open & (partition_full | over);
-        close_part = close_block & (partition_full | (decide_partition_blocks + 8'd1 >= decide_config[PARTITION_BLOCKS_AT +: 8]));
-        if (close_block) begin
-          decide_close_old = 1'b1;
-          decide_split_lane = 1'(k);
-          decide_close_partition = close_part;
-          decide_close_file = close_part & (decide_file_partitions == 8'd127);
-          decide_partition_blocks = close_part ? 8'd0 : decide_partition_blocks + 8'd1;
-          if (close_part) begin
-            decide_partition_keys = '0;
-            decide_file_partitions = decide_file_partitions + 8'd1;
-          end
-          if (decide_close_file) begin
-            decide_file_partitions = 8'd0;
-            decide_config = s2_config;
-            decide_file_start = 1'b1;
-          end
-        end
-        if (close_block || !decide_block_open) begin
-          decide_open = 1'b1;
-          decide_open_lane = 1'(k);
-          decide_block_buffer = ~decide_block_buffer;
-          decide_block_bytes = '0;
-          decide_block_restarts = '0;
-          decide_block_phase = '0;
-        end
-        decide_restart[k] = decide_block_phase == 6'd0;
-        shared = decide_restart[k] ? 5'd0 : s2_common[k];
-        decide_restart_index[k] = decide_block_restarts[5:0];
-        decide_restart_offset[k] = decide_block_bytes;
-        decide_block_bytes = decide_block_bytes + s2_entry_size[k] - {7'd0, shared};
-        decide_block_restarts = decide_block_restarts + {6'd0, decide_restart[k]};
-        decide_block_phase = (decide_block_phase + 6'd1 == decide_config[RESTART_INTERVAL_AT +: 6]) ? 6'd0 : decide_block_phase + 6'd1;
-        decide_partition_keys = decide_partition_keys + 18'd1;
-        decide_block_open = 1'b1;
-        decide_region_shared[k + 1] = shared;
-        decide_region_header[k + 1] = {3'd0, s2_value_length[k][11:7], s2_long[k], s2_value_length[k][6:0],
-                                       3'd0, s2_key_length[k] - shared, 3'd0, shared};
+      decide_region_header[k + 1] = lane_result[k].header;
+      decide_restart[k] = lane_result[k].restart;
+      decide_restart_index[k] = lane_result[k].restart_index;
+      decide_restart_offset[k] = lane_result[k].restart_offset;
+      if (lane_result[k].close) begin
+        decide_close_old = 1'b1;
+        decide_split_lane = 1'(k);
+        decide_close_partition = lane_result[k].close_partition;
+        decide_close_file = lane_result[k].close_file;
+      end
+      if (lane_result[k].open) begin
+        decide_open = 1'b1;
+        decide_open_lane = 1'(k);
       end
     end
     decide_file_active = 1'b1;
@@ -814,16 +931,16 @@ module record_intake #(
 
     // file end closes the open block, its partition and the file
     if (pass_file_end) begin
-      if (decide_block_open) begin
+      if (decide_state.open) begin
         decide_close_end = 1'b1;
       end else begin
         decide_empty_file = 1'b1;
       end
       decide_file_active = 1'b0;
-      decide_block_open = 1'b0;
-      decide_partition_keys = '0;
-      decide_partition_blocks = '0;
-      decide_file_partitions = '0;
+      decide_state.open = 1'b0;
+      decide_state.keys = '0;
+      decide_state.blocks = '0;
+      decide_state.partitions = '0;
       decide_continue_record = 8'hc0;
       decide_continue_keep = 1'b0;
     end
@@ -855,6 +972,7 @@ module record_intake #(
       block_open <= 1'b0;
       block_buffer <= 1'b1;
       block_bytes <= '0;
+      block_room <= '0;
       block_restarts <= '0;
       block_phase <= '0;
       partition_keys <= '0;
@@ -875,17 +993,18 @@ module record_intake #(
         s3_valid <= s2_valid;
         if (s2_valid) begin
           file_active <= decide_file_active;
-          block_open <= decide_block_open;
-          block_buffer <= decide_block_buffer;
-          block_bytes <= decide_block_bytes;
-          block_restarts <= decide_block_restarts;
-          block_phase <= decide_block_phase;
-          partition_keys <= decide_partition_keys;
-          partition_blocks <= decide_partition_blocks;
-          file_partitions <= decide_file_partitions;
+          block_open <= decide_state.open;
+          block_buffer <= decide_state.buffer;
+          block_bytes <= decide_state.bytes;
+          block_room <= decide_state.room;
+          block_restarts <= decide_state.restarts;
+          block_phase <= decide_state.phase;
+          partition_keys <= decide_state.keys;
+          partition_blocks <= decide_state.blocks;
+          file_partitions <= decide_state.partitions;
           continue_record <= decide_continue_record;
           continue_keep <= decide_continue_keep;
-          event_file_start <= decide_file_start;
+          event_file_start <= decide_state.file_start;
         end
       end
     end
@@ -893,7 +1012,7 @@ module record_intake #(
 
   always_ff @(posedge pipe_clk) begin
     if (s2_valid) begin
-      file_config <= decide_config;
+      file_config <= decide_state.settings;
       continue_shared <= decide_continue_shared;
       continue_long <= decide_continue_long;
       continue_header <= decide_continue_header;
@@ -920,10 +1039,10 @@ module record_intake #(
     slot_close_file <= decide_close_file;
     slot_close_end <= decide_close_end;
     slot_empty_file <= decide_empty_file;
-    slot_block_size <= decide_config[BLOCK_SIZE_AT +: 13];
-    slot_partition_blocks <= decide_config[PARTITION_BLOCKS_AT +: 8];
-    slot_restart_interval <= decide_config[RESTART_INTERVAL_AT +: 6];
-    slot_bits_per_key <= decide_config[BITS_PER_KEY_AT +: 6];
+    slot_block_size <= decide_state.settings[BLOCK_SIZE_AT +: 13];
+    slot_partition_blocks <= decide_state.settings[PARTITION_BLOCKS_AT +: 8];
+    slot_restart_interval <= decide_state.settings[RESTART_INTERVAL_AT +: 6];
+    slot_bits_per_key <= decide_state.settings[BITS_PER_KEY_AT +: 6];
     s3_accept <= pass_accept;
     s3_key <= s2_key;
     s3_common <= s2_common;

@@ -1,0 +1,78 @@
+REV ?= a0
+BUILD ?= build
+SYNTH_DIR ?= $(BUILD)/sstb_a0
+OUT ?= $(BUILD)/sstb_$(REV)
+RTL ?= $(sort $(wildcard rtl/*.sv))
+
+SDC_FILES := constraints/flow.sdc constraints/interfaces.sdc
+REV_FILES := flow/sstb_a0.tcl $(if $(filter-out a0,$(REV)),flow/sstb_$(REV).tcl)
+
+include tools/tools.mk
+include tools/equivalence.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_ENV = REV_FILE=flow/sstb_$(REV).tcl OUT_DIR=$(OUT) SDC_FILE=constraints/flow.sdc NETLIST=$(SYNTH_DIR)/synth.v
+
+.PHONY: all synth floorplan place groute check check-floorplan check-floorplan-cases clean FORCE
+all: groute check-floorplan
+
+synth: $(SYNTH_DIR)/synth.v
+floorplan: $(OUT)/floorplan.odb
+place: $(OUT)/place.odb
+groute: $(OUT)/groute_cuts.rpt
+
+# a checkout gives every source a new date, so each stage depends on a digest of its inputs' contents,
+# which is rewritten only when it changes
+define digest
+	@mkdir -p $(@D)
+	@{ $(TOOL_VERSIONS); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/synth.digest: FORCE
+	$(call digest,$(RTL) $(SDC_FILES) tools/synth.tcl)
+
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.digest
+	$(SYNTHESIZE) $(SYNTH_DIR) constraints/flow.sdc $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+$(OUT)/floorplan.digest: $(SYNTH_DIR)/synth.v FORCE
+	$(call digest,$(SYNTH_DIR)/synth.v $(SDC_FILES) $(REV_FILES) flow/setup.tcl flow/floorplan.tcl flow/cell_mix.tcl)
+
+$(OUT)/floorplan.odb: $(OUT)/floorplan.digest
+	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(OUT)/floorplan.log 2>&1 || { tail -20 $(OUT)/floorplan.log; exit 1; }
+
+$(OUT)/place.digest: $(OUT)/floorplan.odb FORCE
+	$(call digest,$(OUT)/floorplan.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/cell_mix.tcl flow/vt_budget.tcl)
+
+$(OUT)/place.odb: $(OUT)/place.digest
+	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(OUT)/place.log 2>&1 || { tail -20 $(OUT)/place.log; exit 1; }
+
+$(OUT)/groute.digest: $(OUT)/place.odb FORCE
+	$(call digest,$(OUT)/place.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl flow/groute.tcl)
+
+$(OUT)/groute_cuts.rpt: $(OUT)/groute.digest
+	$(LAYOUT_ENV) $(LAYOUT) flow/groute.tcl > $(OUT)/groute.log 2>&1 || { tail -20 $(OUT)/groute.log; exit 1; }
+
+# floorplan and scan targets on the placed design
+check: check-floorplan check-floorplan-cases
+
+check-floorplan: $(OUT)/place.odb
+	python3 checks/floorplan_check.py --def $(OUT)/place.def --revision flow/sstb_$(REV).tcl
+
+# each case under tests/cases/floorplan_* must fail exactly the checks that its file expected names
+check-floorplan-cases:
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/floorplan_*; do \
+	    out=$(BUILD)/cases/$$(basename $$case).out; \
+	    if python3 checks/floorplan_check.py --def $$case/place.def --revision $$case/revision.tcl > $$out 2>&1; then \
+	        cat $$out; echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    grep '^FAIL' $$out | cut -d: -f1 | sed 's/^FAIL //' | sort > $$out.failed; \
+	    if ! sort $$case/expected | cmp -s - $$out.failed; then \
+	        cat $$out; echo "$$case: failed other checks than expected"; exit 1; \
+	    fi; \
+	    echo "$$case: refused as expected ($$(wc -l < $$out.failed) checks)"; \
+	done
+
+clean:
+	rm -rf $(OUT)

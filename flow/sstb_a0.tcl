@@ -1,0 +1,23 @@
+# outline
+# an L of height H and width 2H, less a notch of W/3 by 0.4H at the northwest corner, so its area is 26H^2/15;
+# H gives the standard cells (scan flops included) and the memories 55% of that area
+# cell_area is the synthesized standard-cell area with the scan flops' extra area, from floorplan_cells.rpt
+set cell_area 20841.0
+set macro_area 21673.0
+set utilization 0.55
+set outline_height [expr {sqrt(($cell_area + $macro_area) / $utilization * 15.0 / 26.0)}]
+set outline_width [expr {2 * $outline_height}]
+set notch_width [expr {$outline_width / 3.0}]
+set notch_height [expr {0.4 * $outline_height}]
+set east_edge $outline_width
+
+# floorplan
+set macro_halo 2.16
+set buffer_channel 16.416
+set filter_channel 12.096
+set index_channel 12.096
+set utilization_max 0.65
+
+# placement and routing
+set place_density 0.62
+set top_routing_layer M7

@@ -1,0 +1,15 @@
+run,revision,netlist,stage,placed_wns_ps,placed_tns_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
+synth-1,a0,125169 cells,synthesis,,,-700,-3419402,,,,18359,,synthesis_reset_bounds.rst
+synth-2,a0,123753 cells,synthesis,,,-327,,,,,18279,,synthesis_reset_bounds.rst
+synth-3,a0,127671 cells,synthesis,,,-366,,,,,18680,,placement_a0_b0.rst
+place-1,a0,,trial global route,-353,-707853,-354,-603397,12,6112,,22217,,trial_route_a0.rst
+place-2,a0,,trial global route,-319,-610899,-322,-428603,12,3940,,,,trial_route_a0.rst
+place-3,a0,125026 cells,trial global route,-329,-788420,-512,-876417,12,7324,,,,trial_route_a0.rst
+place-4,a0,128069 cells,trial global route,-330,-706794,-353,-636226,12,6159,,22594,,placement_a0_b0.rst
+place-5,b0,128069 cells,trial global route,-361,-1118883,-380,-733224,12,11268,,22601,61.8,placement_a0_b0.rst
+place-6,a0,127671 cells,trial global route,-324,-275741,-326,-378249,12,10568,,22534,57.4,placement_a0_b0.rst
+place-7,a0,127671 cells,trial global route,-336,-249987,-473,-549040,12,8168,,,,trial_route_a0.rst
+place-8,b0,127671 cells,trial global route,-348,-233965,-719,-371697,12,6361,,22491,61.6,placement_a0_b0.rst
+place-9,a0,126633 cells,trial global route,-40,-7343,-155,-29203,12,8684,,22507,57.4,placement_a0_b0.rst
+place-10,b0,126633 cells,trial global route,-41,-5020,-92,-9715,12,6456,,22672,61.9,placement_a0_b0.rst
+place-11,a0,126362 cells,trial global route,-78,-17708,-330,-89712,12,7589,,22370,57.2,placement_a0_b0.rst

@@ -76,3 +76,25 @@ check-floorplan-cases:
 
 clean:
 	rm -rf $(OUT)
+
+# reference model
+.PHONY: model-test
+model-test:
+	python3 model/sstb_model.py --self-test
+	python3 model/sstb_model.py check tests/cases/basic tests/cases/restarts tests/cases/separators \
+	    tests/cases/long_values tests/cases/files tests/cases/top_full
+
+# sign-off groups that CI runs on every landing, each into its own folder
+SIGNOFF_CONFIG = signoff/sstb_$(REV).toml
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: signoff-ci signoff-early signoff
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/sstb_$(REV)
+
+signoff-early: $(OUT)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/place.def --out $(BUILD)/signoff-early/sstb_$(REV)
+
+# what CI runs: model, sign-off function checks, the flow as far as it goes, equivalence and early sign-off
+.PHONY: ci
+ci: model-test signoff-ci groute check equivalence signoff-early

@@ -36,6 +36,7 @@ module filter_bank #(
   logic [QUEUE_DEPTH-1:0] head;
   logic [COUNT_BITS-1:0]  count;
   logic                   write_phase;
+  logic                   compare_phase;
   logic                   flight_set;
   logic [7:0]             flight_word;
   logic [63:0]            flight_mask;
@@ -69,6 +70,8 @@ module filter_bank #(
   // the word in flight is the head while it is read and the flight register
   // while it is written back, and a request for it joins the write data so
   // that no bit set between the read and the write-back is lost
+  // compare_phase is a copy of write_phase that keeps the compare off the
+  // phase's other loads
   logic [7:0]              target_word;
   logic [RECORD_LANES-1:0] hit;
   logic [63:0]             merge_mask;
@@ -79,7 +82,7 @@ module filter_bank #(
     merge_mask = '0;
     for (int l = 0; l < RECORD_LANES; l++) begin
       hit[l] = request_valid[l]
-               && ((write_phase && request_set == flight_set && request_word[l] == flight_word)
+               && ((compare_phase && request_set == flight_set && request_word[l] == flight_word)
                    || (read_now && request_set == head_set && request_word[l] == head_word));
       merge_mask |= hit[l] ? bit_mask(request_bits[l]) : '0;
     end
@@ -142,9 +145,9 @@ module filter_bank #(
     if (reset) begin
       entry_valid <= '0;
       tail <= QUEUE_DEPTH'(1);
-      head <= QUEUE_DEPTH'(1);
       count <= '0;
       write_phase <= 1'b0;
+      compare_phase <= 1'b0;
     end
     else begin
       entry_valid <= (entry_valid & ~(read_now ? head : '0)) | fresh;
@@ -153,9 +156,6 @@ module filter_bank #(
         2'd2: tail <= tail_third;
         default: tail <= tail;
       endcase
-      if (read_now) begin
-        head <= {head[QUEUE_DEPTH-2:0], head[QUEUE_DEPTH-1]};
-      end
       case ({allocations, read_now})
         3'b001: count <= count - COUNT_BITS'(1);
         3'b010: count <= count + COUNT_BITS'(1);
@@ -164,6 +164,26 @@ module filter_bank #(
         default: count <= count;
       endcase
       write_phase <= read_now;
+      compare_phase <= read_now;
+    end
+  end
+
+  // head pointer
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (reset || read_now),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (reset) begin
+      head <= QUEUE_DEPTH'(1);
+    end
+    else begin
+      head <= {head[QUEUE_DEPTH-2:0], head[QUEUE_DEPTH-1]};
     end
   end
 
@@ -171,18 +191,20 @@ module filter_bank #(
   // entry becomes the head; taking that from the count keeps the word compare
   // out of the select
   logic empty_after;
+  logic head_word_clk;
 
   assign empty_after = count == '0 || (count == COUNT_BITS'(1) && read_now);
 
-  always_ff @(posedge clk) begin
-    if (empty_after) begin
-      head_set <= request_set;
-      head_word <= first_word;
-    end
-    else if (read_now) begin
-      head_set <= second_set;
-      head_word <= second_word;
-    end
+  clock_gate u_head_word_gate (
+    .clk         (clk),
+    .enable      (empty_after || read_now),
+    .test_enable (scan_en),
+    .gated_clk   (head_word_clk)
+  );
+
+  always_ff @(posedge head_word_clk) begin
+    head_set <= empty_after ? request_set : second_set;
+    head_word <= empty_after ? first_word : second_word;
   end
 
   // flight register

@@ -402,30 +402,59 @@ module index_builder (
   end
 
   // beat bookkeeping
+  logic stream_load;
+  logic offset_clock;
+  logic beat_clock;
+
+  assign stream_load = stream_state == STREAM_IDLE && (job_partition || job_top);
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (stream_load || stream_beat_start),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clock)
+  );
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (stream_beat_start),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge offset_clock) begin
+    if (stream_load) begin
+      stream_offset <= job_partition ? job_partition_offset : job_top_offset;
+    end
+    else begin
+      stream_offset <= stream_offset + 32'd64;
+    end
+  end
+
+  always_ff @(posedge beat_clock) begin
+    index_bytes <= stream_remaining == 8'd1 ? 7'd32 : 7'd64;
+    index_offset <= stream_offset;
+    index_kind <= stream_top ? KIND_TOP : KIND_INDEX;
+    index_last <= stream_remaining <= 8'd2;
+  end
+
   always_ff @(posedge clk) begin
     if (stream_state == STREAM_IDLE && job_partition) begin
       stream_source <= {1'b0, job_buffer};
       stream_top <= 1'b0;
       stream_remaining <= job_partition_slots;
-      stream_offset <= job_partition_offset;
       stream_address <= '0;
     end
     else if (stream_state == STREAM_IDLE && job_top) begin
       stream_source <= SOURCE_TOP;
       stream_top <= 1'b1;
       stream_remaining <= job_top_slots;
-      stream_offset <= job_top_offset;
       stream_address <= '0;
     end
     else if (stream_beat_start) begin
       stream_lane <= '0;
       stream_final_lane <= stream_remaining == 8'd1 ? 2'd1 : 2'd3;
       stream_remaining <= stream_remaining == 8'd1 ? 8'd0 : stream_remaining - 8'd2;
-      index_bytes <= stream_remaining == 8'd1 ? 7'd32 : 7'd64;
-      index_offset <= stream_offset;
-      index_kind <= stream_top ? KIND_TOP : KIND_INDEX;
-      index_last <= stream_remaining <= 8'd2;
-      stream_offset <= stream_offset + 32'd64;
     end
     else if (stream_issue) begin
       stream_lane <= stream_lane + 2'd1;

@@ -337,18 +337,43 @@ module output_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate_start && !event_empty) begin
-      job_buffer <= event_buffer;
-      job_bytes <= event_bytes;
-      job_offset <= file_offset;
-    end
-    if (allocate_state == ALLOCATE_INDEX) begin
-      index_base <= file_offset;
-    end
-    if (allocate_state == ALLOCATE_TOP) begin
-      top_base <= file_offset;
-    end
+  logic job_clock;
+  logic index_base_clock;
+  logic top_base_clock;
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (allocate_start && !event_empty),
+    .test_enable (scan_en),
+    .gated_clk   (job_clock)
+  );
+
+  clock_gate u_index_base_gate (
+    .clk         (clk),
+    .enable      (allocate_state == ALLOCATE_INDEX),
+    .test_enable (scan_en),
+    .gated_clk   (index_base_clock)
+  );
+
+  clock_gate u_top_base_gate (
+    .clk         (clk),
+    .enable      (allocate_state == ALLOCATE_TOP),
+    .test_enable (scan_en),
+    .gated_clk   (top_base_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
+    job_buffer <= event_buffer;
+    job_bytes <= event_bytes;
+    job_offset <= file_offset;
+  end
+
+  always_ff @(posedge index_base_clock) begin
+    index_base <= file_offset;
+  end
+
+  always_ff @(posedge top_base_clock) begin
+    top_base <= file_offset;
   end
 
   always_ff @(posedge clk) begin
@@ -363,11 +388,20 @@ module output_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic filter_offset_clock;
+
+  clock_gate u_filter_offset_gate (
+    .clk         (clk),
+    .enable      (allocate_state == ALLOCATE_FILTER || filter_pick),
+    .test_enable (scan_en),
+    .gated_clk   (filter_offset_clock)
+  );
+
+  always_ff @(posedge filter_offset_clock) begin
     if (allocate_state == ALLOCATE_FILTER) begin
       filter_offset <= file_offset;
     end
-    else if (filter_pick) begin
+    else begin
       filter_offset <= filter_offset + 32'd64;
     end
   end
@@ -422,6 +456,7 @@ module output_writer (
   logic        read_first;
   logic        read_last;
   logic [5:0]  read_tail;
+  logic [1:0][63:0] read_select;
 
   logic [2:0]  queue_count;
   logic [2:0]  queue_count_next;
@@ -451,15 +486,35 @@ module output_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sequence_clock;
+  logic job_fields_clock;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (job_take || issue_row),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clock)
+  );
+
+  clock_gate u_job_fields_gate (
+    .clk         (clk),
+    .enable      (job_take),
+    .test_enable (scan_en),
+    .gated_clk   (job_fields_clock)
+  );
+
+  always_ff @(posedge job_fields_clock) begin
+    sequence_buffer <= job_buffer;
+    sequence_last_row <= job_bytes[11:6] - {5'd0, job_bytes[5:0] == 6'd0};
+    sequence_tail <= job_bytes[5:0];
+  end
+
+  always_ff @(posedge sequence_clock) begin
     if (job_take) begin
-      sequence_buffer <= job_buffer;
       sequence_row <= '0;
-      sequence_last_row <= job_bytes[11:6] - {5'd0, job_bytes[5:0] == 6'd0};
-      sequence_tail <= job_bytes[5:0];
       sequence_offset <= job_offset;
     end
-    else if (issue_row) begin
+    else begin
       sequence_row <= sequence_row + 6'd1;
       sequence_offset <= sequence_offset + {25'd0, sequence_bytes};
     end
@@ -499,19 +554,20 @@ module output_writer (
     read_first <= issue_first;
     read_last <= issue_last;
     read_tail <= issue_tail;
+    for (int byte_index = 0; byte_index < 64; byte_index++) begin
+      read_select[0][byte_index] <= !issue_buffer && 7'(byte_index) < issue_bytes;
+      read_select[1][byte_index] <= issue_buffer && 7'(byte_index) < issue_bytes;
+    end
   end
 
-  // row select and byte mask, zero beyond the block so the crc sees the type byte
-  logic [63:0]  select_low;
-  logic [63:0]  select_high;
+  // row select and byte mask, zero beyond the block so the crc sees the type byte.
+  // the byte selects are decoded a cycle early, which leaves one gate after the macros
   logic [511:0] row_data;
 
   always_comb begin
     for (int byte_index = 0; byte_index < 64; byte_index++) begin
-      select_low[byte_index] = !read_buffer && 7'(byte_index) < read_bytes;
-      select_high[byte_index] = read_buffer && 7'(byte_index) < read_bytes;
-      row_data[8 * byte_index +: 8] = ({8{select_low[byte_index]}} & drain_row[0][8 * byte_index +: 8])
-                                    | ({8{select_high[byte_index]}} & drain_row[1][8 * byte_index +: 8]);
+      row_data[8 * byte_index +: 8] = ({8{read_select[0][byte_index]}} & drain_row[0][8 * byte_index +: 8])
+                                    | ({8{read_select[1][byte_index]}} & drain_row[1][8 * byte_index +: 8]);
     end
   end
 
@@ -568,7 +624,7 @@ module output_writer (
     end
   end
 
-  // crc32c: row contribution and accumulate, tail correction, mask at the queue head
+  // crc32c: row contribution, accumulate, tail correction, reduction and mask
 
   logic [511:0] crc_row;
   logic         crc_row_clock;
@@ -577,12 +633,30 @@ module output_writer (
   logic         crc_row_last;
   logic [5:0]   crc_row_tail;
   logic [31:0]  crc_row_step;
+  logic         crc_sum_clock;
+  logic         crc_sum_valid;
+  logic         crc_sum_first;
+  logic         crc_sum_last;
+  logic [5:0]   crc_sum_tail;
+  logic [31:0]  crc_sum;
+  logic         crc_state_clock;
   logic [31:0]  crc_state;
+  logic [31:0]  crc_state_next;
   logic [31:0]  crc_state_step;
+  logic         crc_result_clock;
+  logic [31:0]  crc_result;
   logic [31:0]  crc_factor;
   logic         crc_final_valid;
-  logic [31:0]  crc_product;
+  logic         crc_final_clock;
   logic [62:0]  crc_polynomial;
+  logic [62:0]  crc_polynomial_held;
+  logic         crc_product_valid;
+  logic         crc_product_clock;
+  logic [31:0]  crc_product;
+  logic [31:0]  crc_product_held;
+  logic [31:0]  crc_inverted;
+  logic [31:0]  crc_masked;
+  logic         trailer_push;
   logic [62:0][31:0] crc_terms;
 
   clock_gate u_crc_row_gate (
@@ -602,11 +676,17 @@ module output_writer (
   always_ff @(posedge clk) begin
     if (reset) begin
       crc_row_valid <= 1'b0;
+      crc_sum_valid <= 1'b0;
       crc_final_valid <= 1'b0;
+      crc_product_valid <= 1'b0;
+      trailer_push <= 1'b0;
     end
     else begin
       crc_row_valid <= read_valid && !read_is_trailer;
-      crc_final_valid <= crc_row_valid && crc_row_last;
+      crc_sum_valid <= crc_row_valid;
+      crc_final_valid <= crc_sum_valid && crc_sum_last;
+      crc_product_valid <= crc_final_valid;
+      trailer_push <= crc_product_valid;
     end
   end
 
@@ -617,43 +697,117 @@ module output_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (crc_row_valid) begin
-      crc_state <= (crc_row_first ? INITIAL_STEP : crc_state_step) ^ crc_row_step;
-      crc_factor <= TAIL_TABLE[crc_row_tail];
-    end
+  // row contribution
+  clock_gate u_crc_sum_gate (
+    .clk         (clk),
+    .enable      (crc_row_valid),
+    .test_enable (scan_en),
+    .gated_clk   (crc_sum_clock)
+  );
+
+  always_ff @(posedge crc_sum_clock) begin
+    crc_sum <= crc_row_step;
+    crc_sum_first <= crc_row_first;
+    crc_sum_last <= crc_row_last;
+    crc_sum_tail <= crc_row_tail;
   end
 
-  // carry-less product of two reflected polynomials, then reduce modulo the polynomial
+  // accumulate, with a copy of the last row's state for the product
+  assign crc_state_next = (crc_sum_first ? INITIAL_STEP : crc_state_step) ^ crc_sum;
+
+  clock_gate u_crc_state_gate (
+    .clk         (clk),
+    .enable      (crc_sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (crc_state_clock)
+  );
+
+  clock_gate u_crc_result_gate (
+    .clk         (clk),
+    .enable      (crc_sum_valid && crc_sum_last),
+    .test_enable (scan_en),
+    .gated_clk   (crc_result_clock)
+  );
+
+  always_ff @(posedge crc_state_clock) begin
+    crc_state <= crc_state_next;
+  end
+
+  always_ff @(posedge crc_result_clock) begin
+    crc_result <= crc_state_next;
+    crc_factor <= TAIL_TABLE[crc_sum_tail];
+  end
+
+  // carry-less product of two reflected polynomials
   always_comb begin
     crc_terms = '0;
     for (int state_bit = 0; state_bit < 32; state_bit++) begin
       for (int factor_bit = 0; factor_bit < 32; factor_bit++) begin
-        crc_terms[62 - state_bit - factor_bit][state_bit] = crc_state[state_bit] & crc_factor[factor_bit];
+        crc_terms[62 - state_bit - factor_bit][state_bit] = crc_result[state_bit] & crc_factor[factor_bit];
       end
     end
     for (int degree = 0; degree < 63; degree++) begin
       crc_polynomial[degree] = ^crc_terms[degree];
     end
+  end
+
+  clock_gate u_crc_final_gate (
+    .clk         (clk),
+    .enable      (crc_final_valid),
+    .test_enable (scan_en),
+    .gated_clk   (crc_final_clock)
+  );
+
+  always_ff @(posedge crc_final_clock) begin
+    crc_polynomial_held <= crc_polynomial;
+  end
+
+  // reduce modulo the polynomial, then mask a cycle later
+  always_comb begin
     for (int out_bit = 0; out_bit < 32; out_bit++) begin
-      crc_product[out_bit] = ^(crc_polynomial & REDUCE_MATRIX[out_bit]);
+      crc_product[out_bit] = ^(crc_polynomial_held & REDUCE_MATRIX[out_bit]);
     end
   end
 
-  // finished crcs in block order, masked as they leave
+  clock_gate u_crc_product_gate (
+    .clk         (clk),
+    .enable      (crc_product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (crc_product_clock)
+  );
+
+  always_ff @(posedge crc_product_clock) begin
+    crc_product_held <= crc_product;
+  end
+
+  assign crc_inverted = ~crc_product_held;
+  assign crc_masked = {crc_inverted[14:0], crc_inverted[31:15]} + CRC_MASK_DELTA;
+
+  // finished crcs in block order
   logic [1:0][31:0] trailer_value;
   logic [1:0]       trailer_count;
   logic [1:0]       trailer_count_next;
   logic             trailer_write_pointer;
   logic             trailer_read_pointer;
   logic             trailer_pop;
-  logic [31:0]      trailer_inverted;
+  logic [1:0]       trailer_clock;
   logic [31:0]      trailer_masked;
 
-  always_ff @(posedge clk) begin
-    if (crc_final_valid) begin
-      trailer_value[trailer_write_pointer] <= crc_product;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_trailer
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (trailer_push && trailer_write_pointer == 1'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (trailer_clock[entry])
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge trailer_clock[entry]) begin
+      value <= crc_masked;
     end
+
+    assign trailer_value[entry] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -663,7 +817,7 @@ module output_writer (
       trailer_read_pointer <= 1'b0;
     end
     else begin
-      if (crc_final_valid) begin
+      if (trailer_push) begin
         trailer_write_pointer <= !trailer_write_pointer;
       end
       if (trailer_pop) begin
@@ -673,8 +827,7 @@ module output_writer (
     end
   end
 
-  assign trailer_inverted = ~trailer_value[trailer_read_pointer];
-  assign trailer_masked = {trailer_inverted[14:0], trailer_inverted[31:15]} + CRC_MASK_DELTA;
+  assign trailer_masked = trailer_value[trailer_read_pointer];
 
   // filter and index beats
 
@@ -777,7 +930,7 @@ module output_writer (
 
   assign queue_count_next = queue_count + {2'd0, read_valid} - {2'd0, queue_pick};
   assign queue_head_next = queue_read_pointer + {1'b0, queue_pick};
-  assign trailer_count_next = trailer_count + {1'b0, crc_final_valid} - {1'b0, trailer_pop};
+  assign trailer_count_next = trailer_count + {1'b0, trailer_push} - {1'b0, trailer_pop};
   assign queue_head_trailer_next = (queue_count - {2'd0, queue_pick}) == 3'd0 ? read_is_trailer : queue_trailer[queue_head_next];
 
   always_ff @(posedge clk) begin
@@ -943,7 +1096,7 @@ module output_writer (
   end
 
   // never more trailers or beats than the queue can hold
-  assert property (@(posedge clk) disable iff (reset) !(crc_final_valid && trailer_count == 2'd2 && !trailer_pop));
+  assert property (@(posedge clk) disable iff (reset) !(trailer_push && trailer_count == 2'd2 && !trailer_pop));
   assert property (@(posedge clk) disable iff (reset) !(read_valid && queue_count == 3'(QUEUE_DEPTH) && !queue_pick));
 
 endmodule

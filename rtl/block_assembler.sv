@@ -98,13 +98,18 @@ module block_assembler #(
   logic [7:0]               insert_byte;
   logic [63:0][7:0]         edit_byte;
   logic [63:0]              edit_keep;
-  logic [63:0][5:0]         edit_shift;
+  logic [63:0][REGIONS-1:0] edit_run;
   logic [64:0][7:0]         spread_byte;
   logic [64:0]              spread_keep;
-  logic [64:0][5:0]         spread_shift;
-  logic [6:0]               edit_count;
-  logic [6:0]               edit_split;
+  logic [64:0][REGIONS-1:0] spread_run;
+  logic [REGIONS-1:0]       insert_pick;
+  logic [64:0]              insert_after;
+  logic [64:0]              insert_here;
+  logic [6:0]               split_low;
+  logic                     split_insert;
   logic [REGIONS-1:0][63:0] region_mask;
+  logic [REGIONS-1:0][63:0] run_mask;
+  logic [REGIONS-1:0][63:0] past_mask;
   logic [REGIONS-1:0][2:0][63:0] header_at;
 
   function automatic logic [63:0] from_position(input logic [6:0] position);
@@ -159,6 +164,30 @@ module block_assembler #(
       run_total[r] = removed;
     end
 
+    // byte masks decoded straight from the region registers, so that the
+    // clipped run bounds above only feed the totals
+    for (int r = 0; r < REGIONS; r++) begin
+      logic [63:0] low_mask;
+      logic [63:0] high_mask;
+      logic [63:0] key_from;
+      logic [63:0] key_before;
+      start = 10'($signed(region_record[r]));
+      key_high = start + 10'sd3 + $signed({5'd0, region_shared[r]});
+      low_mask = from_position(region_low[r]);
+      high_mask = from_position(region_high[r]);
+      for (int j = 0; j < 64; j++) begin
+        key_from[j] = $signed(10'(j) - 10'sd3) >= start;
+        key_before[j] = $signed(10'(j)) < key_high;
+      end
+      if (region_keep[r]) begin
+        run_mask[r] = low_mask & ~high_mask & key_from & key_before;
+        past_mask[r] = low_mask & (~key_before | high_mask);
+      end else begin
+        run_mask[r] = low_mask & ~high_mask;
+        past_mask[r] = high_mask;
+      end
+    end
+
     // header bytes replace the old header in place, one decoded position each
     for (int r = 0; r < REGIONS; r++) begin
       region_mask[r] = from_position(region_low[r]) & ~from_position(region_high[r]);
@@ -172,13 +201,13 @@ module block_assembler #(
     for (int j = 0; j < 64; j++) begin
       edit_byte[j] = slot_data[8*j +: 8];
       edit_keep[j] = 7'(j) < slot_end;
-      edit_shift[j] = 6'd0;
+      edit_run[j] = '0;
       for (int r = 0; r < REGIONS; r++) begin
-        if (7'(j) >= run_low[r] && 7'(j) < run_high[r]) begin
-          edit_keep[j] = 1'b0;
+        if (past_mask[r][j]) begin
+          edit_run[j] = REGIONS'(1) << r;
         end
-        if (run_high[r] <= 7'(j)) begin
-          edit_shift[j] = run_total[r][5:0];
+        if (run_mask[r][j]) begin
+          edit_keep[j] = 1'b0;
         end
         for (int d = 0; d < 3; d++) begin
           if (header_at[r][d][j]) begin
@@ -188,32 +217,56 @@ module block_assembler #(
       end
     end
 
-    // the fourth header byte goes ahead of the first key byte
+    // insert position decoded from the record starts, the last region first
+    insert_pick = '0;
+    for (int r = REGIONS - 1; r >= 0; r--) begin
+      start = 10'($signed(region_record[r]));
+      key_low = start + 10'sd3;
+      if (region_keep[r] && region_long[r] && key_low >= $signed({3'd0, region_low[r]}) && key_low < $signed({3'd0, region_high[r]})) begin
+        insert_pick[r] = insert_pick == '0;
+      end
+    end
+    insert_after = '0;
+    insert_here = '0;
     for (int i = 0; i < 65; i++) begin
-      if (i < 64 && (!insert || 6'(i) < insert_at)) begin
-        spread_byte[i] = edit_byte[i];
-        spread_keep[i] = edit_keep[i];
-        spread_shift[i] = edit_shift[i];
-      end else if (insert && i < 64 && 6'(i) == insert_at) begin
-        spread_byte[i] = insert_byte;
-        spread_keep[i] = 1'b1;
-        spread_shift[i] = edit_shift[i];
-      end else if (insert) begin
-        spread_byte[i] = edit_byte[i - 1];
-        spread_keep[i] = edit_keep[i - 1];
-        spread_shift[i] = edit_shift[i - 1];
-      end else begin
-        spread_byte[i] = 8'd0;
-        spread_keep[i] = 1'b0;
-        spread_shift[i] = 6'd0;
+      for (int r = 0; r < REGIONS; r++) begin
+        start = 10'($signed(region_record[r]));
+        if (insert_pick[r] && $signed(10'(i) - 10'sd3) > start) begin
+          insert_after[i] = 1'b1;
+        end
+        if (insert_pick[r] && $signed(10'(i) - 10'sd3) == start) begin
+          insert_here[i] = 1'b1;
+        end
       end
     end
 
-    edit_count = slot_end - run_total[REGIONS - 1] + {6'd0, insert};
-    edit_split = 7'd0;
+    // the fourth header byte goes ahead of the first key byte
+    for (int i = 0; i < 65; i++) begin
+      if (i < 64 && !insert_here[i] && !insert_after[i]) begin
+        spread_byte[i] = edit_byte[i];
+        spread_keep[i] = edit_keep[i];
+        spread_run[i] = edit_run[i];
+      end else if (i < 64 && insert_here[i]) begin
+        spread_byte[i] = insert_byte;
+        spread_keep[i] = 1'b1;
+        spread_run[i] = edit_run[i];
+      end else if (insert_after[i]) begin
+        spread_byte[i] = edit_byte[i - 1];
+        spread_keep[i] = edit_keep[i - 1];
+        spread_run[i] = edit_run[i - 1];
+      end else begin
+        spread_byte[i] = 8'd0;
+        spread_keep[i] = 1'b0;
+        spread_run[i] = '0;
+      end
+    end
+
+    split_low = 7'd0;
+    split_insert = 1'b0;
     for (int k = 0; k < LANES; k++) begin
       if (slot_open_lane == 1'(k)) begin
-        edit_split = region_low[k + 1] - run_total[k] + {6'd0, insert && {1'b0, insert_at} < region_low[k + 1]};
+        split_low = region_low[k + 1];
+        split_insert = insert && {1'b0, insert_at} < region_low[k + 1];
       end
     end
   end
@@ -223,9 +276,13 @@ module block_assembler #(
   logic                    s4_leave;
   logic [64:0][7:0]        s4_byte;
   logic [64:0]             s4_keep;
-  logic [64:0][5:0]        s4_shift;
-  logic [1:0][6:0]         s4_low;
-  logic [1:0][6:0]         s4_high;
+  logic [64:0][REGIONS-1:0] s4_run;
+  logic [REGIONS-1:0][6:0] s4_run_total;
+  logic [3:0][REGIONS-1:0][5:0] s4_shift_total;
+  logic                    s4_insert;
+  logic [6:0]              s4_end;
+  logic [6:0]              s4_split_low;
+  logic                    s4_split_insert;
   logic [1:0]              s4_open;
   logic [1:0]              s4_close;
   logic                    s4_old;
@@ -256,7 +313,19 @@ module block_assembler #(
     logic final_buffer;
     s4_byte <= spread_byte;
     s4_keep <= spread_keep;
-    s4_shift <= spread_shift;
+    for (int i = 0; i < 65; i++) begin
+      s4_run[i] <= spread_keep[i] ? spread_run[i] : '0;
+    end
+    s4_run_total <= run_total;
+    for (int g = 0; g < 4; g++) begin
+      for (int r = 0; r < REGIONS; r++) begin
+        s4_shift_total[g][r] <= run_total[r][5:0];
+      end
+    end
+    s4_insert <= insert;
+    s4_end <= slot_end;
+    s4_split_low <= split_low;
+    s4_split_insert <= split_insert;
     s4_old <= slot_buffer;
     s4_new_block <= slot_open;
     s4_close_old <= slot_close_old;
@@ -276,12 +345,40 @@ module block_assembler #(
     for (int b = 0; b < 2; b++) begin
       s4_open[b] <= slot_open & (1'(b) != slot_buffer);
       s4_close[b] <= (slot_close_old & (1'(b) == slot_buffer)) | (slot_close_end & (1'(b) == final_buffer));
-      if (slot_open) begin
-        s4_low[b] <= (1'(b) == slot_buffer) ? 7'd0 : edit_split;
-        s4_high[b] <= (1'(b) == slot_buffer) ? edit_split : edit_count;
+    end
+  end
+
+  // shift amounts and buffer bounds, worked out behind the s4 registers
+  logic [64:0][5:0] spread_shift;
+  logic [6:0]       edit_count;
+  logic [6:0]       edit_split;
+  logic [1:0][6:0]  buffer_low;
+  logic [1:0][6:0]  buffer_high;
+
+  always_comb begin
+    for (int i = 0; i < 65; i++) begin
+      spread_shift[i] = 6'd0;
+      for (int r = 0; r < REGIONS; r++) begin
+        if (s4_run[i][r]) begin
+          spread_shift[i] = spread_shift[i] | s4_shift_total[(i / 16) % 4][r];
+        end
+      end
+    end
+
+    edit_count = s4_end - s4_run_total[REGIONS - 1] + {6'd0, s4_insert};
+    edit_split = 7'd0;
+    for (int k = 0; k < LANES; k++) begin
+      if (s4_open_lane == 1'(k)) begin
+        edit_split = s4_split_low - s4_run_total[k] + {6'd0, s4_split_insert};
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (s4_new_block) begin
+        buffer_low[b] = (1'(b) == s4_old) ? 7'd0 : edit_split;
+        buffer_high[b] = (1'(b) == s4_old) ? edit_split : edit_count;
       end else begin
-        s4_low[b] <= 7'd0;
-        s4_high[b] <= (1'(b) == slot_buffer) ? edit_count : 7'd0;
+        buffer_low[b] = 7'd0;
+        buffer_high[b] = (1'(b) == s4_old) ? edit_count : 7'd0;
       end
     end
   end
@@ -311,7 +408,6 @@ module block_assembler #(
         end
         if (s4_restart_write[k]) begin
           restarts[lane_buffer] = restarts[lane_buffer] + 2'd1;
-          restart_table[lane_buffer][s4_restart_index[k]] <= s4_restart_offset[k];
         end
       end
       for (int b = 0; b < 2; b++) begin
@@ -338,6 +434,47 @@ module block_assembler #(
     end
   end
 
+  // restart table, one gated clock for each entry
+  logic [1:0][63:0]       restart_load;
+  logic [1:0][63:0][11:0] restart_value;
+
+  always_comb begin
+    logic lane_buffer;
+    for (int b = 0; b < 2; b++) begin
+      for (int e = 0; e < 64; e++) begin
+        restart_load[b][e] = 1'b0;
+        restart_value[b][e] = s4_restart_offset[0];
+        for (int k = 0; k < LANES; k++) begin
+          lane_buffer = (s4_new_block && 1'(k) >= s4_open_lane) ? ~s4_old : s4_old;
+          if (s4_restart_write[k] && lane_buffer == 1'(b) && s4_restart_index[k] == 6'(e)) begin
+            restart_load[b][e] = s4_leave;
+            restart_value[b][e] = s4_restart_offset[k];
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_restart
+    for (genvar e = 0; e < 64; e++) begin : g_entry
+      logic        entry_clk;
+      logic [11:0] entry;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (restart_load[b][e]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= restart_value[b][e];
+      end
+
+      assign restart_table[b][e] = entry;
+    end
+  end
+
   // edit network, second half: compaction in six shift levels
   logic [64:0][7:0] pack_byte;
   logic [64:0]      pack_keep;
@@ -347,21 +484,24 @@ module block_assembler #(
     logic [64:0][7:0] level_byte;
     logic [64:0]      level_keep;
     logic [64:0][5:0] level_shift;
+    logic [64:0][5:0] moved_shift;
     logic             from_right;
     logic             stay;
     pack_byte = s4_byte;
     pack_keep = s4_keep;
-    level_shift = s4_shift;
+    level_shift = spread_shift;
     pack_clash = 1'b0;
     for (int level = 0; level < 6; level++) begin
       for (int p = 0; p < 65; p++) begin
-        from_right = (p + (1 << level) < 65) && pack_keep[(p + (1 << level)) % 65] && level_shift[(p + (1 << level)) % 65][level];
+        // a dropped byte carries a zero shift, so its bit alone moves a byte
+        from_right = (p + (1 << level) < 65) && level_shift[(p + (1 << level)) % 65][level];
         stay = pack_keep[p] && !level_shift[p][level];
         pack_clash = pack_clash | (from_right & stay);
         level_byte[p] = from_right ? pack_byte[(p + (1 << level)) % 65] : pack_byte[p];
         level_keep[p] = from_right | stay;
-        level_shift[p] = from_right ? level_shift[(p + (1 << level)) % 65] : level_shift[p];
+        moved_shift[p] = from_right ? level_shift[(p + (1 << level)) % 65] : (level_shift[p][level] ? 6'd0 : level_shift[p]);
       end
+      level_shift = moved_shift;
       pack_byte = level_byte;
       pack_keep = level_keep;
     end
@@ -384,8 +524,8 @@ module block_assembler #(
 
   always_ff @(posedge s5_clk) begin
     s5_byte <= pack_byte;
-    s5_low <= s4_low;
-    s5_high <= s4_high;
+    s5_low <= buffer_low;
+    s5_high <= buffer_high;
     s5_open <= s4_open;
     s5_close <= s4_close;
   end
@@ -742,6 +882,8 @@ module block_assembler #(
     if (!reset) begin
       assert (!pack_clash)
         else $error("block_assembler: compaction clash");
+      assert ((|insert_pick) == insert)
+        else $error("block_assembler: insert decode out of step");
       for (int b = 0; b < 2; b++) begin
         assert (!(write[b] && drain_read[b]))
           else $error("block_assembler: write and drain meet on one buffer");

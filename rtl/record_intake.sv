@@ -647,16 +647,19 @@ module record_intake #(
     logic [31:0]            header;
   } lane_step_t;
 
-  // lane modes: decide, or assume the block stays open, or assume it closes
-  localparam logic [1:0] STEP_DECIDE = 2'd0;
-  localparam logic [1:0] STEP_APPEND = 2'd1;
-  localparam logic [1:0] STEP_REOPEN = 2'd2;
+  // lane modes: decide, or assume the block stays open, or assume it
+  // closes alone, with its partition or with its file
+  localparam logic [2:0] STEP_DECIDE = 3'd0;
+  localparam logic [2:0] STEP_APPEND = 3'd1;
+  localparam logic [2:0] STEP_BLOCK = 3'd2;
+  localparam logic [2:0] STEP_PARTITION = 3'd3;
+  localparam logic [2:0] STEP_FILE = 3'd4;
 
   // room is the block size less bytes, restart array and trailer
   function automatic lane_step_t lane_step(
     input block_state_t           state,
     input logic                   taken,
-    input logic [1:0]             mode,
+    input logic [2:0]             mode,
     input logic [11:0]            size,
     input logic [4:0]             common,
     input logic                   long,
@@ -667,6 +670,10 @@ module record_intake #(
     lane_step_t  step;
     logic        restart_position;
     logic [12:0] grow;
+    logic [12:0] grow_restart;
+    logic [12:0] grow_kept;
+    logic        over_restart;
+    logic        over_kept;
     logic        full;
     logic        over;
     logic        close;
@@ -677,16 +684,25 @@ module record_intake #(
     logic [5:0]  phase_next;
     logic signed [14:0] room_fresh;
     logic signed [14:0] room_next;
+    logic [31:0] header_kept;
+    logic [31:0] header_fresh;
 
     step = '0;
     step.state = state;
     restart_position = state.phase == 6'd0;
-    grow = restart_position ? {1'b0, size} + 13'd4 : {1'b0, size} - {8'd0, common};
+    grow_restart = {1'b0, size} + 13'd4;
+    grow_kept = {1'b0, size} - {8'd0, common};
+    grow = restart_position ? grow_restart : grow_kept;
     full = state.keys >= state.settings[KEY_CAPACITY_AT +: 18];
-    over = ($signed({2'b00, grow}) > state.room) | (state.restarts + {6'd0, restart_position} > 7'd64);
+    // both room checks run ahead of the restart position, which only selects
+    over_restart = ($signed({2'b00, grow_restart}) > state.room) | (state.restarts + 7'd1 > 7'd64);
+    over_kept = ($signed({2'b00, grow_kept}) > state.room) | (state.restarts > 7'd64);
+    over = restart_position ? over_restart : over_kept;
     case (mode)
       STEP_APPEND: close = 1'b0;
-      STEP_REOPEN: close = state.open;
+      STEP_BLOCK: close = state.open;
+      STEP_PARTITION: close = state.open;
+      STEP_FILE: close = state.open;
       default:     close = state.open & (full | over);
     endcase
     // both outcomes are worked out ahead of the close decision, which only selects
@@ -697,10 +713,28 @@ module record_intake #(
     room_next = 15'($signed({2'b00, next_config[BLOCK_SIZE_AT +: 13]}) - 15'sd13 - 15'(size));
     phase_fresh = (state.settings[RESTART_INTERVAL_AT +: 6] == 6'd1) ? 6'd0 : 6'd1;
     phase_next = (next_config[RESTART_INTERVAL_AT +: 6] == 6'd1) ? 6'd0 : 6'd1;
+    header_kept = {3'd0, value_length[11:7], long, value_length[6:0], 3'd0, length - shared_kept, 3'd0, shared_kept};
+    header_fresh = {3'd0, value_length[11:7], long, value_length[6:0], 3'd0, length, 8'd0};
     if (taken) begin
       step.close = close;
       step.close_partition = close & (full | (state.blocks + 8'd1 >= state.settings[PARTITION_BLOCKS_AT +: 8]));
       step.close_file = step.close_partition & (state.partitions == 8'd127);
+      case (mode)
+        STEP_BLOCK: begin
+          step.close_partition = 1'b0;
+          step.close_file = 1'b0;
+        end
+        STEP_PARTITION: begin
+          step.close_partition = close;
+          step.close_file = 1'b0;
+        end
+        STEP_FILE: begin
+          step.close_partition = close;
+          step.close_file = close;
+        end
+        default: begin
+        end
+      endcase
       step.state.keys = state.keys + 18'd1;
       if (close) begin
         step.state.blocks = step.close_partition ? 8'd0 : state.blocks + 8'd1;
@@ -736,14 +770,14 @@ module record_intake #(
         step.state.restarts = state.restarts + {6'd0, restart_kept};
         step.state.phase = phase_kept;
       end
-      step.header = {3'd0, value_length[11:7], long, value_length[6:0], 3'd0, length - step.shared, 3'd0, step.shared};
+      step.header = step.open ? header_fresh : header_kept;
     end
     return step;
   endfunction
 
   // the first lane under an assumed outcome, of which only the state is read
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic block_state_t first_state(input block_state_t state, input logic [1:0] mode, input logic [11:0] size,
+  function automatic block_state_t first_state(input block_state_t state, input logic [2:0] mode, input logic [11:0] size,
                                                input logic [4:0] common, input logic [CONFIG_BITS-1:0] next_config);
     lane_step_t step;
     step = lane_step(state, 1'b1, mode, size, common, 1'b0, 5'd0, 12'd0, next_config);
@@ -753,6 +787,7 @@ module record_intake #(
 
   logic                         file_active;
   logic [CONFIG_BITS-1:0]       file_config;
+  logic [CONFIG_BITS-1:0]       active_config;
   logic                         block_open;
   logic                         block_buffer;
   logic [11:0]                  block_bytes;
@@ -819,7 +854,7 @@ module record_intake #(
     state_now.keys = partition_keys;
     state_now.blocks = partition_blocks;
     state_now.partitions = file_partitions;
-    state_now.settings = file_active ? file_config : s2_config;
+    state_now.settings = active_config;
     state_now.file_start = ~file_active;
   end
 
@@ -829,23 +864,32 @@ module record_intake #(
 
   if (LANES == 2) begin : g_second
     block_state_t first_append;
-    block_state_t first_reopen;
+    block_state_t [2:0] first_reopen;
     lane_step_t second_keep;
     lane_step_t second_append;
-    lane_step_t second_reopen;
+    lane_step_t [2:0] second_reopen;
+    lane_step_t second_closed;
 
     assign first_append = first_state(state_now, STEP_APPEND, s2_entry_size[0], s2_common[0], s2_config);
-    assign first_reopen = first_state(state_now, STEP_REOPEN, s2_entry_size[0], s2_common[0], s2_config);
+    assign first_reopen[0] = first_state(state_now, STEP_BLOCK, s2_entry_size[0], s2_common[0], s2_config);
+    assign first_reopen[1] = first_state(state_now, STEP_PARTITION, s2_entry_size[0], s2_common[0], s2_config);
+    assign first_reopen[2] = first_state(state_now, STEP_FILE, s2_entry_size[0], s2_common[0], s2_config);
     assign second_keep = lane_step(state_now, pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
                                    s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
                                    s2_value_length[LANES - 1], s2_config);
     assign second_append = lane_step(first_append, pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
                                      s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
                                      s2_value_length[LANES - 1], s2_config);
-    assign second_reopen = lane_step(first_reopen, pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
-                                     s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
-                                     s2_value_length[LANES - 1], s2_config);
-    assign lane_result[LANES - 1] = !pass_accept[0] ? second_keep : (lane_result[0].open ? second_reopen : second_append);
+    for (genvar v = 0; v < 3; v++) begin : g_reopen
+      assign second_reopen[v] = lane_step(first_reopen[v], pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
+                                          s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
+                                          s2_value_length[LANES - 1], s2_config);
+    end
+
+    // the first lane's close only picks among outcomes already worked out
+    assign second_closed = lane_result[0].close_file ? second_reopen[2]
+                         : (lane_result[0].close_partition ? second_reopen[1] : second_reopen[0]);
+    assign lane_result[LANES - 1] = !pass_accept[0] ? second_keep : (lane_result[0].open ? second_closed : second_append);
   end
 
   always_comb begin
@@ -1010,6 +1054,25 @@ module record_intake #(
     end
   end
 
+  // mirrors file_active ? file_config : s2_config, so that the decision
+  // starts from a register
+  always_ff @(posedge clk) begin
+    logic                   active_next;
+    logic [CONFIG_BITS-1:0] file_config_next;
+    logic [CONFIG_BITS-1:0] s2_config_next;
+    active_next = file_active;
+    file_config_next = file_config;
+    if (advance && s2_valid) begin
+      active_next = decide_file_active;
+      file_config_next = decide_state.settings;
+    end
+    if (reset) begin
+      active_next = 1'b0;
+    end
+    s2_config_next = advance_low ? s1_config : s2_config;
+    active_config <= active_next ? file_config_next : s2_config_next;
+  end
+
   always_ff @(posedge pipe_clk) begin
     if (s2_valid) begin
       file_config <= decide_state.settings;
@@ -1110,6 +1173,9 @@ module record_intake #(
     logic [7:0]  high_byte;
     logic        shorten;
     logic [191:0] short_key;
+    logic [1:0][191:0] shortest;
+    logic [1:0][4:0] shortest_length;
+    logic        low_select;
 
     split_partition = slot_close_old & slot_close_partition;
     for (int k = 0; k < LANES; k++) begin
@@ -1131,22 +1197,23 @@ module record_intake #(
     phase_need[1] = split_partition & (s3_split_lane != 1'b0);
     phase_need[2] = phase_file_third;
 
-    // shortest separator
-    low_key = s3_previous_key;
-    low_length = s3_previous_length;
-    if (s3_split_lane != 1'b0 && s3_accept[0]) begin
-      low_key = s3_key[0];
-      low_length = s3_key_length[0];
-    end
+    // shortest separator, made for both lower keys and picked last
     high_key = s3_key[s3_split_lane];
     high_length = s3_key_length[s3_split_lane];
     prefix = s3_common[s3_split_lane];
-    low_byte = low_key[8*prefix +: 8];
     high_byte = high_key[8*prefix +: 8];
-    shorten = (prefix < low_length) & (prefix < high_length) & ({1'b0, low_byte} + 9'd1 < {1'b0, high_byte}) & ~slot_close_file;
-    for (int i = 0; i < 24; i++) begin
-      short_key[8*i +: 8] = (5'(i) < prefix) ? low_key[8*i +: 8] : ((5'(i) == prefix) ? low_byte + 8'd1 : 8'd0);
+    for (int c = 0; c < 2; c++) begin
+      low_key = (c == 0) ? s3_previous_key : s3_key[0];
+      low_length = (c == 0) ? s3_previous_length : s3_key_length[0];
+      low_byte = low_key[8*prefix +: 8];
+      shorten = (prefix < low_length) & (prefix < high_length) & ({1'b0, low_byte} + 9'd1 < {1'b0, high_byte}) & ~slot_close_file;
+      for (int i = 0; i < 24; i++) begin
+        short_key[8*i +: 8] = (5'(i) < prefix) ? low_key[8*i +: 8] : ((5'(i) == prefix) ? low_byte + 8'd1 : 8'd0);
+      end
+      shortest[c] = shorten ? short_key : low_key;
+      shortest_length[c] = shorten ? prefix + 5'd1 : low_length;
     end
+    low_select = (s3_split_lane != 1'b0) & s3_accept[0];
 
     last_key = s3_previous_key;
     last_length = s3_previous_length;
@@ -1157,8 +1224,8 @@ module record_intake #(
       end
     end
 
-    separator_make[0] = shorten ? short_key : low_key;
-    separator_make_length[0] = shorten ? prefix + 5'd1 : low_length;
+    separator_make[0] = shortest[low_select];
+    separator_make_length[0] = shortest_length[low_select];
     separator_make[1] = last_key;
     separator_make_length[1] = last_length;
     if (!slot_close_old) begin
@@ -1362,6 +1429,8 @@ module record_intake #(
     if (!reset) begin
       assert (head_load == head_free)
         else $error("record_intake: head load enable out of step");
+      assert (active_config == (file_active ? file_config : s2_config))
+        else $error("record_intake: configuration copy out of step");
       assert (!(accept && tail_valid && !head_free))
         else $error("record_intake: beat queue overflow");
       assert (separator_fill_next <= 2'd2)

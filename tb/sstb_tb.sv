@@ -1,0 +1,2073 @@
+module sstb_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sstb_tb_pkg::*;
+
+  localparam bit [11:0] REG_BLOCK_SIZE = 12'h000;
+  localparam bit [11:0] REG_PARTITION_BLOCKS = 12'h004;
+  localparam bit [11:0] REG_RESTART_INTERVAL = 12'h008;
+  localparam bit [11:0] REG_BITS_PER_KEY = 12'h00C;
+  localparam bit [11:0] REG_STATUS = 12'h010;
+  localparam bit [11:0] REG_IRQ_STATUS = 12'h014;
+  localparam bit [11:0] REG_IRQ_ENABLE = 12'h018;
+  localparam bit [11:0] REG_ID = 12'h01C;
+  localparam bit [11:0] REG_FILE_COUNT = 12'h020;
+  localparam bit [11:0] REG_BLOCK_COUNT = 12'h024;
+  localparam bit [11:0] REG_KEY_COUNT = 12'h028;
+  localparam bit [11:0] REG_DROP_COUNT = 12'h02C;
+  localparam bit [11:0] REG_OUT_BYTES = 12'h030;
+  localparam bit [11:0] REG_STALL_CYCLES = 12'h034;
+
+  localparam int FILE_DONE = 0;
+  localparam int RECORD_ERROR = 1;
+  localparam int FRAMING_ERROR = 2;
+
+  localparam int READY_EARLIEST = 258;
+  localparam int READY_LATEST = 320;
+  localparam int CONFIG_CYCLES = 12;
+  localparam int COUNTER_AGE = 40;
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  real clk_period = 0.676;
+  real hclk_period = 2.5;
+  int max_errors = 1;
+  real limit_ns = 100000.0;
+
+  // ports
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic rec_valid = 1'b0;
+  wire rec_ready;
+  logic [511:0] rec_data = '0;
+  logic [6:0] rec_bytes = '0;
+  logic [1:0] rec_sop_valid = '0;
+  logic [11:0] rec_sop_pos = '0;
+  logic rec_last = 1'b0;
+
+  wire out_valid;
+  logic out_ready = 1'b0;
+  wire [511:0] out_data;
+  wire [6:0] out_bytes;
+  wire [31:0] out_offset;
+  wire [2:0] out_kind;
+  wire out_last;
+
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = '0;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  wire hready;
+  wire hreadyout;
+  wire hresp;
+  wire [31:0] hrdata;
+  wire irq;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  logic other_wait = 1'b0;
+  assign hready = hreadyout & ~other_wait;
+
+  sstb dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .rec_valid(rec_valid),
+    .rec_ready(rec_ready),
+    .rec_data(rec_data),
+    .rec_bytes(rec_bytes),
+    .rec_sop_valid(rec_sop_valid),
+    .rec_sop_pos(rec_sop_pos),
+    .rec_last(rec_last),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_bytes(out_bytes),
+    .out_offset(out_offset),
+    .out_kind(out_kind),
+    .out_last(out_last),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .irq(irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  prng random = new(1);
+
+  // failures
+  int errors = 0;
+  string first_failure = "";
+
+  function automatic void fail(string message);
+    errors++;
+    $display("%0.3f ns FAIL %s", $realtime, message);
+    if (first_failure == "")
+      first_failure = message;
+    if (errors >= max_errors)
+      stop_failed();
+  endfunction
+
+  function automatic void stop_failed();
+    $display("BENCH FAIL %s (%0d failures)", first_failure, errors);
+    $error("%s", first_failure);
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f ns %s", $realtime, message);
+  endfunction
+
+  // reset state seen by the checkers
+  bit power_up_done = 0;
+  longint clk_cycle = 0;
+  longint hclk_cycle = 0;
+  int core_reset_edges = 0;
+  int fabric_reset_edges = 0;
+  int edges_since_release = 0;
+  bit ready_window_open = 0;
+  bit ready_window_check = 1;
+  bit first_cycle_offer = 0;
+  int ready_rise_edges = 0;
+  bit check_unknown = 0;
+
+  // stimulus state
+  beat_t in_queue[$];
+  beat_t offer;
+  bit have_offer = 0;
+  bit showing_junk = 0;
+  bit offer_now = 0;
+  int in_gap_percent = 0;
+  int in_junk_percent = 0;
+  int out_stall_percent = 0;
+  int out_burst_percent = 0;
+  int out_hold = 0;
+  bit sink_blocked = 0;
+  real footer_time = 0.0;
+  int next_tag = 0;
+  longint last_progress = 0;
+
+  // bookkeeping per input file
+  longint first_accept[int];
+  longint last_accept[int];
+  longint footer_cycle[int];
+  int beats_in[int];
+  bit input_done[int];
+
+  // throughput window
+  int measure_tag = -1;
+  int measure_from = 0;
+  int measure_to = 0;
+  longint measure_start = 0;
+  longint measure_end = 0;
+  int measure_records = 0;
+  int measure_stalls = 0;
+  int measure_output_idle = 0;
+  int measure_both_idle = 0;
+  int stall_starts[$];
+  longint stall_last = 0;
+  bit measuring = 0;
+
+  // output side
+  output_file expected[$];
+  bit hold_pending = 0;
+  logic [511:0] held_data;
+  logic [6:0] held_bytes;
+  logic [31:0] held_offset;
+  logic [2:0] held_kind;
+  logic held_last;
+  longint out_beats = 0;
+  longint last_footer_cycle = -1;
+  int mismatch_reports = 0;
+
+  // counters as the ports show them
+  longint count_files = 0;
+  longint count_blocks = 0;
+  longint count_keys = 0;
+  longint count_drops = 0;
+  longint count_out_bytes = 0;
+  longint count_stall = 0;
+  longint count_started = 0;
+  bit counts_exact = 1;
+  int stall_slack = 0;
+  longint history_files[64];
+  longint history_out_bytes[64];
+  longint history_stall[64];
+  longint history_start = 0;
+
+  // control port model
+  config_t reg_cfg;
+  config_t core_cfg;
+  bit [2:0] irq_enable = 0;
+  bit [2:0] irq_expected = 0;
+  bit [2:0] irq_event_seen = 0;
+
+  // where the record that opens a block starts: start 0 at byte 0, start 0 behind a
+  // straddling record, start 1, and header and key running into the next beat
+  int close_kinds[4];
+  int close_positions[4];
+
+  // clocks
+  task automatic start_clocks();
+    real phase = hclk_period * (random.below(1000) / 1000.0);
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(phase);
+        forever #(hclk_period / 2.0) hclk = ~hclk;
+      end
+    join_none
+  endtask
+
+  initial begin : watchdog
+    #1;
+    forever begin
+      #1000;
+      if ($realtime > limit_ns) begin
+        $display("%0.3f ns FAIL watchdog: run exceeded %0.0f ns (%0d files expected, %0d beats queued, last transfer at cycle %0d of %0d)",
+                 $realtime, limit_ns, expected.size(), in_queue.size(), last_progress, clk_cycle);
+        if (expected.size() > 0)
+          $display("%s: %0d beats of %0d seen", expected[0].name(), expected[0].beats_seen, expected[0].beats_total());
+        if (first_failure == "")
+          first_failure = "watchdog";
+        errors++;
+        stop_failed();
+      end
+    end
+  end
+
+  // core clock sampling
+  always @(posedge clk) begin
+    clk_cycle++;
+    if (rst_n !== 1'b1) begin
+      core_reset_edges++;
+      if (power_up_done || core_reset_edges >= 2) begin
+        if (rec_ready !== 1'b0)
+          fail("rec_ready is not low while rst_n is asserted");
+        if (out_valid !== 1'b0)
+          fail("out_valid is not low while rst_n is asserted");
+      end
+      hold_pending = 0;
+    end else begin
+      core_reset_edges = 0;
+      edges_since_release++;
+      sample_input();
+      sample_output();
+    end
+  end
+
+  function automatic void sample_input();
+    bit taken = rec_valid === 1'b1 && rec_ready === 1'b1;
+    if (check_unknown && $isunknown({rec_ready, out_valid}))
+      fail($sformatf("rec_ready %b, out_valid %b unknown after reset", rec_ready, out_valid));
+    if (edges_since_release == 1 && rec_valid === 1'b1) begin
+      first_cycle_offer = 1;
+      if (rec_ready !== 1'b0)
+        fail("a beat offered in the first cycle after rst_n release was taken");
+    end
+    if (ready_window_open && rec_ready === 1'b1) begin
+      ready_window_open = 0;
+      ready_rise_edges = edges_since_release;
+      // one cycle more is allowed because the release is asynchronous to clk
+      if (ready_window_check && (edges_since_release - 1 < READY_EARLIEST || edges_since_release - 1 > READY_LATEST + 1))
+        fail($sformatf("rec_ready rose %0d cycles after rst_n release, outside %0d to %0d",
+                       edges_since_release - 1, READY_EARLIEST, READY_LATEST));
+    end
+    if (rec_valid === 1'b1 && rec_ready !== 1'b1) begin
+      count_stall++;
+      if (measuring) begin
+        measure_stalls++;
+        if (stall_starts.size() < 8 && clk_cycle != stall_last + 1)
+          stall_starts.push_back(beats_in[measure_tag]);
+        stall_last = clk_cycle;
+      end
+    end
+    if (measuring && out_valid !== 1'b1) begin
+      measure_output_idle++;
+      if (rec_ready !== 1'b1)
+        measure_both_idle++;
+    end
+    if (!taken)
+      return;
+    if (showing_junk || !have_offer) begin
+      fail("a beat was taken in a cycle where rec_ready was low at mid-cycle");
+      return;
+    end
+    have_offer = 0;
+    count_started += offer.starts;
+    if (!beats_in.exists(offer.tag))
+      beats_in[offer.tag] = 0;
+    beats_in[offer.tag]++;
+    if (offer.first)
+      first_accept[offer.tag] = clk_cycle;
+    if (offer.last) begin
+      last_accept[offer.tag] = clk_cycle;
+      input_done[offer.tag] = 1;
+    end
+    if (offer.tag == measure_tag) begin
+      if (measuring)
+        measure_records += offer.starts;
+      if (beats_in[offer.tag] == measure_from) begin
+        measure_start = clk_cycle;
+        measuring = 1;
+      end
+      if (beats_in[offer.tag] == measure_to) begin
+        measure_end = clk_cycle;
+        measuring = 0;
+      end
+    end
+  endfunction
+
+  function automatic void sample_output();
+    if (hold_pending) begin
+      if (out_valid !== 1'b1)
+        fail("out_valid fell before its beat was transferred");
+      else if (out_bytes !== held_bytes || out_offset !== held_offset || out_kind !== held_kind
+               || out_last !== held_last || out_data !== held_data)
+        fail($sformatf("out_* changed while out_ready was low (offset %0d to %0d, bytes %0d to %0d, kind %0d to %0d)",
+                       held_offset, out_offset, held_bytes, out_bytes, held_kind, out_kind));
+    end
+    if (out_valid === 1'b1 && $isunknown({out_bytes, out_offset, out_kind, out_last}))
+      fail("out_bytes, out_offset, out_kind or out_last unknown while out_valid is high");
+    hold_pending = out_valid === 1'b1 && out_ready !== 1'b1;
+    if (hold_pending) begin
+      held_data = out_data;
+      held_bytes = out_bytes;
+      held_offset = out_offset;
+      held_kind = out_kind;
+      held_last = out_last;
+    end
+    if (out_valid === 1'b1 && out_ready === 1'b1)
+      take_output();
+  endfunction
+
+  // output stream checker
+  function automatic void take_output();
+    output_file f;
+    int size = out_bytes;
+    out_beats++;
+    count_out_bytes += size;
+    if (size < 1 || size > BEAT_BYTES || out_kind > KIND_FOOTER) begin
+      fail($sformatf("output beat with out_bytes %0d, out_kind %0d", size, out_kind));
+      return;
+    end
+    if (expected.size() == 0) begin
+      fail($sformatf("output beat (kind %0d, offset %0d) while no file is expected", out_kind, out_offset));
+      return;
+    end
+    f = expected[0];
+    f.beats_seen++;
+    if (f.checked)
+      check_known_beat(f);
+    else
+      check_unknown_beat(f);
+    if (out_kind == KIND_FOOTER) begin
+      if (out_last !== 1'b1)
+        fail($sformatf("%s: footer beat without out_last", f.name()));
+      if (f.last_part && !input_done.exists(f.tag))
+        fail($sformatf("%s: footer went out before the file's rec_last beat was taken", f.name()));
+      footer_cycle[f.tag] = clk_cycle;
+      last_footer_cycle = clk_cycle;
+      count_files++;
+      irq_event_seen[FILE_DONE] = 1;
+      irq_expected[FILE_DONE] = 1;
+      if (f.checked) begin
+        count_blocks += f.blocks;
+        count_keys += f.records;
+        count_drops += f.dropped;
+        if (f.dropped > 0) begin
+          irq_event_seen[RECORD_ERROR] = 1;
+          irq_expected[RECORD_ERROR] = 1;
+        end
+      end else begin
+        counts_exact = 0;
+        irq_expected[FRAMING_ERROR] = 1;
+      end
+      expected.pop_front();
+    end else if (out_last === 1'b1) begin
+      fail($sformatf("%s: out_last on a beat of kind %0d", f.name(), out_kind));
+    end
+  endfunction
+
+  function automatic void check_known_beat(output_file f);
+    int offset = out_offset;
+    int size = out_bytes;
+    int number = f.find_object(offset);
+    int bad = 0;
+    int first_bad = -1;
+    if (number < 0) begin
+      fail($sformatf("%s: beat kind %0d at offset %0d lies in no object (file size %0d)",
+                     f.name(), out_kind, offset, f.image.size()));
+      return;
+    end
+    if (f.objects[number].kind != out_kind)
+      fail($sformatf("%s: beat at offset %0d has kind %0d, the object there is kind %0d",
+                     f.name(), offset, out_kind, f.objects[number].kind));
+    if (offset != f.object_next[number])
+      fail($sformatf("%s: kind %0d object at %0d: beat at offset %0d, expected the next at %0d",
+                     f.name(), f.objects[number].kind, f.objects[number].offset, offset, f.object_next[number]));
+    if (size != f.beat_length(number, offset))
+      fail($sformatf("%s: kind %0d beat at offset %0d carries %0d bytes, expected %0d",
+                     f.name(), out_kind, offset, size, f.beat_length(number, offset)));
+    if (f.objects[number].kind == KIND_BLOCK) begin
+      while (f.block_cursor < f.objects.size() && (f.objects[f.block_cursor].kind != KIND_BLOCK
+             || f.object_next[f.block_cursor] == f.objects[f.block_cursor].offset + f.objects[f.block_cursor].size))
+        f.block_cursor++;
+      if (number != f.block_cursor)
+        fail($sformatf("%s: data block at offset %0d went out before the block at %0d was complete",
+                       f.name(), f.objects[number].offset, f.objects[f.block_cursor].offset));
+    end
+    for (int i = 0; i < size; i++) begin
+      if (offset + i >= f.image.size() || out_data[8 * i +: 8] !== f.image[offset + i]) begin
+        if (first_bad < 0)
+          first_bad = i;
+        bad++;
+      end
+    end
+    if (bad > 0) begin
+      int o = offset + first_bad;
+      fail($sformatf("%s: kind %0d beat at offset %0d: %0d of %0d bytes differ, first at file offset %0d (object offset %0d): expected %02x, seen %02x",
+                     f.name(), out_kind, offset, bad, size, o, o - f.objects[number].offset,
+                     (o < f.image.size()) ? f.image[o] : 8'h00, out_data[8 * first_bad +: 8]));
+    end
+    f.object_next[number] = offset + size;
+    if (out_kind == KIND_FOOTER) begin
+      foreach (f.objects[i])
+        if (f.object_next[i] != f.objects[i].offset + f.objects[i].size) begin
+          fail($sformatf("%s: footer went out before the kind %0d object at %0d was complete (%0d of %0d bytes)",
+                         f.name(), f.objects[i].kind, f.objects[i].offset,
+                         f.object_next[i] - f.objects[i].offset, f.objects[i].size));
+          break;
+        end
+    end
+  endfunction
+
+  function automatic void check_unknown_beat(output_file f);
+    int offset = out_offset;
+    int size = out_bytes;
+    for (int i = 0; i < size; i++) begin
+      if (f.seen.exists(offset + i)) begin
+        fail($sformatf("%s: byte at offset %0d sent twice", f.name(), offset + i));
+        break;
+      end
+      f.seen[offset + i] = 1;
+    end
+    f.bytes_seen += size;
+    if (offset + size > f.highest)
+      f.highest = offset + size;
+    if (out_kind == KIND_FOOTER) begin
+      if (size != FOOTER_BYTES)
+        fail($sformatf("%s: footer of %0d bytes", f.name(), size));
+      if (f.highest != offset + size || f.bytes_seen != offset + size)
+        fail($sformatf("%s: footer at %0d, but %0d bytes were sent up to offset %0d",
+                       f.name(), offset, f.bytes_seen, f.highest));
+    end
+  endfunction
+
+  // core clock drive: sink first, then the record stream
+  always @(negedge clk) begin
+    bit ready_choice;
+    logic valid_before;
+    logic ready_before;
+    logic ready_after;
+
+    out_ready = 1'b0;
+    #0.001;
+    valid_before = out_valid;
+    if (sink_blocked && valid_before === 1'b1 && out_kind === 3'(KIND_FOOTER)) begin
+      ready_choice = 0;
+    end else if (out_hold > 0) begin
+      out_hold--;
+      ready_choice = 0;
+    end else if (random.chance(out_burst_percent)) begin
+      out_hold = random.range(1, 24);
+      ready_choice = 0;
+    end else begin
+      ready_choice = !random.chance(out_stall_percent);
+    end
+    out_ready = ready_choice;
+    #0.001;
+    if (rst_n === 1'b1 && out_valid !== valid_before)
+      fail("out_valid changed with out_ready in the same cycle");
+
+    if (!have_offer && in_queue.size() > 0 && rst_n === 1'b1) begin
+      offer = in_queue.pop_front();
+      have_offer = 1;
+    end
+    offer_now = have_offer && !random.chance(in_gap_percent);
+    rec_valid = 1'b0;
+    #0.001;
+    ready_before = rec_ready;
+    drive_record(offer_now);
+    #0.001;
+    ready_after = rec_ready;
+    if (rst_n === 1'b1 && ready_after !== ready_before)
+      fail("rec_ready changed with rec_valid in the same cycle");
+    showing_junk = 0;
+    if (offer_now && ready_after !== 1'b1 && random.chance(in_junk_percent)) begin
+      if (random.chance(50)) begin
+        rec_valid = 1'b0;
+      end else begin
+        for (int i = 0; i < 16; i++)
+          rec_data[32 * i +: 32] = random.next32();
+        rec_bytes = 7'(random.range(1, 64));
+        rec_sop_valid = 2'(random.next32());
+        rec_sop_pos = 12'(random.next32());
+        rec_last = random.chance(50);
+        showing_junk = 1;
+      end
+    end
+  end
+
+  function automatic void drive_record(bit valid);
+    if (valid) begin
+      rec_data = offer.data;
+      rec_bytes = 7'(offer.bytes);
+      rec_sop_valid = offer.sop_valid;
+      rec_sop_pos = offer.sop_pos;
+      rec_last = offer.last;
+    end else begin
+      for (int i = 0; i < 16; i++)
+        rec_data[32 * i +: 32] = random.next32();
+      rec_bytes = 7'(random.next32());
+      rec_sop_valid = 2'(random.next32());
+      rec_sop_pos = 12'(random.next32());
+      rec_last = random.chance(50);
+    end
+    rec_valid = valid;
+  endfunction
+
+  // fabric clock sampling
+  always @(posedge hclk) begin
+    hclk_cycle++;
+    history_files[hclk_cycle % 64] = count_files;
+    history_out_bytes[hclk_cycle % 64] = count_out_bytes;
+    history_stall[hclk_cycle % 64] = count_stall;
+    if (hresetn !== 1'b1) begin
+      fabric_reset_edges++;
+      if (fabric_reset_edges >= 2) begin
+        if (hreadyout !== 1'b1)
+          fail("hreadyout is not high while hresetn is asserted");
+        if (irq !== 1'b0)
+          fail("irq is not low while hresetn is asserted");
+      end
+    end else begin
+      fabric_reset_edges = 0;
+      if (check_unknown && $isunknown({hreadyout, hresp, irq}))
+        fail($sformatf("hreadyout %b, hresp %b, irq %b unknown after reset", hreadyout, hresp, irq));
+    end
+  end
+
+  // control port transfers
+  typedef struct {
+    bit select;
+    bit [1:0] trans;
+    bit write;
+    bit [11:0] address;
+    bit [2:0] size;
+    bit [31:0] data;
+    int other_wait;
+    bit [31:0] read_data;
+    bit error;
+    longint done_edge;
+    real done_time;
+  } ahb_op_t;
+
+  function automatic ahb_op_t transfer(bit write, bit [11:0] address, bit [31:0] data = 0, bit [2:0] size = 3'd2);
+    ahb_op_t op;
+    op.select = 1'b1;
+    op.trans = random.chance(20) ? 2'b11 : 2'b10;
+    op.write = write;
+    op.address = address;
+    op.size = size;
+    op.data = data;
+    op.other_wait = 0;
+    op.read_data = 0;
+    op.error = 0;
+    op.done_edge = 0;
+    op.done_time = 0.0;
+    return op;
+  endfunction
+
+  function automatic bit expect_error(ahb_op_t op);
+    return op.select && op.trans[1] && (op.size != 3'd2 || op.address[1:0] != 2'b00);
+  endfunction
+
+  task automatic ahb_run(ref ahb_op_t ops[$]);
+    int issue = 0;
+    int data_op = -1;
+    int waits = 0;
+    bit error_first = 0;
+    while (issue < ops.size() || data_op >= 0) begin
+      logic ready_now;
+      logic resp_now;
+      logic [31:0] read_now;
+      bit ours;
+      @(negedge hclk);
+      if (issue < ops.size()) begin
+        hsel = ops[issue].select;
+        htrans = ops[issue].trans;
+        hwrite = ops[issue].write;
+        haddr = ops[issue].address;
+        hsize = ops[issue].size;
+      end else begin
+        idle_address();
+      end
+      ours = data_op >= 0 && ops[data_op].select;
+      hwdata = (data_op >= 0 && ops[data_op].write) ? ops[data_op].data : random.next32();
+      other_wait = data_op >= 0 && !ops[data_op].select && waits > 0;
+      #0.001;
+      ready_now = hready;
+      resp_now = hresp;
+      read_now = hrdata;
+      if (ours) begin
+        if (!error_first) begin
+          if (resp_now === 1'b1 && ready_now === 1'b0)
+            error_first = 1;
+          else if (!(resp_now === 1'b0 && ready_now === 1'b1))
+            fail($sformatf("control port: response hreadyout %b, hresp %b to the transfer at 0x%03h",
+                           ready_now, resp_now, ops[data_op].address));
+        end else if (!(resp_now === 1'b1 && ready_now === 1'b1)) begin
+          fail($sformatf("control port: second ERROR cycle shows hreadyout %b, hresp %b", ready_now, resp_now));
+        end
+      end else if (hreadyout !== 1'b1) begin
+        fail("control port: hreadyout low outside a data phase");
+        ready_now = 1'b1;
+      end
+      @(posedge hclk);
+      #0.001;
+      if (ready_now === 1'b1) begin
+        if (data_op >= 0) begin
+          ops[data_op].read_data = read_now;
+          ops[data_op].error = ours && resp_now === 1'b1;
+          ops[data_op].done_edge = hclk_cycle;
+          ops[data_op].done_time = $realtime - 0.001;
+          if (ours && ops[data_op].error != expect_error(ops[data_op]))
+            fail($sformatf("control port: %s of 0x%03h with hsize %0d gave %s", choose(ops[data_op].write, "write", "read"),
+                           ops[data_op].address, ops[data_op].size, choose(ops[data_op].error, "ERROR", "OKAY")));
+          if (ours && !ops[data_op].write && !ops[data_op].error && $isunknown(read_now))
+            fail($sformatf("control port: read of 0x%03h returned unknown bits", ops[data_op].address));
+        end
+        error_first = 0;
+        data_op = -1;
+        if (issue < ops.size()) begin
+          if (ops[issue].trans[1]) begin
+            data_op = issue;
+            waits = ops[issue].other_wait;
+          end
+          issue++;
+        end
+      end else if (waits > 0) begin
+        waits--;
+      end
+    end
+  endtask
+
+  function automatic void idle_address();
+    hsel = random.chance(50);
+    htrans = 2'b00;
+    hwrite = random.chance(50);
+    haddr = 12'(random.next32()) & 12'hFFC;
+    hsize = 3'd2;
+  endfunction
+
+  task automatic ahb_write(bit [11:0] address, bit [31:0] data);
+    ahb_op_t ops[$];
+    ops.push_back(transfer(1'b1, address, data));
+    ahb_run(ops);
+    note_register_write(address, data);
+  endtask
+
+  task automatic ahb_read(bit [11:0] address, output bit [31:0] data, output longint read_edge);
+    ahb_op_t ops[$];
+    ops.push_back(transfer(1'b0, address));
+    ahb_run(ops);
+    data = ops[0].read_data;
+    read_edge = ops[0].done_edge;
+  endtask
+
+  task automatic read_expect(bit [11:0] address, bit [31:0] value, string where);
+    bit [31:0] data;
+    longint read_edge;
+    ahb_read(address, data, read_edge);
+    if (data !== value)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", where, address, data, value));
+  endtask
+
+  // register model
+  function automatic void note_register_write(bit [11:0] address, bit [31:0] data);
+    case (address)
+      REG_BLOCK_SIZE: reg_cfg.block_size = clamp(data[12:0], 256, 4096);
+      REG_PARTITION_BLOCKS: reg_cfg.partition_blocks = clamp(data[7:0], 1, 128);
+      REG_RESTART_INTERVAL: reg_cfg.restart_interval = clamp(data[5:0], 1, 32);
+      REG_BITS_PER_KEY: reg_cfg.bits_per_key = clamp(data[5:0], 4, 32);
+      REG_IRQ_STATUS: irq_expected = irq_expected & ~data[2:0];
+      REG_IRQ_ENABLE: irq_enable = data[2:0];
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] register_value(bit [11:0] address);
+    case (address)
+      REG_BLOCK_SIZE: return reg_cfg.block_size;
+      REG_PARTITION_BLOCKS: return reg_cfg.partition_blocks;
+      REG_RESTART_INTERVAL: return reg_cfg.restart_interval;
+      REG_BITS_PER_KEY: return reg_cfg.bits_per_key;
+      REG_IRQ_ENABLE: return irq_enable;
+      REG_ID: return 32'h5353_5442;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic write_config(config_t cfg);
+    ahb_op_t ops[$];
+    ops.push_back(transfer(1'b1, REG_BLOCK_SIZE, cfg.block_size));
+    ops.push_back(transfer(1'b1, REG_PARTITION_BLOCKS, cfg.partition_blocks));
+    ops.push_back(transfer(1'b1, REG_RESTART_INTERVAL, cfg.restart_interval));
+    ops.push_back(transfer(1'b1, REG_BITS_PER_KEY, cfg.bits_per_key));
+    ahb_run(ops);
+    foreach (ops[i])
+      note_register_write(ops[i].address, ops[i].data);
+    wait_config(ops[3].done_edge, 1);
+  endtask
+
+  // one cycle is allowed beyond the bound for the sampling of the read itself
+  task automatic wait_config(longint write_edge, bit expect_pending = 0);
+    bit [31:0] status;
+    longint read_edge;
+    if (expect_pending) begin
+      ahb_read(REG_STATUS, status, read_edge);
+      if (!status[2])
+        fail("CONFIG_PENDING was low in the transfer right after a configuration write");
+    end
+    do begin
+      ahb_read(REG_STATUS, status, read_edge);
+      if (status[2] && read_edge - 1 - write_edge > CONFIG_CYCLES + 1) begin
+        fail($sformatf("CONFIG_PENDING still high %0d cycles of hclk after the configuration write", read_edge - write_edge));
+        break;
+      end
+    end while (status[2]);
+    core_cfg = reg_cfg;
+  endtask
+
+  // resets
+  function automatic real random_phase(real period);
+    return 0.010 + (period - 0.020) * (random.below(1000) / 1000.0);
+  endfunction
+
+  task automatic hold_for(int clk_edges, int hclk_edges);
+    longint clk_start = clk_cycle;
+    longint hclk_start = hclk_cycle;
+    wait (clk_cycle >= clk_start + clk_edges && hclk_cycle >= hclk_start + hclk_edges);
+  endtask
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    in_queue.delete();
+    have_offer = 0;
+    showing_junk = 0;
+    expected.delete();
+    hold_pending = 0;
+    measuring = 0;
+    measure_tag = -1;
+    ready_window_open = 0;
+    count_files = 0;
+    count_blocks = 0;
+    count_keys = 0;
+    count_drops = 0;
+    count_out_bytes = 0;
+    count_stall = 0;
+    count_started = 0;
+    counts_exact = 1;
+    stall_slack = 0;
+    history_start = hclk_cycle + 1;
+    #0.001;
+    if (rec_ready !== 1'b0)
+      fail("rec_ready did not fall when rst_n was asserted");
+    if (out_valid !== 1'b0)
+      fail("out_valid did not fall when rst_n was asserted");
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    if (!have_offer && in_queue.size() > 0) begin
+      offer = in_queue.pop_front();
+      have_offer = 1;
+      showing_junk = 0;
+      drive_record(1'b1);
+    end
+    edges_since_release = 0;
+    first_cycle_offer = 0;
+    ready_window_open = 1;
+    ready_window_check = hresetn === 1'b1;
+    stall_slack = 4;
+    core_cfg = reg_cfg;
+  endtask
+
+  task automatic assert_fabric_reset();
+    hresetn = 1'b0;
+    reg_cfg = default_config();
+    irq_enable = 0;
+    irq_expected = 0;
+  endtask
+
+  // minimum lengths: 4 cycles of clk and 2 of hclk for either reset
+  task automatic core_reset_pulse(int clk_edges = 4, int hclk_edges = 2);
+    @(posedge clk);
+    #(random_phase(clk_period));
+    assert_core_reset();
+    hold_for(clk_edges, hclk_edges);
+    @(posedge clk);
+    #(random_phase(clk_period));
+    release_core_reset();
+  endtask
+
+  task automatic fabric_reset_pulse(int clk_edges = 4, int hclk_edges = 2);
+    #(random_phase(hclk_period));
+    assert_fabric_reset();
+    hold_for(clk_edges, hclk_edges);
+    @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse(bit same_release);
+    @(posedge clk);
+    #(random_phase(clk_period));
+    assert_fabric_reset();
+    assert_core_reset();
+    hold_for(4, 2);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    if (!same_release) begin
+      @(posedge clk);
+      #(random_phase(clk_period));
+    end
+    release_core_reset();
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    hold_for(4, 2);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    release_core_reset();
+    power_up_done = 1;
+    check_unknown = 1;
+    wait_core_ready();
+  endtask
+
+  // waits, bounded by progress on either stream
+  always @(posedge clk)
+    if ((rec_valid === 1'b1 && rec_ready === 1'b1) || (out_valid === 1'b1 && out_ready === 1'b1) || rst_n !== 1'b1)
+      last_progress = clk_cycle;
+
+  task automatic wait_progress(string what);
+    @(posedge clk);
+    if (clk_cycle - last_progress > 30000) begin
+      fail($sformatf("no progress on either stream for 30000 cycles while waiting for %s", what));
+      last_progress = clk_cycle;
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    longint start = clk_cycle;
+    while (!(rst_n === 1'b1 && rec_ready === 1'b1)) begin
+      @(posedge clk);
+      if (clk_cycle - start > 2000) begin
+        fail("rec_ready did not rise after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_input_idle();
+    while (in_queue.size() > 0 || have_offer)
+      wait_progress("the record stream to drain");
+  endtask
+
+  task automatic wait_output_idle();
+    while (expected.size() > 0)
+      wait_progress("the expected files");
+  endtask
+
+  task automatic wait_idle();
+    wait_input_idle();
+    wait_output_idle();
+    repeat (8)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(int tag);
+    while (!first_accept.exists(tag))
+      wait_progress("a file's first beat");
+  endtask
+
+  // files
+  function automatic int send_file(record_item records[$], int early_percent = 0);
+    sstable_model model;
+    int tag = next_tag++;
+    frame(records, early_percent, random, tag, in_queue);
+    model = new(core_cfg, tag);
+    foreach (records[i])
+      model.add(records[i]);
+    model.finish();
+    foreach (model.files[i]) begin
+      expected.push_back(model.files[i]);
+      foreach (model.files[i].opened_blocks[j]) begin
+        int n = model.files[i].opened_blocks[j];
+        record_item r = records[n];
+        if (r.slot == 1)
+          close_kinds[2]++;
+        else
+          close_kinds[r.position > 0]++;
+        if (r.position + 3 + r.key.size() > BEAT_BYTES)
+          close_kinds[3]++;
+        close_positions[r.position / 16]++;
+      end
+    end
+    return tag;
+  endfunction
+
+  function automatic output_file last_file_of(int tag);
+    for (int i = expected.size() - 1; i >= 0; i--)
+      if (expected[i].tag == tag)
+        return expected[i];
+    return null;
+  endfunction
+
+  function automatic int send_broken_file(record_item records[$], int fault);
+    beat_t beats[$];
+    int tag = next_tag++;
+    int pick = -1;
+    output_file placeholder = new(core_cfg, tag, 0);
+    frame(records, 0, random, tag, beats);
+    for (int i = 1; i < beats.size() - 1; i++)
+      if (beats[i].sop_valid == 2'b01 && beats[i].sop_pos[5:0] > 0 && beats[i].sop_pos[5:0] < 60) begin
+        pick = i;
+        if (random.chance(30))
+          break;
+      end
+    case (fault)
+      0: beats[pick].sop_pos[5:0] = beats[pick].sop_pos[5:0] + 6'd1;
+      1: beats[pick].sop_valid = 2'b00;
+      2: begin
+        beats[pick].sop_valid = 2'b10;
+        beats[pick].sop_pos[11:6] = beats[pick].sop_pos[5:0];
+      end
+      3: beats[beats.size() - 1].bytes = beats[beats.size() - 1].bytes + 1;
+      4: begin
+        beats[pick].sop_valid = 2'b11;
+        beats[pick].sop_pos[11:6] = beats[pick].sop_pos[5:0] - 6'd1;
+      end
+      default: beats[0].sop_pos[5:0] = 6'd3;
+    endcase
+    foreach (beats[i])
+      in_queue.push_back(beats[i]);
+    expected.push_back(placeholder);
+    return tag;
+  endfunction
+
+  // keys and records
+  function automatic bytes_t next_key(bytes_t previous, int shortest, int longest, int near_end = 80);
+    bytes_t key;
+    int p = -1;
+    int length;
+    if (previous.size() == 0) begin
+      length = random.range(shortest, longest);
+      key.push_back(8'(random.below(16)));
+      while (key.size() < length)
+        key.push_back(8'(random.next32()));
+      return key;
+    end
+    if (previous.size() < longest && random.chance(15)) begin
+      key = previous;
+      length = random.range(previous.size() + 1, longest);
+      while (key.size() < length)
+        key.push_back(8'(random.next32()));
+      return key;
+    end
+    for (int attempt = 0; attempt < 32 && p < 0; attempt++) begin
+      int at = previous.size() - 1 - random.below(random.chance(near_end) ? 3 : previous.size());
+      if (at >= 0 && previous[at] < 8'hF8)
+        p = at;
+    end
+    if (p < 0)
+      for (int at = previous.size() - 1; at >= 0 && p < 0; at--)
+        if (previous[at] < 8'hFF)
+          p = at;
+    for (int i = 0; i < p; i++)
+      key.push_back(previous[i]);
+    key.push_back(previous[p] + 8'(random.range(1, (previous[p] < 8'hF8) ? 4 : 1)));
+    length = random.range((p + 1 > shortest) ? p + 1 : shortest, longest);
+    while (key.size() < length)
+      key.push_back(8'(random.next32()));
+    return key;
+  endfunction
+
+  function automatic int mixed_value_length();
+    int pick = random.below(100);
+    if (pick < 60)
+      return random.range(0, 24);
+    if (pick < 85)
+      return random.range(25, 200);
+    if (pick < 95)
+      return random.range(200, 1000);
+    return random.range(1000, 2048);
+  endfunction
+
+  function automatic bytes_t sequence_key(longint unsigned number);
+    bytes_t key;
+    string prefix = "table007";
+    for (int i = 0; i < 8; i++)
+      key.push_back(prefix[i]);
+    push_be(key, number, 8);
+    return key;
+  endfunction
+
+  function automatic void push_be(ref bytes_t data, input longint unsigned value, input int count);
+    for (int i = count - 1; i >= 0; i--)
+      data.push_back(8'(value >> (8 * i)));
+  endfunction
+
+  function automatic void workload_records(int count, longint unsigned first, ref record_item records[$]);
+    for (int i = 0; i < count; i++) begin
+      bytes_t key = sequence_key(first + i);
+      record_item r = new(key, 13, random);
+      records.push_back(r);
+    end
+  endfunction
+
+  function automatic void random_records(int count, int shortest, int longest, int value_mode,
+                                         ref bytes_t previous, ref record_item records[$]);
+    for (int i = 0; i < count; i++) begin
+      int value;
+      record_item r;
+      previous = next_key(previous, shortest, longest);
+      case (value_mode)
+        0: value = mixed_value_length();
+        1: value = random.chance(90) ? random.range(0, 12) : random.range(13, 40);
+        2: value = random.range(0, 4);
+        default: value = value_mode;
+      endcase
+      r = new(previous, value, random);
+      records.push_back(r);
+    end
+  endfunction
+
+  // sorted random 16-byte keys from random 128-bit steps of about 2^128 / 2^14
+  function automatic void spread_records(int count, int value, ref record_item records[$]);
+    bit [127:0] number = {random.next64(), random.next64()} >> 4;
+    for (int i = 0; i < count; i++) begin
+      bytes_t key;
+      record_item r;
+      bit [127:0] step = {random.next64(), random.next64()} >> 13;
+      number = number + step + 1;
+      for (int b = 15; b >= 0; b--)
+        key.push_back(number[8 * b +: 8]);
+      r = new(key, value, random);
+      records.push_back(r);
+    end
+  endfunction
+
+  // keys steered to one filter bank: the hash is linear, so two adjust bytes at the key's end pick h[10:0]
+  int steer[2048];
+
+  function automatic bytes_t steered_key(longint unsigned number, int target);
+    bytes_t key;
+    longint unsigned h;
+    key.push_back(8'h6B);
+    key.push_back(8'h65);
+    key.push_back(8'h79);
+    key.push_back(8'h00);
+    key.push_back(8'h00);
+    key.push_back(8'h00);
+    push_be(key, number, 8);
+    key.push_back(8'h00);
+    key.push_back(8'h00);
+    h = key_hash(key);
+    key[14] = 8'(steer[(target ^ int'(h[10:0])) & 2047] >> 8);
+    key[15] = 8'(steer[(target ^ int'(h[10:0])) & 2047]);
+    return key;
+  endfunction
+
+  int steer_low[65536];
+
+  function automatic void build_steering();
+    bytes_t key;
+    int column[16];
+    longint unsigned base;
+    int found = 0;
+    repeat (16)
+      key.push_back(8'h00);
+    base = key_hash(key);
+    for (int j = 0; j < 16; j++) begin
+      bytes_t probe = key;
+      if (j < 8)
+        probe[15] = 8'(1 << j);
+      else
+        probe[14] = 8'(1 << (j - 8));
+      column[j] = int'((key_hash(probe) ^ base) & 2047);
+    end
+    foreach (steer[i])
+      steer[i] = -1;
+    steer_low[0] = 0;
+    steer[0] = 0;
+    for (int a = 1; a < 65536; a++) begin
+      int bit_index = 0;
+      while (((a >> bit_index) & 1) == 0)
+        bit_index++;
+      steer_low[a] = steer_low[a & (a - 1)] ^ column[bit_index];
+      if (steer[steer_low[a]] < 0) begin
+        steer[steer_low[a]] = a;
+        found++;
+      end
+    end
+    if (found != 2047)
+      fail($sformatf("hash steering reaches only %0d of 2048 words", found + 1));
+  endfunction
+
+  // counters and interrupt
+  task automatic check_counters(string where);
+    bit [31:0] value;
+    longint read_edge;
+    wait_idle();
+    repeat (COUNTER_AGE + 6)
+      @(posedge hclk);
+    read_expect(REG_FILE_COUNT, count_files, where);
+    read_expect(REG_OUT_BYTES, count_out_bytes, where);
+    ahb_read(REG_STALL_CYCLES, value, read_edge);
+    if (value > count_stall || value + stall_slack < count_stall)
+      fail($sformatf("%s: STALL_CYCLES reads %0d, the ports show %0d", where, value, count_stall));
+    if (counts_exact) begin
+      read_expect(REG_BLOCK_COUNT, count_blocks, where);
+      read_expect(REG_KEY_COUNT, count_keys, where);
+      read_expect(REG_DROP_COUNT, count_drops, where);
+    end
+    note($sformatf("%s: counters files %0d, blocks %0d, keys %0d, drops %0d, bytes %0d, stalls %0d%s", where,
+                   count_files, count_blocks, count_keys, count_drops, count_out_bytes, count_stall,
+                   choose(counts_exact, "", " (blocks, keys and drops not exact after a framing error)")));
+  endtask
+
+  // a read may be up to COUNTER_AGE cycles of hclk old
+  task automatic check_counters_live();
+    bit [31:0] value;
+    longint read_edge;
+    longint low;
+    ahb_read(REG_OUT_BYTES, value, read_edge);
+    low = (read_edge - COUNTER_AGE - 1 >= history_start) ? history_out_bytes[(read_edge - COUNTER_AGE - 1) % 64] : 0;
+    if (value < low || value > count_out_bytes)
+      fail($sformatf("OUT_BYTES reads %0d, the ports show %0d now and %0d forty cycles ago", value, count_out_bytes, low));
+    ahb_read(REG_FILE_COUNT, value, read_edge);
+    low = (read_edge - COUNTER_AGE - 1 >= history_start) ? history_files[(read_edge - COUNTER_AGE - 1) % 64] : 0;
+    if (value < low || value > count_files)
+      fail($sformatf("FILE_COUNT reads %0d, the ports show %0d now and %0d forty cycles ago", value, count_files, low));
+    ahb_read(REG_STALL_CYCLES, value, read_edge);
+    low = (read_edge - COUNTER_AGE - 1 >= history_start) ? history_stall[(read_edge - COUNTER_AGE - 1) % 64] : 0;
+    if (value + stall_slack < low || value > count_stall)
+      fail($sformatf("STALL_CYCLES reads %0d, the ports show %0d now and %0d forty cycles ago", value, count_stall, low));
+    ahb_read(REG_KEY_COUNT, value, read_edge);
+    if (value > count_started)
+      fail($sformatf("KEY_COUNT reads %0d, but only %0d records have started", value, count_started));
+  endtask
+
+  task automatic check_irq(string where);
+    bit [31:0] status;
+    longint read_edge;
+    repeat (12)
+      @(posedge hclk);
+    ahb_read(REG_IRQ_STATUS, status, read_edge);
+    if (status !== {29'd0, irq_expected})
+      fail($sformatf("%s: IRQ_STATUS reads 0x%08h, expected 0x%0h", where, status, irq_expected));
+    @(negedge hclk);
+    if (irq !== |(irq_expected & irq_enable))
+      fail($sformatf("%s: irq is %b with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", where, irq, irq_expected, irq_enable));
+  endtask
+
+  task automatic clear_irq(bit [2:0] bits);
+    ahb_write(REG_IRQ_STATUS, bits);
+  endtask
+
+  function automatic config_t make_config(int block_size, int partition_blocks, int restart_interval, int bits_per_key);
+    config_t cfg;
+    cfg.block_size = block_size;
+    cfg.partition_blocks = partition_blocks;
+    cfg.restart_interval = restart_interval;
+    cfg.bits_per_key = bits_per_key;
+    return cfg;
+  endfunction
+
+  function automatic config_t random_config();
+    return make_config(random.chance(30) ? 4096 : random.range(256, 4096),
+                       random.chance(70) ? 128 : random.range(1, 6),
+                       random.chance(30) ? 16 : random.range(1, 32),
+                       random.range(4, 32));
+  endfunction
+
+  function automatic int queued_beats(int tag);
+    int total = 0;
+    foreach (in_queue[i])
+      if (in_queue[i].tag == tag)
+        total++;
+    return total;
+  endfunction
+
+  function automatic int output_beats(int tag);
+    int total = 0;
+    foreach (expected[i])
+      if (expected[i].tag == tag)
+        total += expected[i].beats_total();
+    return total;
+  endfunction
+
+  // workload: two 32-byte records a beat into an always-ready sink
+  task automatic test_workload();
+    record_item records[$];
+    int tag;
+    int beats;
+    longint cycles;
+    output_file f;
+    limit_ns = 30000.0 * clk_period;
+    workload_records(16000, 64'h0000_0100_0000_0000 + random.below(1 << 20), records);
+    tag = send_file(records);
+    f = last_file_of(tag);
+    beats = queued_beats(tag);
+    measure_tag = tag;
+    measure_from = 400;
+    measure_to = beats - 16;
+    wait_idle();
+    cycles = measure_end - measure_start;
+    note($sformatf("workload: %0d beats, %0d partitions, steady state from beat %0d to %0d in %0d cycles, %0d stall cycles",
+                   beats, f.partitions, measure_from, measure_to, cycles, measure_stalls));
+    if (stall_starts.size() > 0)
+      note($sformatf("workload: stalls began after input beats %p", stall_starts));
+    $display("FIGURE beats_per_kcycle %0d", (measure_to - measure_from) * 1000 / cycles);
+    $display("FIGURE keys_per_kcycle %0d", measure_records * 1000 / cycles);
+  endtask
+
+  // long keys straddling beats and block closes at every place in a beat, with no stall
+  task automatic test_fullrate();
+    record_item records[$];
+    bytes_t previous;
+    int tag;
+    int beats;
+    limit_ns = 20000.0 * clk_period;
+    write_config(make_config(1024, 128, 16, 10));
+    random_records(3000, 24, 24, 1, previous, records);
+    tag = send_file(records, 10);
+    beats = queued_beats(tag);
+    measure_tag = tag;
+    measure_from = 1;
+    measure_to = beats;
+    wait_idle();
+    note($sformatf("full rate: %0d beats taken in %0d cycles, %0d stall cycles", beats - 1, measure_end - measure_start,
+                   measure_stalls));
+    if (measure_stalls > 0 || measure_end - measure_start != beats - 1)
+      fail($sformatf("rec_ready fell for %0d cycles inside the output budget (%0d beats in %0d cycles)",
+                     measure_stalls, beats - 1, measure_end - measure_start));
+    report_closes(1);
+  endtask
+
+  function automatic void report_closes(bit required);
+    string names[4] = '{"start 0 at byte 0", "start 0 behind a straddling record", "start 1",
+                        "header and key running into the next beat"};
+    note($sformatf("blocks opened by start 0 at byte 0: %0d, start 0 behind a straddling record: %0d, start 1: %0d",
+                   close_kinds[0], close_kinds[1], close_kinds[2]));
+    note($sformatf("blocks opened by a record whose header and key run into the next beat: %0d", close_kinds[3]));
+    note($sformatf("opening record at bytes 0-15: %0d, 16-31: %0d, 32-47: %0d, 48-63: %0d",
+                   close_positions[0], close_positions[1], close_positions[2], close_positions[3]));
+    if (required) begin
+      foreach (close_kinds[i])
+        if (close_kinds[i] == 0)
+          fail($sformatf("no block was opened by a record at %s", names[i]));
+      foreach (close_positions[i])
+        if (close_positions[i] == 0)
+          fail($sformatf("no block was opened by a record at bytes %0d to %0d", 16 * i, 16 * i + 15));
+    end
+  endfunction
+
+  // random stalls on both streams, random shapes and configurations
+  task automatic test_stalls();
+    limit_ns = 120000.0 * clk_period;
+    in_gap_percent = 20;
+    in_junk_percent = 40;
+    out_stall_percent = 25;
+    out_burst_percent = 2;
+    ahb_write(REG_IRQ_ENABLE, 32'h1);
+    for (int group = 0; group < 8; group++) begin
+      config_t cfg = random_config();
+      int files = random.range(1, 3);
+      wait_input_idle();
+      write_config(cfg);
+      note($sformatf("stalls: %0d files with %s", files, config_text(cfg)));
+      for (int i = 0; i < files; i++) begin
+        record_item records[$];
+        bytes_t previous;
+        random_records(random.range(1, 160), 1, 24, 0, previous, records);
+        void'(send_file(records, 5));
+      end
+      repeat (random.range(50, 400))
+        @(posedge clk);
+      check_counters_live();
+    end
+    wait_idle();
+    check_irq("stalls");
+    report_closes(0);
+  endtask
+
+  // output-limited shapes
+  task automatic test_output_limited();
+    record_item records[$];
+    limit_ns = 40000.0 * clk_period;
+    spread_records(14000, 13, records);
+    measure_rate("random 16-byte keys, 13-byte values", records, 927);
+    records.delete();
+    spread_records(140, 2048, records);
+    measure_rate("16-byte keys, 2048-byte values", records, 935);
+  endtask
+
+  task automatic measure_rate(string shape, record_item records[$], int specified);
+    int tag = send_file(records);
+    int input_beats = queued_beats(tag);
+    int out_total = output_beats(tag);
+    longint cycles;
+    real measured;
+    real bound;
+    real window;
+    measure_tag = tag;
+    measure_output_idle = 0;
+    measure_both_idle = 0;
+    measure_from = input_beats / 8;
+    measure_to = input_beats - input_beats / 8;
+    wait_idle();
+    cycles = footer_cycle[tag] - first_accept[tag] + 1;
+    measured = 1000.0 * input_beats / cycles;
+    bound = (out_total > input_beats) ? 1000.0 * input_beats / out_total : 1000.0;
+    window = 1000.0 * (measure_to - measure_from) / (measure_end - measure_start);
+    note($sformatf("rate %s: %0d input and %0d output beats, %0d cycles to the footer", shape, input_beats, out_total, cycles));
+    note($sformatf("rate %s: over its middle, out_valid low in %0d of %0d cycles, %0d of them with rec_ready low too",
+                   shape, measure_output_idle, measure_end - measure_start, measure_both_idle));
+    note($sformatf("rate %s: measured %0.0f beats per kcycle over the file (%0.0f over its middle), %0.0f from the beat counts, about %0d in the specification",
+                   shape, measured, window, bound, specified));
+    if (measured < 0.97 * bound)
+      fail($sformatf("%s: %0.0f beats per kcycle, below 97%% of the %0.0f that the output allows", shape, measured, bound));
+  endtask
+
+  // close rules and back-to-back files
+  task automatic test_closes();
+    record_item records[$];
+    bytes_t previous;
+    config_t cfg;
+    int tag;
+    limit_ns = 60000.0 * clk_period;
+
+    // back-to-back short files, an empty one and the largest block
+    for (int i = 0; i < 12; i++) begin
+      records.delete();
+      previous.delete();
+      if (i == 3) begin
+        record_item r = new(previous, 5, random);
+        records.push_back(r);
+      end else if (i == 7) begin
+        bytes_t key;
+        record_item r;
+        repeat (24)
+          key.push_back(8'hFF);
+        r = new(key, 2048, random);
+        records.push_back(r);
+      end else begin
+        random_records(random.range(1, 6), 1, 24, 0, previous, records);
+      end
+      void'(send_file(records));
+    end
+    wait_idle();
+
+    // block size, rec_last in mid-block
+    write_config(make_config(256, 128, 16, 10));
+    records.delete();
+    previous.delete();
+    random_records(300, 1, 24, 1, previous, records);
+    void'(send_file(records));
+
+    // restart array full
+    wait_input_idle();
+    write_config(make_config(4096, 128, 1, 10));
+    records.delete();
+    previous.delete();
+    random_records(300, 1, 4, 2, previous, records);
+    void'(send_file(records));
+    wait_input_idle();
+    write_config(make_config(4096, 128, 2, 10));
+    records.delete();
+    previous.delete();
+    random_records(300, 1, 4, 2, previous, records);
+    void'(send_file(records));
+
+    // partition by blocks
+    wait_input_idle();
+    write_config(make_config(512, 3, 16, 10));
+    records.delete();
+    previous.delete();
+    random_records(300, 1, 24, 1, previous, records);
+    void'(send_file(records));
+
+    // partition by filter capacity, 4096 keys at 32 bits a key
+    wait_input_idle();
+    write_config(make_config(4096, 128, 16, 32));
+    records.delete();
+    for (int i = 1; i <= 4200; i++) begin
+      bytes_t key;
+      record_item r;
+      push_be(key, i, 2);
+      r = new(key, 0, random);
+      records.push_back(r);
+    end
+    tag = send_file(records);
+    if (last_file_of(tag).partitions != 2)
+      fail("bench: the capacity file does not close a partition by capacity");
+
+    // entries larger than the block
+    wait_input_idle();
+    write_config(make_config(1024, 4, 16, 10));
+    records.delete();
+    previous.delete();
+    for (int i = 0; i < 24; i++) begin
+      random_records(1, 24, 24, (i % 3 == 2) ? 1 : 2048, previous, records);
+    end
+    void'(send_file(records));
+
+    // a configuration write while a file is open changes only the next file
+    wait_input_idle();
+    write_config(make_config(512, 2, 4, 12));
+    records.delete();
+    previous.delete();
+    random_records(400, 1, 24, 1, previous, records);
+    tag = send_file(records);
+    wait_accepted(tag);
+    write_config(make_config(2048, 128, 16, 8));
+    records.delete();
+    previous.delete();
+    random_records(100, 1, 24, 1, previous, records);
+    void'(send_file(records));
+    wait_idle();
+    report_closes(0);
+  endtask
+
+  // top-level index full at 128 one-block partitions, then a file right behind it
+  task automatic test_top_full();
+    record_item records[$];
+    bytes_t previous;
+    int tag;
+    limit_ns = 90000.0 * clk_period;
+    write_config(make_config(256, 1, 1, 10));
+    random_records(131, 4, 4, 200, previous, records);
+    tag = send_file(records);
+    if (expected.size() != 2 || expected[0].partitions != 128)
+      fail("bench: the top-level file does not split after 128 partitions");
+    records.delete();
+    previous.delete();
+    random_records(20, 1, 24, 1, previous, records);
+    void'(send_file(records));
+    wait_idle();
+  endtask
+
+  // one hot filter bank at a time, with repeated words
+  task automatic test_hot_bank();
+    record_item records[$];
+    longint unsigned number = 64'h0000_0200_0000_0000 + random.below(1 << 20);
+    int target = 0;
+    int misses = 0;
+    limit_ns = 30000.0 * clk_period;
+    build_steering();
+    write_config(make_config(4096, 2, 16, 10));
+    for (int segment = 0; segment < 8; segment++) begin
+      int bank = (segment * 3 + 1) % 8;
+      int word = random.below(256);
+      for (int i = 0; i < 320; i++) begin
+        record_item r;
+        bytes_t key;
+        int pick = random.below(100);
+        if (pick < 55)
+          target = (random.below(256) << 3) | bank;
+        else if (pick < 90)
+          target = (word << 3) | bank;
+        key = steered_key(number++, target);
+        if ((key_hash(key) & 2047) != target)
+          misses++;
+        r = new(key, 13, random);
+        records.push_back(r);
+      end
+    end
+    if (misses > 0)
+      fail($sformatf("bench: %0d steered keys miss their filter word", misses));
+    void'(send_file(records));
+    wait_idle();
+  endtask
+
+  // protocol errors and the control port
+  task automatic test_errors();
+    limit_ns = 40000.0 * clk_period;
+    check_registers();
+    check_file_open();
+    check_drops();
+    check_framing();
+    check_clear_race();
+  endtask
+
+  task automatic check_registers();
+    ahb_op_t ops[$];
+    bit [11:0] unused[$] = '{12'h040, 12'h044, 12'h0FC, 12'h100, 12'h7FC, 12'hFFC};
+    bit [11:0] read_only[$] = '{REG_STATUS, REG_ID, REG_FILE_COUNT, REG_BLOCK_COUNT, REG_KEY_COUNT,
+                                 REG_DROP_COUNT, REG_OUT_BYTES, REG_STALL_CYCLES};
+    int values[$] = '{0, 1, 3, 4, 31, 32, 33, 63, 77, 127, 128, 129, 255, 256, 300, 4095, 4096, 4097, 8191, -1};
+
+    // reset values
+    for (bit [11:0] address = 0; address < 12'h040; address += 4)
+      read_expect(address, register_value(address), "reset value");
+
+    // unused space and read-only registers
+    foreach (unused[i]) begin
+      ahb_write(unused[i], 32'hFFFF_FFFF);
+      read_expect(unused[i], 0, "unused address");
+    end
+    foreach (read_only[i]) begin
+      ahb_write(read_only[i], 32'h0000_1234);
+      read_expect(read_only[i], register_value(read_only[i]), "read-only register after a write");
+    end
+
+    // clamped fields, each write read back in the next transfer
+    for (bit [11:0] address = 0; address <= REG_BITS_PER_KEY; address += 4)
+      foreach (values[i]) begin
+        int width = (address == REG_BLOCK_SIZE) ? 13 : (address == REG_PARTITION_BLOCKS) ? 8 : 6;
+        if (values[i] != -1 && values[i] >= (1 << width))
+          continue;
+        ops.delete();
+        ops.push_back(transfer(1'b1, address, values[i]));
+        ops.push_back(transfer(1'b0, address));
+        ahb_run(ops);
+        note_register_write(address, values[i]);
+        if (ops[1].read_data !== register_value(address))
+          fail($sformatf("register 0x%03h written with 0x%08h reads 0x%08h in the next transfer, expected 0x%08h",
+                         address, values[i], ops[1].read_data, register_value(address)));
+      end
+    ops.delete();
+    ops.push_back(transfer(1'b1, REG_IRQ_ENABLE, 32'hFFFF_FFFF));
+    ops.push_back(transfer(1'b0, REG_IRQ_ENABLE));
+    ahb_run(ops);
+    note_register_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    if (ops[1].read_data !== 32'h7)
+      fail($sformatf("IRQ_ENABLE reads 0x%08h after writing all ones", ops[1].read_data));
+
+    // ERROR responses, which change nothing
+    ops.delete();
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        ops.push_back(transfer(1'b1, REG_IRQ_ENABLE, 0, 3'(size)));
+        ops.push_back(transfer(1'b0, REG_BLOCK_SIZE, 0, 3'(size)));
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      ops.push_back(transfer(1'b1, REG_BITS_PER_KEY + 12'(offset), 5));
+      ops.push_back(transfer(1'b0, REG_ID + 12'(offset)));
+    end
+    ops.push_back(transfer(1'b0, REG_IRQ_ENABLE));
+    ops.push_back(transfer(1'b0, REG_BITS_PER_KEY));
+    ahb_run(ops);
+    if (ops[ops.size() - 2].read_data !== 32'h7 || ops[ops.size() - 1].read_data !== register_value(REG_BITS_PER_KEY))
+      fail("a transfer with an ERROR response changed a register");
+
+    // idle transfers and wait states of another slave are not taken
+    ops.delete();
+    ops.push_back(transfer(1'b1, REG_BLOCK_SIZE, 1000));
+    ops[0].select = 1'b0;
+    ops[0].other_wait = 3;
+    ops.push_back(transfer(1'b1, REG_PARTITION_BLOCKS, 9));
+    ops.push_back(transfer(1'b1, REG_IRQ_ENABLE, 0));
+    ops[2].trans = 2'b00;
+    ops.push_back(transfer(1'b0, REG_IRQ_ENABLE));
+    ops.push_back(transfer(1'b0, REG_BLOCK_SIZE));
+    ops.push_back(transfer(1'b0, REG_PARTITION_BLOCKS));
+    ahb_run(ops);
+    note_register_write(REG_PARTITION_BLOCKS, 9);
+    if (ops[3].read_data !== 32'h7 || ops[4].read_data !== register_value(REG_BLOCK_SIZE) || ops[5].read_data !== 32'd9)
+      fail($sformatf("idle or other-slave transfers were taken (IRQ_ENABLE 0x%0h, BLOCK_SIZE %0d, PARTITION_BLOCKS %0d)",
+                     ops[3].read_data, ops[4].read_data, ops[5].read_data));
+
+    write_config(default_config());
+    ahb_write(REG_IRQ_ENABLE, 0);
+  endtask
+
+  // the input pauses in mid-file, so the file stays open until it resumes
+  task automatic check_file_open();
+    record_item records[$];
+    bytes_t previous;
+    int tag;
+    random_records(200, 1, 24, 1, previous, records);
+    tag = send_file(records);
+    wait_accepted(tag);
+    repeat (20)
+      @(posedge clk);
+    in_gap_percent = 100;
+    repeat (16)
+      @(posedge hclk);
+    read_expect(REG_STATUS, 32'h1, "input paused in mid-file");
+    in_gap_percent = 0;
+    wait_idle();
+    repeat (16)
+      @(posedge hclk);
+    read_expect(REG_STATUS, 32'h0, "after the footer");
+    clear_irq(3'h7);
+  endtask
+
+  task automatic check_drops();
+    record_item records[$];
+    bytes_t previous;
+    bytes_t key;
+    record_item r;
+    ahb_write(REG_IRQ_ENABLE, 32'h2);
+    clear_irq(3'h7);
+    random_records(10, 1, 24, 1, previous, records);
+    r = new(key, 7, random);
+    records.push_back(r);
+    random_records(5, 1, 24, 1, previous, records);
+    key.delete();
+    repeat (25)
+      key.push_back(8'hEE);
+    r = new(key, 3, random);
+    records.push_back(r);
+    key.delete();
+    repeat (30)
+      key.push_back(8'h01);
+    r = new(key, 40, random);
+    records.push_back(r);
+    random_records(5, 1, 24, 1, previous, records);
+    key = next_key(previous, 1, 24);
+    r = new(key, 2049, random);
+    records.push_back(r);
+    key = next_key(key, 1, 24);
+    r = new(key, 3000, random);
+    records.push_back(r);
+    r = new(previous, 4, random);
+    records.push_back(r);
+    key = previous;
+    key[key.size() - 1] = key[key.size() - 1] - 8'd1;
+    r = new(key, 4, random);
+    records.push_back(r);
+    random_records(10, 1, 24, 1, previous, records);
+    void'(send_file(records));
+    wait_idle();
+    check_irq("dropped records");
+    clear_irq(3'h2);
+    check_irq("RECORD_ERROR cleared");
+    check_counters("dropped records");
+  endtask
+
+  task automatic check_framing();
+    ahb_write(REG_IRQ_ENABLE, 32'h4);
+    for (int fault = 0; fault < 6; fault++) begin
+      record_item records[$];
+      bytes_t previous;
+      random_records(30, 1, 24, 0, previous, records);
+      void'(send_broken_file(records, fault));
+      records.delete();
+      previous.delete();
+      random_records(40, 1, 24, 0, previous, records);
+      void'(send_file(records, 5));
+    end
+    wait_idle();
+    check_irq("framing errors");
+    clear_irq(3'h7);
+    check_irq("all cleared");
+  endtask
+
+  // a clearing write that meets a FILE_DONE event must leave the bit set
+  always @(posedge clk)
+    if (out_valid === 1'b1 && out_ready === 1'b1 && out_kind === 3'(KIND_FOOTER))
+      footer_time = $realtime;
+
+  task automatic check_clear_race();
+    int kept = 0;
+    ahb_write(REG_IRQ_ENABLE, 32'h1);
+    for (int trial = 0; trial < 10; trial++) begin
+      record_item records[$];
+      bytes_t previous;
+      ahb_op_t ops[$];
+      real write_time;
+      bit [31:0] status;
+      longint read_edge;
+      clear_irq(3'h7);
+      sink_blocked = 1;
+      random_records(3, 1, 24, 1, previous, records);
+      void'(send_file(records));
+      while (!(out_valid === 1'b1 && out_kind === 3'(KIND_FOOTER)))
+        wait_progress("a footer");
+      ops.push_back(transfer(1'b1, REG_IRQ_STATUS, 32'h1));
+      fork
+        begin
+          repeat (random.range(0, 3))
+            @(negedge hclk);
+          ahb_run(ops);
+        end
+        begin
+          #(random.below(5000) * hclk_period / 1000.0);
+          sink_blocked = 0;
+        end
+      join
+      write_time = ops[0].done_time;
+      wait_output_idle();
+      repeat (12)
+        @(posedge hclk);
+      ahb_read(REG_IRQ_STATUS, status, read_edge);
+      if (footer_time > write_time - hclk_period) begin
+        kept++;
+        if (!status[FILE_DONE])
+          fail($sformatf("FILE_DONE was lost when a clearing write met its event (footer at %0.3f ns, write at %0.3f ns)",
+                         footer_time, write_time));
+      end
+      irq_expected = status[2:0];
+    end
+    note($sformatf("clear race: %0d of 10 footers went out too late for the clearing write", kept));
+    clear_irq(3'h7);
+    check_irq("after the clear race");
+  endtask
+
+  // resets
+  task automatic test_resets();
+    config_t first = make_config(1024, 4, 8, 16);
+    config_t second = make_config(512, 2, 3, 24);
+    record_item records[$];
+    bytes_t previous;
+    int tag;
+    limit_ns = 80000.0 * clk_period;
+
+    // the first file after a start from random state and random memories
+    workload_records(600, 64'h0000_0300_0000_0000 + random.below(1 << 20), records);
+    void'(send_file(records));
+    wait_idle();
+
+    // rst_n alone in mid-traffic
+    write_config(first);
+    ahb_write(REG_IRQ_ENABLE, 32'h7);
+    clear_irq(3'h7);
+    check_irq("before the core reset");
+    out_stall_percent = 20;
+    records.delete();
+    random_records(2000, 8, 24, 1, previous, records);
+    void'(send_file(records));
+    repeat (random.range(100, 400))
+      @(posedge clk);
+    while (expected.size() > 0 && expected[0].beats_seen == 0 && in_queue.size() > 0)
+      @(posedge clk);
+    repeat (random.range(0, 200))
+      @(posedge clk);
+    if (in_queue.size() == 0 || expected.size() == 0 || expected[0].beats_seen == 0)
+      fail("bench: the core reset did not meet traffic on both streams");
+    core_reset_with_file(0);
+    read_expect(REG_IRQ_ENABLE, 32'h7, "after rst_n alone");
+    for (bit [11:0] address = 0; address <= REG_BITS_PER_KEY; address += 4)
+      read_expect(address, register_value(address), "after rst_n alone");
+    check_irq("rst_n alone");
+    check_counters("rst_n alone");
+
+    // a long core reset shows in STATUS
+    begin
+      bit [31:0] status;
+      longint read_edge;
+      @(posedge clk);
+      #(random_phase(clk_period));
+      assert_core_reset();
+      repeat (6)
+        @(posedge hclk);
+      ahb_read(REG_STATUS, status, read_edge);
+      if (status[1] !== 1'b1)
+        fail($sformatf("STATUS reads 0x%08h while rst_n is asserted", status));
+      repeat (30)
+        @(posedge hclk);
+      @(posedge clk);
+      #(random_phase(clk_period));
+      release_core_reset();
+      wait_core_ready();
+      repeat (8)
+        @(posedge hclk);
+      read_expect(REG_STATUS, 0, "after a long core reset");
+    end
+
+    // hresetn alone in mid-traffic, then a write and a read at the first edge after release
+    records.delete();
+    previous.delete();
+    random_records(1500, 8, 24, 1, previous, records);
+    tag = send_file(records);
+    wait_accepted(tag);
+    repeat (random.range(200, 600))
+      @(posedge clk);
+    fabric_reset_with_access();
+    repeat (COUNTER_AGE + 1)
+      @(posedge hclk);
+    check_counters_live();
+    wait_idle();
+    wait_config(hclk_cycle);
+    for (bit [11:0] address = 0; address < 12'h040; address += 4)
+      if (address != REG_IRQ_ENABLE && address != REG_IRQ_STATUS && address != REG_STATUS && address < REG_FILE_COUNT)
+        read_expect(address, register_value(address), "after hresetn alone");
+    small_file("default configuration after hresetn");
+    check_counters("hresetn alone");
+
+    // both together in mid-traffic
+    write_config(first);
+    records.delete();
+    previous.delete();
+    random_records(1500, 8, 24, 1, previous, records);
+    tag = send_file(records);
+    wait_accepted(tag);
+    repeat (random.range(100, 500))
+      @(posedge clk);
+    core_reset_with_file(1);
+    check_counters("both resets");
+
+    // resets in each cycle of a configuration transfer
+    for (int k = 0; k <= CONFIG_CYCLES + 1; k++) begin
+      config_write_then_reset(k[0] ? first : second, k, 0);
+      config_write_then_reset(k[0] ? second : first, k, 1);
+    end
+    for (int k = 0; k <= CONFIG_CYCLES + 1; k += 3)
+      config_write_then_reset(k[0] ? first : second, k, 2);
+
+    // an hresetn long enough to offer transfers inside it
+    write_config(first);
+    #(random_phase(hclk_period));
+    assert_fabric_reset();
+    attempt_in_reset();
+    hold_for(4, 2);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    read_expect(REG_BITS_PER_KEY, 10, "after transfers offered in hresetn");
+    read_expect(REG_IRQ_ENABLE, 0, "after transfers offered in hresetn");
+    wait_config(hclk_cycle);
+    small_file("after transfers offered in hresetn");
+
+    // interrupt events before each reset, odd and even counts
+    ahb_write(REG_IRQ_ENABLE, 32'h7);
+    for (int events = 1; events <= 2; events++) begin
+      events_then_reset(events, 0);
+      events_then_reset(events, 1);
+    end
+
+    // a FILE_DONE event still crossing when rst_n is asserted
+    for (int delay = 0; delay < 6; delay++) begin
+      int files_before;
+      clear_irq(3'h7);
+      check_irq("before an event in flight");
+      files_before = count_files;
+      small_file_nowait();
+      while (count_files == files_before)
+        wait_progress("a footer");
+      repeat (delay)
+        @(posedge clk);
+      core_reset_pulse();
+      wait_core_ready();
+      check_irq($sformatf("FILE_DONE %0d cycles before rst_n", delay));
+    end
+    clear_irq(3'h7);
+  endtask
+
+  task automatic small_file_nowait();
+    record_item records[$];
+    bytes_t previous;
+    random_records(random.range(3, 12), 1, 24, 1, previous, records);
+    void'(send_file(records));
+  endtask
+
+  task automatic small_file(string where);
+    small_file_nowait();
+    wait_idle();
+  endtask
+
+  // the next file goes into the queue during reset, so a beat is offered in the first cycle after release
+  task automatic core_reset_with_file(bit fabric_too);
+    record_item records[$];
+    bytes_t previous;
+    @(posedge clk);
+    #(random_phase(clk_period));
+    if (fabric_too)
+      assert_fabric_reset();
+    assert_core_reset();
+    core_cfg = reg_cfg;
+    random_records(300, 1, 24, 1, previous, records);
+    void'(send_file(records));
+    hold_for(4, 2);
+    if (fabric_too) begin
+      @(negedge hclk);
+      hresetn = 1'b1;
+      if (random.chance(50)) begin
+        @(posedge clk);
+        #(random_phase(clk_period));
+      end
+    end else begin
+      @(posedge clk);
+      #(random_phase(clk_period));
+    end
+    release_core_reset();
+    wait_core_ready();
+    if (!first_cycle_offer)
+      fail("bench: no beat was offered in the first cycle after rst_n release");
+    wait_idle();
+  endtask
+
+  task automatic fabric_reset_with_access();
+    ahb_op_t ops[$];
+    #(random_phase(hclk_period));
+    assert_fabric_reset();
+    hold_for(4, 2);
+    ops.push_back(transfer(1'b1, REG_IRQ_ENABLE, 32'h5));
+    ops.push_back(transfer(1'b0, REG_IRQ_ENABLE));
+    fork
+      begin
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+      ahb_run(ops);
+    join
+    note_register_write(REG_IRQ_ENABLE, 32'h5);
+    if (ops[1].read_data !== 32'h5)
+      fail($sformatf("a write at the first edge after hresetn was lost (IRQ_ENABLE reads 0x%08h)", ops[1].read_data));
+  endtask
+
+  task automatic attempt_in_reset();
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = REG_BITS_PER_KEY;
+    hsize = 3'd2;
+    @(negedge hclk);
+    hwdata = 32'd20;
+    haddr = REG_IRQ_ENABLE;
+    hsize = 3'd0;
+    @(negedge hclk);
+    hwdata = 32'h7;
+    haddr = REG_IRQ_ENABLE;
+    hsize = 3'd2;
+    @(negedge hclk);
+    hwdata = 32'h7;
+    idle_address();
+    #0.001;
+    if (hresp !== 1'b0 || hreadyout !== 1'b1)
+      fail("the control port answered a transfer offered while hresetn was asserted");
+  endtask
+
+  // kind 0: rst_n alone, 1: hresetn alone, 2: both
+  task automatic config_write_then_reset(config_t cfg, int delay, int kind);
+    ahb_op_t ops[$];
+    ops.push_back(transfer(1'b1, REG_BLOCK_SIZE, cfg.block_size));
+    ops.push_back(transfer(1'b1, REG_PARTITION_BLOCKS, cfg.partition_blocks));
+    ops.push_back(transfer(1'b1, REG_RESTART_INTERVAL, cfg.restart_interval));
+    ops.push_back(transfer(1'b1, REG_BITS_PER_KEY, cfg.bits_per_key));
+    ahb_run(ops);
+    foreach (ops[i])
+      note_register_write(ops[i].address, ops[i].data);
+    repeat (delay)
+      @(posedge hclk);
+    case (kind)
+      0: begin
+        core_reset_pulse();
+        wait_core_ready();
+      end
+      1: begin
+        fabric_reset_pulse();
+        wait_config(hclk_cycle);
+        repeat (CONFIG_CYCLES + 4)
+          @(posedge hclk);
+      end
+      default: begin
+        both_reset_pulse(random.chance(50));
+        wait_core_ready();
+      end
+    endcase
+    small_file($sformatf("configuration write %0d cycles before reset kind %0d", delay, kind));
+  endtask
+
+  // kind 0: rst_n, 1: hresetn; no event may be faked by the reset
+  task automatic events_then_reset(int events, int kind);
+    clear_irq(3'h7);
+    for (int i = 0; i < events; i++)
+      small_file("interrupt events");
+    check_irq($sformatf("%0d FILE_DONE events", events));
+    clear_irq(3'h1);
+    check_irq("FILE_DONE cleared");
+    if (kind == 0) begin
+      core_reset_pulse();
+      wait_core_ready();
+    end else begin
+      fabric_reset_pulse();
+      wait_config(hclk_cycle);
+      ahb_write(REG_IRQ_ENABLE, 32'h7);
+    end
+    repeat (60)
+      @(posedge hclk);
+    check_irq($sformatf("%s after %0d events", choose(kind, "hresetn", "rst_n"), events));
+    small_file("after the reset");
+    check_irq("an event after the reset");
+  endtask
+
+  task automatic finish_run();
+    wait_idle();
+    check_counters(test_name);
+    $display("FIGURE cycles %0d", clk_cycle);
+    if (errors > 0)
+      stop_failed();
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    random = new(seed);
+    build_tables();
+    reg_cfg = default_config();
+    core_cfg = reg_cfg;
+    foreach (close_kinds[i])
+      close_kinds[i] = 0;
+    foreach (close_positions[i])
+      close_positions[i] = 0;
+    start_clocks();
+    note($sformatf("run %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period, hclk_period));
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "fullrate": test_fullrate();
+      "stalls": test_stalls();
+      "output_limited": test_output_limited();
+      "closes": test_closes();
+      "top_full": test_top_full();
+      "hot_bank": test_hot_bank();
+      "errors": test_errors();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

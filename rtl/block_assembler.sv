@@ -878,24 +878,25 @@ module block_assembler #(
     end
   end
 
+  // a random start state can clock gated flops at time zero, before reset acts
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!pack_clash)
+      assert ($time == 0 || !pack_clash)
         else $error("block_assembler: compaction clash");
-      assert ((|insert_pick) == insert)
+      assert ($time == 0 || (|insert_pick) == insert)
         else $error("block_assembler: insert decode out of step");
       for (int b = 0; b < 2; b++) begin
-        assert (!(write[b] && drain_read[b]))
+        assert ($time == 0 || !(write[b] && drain_read[b]))
           else $error("block_assembler: write and drain meet on one buffer");
-        assert (!(s6_fresh[b] && partial_write[b]))
+        assert ($time == 0 || !(s6_fresh[b] && partial_write[b]))
           else $error("block_assembler: two row writes in one cycle");
-        assert (!(back_advance && s5_valid && s5_high[b] != s5_low[b] && (emit_active[b] || emit_wait[b])))
+        assert ($time == 0 || !(back_advance && s5_valid && s5_high[b] != s5_low[b] && (emit_active[b] || emit_wait[b])))
           else $error("block_assembler: slot bytes meet a restart array");
-        assert (!(s4_leave && s4_open[b] && buffer_busy[b]))
+        assert ($time == 0 || !(s4_leave && s4_open[b] && buffer_busy[b]))
           else $error("block_assembler: block opened in a busy buffer");
-        assert (!(block_done[b] && done_pending[b]))
+        assert ($time == 0 || !(block_done[b] && done_pending[b]))
           else $error("block_assembler: done event overflow");
-        assert (!(path_load[b] && {1'b0, total[b]} + {6'd0, path_count[b]} > 13'd4095 && !(s5_open[b] && !emit_active[b])))
+        assert ($time == 0 || !(path_load[b] && {1'b0, total[b]} + {6'd0, path_count[b]} > 13'd4095 && !(s5_open[b] && !emit_active[b])))
           else $error("block_assembler: block buffer overflow");
       end
     end

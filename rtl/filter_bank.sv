@@ -255,11 +255,11 @@ module filter_bank #(
       .read_data    (read_data[s])
     );
 
-    set_in_use : assert property (@(posedge clk) disable iff (reset)
+    set_in_use : assert property (@(posedge clk) disable iff (reset || $time == 0)
       (clear_write[s] || drain_read[s]) |-> !(rmw_read || rmw_write));
   end
 
-  queue_overflow : assert property (@(posedge clk) disable iff (reset)
+  queue_overflow : assert property (@(posedge clk) disable iff (reset || $time == 0)
     count + COUNT_BITS'(allocations) - COUNT_BITS'(read_now) <= COUNT_BITS'(QUEUE_DEPTH));
 
 endmodule

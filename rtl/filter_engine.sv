@@ -340,7 +340,7 @@ module filter_engine #(
     end
   end
 
-  close_without_ready : assert property (@(posedge clk) disable iff (reset)
+  close_without_ready : assert property (@(posedge clk) disable iff (reset || $time == 0)
     partition_close |-> switch_ready);
 
 endmodule

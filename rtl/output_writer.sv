@@ -1096,7 +1096,7 @@ module output_writer (
   end
 
   // never more trailers or beats than the queue can hold
-  assert property (@(posedge clk) disable iff (reset) !(trailer_push && trailer_count == 2'd2 && !trailer_pop));
-  assert property (@(posedge clk) disable iff (reset) !(read_valid && queue_count == 3'(QUEUE_DEPTH) && !queue_pick));
+  assert property (@(posedge clk) disable iff (reset || $time == 0) !(trailer_push && trailer_count == 2'd2 && !trailer_pop));
+  assert property (@(posedge clk) disable iff (reset || $time == 0) !(read_valid && queue_count == 3'(QUEUE_DEPTH) && !queue_pick));
 
 endmodule

@@ -1425,21 +1425,22 @@ module record_intake #(
   end
 
   // checks
+  // a random start state can clock gated flops at time zero, before reset acts
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (head_load == head_free)
+      assert ($time == 0 || head_load == head_free)
         else $error("record_intake: head load enable out of step");
-      assert (active_config == (file_active ? file_config : s2_config))
+      assert ($time == 0 || active_config == (file_active ? file_config : s2_config))
         else $error("record_intake: configuration copy out of step");
-      assert (!(accept && tail_valid && !head_free))
+      assert ($time == 0 || !(accept && tail_valid && !head_free))
         else $error("record_intake: beat queue overflow");
-      assert (separator_fill_next <= 2'd2)
+      assert ($time == 0 || separator_fill_next <= 2'd2)
         else $error("record_intake: separator queue overflow");
-      assert (!(index_release && index_credit == 2'd2))
+      assert ($time == 0 || !(index_release && index_credit == 2'd2))
         else $error("record_intake: index credit returned twice");
-      assert (!(top_release && top_credit == 2'd2))
+      assert ($time == 0 || !(top_release && top_credit == 2'd2))
         else $error("record_intake: top-level credit returned twice");
-      assert (!(advance && s4_valid && (s4_remain & ~(offer ? current_phase : 3'd0)) != 3'd0))
+      assert ($time == 0 || !(advance && s4_valid && (s4_remain & ~(offer ? current_phase : 3'd0)) != 3'd0))
         else $error("record_intake: slot left with offers pending");
     end
   end

@@ -97,4 +97,22 @@ signoff-early: $(OUT)/place.odb
 
 # what CI runs: model, sign-off function checks, the flow as far as it goes, equivalence and early sign-off
 .PHONY: ci
-ci: model-test signoff-ci groute check equivalence signoff-early
+ci: model-test signoff-ci groute check flow-gate flow-gate-case equivalence signoff-early
+
+# layout picture for the README, drawn finely so that cells show and then scaled down
+.PHONY: picture
+picture: $(OUT)/place.odb
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/place.def PICTURE_FILE=$(OUT)/place_full.png \
+	    openroad -no_init -exit flow/picture.tcl > $(OUT)/picture.log 2>&1
+	convert $(OUT)/place_full.png -resize 900x runs/sstb_$(REV)_place.png
+
+# negative slack or route overflow fails unless signoff/pending lists it
+.PHONY: flow-gate flow-gate-case
+flow-gate: $(OUT)/groute_cuts.rpt
+	python3 checks/flow_gate.py --revision $(REV) --stage place --slack $(OUT)/place_slack.rpt
+	python3 checks/flow_gate.py --revision $(REV) --stage groute --slack $(OUT)/groute_slack.rpt --route-log $(OUT)/groute.log
+
+flow-gate-case:
+	@if python3 checks/flow_gate.py --revision a0 --stage groute --slack tests/cases/flow_gate_bad/slack.rpt \
+	    --route-log tests/cases/flow_gate_bad/groute.log --pending tests/cases/flow_gate_bad/pending; then \
+	    echo "tests/cases/flow_gate_bad: passed, but must fail"; exit 1; fi

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the timing, area, pin and power budgets. Each fault below was shown with a failing case, and the plan and the specification were fixed. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding; runs are recorded in ``runs/``.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the timing, area, pin and power budgets. Each fault below was shown with a failing case, and the plan and the specification were fixed. DR14 records a later change to the filter engine in the same form, with its case worked by reasoning and the units' own tests, without a separate review. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding; runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -16,32 +16,32 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - A 24-byte key that starts late in a beat completes in the next beat, which already holds two starts, so three records finish in one beat and two lanes stall every other beat (667 beats per kcycle).
      - Each record is handled in its start beat's slot, from a window of the start beat and the next. The pipeline gained edge 7.
-     - ``straddle``: keys that straddle beats at full rate, with the rate checked
+     - ``fullrate``: 24-byte keys that straddle beats, checked for no stall at full rate
    * - DR2
      - serious
      - Output bytes exceed input bytes when keys share little prefix or values are near 2 KiB, so the unconditional rate cannot hold on a 512-bit output.
      - The specification states the output budget and the rates for shapes beyond it. The workload's keys are defined.
-     - ``workload`` (rate goals), ``shapes`` (output-limited rates against the specification's)
+     - ``workload`` (rate goals), ``output_limited`` (random keys and 2 KiB values against the rate that their output beats allow; fails, listed in ``signoff/pending``)
    * - DR3
      - serious
      - A beat whose first record closes a block and whose second opens the next needs two rotations and the restart array in one cycle.
      - Each buffer has its own row staging and rotator. The restart array leaves through the closing buffer's path.
-     - ``straddle``: block closes in every position of a beat, at full rate
+     - ``fullrate``: block closes in every position of a beat, at full rate
    * - DR4
      - serious
      - After ``rec_last`` the next file's first block could leave while the previous file's partitions, top-level index and footer drain, and the single top-level index could be overwritten.
      - The beats of two files never interleave, and a partition close waits for the previous top-level index.
-     - ``files``: back-to-back short files and an empty file
+     - ``closes``: back-to-back files, an empty file, a configuration written during a file
    * - DR5
      - serious
      - The kit's models of the 256x64 and 256x128 macros OR a write into the old word, and memories start random, so the first partition after reset holds stray bits.
      - The project's own plain-write models. Both filter sets are cleared after every core reset before ``rec_ready`` rises.
-     - every run, from random memory contents in the sign-off gate-level runs; ``resets`` checks the first file after each core reset
+     - ``resets``: the first file after each core reset from a random and an all-ones start; sign-off's gate-level runs start from random memory contents
    * - DR6
      - serious
      - Block buffer macros on the upper arm's north edge leave about 2,500 horizontal tracks where the buses and shifters need about 3,000.
      - The block buffer pairs straddle the arm's south boundary, and the filter rows pack into the lowest 87 um.
-     - trial global route of the floorplan, with congestion and track counts in ``runs/``
+     - trial global route of the floorplan, with congestion and track counts in ``runs/`` (``runs/trial_route_a0.rst``)
    * - DR7
      - serious
      - The whole 3% drop could be taken inside the block, measured from every M7 strap, while the chip's grid adds its own drop.
@@ -51,12 +51,12 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - The per-stage budget used the typical clock-to-output and left out skew.
      - The budget is about 500 ps of logic a stage, 340 ps after an SRAM read, 25 ps less into a fakeram pin.
-     - placed timing at the slow corner, worst paths in ``runs/``
+     - placed timing at the slow corner, worst paths in ``runs/placement_a0_b0.rst``
    * - DR9
      - serious
      - A full filter queue stops the intake too late, a request in flight is lost, and the filter gives a false negative.
      - The intake stalls on credits, keeping a reserve for the requests in flight in every queue.
-     - ``hotbank``: many keys to one bank, every filter bit checked
+     - ``hot_bank``: keys steered to one bank and to repeated words, every filter bit checked
    * - DR10
      - serious
      - A reset of one domain alone returns its toggles to 0, so the other side sees a false event or misses a real one.
@@ -71,9 +71,14 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - With a small configured block size, an entry larger than the block never fits.
      - A block's first entry is always taken, and the buffer holds the largest such block.
-     - ``oversize``: 2 KiB values with a 1 KiB block size
+     - ``closes``: 2 KiB values with a 1 KiB block size
    * - DR13
      - minor
      - A flow SDC that holds ``scan_en`` at 1 stops the timer's clock at every gate, so shift hold behind gates is not repaired.
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and the sign-off modes hold them.
      - shift-mode hold at the fast corner in the first whole sign-off run
+   * - DR14
+     - minor
+     - The filter engine as planned (a queue for each of the 16 banks, compared with every queued word, 64-bit masks) came to about 90,000 cells, more than the planned size of the whole block.
+     - Bank *i* of both sets shares one queue, since only the active set takes keys. New requests merge with the word being read or written back, as the requirements fix, and a request to a word that is only queued takes its own read-modify-write, with the same result. Entries hold bit indices. The filter came to about 37,000 cells.
+     - ``hot_bank`` and ``workload`` (filter bits against the model); the closed set drains only after its last bit set completes

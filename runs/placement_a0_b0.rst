@@ -83,3 +83,36 @@ layer as in A0, and the 557 east pins moved by 25.5 um with the edge, in the sam
 layer (compared from the two placed DEFs of place-6 and place-8, supply pins aside, whose M7 straps end
 with the outline). The floorplan check passes on both. Neither revision has a clock tree, so hold is not
 meaningful yet, and neither was routed in detail.
+
+Placement within 5% of the period
+---------------------------------
+
+The intake now decides from a registered configuration and works out the second lane's outcomes in
+parallel, and the edit network decodes its masks straight from the region registers. Synthesis went from
+-339 ps to -143 ps, and placement then met the goal on A0:
+
+========================= ============ ============ ============ ============ ============
+Figure                    A0 place-9   B0 place-10  A0 place-12  B0 place-13  Goal
+========================= ============ ============ ============ ============ ============
+Netlist cells             126,633      126,633      127,170      127,170
+Placed WNS                -40 ps       -41 ps       -31 ps       -58 ps       about -34 ps
+Placed TNS                -7.3 ns      -5.0 ns      -1.7 ns      -4.0 ns
+WNS on the trial routes   -155 ps      -92 ps       -196 ps      -170 ps
+Cells after placement     142,901      144,604      142,253      142,386
+Standard-cell area        22,507 um2   22,672 um2   22,520 um2   22,510 um2
+Utilization of the L      57.4%        61.9%        57.4%        61.7%        B0 at most 65%
+SLVT share                14.3%        20.3%        15.9%        15.6%        at most 28%
+Overflow of the routes    8,684        6,456        9,483        8,295
+========================= ============ ============ ============ ============ ============
+
+Every remaining placed miss on A0 starts at the intake's shared length (``u_intake.s2_common``) and ends in
+the file's configuration copy or the slot's configuration fields::
+
+  -30.9 u_intake.s2_common[4] -> u_intake.file_config[20]
+  -27.3 u_intake.s2_common[4] -> u_intake.slot_partition_blocks[7]
+  -26.8 u_intake.s2_common[4] -> u_intake.active_config[34]
+
+The shared length feeds the entry size, the entry size the close decision, and the close decision the
+configuration that a file split at 128 partitions keeps, so these paths are one long decision cone. On B0
+the same cone misses by 58 ps. The route's WNS is worse than placement's on both revisions because of the
+congestion at the filter's east end, which the record of the trial route describes.

@@ -13,3 +13,5 @@ place-8,b0,127671 cells,trial global route,-348,-233965,-719,-371697,12,6361,,22
 place-9,a0,126633 cells,trial global route,-40,-7343,-155,-29203,12,8684,,22507,57.4,placement_a0_b0.rst
 place-10,b0,126633 cells,trial global route,-41,-5020,-92,-9715,12,6456,,22672,61.9,placement_a0_b0.rst
 place-11,a0,126362 cells,trial global route,-78,-17708,-330,-89712,12,7589,,22370,57.2,placement_a0_b0.rst
+place-12,a0,127170 cells,trial global route,-31,-1675,-196,-43576,12,9483,,22520,57.4,placement_a0_b0.rst
+place-13,b0,127170 cells,trial global route,-58,-3960,-170,-27617,12,8295,,22510.2,61.7,placement_a0_b0.rst

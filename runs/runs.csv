@@ -15,3 +15,5 @@ place-10,b0,126633 cells,trial global route,-41,-5020,-92,-9715,12,6456,,22672,6
 place-11,a0,126362 cells,trial global route,-78,-17708,-330,-89712,12,7589,,22370,57.2,placement_a0_b0.rst
 place-12,a0,127170 cells,trial global route,-31,-1675,-196,-43576,12,9483,,22520,57.4,placement_a0_b0.rst
 place-13,b0,127170 cells,trial global route,-58,-3960,-170,-27617,12,8295,,22510.2,61.7,placement_a0_b0.rst
+synth-4,a0,127170 cells,synthesis,,,-143,-242014,,,,18741,,record_lanes.rst
+synth-5,a0 RECORD_LANES=1,98988 cells,synthesis,,,-165,,,,,,,record_lanes.rst

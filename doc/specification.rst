@@ -457,7 +457,7 @@ The outline is an L: a bounding box *W* wide and *H* tall with *W* = 2\ *H*, les
 
 The first estimate is 12,000 um2 of standard cells (80,000 instances at 0.15 um2, scan flops included) and 21,673 um2 of macros. At 55% utilization the L's area is 61,300 um2. The L's area is 2\ *H*\ :sup:`2` less 0.267\ *H*\ :sup:`2`, so *H* is about 188 um, *W* about 376 um and the notch 125 um by 75 um. The outline is fixed at RTL freeze from the measured cell area.
 
-Data flows from west to east along the upper arm, 0.4\ *H* tall, which carries every 512-bit bus and the byte shifters past the notch's inner corner. A fakeram blocks M1 to M4 over its area, so the block buffer macros straddle the arm's south boundary, leaving at least 54 um of full M2 and M4 above them.
+Data flows from west to east along the upper arm, 0.4\ *H* tall, which carries every 512-bit bus and the byte shifters past the notch's inner corner. A fakeram blocks M1 to M4 over its area, so the block buffer macros straddle the arm's south boundary, leaving exactly 54 um of full M2 and M4 above them. They sit as high as that allows, so that the gap between the two filter rows (about 23 um) carries M2 and M4 across every filter column, and the last filter bank faces east, toward the output writer that holds its queue.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +472,7 @@ Data flows from west to east along the upper arm, 0.4\ *H* tall, which carries e
      - pin registers, decode, key extraction, prefix compare, hash lanes
    * - assembler and block buffer
      - 0.45\ *W* to 0.85\ *W*
-     - about 0.46\ *H* to *H*
+     - about 0.52\ *H* to *H*
      - block buffer macros as two mirrored pairs straddling the arm's south boundary, edit network, rotators and staging above them
    * - output writer
      - 0.85\ *W* to *W*
@@ -480,7 +480,7 @@ Data flows from west to east along the upper arm, 0.4\ *H* tall, which carries e
      - block drain, CRC32C, arbitration, output pin registers
    * - filter
      - *W*/3 to 0.85\ *W*
-     - 0 to about 0.46\ *H*
+     - 0 to about 0.52\ *H*
      - two rows of eight banks in the lowest 87 um, mirrored pairs facing a shared channel that holds their queues
    * - foot
      - 0 to *W*/3

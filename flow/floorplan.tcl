@@ -35,8 +35,9 @@ if {[dict size $buffer_rows] != 2 || [lsort -unique [lmap row [dict values $buff
 }
 
 # block buffer straddles the upper arm's south boundary, each row's pair facing its own channel
+# it stands as high as the arm's clearance allows, so that the filter rows below get a wide gap
 lassign [master_size fakeram7_64x256] buffer_width buffer_height
-set buffer_y [snap [expr {0.46 * $outline_height}] 2.16]
+set buffer_y [expr {floor(($die_height - $arm_clearance - $buffer_height) / 2.16) * 2.16}]
 set x [snap [expr {0.45 * $outline_width}] 0.432]
 foreach row [lsort -dictionary [dict values $buffer_rows]] {
     lassign $row west east
@@ -70,6 +71,9 @@ dict for {bank sets} $banks {
     if {$bank % 2} {
         set x [snap [expr {$x + $bank_width + $filter_channel}] 0.432]
         set orientation R0
+        # the last bank's queues are placed in the output writer, so its pins face east to reach them
+        # without crossing the macro
+        if {$bank == [dict size $banks] - 1} { set orientation MY }
     }
     dict for {set_index name} $sets {
         place_macro -macro_name $name -location [list $x [expr {$set_index * $row_step}]] -orientation $orientation

@@ -13,6 +13,8 @@ set east_edge $outline_width
 
 # floorplan
 set macro_halo 2.16
+# full M2 and M4 left in the upper arm above the block buffer
+set arm_clearance 54.0
 set buffer_channel 16.416
 set filter_channel 12.096
 set index_channel 12.096

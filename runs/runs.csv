@@ -17,3 +17,7 @@ place-12,a0,127170 cells,trial global route,-31,-1675,-196,-43576,12,9483,,22520
 place-13,b0,127170 cells,trial global route,-58,-3960,-170,-27617,12,8295,,22510.2,61.7,placement_a0_b0.rst
 synth-4,a0,127170 cells,synthesis,,,-143,-242014,,,,18741,,record_lanes.rst
 synth-5,a0 RECORD_LANES=1,98988 cells,synthesis,,,-165,,,,,,,record_lanes.rst
+place-14,a0,127170 cells,trial global route,-32,-1101,-47,-1751,12,837,,22509,57.4,trial_route_a0.rst
+place-15,a0,127170 cells,trial global route,-53,-5631,-157,-21391,12,6941,,22540,57.4,trial_route_a0.rst
+place-16,b0,127170 cells,trial global route,-32,-2657,-89,-5437,12,3590,,22417,61.5,trial_route_a0.rst
+place-17,a0,127170 cells,trial global route,-35,-1769,-40,-2333,11,1376,,22452,57.3,trial_route_a0.rst

@@ -56,3 +56,57 @@ twice). The RTL changed between place-2 and place-6, so that pair does not isola
 The overflow stays open. The next things to try are a wider gap between the filter rows (the arm's height
 allows it once H is fixed), and pins of the last filter column facing east. Detailed routing has not been
 run, so the DRC count is not known.
+
+A wide gap between the filter rows
+----------------------------------
+
+On the netlist of place-12 and place-13 (127,170 cells) the overflow was again a column at x = 340 to
+360 um. The cells there show its cause. A filter channel is 12.1 um wide, and the two halos and the two
+strips kept for hold buffers fill all but 0.9 um of it, so no bank's queue is placed next to its pins.
+The queues of banks 4 to 7 (``u_filter.g_pair[4..7].u_bank.g_entry[*].bits``) were placed in the output
+writer at x = 366 to 420 um, those of banks 0 and 1 in the foot. Of 2,694 guides that cross x = 350.5 um
+below the block buffer's top, 2,023 were on M6 and about 580 belonged to nets on the pins of banks 6 and 7.
+The column of bank 7 and the last block buffer macro leaves M2 and M4 only in the 9.8 um gap between the
+filter rows and a 3.4 um strip under the buffer. Its gcells were full on every layer::
+
+  comment: capacity:21 usage:26 congestion:5
+  bbox = (356.2500, 45.0300) - (356.8200, 45.6000) on Layer -
+
+The block buffer now stands as high as the arm allows while leaving 54 um of full M2 and M4 above it
+(``arm_clearance``), at y = 110.16 um in place of 97.20 um. The set 1 row follows it, so the gap between
+the filter rows grows from 9.8 to 22.8 um and carries M2 and M4 across every filter column. Bank 7 now
+faces east (FN), because its queue stays in the output writer either way. The other banks keep their
+shared channels. A0 and B0 keep the same macro placement, and the floorplan check passes on both.
+
+============================ ============ ============ ============ ============
+Figure                       A0 place-12  A0 place-14  B0 place-13  B0 place-16
+============================ ============ ============ ============ ============
+Overflow of the routes       9,483        837          8,295        3,590
+M6 overflow                  7,863        507                       2,211
+Die above 100%               2.9%         0.2%                      1.3%
+Placed WNS                   -31 ps       -32 ps       -58 ps       -32 ps
+Placed TNS                   -1.7 ns      -1.1 ns      -4.0 ns      -2.7 ns
+WNS on the trial routes      -196 ps      -47 ps       -170 ps      -89 ps
+Standard-cell area           22,520 um2   22,509 um2   22,510 um2   22,417 um2
+Utilization of the L         57.4%        57.4%        61.7%        61.5%
+============================ ============ ============ ============ ============
+
+The two changes were also run alone on A0:
+
+=================================== =========== =========== ============
+Run                                 Overflow    Placed WNS  WNS at route
+=================================== =========== =========== ============
+place-15, bank 7 facing east only   6,941       -53 ps      -157 ps
+place-17, raised buffer only        1,376       -35 ps      -40 ps
+place-14, both                      837         -32 ps      -47 ps
+=================================== =========== =========== ============
+
+The gap does most of the work. The queues of banks 4 to 7 still sit in the output writer, so their nets
+now cross the last column in the gap instead of on M6.
+
+Raising the buffer costs the arm tracks. It now blocks 766 of 2,184 M2 tracks and 615 of 1,755 M4 tracks
+at each buffer cut (430 and 345 before), and the first buffer cut (206.6 um) uses 109% of its free M2 on
+A0 and 118% on B0. The router still closes those cuts over M4 and M6, but the margin of the arm is gone
+there. On B0 the remaining overflow lies in the east end of the gap (x = 300 to 340 um, y = 40 to 60 um),
+where the output writer is 25 um narrower. The queues' distance from their banks is not solved, so
+the next step is room for them beside the channels. Detailed routing has not been run.

@@ -738,8 +738,10 @@ module block_assembler #(
       held_row <= staged_row + 6'd1;
       if (reach >= 8'd64) begin
         held <= staged_rotated;
-        if (staged_extra_valid) begin
-          held[8*staged_offset +: 8] <= staged_extra;
+        for (int i = 0; i < 64; i++) begin
+          if (staged_extra_valid && staged_offset == 6'(i)) begin
+            held[8*i +: 8] <= staged_extra;
+          end
         end
       end else begin
         held <= merged[b];

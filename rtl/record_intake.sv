@@ -1201,11 +1201,11 @@ module record_intake #(
     high_key = s3_key[s3_split_lane];
     high_length = s3_key_length[s3_split_lane];
     prefix = s3_common[s3_split_lane];
-    high_byte = high_key[8*prefix +: 8];
+    high_byte = 8'(high_key >> {prefix, 3'b000});
     for (int c = 0; c < 2; c++) begin
       low_key = (c == 0) ? s3_previous_key : s3_key[0];
       low_length = (c == 0) ? s3_previous_length : s3_key_length[0];
-      low_byte = low_key[8*prefix +: 8];
+      low_byte = 8'(low_key >> {prefix, 3'b000});
       shorten = (prefix < low_length) & (prefix < high_length) & ({1'b0, low_byte} + 9'd1 < {1'b0, high_byte}) & ~slot_close_file;
       for (int i = 0; i < 24; i++) begin
         short_key[8*i +: 8] = (5'(i) < prefix) ? low_key[8*i +: 8] : ((5'(i) == prefix) ? low_byte + 8'd1 : 8'd0);

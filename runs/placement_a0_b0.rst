@@ -116,3 +116,26 @@ The shared length feeds the entry size, the entry size the close decision, and t
 configuration that a file split at 128 partitions keeps, so these paths are one long decision cone. On B0
 the same cone misses by 58 ps. The route's WNS is worse than placement's on both revisions because of the
 congestion at the filter's east end, which the record of the trial route describes.
+
+After the floorplan change and the partial-row fix
+--------------------------------------------------
+
+The block buffer now sits at the arm's 54 um limit (see the record of the trial route), and the RTL of
+commit 5085604 writes the partial row's extra byte at fixed positions. Runs place-18 and place-19 are that
+RTL on that floorplan, at 8 threads; CI's clean clone gave the same A0 figures exactly:
+
+========================= ============ ============ ============
+Figure                    A0 place-18  B0 place-19  Goal
+========================= ============ ============ ============
+Netlist cells             126,684      126,684
+Placed WNS                -2.3 ps      -32.5 ps     about -34 ps
+Placed TNS                -3.4 ps      -2.2 ns
+WNS on the trial routes   -34 ps       -89 ps
+Overflow of the routes    1,101        2,409
+Utilization of the L      57.3%        61.4%        B0 at most 65%
+SLVT share                17.3%        15.6%        at most 28%
+========================= ============ ============ ============
+
+The synthesis estimate of this netlist was -347 ps, against -143 ps for place-12's, although the change
+is one byte write; synthesis estimates of this design move by that much between runs and predict
+placement poorly, so only placed figures are compared here.

@@ -21,3 +21,5 @@ place-14,a0,127170 cells,trial global route,-32,-1101,-47,-1751,12,837,,22509,57
 place-15,a0,127170 cells,trial global route,-53,-5631,-157,-21391,12,6941,,22540,57.4,trial_route_a0.rst
 place-16,b0,127170 cells,trial global route,-32,-2657,-89,-5437,12,3590,,22417,61.5,trial_route_a0.rst
 place-17,a0,127170 cells,trial global route,-35,-1769,-40,-2333,11,1376,,22452,57.3,trial_route_a0.rst
+place-18,a0,126684 cells,trial global route,-2,-3,-34,-510,12,1101,,22449,57.3,placement_a0_b0.rst
+place-19,b0,126684 cells,trial global route,-33,-2235,-89,-4489,10,2409,,22347,61.4,placement_a0_b0.rst

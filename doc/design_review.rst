@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - Block buffer macros on the upper arm's north edge leave about 2,500 horizontal tracks where the buses and shifters need about 3,000.
      - The block buffer pairs straddle the arm's south boundary, and the filter rows pack into the lowest 87 um.
-     - trial global route of the floorplan, with congestion and track counts in ``runs/`` (``runs/trial_route_a0.rst``)
+     - trial global route of the floorplan, with congestion and track counts in the run record "Trial global route of revision A0"
    * - DR7
      - serious
      - The whole 3% drop could be taken inside the block, measured from every M7 strap, while the chip's grid adds its own drop.
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - The per-stage budget used the typical clock-to-output and left out skew.
      - The budget is about 500 ps of logic a stage, 340 ps after an SRAM read, 25 ps less into a fakeram pin.
-     - placed timing at the slow corner, worst paths in ``runs/placement_a0_b0.rst``
+     - placed timing at the slow corner, worst paths in the run record "Placement of revisions A0 and B0"
    * - DR9
      - serious
      - A full filter queue stops the intake too late, a request in flight is lost, and the filter gives a false negative.

@@ -11,3 +11,9 @@ tools-present:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# simulator: four states, SIM_THREADS for both its build and its run
+SIM_THREADS ?= 4
+simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --top $(1) $(2)
+# a netlist runs with the cells' delays and timing checks off
+simulate_netlist = $(call simulate,$(1),-nospecify $(2))

@@ -1,0 +1,106 @@
+Design checks
+=============
+
+The sign-off command judges the finished layout of the SSTable output builder. Beside it the project keeps checks of its own for what sign-off does not measure: the scan chains in shift, unknown control outputs after reset, the utilization of the L-shaped core, the share of SLVT cells, the clock tree's insertion delay and skew, and the pins of revision B0 against those of A0.
+
+Each check is a make target. It takes the revision (``REV``, ``a0`` by default) and a layout stage (``STAGE``, ``place`` by default), reads that stage's DEF or netlist in ``build/sstb_REV/``, prints a ``PASS`` or ``FAIL`` line for each item and exits non-zero if any item fails. A check also fails when an input is missing, when it meets a line or statement that it does not understand, and when its simulation exits with an error, writes no results or runs out of time.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - passes when
+   * - ``check-scan-shift``
+     - ``STAGE.v``, ``scan_chains.rpt``
+     - every chain shifts a pattern out after exactly its length, with its polarity
+   * - ``check-reset-x``
+     - the RTL, ``STAGE.v``
+     - each control output is 0 or 1 in each cycle after reset
+   * - ``check-utilization``
+     - ``STAGE.def``
+     - standard cells and memories fill at most ``UTILIZATION_MAX`` of the core (0.65)
+   * - ``check-slvt``
+     - ``STAGE.def``
+     - at most ``SLVT_MAX`` of the standard cells are SLVT (0.28)
+   * - ``check-clock-tree``
+     - ``cts_clock.rpt``
+     - insertion delay at most 300 ps and skew at most 30 ps, for each clock at each corner
+   * - ``check-pins``
+     - ``STAGE.def`` of A0 and of ``REV``
+     - pins off the east edge are unchanged, and east-edge pins keep their order and layers
+
+``make check`` runs the first four on revision A0 and every refused case, and ``make check-cases`` runs the refused cases alone. The clock tree stage does not exist yet, so ``check-clock-tree`` fails for want of its report, and ``check-pins`` needs a placed B0 (``make check-pins REV=b0``).
+
+.. code-block:: sh
+
+   make check-scan-shift                                   # A0 after placement
+   make check-utilization STAGE=floorplan UTILIZATION_MAX=0.55
+   make check-pins check-utilization REV=b0
+
+Each check has bad inputs under ``tests/cases/`` that it must refuse. A case target fails if a bad input passes, or if it fails other items than the case's ``expected`` file names.
+
+Scan shift
+----------
+
+The layout swaps the flops for scan flops after the floorplan and stitches eight chains by location after global placement, as the specification's section "Modes and scan" describes. The check first traces each chain in the stage's netlist from ``scan_in[k]`` through SI and QN to ``scan_out[k]``, through the buffers and inverters that repair put into the links. The length and the first and last flops must agree with the layout's ``scan_chains.rpt``. A scan flop inverts, and so does an inverter in a link, so the chain's polarity is the parity of both counts.
+
+The netlist is then simulated in four states with the kit's cell models, the project's clock gate model and the memory models, with ``scan_en`` and ``test_mode`` high and the resets released. The kit only models its RVT cells, so ``make`` writes LVT and SLVT copies of them to ``build/cell_models/``. The clocks run at 200 MHz, but one at a time: first ``clk`` for chains 0 to 6, then ``hclk`` for chain 7, with the other clock low. A flop on the wrong clock therefore breaks its chain. Each chain gets random bits for as many cycles as the longest chain of its clock has flops, plus 64. For a chain of *n* flops, the bit driven before rising edge *i* must appear at ``scan_out`` after edge *i* + *n* - 1, inverted if the polarity is odd, in each cycle to the end of its phase. While the other clock runs, a chain's output must not change.
+
+``check-scan-shift-cases`` makes two faulty copies of the stage's netlist with ``tests/cases/scan_shift_bad/mutate.py``. In ``enable_low`` the scan enable of the middle flop of chain 3 is tied low. In ``swap`` the 101st flops of chains 0 and 7 change places, so a ``clk`` flop sits in the ``hclk`` chain and the reverse. Neither fault changes the traced lengths or ends, so each case must fail in simulation (a ``FAIL chain N shift`` line).
+
+Control outputs after reset
+---------------------------
+
+The short bench ``tb/reset_x_tb.sv`` starts with every register and memory word unknown. It asserts ``rst_n`` and ``hresetn`` from time zero for four cycles of ``hclk``, and releases ``hresetn`` on a falling edge of ``hclk`` and then ``rst_n`` on a falling edge of ``clk``. Then it enables the interrupts, reads ``ID``, makes a misaligned read that gets the ERROR response, sends a file of one record through to its footer with ``out_ready`` high, and clears ``FILE_DONE``. From the release on, the control outputs are sampled in the middle of every cycle of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - clock
+     - checked
+   * - ``rec_ready``, ``out_valid``
+     - ``clk``
+     - every cycle
+   * - ``out_last``
+     - ``clk``
+     - cycles with ``out_valid`` high
+   * - ``hreadyout``, ``hresp``, ``irq``
+     - ``hclk``
+     - every cycle
+
+Each sample must be 0 or 1, and each output must take both values during the run, so that a run that stalls cannot pass. The check runs on the RTL and on the stage's netlist. The case ``reset_x_bad`` is the bench with ``hresp`` left unconnected, which floats.
+
+Utilization
+-----------
+
+Utilization is the area of the standard cells and the memories over the area of the core, as the specification's section "Floorplan" sizes the outline. The core is the L of the die, with the notch left out. Standard cells are the LEF's class ``CORE``, tie cells included. Taps, fill and decap cells are not counted, because the outline was sized from the synthesized area, which has none. The check also prints the standard cells' share of the core less the memories.
+
+The limit ``UTILIZATION_MAX`` is 0.65 for both revisions. Revision A0's target of 55% holds at RTL freeze, so it is checked on the floorplan (``STAGE=floorplan UTILIZATION_MAX=0.55``). The floorplan check counts the taps as well, so its figure is about 0.4 points higher. The case ``utilization_over`` is a small L at 71%.
+
+SLVT share
+----------
+
+The share is the number of standard cells whose name ends in ``_SL`` over the number of standard cells, counted as for utilization. All other cells must end in ``_L``. The check reads a DEF, or a netlist with ``--netlist``. The case ``slvt_over`` holds 3 SLVT cells of 10, beside SLVT taps, fill and decaps that are not counted.
+
+Clock tree
+----------
+
+The clock tree stage writes ``cts_clock.rpt`` with one line for each clock and corner:
+
+.. code-block:: text
+
+   clock CLOCK corner CORNER insertion_min_ps N insertion_max_ps N skew_ps N sinks N
+
+Insertion delay is ``insertion_max_ps``. ``clk`` and ``hclk`` must each have exactly one line at each of ``SS``, ``TT`` and ``FF``. A line that does not match, a repeated pair and a pair of another clock or corner fail. So do figures that contradict each other: a minimum above the maximum, a skew above the spread between them, or no sinks. The limits are set in ``CLOCK_TREE`` in the Makefile. The case ``clock_tree_within`` must pass, ``clock_tree_over`` has a skew of 34.5 ps on ``clk`` at SS, and ``clock_tree_missing`` lacks ``hclk`` at TT.
+
+Pins of revision B0
+-------------------
+
+Revision B0 loses a strip of 6% of the width at the east edge. The check compares the revision's DEF with A0's at the same stage (``PINS_REFERENCE``). A pin is on the east edge when one of its shapes reaches the die's largest x. Both DEFs must have the same pins. A signal pin off the east edge must be identical in net, direction, use, layer, shape, position, orientation and status. An east-edge pin of A0 must lie on the revision's east edge, in the same order from south to north and on the same layer, with the same direction. The supply pins are straps over the core, which the narrower outline shortens, so they are compared by layer only.
+
+The cases are small DEFs against ``pins_a0``. In ``pins_b0_moved`` the ``hclk`` pin on the south edge has moved by one track, and in ``pins_b0_swapped`` two east-edge pins have exchanged places.

@@ -13,10 +13,16 @@ include tools/equivalence.mk
 export FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_ENV = REV_FILE=flow/sstb_$(REV).tcl OUT_DIR=$(OUT) SDC_FILE=constraints/flow.sdc NETLIST=$(SYNTH_DIR)/synth.v
 
-.PHONY: all synth floorplan place groute check check-floorplan check-floorplan-cases clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds groute check check-floorplan check-floorplan-cases clean FORCE
 all: groute check-floorplan
 
 synth: $(SYNTH_DIR)/synth.v
+cts: $(OUT)/cts.odb
+global-route: $(OUT)/global_route.odb
+route: $(OUT)/route.odb
+eco: $(OUT)/eco.odb
+final: $(OUT)/final.def
+gds: $(OUT)/final.gds
 floorplan: $(OUT)/floorplan.odb
 place: $(OUT)/place.odb
 groute: $(OUT)/groute_cuts.rpt
@@ -53,8 +59,57 @@ $(OUT)/groute.digest: $(OUT)/place.odb FORCE
 $(OUT)/groute_cuts.rpt: $(OUT)/groute.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/groute.tcl > $(OUT)/groute.log 2>&1 || { tail -20 $(OUT)/groute.log; exit 1; }
 
-# floorplan and scan targets on the placed design
-check: check-floorplan check-floorplan-cases
+$(OUT)/cts.digest: $(OUT)/place.odb FORCE
+	$(call digest,$(OUT)/place.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl flow/stages.tcl flow/cts.tcl flow/scan_reorder.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
+
+$(OUT)/cts.odb: $(OUT)/cts.digest
+	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(OUT)/cts.log 2>&1 || { tail -20 $(OUT)/cts.log; exit 1; }
+
+$(OUT)/global_route.digest: $(OUT)/cts.odb FORCE
+	$(call digest,$(OUT)/cts.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl flow/stages.tcl flow/global_route.tcl)
+
+$(OUT)/global_route.odb: $(OUT)/global_route.digest
+	$(LAYOUT_ENV) $(LAYOUT) flow/global_route.tcl > $(OUT)/global_route.log 2>&1 || { tail -20 $(OUT)/global_route.log; exit 1; }
+
+$(OUT)/route.digest: $(OUT)/global_route.odb FORCE
+	$(call digest,$(OUT)/global_route.odb $(REV_FILES) flow/setup.tcl flow/stages.tcl flow/detail_route.tcl)
+
+$(OUT)/route.odb: $(OUT)/route.digest
+	$(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl > $(OUT)/route.log 2>&1 || { tail -20 $(OUT)/route.log; exit 1; }
+
+$(OUT)/eco.digest: $(OUT)/route.odb FORCE
+	$(call digest,$(OUT)/route.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl flow/stages.tcl flow/eco.tcl)
+
+$(OUT)/eco.odb: $(OUT)/eco.digest
+	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
+
+# the routed database that the final stage takes: eco.odb, or route.odb without the ECO stage
+ROUTED_DB ?= eco.odb
+
+$(OUT)/final.digest: $(OUT)/$(ROUTED_DB) FORCE
+	$(call digest,$(OUT)/$(ROUTED_DB) $(SDC_FILES) $(REV_FILES) flow/setup.tcl flow/stages.tcl flow/final.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
+
+$(OUT)/final.def: $(OUT)/final.digest
+	ROUTED_DB=$(ROUTED_DB) $(LAYOUT_ENV) $(LAYOUT) flow/final.tcl > $(OUT)/final.log 2>&1 || { tail -20 $(OUT)/final.log; exit 1; }
+
+# GDS: the cells' layouts merged under the routed DEF; the memories have abstracts only, so their LEF
+# shapes stand in for them
+KIT = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach memory,fakeram7_64x256 fakeram_256x64 fakeram_256x128,$(KIT)/lef/$(memory).lef)
+GDS_CELLS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(OUT)/final.gds: $(OUT)/final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	    --output $(OUT)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(abspath $(OUT))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=sstb -rd in_def=$(OUT)/final.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(OUT)/final.new.gds -rd tech_file=$(OUT)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/gds.log 2>&1 || { tail -20 $(OUT)/gds.log; exit 1; }
+	@if grep -q ERROR $(OUT)/gds.log; then grep ERROR $(OUT)/gds.log | head; exit 1; fi
+	mv $(OUT)/final.new.gds $@
+
+# floorplan and scan targets on the placed design, and the design checks below with their refused cases
+check: check-floorplan check-floorplan-cases check-scan-shift check-reset-x check-utilization check-slvt check-cases
 
 check-floorplan: $(OUT)/place.odb
 	python3 checks/floorplan_check.py --def $(OUT)/place.def --revision flow/sstb_$(REV).tcl
@@ -116,3 +171,133 @@ flow-gate-case:
 	@if python3 checks/flow_gate.py --revision a0 --stage groute --slack tests/cases/flow_gate_bad/slack.rpt \
 	    --route-log tests/cases/flow_gate_bad/groute.log --pending tests/cases/flow_gate_bad/pending; then \
 	    echo "tests/cases/flow_gate_bad: passed, but must fail"; exit 1; fi
+
+# design checks of what sign-off does not measure; each takes REV and a stage's DEF or netlist
+STAGE ?= place
+STAGE_DEF ?= $(OUT)/$(STAGE).def
+STAGE_NETLIST ?= $(OUT)/$(STAGE).v
+UTILIZATION_MAX ?= 0.65
+SLVT_MAX ?= 0.28
+CHECKS_DIR = $(BUILD)/checks/sstb_$(REV)
+
+.PHONY: check-scan-shift check-reset-x check-utilization check-slvt check-clock-tree check-pins
+.PHONY: check-cases check-scan-shift-cases check-reset-x-case check-utilization-case check-slvt-case
+.PHONY: check-clock-tree-cases check-pins-cases
+check-cases: check-scan-shift-cases check-reset-x-case check-utilization-case check-slvt-case \
+    check-clock-tree-cases check-pins-cases
+
+# a case must fail exactly the checks that its expected file names
+expect_failures = grep '^FAIL' $(1) | cut -d: -f1 | sed 's/^FAIL //' | sort > $(1).failed; \
+	if ! sort $(2)/expected | cmp -s - $(1).failed; then \
+	    cat $(1); echo "$(2): failed other checks than expected"; exit 1; \
+	fi; \
+	grep '^FAIL' $(1); echo "$(2): refused as expected"
+
+# the kit's cell models are RVT only, so LVT and SLVT copies are made outside the repository; the project's
+# own clock gate model replaces the kit's
+KIT_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+    AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+CELL_MODELS = $(BUILD)/cell_models/cells_L.v $(BUILD)/cell_models/cells_SL.v
+SIM_MODELS = $(sort $(wildcard sim/*.sv))
+
+$(BUILD)/cell_models/cells_%.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	sed -e '/^module ICGx1_ASAP7_75t_R /,/^endmodule/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@.new
+	mv $@.new $@
+
+# scan shift through every chain of the stage's netlist, against the layout's chain report
+scan_shift = python3 checks/scan_shift.py --netlist $(1) --chains $(OUT)/scan_chains.rpt --folder $(2) \
+    --simulate "$(call simulate_netlist,scan_shift_tb,tb/scan_shift_tb.sv $(1) $(CELL_MODELS) $(SIM_MODELS))"
+
+check-scan-shift: $(STAGE_NETLIST) $(CELL_MODELS)
+	$(call scan_shift,$(STAGE_NETLIST),$(CHECKS_DIR)/scan_shift)
+
+# a flop whose scan enable is tied low, and two flops of different clocks that change places
+check-scan-shift-cases: $(STAGE_NETLIST) $(CELL_MODELS)
+	@for fault in enable_low swap; do \
+	    folder=$(BUILD)/cases/scan_shift_$$fault; mkdir -p $$folder; \
+	    PYTHONPATH=checks python3 tests/cases/scan_shift_bad/mutate.py --netlist $(STAGE_NETLIST) \
+	        --chains $(OUT)/scan_chains.rpt --fault $$fault --out $$folder/netlist.v || exit 1; \
+	    if $(call scan_shift,$$folder/netlist.v,$$folder) > $$folder/check.out 2>&1; then \
+	        cat $$folder/check.out; echo "scan shift, $$fault: passed, but must fail"; exit 1; \
+	    fi; \
+	    grep -q '^FAIL chain [0-9]* shift' $$folder/check.out || { cat $$folder/check.out; \
+	        echo "scan shift, $$fault: failed before the shift"; exit 1; }; \
+	    grep '^FAIL' $$folder/check.out; echo "scan shift, $$fault: refused as expected"; \
+	done
+
+# control outputs known in every cycle after reset, on the RTL and on the stage's netlist
+reset_x = python3 checks/reset_x.py --folder $(1) --simulate "$(2)"
+
+check-reset-x: $(STAGE_NETLIST) $(CELL_MODELS)
+	$(call reset_x,$(CHECKS_DIR)/reset_x_rtl,$(call simulate,reset_x_tb,tb/reset_x_tb.sv $(RTL) $(SIM_MODELS)))
+	$(call reset_x,$(CHECKS_DIR)/reset_x_netlist,$(call simulate_netlist,reset_x_tb,tb/reset_x_tb.sv \
+	    $(STAGE_NETLIST) $(CELL_MODELS) $(SIM_MODELS)))
+
+# the bench with hresp left unconnected
+check-reset-x-case:
+	@mkdir -p $(BUILD)/cases/reset_x_bad
+	@sed -f tests/cases/reset_x_bad/bench.sed tb/reset_x_tb.sv > $(BUILD)/cases/reset_x_bad/reset_x_tb.sv
+	@! cmp -s tb/reset_x_tb.sv $(BUILD)/cases/reset_x_bad/reset_x_tb.sv || { echo "the bench did not change"; exit 1; }
+	@out=$(BUILD)/cases/reset_x_bad/check.out; \
+	if $(call reset_x,$(BUILD)/cases/reset_x_bad,$(call simulate,reset_x_tb, \
+	        $(BUILD)/cases/reset_x_bad/reset_x_tb.sv $(RTL) $(SIM_MODELS))) > $$out 2>&1; then \
+	    cat $$out; echo "tests/cases/reset_x_bad: passed, but must fail"; exit 1; \
+	fi; \
+	$(call expect_failures,$$out,tests/cases/reset_x_bad)
+
+check-utilization: $(STAGE_DEF)
+	python3 checks/utilization.py --def $(STAGE_DEF) --limit $(UTILIZATION_MAX)
+
+check-utilization-case:
+	@out=$(BUILD)/cases/utilization_over.out; mkdir -p $(BUILD)/cases; \
+	if python3 checks/utilization.py --def tests/cases/utilization_over/place.def --limit 0.65 > $$out 2>&1; then \
+	    cat $$out; echo "tests/cases/utilization_over: passed, but must fail"; exit 1; \
+	fi; \
+	$(call expect_failures,$$out,tests/cases/utilization_over)
+
+check-slvt: $(STAGE_DEF)
+	python3 checks/slvt_share.py --def $(STAGE_DEF) --limit $(SLVT_MAX)
+
+check-slvt-case:
+	@out=$(BUILD)/cases/slvt_over.out; mkdir -p $(BUILD)/cases; \
+	if python3 checks/slvt_share.py --def tests/cases/slvt_over/place.def --limit $(SLVT_MAX) > $$out 2>&1; then \
+	    cat $$out; echo "tests/cases/slvt_over: passed, but must fail"; exit 1; \
+	fi; \
+	$(call expect_failures,$$out,tests/cases/slvt_over)
+
+# insertion delay and skew of the clock tree stage's report, for every clock and corner
+CLOCK_TREE = --clocks clk hclk --corners SS TT FF --insertion-max 300 --skew-max 30
+
+check-clock-tree:
+	python3 checks/clock_tree.py --report $(OUT)/cts_clock.rpt $(CLOCK_TREE)
+
+check-clock-tree-cases:
+	@mkdir -p $(BUILD)/cases
+	@python3 checks/clock_tree.py --report tests/cases/clock_tree_within/cts_clock.rpt $(CLOCK_TREE) \
+	    > $(BUILD)/cases/clock_tree_within.out || { cat $(BUILD)/cases/clock_tree_within.out; \
+	    echo "tests/cases/clock_tree_within: failed, but must pass"; exit 1; }
+	@for case in tests/cases/clock_tree_over tests/cases/clock_tree_missing; do \
+	    out=$(BUILD)/cases/$$(basename $$case).out; \
+	    if python3 checks/clock_tree.py --report $$case/cts_clock.rpt $(CLOCK_TREE) > $$out 2>&1; then \
+	        cat $$out; echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failures,$$out,$$case); \
+	done
+
+# pins of this revision against revision A0's at the same stage
+PINS_REFERENCE ?= $(BUILD)/sstb_a0/$(STAGE).def
+
+check-pins: $(PINS_REFERENCE) $(STAGE_DEF)
+	python3 checks/pin_compare.py --reference $(PINS_REFERENCE) --revised $(STAGE_DEF)
+
+check-pins-cases:
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/pins_b0_moved tests/cases/pins_b0_swapped; do \
+	    out=$(BUILD)/cases/$$(basename $$case).out; \
+	    if python3 checks/pin_compare.py --reference tests/cases/pins_a0/place.def --revised $$case/place.def \
+	            > $$out 2>&1; then \
+	        cat $$out; echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failures,$$out,$$case); \
+	done

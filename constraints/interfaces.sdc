@@ -2,7 +2,10 @@ set core_period [get_property [get_clocks clk] period]
 set fabric_period [get_property [get_clocks hclk] period]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# the timing views leave the driver out, because the chip's own driver is counted where the view is used
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 # the neighbours' pins see the slew at the outputs, so they get the cells' own limit
 set_max_transition 320 [all_outputs]

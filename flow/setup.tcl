@@ -11,15 +11,28 @@ read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach master $macro_masters { read_lef $lef_dir/$master.lef }
 
-# slow corner
-foreach flavour {L SL} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}VT_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}VT_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}VT_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}VT_SS_nldm_211120.lib.gz
+# timing corners: placement times the slow corner alone, later stages also repair hold at the fast one
+set library_date {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
+proc read_cell_libraries {corner_name kit_corner} {
+    global lib_dir library_date macro_masters
+    set corner_option [expr {$corner_name eq "" ? {} : [list -corner $corner_name]}]
+    foreach flavour {L SL} {
+        dict for {group date} $library_date {
+            set file $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${kit_corner}_nldm_${date}.lib
+            if {![file exists $file]} { append file .gz }
+            read_liberty {*}$corner_option $file
+        }
+    }
+    # the memories have one view, which both corners take
+    foreach master $macro_masters { read_liberty {*}$corner_option $lib_dir/$master.lib }
 }
-foreach master $macro_masters { read_liberty $lib_dir/$master.lib }
+
+if {[info exists timing_corners]} {
+    define_corners {*}[dict keys $timing_corners]
+    dict for {corner_name kit_corner} $timing_corners { read_cell_libraries $corner_name $kit_corner }
+} else {
+    read_cell_libraries "" SS
+}
 
 proc snap {value grid} {
     expr {round($value / $grid) * $grid}

@@ -1,0 +1,3 @@
+# timing views of the block: the flow's constraints without port drivers
+set port_drivers 0
+source [file join [file dirname [info script]] flow.sdc]

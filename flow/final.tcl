@@ -1,0 +1,46 @@
+set timing_corners {slow SS typical TT fast FF}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stages.tcl]
+
+set out_dir $::env(OUT_DIR)
+read_db $out_dir/$::env(ROUTED_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# the database and DEF are written ahead of extraction, which drops the router's patches
+check_placement
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+# taps, fillers and decaps carry no logic
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set signals [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] ni {POWER GROUND}} }]
+        if {1 ni $signals} { lappend physical_only [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical_only $out_dir/final.v
+write_sdc $out_dir/final.sdc
+
+# extracted timing at every corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef $out_dir/final.spef
+
+report_wns > $out_dir/final_slack.rpt
+report_tns >> $out_dir/final_slack.rpt
+report_worst_slack -min >> $out_dir/final_slack.rpt
+foreach corner_name [dict keys $timing_corners] {
+    report_checks -path_delay min_max -scenes $corner_name -group_path_count 1 -format slack_only >> $out_dir/final_slack.rpt
+}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} \
+    -digits 1 > $out_dir/final_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 >> $out_dir/final_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/final_electrical.rpt
+report_design_area > $out_dir/final_area.rpt
+set mix_report $out_dir/final_cells.rpt
+source [file join [file dirname [info script]] cell_mix.tcl]
+set clock_report $out_dir/final_clock.rpt
+source [file join [file dirname [info script]] clock_report.tcl]

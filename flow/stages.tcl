@@ -1,0 +1,20 @@
+# clock tree and repair
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_skew_target 20
+set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 60}
+set setup_margin 5
+set hold_margin 3
+
+# routing
+set route_adjustment 0.20
+# fillers of both thresholds, since the implant of a gap must match its neighbours'
+set filler_cells {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$flavour }
+}
+# memories are clocked ahead of the registers by about their hold time
+set memory_clock_advance 50
+set memory_clock_reach 160
+set memory_clock_wire 0.1
+set memory_clock_buffer BUFx4_ASAP7_75t_SL
+set memory_clock_buffer_delay 60

@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - Output bytes exceed input bytes when keys share little prefix or values are near 2 KiB, so the unconditional rate cannot hold on a 512-bit output.
      - The specification states the output budget and the rates for shapes beyond it. The workload's keys are defined.
-     - ``workload`` (rate goals), ``output_limited`` (random keys and 2 KiB values against the rate that their output beats allow; fails, listed in ``signoff/pending``)
+     - ``workload`` (rate goals), ``output_limited`` (random keys and 2 KiB values against the rate that their output beats allow)
    * - DR3
      - serious
      - A beat whose first record closes a block and whose second opens the next needs two rotations and the restart array in one cycle.

@@ -234,6 +234,8 @@ A byte reaches the block buffer at edge 7 after its beat's acceptance, or after 
 
 The edit network (edges 4 and 5) removes each record's header and shared key bytes and inserts its entry header. The row rotators (edge 6) are 64 bytes wide with six mux levels. Each of the two block buffers has its own row staging and rotator, so a beat whose first record closes a block and whose second starts the next writes both buffers in the same cycle. The closing block's restart array is written through its own buffer's path while the next block fills.
 
+A beat that opens a block in the buffer that the output writer is still reading is held at edge 4 for the new block's part only. Its bytes for the closing block, the close and the restart array go ahead, so the closed block's done event reaches the writer while the other buffer is read, and the writer reads the two blocks back to back. The new block's part follows in the cycle after the buffer is released, and the beats behind it wait until then. The restart array starts in the cycle after the closing slot's bytes, or a cycle later when those bytes take two rows.
+
 Units
 -----
 
@@ -279,7 +281,7 @@ A single-port bank completes one read-modify-write every two cycles: the head en
 
 The intake stops taking beats while any queue, counted with the requests still in the hash lanes' second stage and the two request registers, holds 8 or more. At most 7 more requests can then reach a queue before it drains, and the queue is 16 entries deep, so a bit set is never dropped. The reference model's study (``model/filter_queue.py``) and a cycle model of this pipeline both saw at most 9 entries in a queue for two random keys a cycle, and 14 when every key targets one bank.
 
-The closed set drains at one row every two cycles, because each row is read and then cleared on a single-port macro. A filter partition therefore takes at least 512 cycles to go out, which matters only when partitions hold very few blocks.
+The closed set is read at one row a cycle, one cycle ahead of the drain register. A row that finds the register still full is read again, and the row read behind it is dropped. Rows that have gone out are cleared in the cycles without a read, so a filter partition goes out in 256 cycles when the output takes it at full rate, and the set is cleared at most 256 cycles later. A set therefore stays busy for at least 512 cycles after its partition closes, which matters only when partitions hold very few blocks.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +316,7 @@ The control port holds the registers in the ``hclk`` domain and the counters in 
 Block assembler, index builder and output writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block buffer macros stand in the block assembler. The output writer reads a closed buffer through the assembler's drain port and releases it when the block has gone out. The output writer allocates every file offset, in the order in which blocks and partitions close. The index builder pairs each block's offset and size from the writer with the separator from the intake, and sends index partitions and the top-level index to the writer as beats that already carry their offsets.
+The block buffer macros stand in the block assembler. The output writer reads a closed buffer through the assembler's drain port and releases it up to two cycles before its last row is read, as soon as the beat queue is sure to take the rows left. A new block's first write reaches the buffer no earlier than three cycles after the release. The output writer allocates every file offset, in the order in which blocks and partitions close. The index builder pairs each block's offset and size from the writer with the separator from the intake, and sends index partitions and the top-level index to the writer as beats that already carry their offsets.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +326,7 @@ The block buffer macros stand in the block assembler. The output writer reads a 
      - function
    * - ``done_valid``, ``done_ready``
      - assembler, writer
-     - one event for each closed block, or for a file that closes without a block
+     - one event for each closed block, raised with its last restart array chunk, or for a file that closes without a block
    * - ``done_buffer``, ``done_bytes`` (12 bits), ``done_entries`` (12 bits)
      - assembler, writer
      - the buffer, its bytes of entries and restart array, and its number of entries
@@ -338,8 +340,11 @@ The block buffer macros stand in the block assembler. The output writer reads a 
      - writer, assembler
      - read of one row of buffer *b*, data in the next cycle
    * - ``buffer_release[1:0]``
-     - writer, assembler
-     - buffer *b* has gone out and may fill again
+     - writer, intake and assembler
+     - buffer *b* may fill again, and its last rows are read within two cycles
+   * - ``slot_go``, ``slot_open_go``
+     - intake, assembler
+     - the slot at edge 4 may leave, and the part of it that opens a block may leave too
    * - ``separator_valid``, ``separator_ready``, ``separator_data`` (192 bits), ``separator_length`` (5 bits)
      - intake, index builder
      - one separator for each block, in block order
@@ -352,6 +357,8 @@ The block buffer macros stand in the block assembler. The output writer reads a 
    * - ``index_release``, ``top_release``
      - index builder, intake
      - an index partition buffer, or the top-level index, has gone out and may fill again
+
+The writer's first read of a closed block comes three cycles after its done event, behind the writes of the last restart array chunk. The beat queue holds eight beats, and rows are read ahead into it while a trailer waits for its CRC, so that the next trailer is ready when it reaches the head. A trailer can leave in the cycle in which its CRC is finished. The writer sends index beats first, then data blocks, then filter beats, and the footer last. While ``rec_ready`` is low the output is the limit, and filter beats go ahead of data blocks, so that the closed filter set is cleared before the next partition closes.
 
 The intake holds one credit for the free index partition buffer and one for the top-level index. It closes a partition only with an index buffer credit, the top-level credit and the filter engine's ``switch_ready``, and otherwise stops taking beats until they are there. A file close takes the top-level credit, and a partition close an index buffer credit.
 

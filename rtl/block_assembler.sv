@@ -7,6 +7,7 @@ module block_assembler #(
 
   input  logic                           pipe_advance,
   input  logic                           slot_go,
+  input  logic                           slot_open_go,
   output logic                           assembler_stall,
   input  logic                           slot_valid,
   input  logic [511:0]                   slot_data,
@@ -274,6 +275,9 @@ module block_assembler #(
   // s4 registers
   logic                    s4_valid;
   logic                    s4_leave;
+  logic [1:0]              leave;
+  logic                    s4_old_left;
+  logic                    s4_done;
   logic [64:0][7:0]        s4_byte;
   logic [64:0]             s4_keep;
   logic [64:0][REGIONS-1:0] s4_run;
@@ -304,7 +308,7 @@ module block_assembler #(
       s4_valid <= 1'b0;
     end else if (advance) begin
       s4_valid <= slot_valid;
-    end else if (s4_leave) begin
+    end else if (s4_done) begin
       s4_valid <= 1'b0;
     end
   end
@@ -392,7 +396,29 @@ module block_assembler #(
   logic [1:0]                  block_file_close;
   logic                        empty_pending;
   logic [CONFIG_BITS-1:0]      empty_config;
-  assign s4_leave = back_advance & s4_valid & slot_go;
+  // a slot that opens a block in a buffer still being read leaves in two
+  // passes, the closing block's part first, so that its done event is not
+  // held up by the writer
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (1'(b) == s4_old) begin
+        leave[b] = back_advance & s4_valid & slot_go & ~s4_old_left;
+      end else begin
+        leave[b] = back_advance & s4_valid & slot_go & s4_new_block & slot_open_go;
+      end
+    end
+  end
+
+  assign s4_leave = |leave;
+  assign s4_done = s4_leave & (~s4_new_block | leave[~s4_old]);
+
+  always_ff @(posedge clk) begin
+    if (reset || advance) begin
+      s4_old_left <= 1'b0;
+    end else if (leave[s4_old]) begin
+      s4_old_left <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     logic [1:0][1:0] entries;
@@ -411,20 +437,20 @@ module block_assembler #(
         end
       end
       for (int b = 0; b < 2; b++) begin
-        if (s4_open[b]) begin
+        if (leave[b] && s4_open[b]) begin
           restart_count[b] <= {5'd0, restarts[b]};
           entry_count[b] <= {10'd0, entries[b]};
           block_config[b] <= s4_config;
-        end else begin
+        end else if (leave[b]) begin
           restart_count[b] <= restart_count[b] + {5'd0, restarts[b]};
           entry_count[b] <= entry_count[b] + {10'd0, entries[b]};
         end
       end
-      if (s4_close_old) begin
+      if (s4_close_old && leave[s4_old]) begin
         block_partition_close[s4_old] <= s4_close_partition;
         block_file_close[s4_old] <= s4_close_file;
       end
-      if (s4_close_end) begin
+      if (s4_close_end && leave[s4_new_block ? ~s4_old : s4_old]) begin
         block_partition_close[s4_new_block ? ~s4_old : s4_old] <= 1'b1;
         block_file_close[s4_new_block ? ~s4_old : s4_old] <= 1'b1;
       end
@@ -447,7 +473,7 @@ module block_assembler #(
         for (int k = 0; k < LANES; k++) begin
           lane_buffer = (s4_new_block && 1'(k) >= s4_open_lane) ? ~s4_old : s4_old;
           if (s4_restart_write[k] && lane_buffer == 1'(b) && s4_restart_index[k] == 6'(e)) begin
-            restart_load[b][e] = s4_leave;
+            restart_load[b][e] = leave[b];
             restart_value[b][e] = s4_restart_offset[k];
           end
         end
@@ -525,9 +551,11 @@ module block_assembler #(
   always_ff @(posedge s5_clk) begin
     s5_byte <= pack_byte;
     s5_low <= buffer_low;
-    s5_high <= buffer_high;
-    s5_open <= s4_open;
-    s5_close <= s4_close;
+    for (int b = 0; b < 2; b++) begin
+      s5_high[b] <= leave[b] ? buffer_high[b] : buffer_low[b];
+    end
+    s5_open <= s4_open & leave;
+    s5_close <= s4_close & leave;
   end
 
   // row rotators and staging, one path for each buffer
@@ -549,7 +577,6 @@ module block_assembler #(
 
   logic [1:0][511:0]  partial;
   logic [1:0]         partial_write;
-  logic [1:0]         partial_flush;
   logic [1:0][5:0]    partial_row;
 
   logic [1:0]         path_load;
@@ -654,6 +681,7 @@ module block_assembler #(
 
   always_ff @(posedge clk) begin
     logic [7:0] reach;
+    logic       emit_start;
     if (reset) begin
       fill <= '0;
       row <= '0;
@@ -675,8 +703,11 @@ module block_assembler #(
           row[b] <= 6'd0;
           total[b] <= 12'd0;
         end
-        emit_wait[b] <= back_advance & s5_valid & s5_close[b];
-        if (emit_wait[b]) begin
+        // the restart array follows the closing slot at once, or a cycle later
+        // when the slot's bytes spill into a second row, whose write goes first
+        emit_start = back_advance & s5_valid & s5_close[b];
+        emit_wait[b] <= emit_start & path_two_rows[b];
+        if (emit_wait[b] || (emit_start && !path_two_rows[b])) begin
           emit_active[b] <= 1'b1;
           emit_chunk[b] <= 3'd0;
         end else if (emit_active[b]) begin
@@ -764,7 +795,8 @@ module block_assembler #(
   logic [1:0][5:0]    write_row;
   logic [1:0][511:0]  write_data;
   logic [1:0][511:0]  merged;
-  logic [1:0]         block_done;
+  logic [1:0]         block_closing;
+  logic [1:0][11:0]   closing_size;
 
   always_comb begin
     logic [7:0] reach;
@@ -778,7 +810,10 @@ module block_assembler #(
       write[b] = (s6_fresh[b] & (s6_complete[b] | s6_flush[b])) | partial_write[b];
       write_row[b] = partial_write[b] ? partial_row[b] : s6_row[b];
       write_data[b] = partial_write[b] ? partial[b] : merged[b];
-      block_done[b] = (s6_fresh[b] & s6_flush[b] & ~(complete & (reach > 8'd64))) | (partial_write[b] & partial_flush[b]);
+      // the done event leaves with the last restart chunk; the writer's first
+      // read of the buffer comes three cycles later, behind the chunk's writes
+      block_closing[b] = emit_active[b] & path_last_chunk[b];
+      closing_size[b] = total[b] + {5'd0, path_count[b]};
     end
   end
 
@@ -787,13 +822,11 @@ module block_assembler #(
     logic       complete;
     if (reset) begin
       partial_write <= '0;
-      partial_flush <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         reach = {2'd0, s6_offset[b]} + {1'b0, s6_count[b]};
         complete = reach >= 8'd64;
         partial_write[b] <= s6_fresh[b] & ((reach >= 8'd128) | (s6_flush[b] & complete & (reach > 8'd64)));
-        partial_flush[b] <= s6_fresh[b] & s6_flush[b];
       end
     end
   end
@@ -824,9 +857,9 @@ module block_assembler #(
       empty_pending <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (block_done[b]) begin
+        if (block_closing[b]) begin
           done_pending[b] <= 1'b1;
-          done_size[b] <= total[b];
+          done_size[b] <= closing_size[b];
         end
       end
       if (done_valid && done_ready) begin
@@ -847,9 +880,9 @@ module block_assembler #(
     // an empty file closes only with the top-level credit, so every older
     // block has already gone and the empty file goes first
     done_empty = empty_pending;
-    done_valid = done_pending[done_next] | done_empty;
+    done_valid = done_pending[done_next] | block_closing[done_next] | done_empty;
     done_buffer = done_next;
-    done_bytes = done_size[done_next];
+    done_bytes = done_pending[done_next] ? done_size[done_next] : closing_size[done_next];
     done_entries = entry_count[done_next];
     done_partition_close = block_partition_close[done_next];
     done_file_close = block_file_close[done_next];
@@ -870,7 +903,7 @@ module block_assembler #(
       buffer_busy <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (s4_leave && s4_open[b]) begin
+        if (leave[b] && s4_open[b]) begin
           buffer_busy[b] <= 1'b1;
         end
         if (buffer_release[b]) begin
@@ -894,9 +927,9 @@ module block_assembler #(
           else $error("block_assembler: two row writes in one cycle");
         assert ($time == 0 || !(back_advance && s5_valid && s5_high[b] != s5_low[b] && (emit_active[b] || emit_wait[b])))
           else $error("block_assembler: slot bytes meet a restart array");
-        assert ($time == 0 || !(s4_leave && s4_open[b] && buffer_busy[b]))
+        assert ($time == 0 || !(leave[b] && s4_open[b] && buffer_busy[b]))
           else $error("block_assembler: block opened in a busy buffer");
-        assert ($time == 0 || !(block_done[b] && done_pending[b]))
+        assert ($time == 0 || !(block_closing[b] && done_pending[b]))
           else $error("block_assembler: done event overflow");
         assert ($time == 0 || !(path_load[b] && {1'b0, total[b]} + {6'd0, path_count[b]} > 13'd4095 && !(s5_open[b] && !emit_active[b])))
           else $error("block_assembler: block buffer overflow");

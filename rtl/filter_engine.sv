@@ -199,25 +199,35 @@ module filter_engine #(
   logic       closed_set;
   logic       clearing;
   logic       draining;
+  logic       reading;
   logic [1:0] flush;
-  logic [1:0] phase;
-  logic       first_loaded;
-  logic       second_loaded;
   logic       closed_busy;
   logic       closed_idle;
   logic       last_row;
   logic       output_free;
-  logic       load_first;
-  logic       load_second;
-  logic [8:0] next_row;
+  logic       fetch_valid;
+  logic [7:0] fetch_row;
+  logic       issue;
+  logic       take;
+  logic       refetch;
+  logic       pause;
+  logic       wipe;
+  logic [8:0] read_row;
+  logic [8:0] delivered;
+  logic [8:0] wipe_row;
 
   assign closed_set = ~active_set;
-  assign bank_row = row + {7'd0, draining & phase[0]};
   assign last_row = row == 8'hFF;
   assign output_free = !drain_valid || drain_ready;
-  assign load_first = draining && phase == 2'd1 && output_free;
-  assign load_second = draining && phase == 2'd2 && first_loaded && !last_row && output_free;
-  assign next_row = {1'b0, row} + 9'(first_loaded) + 9'(second_loaded);
+
+  // rows are read one a cycle ahead of the drain register; a row that finds
+  // it full is read again, and the row read behind it is dropped. rows that
+  // have gone out are cleared in the cycles without a read
+  assign issue = reading && !read_row[8] && !pause;
+  assign take = fetch_valid && output_free;
+  assign refetch = fetch_valid && !output_free;
+  assign wipe = draining && !issue && wipe_row < delivered;
+  assign bank_row = issue ? read_row[7:0] : (clearing ? row : wipe_row[7:0]);
 
   always_comb begin
     closed_busy = 1'b0;
@@ -229,14 +239,9 @@ module filter_engine #(
   always_comb begin
     clear_write = {2{clearing}};
     drain_read = '0;
-    if (draining) begin
-      // two reads, then the clear of each row that reached the output
-      case (phase)
-        2'd0: drain_read[closed_set] = closed_idle;
-        2'd1: drain_read[closed_set] = !last_row;
-        2'd2: clear_write[closed_set] = first_loaded;
-        default: clear_write[closed_set] = second_loaded;
-      endcase
+    drain_read[closed_set] = issue;
+    if (wipe) begin
+      clear_write[closed_set] = 1'b1;
     end
   end
 
@@ -245,19 +250,23 @@ module filter_engine #(
       active_set <= 1'b0;
       clearing <= 1'b1;
       draining <= 1'b0;
+      reading <= 1'b0;
       filter_ready <= 1'b0;
       switch_ready <= 1'b0;
       hold <= 1'b1;
       row <= '0;
+      read_row <= '0;
+      delivered <= '0;
+      wipe_row <= '0;
       flush <= '0;
-      phase <= '0;
-      first_loaded <= 1'b0;
-      second_loaded <= 1'b0;
+      fetch_valid <= 1'b0;
+      pause <= 1'b0;
       closed_idle <= 1'b0;
     end
     else begin
       hold <= clearing || |pair_full;
       closed_idle <= draining && flush == '0 && !closed_busy;
+      pause <= drain_valid && !drain_ready;
 
       if (clearing) begin
         row <= row + 8'd1;
@@ -274,41 +283,48 @@ module filter_engine #(
         draining <= 1'b1;
         switch_ready <= 1'b0;
         flush <= 2'd3;
+        delivered <= '0;
+        wipe_row <= '0;
       end
       else if (flush != '0) begin
         flush <= flush - 2'd1;
       end
 
-      if (draining) begin
-        case (phase)
-          2'd0: phase <= closed_idle ? 2'd1 : 2'd0;
-          2'd1: phase <= 2'd2;
-          2'd2: phase <= 2'd3;
-          default: phase <= 2'd0;
-        endcase
-        if (phase == 2'd1) begin
-          first_loaded <= load_first;
+      if (draining && !reading && delivered == '0 && closed_idle) begin
+        reading <= 1'b1;
+        read_row <= '0;
+      end
+
+      fetch_valid <= issue && !refetch;
+      fetch_row <= read_row[7:0];
+      if (refetch) begin
+        read_row <= {1'b0, fetch_row};
+      end
+      else if (issue) begin
+        read_row <= read_row + 9'd1;
+      end
+
+      if (take) begin
+        delivered <= delivered + 9'd1;
+        if (fetch_row == 8'hFF) begin
+          reading <= 1'b0;
         end
-        if (phase == 2'd2) begin
-          second_loaded <= load_second;
-        end
-        if (phase == 2'd3) begin
-          row <= next_row[7:0];
-          if (next_row[8]) begin
-            draining <= 1'b0;
-            switch_ready <= 1'b1;
-          end
+      end
+
+      // the set may take keys again once its last row is cleared
+      if (wipe) begin
+        wipe_row <= wipe_row + 9'd1;
+        if (wipe_row == 9'd255) begin
+          draining <= 1'b0;
+          switch_ready <= 1'b1;
         end
       end
     end
   end
 
   // drain output register
-  logic         drain_load;
   logic         drain_clk;
   logic [511:0] closed_data;
-
-  assign drain_load = load_first || load_second;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -318,21 +334,21 @@ module filter_engine #(
 
   clock_gate u_drain_gate (
     .clk         (clk),
-    .enable      (drain_load),
+    .enable      (take),
     .test_enable (scan_en),
     .gated_clk   (drain_clk)
   );
 
   always_ff @(posedge drain_clk) begin
     drain_data <= closed_data;
-    drain_last <= load_first ? last_row : row == 8'hFE;
+    drain_last <= fetch_row == 8'hFF;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_valid <= 1'b0;
     end
-    else if (drain_load) begin
+    else if (take) begin
       drain_valid <= 1'b1;
     end
     else if (drain_ready) begin

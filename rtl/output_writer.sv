@@ -28,6 +28,7 @@ module output_writer (
   output logic              filter_drain_ready,
   input  logic [511:0]      filter_drain_data,
   input  logic              filter_drain_last,
+  input  logic              intake_waiting,
 
   // block handles to the index builder
   output logic              slot_valid,
@@ -70,7 +71,9 @@ module output_writer (
   localparam logic [2:0] KIND_FOOTER = 3'd4;
 
   localparam logic [1:0] SLOT_CREDITS = 2'd2;
-  localparam int QUEUE_DEPTH = 4;
+  // rows are read far enough ahead that a block's crc is ready when its trailer reaches the head
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   localparam logic [31:0] CRC_POLY = 32'h82F6_3B78;
   localparam logic [31:0] CRC_MASK_DELTA = 32'hA282_EAD8;
@@ -241,6 +244,8 @@ module output_writer (
   logic [11:0] job_bytes;
   logic [31:0] job_offset;
   logic        job_take;
+  logic        job_direct;
+  logic        sequence_load;
   logic        filter_pick;
   logic        footer_pick;
   logic        filter_advance;
@@ -291,7 +296,7 @@ module output_writer (
               file_blocks <= file_blocks + 15'd1;
               file_records <= file_records + {12'd0, event_entries};
               partition_blocks <= partition_blocks + 8'd1;
-              job_valid <= 1'b1;
+              job_valid <= !job_direct;
             end
             if (event_partition_close) begin
               allocate_state <= ALLOCATE_FILTER;
@@ -450,7 +455,6 @@ module output_writer (
 
   logic        read_valid;
   logic        read_is_trailer;
-  logic        read_buffer;
   logic [6:0]  read_bytes;
   logic [31:0] read_offset;
   logic        read_first;
@@ -458,14 +462,17 @@ module output_writer (
   logic [5:0]  read_tail;
   logic [1:0][63:0] read_select;
 
-  logic [2:0]  queue_count;
-  logic [2:0]  queue_count_next;
+  logic [QUEUE_BITS:0] queue_count;
+  logic [QUEUE_BITS:0] queue_count_next;
   logic        queue_pick;
 
-  assign issue_space = ({1'b0, queue_count} + {3'd0, issue_valid} + {3'd0, read_valid}) < 4'(QUEUE_DEPTH);
+  assign issue_space = ({1'b0, queue_count} + (QUEUE_BITS + 2)'(issue_valid) + (QUEUE_BITS + 2)'(read_valid)) < (QUEUE_BITS + 2)'(QUEUE_DEPTH);
   assign issue_row = sequence_active && !sequence_trailer && issue_space;
   assign issue_trailer = sequence_active && sequence_trailer && issue_space;
   assign job_take = job_valid && (!sequence_active || issue_trailer);
+  // a block goes straight to a sequencer that is free, a cycle ahead of the job register
+  assign job_direct = allocate_start && !event_empty && (!sequence_active || issue_trailer);
+  assign sequence_load = job_take || job_direct;
   assign sequence_last = sequence_row == sequence_last_row;
   assign sequence_bytes = (sequence_last && sequence_tail != 6'd0) ? {1'b0, sequence_tail} : 7'd64;
 
@@ -474,7 +481,7 @@ module output_writer (
       sequence_active <= 1'b0;
       sequence_trailer <= 1'b0;
     end
-    else if (job_take) begin
+    else if (sequence_load) begin
       sequence_active <= 1'b1;
       sequence_trailer <= 1'b0;
     end
@@ -491,32 +498,59 @@ module output_writer (
 
   clock_gate u_sequence_gate (
     .clk         (clk),
-    .enable      (job_take || issue_row),
+    .enable      (sequence_load || issue_row),
     .test_enable (scan_en),
     .gated_clk   (sequence_clock)
   );
 
   clock_gate u_job_fields_gate (
     .clk         (clk),
-    .enable      (job_take),
+    .enable      (sequence_load),
     .test_enable (scan_en),
     .gated_clk   (job_fields_clock)
   );
 
+  logic [11:0] load_bytes;
+
+  assign load_bytes = job_valid ? job_bytes : event_bytes;
+
   always_ff @(posedge job_fields_clock) begin
-    sequence_buffer <= job_buffer;
-    sequence_last_row <= job_bytes[11:6] - {5'd0, job_bytes[5:0] == 6'd0};
-    sequence_tail <= job_bytes[5:0];
+    sequence_buffer <= job_valid ? job_buffer : event_buffer;
+    sequence_last_row <= load_bytes[11:6] - {5'd0, load_bytes[5:0] == 6'd0};
+    sequence_tail <= load_bytes[5:0];
   end
 
   always_ff @(posedge sequence_clock) begin
-    if (job_take) begin
+    if (sequence_load) begin
       sequence_row <= '0;
-      sequence_offset <= job_offset;
+      sequence_offset <= job_valid ? job_offset : file_offset;
     end
     else begin
       sequence_row <= sequence_row + 6'd1;
       sequence_offset <= sequence_offset + {25'd0, sequence_bytes};
+    end
+  end
+
+  // a buffer is released up to two cycles before its last row is read, when
+  // the queue is sure to take the rows left, because a new block's first
+  // write reaches the buffer three cycles after the release
+  logic [QUEUE_BITS+1:0] queue_ahead;
+  logic                  release_ahead;
+  logic                  release_row;
+  logic                  sequence_released;
+
+  assign queue_ahead = {1'b0, queue_count_next} + (QUEUE_BITS + 2)'(issue_valid);
+  assign release_ahead = issue_row
+                      && ((sequence_row + 6'd2 == sequence_last_row && queue_ahead + (QUEUE_BITS + 2)'(2) < (QUEUE_BITS + 2)'(QUEUE_DEPTH))
+                          || (sequence_row + 6'd1 == sequence_last_row && queue_ahead + (QUEUE_BITS + 2)'(1) < (QUEUE_BITS + 2)'(QUEUE_DEPTH)));
+  assign release_row = (release_ahead || (issue_row && sequence_last)) && !sequence_released;
+
+  always_ff @(posedge clk) begin
+    if (reset || sequence_load) begin
+      sequence_released <= 1'b0;
+    end
+    else if (release_ahead) begin
+      sequence_released <= 1'b1;
     end
   end
 
@@ -533,8 +567,8 @@ module output_writer (
       drain_read[0] <= issue_row && !sequence_buffer;
       drain_read[1] <= issue_row && sequence_buffer;
       read_valid <= issue_valid;
-      buffer_release[0] <= read_valid && read_last && !read_is_trailer && !read_buffer;
-      buffer_release[1] <= read_valid && read_last && !read_is_trailer && read_buffer;
+      buffer_release[0] <= release_row && !sequence_buffer;
+      buffer_release[1] <= release_row && sequence_buffer;
     end
   end
 
@@ -548,7 +582,6 @@ module output_writer (
     issue_last <= sequence_last;
     issue_tail <= sequence_tail;
     read_is_trailer <= issue_is_trailer;
-    read_buffer <= issue_buffer;
     read_bytes <= issue_bytes;
     read_offset <= issue_offset;
     read_first <= issue_first;
@@ -578,13 +611,13 @@ module output_writer (
   logic [QUEUE_DEPTH-1:0][6:0]   queue_bytes;
   logic [QUEUE_DEPTH-1:0][31:0]  queue_offset;
   logic [QUEUE_DEPTH-1:0]        queue_clock;
-  logic [1:0]                    queue_write_pointer;
-  logic [1:0]                    queue_read_pointer;
+  logic [QUEUE_BITS-1:0]         queue_write_pointer;
+  logic [QUEUE_BITS-1:0]         queue_read_pointer;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (read_valid && queue_write_pointer == 2'(entry)),
+      .enable      (read_valid && queue_write_pointer == QUEUE_BITS'(entry)),
       .test_enable (scan_en),
       .gated_clk   (queue_clock[entry])
     );
@@ -615,10 +648,10 @@ module output_writer (
     end
     else begin
       if (read_valid) begin
-        queue_write_pointer <= queue_write_pointer + 2'd1;
+        queue_write_pointer <= queue_write_pointer + QUEUE_BITS'(1);
       end
       if (queue_pick) begin
-        queue_read_pointer <= queue_read_pointer + 2'd1;
+        queue_read_pointer <= queue_read_pointer + QUEUE_BITS'(1);
       end
       queue_count <= queue_count_next;
     end
@@ -827,7 +860,8 @@ module output_writer (
     end
   end
 
-  assign trailer_masked = trailer_value[trailer_read_pointer];
+  // a trailer can go out in the cycle its crc is pushed, straight from the mask
+  assign trailer_masked = trailer_count == 2'd0 ? crc_masked : trailer_value[trailer_read_pointer];
 
   // filter and index beats
 
@@ -908,7 +942,7 @@ module output_writer (
     end
   end
 
-  // arbitration: blocks first, then index and filter, footer when the file is out
+  // arbitration: index, then blocks, then filter, footer when the file is out
 
   logic         skid_valid;
   logic         queue_head_trailer;
@@ -925,20 +959,20 @@ module output_writer (
   logic [511:0] footer_data;
 
   // head state is registered, so the picks and the filter ready are a few gates from flops
-  logic [1:0] queue_head_next;
+  logic [QUEUE_BITS-1:0] queue_head_next;
   logic       queue_head_trailer_next;
 
-  assign queue_count_next = queue_count + {2'd0, read_valid} - {2'd0, queue_pick};
-  assign queue_head_next = queue_read_pointer + {1'b0, queue_pick};
+  assign queue_count_next = queue_count + (QUEUE_BITS + 1)'(read_valid) - (QUEUE_BITS + 1)'(queue_pick);
+  assign queue_head_next = queue_read_pointer + QUEUE_BITS'(queue_pick);
   assign trailer_count_next = trailer_count + {1'b0, trailer_push} - {1'b0, trailer_pop};
-  assign queue_head_trailer_next = (queue_count - {2'd0, queue_pick}) == 3'd0 ? read_is_trailer : queue_trailer[queue_head_next];
+  assign queue_head_trailer_next = (queue_count - (QUEUE_BITS + 1)'(queue_pick)) == '0 ? read_is_trailer : queue_trailer[queue_head_next];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_eligible <= 1'b0;
     end
     else begin
-      queue_eligible <= queue_count_next != 3'd0 && (!queue_head_trailer_next || trailer_count_next != 2'd0);
+      queue_eligible <= queue_count_next != '0 && (!queue_head_trailer_next || trailer_count_next != '0 || crc_product_valid);
     end
     queue_head_trailer <= queue_head_trailer_next;
   end
@@ -948,14 +982,22 @@ module output_writer (
                      && !sequence_active
                      && !issue_valid
                      && !read_valid
-                     && queue_count == 3'd0
+                     && queue_count == '0
                      && !filter_pending
                      && (top_done || file_partitions == 8'd0);
 
-  assign queue_pick = !skid_valid && queue_eligible;
-  assign index_pick = !skid_valid && !queue_eligible && index_held_valid;
-  assign filter_pick = !skid_valid && !queue_eligible && !index_held_valid && filter_eligible;
-  assign footer_pick = !skid_valid && !queue_eligible && !index_held_valid && !filter_eligible && footer_ready;
+  // while the intake waits the output is the limit, and the filter goes ahead
+  // of the blocks so that its set is clear before the next partition closes
+  logic filter_first;
+
+  always_ff @(posedge clk) begin
+    filter_first <= intake_waiting;
+  end
+
+  assign index_pick = !skid_valid && index_held_valid;
+  assign filter_pick = !skid_valid && !index_held_valid && filter_eligible && (filter_first || !queue_eligible);
+  assign queue_pick = !skid_valid && !index_held_valid && queue_eligible && !(filter_first && filter_eligible);
+  assign footer_pick = !skid_valid && !index_held_valid && !queue_eligible && !filter_eligible && footer_ready;
   assign trailer_pop = queue_pick && queue_head_trailer;
   assign beat_push = queue_pick || index_pick || filter_pick || footer_pick;
 
@@ -1018,26 +1060,38 @@ module output_writer (
   logic         skid_block_end;
   logic         out_block_end;
   logic         output_load;
-  logic         output_clock;
-  logic         skid_clock;
+  logic [7:0]   output_clock;
+  logic [7:0]   skid_clock;
   logic         transfer;
 
   assign output_load = !out_valid || out_ready;
   assign transfer = out_valid && out_ready;
 
-  clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load && (skid_valid || beat_push)),
-    .test_enable (scan_en),
-    .gated_clk   (output_clock)
-  );
+  // one gate for each eighth of the registers, placed among them: a single gate over all 560 would sit
+  // high in the clock tree and leave out_ready too little time to reach its enable
+  for (genvar g = 0; g < 8; g++) begin : g_output_gates
+    clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (output_load && (skid_valid || beat_push)),
+      .test_enable (scan_en),
+      .gated_clk   (output_clock[g])
+    );
 
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (beat_push && !output_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clock)
-  );
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (beat_push && !output_load),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clock[g])
+    );
+
+    always_ff @(posedge output_clock[g]) begin
+      out_data[64*g +: 64] <= skid_valid ? skid_data[64*g +: 64] : beat_data[64*g +: 64];
+    end
+
+    always_ff @(posedge skid_clock[g]) begin
+      skid_data[64*g +: 64] <= beat_data[64*g +: 64];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1053,9 +1107,8 @@ module output_writer (
     end
   end
 
-  always_ff @(posedge output_clock) begin
+  always_ff @(posedge output_clock[0]) begin
     if (skid_valid) begin
-      out_data <= skid_data;
       out_bytes <= skid_bytes;
       out_offset <= skid_offset;
       out_kind <= skid_kind;
@@ -1063,7 +1116,6 @@ module output_writer (
       out_block_end <= skid_block_end;
     end
     else begin
-      out_data <= beat_data;
       out_bytes <= beat_bytes;
       out_offset <= beat_offset;
       out_kind <= beat_kind;
@@ -1072,8 +1124,7 @@ module output_writer (
     end
   end
 
-  always_ff @(posedge skid_clock) begin
-    skid_data <= beat_data;
+  always_ff @(posedge skid_clock[0]) begin
     skid_bytes <= beat_bytes;
     skid_offset <= beat_offset;
     skid_kind <= beat_kind;
@@ -1097,6 +1148,6 @@ module output_writer (
 
   // never more trailers or beats than the queue can hold
   assert property (@(posedge clk) disable iff (reset || $time == 0) !(trailer_push && trailer_count == 2'd2 && !trailer_pop));
-  assert property (@(posedge clk) disable iff (reset || $time == 0) !(read_valid && queue_count == 3'(QUEUE_DEPTH) && !queue_pick));
+  assert property (@(posedge clk) disable iff (reset || $time == 0) !(read_valid && queue_count == (QUEUE_BITS + 1)'(QUEUE_DEPTH) && !queue_pick));
 
 endmodule

@@ -38,6 +38,7 @@ module record_intake #(
 
   output logic                           pipe_advance,
   output logic                           slot_go,
+  output logic                           slot_open_go,
   input  logic                           assembler_stall,
   output logic                           slot_valid,
   output logic [511:0]                   slot_data,
@@ -1141,12 +1142,13 @@ module record_intake #(
   logic                         s4_file_third;
   logic [2:0]                   s4_remain;
   logic                         s4_claim;
-  logic                         s4_open;
+  logic                         s4_buffer_claim;
   logic                         s4_open_buffer;
   logic [1:0]                   s4_separators;
   logic [1:0][191:0]            s4_separator_data;
   logic [1:0][4:0]              s4_separator_length;
   logic                         offer;
+  logic                         buffer_grant;
 
   logic [LANES-1:0]             phase_keys_first;
   logic [LANES-1:0]             phase_keys_second;
@@ -1261,6 +1263,9 @@ module record_intake #(
   logic                         next_file;
   logic                         next_ok;
   logic                         offer_next;
+  logic                         next_buffer_claim;
+  logic                         next_buffer_free;
+  logic                         grant_next;
 
   always_comb begin
     current_phase = s4_remain & ~(s4_remain - 3'd1);
@@ -1270,7 +1275,7 @@ module record_intake #(
     separator_pop = separator_valid & separator_ready;
 
     buffer_free_next = buffer_free | buffer_release;
-    if (take_claim && s4_open) begin
+    if (buffer_grant) begin
       buffer_free_next[s4_open_buffer] = 1'b0;
     end
     // a credit can come back before the close that took it is offered to
@@ -1311,23 +1316,29 @@ module record_intake #(
     end
     if (next_claim) begin
       if (advance) begin
-        if (slot_open && !buffer_free_next[~slot_buffer]) begin
-          next_ok = 1'b0;
-        end
         if ({1'b0, separator_fill_next} + {1'b0, separator_count} > 3'd2) begin
           next_ok = 1'b0;
         end
       end else begin
-        if (s4_open && !buffer_free_next[s4_open_buffer]) begin
-          next_ok = 1'b0;
-        end
         if ({1'b0, separator_fill_next} + {1'b0, s4_separators} > 3'd2) begin
           next_ok = 1'b0;
         end
       end
     end
     offer_next = next_valid & (next_remain != 3'd0) & next_ok;
-    stall_next = (next_valid & (next_remain != 3'd0) & ~(offer_next & ((next_remain & ~next_phase) == 3'd0))) | assembler_stall;
+
+    // the new block's buffer is claimed apart from the offers, so that the
+    // closing block goes ahead while the writer still reads that buffer
+    if (advance) begin
+      next_buffer_claim = s3_valid & slot_open;
+      next_buffer_free = buffer_free_next[~slot_buffer];
+    end else begin
+      next_buffer_claim = s4_buffer_claim & ~buffer_grant;
+      next_buffer_free = buffer_free_next[s4_open_buffer];
+    end
+    grant_next = next_valid & next_buffer_claim & next_buffer_free;
+    stall_next = (next_valid & (((next_remain != 3'd0) & ~(offer_next & ((next_remain & ~next_phase) == 3'd0)))
+                                | (next_buffer_claim & ~grant_next))) | assembler_stall;
     if (advance_low) begin
       split_hold_next = s1_valid & split_needed;
     end else if (advance) begin
@@ -1343,7 +1354,9 @@ module record_intake #(
       s4_valid <= 1'b0;
       s4_remain <= '0;
       s4_claim <= 1'b0;
+      s4_buffer_claim <= 1'b0;
       offer <= 1'b0;
+      buffer_grant <= 1'b0;
       buffer_free <= 2'b11;
       index_credit <= 2'd1;
       top_credit <= 2'd1;
@@ -1353,7 +1366,9 @@ module record_intake #(
       s4_valid <= next_valid;
       s4_remain <= next_remain;
       s4_claim <= next_claim;
+      s4_buffer_claim <= next_buffer_claim;
       offer <= offer_next;
+      buffer_grant <= grant_next;
       buffer_free <= buffer_free_next;
       index_credit <= index_credit_next;
       top_credit <= top_credit_next;
@@ -1372,7 +1387,6 @@ module record_intake #(
     s4_file_second <= phase_file_second;
     s4_close_third <= phase_close_third;
     s4_file_third <= phase_file_third;
-    s4_open <= slot_open;
     s4_open_buffer <= ~slot_buffer;
     s4_separators <= separator_count;
     s4_separator_data <= separator_make;
@@ -1382,6 +1396,7 @@ module record_intake #(
   // the slot's bytes may go on once its claims are granted, while later
   // phases wait for credits that this very slot's earlier close returns
   assign slot_go = s4_valid & ~(s4_claim & (s4_remain != 3'd0) & ~offer);
+  assign slot_open_go = buffer_grant | ~s4_buffer_claim;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -1442,6 +1457,8 @@ module record_intake #(
         else $error("record_intake: top-level credit returned twice");
       assert ($time == 0 || !(advance && s4_valid && (s4_remain & ~(offer ? current_phase : 3'd0)) != 3'd0))
         else $error("record_intake: slot left with offers pending");
+      assert ($time == 0 || !(advance && s4_valid && s4_buffer_claim && !buffer_grant))
+        else $error("record_intake: slot left without its buffer");
     end
   end
 

@@ -101,6 +101,7 @@ module sstb #(
   logic                           pipe_advance;
   logic                           assembler_stall;
   logic                           assembly_slot_go;
+  logic                           assembly_slot_open_go;
   logic                           assembly_slot_valid;
   logic [511:0]                   assembly_slot_data;
   logic [6:0]                     assembly_slot_end;
@@ -219,6 +220,7 @@ module sstb #(
     .pipe_advance          (pipe_advance),
     .assembler_stall       (assembler_stall),
     .slot_go               (assembly_slot_go),
+    .slot_open_go          (assembly_slot_open_go),
     .slot_valid            (assembly_slot_valid),
     .slot_data             (assembly_slot_data),
     .slot_end              (assembly_slot_end),
@@ -259,6 +261,7 @@ module sstb #(
     .pipe_advance          (pipe_advance),
     .assembler_stall       (assembler_stall),
     .slot_go               (assembly_slot_go),
+    .slot_open_go          (assembly_slot_open_go),
     .slot_valid            (assembly_slot_valid),
     .slot_data             (assembly_slot_data),
     .slot_end              (assembly_slot_end),
@@ -372,6 +375,7 @@ module sstb #(
     .filter_drain_ready    (filter_drain_ready),
     .filter_drain_data     (filter_drain_data),
     .filter_drain_last     (filter_drain_last),
+    .intake_waiting        (!intake_ready),
     .slot_valid            (slot_valid),
     .slot_empty            (slot_empty),
     .slot_offset           (slot_offset),

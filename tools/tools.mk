@@ -3,6 +3,8 @@ THREADS ?= 8
 
 SYNTHESIZE = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -exit
+# settings of the layout tool's own that every stage takes, sourced through LAYOUT_HOOKS
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 TOOL_VERSIONS = gatesyn --version; laypnr --version
 
 # every tool that the flow runs must be installed

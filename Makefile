@@ -11,7 +11,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_ENV = REV_FILE=flow/sstb_$(REV).tcl OUT_DIR=$(OUT) SDC_FILE=constraints/flow.sdc NETLIST=$(SYNTH_DIR)/synth.v
+LAYOUT_ENV = LAYOUT_HOOKS=$(LAYOUT_HOOKS) REV_FILE=flow/sstb_$(REV).tcl OUT_DIR=$(OUT) SDC_FILE=constraints/flow.sdc NETLIST=$(SYNTH_DIR)/synth.v
 
 .PHONY: all synth floorplan place cts global-route route eco final gds groute check check-floorplan check-floorplan-cases clean FORCE
 all: groute check-floorplan
@@ -48,7 +48,7 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(OUT)/floorplan.log 2>&1 || { tail -20 $(OUT)/floorplan.log; exit 1; }
 
 $(OUT)/place.digest: $(OUT)/floorplan.odb FORCE
-	$(call digest,$(OUT)/floorplan.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/cell_mix.tcl flow/vt_budget.tcl)
+	$(call digest,$(OUT)/floorplan.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/place.tcl flow/scan_stitch.tcl flow/cell_mix.tcl flow/vt_budget.tcl)
 
 $(OUT)/place.odb: $(OUT)/place.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(OUT)/place.log 2>&1 || { tail -20 $(OUT)/place.log; exit 1; }
@@ -60,25 +60,25 @@ $(OUT)/groute_cuts.rpt: $(OUT)/groute.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/groute.tcl > $(OUT)/groute.log 2>&1 || { tail -20 $(OUT)/groute.log; exit 1; }
 
 $(OUT)/cts.digest: $(OUT)/place.odb FORCE
-	$(call digest,$(OUT)/place.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl flow/stages.tcl flow/cts.tcl flow/scan_reorder.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
+	$(call digest,$(OUT)/place.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/cts.tcl flow/scan_reorder.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
 
 $(OUT)/cts.odb: $(OUT)/cts.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(OUT)/cts.log 2>&1 || { tail -20 $(OUT)/cts.log; exit 1; }
 
 $(OUT)/global_route.digest: $(OUT)/cts.odb FORCE
-	$(call digest,$(OUT)/cts.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl flow/stages.tcl flow/global_route.tcl)
+	$(call digest,$(OUT)/cts.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/global_route.tcl)
 
 $(OUT)/global_route.odb: $(OUT)/global_route.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/global_route.tcl > $(OUT)/global_route.log 2>&1 || { tail -20 $(OUT)/global_route.log; exit 1; }
 
 $(OUT)/route.digest: $(OUT)/global_route.odb FORCE
-	$(call digest,$(OUT)/global_route.odb $(REV_FILES) flow/setup.tcl flow/stages.tcl flow/detail_route.tcl)
+	$(call digest,$(OUT)/global_route.odb $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/detail_route.tcl)
 
 $(OUT)/route.odb: $(OUT)/route.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl > $(OUT)/route.log 2>&1 || { tail -20 $(OUT)/route.log; exit 1; }
 
 $(OUT)/eco.digest: $(OUT)/route.odb FORCE
-	$(call digest,$(OUT)/route.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl flow/stages.tcl flow/eco.tcl)
+	$(call digest,$(OUT)/route.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/eco.tcl)
 
 $(OUT)/eco.odb: $(OUT)/eco.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
@@ -87,7 +87,7 @@ $(OUT)/eco.odb: $(OUT)/eco.digest
 ROUTED_DB ?= eco.odb
 
 $(OUT)/final.digest: $(OUT)/$(ROUTED_DB) FORCE
-	$(call digest,$(OUT)/$(ROUTED_DB) $(SDC_FILES) $(REV_FILES) flow/setup.tcl flow/stages.tcl flow/final.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
+	$(call digest,$(OUT)/$(ROUTED_DB) $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/final.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
 
 $(OUT)/final.def: $(OUT)/final.digest
 	ROUTED_DB=$(ROUTED_DB) $(LAYOUT_ENV) $(LAYOUT) flow/final.tcl > $(OUT)/final.log 2>&1 || { tail -20 $(OUT)/final.log; exit 1; }
@@ -162,10 +162,30 @@ picture: $(OUT)/place.odb
 	convert $(OUT)/place_full.png -resize 900x runs/sstb_$(REV)_place.png
 
 # negative slack or route overflow fails unless signoff/pending lists it
-.PHONY: flow-gate flow-gate-case
+.PHONY: flow-gate flow-gate-case flow-gate-route flow-gate-route-case
 flow-gate: $(OUT)/groute_cuts.rpt
 	python3 checks/flow_gate.py --revision $(REV) --stage place --slack $(OUT)/place_slack.rpt
 	python3 checks/flow_gate.py --revision $(REV) --stage groute --slack $(OUT)/groute_slack.rpt --route-log $(OUT)/groute.log
+
+# the routed design: slack, router markers, constraints that match nothing, and the counts of the final stage
+flow-gate-route: $(OUT)/final.def
+	python3 checks/flow_gate.py --revision $(REV) --stage route --slack $(OUT)/final_slack.rpt \
+	    --checks $(OUT)/final_checks.rpt --router-markers $(OUT)/$(ROUTED_DB:.odb=_drc.rpt) --stage-log $(OUT)/final.log
+
+flow-gate-case: flow-gate-route-case
+
+# a routed design with a fault of each kind but one, whose row the case's pending file lists
+flow-gate-route-case:
+	@out=$(BUILD)/cases/route_gate_bad.out; mkdir -p $(BUILD)/cases; \
+	case=tests/cases/route_gate_bad; \
+	if python3 checks/flow_gate.py --revision a0 --stage route --slack $$case/final_slack.rpt --checks $$case/final_checks.rpt \
+	        --router-markers $$case/route_drc.rpt --stage-log $$case/final.log --pending $$case/pending > $$out 2>&1; then \
+	    cat $$out; echo "$$case: passed, but must fail"; exit 1; \
+	fi; \
+	grep '^FAIL' $$out | cut -d: -f1 | sed 's/^FAIL //' | sort > $$out.failed; \
+	if ! sort $$case/expected | cmp -s - $$out.failed; then cat $$out; echo "$$case: failed other checks than expected"; exit 1; fi; \
+	grep -q '^ok   router-markers: 1 (pending' $$out || { cat $$out; echo "$$case: the listed item did not pass"; exit 1; }; \
+	echo "$$case: refused as expected ($$(wc -l < $$out.failed) checks)"
 
 flow-gate-case:
 	@if python3 checks/flow_gate.py --revision a0 --stage groute --slack tests/cases/flow_gate_bad/slack.rpt \

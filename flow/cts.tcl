@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] stages.tcl]
 
 set out_dir $::env(OUT_DIR)
 read_db $out_dir/place.odb
+# the layout tool's own settings, if the make include names them
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7* ICG*_ASAP7*}

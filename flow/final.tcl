@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] stages.tcl]
 
 set out_dir $::env(OUT_DIR)
 read_db $out_dir/$::env(ROUTED_DB)
+# the layout tool's own settings, if the make include names them
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -23,6 +25,7 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $out_dir/final.v
 write_sdc $out_dir/final.sdc
+source [file join [file dirname [info script]] routed_checks.tcl]
 
 # extracted timing at every corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] stages.tcl]
 
 set out_dir $::env(OUT_DIR)
 read_db $out_dir/cts.odb
+# the layout tool's own settings, if the make include names them
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -108,6 +108,20 @@ $(OUT)/final.gds: $(OUT)/final.def
 	@if grep -q ERROR $(OUT)/gds.log; then grep ERROR $(OUT)/gds.log | head; exit 1; fi
 	mv $(OUT)/final.new.gds $@
 
+# hand-off views: a timing model for each corner, each in a session of its own, and the abstract with SS
+VIEW_CORNERS = SS TT FF
+VIEWS = $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/sstb_$(REV)_$(corner).lib)
+
+$(OUT)/views/sstb_$(REV)_%.lib: $(OUT)/final.def flow/views.tcl constraints/views.sdc
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_SDC=constraints/views.sdc $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl > $(OUT)/views_$*.log 2>&1 || \
+	    { tail -20 $(OUT)/views_$*.log; exit 1; }
+
+$(OUT)/final.v $(OUT)/final.odb $(OUT)/final.spef: $(OUT)/final.def ;
+
+.PHONY: views
+views: $(VIEWS) $(OUT)/final.gds
+
 # floorplan and scan targets on the placed design, and the design checks below with their refused cases
 check: check-floorplan check-floorplan-cases check-scan-shift check-reset-x check-utilization check-slvt check-cases
 
@@ -143,9 +157,19 @@ model-test:
 SIGNOFF_CONFIG = signoff/sstb_$(REV).toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench
 
-.PHONY: signoff-ci signoff-early signoff
+.PHONY: signoff-ci signoff-early signoff design-checks
+SIGNOFF_JOBS ?= 4
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/sstb_$(REV)
+
+# the whole sign-off of a revision from its GDS and views, then the project's own checks of the final stage;
+# both run to the end, and the target fails if either failed
+signoff: $(OUT)/final.gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sstb_$(REV); status=$$?; \
+	$(MAKE) -k design-checks STAGE=final REV=$(REV) || status=1; \
+	exit $$status
+
+design-checks: check-scan-shift check-reset-x check-utilization check-slvt check-clock-tree
 
 signoff-early: $(OUT)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/place.def --out $(BUILD)/signoff-early/sstb_$(REV)
@@ -226,7 +250,9 @@ $(BUILD)/cell_models/cells_%.v: $(KIT_MODELS)
 	mv $@.new $@
 
 # scan shift through every chain of the stage's netlist, against the layout's chain report
-scan_shift = python3 checks/scan_shift.py --netlist $(1) --chains $(OUT)/scan_chains.rpt --folder $(2) \
+# the clock tree stage orders the chains again, so the stages after it have their own chain report
+SCAN_CHAINS = $(OUT)/$(if $(filter floorplan place,$(STAGE)),,cts_)scan_chains.rpt
+scan_shift = python3 checks/scan_shift.py --netlist $(1) --chains $(SCAN_CHAINS) --folder $(2) \
     --simulate "$(call simulate_netlist,scan_shift_tb,tb/scan_shift_tb.sv $(1) $(CELL_MODELS) $(SIM_MODELS))"
 
 check-scan-shift: $(STAGE_NETLIST) $(CELL_MODELS)
@@ -237,7 +263,7 @@ check-scan-shift-cases: $(STAGE_NETLIST) $(CELL_MODELS)
 	@for fault in enable_low swap; do \
 	    folder=$(BUILD)/cases/scan_shift_$$fault; mkdir -p $$folder; \
 	    PYTHONPATH=checks python3 tests/cases/scan_shift_bad/mutate.py --netlist $(STAGE_NETLIST) \
-	        --chains $(OUT)/scan_chains.rpt --fault $$fault --out $$folder/netlist.v || exit 1; \
+	        --chains $(SCAN_CHAINS) --fault $$fault --out $$folder/netlist.v || exit 1; \
 	    if $(call scan_shift,$$folder/netlist.v,$$folder) > $$folder/check.out 2>&1; then \
 	        cat $$folder/check.out; echo "scan shift, $$fault: passed, but must fail"; exit 1; \
 	    fi; \
@@ -290,7 +316,7 @@ check-slvt-case:
 CLOCK_TREE = --clocks clk hclk --corners SS TT FF --insertion-max 300 --skew-max 30
 
 check-clock-tree:
-	python3 checks/clock_tree.py --report $(OUT)/cts_clock.rpt $(CLOCK_TREE)
+	python3 checks/clock_tree.py --report $(OUT)/$(if $(filter final,$(STAGE)),final,cts)_clock.rpt $(CLOCK_TREE)
 
 check-clock-tree-cases:
 	@mkdir -p $(BUILD)/cases

@@ -455,7 +455,7 @@ Modes and scan
 
 Clock gates (``clock_gate``, an ICG cell of the kit) stay in the clock path in both modes, and ``scan_en`` drives their test enable, which opens them during shift.
 
-Scan is full, with eight chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, so no chain crosses a domain. The reset synchronizer flops keep their asynchronous reset and stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after global placement. No chain ends on a synchronizer's first stage. The SRAMs are not scanned. The kit's scan flop has only an inverted output, so a chain inverts at every flop.
+Scan is full, with eight chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, so no chain crosses a domain. The reset synchronizer flops keep their asynchronous reset and stay off the chains. Flops are swapped for scan flops after the floorplan and stitched by location after global placement. Once the clock tree is built, each chain is ordered again so that it visits the flops of one leaf net in a row: neighbours in a chain then share their clock path, and shift needs few hold buffers. No chain ends on a synchronizer's first stage. The SRAMs are not scanned. The kit's scan flop has only an inverted output, so a chain inverts at every flop.
 
 Floorplan
 ---------
@@ -504,6 +504,13 @@ Timing budget
 -------------
 
 At the slow corner a scan flop's clock-to-output is 63 to 73 ps. A stage has 676 ps, less 20 ps of uncertainty, 30 ps of skew, about 66 ps of clock-to-output and 25 ps of setup, which leaves about 510 ps of logic and wire after the 5% derate, so the plan is 500 ps. After a fakeram read (218 ps, 240 ps with the 10% derate on a typical-only view) about 340 ps remain, and a path into a fakeram pin has 25 ps less because its setup is 50 ps. The core clock tree is planned at 300 ps of insertion delay and 30 ps of skew at the slow corner.
+
+Clock trees
+-----------
+
+Each clock has a tree of SLVT buffers (BUFx8 to BUFx24), built from its pin with clusters of at most 32 registers within 60 um. ``clk`` enters the south edge at 0.6\ *W*, where the farthest registers, at the northeast corner and at the west end of the foot, are about equally far. The tree builder balances the branches behind the clock gates against the free ones.
+
+The memories are not sinks of the tree. Each memory's clock pin is driven by a buffer of its own beside the pin, fed from the net of the free-running tree whose arrival brings the memory's clock about 50 ps ahead of the registers' mean. A fakeram needs 50 ps of hold at its inputs, which the earlier clock covers without hold buffers, and its read paths, the longest of the design, gain the same time. The inputs of a memory lose it, and they come from registers with short paths.
 
 Power and IR drop
 -----------------

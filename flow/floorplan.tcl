@@ -122,18 +122,28 @@ proc place_row {ports edge inward left right} {
     }
 }
 
-set record_pins [concat rec_ready rec_valid rec_last [bus_bits rec_bytes 7] [bus_bits rec_sop_valid 2] \
-    [bus_bits rec_sop_pos 12] [bus_bits rec_data 512]]
+# the handshake pins sit in the middle of their edge, since their nets reach registers along all of it
+proc middle_of {bus handshake} {
+    set half [expr {[llength $bus] / 2}]
+    concat [lrange $bus 0 [expr {$half - 1}]] $handshake [lrange $bus $half end]
+}
+
+set record_pins [middle_of [concat rec_last [bus_bits rec_bytes 7] [bus_bits rec_sop_valid 2] \
+    [bus_bits rec_sop_pos 12] [bus_bits rec_data 512]] {rec_ready rec_valid}]
 place_column $record_pins $notch_x 1 [expr {$notch_y + 1.08}] [expr {$die_height - 1.08}]
 
-set stream_pins [concat out_ready out_valid out_last [bus_bits out_kind 3] [bus_bits out_bytes 7] \
-    [bus_bits out_offset 32] [bus_bits out_data 512]]
+set stream_pins [middle_of [concat out_last [bus_bits out_kind 3] [bus_bits out_bytes 7] \
+    [bus_bits out_offset 32] [bus_bits out_data 512]] {out_ready out_valid}]
 place_column $stream_pins $die_width -1 1.08 [expr {$die_height - 1.08}]
 
 set south_pins [concat hclk hresetn hsel [bus_bits haddr 12] [bus_bits htrans 2] hwrite [bus_bits hsize 3] \
     [bus_bits hwdata 32] hready hreadyout hresp [bus_bits hrdata 32] irq \
-    test_mode scan_en [bus_bits scan_in 8] [bus_bits scan_out 8] rst_n clk]
+    test_mode scan_en [bus_bits scan_in 8] [bus_bits scan_out 8] rst_n]
 place_row $south_pins 0 1 2.16 [expr {$notch_x - 2.16}]
+
+# the core clock enters the south edge where the farthest registers, at the northeast corner and at the
+# foot's west end, are about equally far
+place_row clk 0 1 [expr {$clock_pin_x - 0.5}] [expr {$clock_pin_x + 0.5}]
 
 # rows, taps and keep-outs
 # no rows within the halo of a memory; a soft blockage keeps the placer off the strip in front of its pins,

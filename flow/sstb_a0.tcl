@@ -19,6 +19,7 @@ set buffer_channel 16.416
 set filter_channel 12.096
 set index_channel 12.096
 set utilization_max 0.65
+set clock_pin_x [expr {0.6 * $outline_width}]
 
 # placement and routing
 set place_density 0.62

@@ -5,14 +5,14 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set out_dir $::env(OUT_DIR)
 read_db $out_dir/final.odb
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $out_dir/final.spef
 
-set name sstb_[file tail $::env(REV_FILE)]
-set name [file rootname $name]
+set name [file rootname [file tail $::env(REV_FILE)]]
 write_timing_model -corner view -library_name ${name}_$kit_corner -cell_name sstb $out_dir/views/${name}_$kit_corner.lib
 if {$kit_corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/views/sstb.lef
+    write_abstract_lef -bloat_occupied_layers $out_dir/views/$name.lef
 }

@@ -1060,36 +1060,34 @@ module output_writer (
   logic         skid_block_end;
   logic         out_block_end;
   logic         output_load;
-  logic [7:0]   output_clock;
-  logic [7:0]   skid_clock;
+  logic         output_take;
+  logic         skid_clock;
   logic         transfer;
 
   assign output_load = !out_valid || out_ready;
+  assign output_take = output_load && (skid_valid || beat_push);
   assign transfer = out_valid && out_ready;
 
-  // one gate for each eighth of the registers, placed among them: a single gate over all 560 would sit
-  // high in the clock tree and leave out_ready too little time to reach its enable
-  for (genvar g = 0; g < 8; g++) begin : g_output_gates
-    clock_gate u_output_gate (
-      .clk         (clk),
-      .enable      (output_load && (skid_valid || beat_push)),
-      .test_enable (scan_en),
-      .gated_clk   (output_clock[g])
-    );
-
-    clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      (beat_push && !output_load),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clock[g])
-    );
-
-    always_ff @(posedge output_clock[g]) begin
-      out_data[64*g +: 64] <= skid_valid ? skid_data[64*g +: 64] : beat_data[64*g +: 64];
-    end
-
-    always_ff @(posedge skid_clock[g]) begin
-      skid_data[64*g +: 64] <= beat_data[64*g +: 64];
+  // the output registers take an enable rather than a clock gate: out_ready arrives late in the cycle, and
+  // a gate over these registers sits far up the clock tree, where its enable would have to settle early
+  always_ff @(posedge clk) begin
+    if (output_take) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+        out_bytes <= skid_bytes;
+        out_offset <= skid_offset;
+        out_kind <= skid_kind;
+        out_last <= skid_last;
+        out_block_end <= skid_block_end;
+      end
+      else begin
+        out_data <= beat_data;
+        out_bytes <= beat_bytes;
+        out_offset <= beat_offset;
+        out_kind <= beat_kind;
+        out_last <= beat_last;
+        out_block_end <= beat_block_end;
+      end
     end
   end
 
@@ -1107,24 +1105,17 @@ module output_writer (
     end
   end
 
-  always_ff @(posedge output_clock[0]) begin
-    if (skid_valid) begin
-      out_bytes <= skid_bytes;
-      out_offset <= skid_offset;
-      out_kind <= skid_kind;
-      out_last <= skid_last;
-      out_block_end <= skid_block_end;
-    end
-    else begin
-      out_bytes <= beat_bytes;
-      out_offset <= beat_offset;
-      out_kind <= beat_kind;
-      out_last <= beat_last;
-      out_block_end <= beat_block_end;
-    end
-  end
+  // the skid entry loads with every pushed beat, since it is read only while skid_valid is set; its gate
+  // then needs no out_ready
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (beat_push),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
 
-  always_ff @(posedge skid_clock[0]) begin
+  always_ff @(posedge skid_clock) begin
+    skid_data <= beat_data;
     skid_bytes <= beat_bytes;
     skid_offset <= beat_offset;
     skid_kind <= beat_kind;

@@ -1287,6 +1287,44 @@ module sstb_tb;
       fail($sformatf("rec_ready fell for %0d cycles inside the output budget (%0d beats in %0d cycles)",
                      measure_stalls, beats - 1, measure_end - measure_start));
     report_closes(1);
+    check_reset_bypass();
+  endtask
+
+  // test_mode hands rst_n to the core without the synchronizer, so rec_ready rises two cycles sooner
+  task automatic check_reset_bypass();
+    int synchronized;
+    int bypassed;
+    bit [31:0] status;
+    longint read_edge;
+    wait_idle();
+    core_reset_pulse();
+    wait_core_ready();
+    wait (!ready_window_open);
+    synchronized = ready_rise_edges;
+
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(random_phase(clk_period));
+    assert_core_reset();
+    repeat (2)
+      @(posedge hclk);
+    ahb_read(REG_STATUS, status, read_edge);
+    if (status[1] !== 1'b1)
+      fail($sformatf("STATUS reads 0x%08h while rst_n is asserted in test_mode", status));
+    hold_for(4, 2);
+    @(posedge clk);
+    #(random_phase(clk_period));
+    release_core_reset();
+    ready_window_check = 0;
+    wait_core_ready();
+    wait (!ready_window_open);
+    bypassed = ready_rise_edges;
+    test_mode = 1'b0;
+    note($sformatf("rec_ready rose %0d cycles after rst_n release, %0d in test_mode", synchronized - 1, bypassed - 1));
+    if (synchronized - bypassed != 2)
+      fail($sformatf("rec_ready rose %0d cycles after rst_n release in test_mode and %0d without, expected two fewer",
+                     bypassed - 1, synchronized - 1));
+    small_file("after a core reset in test_mode");
   endtask
 
   function automatic void report_closes(bit required);
@@ -1490,6 +1528,23 @@ module sstb_tb;
     random_records(20, 1, 24, 1, previous, records);
     void'(send_file(records));
     wait_idle();
+    check_full_index_partition();
+  endtask
+
+  // a full 128-slot index partition, then a one-block last partition right behind it
+  task automatic check_full_index_partition();
+    limit_ns += 20000.0 * clk_period;
+    write_config(make_config(256, 128, 16, 10));
+    for (int extra = 1; extra <= 2; extra++) begin
+      record_item records[$];
+      bytes_t previous;
+      output_file f;
+      random_records(128 + extra, 4, 4, 200, previous, records);
+      f = last_file_of(send_file(records));
+      if (f.partitions != 2 || f.blocks != 128 + extra)
+        fail($sformatf("bench: the full index file has %0d partitions and %0d blocks", f.partitions, f.blocks));
+      wait_idle();
+    end
   endtask
 
   // one hot filter bank at a time, with repeated words

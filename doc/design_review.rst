@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the timing, area, pin and power budgets. Each fault below was shown with a failing case, and the plan and the specification were fixed. DR14 records a later change to the filter engine in the same form, with its case worked by reasoning and the units' own tests, without a separate review. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding; runs are recorded in ``runs/``.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the timing, area, pin and power budgets. Each fault below was shown with a failing case, and the plan and the specification were fixed. DR14 records a later change to the filter engine in the same form, with its case worked by reasoning and the units' own tests, without a separate review. DR15 to DR19 were worked later as directed tests and assertions on the RTL, and their last column names the runs that show them. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding; runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,28 @@ The plan was reviewed against the requirements before design work began, by work
      - The filter engine as planned (a queue for each of the 16 banks, compared with every queued word, 64-bit masks) came to about 90,000 cells, more than the planned size of the whole block.
      - Bank *i* of both sets shares one queue, since only the active set takes keys. New requests merge with the word being read or written back, as the requirements fix, and a request to a word that is only queued takes its own read-modify-write, with the same result. Entries hold bit indices. The filter came to about 37,000 cells.
      - ``hot_bank`` and ``workload`` (filter bits against the model); the closed set drains only after its last bit set completes
+   * - DR15
+     - serious
+     - With 1 KiB blocks, one beat holds the last 16 bytes of a block that has 10 bytes left, a 32-byte record that opens the next block and the start of a record with a 1000-byte value that opens a third. The third block needs the first block's buffer, which cannot drain before the same beat's first bytes are written, so the beat hangs or overwrites the first block.
+     - A beat whose two records carry more than 231 bytes of key and value is decided in two passes, so the third block claims its buffer only after the first has gone out. The same beat arises with small records when the first record opens a block by size or restart count as the partition's last key and the second closes it by capacity. The intake splits only by size, so such a beat is decided in one pass, the first block's buffer takes the second record's block and the next slot meets its restart array. This is open.
+     - ``closes``: the beat as worked, the same with the third record's header and key running into the next beat, six of them in one file and eight chained beats in another, output checked and no hang; the capacity case at 32 bits a key fails (listed in ``signoff/pending``)
+   * - DR16
+     - serious
+     - The filter fills in the middle of a data block, and the block's later keys go to the next partition's filter, where a reader of the block's own partition never looks for them.
+     - Close rule 1 closes the open block and then the partition before the next key, and the intake offers the filter the keys ahead of a close and the close itself in separate phases.
+     - ``top_full``: 32 bits a key with the key after the capacity in lane 0 and in lane 1, the emitted file walked through its indexes, each full partition holding exactly its capacity and every key of each block found in its own partition's filter
+   * - DR17
+     - serious
+     - Protocol errors in two or three beats in a row raise their events in consecutive core cycles, and an event toggle that flips twice between two edges of ``hclk`` is never seen, so the interrupt does not set.
+     - None needed. Events collect until the next counter snapshot and cross as one toggle a snapshot, and every snapshot is taken.
+     - ``errors``: dropped records in two and three consecutive beats in either lane, framing errors in two and three back-to-back one-beat files, and a drop followed by a framing error, with ``IRQ_STATUS`` and ``DROP_COUNT`` checked after each
+   * - DR18
+     - serious
+     - A reset of one domain alone arrives while a counter snapshot or a configuration transfer is between the clocks, and the handshake waits for a level that never comes, so counters or configuration freeze until a core reset.
+     - None beyond DR10. Request and acknowledge clear only when both domains are in reset, and a receiver follows its synchronizer during its own reset.
+     - ``resets``: ``hresetn`` at each core cycle over the first snapshot after an ``hresetn`` release, and ``rst_n`` at each core cycle over a configuration transfer, the two seeds taking alternate cycles; after each, counters read before and after a file, and a new configuration checked in that file
+   * - DR19
+     - minor
+     - Bytes that run past the end of a row are loaded into the partial-row register at edge 7 and reach the macros only with a later row. A slot of 65 bytes at row offset 63 fills two rows and holds the assembler for a cycle, so the beats behind it reach the block buffer at edge 8. Split passes and multi-phase filter offers hold the intake for a cycle in the same way.
+     - The partial-row register counts as part of the block buffer, and the pipeline section states the edge that the count starts from and the intake's two one-cycle holds. The two-row hold is open. The assembler needs to hold only when the slot behind it also completes a row.
+     - assertions in the intake and the assembler in every run; ``stalls`` with seed 2 fails at a two-row hold (listed in ``signoff/pending``)

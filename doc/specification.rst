@@ -230,7 +230,14 @@ Each record is handled in the slot of the beat in which it starts. A header and 
    * - 7
      - block buffer write
 
-A byte reaches the block buffer at edge 7 after its beat's acceptance, or after the next beat's acceptance when its record's header and key run into the next beat. The count assumes that the output does not hold the intake back.
+The edges count from the acceptance that completes the beat's window, which is the next beat's. A beat that carries ``rec_last`` counts from its own acceptance, or from the edge after it when the beat ahead of it has not yet left the intake, because the intake issues one beat a cycle. Every byte of the beat reaches the block buffer at edge 7, the bytes of a record whose header and key run into the next beat included, since that record is handled in its start beat's slot.
+
+Each buffer's row staging keeps the row that is being filled in a partial-row register, and this register is part of the block buffer. Edge 7 either writes a byte to its row of the macros or loads it into the partial-row register, which is what happens to the bytes that run past the end of a row. Its bytes go to the macros with the write that completes the row, and at the latest with the last row of the block's restart array, so every byte of a block is in the macros before its done event and the drain never reads the register.
+
+The count assumes that no unit downstream (the filter queues, the index builder or the output) holds the intake back. Two cases of the intake's own hold it for one cycle, and each moves the count one edge later for the beats then in the intake:
+
+- A beat in which the second record closes a block that the first record opened touches three blocks, and the third needs the first block's buffer. Such a beat is decided in two passes, the second record in the second, so that the third block claims its buffer after the first has gone out. By size this needs more than 231 bytes of key and value in the two records, because a 256-byte block leaves 247 bytes after its restart count and trailer and an entry adds at most 8 bytes of header and restart to its key and value. By close rule 1 it needs only that the first record brings the partition to its key capacity.
+- A slot that offers the filter its keys and a partition or file close in more than one phase keeps the slot behind it one cycle for each further phase.
 
 The edit network (edges 4 and 5) removes each record's header and shared key bytes and inserts its entry header. The row rotators (edge 6) are 64 bytes wide with six mux levels. Each of the two block buffers has its own row staging and rotator, so a beat whose first record closes a block and whose second starts the next writes both buffers in the same cycle. The closing block's restart array is written through its own buffer's path while the next block fills.
 

@@ -895,6 +895,7 @@ module block_assembler #(
     end
   end
 
+`ifndef SYNTHESIS
   // checks
   logic [1:0] buffer_busy;
 
@@ -913,9 +914,37 @@ module block_assembler #(
     end
   end
 
+  // edges that a slot has spent since s4, less the cycles it waited there for a claim
+  logic [2:0] s4_age;
+  logic [2:0] s5_age;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s4_age <= '0;
+      s5_age <= '0;
+    end else begin
+      if (advance) begin
+        s4_age <= '0;
+      end else if (s4_valid && slot_go) begin
+        s4_age <= s4_age + {2'd0, s4_age != 3'd7};
+      end
+      if (s4_leave) begin
+        s5_age <= s4_age + 3'd1;
+      end else if (s5_valid && !back_advance) begin
+        s5_age <= s5_age + {2'd0, s5_age != 3'd7};
+      end
+    end
+  end
+
   // a random start state can clock gated flops at time zero, before reset acts
   always_ff @(posedge clk) begin
     if (!reset) begin
+      // a slot staged now is written to its row, or to the partial row, at the next edge,
+      // which is edge 7 when it entered s4 at edge 4
+      for (int b = 0; b < 2; b++) begin
+        assert ($time == 0 || !(path_load[b] && !emit_active[b] && s5_age != 3'd1))
+          else $error("block_assembler: slot bytes reach buffer %0d at edge %0d after s4 entry, not 3", b, s5_age + 3'd2);
+      end
       assert ($time == 0 || !pack_clash)
         else $error("block_assembler: compaction clash");
       assert ($time == 0 || (|insert_pick) == insert)
@@ -936,5 +965,6 @@ module block_assembler #(
       end
     end
   end
+`endif
 
 endmodule

@@ -398,6 +398,7 @@ module record_intake #(
   logic                         s2_split;
   logic                         s2_second;
   logic                         split_needed;
+  logic [17:0]                  partition_keys;
   logic                         split_hold_next;
   logic [CONFIG_BITS-1:0]       s2_config;
 
@@ -530,6 +531,12 @@ module record_intake #(
     if (LANES == 2 && s1_present[0] && s1_present[LANES - 1]) begin
       split_needed = ({9'd0, s1_key_length[0]} + {1'b0, s1_value_length[0]} + {9'd0, s1_key_length[LANES - 1]}
                       + {1'b0, s1_value_length[LANES - 1]}) > 17'd231;
+      // so may a first record that opens a block when the second then finds the
+      // partition full; the beat still being decided adds at most two keys, so
+      // every beat within three keys of the capacity takes two passes
+      if ({1'b0, partition_keys} + 19'd3 >= {1'b0, s1_config[CONFIG_BITS-1 -: 18]}) begin
+        split_needed = 1'b1;
+      end
     end
     accept_lane = accepted;
     accept_count = '0;
@@ -795,7 +802,6 @@ module record_intake #(
   logic signed [14:0]           block_room;
   logic [6:0]                   block_restarts;
   logic [5:0]                   block_phase;
-  logic [17:0]                  partition_keys;
   logic [7:0]                   partition_blocks;
   logic [7:0]                   file_partitions;
   logic [7:0]                   continue_record;
@@ -1439,10 +1445,58 @@ module record_intake #(
     end
   end
 
+`ifndef SYNTHESIS
   // checks
+  // edges that a slot has spent since its beat's window was complete, that is since
+  // the next beat was accepted, or the beat itself with rec_last once it is the head;
+  // a cycle held for a downstream unit, a second decision pass or a later filter phase
+  // is not counted
+  logic       window_now;
+  logic       window_next;
+  logic       hold_counted;
+  logic [2:0] head_age;
+  logic [2:0] s1_age;
+  logic [2:0] s2_age;
+  logic [2:0] s3_age;
+
+  assign window_now = head_valid & (tail_valid | head_last);
+  assign window_next = head_valid_next & (tail_valid_next | head_last_next);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_counted <= 1'b0;
+      head_age <= '0;
+      s1_age <= '0;
+      s2_age <= '0;
+      s3_age <= '0;
+    end else begin
+      hold_counted <= assembler_stall & ~(next_valid & (next_remain != 3'd0)) & ~split_hold_next;
+      if (window_next && (head_free || !window_now)) begin
+        head_age <= '0;
+      end else if (window_now) begin
+        head_age <= head_age + {2'd0, hold_counted && head_age != 3'd7};
+      end
+      if (advance_low) begin
+        s1_age <= head_age + 3'd1;
+        s2_age <= s1_age + 3'd1;
+      end else begin
+        s1_age <= s1_age + {2'd0, hold_counted && s1_age != 3'd7};
+        s2_age <= s2_age + {2'd0, hold_counted && s2_age != 3'd7};
+      end
+      if (advance) begin
+        s3_age <= s2_age + 3'd1;
+      end else begin
+        s3_age <= s3_age + {2'd0, hold_counted && s3_age != 3'd7};
+      end
+    end
+  end
+
   // a random start state can clock gated flops at time zero, before reset acts
   always_ff @(posedge clk) begin
     if (!reset) begin
+      // s4 at edge 4 keeps edge 7 for the block buffer write
+      assert ($time == 0 || !(advance && s3_valid && s3_age != 3'd3))
+        else $error("record_intake: slot enters s4 at edge %0d after its window was complete, not 4", s3_age + 3'd1);
       assert ($time == 0 || head_load == head_free)
         else $error("record_intake: head load enable out of step");
       assert ($time == 0 || active_config == (file_active ? file_config : s2_config))
@@ -1461,5 +1515,6 @@ module record_intake #(
         else $error("record_intake: slot left without its buffer");
     end
   end
+`endif
 
 endmodule

@@ -1510,6 +1510,8 @@ module sstb_tb;
     void'(send_file(records));
     wait_idle();
     report_closes(0);
+    check_three_block_beats();
+    check_capacity_three_blocks();
   endtask
 
   // top-level index full at 128 one-block partitions, then a file right behind it
@@ -1529,6 +1531,7 @@ module sstb_tb;
     void'(send_file(records));
     wait_idle();
     check_full_index_partition();
+    check_capacity_blocks();
   endtask
 
   // a full 128-slot index partition, then a one-block last partition right behind it
@@ -1588,6 +1591,7 @@ module sstb_tb;
     check_drops();
     check_framing();
     check_clear_race();
+    check_error_bursts();
   endtask
 
   task automatic check_registers();
@@ -1943,6 +1947,7 @@ module sstb_tb;
       check_irq($sformatf("FILE_DONE %0d cycles before rst_n", delay));
     end
     clear_irq(3'h7);
+    check_reset_sweeps();
   endtask
 
   task automatic small_file_nowait();
@@ -2082,6 +2087,455 @@ module sstb_tb;
     check_irq($sformatf("%s after %0d events", choose(kind, "hresetn", "rst_n"), events));
     small_file("after the reset");
     check_irq("an event after the reset");
+  endtask
+
+  // records with 8-byte counter keys, tracked by their stream position in the beat
+  function automatic void push_counted(ref record_item records[$], ref longint unsigned number, input int value,
+                                       ref int position);
+    bytes_t key;
+    record_item r;
+    push_be(key, number, 8);
+    number++;
+    r = new(key, value, random);
+    records.push_back(r);
+    position = (position + r.length()) % BEAT_BYTES;
+  endfunction
+
+  // a new block of restart entries, filled to 10 bytes short of 1 KiB, whose last record
+  // ends `tail` bytes into a beat; every record is at least 41 bytes, so no beat needs a third start
+  function automatic void fill_block(int tail, ref record_item records[$], ref longint unsigned number, ref int position);
+    for (int count = 3; count < 32; count++)
+      for (int long_count = 0; long_count < 4; long_count++) begin
+        int stream = 1024 - 10 - 9 - 4 * count - long_count;
+        int extra = stream - 11 * count - 30 * (count - long_count) - 128 * long_count;
+        if ((position + stream) % BEAT_BYTES != tail || extra < 0 || extra > 97 * (count - long_count) + 1920 * long_count)
+          continue;
+        for (int i = count - 1; i >= 0; i--) begin
+          int room = (i < long_count) ? 1920 : 97;
+          int add = (extra < room) ? extra : room;
+          extra -= add;
+          push_counted(records, number, ((i < long_count) ? 128 : 30) + add, position);
+        end
+        return;
+      end
+    fail($sformatf("bench: no block filler ends %0d bytes into a beat from byte %0d", tail, position));
+  endfunction
+
+  // beats holding the tail of a block's last record, a record that opens the next block and
+  // the start of one that opens a third, which needs the first block's buffer again
+  function automatic int three_block_beats(record_item records[$], int tag);
+    int total = 0;
+    foreach (expected[i])
+      if (expected[i].tag == tag) begin
+        bit opens[int];
+        foreach (expected[i].opened_blocks[j])
+          opens[expected[i].opened_blocks[j]] = 1;
+        for (int n = 1; n + 1 < records.size(); n++)
+          if (opens.exists(n) && opens.exists(n + 1) && records[n].beat == records[n + 1].beat && records[n].position > 0
+              && records[n - 1].beat < records[n].beat)
+            total++;
+      end
+    return total;
+  endfunction
+
+  task automatic check_three_block_beats();
+    record_item records[$];
+    longint unsigned number = 64'h0000_0500_0000_0000;
+    int position = 0;
+    int tag;
+    int built;
+    limit_ns += 10000.0 * clk_period;
+    write_config(make_config(1024, 128, 1, 10));
+
+    // 16 tail bytes, a 32-byte record and a 1000-byte value, then the same with 24 tail
+    // bytes, which runs the third record's header and key into the next beat
+    for (int round = 0; round < 6; round++) begin
+      int tail = (round % 2 == 0) ? 16 : 24;
+      fill_block(tail, records, number, position);
+      push_counted(records, number, 21, position);
+      push_counted(records, number, 1000, position);
+    end
+    tag = send_file(records);
+    built = three_block_beats(records, tag);
+    if (built != 6)
+      fail($sformatf("bench: %0d of 6 three-block beats were built", built));
+
+    // a chain: each 992-byte record ends 16 bytes into the beat in which the next pair starts
+    records.delete();
+    position = 0;
+    fill_block(16, records, number, position);
+    for (int round = 0; round < 8; round++) begin
+      push_counted(records, number, 21, position);
+      push_counted(records, number, 981, position);
+    end
+    tag = send_file(records);
+    built = three_block_beats(records, tag);
+    if (built != 8)
+      fail($sformatf("bench: %0d of 8 chained three-block beats were built", built));
+    wait_idle();
+    note("three-block beats: 14 built, output checked");
+  endtask
+
+  // frame() positions: a record that would be a beat's third start begins the next beat
+  function automatic void frame_step(ref int position, ref int starts, input int length);
+    if (position > 0 && starts == 2) begin
+      position = 0;
+      starts = 0;
+    end
+    starts++;
+    position += length;
+    while (position >= BEAT_BYTES) begin
+      position -= BEAT_BYTES;
+      starts = 0;
+    end
+  endfunction
+
+  // bytes of an entry with its restart, for 2-byte keys and a restart at every entry, so
+  // that a block also closes at 64 entries
+  function automatic int restart_entry_bytes(int value);
+    return ((value < 128) ? 3 : 4) + 2 + value + 4;
+  endfunction
+
+  function automatic void push_sized(ref record_item records[$], input int value, ref int bytes, ref int entries,
+                                     ref int position, ref int starts, input int block_size);
+    bytes_t key;
+    record_item r;
+    int entry = restart_entry_bytes(value);
+    push_be(key, records.size() + 1, 2);
+    r = new(key, value, random);
+    records.push_back(r);
+    if (entries > 0 && entries < MAX_RESTARTS && bytes + entry <= block_size) begin
+      bytes += entry;
+      entries++;
+    end else begin
+      bytes = 9 + entry;
+      entries = 1;
+    end
+    frame_step(position, starts, r.length());
+  endfunction
+
+  // the key that fills the partition opens a block by size, and the next key, in the same
+  // beat, closes that block by capacity, so the beat touches three blocks with records whose
+  // keys and values are too small for a split pass
+  task automatic check_capacity_three_blocks();
+    config_t cfg = make_config(4096, 128, 1, 32);
+    int capacity = CAPACITY_BITS / cfg.bits_per_key;
+    record_item records[$];
+    int bytes = 0;
+    int entries = 0;
+    int position = 0;
+    int starts = 0;
+    int chosen = -1;
+    int tag;
+    limit_ns += 20000.0 * clk_period;
+    write_config(cfg);
+
+    // the last fillers leave the block between 2100 and 3500 bytes
+    for (int i = 0; i < capacity - 2; i++) begin
+      int value = random.range(0, 20);
+      if (i >= capacity - 12 && (bytes < 2100 || bytes > 3500))
+        value = 400;
+      push_sized(records, value, bytes, entries, position, starts, cfg.block_size);
+    end
+
+    // the last record of the block straddles into the beat that the next two start in
+    for (int value = 0; value <= MAX_VALUE && chosen < 0; value++) begin
+      int entry = restart_entry_bytes(value);
+      int landing = position;
+      int count = starts;
+      int start = (position > 0 && starts == 2) ? 0 : position;
+      frame_step(landing, count, 5 + value);
+      if (bytes + entry <= cfg.block_size && entries < MAX_RESTARTS
+          && (bytes + entry + restart_entry_bytes(5) > cfg.block_size || entries + 1 == MAX_RESTARTS)
+          && start + 5 + value >= BEAT_BYTES && landing >= 1 && landing + 10 < BEAT_BYTES)
+        chosen = value;
+    end
+    if (chosen < 0) begin
+      fail("bench: no record ends its block inside a beat before the capacity key");
+      return;
+    end
+    push_sized(records, chosen, bytes, entries, position, starts, cfg.block_size);
+    for (int i = 0; i < 22; i++)
+      push_sized(records, 5, bytes, entries, position, starts, cfg.block_size);
+
+    tag = send_file(records);
+    if (three_block_beats(records, tag) != 1 || records[capacity - 1].beat != records[capacity].beat)
+      fail("bench: the capacity key and the one before it do not open blocks in one beat");
+    wait_idle();
+    note("three-block beat at a capacity close: output checked");
+  endtask
+
+  // output bytes of the next file, by offset
+  bit capture_on = 0;
+  byte unsigned captured[int];
+  int captured_end = -1;
+
+  always @(posedge clk)
+    if (capture_on && rst_n === 1'b1 && out_valid === 1'b1 && out_ready === 1'b1) begin
+      for (int i = 0; i < int'(out_bytes); i++)
+        captured[int'(out_offset) + i] = out_data[8 * i +: 8];
+      if (out_last === 1'b1) begin
+        captured_end = int'(out_offset) + int'(out_bytes);
+        capture_on = 0;
+      end
+    end
+
+  function automatic longint unsigned read_le(bytes_t image, int at, int count);
+    longint unsigned value = 0;
+    for (int i = count - 1; i >= 0; i--)
+      value = (value << 8) | longint'(image[at + i]);
+    return value;
+  endfunction
+
+  function automatic bit filter_has(bytes_t image, int filter, bytes_t key);
+    longint unsigned h = key_hash(key);
+    longint unsigned word = read_le(image, filter + 8 * int'(h[10:0]), 8);
+    for (int f = 0; f < 6; f++)
+      if (!word[int'((h >> (11 + 6 * f)) & 63)])
+        return 0;
+    return 1;
+  endfunction
+
+  // walks the emitted file: partitions from the top-level index, blocks from each index
+  // partition, keys from each block, each key looked up in its partition's filter
+  function automatic void check_partition_keys(bytes_t image, record_item records[$], config_t cfg, string where);
+    int capacity = CAPACITY_BITS / cfg.bits_per_key;
+    int footer = image.size() - FOOTER_BYTES;
+    int top = int'(read_le(image, footer, 8));
+    int partitions = int'(read_le(image, footer + 12, 4));
+    int record = 0;
+    for (int p = 0; p < partitions; p++) begin
+      int index = int'(read_le(image, top + SLOT_BYTES * p + 25, 5));
+      int index_size = int'(read_le(image, top + SLOT_BYTES * p + 30, 2));
+      int filter = index - FILTER_BYTES;
+      int keys = 0;
+      int last_block = 0;
+      for (int s = 0; s < index_size / SLOT_BYTES; s++) begin
+        int offset = int'(read_le(image, index + SLOT_BYTES * s + 25, 5));
+        int size = int'(read_le(image, index + SLOT_BYTES * s + 30, 2));
+        int body = offset + size - TRAILER_BYTES;
+        int entries_end = body - 4 - 4 * int'(read_le(image, body - 4, 4));
+        int at = offset;
+        bytes_t key;
+        while (at < entries_end) begin
+          int shared = image[at];
+          int unshared = image[at + 1];
+          int value = image[at + 2] & 127;
+          bytes_t next;
+          if (image[at + 2] >= 128) begin
+            value = value | (int'(image[at + 3]) << 7);
+            at++;
+          end
+          at += 3;
+          for (int i = 0; i < shared && i < key.size(); i++)
+            next.push_back(key[i]);
+          for (int i = 0; i < unshared; i++)
+            next.push_back(image[at + i]);
+          at += unshared + value;
+          key = next;
+          if (record >= records.size() || compare_keys(key, records[record].key) != 0) begin
+            fail($sformatf("%s: key %0d of the file is %s in block %0d of partition %0d, expected %s", where, record,
+                           key_text(key), s, p, (record < records.size()) ? key_text(records[record].key) : "none"));
+            return;
+          end
+          if (!filter_has(image, filter, key))
+            fail($sformatf("%s: key %s of block %0d is not in the filter of its partition %0d", where, key_text(key), s, p));
+          record++;
+          keys++;
+        end
+        last_block = size;
+      end
+      if (p < partitions - 1 && keys != capacity)
+        fail($sformatf("%s: partition %0d holds %0d keys, its capacity is %0d", where, p, keys, capacity));
+      if (p < partitions - 1 && last_block + 16 > cfg.block_size)
+        fail($sformatf("bench: %s: partition %0d did not reach its capacity in mid-block", where, p));
+    end
+    if (record != records.size())
+      fail($sformatf("%s: the file holds %0d keys, %0d were sent", where, record, records.size()));
+  endfunction
+
+  // the filter fills in mid-block at 32 bits a key; the capacity key lands in lane 0, then in
+  // lane 1 behind a first record that leaves its beat a single start
+  task automatic check_capacity_blocks();
+    config_t cfg = make_config(4096, 128, 16, 32);
+    int capacity = CAPACITY_BITS / cfg.bits_per_key;
+    limit_ns += 20000.0 * clk_period;
+    write_config(cfg);
+    for (int lane = 0; lane < 2; lane++) begin
+      record_item records[$];
+      bytes_t image;
+      string where = $sformatf("capacity key in lane %0d", lane);
+      for (int i = 1; i <= capacity + 60; i++) begin
+        bytes_t key;
+        record_item r;
+        push_be(key, i, 2);
+        r = new(key, (lane == 1 && i == 1) ? 70 : random.range(0, 3), random);
+        records.push_back(r);
+      end
+      wait_idle();
+      captured.delete();
+      captured_end = -1;
+      capture_on = 1;
+      void'(send_file(records));
+      if (records[capacity].slot != lane)
+        fail($sformatf("bench: the key after the capacity is in lane %0d", records[capacity].slot));
+      wait_idle();
+      if (captured_end < 0 || captured.num() != captured_end) begin
+        fail($sformatf("%s: %0d bytes captured up to the footer at %0d", where, captured.num(), captured_end));
+        continue;
+      end
+      for (int i = 0; i < captured_end; i++)
+        image.push_back(captured[i]);
+      check_partition_keys(image, records, cfg, where);
+    end
+    note("capacity in mid-block: keys of each block found in their partition's filter");
+  endtask
+
+  // one-beat file whose first record is marked at byte 3, a framing error
+  function automatic void send_misframed_beat();
+    record_item records[$];
+    beat_t beats[$];
+    longint unsigned number = 64'h0000_0600_0000_0000 + random.below(1 << 20);
+    int position = 0;
+    output_file placeholder = new(core_cfg, next_tag, 0);
+    push_counted(records, number, 9, position);
+    push_counted(records, number, 9, position);
+    frame(records, 0, random, next_tag++, beats);
+    beats[0].sop_pos[5:0] = 6'd3;
+    in_queue.push_back(beats[0]);
+    expected.push_back(placeholder);
+  endfunction
+
+  // protocol errors in back-to-back beats, whose events reach the fabric side close together
+  task automatic check_error_bursts();
+    limit_ns += 20000.0 * clk_period;
+    ahb_write(REG_IRQ_ENABLE, 32'h7);
+
+    // keys out of order in 2 and 3 beats in a row, in either lane
+    for (int burst = 2; burst <= 3; burst++)
+      for (int lane = 0; lane < 2; lane++) begin
+        record_item records[$];
+        longint unsigned number = 64'h0000_0700_0000_0000 + random.below(1 << 20);
+        int position = 0;
+        bit [31:0] earlier;
+        bit [31:0] later;
+        longint read_edge;
+        string where = $sformatf("%0d dropped records in a row of beats, lane %0d", burst, lane);
+        clear_irq(3'h7);
+        check_irq("before an error burst");
+        repeat (COUNTER_AGE + 6)
+          @(posedge hclk);
+        ahb_read(REG_DROP_COUNT, earlier, read_edge);
+        for (int i = 0; i < 24; i++) begin
+          if (i >= 8 && i < 8 + 2 * burst && i % 2 == lane) begin
+            record_item r = new(records[i - 1].key, 21, random);
+            records.push_back(r);
+            position = (position + r.length()) % BEAT_BYTES;
+          end else begin
+            push_counted(records, number, 21, position);
+          end
+        end
+        void'(send_file(records));
+        if (records[8 + lane].beat + burst - 1 != records[8 + lane + 2 * (burst - 1)].beat)
+          fail("bench: the dropped records are not in consecutive beats");
+        wait_idle();
+        check_irq(where);
+        repeat (COUNTER_AGE + 6)
+          @(posedge hclk);
+        ahb_read(REG_DROP_COUNT, later, read_edge);
+        if (later - earlier != burst)
+          fail($sformatf("%s: DROP_COUNT went from %0d to %0d", where, earlier, later));
+      end
+
+    // framing errors in 2 and 3 one-beat files in a row, then a drop right before one
+    for (int burst = 2; burst <= 3; burst++) begin
+      clear_irq(3'h7);
+      check_irq("before a framing burst");
+      for (int i = 0; i < burst; i++)
+        send_misframed_beat();
+      wait_idle();
+      check_irq($sformatf("framing errors in %0d beats in a row", burst));
+    end
+    begin
+      record_item records[$];
+      longint unsigned number = 64'h0000_0800_0000_0000;
+      int position = 0;
+      clear_irq(3'h7);
+      check_irq("before a drop and a framing error");
+      for (int i = 0; i < 6; i++)
+        push_counted(records, number, 21, position);
+      begin
+        record_item r = new(records[4].key, 21, random);
+        records.push_back(r);
+      end
+      void'(send_file(records));
+      send_misframed_beat();
+      wait_idle();
+      check_irq("a drop in the last beat of a file, then a framing error");
+    end
+    clear_irq(3'h7);
+  endtask
+
+  // after a reset: counters read twice with a file between them, and a new configuration used
+  task automatic check_after_reset(string where, config_t cfg);
+    bit [31:0] files;
+    bit [31:0] bytes;
+    longint read_edge;
+    repeat (COUNTER_AGE + 6)
+      @(posedge hclk);
+    ahb_read(REG_FILE_COUNT, files, read_edge);
+    ahb_read(REG_OUT_BYTES, bytes, read_edge);
+    write_config(cfg);
+    small_file(where);
+    repeat (COUNTER_AGE + 6)
+      @(posedge hclk);
+    read_expect(REG_FILE_COUNT, count_files, where);
+    read_expect(REG_OUT_BYTES, count_out_bytes, where);
+    if (count_files != files + 1 || count_out_bytes <= bytes)
+      fail($sformatf("%s: counters did not advance (FILE_COUNT %0d, then %0d)", where, files, count_files));
+  endtask
+
+  // a reset of one domain alone at each core cycle of a transfer from the other; the two
+  // seeds take alternate cycles
+  task automatic check_reset_sweeps();
+    config_t first = make_config(512, 3, 4, 20);
+    config_t second = make_config(2048, 2, 7, 12);
+    limit_ns += 80000.0 * clk_period;
+
+    // hresetn across the first counter snapshot after an hresetn release, which starts
+    // the snapshots again at the same point each time
+    for (int step = 1 + seed % 2; step <= 24; step += 2) begin
+      fabric_reset_pulse();
+      #(step * clk_period);
+      assert_fabric_reset();
+      hold_for(4, 2);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      wait_config(hclk_cycle);
+      check_after_reset($sformatf("hresetn %0d core cycles after an hresetn release", step), step[1] ? first : second);
+    end
+
+    // rst_n across a configuration transfer, from the write on
+    for (int step = seed % 2; step <= 46; step += 2) begin
+      config_t cfg = step[1] ? second : first;
+      ahb_op_t ops[$];
+      ops.push_back(transfer(1'b1, REG_BLOCK_SIZE, cfg.block_size));
+      ops.push_back(transfer(1'b1, REG_PARTITION_BLOCKS, cfg.partition_blocks));
+      ops.push_back(transfer(1'b1, REG_RESTART_INTERVAL, cfg.restart_interval));
+      ops.push_back(transfer(1'b1, REG_BITS_PER_KEY, cfg.bits_per_key));
+      ahb_run(ops);
+      foreach (ops[i])
+        note_register_write(ops[i].address, ops[i].data);
+      #(step * clk_period);
+      assert_core_reset();
+      hold_for(4, 2);
+      @(posedge clk);
+      #(random_phase(clk_period));
+      release_core_reset();
+      wait_core_ready();
+      check_after_reset($sformatf("rst_n %0d core cycles after a configuration write", step), step[1] ? first : second);
+    end
+    note("reset sweeps: counters and configuration after each reset");
   endtask
 
   task automatic finish_run();

@@ -816,20 +816,24 @@ module output_writer (
   assign crc_inverted = ~crc_product_held;
   assign crc_masked = {crc_inverted[14:0], crc_inverted[31:15]} + CRC_MASK_DELTA;
 
-  // finished crcs in block order
-  logic [1:0][31:0] trailer_value;
-  logic [1:0]       trailer_count;
-  logic [1:0]       trailer_count_next;
-  logic             trailer_write_pointer;
-  logic             trailer_read_pointer;
-  logic             trailer_pop;
-  logic [1:0]       trailer_clock;
-  logic [31:0]      trailer_masked;
+  // finished crcs in block order; every one waits behind a trailer entry of the beat queue, so the
+  // queue's depth bounds them
+  localparam int TRAILER_DEPTH = QUEUE_DEPTH;
+  localparam int TRAILER_BITS = QUEUE_BITS;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_trailer
+  logic [TRAILER_DEPTH-1:0][31:0] trailer_value;
+  logic [TRAILER_BITS:0]          trailer_count;
+  logic [TRAILER_BITS:0]          trailer_count_next;
+  logic [TRAILER_BITS-1:0]        trailer_write_pointer;
+  logic [TRAILER_BITS-1:0]        trailer_read_pointer;
+  logic                           trailer_pop;
+  logic [TRAILER_DEPTH-1:0]       trailer_clock;
+  logic [31:0]                    trailer_masked;
+
+  for (genvar entry = 0; entry < TRAILER_DEPTH; entry++) begin : g_trailer
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (trailer_push && trailer_write_pointer == 1'(entry)),
+      .enable      (trailer_push && trailer_write_pointer == TRAILER_BITS'(entry)),
       .test_enable (scan_en),
       .gated_clk   (trailer_clock[entry])
     );
@@ -846,22 +850,22 @@ module output_writer (
   always_ff @(posedge clk) begin
     if (reset) begin
       trailer_count <= '0;
-      trailer_write_pointer <= 1'b0;
-      trailer_read_pointer <= 1'b0;
+      trailer_write_pointer <= '0;
+      trailer_read_pointer <= '0;
     end
     else begin
       if (trailer_push) begin
-        trailer_write_pointer <= !trailer_write_pointer;
+        trailer_write_pointer <= trailer_write_pointer + TRAILER_BITS'(1);
       end
       if (trailer_pop) begin
-        trailer_read_pointer <= !trailer_read_pointer;
+        trailer_read_pointer <= trailer_read_pointer + TRAILER_BITS'(1);
       end
       trailer_count <= trailer_count_next;
     end
   end
 
   // a trailer can go out in the cycle its crc is pushed, straight from the mask
-  assign trailer_masked = trailer_count == 2'd0 ? crc_masked : trailer_value[trailer_read_pointer];
+  assign trailer_masked = trailer_count == '0 ? crc_masked : trailer_value[trailer_read_pointer];
 
   // filter and index beats
 
@@ -964,7 +968,7 @@ module output_writer (
 
   assign queue_count_next = queue_count + (QUEUE_BITS + 1)'(read_valid) - (QUEUE_BITS + 1)'(queue_pick);
   assign queue_head_next = queue_read_pointer + QUEUE_BITS'(queue_pick);
-  assign trailer_count_next = trailer_count + {1'b0, trailer_push} - {1'b0, trailer_pop};
+  assign trailer_count_next = trailer_count + (TRAILER_BITS + 1)'(trailer_push) - (TRAILER_BITS + 1)'(trailer_pop);
   assign queue_head_trailer_next = (queue_count - (QUEUE_BITS + 1)'(queue_pick)) == '0 ? read_is_trailer : queue_trailer[queue_head_next];
 
   always_ff @(posedge clk) begin
@@ -1138,7 +1142,7 @@ module output_writer (
   end
 
   // never more trailers or beats than the queue can hold
-  assert property (@(posedge clk) disable iff (reset || $time == 0) !(trailer_push && trailer_count == 2'd2 && !trailer_pop));
+  assert property (@(posedge clk) disable iff (reset || $time == 0) !(trailer_push && trailer_count == (TRAILER_BITS + 1)'(TRAILER_DEPTH) && !trailer_pop));
   assert property (@(posedge clk) disable iff (reset || $time == 0) !(read_valid && queue_count == (QUEUE_BITS + 1)'(QUEUE_DEPTH) && !queue_pick));
 
 endmodule

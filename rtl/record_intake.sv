@@ -390,6 +390,7 @@ module record_intake #(
   logic [LANES-1:0][4:0]        s2_common;
   logic [LANES-1:0]             s2_long;
   logic [LANES-1:0][11:0]       s2_entry_size;
+  logic [12:0]                  s2_entry_total;
   logic [6:0]                   s2_size;
   logic [6:0]                   s2_end;
   logic                         s2_lead_drop;
@@ -417,6 +418,8 @@ module record_intake #(
   logic [LANES-1:0]             accept_lane;
   logic [LANES-1:0]             drop_lane;
   logic [LANES-1:0][4:0]        common_lane;
+  logic [LANES-1:0][11:0]       entry_size;
+  logic [12:0]                  entry_total;
   logic [CANDIDATES-1:0][191:0] candidate_key;
   logic [CANDIDATES-1:0][23:0]  candidate_mask;
   logic [LANES-1:0][CANDIDATES-1:0] after_candidate;
@@ -547,6 +550,18 @@ module record_intake #(
     end
   end
 
+  // entry sizes before prefix sharing, and their sum for the second lane's room check
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      entry_size[k] = ((s1_value_length[k] >= 16'd128) ? 12'd4 : 12'd3) + {4'd0, s1_key_length[k]} + s1_value_length[k][11:0];
+    end
+    // summed from the lengths, not from entry_size, so that it is one adder tree
+    entry_total = 13'(3 * LANES);
+    for (int k = 0; k < LANES; k++) begin
+      entry_total = entry_total + {5'd0, s1_key_length[k]} + {1'b0, s1_value_length[k][11:0]} + {12'd0, s1_value_length[k] >= 16'd128};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       s2_valid <= 1'b0;
@@ -623,11 +638,16 @@ module record_intake #(
       s2_value_length[k] <= s1_value_length[k][11:0];
       s2_common[k] <= common_lane[k];
       s2_long[k] <= s1_value_length[k] >= 16'd128;
-      s2_entry_size[k] <= ((s1_value_length[k] >= 16'd128) ? 12'd4 : 12'd3) + {4'd0, s1_key_length[k]} + s1_value_length[k][11:0];
+      s2_entry_size[k] <= entry_size[k];
     end
+    s2_entry_total <= entry_total;
   end
 
   // close decisions, restarts and entry headers
+  //
+  // restart and full carry the restart position and the capacity check of the
+  // block as it stands, and restart_next and full_next those one entry later,
+  // so that no decision waits for a compare of the phase or the key count
   typedef struct packed {
     logic                   open;
     logic                   buffer;
@@ -635,7 +655,11 @@ module record_intake #(
     logic signed [14:0]     room;
     logic [6:0]             restarts;
     logic [5:0]             phase;
+    logic                   restart;
+    logic                   restart_next;
     logic [17:0]            keys;
+    logic                   full;
+    logic                   full_next;
     logic [7:0]             blocks;
     logic [7:0]             partitions;
     logic [CONFIG_BITS-1:0] settings;
@@ -663,7 +687,24 @@ module record_intake #(
   localparam logic [2:0] STEP_PARTITION = 3'd3;
   localparam logic [2:0] STEP_FILE = 3'd4;
 
-  // room is the block size less bytes, restart array and trailer
+  function automatic logic [5:0] phase_step(input logic [5:0] phase, input logic [5:0] interval);
+    return (phase + 6'd1 == interval) ? 6'd0 : phase + 6'd1;
+  endfunction
+
+  // room is the block size less bytes, restart array and trailer; its sign
+  // bit tells that an entry does not fit
+  function automatic logic [15:0] room_left(
+    input logic signed [14:0] room,
+    input logic [12:0]        bytes,
+    input logic [4:0]         overhead,
+    input logic [4:0]         first_shared,
+    input logic [4:0]         second_shared
+  );
+    return 16'(room) - 16'(bytes) - 16'(overhead) + 16'(first_shared) + 16'(second_shared);
+  endfunction
+
+  // the room check and the block after the entry is appended come in from
+  // outside, each summed at once from registers
   function automatic lane_step_t lane_step(
     input block_state_t           state,
     input logic                   taken,
@@ -673,16 +714,12 @@ module record_intake #(
     input logic                   long,
     input logic [4:0]             length,
     input logic [11:0]            value_length,
-    input logic [CONFIG_BITS-1:0] next_config
+    input logic [CONFIG_BITS-1:0] next_config,
+    input logic                   short,
+    input logic signed [14:0]     room_kept,
+    input logic [11:0]            bytes_kept
   );
     lane_step_t  step;
-    logic        restart_position;
-    logic [12:0] grow;
-    logic [12:0] grow_restart;
-    logic [12:0] grow_kept;
-    logic        over_restart;
-    logic        over_kept;
-    logic        full;
     logic        over;
     logic        close;
     logic        restart_kept;
@@ -690,6 +727,8 @@ module record_intake #(
     logic [5:0]  phase_kept;
     logic [5:0]  phase_fresh;
     logic [5:0]  phase_next;
+    logic [17:0] capacity;
+    logic [17:0] capacity_next;
     logic signed [14:0] room_fresh;
     logic signed [14:0] room_next;
     logic [31:0] header_kept;
@@ -697,35 +736,29 @@ module record_intake #(
 
     step = '0;
     step.state = state;
-    restart_position = state.phase == 6'd0;
-    grow_restart = {1'b0, size} + 13'd4;
-    grow_kept = {1'b0, size} - {8'd0, common};
-    grow = restart_position ? grow_restart : grow_kept;
-    full = state.keys >= state.settings[KEY_CAPACITY_AT +: 18];
-    // both room checks run ahead of the restart position, which only selects
-    over_restart = ($signed({2'b00, grow_restart}) > state.room) | (state.restarts + 7'd1 > 7'd64);
-    over_kept = ($signed({2'b00, grow_kept}) > state.room) | (state.restarts > 7'd64);
-    over = restart_position ? over_restart : over_kept;
+    restart_kept = state.restart;
+    over = short | (restart_kept ? state.restarts + 7'd1 > 7'd64 : state.restarts > 7'd64);
     case (mode)
       STEP_APPEND: close = 1'b0;
       STEP_BLOCK: close = state.open;
       STEP_PARTITION: close = state.open;
       STEP_FILE: close = state.open;
-      default:     close = state.open & (full | over);
+      default:     close = state.open & (state.full | over);
     endcase
     // both outcomes are worked out ahead of the close decision, which only selects
-    restart_kept = restart_position;
     shared_kept = restart_kept ? 5'd0 : common;
-    phase_kept = (state.phase + 6'd1 == state.settings[RESTART_INTERVAL_AT +: 6]) ? 6'd0 : state.phase + 6'd1;
+    phase_kept = phase_step(state.phase, state.settings[RESTART_INTERVAL_AT +: 6]);
     room_fresh = 15'($signed({2'b00, state.settings[BLOCK_SIZE_AT +: 13]}) - 15'sd13 - 15'(size));
     room_next = 15'($signed({2'b00, next_config[BLOCK_SIZE_AT +: 13]}) - 15'sd13 - 15'(size));
     phase_fresh = (state.settings[RESTART_INTERVAL_AT +: 6] == 6'd1) ? 6'd0 : 6'd1;
     phase_next = (next_config[RESTART_INTERVAL_AT +: 6] == 6'd1) ? 6'd0 : 6'd1;
+    capacity = state.settings[KEY_CAPACITY_AT +: 18];
+    capacity_next = next_config[KEY_CAPACITY_AT +: 18];
     header_kept = {3'd0, value_length[11:7], long, value_length[6:0], 3'd0, length - shared_kept, 3'd0, shared_kept};
     header_fresh = {3'd0, value_length[11:7], long, value_length[6:0], 3'd0, length, 8'd0};
     if (taken) begin
       step.close = close;
-      step.close_partition = close & (full | (state.blocks + 8'd1 >= state.settings[PARTITION_BLOCKS_AT +: 8]));
+      step.close_partition = close & (state.full | (state.blocks + 8'd1 >= state.settings[PARTITION_BLOCKS_AT +: 8]));
       step.close_file = step.close_partition & (state.partitions == 8'd127);
       case (mode)
         STEP_BLOCK: begin
@@ -744,15 +777,21 @@ module record_intake #(
         end
       endcase
       step.state.keys = state.keys + 18'd1;
+      step.state.full = state.full_next;
+      step.state.full_next = state.keys + 18'd2 >= capacity;
       if (close) begin
         step.state.blocks = step.close_partition ? 8'd0 : state.blocks + 8'd1;
         if (step.close_partition) begin
           step.state.keys = 18'd1;
+          step.state.full = 18'd1 >= capacity;
+          step.state.full_next = 18'd2 >= capacity;
           step.state.partitions = state.partitions + 8'd1;
         end
         if (step.close_file) begin
           step.state.partitions = 8'd0;
           step.state.settings = next_config;
+          step.state.full = 18'd1 >= capacity_next;
+          step.state.full_next = 18'd2 >= capacity_next;
           step.state.file_start = 1'b1;
         end
       end
@@ -767,16 +806,26 @@ module record_intake #(
         step.state.bytes = size;
         step.state.room = step.close_file ? room_next : room_fresh;
         step.state.restarts = 7'd1;
-        step.state.phase = step.close_file ? phase_next : phase_fresh;
+        if (step.close_file) begin
+          step.state.phase = phase_next;
+          step.state.restart = phase_next == 6'd0;
+          step.state.restart_next = phase_step(phase_next, next_config[RESTART_INTERVAL_AT +: 6]) == 6'd0;
+        end else begin
+          step.state.phase = phase_fresh;
+          step.state.restart = phase_fresh == 6'd0;
+          step.state.restart_next = phase_step(phase_fresh, state.settings[RESTART_INTERVAL_AT +: 6]) == 6'd0;
+        end
       end else begin
         step.restart = restart_kept;
         step.shared = shared_kept;
         step.restart_index = state.restarts[5:0];
         step.restart_offset = state.bytes;
-        step.state.bytes = state.bytes + size - {7'd0, shared_kept};
-        step.state.room = state.room - 15'(grow);
+        step.state.bytes = bytes_kept;
+        step.state.room = room_kept;
         step.state.restarts = state.restarts + {6'd0, restart_kept};
         step.state.phase = phase_kept;
+        step.state.restart = state.restart_next;
+        step.state.restart_next = phase_step(phase_kept, state.settings[RESTART_INTERVAL_AT +: 6]) == 6'd0;
       end
       step.header = step.open ? header_fresh : header_kept;
     end
@@ -786,15 +835,15 @@ module record_intake #(
   // the first lane under an assumed outcome, of which only the state is read
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic block_state_t first_state(input block_state_t state, input logic [2:0] mode, input logic [11:0] size,
-                                               input logic [4:0] common, input logic [CONFIG_BITS-1:0] next_config);
+                                               input logic [4:0] common, input logic [CONFIG_BITS-1:0] next_config,
+                                               input logic signed [14:0] room_kept, input logic [11:0] bytes_kept);
     lane_step_t step;
-    step = lane_step(state, 1'b1, mode, size, common, 1'b0, 5'd0, 12'd0, next_config);
+    step = lane_step(state, 1'b1, mode, size, common, 1'b0, 5'd0, 12'd0, next_config, 1'b0, room_kept, bytes_kept);
     return step.state;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic                         file_active;
-  logic [CONFIG_BITS-1:0]       file_config;
   logic [CONFIG_BITS-1:0]       active_config;
   logic                         block_open;
   logic                         block_buffer;
@@ -802,6 +851,10 @@ module record_intake #(
   logic signed [14:0]           block_room;
   logic [6:0]                   block_restarts;
   logic [5:0]                   block_phase;
+  logic                         block_restart;
+  logic                         block_restart_next;
+  logic                         partition_full;
+  logic                         partition_full_next;
   logic [7:0]                   partition_blocks;
   logic [7:0]                   file_partitions;
   logic [7:0]                   continue_record;
@@ -825,6 +878,7 @@ module record_intake #(
   logic                         decide_split_lane;
   logic                         decide_close_end;
   logic                         decide_empty_file;
+  logic                         decide_switch;
   logic [LANES-1:0]             decide_restart;
   logic [LANES-1:0][5:0]        decide_restart_index;
   logic [LANES-1:0][11:0]       decide_restart_offset;
@@ -858,16 +912,37 @@ module record_intake #(
     state_now.room = block_room;
     state_now.restarts = block_restarts;
     state_now.phase = block_phase;
+    state_now.restart = block_restart;
+    state_now.restart_next = block_restart_next;
     state_now.keys = partition_keys;
+    state_now.full = partition_full;
+    state_now.full_next = partition_full_next;
     state_now.blocks = partition_blocks;
     state_now.partitions = file_partitions;
     state_now.settings = active_config;
     state_now.file_start = ~file_active;
   end
 
+  // each lane appended to the block as it stands
+  logic [LANES-1:0][4:0]        lane_shared;
+  logic [LANES-1:0][15:0]       lane_room;
+  logic [LANES-1:0][11:0]       lane_bytes;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_shared[k] = block_restart ? 5'd0 : s2_common[k];
+      lane_room[k] = room_left(block_room, {1'b0, s2_entry_size[k]}, block_restart ? 5'd4 : 5'd0, lane_shared[k], 5'd0);
+      lane_bytes[k] = block_bytes + s2_entry_size[k] - {7'd0, lane_shared[k]};
+    end
+  end
+
   // the second lane is decided for each outcome of the first, in parallel
-  assign lane_result[0] = lane_step(state_now, pass_accept[0], STEP_DECIDE, s2_entry_size[0], s2_common[0], s2_long[0],
-                                    s2_key_length[0], s2_value_length[0], s2_config);
+  lane_step_t                   lead_result;
+
+  assign lead_result = lane_step(state_now, pass_accept[0], STEP_DECIDE, s2_entry_size[0], s2_common[0], s2_long[0],
+                                 s2_key_length[0], s2_value_length[0], s2_config, lane_room[0][15], lane_room[0][14:0],
+                                 lane_bytes[0]);
+  assign lane_result[0] = lead_result;
 
   if (LANES == 2) begin : g_second
     block_state_t first_append;
@@ -876,27 +951,61 @@ module record_intake #(
     lane_step_t second_append;
     lane_step_t [2:0] second_reopen;
     lane_step_t second_closed;
+    logic [4:0] append_shared;
+    logic [4:0] append_overhead;
+    logic [15:0] append_room;
+    logic [11:0] append_bytes;
+    logic [1:0] reopen_restart;
+    logic [1:0][4:0] reopen_shared;
+    logic [1:0][15:0] reopen_room;
+    logic [1:0][11:0] reopen_bytes;
 
-    assign first_append = first_state(state_now, STEP_APPEND, s2_entry_size[0], s2_common[0], s2_config);
-    assign first_reopen[0] = first_state(state_now, STEP_BLOCK, s2_entry_size[0], s2_common[0], s2_config);
-    assign first_reopen[1] = first_state(state_now, STEP_PARTITION, s2_entry_size[0], s2_common[0], s2_config);
-    assign first_reopen[2] = first_state(state_now, STEP_FILE, s2_entry_size[0], s2_common[0], s2_config);
+    // behind an appended first entry, both entries are taken from the block at once
+    assign append_shared = block_restart_next ? 5'd0 : s2_common[1];
+    assign append_overhead = (block_restart ? 5'd4 : 5'd0) + (block_restart_next ? 5'd4 : 5'd0);
+    assign append_room = room_left(block_room, s2_entry_total, append_overhead, lane_shared[0], append_shared);
+    assign append_bytes = 12'(block_bytes + s2_entry_total - {8'd0, lane_shared[0]} - {8'd0, append_shared});
+
+    // behind a first entry that opens a block, with this file's configuration or the next one
+    for (genvar c = 0; c < 2; c++) begin : g_reopen_room
+      logic [12:0] block_size;
+      logic [5:0] interval;
+      assign block_size = (c == 0) ? active_config[BLOCK_SIZE_AT +: 13] : s2_config[BLOCK_SIZE_AT +: 13];
+      assign interval = (c == 0) ? active_config[RESTART_INTERVAL_AT +: 6] : s2_config[RESTART_INTERVAL_AT +: 6];
+      assign reopen_restart[c] = interval == 6'd1;
+      assign reopen_shared[c] = reopen_restart[c] ? 5'd0 : s2_common[1];
+      assign reopen_room[c] = room_left($signed({2'b00, block_size}), s2_entry_total, reopen_restart[c] ? 5'd17 : 5'd13,
+                                        5'd0, reopen_shared[c]);
+      assign reopen_bytes[c] = 12'(s2_entry_total - {8'd0, reopen_shared[c]});
+    end
+
+    assign first_append = first_state(state_now, STEP_APPEND, s2_entry_size[0], s2_common[0], s2_config,
+                                      lane_room[0][14:0], lane_bytes[0]);
+    assign first_reopen[0] = first_state(state_now, STEP_BLOCK, s2_entry_size[0], s2_common[0], s2_config,
+                                         lane_room[0][14:0], lane_bytes[0]);
+    assign first_reopen[1] = first_state(state_now, STEP_PARTITION, s2_entry_size[0], s2_common[0], s2_config,
+                                         lane_room[0][14:0], lane_bytes[0]);
+    assign first_reopen[2] = first_state(state_now, STEP_FILE, s2_entry_size[0], s2_common[0], s2_config,
+                                         lane_room[0][14:0], lane_bytes[0]);
     assign second_keep = lane_step(state_now, pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
                                    s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
-                                   s2_value_length[LANES - 1], s2_config);
+                                   s2_value_length[LANES - 1], s2_config, lane_room[LANES - 1][15],
+                                   lane_room[LANES - 1][14:0], lane_bytes[LANES - 1]);
     assign second_append = lane_step(first_append, pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
                                      s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
-                                     s2_value_length[LANES - 1], s2_config);
+                                     s2_value_length[LANES - 1], s2_config, append_room[15], append_room[14:0],
+                                     append_bytes);
     for (genvar v = 0; v < 3; v++) begin : g_reopen
       assign second_reopen[v] = lane_step(first_reopen[v], pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
                                           s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
-                                          s2_value_length[LANES - 1], s2_config);
+                                          s2_value_length[LANES - 1], s2_config, reopen_room[v / 2][15],
+                                          reopen_room[v / 2][14:0], reopen_bytes[v / 2]);
     end
 
     // the first lane's close only picks among outcomes already worked out
-    assign second_closed = lane_result[0].close_file ? second_reopen[2]
-                         : (lane_result[0].close_partition ? second_reopen[1] : second_reopen[0]);
-    assign lane_result[LANES - 1] = !pass_accept[0] ? second_keep : (lane_result[0].open ? second_closed : second_append);
+    assign second_closed = lead_result.close_file ? second_reopen[2]
+                         : (lead_result.close_partition ? second_reopen[1] : second_reopen[0]);
+    assign lane_result[LANES - 1] = !pass_accept[0] ? second_keep : (lead_result.open ? second_closed : second_append);
   end
 
   always_comb begin
@@ -913,6 +1022,7 @@ module record_intake #(
     decide_split_lane = 1'b0;
     decide_close_end = 1'b0;
     decide_empty_file = 1'b0;
+    decide_switch = 1'b0;
 
     // continuation of the record open at the beat start
     decide_region_record[0] = continue_record;
@@ -953,8 +1063,14 @@ module record_intake #(
         decide_open = 1'b1;
         decide_open_lane = 1'(k);
       end
+      if (lane_result[k].close_file) begin
+        decide_switch = 1'b1;
+      end
     end
     decide_file_active = 1'b1;
+
+    // only a file close brings in the next configuration
+    decide_state.settings = decide_switch ? s2_config : active_config;
 
     // continuation state for the next beat
     last_found = 1'b0;
@@ -990,6 +1106,9 @@ module record_intake #(
       decide_file_active = 1'b0;
       decide_state.open = 1'b0;
       decide_state.keys = '0;
+      // a partition holds at least 4096 keys, so one with none or one key is not full
+      decide_state.full = 1'b0;
+      decide_state.full_next = 1'b0;
       decide_state.blocks = '0;
       decide_state.partitions = '0;
       decide_continue_record = 8'hc0;
@@ -1026,7 +1145,11 @@ module record_intake #(
       block_room <= '0;
       block_restarts <= '0;
       block_phase <= '0;
+      block_restart <= 1'b1;
+      block_restart_next <= 1'b0;
       partition_keys <= '0;
+      partition_full <= 1'b0;
+      partition_full_next <= 1'b0;
       partition_blocks <= '0;
       file_partitions <= '0;
       continue_record <= 8'hc0;
@@ -1050,7 +1173,11 @@ module record_intake #(
           block_room <= decide_state.room;
           block_restarts <= decide_state.restarts;
           block_phase <= decide_state.phase;
+          block_restart <= decide_state.restart;
+          block_restart_next <= decide_state.restart_next;
           partition_keys <= decide_state.keys;
+          partition_full <= decide_state.full;
+          partition_full_next <= decide_state.full_next;
           partition_blocks <= decide_state.blocks;
           file_partitions <= decide_state.partitions;
           continue_record <= decide_continue_record;
@@ -1061,14 +1188,14 @@ module record_intake #(
     end
   end
 
-  // mirrors file_active ? file_config : s2_config, so that the decision
-  // starts from a register
+  // the open file's configuration, or the one of the beat in s2 while no file
+  // is open, so that the decision starts from a register
   always_ff @(posedge clk) begin
     logic                   active_next;
     logic [CONFIG_BITS-1:0] file_config_next;
     logic [CONFIG_BITS-1:0] s2_config_next;
     active_next = file_active;
-    file_config_next = file_config;
+    file_config_next = active_config;
     if (advance && s2_valid) begin
       active_next = decide_file_active;
       file_config_next = decide_state.settings;
@@ -1082,7 +1209,6 @@ module record_intake #(
 
   always_ff @(posedge pipe_clk) begin
     if (s2_valid) begin
-      file_config <= decide_state.settings;
       continue_shared <= decide_continue_shared;
       continue_long <= decide_continue_long;
       continue_header <= decide_continue_header;
@@ -1499,8 +1625,14 @@ module record_intake #(
         else $error("record_intake: slot enters s4 at edge %0d after its window was complete, not 4", s3_age + 3'd1);
       assert ($time == 0 || head_load == head_free)
         else $error("record_intake: head load enable out of step");
-      assert ($time == 0 || active_config == (file_active ? file_config : s2_config))
+      assert ($time == 0 || file_active || active_config == s2_config)
         else $error("record_intake: configuration copy out of step");
+      assert ($time == 0 || !block_open || (block_restart == (block_phase == 6'd0)
+              && block_restart_next == (phase_step(block_phase, active_config[RESTART_INTERVAL_AT +: 6]) == 6'd0)))
+        else $error("record_intake: restart position out of step");
+      assert ($time == 0 || (partition_full == (partition_keys >= active_config[KEY_CAPACITY_AT +: 18])
+              && partition_full_next == (partition_keys + 18'd1 >= active_config[KEY_CAPACITY_AT +: 18])))
+        else $error("record_intake: capacity check out of step");
       assert ($time == 0 || !(accept && tail_valid && !head_free))
         else $error("record_intake: beat queue overflow");
       assert ($time == 0 || separator_fill_next <= 2'd2)

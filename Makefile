@@ -8,6 +8,8 @@ SDC_FILES := constraints/flow.sdc constraints/interfaces.sdc
 REV_FILES := flow/sstb_a0.tcl $(if $(filter-out a0,$(REV)),flow/sstb_$(REV).tcl)
 
 include tools/tools.mk
+# equivalence proves the routed netlist
+EQUIVALENCE_NETLIST = $(OUT)/final.v
 include tools/equivalence.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -155,7 +157,7 @@ model-test:
 
 # sign-off groups that CI runs on every landing, each into its own folder
 SIGNOFF_CONFIG = signoff/sstb_$(REV).toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-ci signoff-early signoff design-checks
 SIGNOFF_JOBS ?= 4
@@ -174,16 +176,18 @@ design-checks: check-scan-shift check-reset-x check-utilization check-slvt check
 signoff-early: $(OUT)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/place.def --out $(BUILD)/signoff-early/sstb_$(REV)
 
-# what CI runs: model, sign-off function checks, the flow as far as it goes, equivalence and early sign-off
+# what CI runs: the model, the function checks of sign-off, the flow at full size to the routed design with
+# its gates and the design checks, equivalence of the routed netlist and early sign-off of the placement
 .PHONY: ci
-ci: model-test signoff-ci groute check flow-gate flow-gate-case equivalence signoff-early
+ci: model-test signoff-ci groute check flow-gate flow-gate-case flow-gate-route equivalence signoff-early
 
 # layout picture for the README, drawn finely so that cells show and then scaled down
 .PHONY: picture
-picture: $(OUT)/place.odb
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/place.def PICTURE_FILE=$(OUT)/place_full.png \
+PICTURE_STAGE ?= final
+picture: $(OUT)/$(PICTURE_STAGE).def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/$(PICTURE_STAGE).def PICTURE_FILE=$(OUT)/$(PICTURE_STAGE)_full.png \
 	    openroad -no_init -exit flow/picture.tcl > $(OUT)/picture.log 2>&1
-	convert $(OUT)/place_full.png -resize 900x runs/sstb_$(REV)_place.png
+	convert $(OUT)/$(PICTURE_STAGE)_full.png -resize 900x runs/sstb_$(REV)_$(PICTURE_STAGE).png
 
 # negative slack or route overflow fails unless signoff/pending lists it
 .PHONY: flow-gate flow-gate-case flow-gate-route flow-gate-route-case

@@ -24,11 +24,11 @@ def main():
     except OSError as error:
         raise SystemExit("FAIL clock tree: %s" % error)
 
-    # every line must be a figure line; an unread line could hide a clock
+    # every line but a comment must be a figure line; an unread line could hide a clock
     rows = {}
     problems = []
     for number, line in enumerate(lines, 1):
-        if not line.strip():
+        if not line.strip() or line.startswith("#"):
             continue
         match = LINE.fullmatch(line.strip())
         if not match:

@@ -241,6 +241,8 @@ The count assumes that no unit downstream (the filter queues, the index builder 
 
 The edit network (edges 4 and 5) removes each record's header and shared key bytes and inserts its entry header. The row rotators (edge 6) are 64 bytes wide with six mux levels. Each of the two block buffers has its own row staging and rotator, so a beat whose first record closes a block and whose second starts the next writes both buffers in the same cycle. The closing block's restart array is written through its own buffer's path while the next block fills.
 
+A buffer takes one row a cycle. A slot of 65 bytes that starts at row offset 63 completes two rows, and its second row is written from the partial row register a cycle after the first. The slot behind it is staged as usual and loads the partial row register at that edge. The pipeline is held for one cycle only when that slot completes a row of the same buffer as well, and its bytes then reach the buffer at edge 8.
+
 A beat that opens a block in the buffer that the output writer is still reading is held at edge 4 for the new block's part only. Its bytes for the closing block, the close and the restart array go ahead, so the closed block's done event reaches the writer while the other buffer is read, and the writer reads the two blocks back to back. The new block's part follows in the cycle after the buffer is released, and the beats behind it wait until then. The restart array starts in the cycle after the closing slot's bytes, or a cycle later when those bytes take two rows.
 
 Units

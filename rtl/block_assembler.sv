@@ -358,8 +358,18 @@ module block_assembler #(
   logic [6:0]       edit_split;
   logic [1:0][6:0]  buffer_low;
   logic [1:0][6:0]  buffer_high;
+  logic [1:0]       fills_row;
+
+  // a slot holds at most 64 bytes and one inserted header byte, so its part
+  // of a buffer fills a row only when the edit removes at most one byte
+  function automatic logic row_filled(input logic [6:0] bytes, input logic [6:0] removed, input logic inserted);
+    return (removed == 7'd0 && (bytes[6] || (bytes == 7'd63 && inserted)))
+        || (removed == 7'd1 && bytes[6] && inserted);
+  endfunction
 
   always_comb begin
+    logic count_filled;
+    logic split_filled;
     for (int i = 0; i < 65; i++) begin
       spread_shift[i] = 6'd0;
       for (int r = 0; r < REGIONS; r++) begin
@@ -371,11 +381,14 @@ module block_assembler #(
 
     edit_count = s4_end - s4_run_total[REGIONS - 1] + {6'd0, s4_insert};
     edit_split = 7'd0;
+    split_filled = 1'b0;
     for (int k = 0; k < LANES; k++) begin
       if (s4_open_lane == 1'(k)) begin
         edit_split = s4_split_low - s4_run_total[k] + {6'd0, s4_split_insert};
+        split_filled = row_filled(s4_split_low, s4_run_total[k], s4_split_insert);
       end
     end
+    count_filled = row_filled(s4_end, s4_run_total[REGIONS - 1], s4_insert);
     for (int b = 0; b < 2; b++) begin
       if (s4_new_block) begin
         buffer_low[b] = (1'(b) == s4_old) ? 7'd0 : edit_split;
@@ -384,6 +397,8 @@ module block_assembler #(
         buffer_low[b] = 7'd0;
         buffer_high[b] = (1'(b) == s4_old) ? edit_count : 7'd0;
       end
+      // the new block's part is taken as filling whenever the whole slot does
+      fills_row[b] = (s4_new_block && 1'(b) == s4_old) ? split_filled : count_filled;
     end
   end
 
@@ -676,7 +691,9 @@ module block_assembler #(
       end
       path_two_rows[b] = ({2'd0, base} + {1'b0, path_count[b]}) >= 8'd128;
     end
-    assembler_stall = back_advance & s5_valid & (|(path_two_rows & ~emit_active));
+    // the second row of a two-row slot takes the port at the next edge while the
+    // slot behind loads the partial row, so hold only when that slot fills a row too
+    assembler_stall = back_advance & s5_valid & (|(path_two_rows & ~emit_active & leave & fills_row));
   end
 
   always_ff @(posedge clk) begin
@@ -915,6 +932,7 @@ module block_assembler #(
   end
 
   // edges that a slot has spent since s4, less the cycles it waited there for a claim
+  // or for the new block's buffer
   logic [2:0] s4_age;
   logic [2:0] s5_age;
 
@@ -925,7 +943,7 @@ module block_assembler #(
     end else begin
       if (advance) begin
         s4_age <= '0;
-      end else if (s4_valid && slot_go) begin
+      end else if (s4_valid && slot_go && !back_advance && (slot_open_go || !s4_old_left)) begin
         s4_age <= s4_age + {2'd0, s4_age != 3'd7};
       end
       if (s4_leave) begin
@@ -952,8 +970,10 @@ module block_assembler #(
       for (int b = 0; b < 2; b++) begin
         assert ($time == 0 || !(write[b] && drain_read[b]))
           else $error("block_assembler: write and drain meet on one buffer");
-        assert ($time == 0 || !(s6_fresh[b] && partial_write[b]))
+        assert ($time == 0 || !(s6_fresh[b] && (s6_complete[b] || s6_flush[b]) && partial_write[b]))
           else $error("block_assembler: two row writes in one cycle");
+        assert ($time == 0 || !(s6_fresh[b] && partial_write[b] && s6_offset[b] != 6'd0))
+          else $error("block_assembler: slot merged with a row still to be written");
         assert ($time == 0 || !(back_advance && s5_valid && s5_high[b] != s5_low[b] && (emit_active[b] || emit_wait[b])))
           else $error("block_assembler: slot bytes meet a restart array");
         assert ($time == 0 || !(leave[b] && s4_open[b] && buffer_busy[b]))

@@ -473,6 +473,8 @@ The outline is an L: a bounding box *W* wide and *H* tall with *W* = 2\ *H*, les
 
 The first estimate is 12,000 um2 of standard cells (80,000 instances at 0.15 um2, scan flops included) and 21,673 um2 of macros. At 55% utilization the L's area is 61,300 um2. The L's area is 2\ *H*\ :sup:`2` less 0.267\ *H*\ :sup:`2`, so *H* is about 188 um, *W* about 376 um and the notch 125 um by 75 um. The outline is fixed at RTL freeze from the measured cell area.
 
+The RTL is frozen at commit e29fbfe. Its placement on the earlier outline has 145,960 standard cells of 23,571 um2, taps aside, and the memories take 21,674 um2. At 55% the L's area is 82,262 um2, so *H* is 217.9 um and *W* 435.7 um. On the placement grid the die is 435.888 um by 218.16 um, the notch 145.152 um by 86.4 um, the L 82,552 um2 (54.8%) and its bounding box 95,093 um2. Revision B0 keeps *H* and the notch and is 409.536 um wide: its L is 76,803 um2, at 58.9% for the same cells, and its bounding box 89,344 um2. From the freeze on, a change of the RTL needs a reason from a report, a review or a failing test.
+
 Data flows from west to east along the upper arm, 0.4\ *H* tall, which carries every 512-bit bus and the byte shifters past the notch's inner corner. A fakeram blocks M1 to M4 over its area, so the block buffer macros straddle the arm's south boundary, leaving exactly 54 um of full M2 and M4 above them. They sit as high as that allows, so that the gap between the two filter rows (about 23 um) carries M2 and M4 across every filter column, and the last filter bank faces east, toward the output writer that holds its queue.
 
 .. list-table::

@@ -1,9 +1,10 @@
 # outline
 # an L of height H and width 2H, less a notch of W/3 by 0.4H at the northwest corner, so its area is 26H^2/15;
 # H gives the standard cells (scan flops included) and the memories 55% of that area
-# cell_area is the synthesized standard-cell area with the scan flops' extra area, from floorplan_cells.rpt
-set cell_area 20841.0
-set macro_area 21673.0
+# cell_area is the placed standard-cell area of the RTL at its freeze, taps aside (placement of the RTL of
+# commit e29fbfe on the earlier outline, checks/utilization.py)
+set cell_area 23570.6
+set macro_area 21673.7
 set utilization 0.55
 set outline_height [expr {sqrt(($cell_area + $macro_area) / $utilization * 15.0 / 26.0)}]
 set outline_width [expr {2 * $outline_height}]

@@ -30,11 +30,13 @@ def read_chains(path):
     chains = {}
     with open(path) as handle:
         lines = handle.read().splitlines()
-    if not lines or lines[0].split() != ["chain", "domain", "flops", "first", "last"]:
+    # the clock tree stage's report adds a column, the count of leaf nets that a chain visits
+    header = lines[0].split() if lines else []
+    if header[:5] != ["chain", "domain", "flops", "first", "last"] or header[5:] not in ([], ["leaves"]):
         raise SystemExit("FAIL %s: no header line 'chain domain flops first last'" % path)
     for number, line in enumerate(lines[1:], 2):
         fields = [braced or bare for braced, bare in re.findall(r"\{([^{}]*)\}|(\S+)", line)]
-        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit() or fields[1] not in CLOCK_BITS:
+        if len(fields) != len(header) or not fields[0].isdigit() or not fields[2].isdigit() or fields[1] not in CLOCK_BITS:
             raise SystemExit("FAIL %s line %d not understood: %s" % (path, number, line))
         chain = int(fields[0])
         if chain in chains:

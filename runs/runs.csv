@@ -23,3 +23,5 @@ place-16,b0,127170 cells,trial global route,-32,-2657,-89,-5437,12,3590,,22417,6
 place-17,a0,127170 cells,trial global route,-35,-1769,-40,-2333,11,1376,,22452,57.3,trial_route_a0.rst
 place-18,a0,126684 cells,trial global route,-2,-3,-34,-510,12,1101,,22449,57.3,placement_a0_b0.rst
 place-19,b0,126684 cells,trial global route,-33,-2235,-89,-4489,10,2409,,22347,61.4,placement_a0_b0.rst
+route-1,a0,157689 cells,extracted after ECO,-55,-15464,-18.5,-3721,8.6,0,1072,25364,,first_pass_a0.rst
+freeze-1,a0,155165 cells,extracted after ECO,0,0,-0.2,-0.2,8.2,0,1072,,56.6,first_pass_a0.rst

@@ -1091,6 +1091,22 @@ module sstb_tb;
     end
   endfunction
 
+  // a 24-byte key that shares exactly its first shared bytes with the previous key
+  function automatic bytes_t key_sharing(bytes_t previous, int shared);
+    bytes_t key;
+    for (int i = 0; i < shared; i++)
+      key.push_back(previous[i]);
+    key.push_back(previous[shared] + 8'd1);
+    while (key.size() < MAX_KEY)
+      key.push_back(8'(random.below(128)));
+    return key;
+  endfunction
+
+  function automatic void push_record(ref record_item records[$], input bytes_t key, input int value);
+    record_item r = new(key, value, random);
+    records.push_back(r);
+  endfunction
+
   // keys steered to one filter bank: the hash is linear, so two adjust bytes at the key's end pick h[10:0]
   int steer[2048];
 
@@ -1288,6 +1304,8 @@ module sstb_tb;
                      measure_stalls, beats - 1, measure_end - measure_start));
     report_closes(1);
     check_reset_bypass();
+    check_shared_lengths();
+    check_long_headers();
   endtask
 
   // test_mode hands rst_n to the core without the synchronizer, so rec_ready rises two cycles sooner
@@ -1325,6 +1343,78 @@ module sstb_tb;
       fail($sformatf("rec_ready rose %0d cycles after rst_n release in test_mode and %0d without, expected two fewer",
                      bypassed - 1, synchronized - 1));
     small_file("after a core reset in test_mode");
+  endtask
+
+  // Every shared length from 1 to 23 bytes against each key that a lane can be compared with:
+  // the second lane's key of the beat before, its first lane's key when the second was dropped,
+  // and the last key ahead of a beat of drops. The second lane is compared with the same keys
+  // when the first lane's record is dropped. Records of 32 bytes start at bytes 0 and 32 of
+  // every beat, and each file of them fits one block.
+  task automatic check_shared_lengths();
+    limit_ns += 6000.0 * clk_period;
+    write_config(make_config(4096, 128, 32, 10));
+    for (int kept = 0; kept < 3; kept++)
+      for (int lane = 0; lane < 2; lane++) begin
+        record_item records[$];
+        bytes_t last;
+        int entries = 0;
+        repeat (MAX_KEY)
+          last.push_back(8'(random.below(64)));
+        for (int shared = 1; shared < MAX_KEY; shared++) begin
+          // a restart entry shares nothing, so the entry under test must not be one
+          while ((entries + kept) % 32 == 0) begin
+            repeat (2) begin
+              last = key_sharing(last, 12);
+              push_record(records, last, 5);
+            end
+            entries += 2;
+          end
+
+          // beat ahead: two drops, an entry and a drop, or two entries
+          for (int slot = 0; slot < 2; slot++) begin
+            if (slot < kept)
+              last = key_sharing(last, 12);
+            push_record(records, last, 5);
+          end
+          entries += kept;
+
+          // beat under test
+          if (lane == 1)
+            push_record(records, last, 5);
+          last = key_sharing(last, shared);
+          push_record(records, last, 5);
+          entries++;
+          if (lane == 0) begin
+            last = key_sharing(last, 12);
+            push_record(records, last, 5);
+            entries++;
+          end
+        end
+        if (last_file_of(send_file(records)).blocks != 1)
+          fail("bench: a shared length file does not fit one block");
+      end
+    wait_idle();
+  endtask
+
+  // entries with a two-byte value length whose key starts on either side of a beat boundary,
+  // in the second lane behind a first lane that shares bytes, or alone in the first lane
+  // behind a straddling record; each long record ends its last beat exactly
+  task automatic check_long_headers();
+    record_item records[$];
+    bytes_t last;
+    limit_ns += 3000.0 * clk_period;
+    write_config(make_config(4096, 128, 16, 10));
+    repeat (MAX_KEY)
+      last.push_back(8'(random.below(64)));
+    for (int start = 56; start < 64; start++)
+      for (int lane = 0; lane < 2; lane++) begin
+        last = key_sharing(last, random.range(8, 20));
+        push_record(records, last, (lane == 1) ? start - 3 - MAX_KEY : 64 + start - 3 - MAX_KEY);
+        last = key_sharing(last, random.range(8, 20));
+        push_record(records, last, 256 - start - 3 - MAX_KEY);
+      end
+    void'(send_file(records));
+    wait_idle();
   endtask
 
   function automatic void report_closes(bit required);
@@ -1532,6 +1622,7 @@ module sstb_tb;
     wait_idle();
     check_full_index_partition();
     check_capacity_blocks();
+    check_split_in_second_lane();
   endtask
 
   // a full 128-slot index partition, then a one-block last partition right behind it
@@ -1548,6 +1639,26 @@ module sstb_tb;
         fail($sformatf("bench: the full index file has %0d partitions and %0d blocks", f.partitions, f.blocks));
       wait_idle();
     end
+  endtask
+
+  // The 128th partition closes in the second lane behind a dropped record, so that record
+  // opens the next file. Its entry leaves 1077 bytes of room in a block of 2048, which the
+  // small records behind it must fill before the block closes.
+  task automatic check_split_in_second_lane();
+    record_item records[$];
+    bytes_t previous;
+    int files = expected.size();
+    limit_ns += 80000.0 * clk_period;
+    write_config(make_config(2048, 1, 16, 10));
+    random_records(128, 4, 4, 1100, previous, records);
+    push_record(records, previous, 3);
+    random_records(1, 4, 4, 950, previous, records);
+    random_records(60, 4, 8, 20, previous, records);
+    void'(send_file(records));
+    if (expected.size() != files + 2 || expected[files].partitions != 128 || expected[files + 1].records != 61
+        || expected[files + 1].blocks < 2)
+      fail("bench: the file split in the second lane does not have the intended shape");
+    wait_idle();
   endtask
 
   // one hot filter bank at a time, with repeated words
@@ -1580,6 +1691,34 @@ module sstb_tb;
     if (misses > 0)
       fail($sformatf("bench: %0d steered keys miss their filter word", misses));
     void'(send_file(records));
+    wait_idle();
+    check_partition_at_end();
+  endtask
+
+  // The record that closes a block and with it a partition of two blocks comes in the last beat
+  // of its file, so the block it opens closes at rec_last. It starts at byte 0, behind the
+  // straddling record, or in the second lane behind a dropped record. Each shape is sent twice
+  // because each file has three blocks, so the closing block lies once in each block buffer.
+  task automatic check_partition_at_end();
+    int starts[3] = '{0, 40, 20};
+    limit_ns += 8000.0 * clk_period;
+    write_config(make_config(256, 2, 16, 10));
+    for (int shape = 0; shape < 6; shape++) begin
+      record_item records[$];
+      bytes_t previous;
+      output_file f;
+      int start = starts[shape / 2];
+      // the second record runs from byte 311 to the start in the eleventh beat
+      random_records(1, 8, 8, 300, previous, records);
+      random_records(1, 8, 8, 640 + start - 311 - 11, previous, records);
+      if (shape / 2 == 2)
+        push_record(records, previous, 10);
+      random_records(1, 8, 8, 10, previous, records);
+      f = last_file_of(send_file(records));
+      if (f.partitions != 2 || f.blocks != 3)
+        fail($sformatf("bench: the partition closing at the file end gives %0d partitions and %0d blocks",
+                       f.partitions, f.blocks));
+    end
     wait_idle();
   endtask
 

@@ -105,5 +105,5 @@ The plan was reviewed against the requirements before design work began, by work
    * - DR19
      - minor
      - Bytes that run past the end of a row are loaded into the partial-row register at edge 7 and reach the macros only with a later row. A slot of 65 bytes at row offset 63 fills two rows and holds the assembler for a cycle, so the beats behind it reach the block buffer at edge 8. Split passes and multi-phase filter offers hold the intake for a cycle in the same way.
-     - The partial-row register counts as part of the block buffer, and the pipeline section states the edge that the count starts from and the intake's two one-cycle holds. The two-row hold is open. The assembler needs to hold only when the slot behind it also completes a row.
-     - assertions in the intake and the assembler in every run; ``stalls`` with seed 2 fails at a two-row hold (listed in ``signoff/pending``)
+     - The partial-row register counts as part of the block buffer, and the pipeline section states the edge that the count starts from and the intake's two one-cycle holds. Each buffer has a spare row register, also part of the block buffer, which takes the complete row of the slot behind a two-row slot while the port writes the partial row, so those bytes reach the buffer at edge 7. The restart array starts only when its rows will not need the spare.
+     - assertions in the intake and the assembler in every run; ``stalls`` with seeds 1 to 3

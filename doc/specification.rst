@@ -232,7 +232,7 @@ Each record is handled in the slot of the beat in which it starts. A header and 
 
 The edges count from the acceptance that completes the beat's window, which is the next beat's. A beat that carries ``rec_last`` counts from its own acceptance, or from the edge after it when the beat ahead of it has not yet left the intake, because the intake issues one beat a cycle. Every byte of the beat reaches the block buffer at edge 7, the bytes of a record whose header and key run into the next beat included, since that record is handled in its start beat's slot.
 
-Each buffer's row staging keeps the row that is being filled in a partial-row register, and this register is part of the block buffer. Edge 7 either writes a byte to its row of the macros or loads it into the partial-row register, which is what happens to the bytes that run past the end of a row. Its bytes go to the macros with the write that completes the row, and at the latest with the last row of the block's restart array, so every byte of a block is in the macros before its done event and the drain never reads the register.
+Each buffer's row staging keeps the row that is being filled in a partial-row register, and a complete row that finds the buffer's port taken in a spare row register. Both registers are part of the block buffer. Edge 7 either writes a byte to its row of the macros or loads it into one of these registers, which is what happens to the bytes that run past the end of a row. The partial row goes to the macros with the write that completes it, and at the latest with the last row of the block's restart array. The spare row is written before the first row of the restart array, so every byte of a block is in the macros before the drain reads the buffer, and the drain never reads either register.
 
 The count assumes that no unit downstream (the filter queues, the index builder or the output) holds the intake back. Two cases of the intake's own hold it for one cycle, and each moves the count one edge later for the beats then in the intake:
 
@@ -241,9 +241,11 @@ The count assumes that no unit downstream (the filter queues, the index builder 
 
 The edit network (edges 4 and 5) removes each record's header and shared key bytes and inserts its entry header. The row rotators (edge 6) are 64 bytes wide with six mux levels. Each of the two block buffers has its own row staging and rotator, so a beat whose first record closes a block and whose second starts the next writes both buffers in the same cycle. The closing block's restart array is written through its own buffer's path while the next block fills.
 
-A buffer takes one row a cycle. A slot of 65 bytes that starts at row offset 63 completes two rows, and its second row is written from the partial row register a cycle after the first. The slot behind it is staged as usual and loads the partial row register at that edge. The pipeline is held for one cycle only when that slot completes a row of the same buffer as well, and its bytes then reach the buffer at edge 8.
+A buffer takes one row a cycle. A slot of 65 bytes that starts at row offset 63 completes two rows, and its second row is written from the partial row register a cycle after the first. The slot behind it is staged as usual and loads the partial row register at that edge. When that slot completes a row of the same buffer as well, the row is loaded into the spare row register at its edge 7. In each cycle the port writes the partial row first, then the spare row, then the staged row, and a staged row that finds the port taken is loaded into the spare as the spare's own row is written. A run of slots that each complete a row therefore keeps the spare full without delaying any of them, and the spare is written in the first cycle in which the port has no other row.
 
-A beat that opens a block in the buffer that the output writer is still reading is held at edge 4 for the new block's part only. Its bytes for the closing block, the close and the restart array go ahead, so the closed block's done event reaches the writer while the other buffer is read, and the writer reads the two blocks back to back. The new block's part follows in the cycle after the buffer is released, and the beats behind it wait until then. The restart array starts in the cycle after the closing slot's bytes, or a cycle later when those bytes take two rows.
+The pipeline is held for one cycle only when a second slot of 65 bytes at row offset 63 arrives while the spare is still full and the slot behind it completes a row too, because the partial row, the spare row and a staged row would then meet in one cycle. The bytes of the slot behind then reach the buffer at edge 8. The hold is decided a cycle ahead from the registers of the spare, the staging and the partial row. While the spare stays full every slot completes a row, so the row offset rises by at most the one inserted header byte a slot. Returning to offset 63 takes 63 records with values of 128 bytes or more in the same block, which is more than the 4096 bytes of a block buffer can hold, so the hold is kept as a guard and is not expected in operation.
+
+A beat that opens a block in the buffer that the output writer is still reading is held at edge 4 for the new block's part only. Its bytes for the closing block, the close and the restart array go ahead, so the closed block's done event reaches the writer while the other buffer is read, and the writer reads the two blocks back to back. The new block's part follows in the cycle after the buffer is released, and the beats behind it wait until then. The restart array starts in the cycle after the closing slot's bytes. It starts later when those bytes take two rows, or when its first row would still find the spare full, because the array's rows must never wait in the spare. The wait is at most two cycles.
 
 Units
 -----
@@ -473,7 +475,7 @@ The outline is an L: a bounding box *W* wide and *H* tall with *W* = 2\ *H*, les
 
 The first estimate is 12,000 um2 of standard cells (80,000 instances at 0.15 um2, scan flops included) and 21,673 um2 of macros. At 55% utilization the L's area is 61,300 um2. The L's area is 2\ *H*\ :sup:`2` less 0.267\ *H*\ :sup:`2`, so *H* is about 188 um, *W* about 376 um and the notch 125 um by 75 um. The outline is fixed at RTL freeze from the measured cell area.
 
-The RTL is frozen at commit e29fbfe. Its placement on the earlier outline has 145,960 standard cells of 23,571 um2, taps aside, and the memories take 21,674 um2. At 55% the L's area is 82,262 um2, so *H* is 217.9 um and *W* 435.7 um. On the placement grid the die is 435.888 um by 218.16 um, the notch 145.152 um by 86.4 um, the L 82,552 um2 (54.8%) and its bounding box 95,093 um2. Revision B0 keeps *H* and the notch and is 409.536 um wide: its L is 76,803 um2, at 58.9% for the same cells, and its bounding box 89,344 um2. From the freeze on, a change of the RTL needs a reason from a report, a review or a failing test.
+The outline was fixed from the RTL of commit e29fbfe. Its placement on the earlier outline has 145,960 standard cells of 23,571 um2, taps aside, and the memories take 21,674 um2. At 55% the L's area is 82,262 um2, so *H* is 217.9 um and *W* 435.7 um. On the placement grid the die is 435.888 um by 218.16 um, the notch 145.152 um by 86.4 um, the L 82,552 um2 and its bounding box 95,093 um2. Revision B0 keeps *H* and the notch and is 409.536 um wide: its L is 76,803 um2 and its bounding box 89,344 um2. The full pass on that RTL then failed one testbench run, a slot that reached the block buffer at edge 8, and the spare row registers of the assembler were added for it. The RTL is frozen with that change, at 146,531 placed standard cells of 23,925 um2, which fill 55.2% of the L and 59.4% of revision B0's L. From the freeze on, a change of the RTL needs a reason from a report, a review or a failing test.
 
 Data flows from west to east along the upper arm, 0.4\ *H* tall, which carries every 512-bit bus and the byte shifters past the notch's inner corner. A fakeram blocks M1 to M4 over its area, so the block buffer macros straddle the arm's south boundary, leaving exactly 54 um of full M2 and M4 above them. They sit as high as that allows, so that the gap between the two filter rows (about 23 um) carries M2 and M4 across every filter column, and the last filter bank faces east, toward the output writer that holds its queue.
 

@@ -592,7 +592,15 @@ module block_assembler #(
 
   logic [1:0][511:0]  partial;
   logic [1:0]         partial_write;
+  logic [1:0]         partial_next;
   logic [1:0][5:0]    partial_row;
+
+  logic [1:0]         staged_write;
+  logic [1:0][511:0]  spare;
+  logic [1:0][5:0]    spare_row;
+  logic [1:0]         spare_valid;
+  logic [1:0]         spare_load;
+  logic [1:0]         spare_next;
 
   logic [1:0]         path_load;
   logic [1:0][511:0]  path_rotated;
@@ -604,7 +612,9 @@ module block_assembler #(
   logic [1:0]         path_extra_valid;
   logic [1:0]         path_flush;
   logic [1:0]         path_last_chunk;
+  logic [1:0]         path_complete;
   logic [1:0]         path_two_rows;
+  logic [1:0]         path_write;
 
   always_comb begin
     logic [63:0][7:0] source;
@@ -629,7 +639,9 @@ module block_assembler #(
     path_rotated = '0;
     path_offset = '0;
     path_low_mask = '0;
+    path_complete = '0;
     path_two_rows = '0;
+    path_write = '0;
     for (int b = 0; b < 2; b++) begin
       restart_bytes = {restart_count[b], 2'b00} + 9'd4;
       last_chunk = restart_bytes[8:6] - {2'd0, restart_bytes[5:0] == 6'd0};
@@ -689,16 +701,19 @@ module block_assembler #(
       for (int i = 0; i < 64; i++) begin
         path_low_mask[b][i] = 6'(i) < base;
       end
+      path_complete[b] = ({2'd0, base} + {1'b0, path_count[b]}) >= 8'd64;
       path_two_rows[b] = ({2'd0, base} + {1'b0, path_count[b]}) >= 8'd128;
+      path_write[b] = path_load[b] & (path_complete[b] | path_flush[b]);
     end
-    // the second row of a two-row slot takes the port at the next edge while the
-    // slot behind loads the partial row, so hold only when that slot fills a row too
-    assembler_stall = back_advance & s5_valid & (|(path_two_rows & ~emit_active & leave & fills_row));
+    // the slot behind a two-row slot puts its row in the spare while the port
+    // writes the partial row, so hold only when the spare will still be full then
+    assembler_stall = back_advance & s5_valid & (|(path_two_rows & ~emit_active & leave & fills_row & (spare_next | partial_next)));
   end
 
   always_ff @(posedge clk) begin
     logic [7:0] reach;
     logic       emit_start;
+    logic       emit_go;
     if (reset) begin
       fill <= '0;
       row <= '0;
@@ -720,11 +735,13 @@ module block_assembler #(
           row[b] <= 6'd0;
           total[b] <= 12'd0;
         end
-        // the restart array follows the closing slot at once, or a cycle later
-        // when the slot's bytes spill into a second row, whose write goes first
+        // the restart array waits until its first row will find the port and the
+        // spare free, so it never needs the spare and leaves it empty for the drain
         emit_start = back_advance & s5_valid & s5_close[b];
-        emit_wait[b] <= emit_start & path_two_rows[b];
-        if (emit_wait[b] || (emit_start && !path_two_rows[b])) begin
+        emit_go = ~(path_load[b] & path_two_rows[b]) & ~(path_write[b] & (partial_next[b] | spare_next[b]))
+                & ~(spare_next[b] & partial_next[b]);
+        emit_wait[b] <= (emit_start | emit_wait[b]) & ~emit_go;
+        if ((emit_start || emit_wait[b]) && emit_go) begin
           emit_active[b] <= 1'b1;
           emit_chunk[b] <= 3'd0;
         end else if (emit_active[b]) begin
@@ -777,7 +794,7 @@ module block_assembler #(
       staged_extra <= path_extra[b];
       staged_extra_valid <= path_extra_valid[b];
       staged_flush <= path_flush[b];
-      staged_complete <= {2'd0, path_offset[b]} + {1'b0, path_count[b]} >= 8'd64;
+      staged_complete <= path_complete[b];
     end
 
     always_ff @(posedge partial_clk[b]) begin
@@ -824,9 +841,17 @@ module block_assembler #(
       end
       reach = {2'd0, s6_offset[b]} + {1'b0, s6_count[b]};
       complete = reach >= 8'd64;
-      write[b] = (s6_fresh[b] & (s6_complete[b] | s6_flush[b])) | partial_write[b];
-      write_row[b] = partial_write[b] ? partial_row[b] : s6_row[b];
-      write_data[b] = partial_write[b] ? partial[b] : merged[b];
+      partial_next[b] = s6_fresh[b] & ((reach >= 8'd128) | (s6_flush[b] & complete & (reach > 8'd64)));
+
+      // the partial row goes first, then the spare, then the staged row, and
+      // a staged row that finds the port taken waits in the spare
+      staged_write[b] = s6_fresh[b] & (s6_complete[b] | s6_flush[b]);
+      spare_load[b] = staged_write[b] & (partial_write[b] | spare_valid[b]);
+      spare_next[b] = spare_load[b] | (spare_valid[b] & partial_write[b]);
+      write[b] = staged_write[b] | partial_write[b] | spare_valid[b];
+      write_row[b] = partial_write[b] ? partial_row[b] : (spare_valid[b] ? spare_row[b] : s6_row[b]);
+      write_data[b] = partial_write[b] ? partial[b] : (spare_valid[b] ? spare[b] : merged[b]);
+
       // the done event leaves with the last restart chunk; the writer's first
       // read of the buffer comes three cycles later, behind the chunk's writes
       block_closing[b] = emit_active[b] & path_last_chunk[b];
@@ -835,17 +860,35 @@ module block_assembler #(
   end
 
   always_ff @(posedge clk) begin
-    logic [7:0] reach;
-    logic       complete;
     if (reset) begin
       partial_write <= '0;
+      spare_valid <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        reach = {2'd0, s6_offset[b]} + {1'b0, s6_count[b]};
-        complete = reach >= 8'd64;
-        partial_write[b] <= s6_fresh[b] & ((reach >= 8'd128) | (s6_flush[b] & complete & (reach > 8'd64)));
-      end
+      partial_write <= partial_next;
+      spare_valid <= spare_next;
     end
+  end
+
+  // spare rows
+  for (genvar b = 0; b < 2; b++) begin : g_spare
+    logic         spare_clk;
+    logic [5:0]   spare_address;
+    logic [511:0] spare_data;
+
+    clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_address <= s6_row[b];
+      spare_data <= merged[b];
+    end
+
+    assign spare_row[b] = spare_address;
+    assign spare[b] = spare_data;
   end
 
   // block buffer: two macros side by side for each buffer
@@ -970,8 +1013,8 @@ module block_assembler #(
       for (int b = 0; b < 2; b++) begin
         assert ($time == 0 || !(write[b] && drain_read[b]))
           else $error("block_assembler: write and drain meet on one buffer");
-        assert ($time == 0 || !(s6_fresh[b] && (s6_complete[b] || s6_flush[b]) && partial_write[b]))
-          else $error("block_assembler: two row writes in one cycle");
+        assert ($time == 0 || !(staged_write[b] && partial_write[b] && spare_valid[b]))
+          else $error("block_assembler: three row writes in one cycle");
         assert ($time == 0 || !(s6_fresh[b] && partial_write[b] && s6_offset[b] != 6'd0))
           else $error("block_assembler: slot merged with a row still to be written");
         assert ($time == 0 || !(back_advance && s5_valid && s5_high[b] != s5_low[b] && (emit_active[b] || emit_wait[b])))

@@ -25,3 +25,4 @@ place-18,a0,126684 cells,trial global route,-2,-3,-34,-510,12,1101,,22449,57.3,p
 place-19,b0,126684 cells,trial global route,-33,-2235,-89,-4489,10,2409,,22347,61.4,placement_a0_b0.rst
 route-1,a0,157689 cells,extracted after ECO,-55,-15464,-18.5,-3721,8.6,0,1072,25364,,first_pass_a0.rst
 freeze-1,a0,155165 cells,extracted after ECO,0,0,-0.2,-0.2,8.2,0,1072,,56.6,first_pass_a0.rst
+final-1,a0,157933 cells,extracted after ECO,-32.2,,-32.8,-3869,8.0,0,1072,,57.4,signoff_a0.rst

@@ -121,6 +121,15 @@ $(OUT)/views/sstb_$(REV)_%.lib: $(OUT)/final.def flow/views.tcl constraints/view
 
 $(OUT)/final.v $(OUT)/final.odb $(OUT)/final.spef: $(OUT)/final.def ;
 
+# feed points of the sign-off configuration's [power] section, at the chip's M8 straps
+FEED_PITCH = 21.6
+FEED_VDD_Y = 5.4
+FEED_VSS_Y = 16.2
+
+.PHONY: feed-points
+feed-points: $(OUT)/final.def
+	python3 flow/feed_points.py $< --pitch $(FEED_PITCH) --vdd-y $(FEED_VDD_Y) --vss-y $(FEED_VSS_Y)
+
 .PHONY: views
 views: $(VIEWS) $(OUT)/final.gds
 

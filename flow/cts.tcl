@@ -132,6 +132,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# the early leaves of the tree get delay buffers, so that the registers' arrivals close up
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance_clock_tree cts $clock_balance_window $clock_balance_quantile $clock_balance_rounds {estimate_parasitics -placement}
+detailed_placement
+register_spread "tree balanced"
+
 # repair at every corner, hold with a margin for the routes to come
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -2,7 +2,16 @@
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_skew_target 20
 set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 60}
+# leaves whose registers come more than the window before a high quantile of the arrivals get a delay
+# buffer from the ladder, fastest first (clock_balance.tcl)
+set clock_balance_window 20
+set clock_balance_quantile 0.999
+set clock_balance_rounds 4
+set balance_ladder {BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set setup_margin 5
+# the ECO rounds repair setup on the extracted wires; the second round repairs what the reroute of the first moved
+set eco_setup_margin 0
+set eco_rounds 2
 set hold_margin 3
 
 # routing

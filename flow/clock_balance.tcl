@@ -1,0 +1,169 @@
+# Evens out the arrival of clk at the registers by delaying early branches of the tree.
+#
+# The tree builder balances its own tree well (about 19 ps at the slow corner), but the clock gates, the
+# memories' taps, legalization and routing spread the registers' arrivals to about 50 ps, and the earliest
+# registers include the output stream's registers along the east edge, whose paths from out_ready then miss.
+# Each early branch gets a delay buffer ahead of the cell that drives it, chosen from the top of the tree
+# down, so that a whole subtree moves with one buffer wherever its arrivals allow.
+#
+# The memories are clocked ahead of the registers on purpose (memory_clock_advance in stages.tcl), so they
+# count here at their arrival plus that advance. Sourced by the clock tree stage on estimated wires and by the
+# ECO stage on extracted ones; needs clock_arrival.tcl, the timing corner "slow" and the settings of stages.tcl.
+
+proc balance_is_clock_cell {master} {
+    regexp {^(BUF|HB|ICG)} $master
+}
+
+# the effective arrival of every sink of clk: registers as they are, memories plus their advance
+proc balance_arrivals {} {
+    global memory_clock_advance
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set arrival [clock_arrival $pin clk slow]
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set arrival [expr {$arrival + $memory_clock_advance}]
+        }
+        # keys without the escapes of bus brackets, which the database and the timer write differently
+        dict set arrivals [string map {\\ ""} [get_full_name $pin]] $arrival
+    }
+    return $arrivals
+}
+
+# earliest and latest effective arrival below a net, and the clock cells that it drives
+proc balance_range {net arrivals} {
+    global balance_ranges
+    set name [$net getName]
+    if {[dict exists $balance_ranges $name]} { return [dict get $balance_ranges $name] }
+    set low 1e9
+    set high -1e9
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[balance_is_clock_cell $master]} {
+            set output ""
+            foreach candidate [$inst getITerms] {
+                if {[$candidate isOutputSignal]} { set output [$candidate getNet] }
+            }
+            if {$output eq "" || $output eq "NULL"} continue
+            lassign [balance_range $output $arrivals] child_low child_high
+        } else {
+            set pin [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {![dict exists $arrivals $pin]} continue
+            set child_low [dict get $arrivals $pin]
+            set child_high $child_low
+        }
+        set low [expr {min($low, $child_low)}]
+        set high [expr {max($high, $child_high)}]
+    }
+    dict set balance_ranges $name [list $low $high]
+    return [list $low $high]
+}
+
+# the clock cells that drive registers or memories and no other clock cell: the leaves of the tree
+proc balance_leaves {net} {
+    set leaves {}
+    set has_sinks 0
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[balance_is_clock_cell [[$inst getMaster] getName]]} {
+            foreach candidate [$inst getITerms] {
+                if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+                    lappend children [list $iterm [$candidate getNet]]
+                }
+            }
+        } else {
+            set has_sinks 1
+        }
+    }
+    foreach child $children {
+        lassign $child iterm output
+        set below [balance_leaves $output]
+        if {$below eq "none"} {
+            lappend leaves [list $iterm $output]
+        } else {
+            lappend leaves {*}$below
+        }
+    }
+    if {![llength $children]} { return none }
+    return $leaves
+}
+
+# rounds of measuring and correcting. A leaf whose registers come before the window's floor gets a buffer at
+# its input, from a ladder of buffers of rising delay; one that then passes the ceiling steps down the
+# ladder, and one still early steps up. The ceiling is a high quantile of the first round's arrivals, so
+# that a few late registers don't lift the whole tree, and the floor lies the window's width below it.
+proc balance_clock_tree {label window quantile rounds estimate} {
+    global balance_ranges balance_ladder
+    set block [ord::get_db_block]
+    set database [ord::get_db]
+    set placed {}
+    set delays {}
+    foreach cell $balance_ladder { dict set delays $cell {} }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        eval $estimate
+        set arrivals [balance_arrivals]
+        set sorted [lsort -real [dict values $arrivals]]
+        if {$round == 1} {
+            set ceiling [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+            set floor [expr {$ceiling - $window}]
+        }
+        set balance_ranges {}
+        set added 0
+        set moved 0
+        set early 0
+        set late 0
+        foreach leaf [balance_leaves [$block findNet clk]] {
+            lassign $leaf iterm output
+            lassign [balance_range $output $arrivals] low high
+            set key [$output getName]
+            if {$low < $floor - 2} { incr early }
+            if {$high > $ceiling + 2} { incr late }
+            if {[dict exists $placed $key]} {
+                lassign [dict get $placed $key] buffer step before
+                set cell [lindex $balance_ladder $step]
+                dict lappend delays $cell [expr {$low - $before}]
+                set next $step
+                if {$high > $ceiling + 2 && $step > 0} {
+                    set next [expr {$step - 1}]
+                } elseif {$low < $floor - 3 && $high < $ceiling - 3 && $step < [llength $balance_ladder] - 1} {
+                    set next [expr {$step + 1}]
+                }
+                if {$next != $step} {
+                    [$block findInst $buffer] swapMaster [$database findMaster [lindex $balance_ladder $next]]
+                    dict set placed $key [list $buffer $next $before]
+                    incr moved
+                }
+                continue
+            }
+            if {$low >= $floor - 2 || $high >= $ceiling} continue
+            # the slowest step that the leaf has room for, by the delays seen so far
+            set need [expr {$floor - $low}]
+            set room [expr {$ceiling - $high}]
+            set step 0
+            for {set candidate 0} {$candidate < [llength $balance_ladder]} {incr candidate} {
+                set seen [dict get $delays [lindex $balance_ladder $candidate]]
+                set delay [expr {[llength $seen] ? [tcl::mathop::+ {*}$seen] / [llength $seen] : 10 + 4 * $candidate}]
+                if {$delay <= min($need + 2, $room)} { set step $candidate }
+            }
+            set input "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lassign [$iterm getAvgXY] found x y
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            set buffer [insert_buffer -buffer_cell [lindex $balance_ladder $step] -load_pins [get_pins $input] \
+                -location $location -buffer_name clock_balance -net_name clock_balance]
+            dict set placed $key [list [get_full_name $buffer] $step $low]
+            incr added
+        }
+        puts [format "clock balance %s: round %d, effective arrivals %.1f to %.1f ps, window %.1f to %.1f ps, %d leaves early, %d late, %d buffers added, %d resized" \
+            $label $round [lindex $sorted 0] [lindex $sorted end] $floor $ceiling $early $late $added $moved]
+        if {$added == 0 && $moved == 0} break
+    }
+    dict for {cell seen} $delays {
+        if {[llength $seen]} {
+            puts [format "clock balance %s: %s adds %.1f ps on average over %d leaves" $label $cell \
+                [expr {[tcl::mathop::+ {*}$seen] / [llength $seen]}] [llength $seen]]
+        }
+    }
+}

@@ -33,7 +33,7 @@ Targets
      - ``STAGE.def`` of A0 and of ``REV``
      - pins off the east edge are unchanged, and east-edge pins keep their order and layers
 
-``make check`` runs the first four on revision A0 and every refused case, and ``make check-cases`` runs the refused cases alone. The clock tree stage does not exist yet, so ``check-clock-tree`` fails for want of its report, and ``check-pins`` needs a placed B0 (``make check-pins REV=b0``).
+``make check`` runs the first four on revision A0 and every refused case, and ``make check-cases`` runs the refused cases alone. ``make design-checks`` runs the first five on one stage (``STAGE=final`` for the routed design, whose clock tree report is ``final_clock.rpt``), and ``check-pins`` needs a placed B0 (``make check-pins REV=b0``).
 
 .. code-block:: sh
 

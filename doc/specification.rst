@@ -525,6 +525,8 @@ Each clock has a tree of SLVT buffers (BUFx8 to BUFx24), built from its pin with
 
 The memories are not sinks of the tree. Each memory's clock pin is driven by a buffer of its own beside the pin, fed from the net of the free-running tree whose arrival brings the memory's clock about 50 ps ahead of the registers' mean. A fakeram needs 50 ps of hold at its inputs, which the earlier clock covers without hold buffers, and its read paths, the longest of the design, gain the same time. The inputs of a memory lose it, and they come from registers with short paths.
 
+The tree builder's own tree is balanced to about 19 ps, but the clock gates, the memories' taps, legalization and routing spread the registers' arrivals to about 50 ps at the slow corner, and the earliest registers include the output stream's registers along the east edge, whose paths from ``out_ready`` then miss. The tree is therefore evened out twice by the same script (``flow/clock_balance.tcl``): in the clock tree stage on estimated wires, and in the first ECO round on the extracted routes. Each leaf of the tree whose registers arrive more than 20 ps before the 99.9th percentile of all arrivals gets a buffer ahead of its input, from a ladder of five buffers that add about 12 to 27 ps; a leaf that then arrives too late steps down the ladder, and one still early steps up. The memories count at their arrival plus their 50 ps advance, so they keep it. The insertion delay stays at the builder's, about 360 ps at SS, above the planned 300 ps.
+
 Power and IR drop
 -----------------
 

@@ -29,7 +29,7 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # balances the tree; a later one starts from a fresh extraction of the round before.
 set block [ord::get_db_block]
 proc eco_round {round} {
-    global block out_dir platform filler_cells clock_balance_window clock_balance_quantile eco_setup_margin
+    global block out_dir platform filler_cells clock_balance_window clock_balance_quantile eco_setup_margin eco_slew_margin
     if {$round > 1} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
         puts "eco: round $round starts at [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps of setup"
@@ -44,8 +44,11 @@ proc eco_round {round} {
     if {$round == 1} {
         balance_clock_tree eco $clock_balance_window $clock_balance_quantile 2 {}
     }
+    # slew and load first, since a rerouted net can pass a pin's limit (run final-2: one flop input at 348 ps)
+    repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     repair_timing -hold -hold_margin 0 -skip_cell_moves
+    eco_port_buffers
     detailed_placement
 
     set changed {}
@@ -69,5 +72,28 @@ proc eco_round {round} {
     check_placement
     detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+# every input but the clocks meets a buffer or an inverter first: the repairs may take out the buffer that
+# the placement stage put on a port (run final-2 lost that of rst_n, whose flops then met the port)
+proc eco_port_buffers {} {
+    global block eco_port_buffer
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        if {![llength $loads]} continue
+        lassign [$bterm getFirstPinLocation] found x y
+        insert_buffer -buffer_cell $eco_port_buffer -load_pins [get_pins $loads] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_buffer -net_name port_buffer
+        puts "eco: [$bterm getName] meets [llength $loads] pins that are no buffer; a buffer now stands between"
+    }
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} { eco_round $round }
 write_db $out_dir/eco.odb

@@ -12,6 +12,8 @@ set setup_margin 5
 # the ECO rounds repair setup on the extracted wires; the second round repairs what the reroute of the first moved
 set eco_setup_margin 0
 set eco_rounds 2
+set eco_slew_margin 10
+set eco_port_buffer BUFx4_ASAP7_75t_L
 set hold_margin 3
 
 # routing

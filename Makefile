@@ -336,7 +336,7 @@ check-clock-tree-cases:
 	@python3 checks/clock_tree.py --report tests/cases/clock_tree_within/cts_clock.rpt $(CLOCK_TREE) \
 	    > $(BUILD)/cases/clock_tree_within.out || { cat $(BUILD)/cases/clock_tree_within.out; \
 	    echo "tests/cases/clock_tree_within: failed, but must pass"; exit 1; }
-	@for case in tests/cases/clock_tree_over tests/cases/clock_tree_missing; do \
+	@for case in tests/cases/clock_tree_over tests/cases/clock_tree_missing tests/cases/clock_tree_inconsistent; do \
 	    out=$(BUILD)/cases/$$(basename $$case).out; \
 	    if python3 checks/clock_tree.py --report $$case/cts_clock.rpt $(CLOCK_TREE) > $$out 2>&1; then \
 	        cat $$out; echo "$$case: passed, but must fail"; exit 1; \

@@ -8,6 +8,9 @@ import sys
 LINE = re.compile(r"clock (\S+) corner (\S+) insertion_min_ps (\d+(?:\.\d+)?) insertion_max_ps (\d+(?:\.\d+)?) "
                   r"skew_ps (\d+(?:\.\d+)?) sinks (\d+)")
 
+# three figures rounded to 0.1 ps, each off by at most 0.05 ps
+ROUNDING = 0.15 + 1e-9
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -57,7 +60,9 @@ def main():
                 faults.append("insertion delay over %.0f ps" % args.insertion_max)
             if skew > args.skew_max:
                 faults.append("skew over %.0f ps" % args.skew_max)
-            if earliest > latest or skew > latest - earliest + 0.1 or sinks == 0:
+            # the report rounds each figure to 0.1 ps, so the skew may lie up to 0.15 ps above the spread of
+            # the rounded insertion delays (run final-3: 331.7 to 357.4 ps with 25.8 ps of skew)
+            if earliest > latest or skew > latest - earliest + ROUNDING or sinks == 0:
                 faults.append("figures inconsistent")
             print("%s %s: insertion %.1f to %.1f ps, skew %.1f ps, %d sinks%s"
                   % ("FAIL" if faults else "PASS", name, earliest, latest, skew, sinks,

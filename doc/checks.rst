@@ -96,7 +96,7 @@ The clock tree stage writes ``cts_clock.rpt`` with one line for each clock and c
 
    clock CLOCK corner CORNER insertion_min_ps N insertion_max_ps N skew_ps N sinks N
 
-Insertion delay is ``insertion_max_ps``. ``clk`` and ``hclk`` must each have exactly one line at each of ``SS``, ``TT`` and ``FF``. A line that does not match, a repeated pair and a pair of another clock or corner fail. So do figures that contradict each other: a minimum above the maximum, a skew above the spread between them, or no sinks. The limits are set in ``CLOCK_TREE`` in the Makefile. The case ``clock_tree_within`` must pass, ``clock_tree_over`` has a skew of 34.5 ps on ``clk`` at SS, and ``clock_tree_missing`` lacks ``hclk`` at TT.
+Insertion delay is ``insertion_max_ps``. ``clk`` and ``hclk`` must each have exactly one line at each of ``SS``, ``TT`` and ``FF``. A line that does not match, a repeated pair and a pair of another clock or corner fail. So do figures that contradict each other: a minimum above the maximum, a skew more than 0.15 ps above the spread between them (each figure is rounded to 0.1 ps), or no sinks. The limits are set in ``CLOCK_TREE`` in the Makefile. The case ``clock_tree_within`` must pass, ``clock_tree_over`` has a skew of 34.5 ps on ``clk`` at SS, ``clock_tree_missing`` lacks ``hclk`` at TT, and ``clock_tree_inconsistent`` gives ``clk`` at TT 20.3 ps of skew over a spread of 20 ps.
 
 Pins of revision B0
 -------------------

@@ -475,7 +475,7 @@ The outline is an L: a bounding box *W* wide and *H* tall with *W* = 2\ *H*, les
 
 The first estimate is 12,000 um2 of standard cells (80,000 instances at 0.15 um2, scan flops included) and 21,673 um2 of macros. At 55% utilization the L's area is 61,300 um2. The L's area is 2\ *H*\ :sup:`2` less 0.267\ *H*\ :sup:`2`, so *H* is about 188 um, *W* about 376 um and the notch 125 um by 75 um. The outline is fixed at RTL freeze from the measured cell area.
 
-The outline was fixed from the RTL of commit e29fbfe. Its placement on the earlier outline has 145,960 standard cells of 23,571 um2, taps aside, and the memories take 21,674 um2. At 55% the L's area is 82,262 um2, so *H* is 217.9 um and *W* 435.7 um. On the placement grid the die is 435.888 um by 218.16 um, the notch 145.152 um by 86.4 um, the L 82,552 um2 and its bounding box 95,093 um2. Revision B0 keeps *H* and the notch and is 409.536 um wide: its L is 76,803 um2 and its bounding box 89,344 um2. The full pass on that RTL then failed one testbench run, a slot that reached the block buffer at edge 8, and the spare row registers of the assembler were added for it. The RTL is frozen with that change, at 146,531 placed standard cells of 23,925 um2, which fill 55.2% of the L and 59.4% of revision B0's L. From the freeze on, a change of the RTL needs a reason from a report, a review or a failing test.
+The outline was fixed from the RTL of commit e29fbfe. Its placement on the earlier outline has 145,960 standard cells of 23,571 um2, taps aside, and the memories take 21,674 um2. At 55% the L's area is 82,262 um2, so *H* is 217.9 um and *W* 435.7 um. On the placement grid the die is 435.888 um by 218.16 um, the notch 145.152 um by 86.4 um, the L 82,552 um2 and its bounding box 95,093 um2. Revision B0 keeps *H* and the notch and is 409.536 um wide: its L is 76,803 um2 and its bounding box 89,344 um2. The full pass on that RTL then failed one testbench run, a slot that reached the block buffer at edge 8, and the spare row registers of the assembler were added for it. The RTL is frozen with that change, at 146,531 placed standard cells of 23,925 um2, which fill 55.2% of the L and 59.4% of revision B0's L. From the freeze on, a change of the RTL needs a reason from a report, a review or a failing test. Each revision's die then joins its sign-off configuration as goals: a die area of at most 95,093.33 um2, 435.888 um wide and 218.16 um tall for A0, and 89,344.38 um2, 409.536 um wide and 218.16 um tall for B0.
 
 Data flows from west to east along the upper arm, 0.4\ *H* tall, which carries every 512-bit bus and the byte shifters past the notch's inner corner. A fakeram blocks M1 to M4 over its area, so the block buffer macros straddle the arm's south boundary, leaving exactly 54 um of full M2 and M4 above them. They sit as high as that allows, so that the gap between the two filter rows (about 23 um) carries M2 and M4 across every filter column, and the last filter bank faces east, toward the output writer that holds its queue.
 

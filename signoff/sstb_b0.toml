@@ -1,0 +1,448 @@
+include = "signoff/sstb_b0.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sstb_a0/synth.v"
+def = "build/sstb_b0/final.def"
+gds = "build/sstb_b0/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop but the reset synchronizers for a scan flop after the floorplan and stitches the eight chains after placement; the RTL holds the scan ports with their outputs low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.config_request", "u_control.config_acknowledge", "u_control.snapshot_request", "u_control.snapshot_acknowledge"]
+modes = ["func"]
+reason = "the request and acknowledge levels of the configuration transfer (hclk to clk) and the counter snapshot (clk to hclk), each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.held_block_size", "u_control.held_partition_blocks", "u_control.held_restart_interval", "u_control.held_bits_per_key"]
+modes = ["func"]
+reason = "the hclk side holds the configuration while its request and the synchronized acknowledge differ, and the core copies it only when the synchronized request differs from its acknowledge; the key capacity is derived from the held bits per key before the copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.held_file_count", "u_control.held_block_count", "u_control.held_key_count", "u_control.held_drop_count", "u_control.held_stall_cycles", "u_control.held_out_bytes", "u_control.held_file_open", "u_control.held_interrupts"]
+modes = ["func"]
+reason = "the core holds the counter snapshot and its interrupt event toggles while the snapshot request and the synchronized acknowledge differ, and the fabric side copies them only when the synchronized request differs from its acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.first_stage", "u_reset.second_stage", "u_control.u_core_reset_sync.first_stage", "u_control.u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the core reset into clk, and the core's reset state into hclk, each through a synchronizer that asserts at once and releases after two edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_control.u_fabric_reset_sync.first_stage", "u_control.u_fabric_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the fabric's reset state into clk, through a synchronizer that asserts at once and releases after two edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the synchronizer's output asserts with rst_n at once and is the synchronous reset of the core's registers and the gate of rec_ready and out_valid; its assertion is asynchronous to clk by design, and it lasts at least the reset's minimum length, so every register sees it at several edges, while its release is synchronous"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the control port takes every transfer whose htrans[1] is set; NONSEQ and SEQ are handled alike and htrans[0] alone tells them apart"
+
+[[coverage.exclude]]
+module = "record_intake"
+text = ["if (s1_final) begin"]
+reason = "s1_final is low only in the first pass of a two-start beat, which only RECORD_LANES = 1 takes in two passes. With two lanes head_two is constant 0, so every pass is final"
+
+[[coverage.exclude]]
+module = "block_assembler"
+text = ["end else if (back_advance && s5_valid && s5_open[b]) begin"]
+reason = "a block opens only for an accepted record whose start lies inside the slot, and its header bytes are kept in place, so the opened buffer always loads bytes in the same slot"
+
+[[coverage.exclude]]
+module = "index_builder"
+text = ["slot_state <= head_partition_close ? SLOT_TOP_LOW : SLOT_CLOSE;"]
+reason = "an empty slot is a file that closes without a block, and the assembler sends done_partition_close low with every done_empty event"
+
+[[coverage.exclude]]
+module = "index_builder"
+text = ["if (job_partition_slots == 8'd0) begin"]
+reason = "a partition job comes only from a slot that passed SLOT_HIGH, which counts it, because empty slots never close a partition"
+
+[[coverage.exclude]]
+module = "index_builder"
+text = ["else if (head_file_close) begin"]
+reason = "every block that closes its file also closes its partition (lane_step and the assembler's file-end close set both), so SLOT_HIGH never sees a file close alone"
+
+# the outline at RTL freeze (commit 77a24bf): A0 less a strip of 6% of its width at the east edge, a die
+# of 409.536 x 218.16 um, whose bounding box the placement check reads as the die area; the L inside it is
+# 76,803 um2 (specification, section Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 89344.38
+
+[[goal]]
+figure = "die_width_um"
+max = 409.536
+
+[[goal]]
+figure = "die_height_um"
+max = 218.16
+
+[power]
+# feed points at the chip's M8 straps, 21.6 um apart for each rail
+# generated by flow/feed_points.py from the routed DEF; do not edit
+sources.VDD = [
+    ["M7", 2.928, 5.400],
+    ["M7", 2.928, 27.000],
+    ["M7", 2.928, 48.600],
+    ["M7", 2.928, 70.200],
+    ["M7", 2.928, 91.800],
+    ["M7", 2.928, 113.400],
+    ["M7", 24.528, 5.400],
+    ["M7", 24.528, 27.000],
+    ["M7", 24.528, 48.600],
+    ["M7", 24.528, 70.200],
+    ["M7", 24.528, 91.800],
+    ["M7", 24.528, 113.400],
+    ["M7", 46.128, 5.400],
+    ["M7", 46.128, 27.000],
+    ["M7", 46.128, 48.600],
+    ["M7", 46.128, 70.200],
+    ["M7", 46.128, 91.800],
+    ["M7", 46.128, 113.400],
+    ["M7", 67.728, 5.400],
+    ["M7", 67.728, 27.000],
+    ["M7", 67.728, 48.600],
+    ["M7", 67.728, 70.200],
+    ["M7", 67.728, 91.800],
+    ["M7", 67.728, 113.400],
+    ["M7", 89.328, 5.400],
+    ["M7", 89.328, 27.000],
+    ["M7", 89.328, 48.600],
+    ["M7", 89.328, 70.200],
+    ["M7", 89.328, 91.800],
+    ["M7", 89.328, 113.400],
+    ["M7", 110.928, 5.400],
+    ["M7", 110.928, 27.000],
+    ["M7", 110.928, 48.600],
+    ["M7", 110.928, 70.200],
+    ["M7", 110.928, 91.800],
+    ["M7", 110.928, 113.400],
+    ["M7", 132.528, 5.400],
+    ["M7", 132.528, 27.000],
+    ["M7", 132.528, 48.600],
+    ["M7", 132.528, 70.200],
+    ["M7", 132.528, 91.800],
+    ["M7", 132.528, 113.400],
+    ["M7", 154.128, 5.400],
+    ["M7", 154.128, 27.000],
+    ["M7", 154.128, 48.600],
+    ["M7", 154.128, 70.200],
+    ["M7", 154.128, 91.800],
+    ["M7", 154.128, 113.400],
+    ["M7", 154.128, 135.000],
+    ["M7", 154.128, 156.600],
+    ["M7", 154.128, 178.200],
+    ["M7", 154.128, 199.800],
+    ["M7", 175.728, 5.400],
+    ["M7", 175.728, 27.000],
+    ["M7", 175.728, 48.600],
+    ["M7", 175.728, 70.200],
+    ["M7", 175.728, 91.800],
+    ["M7", 175.728, 113.400],
+    ["M7", 175.728, 135.000],
+    ["M7", 175.728, 156.600],
+    ["M7", 175.728, 178.200],
+    ["M7", 175.728, 199.800],
+    ["M7", 197.328, 5.400],
+    ["M7", 197.328, 27.000],
+    ["M7", 197.328, 48.600],
+    ["M7", 197.328, 70.200],
+    ["M7", 197.328, 91.800],
+    ["M7", 197.328, 113.400],
+    ["M7", 197.328, 135.000],
+    ["M7", 197.328, 156.600],
+    ["M7", 197.328, 178.200],
+    ["M7", 197.328, 199.800],
+    ["M7", 218.928, 5.400],
+    ["M7", 218.928, 27.000],
+    ["M7", 218.928, 48.600],
+    ["M7", 218.928, 70.200],
+    ["M7", 218.928, 91.800],
+    ["M7", 218.928, 113.400],
+    ["M7", 218.928, 135.000],
+    ["M7", 218.928, 156.600],
+    ["M7", 218.928, 178.200],
+    ["M7", 218.928, 199.800],
+    ["M7", 240.528, 5.400],
+    ["M7", 240.528, 27.000],
+    ["M7", 240.528, 48.600],
+    ["M7", 240.528, 70.200],
+    ["M7", 240.528, 91.800],
+    ["M7", 240.528, 113.400],
+    ["M7", 240.528, 135.000],
+    ["M7", 240.528, 156.600],
+    ["M7", 240.528, 178.200],
+    ["M7", 240.528, 199.800],
+    ["M7", 262.128, 5.400],
+    ["M7", 262.128, 27.000],
+    ["M7", 262.128, 48.600],
+    ["M7", 262.128, 70.200],
+    ["M7", 262.128, 91.800],
+    ["M7", 262.128, 113.400],
+    ["M7", 262.128, 135.000],
+    ["M7", 262.128, 156.600],
+    ["M7", 262.128, 178.200],
+    ["M7", 262.128, 199.800],
+    ["M7", 283.728, 5.400],
+    ["M7", 283.728, 27.000],
+    ["M7", 283.728, 48.600],
+    ["M7", 283.728, 70.200],
+    ["M7", 283.728, 91.800],
+    ["M7", 283.728, 113.400],
+    ["M7", 283.728, 135.000],
+    ["M7", 283.728, 156.600],
+    ["M7", 283.728, 178.200],
+    ["M7", 283.728, 199.800],
+    ["M7", 305.328, 5.400],
+    ["M7", 305.328, 27.000],
+    ["M7", 305.328, 48.600],
+    ["M7", 305.328, 70.200],
+    ["M7", 305.328, 91.800],
+    ["M7", 305.328, 113.400],
+    ["M7", 305.328, 135.000],
+    ["M7", 305.328, 156.600],
+    ["M7", 305.328, 178.200],
+    ["M7", 305.328, 199.800],
+    ["M7", 326.928, 5.400],
+    ["M7", 326.928, 27.000],
+    ["M7", 326.928, 48.600],
+    ["M7", 326.928, 70.200],
+    ["M7", 326.928, 91.800],
+    ["M7", 326.928, 113.400],
+    ["M7", 326.928, 135.000],
+    ["M7", 326.928, 156.600],
+    ["M7", 326.928, 178.200],
+    ["M7", 326.928, 199.800],
+    ["M7", 348.528, 5.400],
+    ["M7", 348.528, 27.000],
+    ["M7", 348.528, 48.600],
+    ["M7", 348.528, 70.200],
+    ["M7", 348.528, 91.800],
+    ["M7", 348.528, 113.400],
+    ["M7", 348.528, 135.000],
+    ["M7", 348.528, 156.600],
+    ["M7", 348.528, 178.200],
+    ["M7", 348.528, 199.800],
+    ["M7", 370.128, 5.400],
+    ["M7", 370.128, 27.000],
+    ["M7", 370.128, 48.600],
+    ["M7", 370.128, 70.200],
+    ["M7", 370.128, 91.800],
+    ["M7", 370.128, 113.400],
+    ["M7", 370.128, 135.000],
+    ["M7", 370.128, 156.600],
+    ["M7", 370.128, 178.200],
+    ["M7", 370.128, 199.800],
+    ["M7", 391.728, 5.400],
+    ["M7", 391.728, 27.000],
+    ["M7", 391.728, 48.600],
+    ["M7", 391.728, 70.200],
+    ["M7", 391.728, 91.800],
+    ["M7", 391.728, 113.400],
+    ["M7", 391.728, 135.000],
+    ["M7", 391.728, 156.600],
+    ["M7", 391.728, 178.200],
+    ["M7", 391.728, 199.800],
+]
+sources.VSS = [
+    ["M7", 2.000, 16.200],
+    ["M7", 2.000, 37.800],
+    ["M7", 2.000, 59.400],
+    ["M7", 2.000, 81.000],
+    ["M7", 2.000, 102.600],
+    ["M7", 2.000, 124.200],
+    ["M7", 23.600, 16.200],
+    ["M7", 23.600, 37.800],
+    ["M7", 23.600, 59.400],
+    ["M7", 23.600, 81.000],
+    ["M7", 23.600, 102.600],
+    ["M7", 23.600, 124.200],
+    ["M7", 45.200, 16.200],
+    ["M7", 45.200, 37.800],
+    ["M7", 45.200, 59.400],
+    ["M7", 45.200, 81.000],
+    ["M7", 45.200, 102.600],
+    ["M7", 45.200, 124.200],
+    ["M7", 66.800, 16.200],
+    ["M7", 66.800, 37.800],
+    ["M7", 66.800, 59.400],
+    ["M7", 66.800, 81.000],
+    ["M7", 66.800, 102.600],
+    ["M7", 66.800, 124.200],
+    ["M7", 88.400, 16.200],
+    ["M7", 88.400, 37.800],
+    ["M7", 88.400, 59.400],
+    ["M7", 88.400, 81.000],
+    ["M7", 88.400, 102.600],
+    ["M7", 88.400, 124.200],
+    ["M7", 110.000, 16.200],
+    ["M7", 110.000, 37.800],
+    ["M7", 110.000, 59.400],
+    ["M7", 110.000, 81.000],
+    ["M7", 110.000, 102.600],
+    ["M7", 110.000, 124.200],
+    ["M7", 131.600, 16.200],
+    ["M7", 131.600, 37.800],
+    ["M7", 131.600, 59.400],
+    ["M7", 131.600, 81.000],
+    ["M7", 131.600, 102.600],
+    ["M7", 131.600, 124.200],
+    ["M7", 153.200, 16.200],
+    ["M7", 153.200, 37.800],
+    ["M7", 153.200, 59.400],
+    ["M7", 153.200, 81.000],
+    ["M7", 153.200, 102.600],
+    ["M7", 153.200, 124.200],
+    ["M7", 153.200, 145.800],
+    ["M7", 153.200, 167.400],
+    ["M7", 153.200, 189.000],
+    ["M7", 153.200, 210.600],
+    ["M7", 174.800, 16.200],
+    ["M7", 174.800, 37.800],
+    ["M7", 174.800, 59.400],
+    ["M7", 174.800, 81.000],
+    ["M7", 174.800, 102.600],
+    ["M7", 174.800, 124.200],
+    ["M7", 174.800, 145.800],
+    ["M7", 174.800, 167.400],
+    ["M7", 174.800, 189.000],
+    ["M7", 174.800, 210.600],
+    ["M7", 196.400, 16.200],
+    ["M7", 196.400, 37.800],
+    ["M7", 196.400, 59.400],
+    ["M7", 196.400, 81.000],
+    ["M7", 196.400, 102.600],
+    ["M7", 196.400, 124.200],
+    ["M7", 196.400, 145.800],
+    ["M7", 196.400, 167.400],
+    ["M7", 196.400, 189.000],
+    ["M7", 196.400, 210.600],
+    ["M7", 218.000, 16.200],
+    ["M7", 218.000, 37.800],
+    ["M7", 218.000, 59.400],
+    ["M7", 218.000, 81.000],
+    ["M7", 218.000, 102.600],
+    ["M7", 218.000, 124.200],
+    ["M7", 218.000, 145.800],
+    ["M7", 218.000, 167.400],
+    ["M7", 218.000, 189.000],
+    ["M7", 218.000, 210.600],
+    ["M7", 239.600, 16.200],
+    ["M7", 239.600, 37.800],
+    ["M7", 239.600, 59.400],
+    ["M7", 239.600, 81.000],
+    ["M7", 239.600, 102.600],
+    ["M7", 239.600, 124.200],
+    ["M7", 239.600, 145.800],
+    ["M7", 239.600, 167.400],
+    ["M7", 239.600, 189.000],
+    ["M7", 239.600, 210.600],
+    ["M7", 261.200, 16.200],
+    ["M7", 261.200, 37.800],
+    ["M7", 261.200, 59.400],
+    ["M7", 261.200, 81.000],
+    ["M7", 261.200, 102.600],
+    ["M7", 261.200, 124.200],
+    ["M7", 261.200, 145.800],
+    ["M7", 261.200, 167.400],
+    ["M7", 261.200, 189.000],
+    ["M7", 261.200, 210.600],
+    ["M7", 282.800, 16.200],
+    ["M7", 282.800, 37.800],
+    ["M7", 282.800, 59.400],
+    ["M7", 282.800, 81.000],
+    ["M7", 282.800, 102.600],
+    ["M7", 282.800, 124.200],
+    ["M7", 282.800, 145.800],
+    ["M7", 282.800, 167.400],
+    ["M7", 282.800, 189.000],
+    ["M7", 282.800, 210.600],
+    ["M7", 304.400, 16.200],
+    ["M7", 304.400, 37.800],
+    ["M7", 304.400, 59.400],
+    ["M7", 304.400, 81.000],
+    ["M7", 304.400, 102.600],
+    ["M7", 304.400, 124.200],
+    ["M7", 304.400, 145.800],
+    ["M7", 304.400, 167.400],
+    ["M7", 304.400, 189.000],
+    ["M7", 304.400, 210.600],
+    ["M7", 326.000, 16.200],
+    ["M7", 326.000, 37.800],
+    ["M7", 326.000, 59.400],
+    ["M7", 326.000, 81.000],
+    ["M7", 326.000, 102.600],
+    ["M7", 326.000, 124.200],
+    ["M7", 326.000, 145.800],
+    ["M7", 326.000, 167.400],
+    ["M7", 326.000, 189.000],
+    ["M7", 326.000, 210.600],
+    ["M7", 347.600, 16.200],
+    ["M7", 347.600, 37.800],
+    ["M7", 347.600, 59.400],
+    ["M7", 347.600, 81.000],
+    ["M7", 347.600, 102.600],
+    ["M7", 347.600, 124.200],
+    ["M7", 347.600, 145.800],
+    ["M7", 347.600, 167.400],
+    ["M7", 347.600, 189.000],
+    ["M7", 347.600, 210.600],
+    ["M7", 369.200, 16.200],
+    ["M7", 369.200, 37.800],
+    ["M7", 369.200, 59.400],
+    ["M7", 369.200, 81.000],
+    ["M7", 369.200, 102.600],
+    ["M7", 369.200, 124.200],
+    ["M7", 369.200, 145.800],
+    ["M7", 369.200, 167.400],
+    ["M7", 369.200, 189.000],
+    ["M7", 369.200, 210.600],
+    ["M7", 390.800, 16.200],
+    ["M7", 390.800, 37.800],
+    ["M7", 390.800, 59.400],
+    ["M7", 390.800, 81.000],
+    ["M7", 390.800, 102.600],
+    ["M7", 390.800, 124.200],
+    ["M7", 390.800, 145.800],
+    ["M7", 390.800, 167.400],
+    ["M7", 390.800, 189.000],
+    ["M7", 390.800, 210.600],
+]

@@ -26,3 +26,8 @@ place-19,b0,126684 cells,trial global route,-33,-2235,-89,-4489,10,2409,,22347,6
 route-1,a0,157689 cells,extracted after ECO,-55,-15464,-18.5,-3721,8.6,0,1072,25364,,first_pass_a0.rst
 freeze-1,a0,155165 cells,extracted after ECO,0,0,-0.2,-0.2,8.2,0,1072,,56.6,first_pass_a0.rst
 final-1,a0,157933 cells,extracted after ECO,-32.2,,-32.8,-3869,8.0,0,1072,,57.4,signoff_a0.rst
+final-2,a0,162005 cells,extracted after ECO,-32.2,-1379,-1.8,-14,8.7,0,1072,26130,57.9,signoff_a0.rst
+b0-final-1,b0,161723 cells,extracted after ECO,-50.1,-13460,-55.4,-31844,8.4,0,1072,26041,62.1,signoff_a0.rst
+cts-icg-1,a0,,clock tree stage (trial),,,-78.3,-5702,1.0,,,,,signoff_a0.rst
+final-3,a0,161175 cells,extracted after ECO,-32.2,-1379,-1.6,-15,8.7,0,1072,26028,,signoff_a0.rst
+final-4,a0,161853 cells,extracted after ECO,-32.2,-1379,-1.1,-3,7.5,0,1072,26107,,signoff_a0.rst

@@ -530,4 +530,4 @@ The tree builder's own tree is balanced to about 19 ps, but the clock gates, the
 Power and IR drop
 -----------------
 
-The macros take 39.5 mW (2.0 mW for each 64x256, 1.5 mW for each 256x64 and 2.5 mW for each 256x128, all active every cycle), and the standard cells about 150 mW at the slow corner, about 300 mA at 0.63 V. The 3% limit is 19 mV on each rail. It is this block's own share, measured from feed points at the crossings of its M7 straps with the chip's M8 straps.
+The macros take 39.5 mW (2.0 mW for each 64x256, 1.5 mW for each 256x64 and 2.5 mW for each 256x128, all active every cycle), and the standard cells about 150 mW at the slow corner, about 300 mA at 0.63 V. The 3% limit is 19 mV on each rail. It is this block's own share, measured from feed points at the crossings of its M7 straps with the chip's M8 straps. The block's grid runs M1 and M2 rails along the rows, M5 straps every 5.4 um, M6 every 10.8 um and M7 every 21.6 um. Where a row ends at a memory's halo its rails are fed only from the last M5 strap before the end, so the ECO stage moves a BUFx16f or BUFx24 of the clock tree that stands more than 2.7 um beyond that strap to its far side.

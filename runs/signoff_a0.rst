@@ -1,10 +1,87 @@
-Whole sign-off run of revision A0
-=================================
+Whole sign-off runs of revision A0
+==================================
+
+Each run below is ``signoff run signoff/sstb_a0.toml`` in full, from a separate checkout of the named commit with its own build folder, so that no file changed under it. Both modes (``func`` and ``shift``) are timed at SS, TT and FF. The design is flat, in one level, so flat timing across a hierarchy does not arise. Lines in quotes are from the runs' reports.
+
+Run on the layout of run final-3
+--------------------------------
+
+``signoff run signoff/sstb_a0.toml -j 12 --record`` on commit ff7281f: the frozen RTL (commit 77a24bf) on the flow of commit 4a34192. It ran for 93 minutes and ended ``SIGNOFF FAIL sstb_a0 (not signed off): 26 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record``. Its 16 main figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - lines from the report
+   * - lock, size, placement, structure, design, grid, macros, routing
+     - pass
+     - ``note: unread inputs that are listed: 1``
+   * - crossings
+     - pass
+     - ``PASS crossings 8 of 8 items passed``; ``listed with a reason, and not verified: other/rst_n``
+   * - lvs
+     - pass
+     - ``asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted``
+   * - equiv
+     - pass
+     - ``compared only with scan_en = 0``; ``not a full proof: 414 of 101633 compare points rest on 20000 random cycles (u_filter.g_lane[0].u_hash.part_sum[0] ...)``
+   * - rtl, gatesim
+     - pass
+     - ``PASS gatesim 24 of 24 items passed``
+   * - bench, coverage
+     - pass
+     - ``PASS bench 16 of 16``; lines 99.7% (2263 of 2269), branches 99.5% (769 of 773)
+   * - mutants
+     - pass
+     - all 86.7% (26 of 30, at least 85), control 95% (19 of 20, at least 70); five survivors listed in the report
+   * - electrical, parasitics, corners
+     - pass
+     - ``PASS electrical 13 of 13 items passed``
+   * - slack
+     - pass
+     - ``PASS slack 42 of 42``; worst setup +1.94 ps (func, SS, ``u_intake.region_record[16]`` to ``u_assembler.s4_run_total[20]``), worst hold +8.31 ps (FF)
+   * - clocks
+     - pass
+     - port skew of ``clk`` at SS 11.2 ps (at most 33.8); clock slew at TT 25.8 ps (at most 60)
+   * - sdc, constrained, exceptions
+     - pass
+     - ``timed by set_max_delay alone, with no port budget: rst_n``
+   * - power
+     - pass
+     - ``219.8 mW on the run test=workload, mode func, corner SS``; 100% of pins annotated
+   * - ir
+     - fail
+     - ``drop/VDD: 2.631 % (at most 3)``; ``fail drop/VSS: 3.0346 % (at most 3), 19.1 mV at clkbuf_7_5__f_clk (322.218, 79.38)``
+   * - drc
+     - fail
+     - the deck's markers pass (``ran 258 rules``; ``96804 markers lie in 16 rules that stock blocks break too, and are not judged``; ``the deck ran on 194 of the die's 968 windows``); ``fail pending/*: nothing fails under the pending row sstb_a0:drc: remove the row``
+   * - goals
+     - pass
+     - die area 95,093 um2, width 435.89 um, height 218.16 um; 998 beats and 1997 keys per kcycle
+   * - record
+     - not applicable
+     - ``16 figures were written to runs/signoff.csv, not compared``
+   * - antenna, frozen, rebuilt, levels, faults
+     - not applicable
+     - ``the kit has no antenna rules``; one level, no hardened block
+
+Diagnosis: the VSS drop lies at one BUFx24 of the clock tree beside the east end of a row whose rails stop 4 um past their last M5 strap, at a memory's halo, so the buffer's current runs along the M1 rail from one side (``runs/first_pass_a0.rst``, section Slew, port buffers and supply ends); the next worst points, at memories of the south filter row, read 2.95% (18.6 mV). The DRC row had been written for the two markers that the freeze-1 windows held; this layout has none that the check counts, so the row goes. The flow's ECO now moves such buffers behind the strap (run final-4).
+
+Run on the layout of run final-2, stopped
+-----------------------------------------
+
+``signoff run signoff/sstb_a0.toml -j 10 --record`` on commit 99f744a (the flow of commit 3c13fd4) was stopped after 50 minutes, once its electrical check had failed, so that the fix could go into the flow and the whole run start again on the new layout. By then lock, size, placement, structure, design, crossings, grid, lvs, equiv, bench (16 of 16), coverage (8 of 8), parasitics, slack (42 of 42), corners and macros had passed, and electrical had failed: ``fail slew/func/SS: 1 pins over; worst u_index.g_lane[3].word[69]$_DFF_P_/D 0.348 ns (at most 0.32)`` at each corner and mode, and ``fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n``.
+
+Before that, ``signoff run --only ir`` on the layout of run final-1 with the feed points 21.6 um apart read ``drop/VDD: 2.6178 %`` and ``drop/VSS: 2.9417 %``, and failed only on the two IR rows of ``signoff/pending``, which were then removed; ``--only clocks,sdc,constrained,exceptions,record`` on the same layout passed the first four and stopped on ``runs/signoff.csv has no row for sstb_a0``.
+
+Run on the layout of run freeze-1, stopped
+------------------------------------------
 
 ``signoff run signoff/sstb_a0.toml -j 3`` ran on the layout of run freeze-1: the RTL of commit e29fbfe on the outline and flow of commit 3d3d815, with the configuration of commit 448b586. It ran for three hours on this machine, beside other work, and was stopped at the end of the session while the DRC check was still running, so it gave no verdict. Both modes (``func`` and ``shift``) were timed at SS, TT and FF. The design is flat, in one level, so flat timing across a hierarchy does not arise.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -49,11 +126,13 @@ Results
      - not run
      - queued behind the DRC when the run was stopped; ``sdc`` passes in CI's early run on the placed design
 
-Diagnosis and what follows
---------------------------
+Diagnosis and what followed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The listed bench run is the three-row case of the block buffer (DR19): a 65-byte slot at row offset 63 completes two rows, and the slot behind it a third, so the one write port held the assembler for a cycle. The frozen RTL (commit 77a24bf) adds a spare row register to each buffer, which takes that row at its edge 7. On it the sign-off command's bench (16 of 16), coverage (8 of 8) and mutants (2 of 2) pass, in ``signoff run --only lock,design,bench,coverage,mutants`` and in CI.
 
 The IR drop was read from feed points where the chip's M8 straps, 43.2 um apart for each rail, cross the block's M7 straps. The worst points lie midway between two M8 straps of their rail (VDD at the north edge, VSS beside a filter bank in the south). The integration notes now ask for M8 straps 21.6 um apart for each rail, and the configuration's feed points follow; that has not been run yet.
 
-The frozen RTL's layout (run final-1) ends at -32.8 ps of setup in the flow's own extraction, on the paths from ``out_ready`` to the output registers' enables, so it needs the next pass before a whole sign-off run can pass. The DRC markers, read from the deck's window reports, are the largest open item: the vias that the router draws between M2 and M7 break the deck's enclosure rules by the thousand, and the next pass has to find the cause in the vias' definitions before any layout can pass.
+The frozen RTL's layout (run final-1) ended at -32.8 ps of setup in the flow's own extraction, on the paths from ``out_ready`` to the output registers' enables; the clock tree was evened out for the next layout (runs final-2 and final-3 above).
+
+The DRC markers of this run were read again from the windows' reports (``drc/window*.lyrdb``), to find where they lie; the check itself did not finish, so no count of it stands for this run. 'signoff help decks' says that the ASAP7 check judges only the rules that stock blocks don't break, and counts the others apart, and each window's GDS holds the shapes around the window whole. Of the 81,798 markers, the via enclosure rules (``V1.M2.AUX.2`` to ``V7.M8.AUX.2``), ``LIG.S.4-5``, ``GATE.S.1``, ``M1.S.2`` and ``M4.S.3`` to ``M7.S.5`` are stock rules; the 445 markers of ``GCUT.AUX.1`` and most of the others lie on the line 0.6 um outside a window, where a cell's gate cut stands without the gate beyond it. What remains are 2 markers of ``M4.S.2`` (horizontal M4 spacing, 24 nm for 40 nm) beside the pins ``addr_in[5]`` and ``we_in`` of the memory ``u_filter.g_pair[0].u_bank.g_set[0]``, where an M4 shape ends 24 nm west of each pin.

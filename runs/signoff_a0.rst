@@ -3,6 +3,11 @@ Whole sign-off runs of revision A0
 
 Each run below is ``signoff run signoff/sstb_a0.toml`` in full, from a separate checkout of the named commit with its own build folder, so that no file changed under it. Both modes (``func`` and ``shift``) are timed at SS, TT and FF. The design is flat, in one level, so flat timing across a hierarchy does not arise. Lines in quotes are from the runs' reports.
 
+Run on the layout of run final-4
+--------------------------------
+
+``signoff run signoff/sstb_a0.toml -j 14`` on commit afe96e6: the frozen RTL (commit 77a24bf) on the flow of commit 742abff, with ``runs/signoff.csv`` from the run below. It ran for 128 minutes and ended ``SIGNOFF PASS sstb_a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Every check of the run below passed again, with these figures: worst setup +3.56 ps (func, SS, ``out_ready`` to ``u_writer.out_data[448]``), worst hold +7.30 ps (FF); ``drop/VDD 2.6402 %``, ``drop/VSS 2.9513 % (at most 3), 18.6 mV at u_filter.g_pair[1].u_bank.g_set[0].u_sram.u_macro``; port skew of ``clk`` at most 20.0 ps (FF, limit 33.8), clock slew 25.8 ps at TT; power 220.4 mW; DRC ``3 of 3 items passed``; mutants 26 of 30 and 19 of 20; lines 99.7%, branches 99.5%; ``PASS record 18 of 18 items passed``.
+
 Run on the layout of run final-3
 --------------------------------
 

@@ -81,3 +81,8 @@ min = 990
 [[goal]]
 figure = "bench_keys_per_kcycle"
 min = 1980
+
+# outline at RTL freeze: bounding box of the 435.888 x 218.16 um die, whose L holds the cells and memories at 55%
+[[goal]]
+figure = "die_area_um2"
+max = 95093.33

@@ -100,12 +100,8 @@ module = "index_builder"
 text = ["else if (head_file_close) begin"]
 reason = "every block that closes its file also closes its partition (lane_step and the assembler's file-end close set both), so SLOT_HIGH never sees a file close alone"
 
-# the outline at RTL freeze (commit 77a24bf): a die of 435.888 x 218.16 um, whose bounding box the placement
-# check reads as the die area; the L inside it is 82,552 um2 (specification, section Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 95093.33
-
+# the outline at RTL freeze (commit 77a24bf): a die of 435.888 x 218.16 um; the area goal is in the limits, and
+# the L inside the die is 82,552 um2 (specification, section Floorplan)
 [[goal]]
 figure = "die_width_um"
 max = 435.888

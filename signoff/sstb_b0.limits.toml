@@ -81,3 +81,8 @@ min = 990
 [[goal]]
 figure = "bench_keys_per_kcycle"
 min = 1980
+
+# outline less the east strip: bounding box of the 409.536 x 218.16 um die
+[[goal]]
+figure = "die_area_um2"
+max = 89344.38

@@ -101,12 +101,8 @@ text = ["else if (head_file_close) begin"]
 reason = "every block that closes its file also closes its partition (lane_step and the assembler's file-end close set both), so SLOT_HIGH never sees a file close alone"
 
 # the outline at RTL freeze (commit 77a24bf): A0 less a strip of 6% of its width at the east edge, a die
-# of 409.536 x 218.16 um, whose bounding box the placement check reads as the die area; the L inside it is
-# 76,803 um2 (specification, section Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 89344.38
-
+# of 409.536 x 218.16 um; the area goal is in the limits, and the L inside the die is 76,803 um2
+# (specification, section Floorplan)
 [[goal]]
 figure = "die_width_um"
 max = 409.536

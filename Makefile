@@ -68,7 +68,7 @@ $(OUT)/cts.odb: $(OUT)/cts.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(OUT)/cts.log 2>&1 || { tail -20 $(OUT)/cts.log; exit 1; }
 
 $(OUT)/global_route.digest: $(OUT)/cts.odb FORCE
-	$(call digest,$(OUT)/cts.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/global_route.tcl)
+	$(call digest,$(OUT)/cts.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/global_route.tcl flow/vt_budget.tcl)
 
 $(OUT)/global_route.odb: $(OUT)/global_route.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/global_route.tcl > $(OUT)/global_route.log 2>&1 || { tail -20 $(OUT)/global_route.log; exit 1; }
@@ -80,7 +80,7 @@ $(OUT)/route.odb: $(OUT)/route.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl > $(OUT)/route.log 2>&1 || { tail -20 $(OUT)/route.log; exit 1; }
 
 $(OUT)/eco.digest: $(OUT)/route.odb FORCE
-	$(call digest,$(OUT)/route.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/eco.tcl flow/clock_arrival.tcl flow/clock_balance.tcl)
+	$(call digest,$(OUT)/route.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/eco.tcl flow/clock_arrival.tcl flow/clock_balance.tcl flow/vt_budget.tcl)
 
 $(OUT)/eco.odb: $(OUT)/eco.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
@@ -186,9 +186,14 @@ signoff-early: $(OUT)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/place.def --out $(BUILD)/signoff-early/sstb_$(REV)
 
 # what CI runs: the model, the function checks of sign-off, the flow at full size to the routed design with
-# its gates and the design checks, equivalence of the routed netlist and early sign-off of the placement
-.PHONY: ci
+# its gates and the design checks, equivalence of the routed netlist and early sign-off of the placement;
+# then B0 from the same netlist through placement, with its floorplan check, pin comparison and early sign-off
+.PHONY: ci ci-b0
 ci: model-test signoff-ci groute check flow-gate flow-gate-case flow-gate-route equivalence signoff-early
+	$(MAKE) ci-b0 REV=b0
+
+ci-b0: check-floorplan signoff-early
+	$(MAKE) check-pins STAGE=place
 
 # layout picture for the README, drawn finely so that cells show and then scaled down
 .PHONY: picture

@@ -60,6 +60,19 @@ proc balance_range {net arrivals} {
     return [list $low $high]
 }
 
+# a leaf whose registers all stand in the region of the output stream registers (place.tcl): these are aimed
+# at the top of the window, because their paths start at out_ready, whose budget counts from the mean arrival
+proc balance_stream_leaf {net} {
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set region [[$iterm getInst] getRegion]
+        if {$region eq "NULL" || [$region getName] ne "stream_registers"} { return 0 }
+        incr registers
+    }
+    expr {$registers > 0}
+}
+
 # the clock cells that drive registers or memories and no other clock cell: the leaves of the tree
 proc balance_leaves {net} {
     set leaves {}
@@ -96,7 +109,7 @@ proc balance_leaves {net} {
 # ladder, and one still early steps up. The ceiling is a high quantile of the first round's arrivals, so
 # that a few late registers don't lift the whole tree, and the floor lies the window's width below it.
 proc balance_clock_tree {label window quantile rounds estimate} {
-    global balance_ranges balance_ladder
+    global balance_ranges balance_ladder stream_clock_window
     set block [ord::get_db_block]
     set database [ord::get_db]
     set placed {}
@@ -119,7 +132,8 @@ proc balance_clock_tree {label window quantile rounds estimate} {
             lassign $leaf iterm output
             lassign [balance_range $output $arrivals] low high
             set key [$output getName]
-            if {$low < $floor - 2} { incr early }
+            set leaf_floor [expr {[balance_stream_leaf $output] ? $ceiling - $stream_clock_window : $floor}]
+            if {$low < $leaf_floor - 2} { incr early }
             if {$high > $ceiling + 2} { incr late }
             if {[dict exists $placed $key]} {
                 lassign [dict get $placed $key] buffer step before
@@ -128,7 +142,7 @@ proc balance_clock_tree {label window quantile rounds estimate} {
                 set next $step
                 if {$high > $ceiling + 2 && $step > 0} {
                     set next [expr {$step - 1}]
-                } elseif {$low < $floor - 3 && $high < $ceiling - 3 && $step < [llength $balance_ladder] - 1} {
+                } elseif {$low < $leaf_floor - 3 && $high < $ceiling - 3 && $step < [llength $balance_ladder] - 1} {
                     set next [expr {$step + 1}]
                 }
                 if {$next != $step} {
@@ -138,9 +152,9 @@ proc balance_clock_tree {label window quantile rounds estimate} {
                 }
                 continue
             }
-            if {$low >= $floor - 2 || $high >= $ceiling} continue
+            if {$low >= $leaf_floor - 2 || $high >= $ceiling} continue
             # the slowest step that the leaf has room for, by the delays seen so far
-            set need [expr {$floor - $low}]
+            set need [expr {$leaf_floor - $low}]
             set room [expr {$ceiling - $high}]
             set step 0
             for {set candidate 0} {$candidate < [llength $balance_ladder]} {incr candidate} {

@@ -45,10 +45,12 @@ proc eco_round {round} {
         eco_supply_ends
         balance_clock_tree eco $clock_balance_window $clock_balance_quantile 2 {}
     }
+    eco_hold_unbuffer
     # slew and load first, since a rerouted net can pass a pin's limit (run final-2: one flop input at 348 ps)
     repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     repair_timing -hold -hold_margin 0 -skip_cell_moves
+    source [file join [file dirname [info script]] vt_budget.tcl]
     eco_port_buffers
     detailed_placement
 
@@ -73,6 +75,39 @@ proc eco_round {round} {
     check_placement
     detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+# hold buffers go in ahead of the register's input on estimated clocks, and stay on its setup paths once the
+# routed tree has given hold its slack (run v10 of B0: 23 ps at out_data[68], where FF has 45 ps of hold
+# slack left); a hold buffer at the input of a register that misses setup is taken out while the input's
+# hold slack stays eco_unbuffer_reach above the buffer's delay at the fast corner
+set eco_unbuffer_reach 5
+proc eco_hold_unbuffer {} {
+    global block eco_unbuffer_reach
+    set removed 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set doomed {}
+        foreach pin [all_registers -data_pins] {
+            set setup [get_property $pin slack_max]
+            if {$setup eq "INF" || $setup >= 0} continue
+            set driver [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]] getNet]
+            if {$driver eq "NULL"} continue
+            set driver [$driver getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set buffer [$driver getInst]
+            if {![string match hold* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+            set output [get_pins [$buffer getName]/Y]
+            set input [get_pins [$buffer getName]/A]
+            set delay [expr {[get_property $output arrival_min_fall] - [get_property $input arrival_min_fall]}]
+            set hold [get_property $pin slack_min]
+            if {$hold eq "INF" || $hold < $delay + $eco_unbuffer_reach} continue
+            lappend doomed [$buffer getName]
+        }
+        if {![llength $doomed]} break
+        remove_buffers [get_cells $doomed]
+        incr removed [llength $doomed]
+    }
+    puts "eco: $removed hold buffers taken off setup paths"
+}
+
 # a large clock buffer switches every cycle, and between the end of a row and the last M5 strap before it the
 # row's M1 and M2 rails are fed from one side only (run final-3: a BUFx24 4 um east of the last strap of its
 # row, beside a memory's halo, read 3.03% of VSS drop); a BUFx16f or BUFx24 more than eco_supply_reach um

@@ -38,7 +38,7 @@ if {[dict size $buffer_rows] != 2 || [lsort -unique [lmap row [dict values $buff
 # it stands as high as the arm's clearance allows, so that the filter rows below get a wide gap
 lassign [master_size fakeram7_64x256] buffer_width buffer_height
 set buffer_y [expr {floor(($die_height - $arm_clearance - $buffer_height) / 2.16) * 2.16}]
-set x [snap [expr {0.45 * $outline_width}] 0.432]
+set x [snap $buffer_west 0.432]
 foreach row [lsort -dictionary [dict values $buffer_rows]] {
     lassign $row west east
     place_macro -macro_name $west -location [list $x $buffer_y] -orientation MY
@@ -59,7 +59,7 @@ foreach name [instances_of fakeram_256x64] {
 }
 if {[dict size $banks] != 8} { error "expected 8 filter banks of two sets, found [dict size $banks]" }
 set filter_west $notch_x
-set filter_east [snap [expr {0.85 * $outline_width}] 0.432]
+set filter_east [snap $filter_east 0.432]
 set pair_width [expr {2 * $bank_width + $filter_channel}]
 set pair_step [snap [expr {($filter_east - $filter_west - $pair_width) / 3}] 0.432]
 

@@ -9,6 +9,28 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7* ICG*_ASAP7*}
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
+# output stream registers stay in a strip along the east edge, beside their pins, so that out_ready reaches
+# them over the edge alone; their data cones stretch west instead, where a whole cycle is left
+if {$stream_register_strip > 0} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block stream_registers]
+    odb::dbBox_create $region [ord::microns_to_dbu [expr {$die_width - $stream_register_strip}]] 0 \
+        [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]
+    set members 0
+    foreach port [get_ports -filter "direction == output" out_*] {
+        set inst [[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput]
+        while {$inst ne "NULL"} {
+            set inst [$inst getInst]
+            $region addInst $inst
+            incr members
+            set master [$inst getMaster]
+            if {[$master isSequential] || [llength [$inst getITerms]] > 4} break
+            set inst [[[$inst findITerm A] getNet] getFirstOutput]
+        }
+    }
+    puts "stream registers: $members cells in the east strip"
+}
+
 # first placement, for the scan order only
 global_placement -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -19,9 +19,13 @@ set arm_clearance 54.0
 set buffer_channel 16.416
 set filter_channel 12.096
 set index_channel 12.096
+# block buffer's west end and the filter's east end, which is the output writer's west edge
+set buffer_west [expr {0.45 * $outline_width}]
+set filter_east [expr {0.85 * $outline_width}]
 set utilization_max 0.65
 set clock_pin_x [expr {0.6 * $outline_width}]
 
 # placement and routing
 set place_density 0.62
+set stream_register_strip 0
 set top_routing_layer M7

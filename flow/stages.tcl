@@ -7,6 +7,8 @@ set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 6
 set clock_balance_window 20
 set clock_balance_quantile 0.999
 set clock_balance_rounds 4
+# leaves of the output stream registers alone are aimed this far below the ceiling
+set stream_clock_window 5
 set balance_ladder {BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set setup_margin 5
 # the ECO rounds repair setup on the extracted wires; the second round repairs what the reroute of the first moved

@@ -1,15 +1,23 @@
 # the SLVT cells with the most slack go back to their LVT twins until SLVT is within its share of the cells;
 # twins have the same footprint, so nothing moves
 set slvt_share 0.27
+# the clock tree keeps its cells, whose delays the balancing has counted on
 set logic {}
 set fast {}
+set fast_clock 0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     if {[regexp {^(TAPCELL|FILLER|DECAP|fakeram)} $master]} continue
     lappend logic $cell
-    if {[string match *_ASAP7_75t_SL $master]} { lappend fast $cell }
+    if {![string match *_ASAP7_75t_SL $master]} continue
+    set clock_cell 0
+    foreach iterm [[[ord::get_db_block] findInst [get_full_name $cell]] getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_cell 1 }
+    }
+    if {$clock_cell} { incr fast_clock } else { lappend fast $cell }
 }
-set excess [expr {[llength $fast] - int($slvt_share * [llength $logic])}]
+set excess [expr {[llength $fast] + $fast_clock - int($slvt_share * [llength $logic])}]
 if {$excess > 0} {
     set ranked {}
     foreach cell $fast {

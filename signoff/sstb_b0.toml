@@ -100,6 +100,15 @@ module = "index_builder"
 text = ["else if (head_file_close) begin"]
 reason = "every block that closes its file also closes its partition (lane_step and the assembler's file-end close set both), so SLOT_HIGH never sees a file close alone"
 
+# B0 is laid out again from the frozen netlist, and keeps A0's ports and every pin but the east edge's, which
+# move with the edge in their order (pin_order holds them to it). The logic is not kept: each layout's timing
+# repair rebuilds cones of the frozen netlist, which equiv proves against it register by register
+[frozen]
+start = "build/sstb_a0/final.def"
+keep = ["ports", "pins", "pin_order"]
+except = ["out_*"]
+reason = "the output stream pins stand on the east edge, which lies 26.352 um further west in B0; their order, layers and offsets along the edge stay"
+
 # the outline at RTL freeze (commit 77a24bf): A0 less a strip of 6% of its width at the east edge, a die
 # of 409.536 x 218.16 um; the area goal is in the limits, and the L inside the die is 76,803 um2
 # (specification, section Floorplan)

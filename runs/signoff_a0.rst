@@ -141,3 +141,63 @@ The IR drop was read from feed points where the chip's M8 straps, 43.2 um apart 
 The frozen RTL's layout (run final-1) ended at -32.8 ps of setup in the flow's own extraction, on the paths from ``out_ready`` to the output registers' enables; the clock tree was evened out for the next layout (runs final-2 and final-3 above).
 
 The DRC markers of this run were read again from the windows' reports (``drc/window*.lyrdb``), to find where they lie; the check itself did not finish, so no count of it stands for this run. 'signoff help decks' says that the ASAP7 check judges only the rules that stock blocks don't break, and counts the others apart, and each window's GDS holds the shapes around the window whole. Of the 81,798 markers, the via enclosure rules (``V1.M2.AUX.2`` to ``V7.M8.AUX.2``), ``LIG.S.4-5``, ``GATE.S.1``, ``M1.S.2`` and ``M4.S.3`` to ``M7.S.5`` are stock rules; the 445 markers of ``GCUT.AUX.1`` and most of the others lie on the line 0.6 um outside a window, where a cell's gate cut stands without the gate beyond it. What remains are 2 markers of ``M4.S.2`` (horizontal M4 spacing, 24 nm for 40 nm) beside the pins ``addr_in[5]`` and ``we_in`` of the memory ``u_filter.g_pair[0].u_bank.g_set[0]``, where an M4 shape ends 24 nm west of each pin.
+
+Surviving mutants
+-----------------
+
+The mutant check left the same five survivors in the whole run on final-4 and in the run below, because the draw follows the RTL's text. Sign-off's proof did not decide any of them in its time, so they count as survivors. Each was worked from the RTL against the interface, and its mutation was applied by hand to a copy of the frozen RTL and simulated with the twelve bench runs and with directed stimulus for its corner, with counters beside the mutated logic to show that the stimulus reached it. None of the five changes an output for any input that the interface allows, so no test written from the specification can catch one, and no test was added for them. They stay in the report as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 44 28
+
+   * - mutant
+     - change
+     - why no output changes
+     - seen in simulation
+   * - 0
+     - ``slot_end[0]`` inverted where the insert of the last region is decoded (``insert_pick``, ``rtl/block_assembler.sv`` line 226)
+     - A beat shorter than 64 bytes ends with a record, so a record with a 4-byte entry header (a value of 128 bytes or more) that starts in it has its key more than 128 bytes before the beat's end. The inverted bit therefore matters only in a beat of 64 bytes, where it adds key position 64: a second record whose header ends with the beat. Position 64 is not a byte of the slot, so nothing is inserted there, and no other record of that beat can carry an insert, because a record with such a value that starts earlier runs past the beat.
+     - Every output beat matched the model. The RTL's own assertion ``block_assembler: insert decode out of step`` fired in ``fullrate`` and in ``stalls`` with seeds 2 and 3, but sign-off simulates mutants without assertions.
+   * - 6
+     - the reset of ``write_phase`` removed in filter bank pair 2 (``rtl/filter_bank.sv`` line 145)
+     - At the first edge of the core reset the register takes ``read_now``, and the queue count cleared at that edge keeps it at 0 from the second edge on. The write-back that it leaves in the cycle between goes to row 0, which the clear after reset writes in the same cycle, and the clear writes row 0 again in the next cycle because its row counter is held at 0 while the reset lasts. The core reset lasts at least two edges of ``clk`` for every ``rst_n`` that the interface allows: the synchronizer releases two edges after ``rst_n``, and in ``test_mode`` ``rst_n`` itself must last four cycles.
+     - Six core resets with keys steered to bank 2, followed by files of one 1 KiB block a partition so that both filter sets went out: the mutant kept a write phase at two of the six reset edges, and every filter beat matched. A reset of one edge through the ``test_mode`` bypass, shorter than the interface's minimum, left stray bits in filter word 2.
+   * - 17
+     - ``!ones[20]`` stuck at 1 in the shared length against the last accepted key (``common_candidate``, ``rtl/record_intake.sv`` line 127)
+     - The shared length *p* becomes *p* OR 20 for *p* of 20 or more, which differs from *p* only at 24. Twenty-four shared bytes mean a key that equals an accepted 24-byte key on all of its bytes and is 24 bytes or longer, so the record is dropped as not greater or too long, and the shared length of a dropped record is never used.
+     - ``errors`` reaches it with its repeated key. Forty files of 24-byte keys, each repeated whole or with a 25th byte between keys sharing 20 to 23 bytes, reached it in 8,218 compares, none for an accepted record, and every beat matched.
+   * - 24
+     - the insert condition stuck at 1 where the insert position (``insert_at``) is taken from lane 0's record (``rtl/block_assembler.sv`` line 155)
+     - The position then follows lane 0's record whenever that record is kept. It only decides which side of a block close the inserted header byte falls on (``split_insert``), and that changes only when the insert belongs to a record that started in the beat before, with its key in this beat, while lane 0's record of the same beat is kept. Such a record runs at least 129 bytes into the beat, so a record start inside it is a framing error, which drops every record of the beat.
+     - The twelve runs changed ``insert_at`` in 360 to 8,000 slots each and ``split_insert`` in none.
+   * - 94
+     - the key counter's clock gate enabled in every cycle (``rtl/control_port.sv`` line 390)
+     - The counter adds the cycle's count of accepted records, which is 0 in every cycle in which the gate would have stayed closed, so the counter and each snapshot of it keep their values. The gate only saves power.
+     - ``KEY_COUNT`` matched the ports in every run that reads the counters.
+
+``signoff run signoff/sstb_a0.toml --only bench,coverage,mutants -j 2`` on commit 1203e9d, with the bench unchanged, ran for 67 minutes beside other work and ended ``SIGNOFF PARTIAL sstb_a0 (not signed off): 3 passed``. It drew the same mutants as the whole run on final-4, set aside 3 and 14 by rule (``Each changes only a RAM's idle pins, unused reads or order of words, or scan mode``), proved 20 equivalent and listed the same five survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole sign-off run on final-4
+     - this run
+   * - bench
+     - 16 of 16
+     - ``PASS bench 16 of 16 items passed``, 17.2 s of RTL simulation over the twelve runs
+   * - lines, branches
+     - 99.7%, 99.5%
+     - 99.74%, 99.48% (``PASS coverage 8 of 8 items passed``)
+   * - mutants, all
+     - 26 of 30
+     - 26 of 30 (86.7%, at least 85)
+   * - mutants, control logic
+     - 19 of 20
+     - 19 of 20 (95%, at least 70)
+   * - survivors
+     - 0, 6, 17, 24, 94
+     - 0, 6, 17, 24, 94
+
+Mutant 0 can still be told apart through one beat outside the interface's rules. A beat shorter than 64 bytes that ends inside a record breaks the third rule of the record stream, which the interface makes a framing error that sets ``FRAMING_ERROR``. The frozen RTL takes such a beat without an error as long as the record's header and key lie within it. A 41-byte beat ending in a record with a 1-byte key at its last byte and a 200-byte value was built as if framed correctly, with ``IRQ_STATUS`` reading 0x1, and mutant 0 then dropped the record's fourth header byte. The content of such a file is unspecified, so neither result can be required, and a test that expects ``FRAMING_ERROR`` fails on the frozen RTL. This is open for the next change of the RTL.

@@ -31,3 +31,9 @@ b0-final-1,b0,161723 cells,extracted after ECO,-50.1,-13460,-55.4,-31844,8.4,0,1
 cts-icg-1,a0,,clock tree stage (trial),,,-78.3,-5702,1.0,,,,,signoff_a0.rst
 final-3,a0,161175 cells,extracted after ECO,-32.2,-1379,-1.6,-15,8.7,0,1072,26028,,signoff_a0.rst
 final-4,a0,161853 cells,extracted after ECO,-32.2,-1379,-1.1,-3,7.5,0,1072,26107,,signoff_a0.rst
+notch-base,a0,161853 cells,extracted after ECO,-32.2,-1379,-1.1,-3,7.5,,1072,26107,,notch_pins_a0.rst
+notch-1,a0,158287 cells,extracted after ECO,-22.9,-2207,-3.4,-23,6.6,,0,25714,,notch_pins_a0.rst
+notch-2,a0,161429 cells,extracted after ECO,-16.7,-912,-11.7,-47,6.2,,0,25933,,notch_pins_a0.rst
+notch-late,a0,161842 cells,extracted after ECO,-32.2,-1379,-6.5,-86,8.7,,0,26106,,notch_pins_a0.rst
+b0-notch-1,b0,,detailed route,-47.1,-7117,,,,,0,,,notch_pins_a0.rst
+b0-notch-2,b0,,detailed route,-29.4,-2419,,,,,0,,,notch_pins_a0.rst

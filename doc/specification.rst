@@ -507,7 +507,7 @@ Data flows from west to east along the upper arm, 0.4\ *H* tall, which carries e
      - 0 to 0.6\ *H*
      - index builder and its three macros, control port
 
-The record input pins lie on the notch's east-facing inner edge, the output stream pins on the east edge, and the AHB-Lite, interrupt, clock, reset and test pins on the south edge. Every routing layer is blocked over the notch, so that the router keeps out of it. The record pins' outer ends lie on the notch edge, so the M4 blockage stops 72 nm short of that edge, which is the M4 spacing to wide metal. Were it to reach the edge, each record pin would touch it and fail its end-of-line spacing. The east strip (0.94\ *W* to *W*) holds standard cells only, so that revision B0 keeps the macro placement.
+The record input pins lie on the notch's east-facing inner edge, the output stream pins on the east edge, and the AHB-Lite, interrupt, clock, reset and test pins on the south edge. The east strip (0.94\ *W* to *W*) holds standard cells only, so that revision B0 keeps the macro placement.
 
 Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's supply pins, which the chip's M8 and M9 straps reach.
 

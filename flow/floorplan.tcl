@@ -10,30 +10,6 @@ set outline [list 0 0 $die_width 0 $die_width $die_height $notch_x $die_height $
 initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# the floorplan covers the notch with an obstruction on every layer, up to the notch edge where the outer
-# ends of the record pins lie, and the router reads each pin as a short and an end-of-line fault against it;
-# on M4 the obstruction stops short of the edge by the spacing to wide metal, so the pins keep their place
-set notch_clearance 0.072
-set notch_obstruction {}
-foreach obstruction [[ord::get_db_block] getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M4" && [$box xMax] == [ord::microns_to_dbu $notch_x]} {
-        lappend notch_obstruction $obstruction
-    }
-}
-if {[llength $notch_obstruction] != 1} {
-    error "expected one M4 obstruction over the notch, found [llength $notch_obstruction]"
-}
-set box [$notch_obstruction getBBox]
-set layer [$box getTechLayer]
-set west [$box xMin]
-set south [$box yMin]
-set north [$box yMax]
-odb::dbObstruction_destroy $notch_obstruction
-set notch_obstruction [odb::dbObstruction_create [ord::get_db_block] $layer $west $south \
-    [ord::microns_to_dbu [expr {$notch_x - $notch_clearance}]] $north]
-$notch_obstruction setIsSystemReserved 1
-
 # memories
 proc instances_of {master} {
     set names {}

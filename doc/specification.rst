@@ -513,6 +513,43 @@ Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, and 
 
 Revision B0 gives up a strip 0.06\ *W* wide along the east edge and is placed and routed again from the frozen netlist. The east-edge pins move with the edge in the same order and on the same layers, and every other pin keeps its position and layer.
 
+Revision B0
+~~~~~~~~~~~
+
+B0's die is 409.536 um by 218.16 um, and its L of 76,803 um2 holds the same 21,674 um2 of memories and 23,925 um2 of standard cells at freeze, 59.4% of it against A0's 55.2%. The strip that B0 gives up came out of the output writer's zone alone when A0's floorplan was cut short (run b0-final-1). That zone was then 39 um wide, the writer's registers spread west into the filter gap and over the assembler, and the paths from ``out_ready`` and through the writer missed by about 50 ps, which the repair on the trial route could not recover.
+
+B0 is therefore planned from its own data flow. The intake, which feeds the whole upper arm from the notch's pins, and the block buffer keep A0's places. Both are bound by the notch, which B0 keeps, and placement trials that moved the block buffer west with the edge took width from the intake and placed at -89.5 ps. The filter columns close up instead, to end at 0.85 of B0's width, so that the output writer keeps 61 um below the arm. The pairs of filter banks then stand 52.7 um apart rather than 59.9 um, which leaves about 3 um of rows between neighbouring pairs. Routes between them pass over the memories on M5 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - area (um2)
+   * - intake
+     - 145.152 to 196.128
+     - 116.64 to 218.16
+     - 5,175
+   * - assembler and block buffer
+     - 196.128 to 364.16
+     - 116.64 to 218.16
+     - 17,059
+   * - output writer
+     - 348.192 to 409.536 below the arm, 364.16 to 409.536 in it
+     - 0 to 218.16
+     - 11,762
+   * - filter
+     - 145.152 to 348.192
+     - 0 to 116.64
+     - 23,683
+   * - foot
+     - 0 to 145.152
+     - 0 to 131.76
+     - 19,125
+
+The registers that drive the output stream pins (``out_data``, ``out_offset``, ``out_bytes``, ``out_kind``, ``out_last`` and ``out_valid``, with the inverters behind their scan flops) are held in a region 12 um wide along the east edge, beside their pins. ``out_ready`` then reaches all of them over the edge alone, and their data cones, which have a whole cycle, stretch west instead. B0 is placed at a target density of 0.74. The south, notch and west pins and every pin layer are exactly as in A0, and the east pins keep their order and their offsets along the edge, which the sign-off configuration's ``[frozen]`` table holds against A0's final DEF.
+
 Timing budget
 -------------
 

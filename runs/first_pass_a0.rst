@@ -33,7 +33,7 @@ The clock pin at the west end of the south edge gave an insertion delay of 342 t
 Routing
 -------
 
-Detailed routing takes 17 s and leaves 1,072 markers in the router's own count, all between the record input pins and the notch, which the router treats as an obstruction (DRT-9950). The sign-off command's routing check, which runs the router's checker afresh, reads no marker there and passes.
+Detailed routing takes 17 s and leaves 1,072 markers in the router's own count, all between the record input pins and the notch, which the router treats as an obstruction. The sign-off command's routing check, which runs the router's checker afresh, reads no marker there and passes.
 
 Timing
 ------

@@ -37,3 +37,12 @@ notch-2,a0,161429 cells,extracted after ECO,-16.7,-912,-11.7,-47,6.2,,0,25933,,n
 notch-late,a0,161842 cells,extracted after ECO,-32.2,-1379,-6.5,-86,8.7,,0,26106,,notch_pins_a0.rst
 b0-notch-1,b0,,detailed route,-47.1,-7117,,,,,0,,,notch_pins_a0.rst
 b0-notch-2,b0,,detailed route,-29.4,-2419,,,,,0,,,notch_pins_a0.rst
+b0-v1,b0,frozen netlist,placement (trial: every zone scaled to B0's width),-89.5,-21300,,,,,,,,signoff_b0.rst
+b0-v2,b0,frozen netlist,placement (trial: filter to 0.85 of B0's width),-43.5,-6622,,,,,,,,signoff_b0.rst
+b0-v3,b0,frozen netlist,placement (trial: filter to 0.83 of B0's width),-141.4,-40463,,,,,,,,signoff_b0.rst
+b0-v5,b0,frozen netlist,placement (trial: v2 at density 0.66),-49.7,-9832,,,,,,,,signoff_b0.rst
+b0-v6,b0,frozen netlist,extracted after ECO (v2 at density 0.74),-1.7,-5.8,-17.9,-1867,,0,1072,,,signoff_b0.rst
+b0-v7,b0,frozen netlist,placement (trial: v2 at density 0.78),-26.9,-1842,,,,,,,,signoff_b0.rst
+b0-v8,b0,frozen netlist,placement (trial: A0's filter at density 0.74),-63.2,-7205,,,,,,,,signoff_b0.rst
+b0-v9,b0,frozen netlist,extracted after ECO (v6 with repair at 10% area per 1% period),-1.7,-5.8,-10.3,-430,,0,1072,,,signoff_b0.rst
+b0-v10,b0,frozen netlist,extracted after ECO (v9 with the stream register strip),-8.6,-8.6,-2.5,-3.7,6.9,0,1072,,,signoff_b0.rst

@@ -8,6 +8,41 @@ Run on the layout of run final-4
 
 ``signoff run signoff/sstb_a0.toml -j 14`` on commit afe96e6: the frozen RTL (commit 77a24bf) on the flow of commit 742abff, with ``runs/signoff.csv`` from the run below. It ran for 128 minutes and ended ``SIGNOFF PASS sstb_a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Every check of the run below passed again, with these figures: worst setup +3.56 ps (func, SS, ``out_ready`` to ``u_writer.out_data[448]``), worst hold +7.30 ps (FF); ``drop/VDD 2.6402 %``, ``drop/VSS 2.9513 % (at most 3), 18.6 mV at u_filter.g_pair[1].u_bank.g_set[0].u_sram.u_macro``; port skew of ``clk`` at most 20.0 ps (FF, limit 33.8), clock slew 25.8 ps at TT; power 220.4 mW; DRC ``3 of 3 items passed``; mutants 26 of 30 and 19 of 20; lines 99.7%, branches 99.5%; ``PASS record 18 of 18 items passed``.
 
+Flow and sign-off on the same paths
+-----------------------------------
+
+The flow's own extraction of run final-4 reads -1.07 ps where sign-off reads +3.56 ps. The five worst setup endpoints of sign-off's report at SS (``timing/func/SS/setup.rpt``) were timed again in the flow's session, on the same database, SPEF and constraints as its final stage, each with its worst path. Times are in ps, from the launching edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - arrival, flow / sign-off
+     - required, flow / sign-off
+     - slack, flow / sign-off
+   * - ``u_writer.out_data[448]`` from ``out_ready``
+     - 961.4 / 959.3
+     - 960.3 / 962.8
+     - -1.1 / +3.6
+   * - ``u_writer.out_data[355]`` from ``out_ready``
+     - 961.8 / 958.9
+     - 960.9 / 963.4
+     - -0.9 / +4.4
+   * - ``u_writer.out_data[457]`` from ``out_ready``
+     - 961.0 / 959.5
+     - 961.5 / 964.1
+     - +0.5 / +4.6
+   * - ``u_writer.out_data[171]`` from ``out_ready``
+     - 960.8 / 953.4
+     - 960.5 / 958.1
+     - -0.3 / +4.7
+   * - ``u_assembler.s5_byte[35]`` from ``u_assembler.s4_run[185]``
+     - 960.0 / 959.0
+     - 963.3 / 963.7
+     - +3.3 / +4.8
+
+Both count the port's budget from the same mean arrival of the registers (371.5 ps in the flow, 371.9 ps in sign-off). Sign-off's own extraction of the DEF gives the data paths 1 to 3 ps less delay and the capture clock 2 to 3 ps more than the flow's extraction of its database, so sign-off reads 1.5 to 5 ps more slack on the same paths, and the register-to-register path differs least. The flow's figure is therefore the stricter one, and closing it leaves sign-off a margin of about that size.
+
 Run on the layout of run final-3
 --------------------------------
 

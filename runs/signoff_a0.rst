@@ -41,7 +41,7 @@ The flow's own extraction of run final-4 reads -1.07 ps where sign-off reads +3.
      - 963.3 / 963.7
      - +3.3 / +4.8
 
-Both count the port's budget from the same mean arrival of the registers (371.5 ps in the flow, 371.9 ps in sign-off). Sign-off's own extraction of the DEF gives the data paths 1 to 3 ps less delay and the capture clock 2 to 3 ps more than the flow's extraction of its database, so sign-off reads 1.5 to 5 ps more slack on the same paths, and the register-to-register path differs least. The flow's figure is therefore the stricter one, and closing it leaves sign-off a margin of about that size.
+Both count the port's budget from the same mean arrival of the registers (371.5 ps in the flow, 371.9 ps in sign-off). Sign-off's own extraction of the DEF gives the data paths 1 to 7 ps less delay than the flow's extraction of its database, and on four of the five endpoints the capture clock 0.4 to 2.6 ps more (on ``out_data[171]`` 2.4 ps less), so sign-off reads 1.5 to 5 ps more slack, and the register-to-register path differs least. The flow's figure is therefore the stricter one, and closing it leaves sign-off a margin of about that size.
 
 Run on the layout of run final-3
 --------------------------------

@@ -31,3 +31,5 @@ b0-final-1,b0,161723 cells,extracted after ECO,-50.1,-13460,-55.4,-31844,8.4,0,1
 cts-icg-1,a0,,clock tree stage (trial),,,-78.3,-5702,1.0,,,,,signoff_a0.rst
 final-3,a0,161175 cells,extracted after ECO,-32.2,-1379,-1.6,-15,8.7,0,1072,26028,,signoff_a0.rst
 final-4,a0,161853 cells,extracted after ECO,-32.2,-1379,-1.1,-3,7.5,0,1072,26107,,signoff_a0.rst
+final-5,a0,159734 cells,extracted after ECO,-9.5,-179,-3.3,-5,7.7,0,1072,25853.5,57.6,power_grid_a0.rst
+b0-final-2,b0,161930 cells,extracted after ECO,-38.2,-3010,-38.5,-7071,8.6,0,1072,26025.5,62.1,power_grid_a0.rst

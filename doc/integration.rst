@@ -25,9 +25,9 @@ Between the revisions every pin off the east edge keeps its position and layer, 
 Supply
 ------
 
-The block's supply pins are its M7 straps, 0.544 um wide at a pitch of 21.6 um for each rail, running north to south over the whole core and absent from the notch. The chip's M8 and M9 straps carry the supply to them, and no signal of the block uses M8 or M9.
+The block's supply pins are its M7 straps, 0.544 um wide at a pitch of 10.8 um for each rail, running north to south over the whole core and absent from the notch. The chip's M8 and M9 straps carry the supply to them, and no signal of the block uses M8 or M9.
 
-The block's IR drop is measured from feed points where its M7 straps cross the chip's M8 straps. The chip is expected to run M8 straps east to west, one for each rail every 21.6 um, VDD at 5.4 um plus a multiple of 21.6 um from the block's southern edge and VSS at 16.2 um plus a multiple of 21.6 um. Each crossing of an M8 strap with an M7 strap of the same rail is then a feed point. ``flow/feed_points.py`` writes these points from the routed DEF into the sign-off configuration. A chip whose M8 straps are further apart must add the extra drop to the block's own. With straps 43.2 um apart for each rail, sign-off read 4.94% on VDD and 3.97% on VSS, over the block's 3% share; the drop at 21.6 um has not been measured yet.
+The block's IR drop is measured from feed points where its M7 straps cross the chip's M8 straps. The chip is expected to run M8 straps east to west, one for each rail every 21.6 um, VDD at 5.4 um plus a multiple of 21.6 um from the block's southern edge and VSS at 16.2 um plus a multiple of 21.6 um. Each crossing of an M8 strap with an M7 strap of the same rail is then a feed point. ``flow/feed_points.py`` writes these points from the routed DEF into the sign-off configuration. A chip whose M8 straps are further apart must add the extra drop to the block's own. With M8 straps 21.6 um apart for each rail, sign-off read 2.07% on VDD and 1.86% on VSS (run final-5). With M8 straps 43.2 um apart and the block's earlier M7 straps at 21.6 um, it read 4.94% on VDD and 3.97% on VSS, over the block's 3% share.
 
 Clocks
 ------

@@ -530,4 +530,4 @@ The tree builder's own tree is balanced to about 19 ps, but the clock gates, the
 Power and IR drop
 -----------------
 
-The macros take 39.5 mW (2.0 mW for each 64x256, 1.5 mW for each 256x64 and 2.5 mW for each 256x128, all active every cycle), and the standard cells about 150 mW at the slow corner, about 300 mA at 0.63 V. The 3% limit is 19 mV on each rail. It is this block's own share, measured from feed points at the crossings of its M7 straps with the chip's M8 straps. The block's grid runs M1 and M2 rails along the rows, M5 straps every 5.4 um, M6 every 10.8 um and M7 every 21.6 um. Where a row ends at a memory's halo its rails are fed only from the last M5 strap before the end, so the ECO stage moves a BUFx16f or BUFx24 of the clock tree that stands more than 2.7 um beyond that strap to its far side.
+The macros take 39.5 mW (2.0 mW for each 64x256, 1.5 mW for each 256x64 and 2.5 mW for each 256x128, all active every cycle), and the standard cells about 150 mW at the slow corner, about 300 mA at 0.63 V. The 3% limit is 19 mV on each rail. It is this block's own share, measured from feed points at the crossings of its M7 straps with the chip's M8 straps. The block's grid runs M1 and M2 rails along the rows, and straps of each rail on M5 every 5.4 um, on M6 every 10.8 um and on M7 every 10.8 um. The M7 straps stand at half the pitch of the chip's M8 straps, so that every M8 strap crosses two M7 straps of its rail in each 21.6 um. With M7 at 21.6 um, a feed point lay midway between two M6 straps of its rail, and about 2 mA reached it along 5 um of M7 (0.74 ohm/um), which alone dropped 7 mV at the south filter memories. The denser straps halve that current and the M6 runs between M7 straps. Where a row ends at a memory's halo its rails are fed only from the last M5 strap before the end, so the ECO stage moves a BUFx16f or BUFx24 of the clock tree that stands more than 2.7 um beyond that strap to its far side.

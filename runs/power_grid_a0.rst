@@ -92,9 +92,9 @@ The trial route's extra overflow lies mostly on M6 (43 edges against 20), all wi
 
 Sign-off's slack check (``--only slack``) on final-5 fails: ``setup/func/SS: -0.002342 ns ... out_ready to u_writer.out_data[91]; 7 of 68526 endpoints miss, by 0.005504 ns in all``. These are the paths from ``out_ready`` into the output registers that were the worst ones of final-4 too (-1.07 ps in the flow, +3.56 ps in sign-off), and the new placement leaves them 6 ps worse. A trial of the ECO stage alone on final-5's routed database with a setup margin of 3 ps ended at -2.31 ps (TNS -4.0 ps) in the flow, and is not in the flow.
 
-Revision B0 went through the same flow (run b0-final-2): setup -38.5 ps (TNS -7.07 ns) after extraction against -55.4 ps on b0-final-1, hold +8.6 ps, 62.1% of its L, global route overflow 28 gcell edges.
+Revision B0 went through the same flow (run b0-final-2): setup -38.5 ps (TNS -7.07 ns) after extraction against -55.4 ps on b0-final-1, hold +8.6 ps, 62.1% of its L, global route overflow 28 gcell edges.. ``signoff run signoff/sstb_b0.toml --only power,ir -j 3`` on it, with its new feed points, read ``drop/VDD 2.1325 %`` (13.4 mV at ``clkbuf_leaf_22__035238_``, 148.99, 201.69) and ``drop/VSS 1.9403 %`` (12.2 mV at ``clkbuf_leaf_10__035238_``, 147.47, 166.32), at 220.5 mW. No IR run of B0 with the earlier grid stands for comparison.
 
 Not checked
 -----------
 
-No whole sign-off run has been made on final-5, so DRC, LVS and the rest stand only for final-4. The IR drop of B0 with its new feed points and the DRC of the added straps and V6 arrays have not been judged by sign-off.
+No whole sign-off run has been made on final-5, so DRC, LVS and the rest stand only for final-4. B0 has had sign-off's power and IR checks only. The DRC of the added straps and V6 arrays has not been judged by sign-off.

@@ -46,3 +46,5 @@ b0-v7,b0,frozen netlist,placement (trial: v2 at density 0.78),-26.9,-1842,,,,,,,
 b0-v8,b0,frozen netlist,placement (trial: A0's filter at density 0.74),-63.2,-7205,,,,,,,,signoff_b0.rst
 b0-v9,b0,frozen netlist,extracted after ECO (v6 with repair at 10% area per 1% period),-1.7,-5.8,-10.3,-430,,0,1072,,,signoff_b0.rst
 b0-v10,b0,frozen netlist,extracted after ECO (v9 with the stream register strip),-8.6,-8.6,-2.5,-3.7,6.9,0,1072,,,signoff_b0.rst
+grid-1,a0,159734 cells,extracted after ECO,-9.5,-179,-3.3,-5,7.7,0,1072,25853.5,57.6,power_grid_a0.rst
+b0-grid-1,b0,161930 cells,extracted after ECO,-38.2,-3010,-38.5,-7071,8.6,0,1072,26025.5,62.1,power_grid_a0.rst

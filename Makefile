@@ -251,15 +251,17 @@ expect_failures = grep '^FAIL' $(1) | cut -d: -f1 | sed 's/^FAIL //' | sort > $(
 	grep '^FAIL' $(1); echo "$(2): refused as expected"
 
 # the kit's cell models are RVT only, so LVT and SLVT copies are made outside the repository; the project's
-# own clock gate model replaces the kit's
+# own clock gate models (sim/ICG*_ASAP7_75t_L.sv and _SL.sv) replace the kit's of the same flavour
 KIT_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
     AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 CELL_MODELS = $(BUILD)/cell_models/cells_L.v $(BUILD)/cell_models/cells_SL.v
 SIM_MODELS = $(sort $(wildcard sim/*.sv))
+own_cells = $(patsubst sim/%_ASAP7_75t_$(1).sv,%,$(filter sim/%_ASAP7_75t_$(1).sv,$(SIM_MODELS)))
 
-$(BUILD)/cell_models/cells_%.v: $(KIT_MODELS)
+$(BUILD)/cell_models/cells_%.v: $(KIT_MODELS) $(SIM_MODELS)
 	@mkdir -p $(@D)
-	sed -e '/^module ICGx1_ASAP7_75t_R /,/^endmodule/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@.new
+	sed $(foreach cell,$(call own_cells,$*),-e '/^module $(cell)_ASAP7_75t_R /,/^endmodule/d') \
+	    -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_MODELS) > $@.new
 	mv $@.new $@
 
 # scan shift through every chain of the stage's netlist, against the layout's chain report

@@ -48,7 +48,7 @@ Scan shift
 
 The layout swaps the flops for scan flops after the floorplan and stitches eight chains by location after global placement, as the specification's section "Modes and scan" describes. The check first traces each chain in the stage's netlist from ``scan_in[k]`` through SI and QN to ``scan_out[k]``, through the buffers and inverters that repair put into the links. The length and the first and last flops must agree with the layout's ``scan_chains.rpt``. A scan flop inverts, and so does an inverter in a link, so the chain's polarity is the parity of both counts.
 
-The netlist is then simulated in four states with the kit's cell models, the project's clock gate model and the memory models, with ``scan_en`` and ``test_mode`` high and the resets released. The kit only models its RVT cells, so ``make`` writes LVT and SLVT copies of them to ``build/cell_models/``. The clocks run at 200 MHz, but one at a time: first ``clk`` for chains 0 to 6, then ``hclk`` for chain 7, with the other clock low. A flop on the wrong clock therefore breaks its chain. Each chain gets random bits for as many cycles as the longest chain of its clock has flops, plus 64. For a chain of *n* flops, the bit driven before rising edge *i* must appear at ``scan_out`` after edge *i* + *n* - 1, inverted if the polarity is odd, in each cycle to the end of its phase. While the other clock runs, a chain's output must not change.
+The netlist is then simulated in four states with the kit's cell models, the project's clock gate models (the RTL's ICGx1 in LVT, and the ICGx2 in SLVT that the clock tree stage puts in its place) and the memory models, with ``scan_en`` and ``test_mode`` high and the resets released. The kit only models its RVT cells, so ``make`` writes LVT and SLVT copies of them to ``build/cell_models/``. The clocks run at 200 MHz, but one at a time: first ``clk`` for chains 0 to 6, then ``hclk`` for chain 7, with the other clock low. A flop on the wrong clock therefore breaks its chain. Each chain gets random bits for as many cycles as the longest chain of its clock has flops, plus 64. For a chain of *n* flops, the bit driven before rising edge *i* must appear at ``scan_out`` after edge *i* + *n* - 1, inverted if the polarity is odd, in each cycle to the end of its phase. While the other clock runs, a chain's output must not change.
 
 ``check-scan-shift-cases`` makes two faulty copies of the stage's netlist with ``tests/cases/scan_shift_bad/mutate.py``. In ``enable_low`` the scan enable of the middle flop of chain 3 is tied low. In ``swap`` the 101st flops of chains 0 and 7 change places, so a ``clk`` flop sits in the ``hclk`` chain and the reverse. Neither fault changes the traced lengths or ends, so each case must fail in simulation (a ``FAIL chain N shift`` line).
 

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] stages.tcl]
 
 set out_dir $::env(OUT_DIR)
 read_db $out_dir/place.odb
+set block [ord::get_db_block]
 # the layout tool's own settings, if the make include names them
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 read_sdc $::env(SDC_FILE)
@@ -16,7 +17,6 @@ set_wire_rc -clock -layer M5
 
 # the memories' clock pins come off the tree while it is built and go back onto the register tree after,
 # because the builder otherwise clocks them from a macro tree of its own, well ahead of the registers
-set block [ord::get_db_block]
 set memory_clocks {}
 set memory_taps {}
 foreach inst [$block getInsts] {
@@ -25,6 +25,13 @@ foreach inst [$block getInsts] {
     dict set memory_clocks [$inst getName] [[$pin getNet] getName]
     $pin disconnect
 }
+
+# clock gates of the stronger SLVT cell, which drive their branches faster than the RTL's gate
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_rtl_cell} { $inst swapMaster $gate_master }
+}
+detailed_placement
 
 # tree of SLVT buffers, whose insertion delay is about a tenth below LVT's
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers -max_skew $clock_skew_target \

@@ -2,6 +2,9 @@
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_skew_target 20
 set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 60}
+# the RTL's clock gate gives way to the SLVT gate of twice the drive
+set clock_gate_rtl_cell ICGx1_ASAP7_75t_L
+set clock_gate_cell ICGx2_ASAP7_75t_SL
 # leaves whose registers come more than the window before a high quantile of the arrivals get a delay
 # buffer from the ladder, fastest first (clock_balance.tcl)
 set clock_balance_window 20

@@ -62,7 +62,7 @@ $(OUT)/groute_cuts.rpt: $(OUT)/groute.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/groute.tcl > $(OUT)/groute.log 2>&1 || { tail -20 $(OUT)/groute.log; exit 1; }
 
 $(OUT)/cts.digest: $(OUT)/place.odb FORCE
-	$(call digest,$(OUT)/place.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
+	$(call digest,$(OUT)/place.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/cts.tcl flow/supply_ends.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
 
 $(OUT)/cts.odb: $(OUT)/cts.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(OUT)/cts.log 2>&1 || { tail -20 $(OUT)/cts.log; exit 1; }
@@ -80,7 +80,7 @@ $(OUT)/route.odb: $(OUT)/route.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl > $(OUT)/route.log 2>&1 || { tail -20 $(OUT)/route.log; exit 1; }
 
 $(OUT)/eco.digest: $(OUT)/route.odb FORCE
-	$(call digest,$(OUT)/route.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/eco.tcl flow/clock_arrival.tcl flow/clock_balance.tcl)
+	$(call digest,$(OUT)/route.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/eco.tcl flow/supply_ends.tcl flow/clock_arrival.tcl flow/clock_balance.tcl)
 
 $(OUT)/eco.odb: $(OUT)/eco.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
@@ -89,7 +89,7 @@ $(OUT)/eco.odb: $(OUT)/eco.digest
 ROUTED_DB ?= eco.odb
 
 $(OUT)/final.digest: $(OUT)/$(ROUTED_DB) FORCE
-	$(call digest,$(OUT)/$(ROUTED_DB) $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/final.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
+	$(call digest,$(OUT)/$(ROUTED_DB) $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/final.tcl flow/supply_ends.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
 
 $(OUT)/final.def: $(OUT)/final.digest
 	ROUTED_DB=$(ROUTED_DB) $(LAYOUT_ENV) $(LAYOUT) flow/final.tcl > $(OUT)/final.log 2>&1 || { tail -20 $(OUT)/final.log; exit 1; }

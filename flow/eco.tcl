@@ -23,6 +23,7 @@ report_worst_slack -min >> $out_dir/eco_before.rpt
 # the arrivals that the clock tree stage balanced on estimates (clock_balance.tcl)
 source [file join [file dirname [info script]] clock_arrival.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] supply_ends.tcl]
 
 # a round: repair on the extracted wires with the fillers out, then the cells that are new or resized, and
 # the nets of those, are placed and routed again; the other cells keep their places. The first round also
@@ -42,7 +43,6 @@ proc eco_round {round} {
     remove_fillers
     global_route -start_incremental
     if {$round == 1} {
-        eco_supply_ends
         balance_clock_tree eco $clock_balance_window $clock_balance_quantile 2 {}
     }
     # slew and load first, since a rerouted net can pass a pin's limit (run final-2: one flop input at 348 ps)
@@ -51,6 +51,9 @@ proc eco_round {round} {
     repair_timing -hold -hold_margin 0 -skip_cell_moves
     eco_port_buffers
     detailed_placement
+    # the legalizer can put a new delay buffer on a rail end, or push a tree buffer there (run final-5: six
+    # delay buffers, final-6: four buffers)
+    puts "eco: [clear_supply_ends $block] clock buffers left on rail ends"
 
     set changed {}
     foreach inst [$block getInsts] {
@@ -73,61 +76,6 @@ proc eco_round {round} {
     check_placement
     detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
-# a large clock buffer switches every cycle, and between the end of a row and the last M5 strap before it the
-# row's M1 and M2 rails are fed from one side only (run final-3: a BUFx24 4 um east of the last strap of its
-# row, beside a memory's halo, read 3.03% of VSS drop); a BUFx16f or BUFx24 more than eco_supply_reach um
-# beyond that strap moves to its far side, eco_supply_gap um from it
-set eco_supply_gap 0.5
-set eco_supply_reach 2.7
-set eco_supply_cells {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-proc eco_supply_ends {} {
-    global block eco_supply_cells eco_supply_gap eco_supply_reach
-    set straps {}
-    foreach supply {VDD VSS} {
-        foreach swire [[$block findNet $supply] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] > [$box getDY]} continue
-                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
-            }
-        }
-    }
-    set rows [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
-    set gap [ord::microns_to_dbu $eco_supply_gap]
-    set reach [ord::microns_to_dbu $eco_supply_reach]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getName] ni $eco_supply_cells} continue
-        set box [$inst getBBox]
-        set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach row $rows {
-            lassign $row row_x0 row_y0 row_x1 row_y1
-            if {$center_y < $row_y0 || $center_y > $row_y1 || $center_x < $row_x0 || $center_x > $row_x1} continue
-            set west ""
-            set east ""
-            foreach strap $straps {
-                lassign $strap x y0 y1
-                if {$y0 > $row_y0 || $y1 < $row_y1 || $x < $row_x0 || $x > $row_x1} continue
-                if {$x <= $center_x && ($west eq "" || $x > $west)} { set west $x }
-                if {$x >= $center_x && ($east eq "" || $x < $east)} { set east $x }
-            }
-            if {$west ne "" && $east ne ""} break
-            lassign [$inst getLocation] x y
-            # within half the straps' pitch of the last strap, the rail's one-sided feed costs little
-            if {$east eq "" && $west ne "" && $center_x - $west > $reach} {
-                set x [expr {$west - $gap - [$master getWidth]}]
-            } elseif {$west eq "" && $east ne "" && $east - $center_x > $reach} {
-                set x [expr {$east + $gap}]
-            } else {
-                break
-            }
-            $inst setLocation $x $y
-            puts "eco: [$inst getName] ([$master getName]) stood beyond its row's last M5 strap and moves to x [ord::dbu_to_microns $x] um"
-            break
-        }
-    }
-}
-
 # every input but the clocks meets a buffer or an inverter first: the repairs may take out the buffer that
 # the placement stage put on a port (run final-2 lost that of rst_n, whose flops then met the port)
 proc eco_port_buffers {} {

@@ -47,3 +47,17 @@ set mix_report $out_dir/final_cells.rpt
 source [file join [file dirname [info script]] cell_mix.tcl]
 set clock_report $out_dir/final_clock.rpt
 source [file join [file dirname [info script]] clock_report.tcl]
+
+# clock buffers on the rail ends that one M5 strap feeds
+source [file join [file dirname [info script]] supply_ends.tcl]
+set block [ord::get_db_block]
+set report [open $out_dir/final_supply_ends.rpt w]
+set found [clock_buffers_on_supply_ends $block]
+foreach entry $found {
+    lassign $entry inst end
+    lassign [$inst getLocation] x y
+    puts $report [format "%s %s at (%.3f, %.3f) on the %s end of its row" [$inst getName] [[$inst getMaster] getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [lindex $end 4]]
+}
+puts $report "clock buffers [llength [clock_buffers $block]], on rail ends [llength $found]"
+close $report

@@ -31,6 +31,7 @@ source [file join [file dirname [info script]] supply_ends.tcl]
 set block [ord::get_db_block]
 proc eco_round {round} {
     global block out_dir platform filler_cells clock_balance_window clock_balance_quantile eco_setup_margin eco_slew_margin
+    global eco_hold_margin
     if {$round > 1} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
         puts "eco: round $round starts at [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps of setup"
@@ -48,7 +49,7 @@ proc eco_round {round} {
     # slew and load first, since a rerouted net can pass a pin's limit (run final-2: one flop input at 348 ps)
     repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-    repair_timing -hold -hold_margin 0 -skip_cell_moves
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
     eco_port_buffers
     detailed_placement
     # the legalizer can put a new delay buffer on a rail end, or push a tree buffer there (run final-5: six

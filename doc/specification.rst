@@ -521,13 +521,33 @@ At the slow corner a scan flop's clock-to-output is 63 to 73 ps. A stage has 676
 Clock trees
 -----------
 
-Each clock has a tree of SLVT buffers (BUFx8 to BUFx24), built from its pin with clusters of at most 32 registers within 60 um. ``clk`` enters the south edge at 0.6\ *W*, where the farthest registers, at the northeast corner and at the west end of the foot, are about equally far. The tree builder balances the branches behind the clock gates against the free ones.
+Each clock has a tree of SLVT buffers (BUFx8 to BUFx24), built from its pin with clusters of at most 32 registers within 60 um. ``clk`` enters the south edge at 0.6\ *W*, where the farthest registers, at the northeast corner and at the west end of the foot, are about equally far. Before the tree is built, every clock gate of the RTL (ICGx1 in LVT) is replaced by the SLVT gate of twice the drive (ICGx2), which has the same function and pins. The tree builder balances the branches behind the clock gates against the free ones.
 
 The memories are not sinks of the tree. Each memory's clock pin is driven by a buffer of its own beside the pin, fed from the net of the free-running tree whose arrival brings the memory's clock about 50 ps ahead of the registers' mean. A fakeram needs 50 ps of hold at its inputs, which the earlier clock covers without hold buffers, and its read paths, the longest of the design, gain the same time. The inputs of a memory lose it, and they come from registers with short paths.
 
-The tree builder's own tree is balanced to about 19 ps, but the clock gates, the memories' taps, legalization and routing spread the registers' arrivals to about 50 ps at the slow corner, and the earliest registers include the output stream's registers along the east edge, whose paths from ``out_ready`` then miss. The tree is therefore evened out twice by the same script (``flow/clock_balance.tcl``): in the clock tree stage on estimated wires, and in the first ECO round on the extracted routes. Each leaf of the tree whose registers arrive more than 20 ps before the 99.9th percentile of all arrivals gets a buffer ahead of its input, from a ladder of five buffers that add about 12 to 27 ps; a leaf that then arrives too late steps down the ladder, and one still early steps up. The memories count at their arrival plus their 50 ps advance, so they keep it. The insertion delay stays at the builder's, about 360 ps at SS, above the planned 300 ps.
+The tree builder's own tree is balanced to about 19 ps, but the clock gates, the memories' taps, legalization and routing spread the registers' arrivals to about 50 ps at the slow corner, and the earliest registers include the output stream's registers along the east edge, whose paths from ``out_ready`` then miss. The tree is therefore evened out twice by the same script (``flow/clock_balance.tcl``): in the clock tree stage on estimated wires, and in the first ECO round on the extracted routes. Each leaf of the tree whose registers arrive more than 15 ps before the 99.9th percentile of all arrivals gets a buffer ahead of its input, from a ladder of five buffers that add about 12 to 27 ps; a leaf that then arrives too late steps down the ladder, and one still early steps up. The memories count at their arrival plus their 50 ps advance, so they keep it.
+
+Clock buffers are kept off the rail ends. A rail end is the part of a row between its end and the nearest M5 strap that crosses the whole row, where the M1 and M2 rails are fed from one side only (section Power and IR drop). The tree builder places its buffers freely, and those on a rail end are then moved onto the strap, before the tree is evened out, so that the evening out sees their delays. The delay buffers that the evening out and the ECO rounds add are treated the same way. A buffer that the legalizer puts back on the end, for want of room, changes places with a nearby cell of at least its width. The final stage lists any clock buffer on a rail end in ``final_supply_ends.rpt``.
+
+Nine in ten registers of ``clk`` (30,013 of 32,494) sit behind one of the 362 clock gates, and the registers of one gate spread as far as its enable's logic does: each of the output writer's eight queue gates clocks 552 registers over about 325 um by 185 um, and has six or seven levels of buffers below it. In run final-9 the latest register, ``u_writer.g_queue[3].data[4]`` at 332.0 ps at SS after extraction, sits ten cells below the pin: the root, two trunk buffers, its clock gate, four levels of the gate's tree, a delay buffer of the evening out and the leaf. The wire from the pin to the root takes 20 ps, and a cell with its wire takes 31 ps on average (a buffer 20 to 32 ps, the gate 17.5 ps), so the tree comes to 20 ps plus ten times 31 ps, about 330 ps. The planned 300 ps would need one level fewer on the deepest gated branches. Trees with clusters of 24 or 48 registers, or without BUFx8, came 13 to 48 ps later at the clock tree stage (runs cts-icg-4 to cts-icg-6), so about 330 ps of insertion delay at SS is what the kit's buffers give on this outline, against the 300 ps of the timing budget. The skew stays within 30 ps at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` after extraction (run final-9)
+     - SS
+     - TT
+     - FF
+   * - insertion delay
+     - 306.6 to 332.0 ps
+     - 237.8 to 262.2 ps
+     - 200.9 to 227.0 ps
+   * - skew
+     - 25.4 ps
+     - 24.4 ps
+     - 26.1 ps
 
 Power and IR drop
 -----------------
 
-The macros take 39.5 mW (2.0 mW for each 64x256, 1.5 mW for each 256x64 and 2.5 mW for each 256x128, all active every cycle), and the standard cells about 150 mW at the slow corner, about 300 mA at 0.63 V. The 3% limit is 19 mV on each rail. It is this block's own share, measured from feed points at the crossings of its M7 straps with the chip's M8 straps. The block's grid runs M1 and M2 rails along the rows, M5 straps every 5.4 um, M6 every 10.8 um and M7 every 21.6 um. Where a row ends at a memory's halo its rails are fed only from the last M5 strap before the end, so the ECO stage moves a BUFx16f or BUFx24 of the clock tree that stands more than 2.7 um beyond that strap to its far side.
+The macros take 39.5 mW (2.0 mW for each 64x256, 1.5 mW for each 256x64 and 2.5 mW for each 256x128, all active every cycle), and the standard cells about 150 mW at the slow corner, about 300 mA at 0.63 V. The 3% limit is 19 mV on each rail. It is this block's own share, measured from feed points at the crossings of its M7 straps with the chip's M8 straps. The block's grid runs M1 and M2 rails along the rows, M5 straps every 5.4 um, M6 every 10.8 um and M7 every 21.6 um. Where a row ends at a memory's halo its rails are fed only from the last M5 strap before the end, so clock buffers are kept from standing beyond that strap (section Clock trees).

@@ -148,3 +148,86 @@ Slew, port buffers and supply ends (runs final-3 and final-4)
 The whole sign-off run of run final-2 failed its electrical check on two items (``runs/signoff_a0.rst``): one flop input, ``u_index.g_lane[3].word[69]``, at 348 ps of slew against 320 after the ECO's reroute, and ``rst_n`` meeting two flops with no buffer between, since a repair had taken out the buffer that placement put on the port. Each ECO round now runs ``repair_design`` with a 10% slew margin ahead of the timing repairs, and puts a buffer behind any input whose net reaches a cell other than a buffer or an inverter (commit 4a34192, run final-3): the flow's slew report is empty, and setup ends at -1.60 ps (TNS -14.9 ps), hold +8.67 ps, with 25.8 ps of skew at SS.
 
 The whole run of final-3 then read 3.03% of VSS drop at ``clkbuf_7_5__f_clk``, a BUFx24 of the tree at (322.2, 79.4). Its row ends at 323.1 um beside the halo of the memory ``u_filter.g_pair[6].u_bank.g_set[1]``, and the nearest M5 strap that the row's rails reach is at 318.9 um, so the buffer's current of about 34 uA ran 3.3 um along the M1 rail from one side (``ir/VSS.current.csv`` of that run); the M5 strap at 324.3 um lies beyond the row's end. In the first ECO round, a BUFx16f or BUFx24 more than 2.7 um (half the straps' pitch) beyond the last strap of its row now moves to the strap's far side (commit 742abff, run final-4). Twelve buffers moved; setup ends at -1.07 ps (TNS -2.8 ps) on three paths from ``out_ready`` into output registers, hold +7.48 ps, but the routed tree of ``clk`` spreads over 333.0 to 367.5 ps at SS (34.4 ps of skew), since three leaves now come late and the balancing only delays early ones. A first try that moved every clock buffer beyond the last strap (134 of them) gave 40.2 ps of skew and -3.9 ps, and was not kept.
+
+Clock gates and rail ends (runs cts-icg-2 to final-9)
+-----------------------------------------------------
+
+The tree of run final-4 missed the clock tree check on both counts, 333.0 to 367.5 ps at SS with 34.4 ps of skew, because the ECO moved twelve large buffers off the rails' ends after the tree was balanced and three leaves came late. The clock tree stage now swaps the 362 clock gates for the SLVT gate of twice the drive (ICGx2) before the tree is built, and moves every clock buffer that stands wholly on a rail end onto the strap before the tree is evened out (``flow/supply_ends.tcl``). The ECO no longer moves tree buffers, and each of its rounds puts its own delay buffers onto the strap in the same way. The netlist simulations take the project's model of the new gate (``sim/ICGx2_ASAP7_75t_SL.sv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage, ``clk`` at SS (``cts_clock.rpt``)
+     - insertion delay
+     - skew
+     - setup WNS, TNS
+   * - final-4: ICGx1, large buffers moved in the ECO
+     - 340.0 to 367.4 ps
+     - 27.5 ps
+     - -76.9 ps, -10.6 ns
+   * - cts-icg-2: ICGx2, rail ends blocked while the tree is built
+     - 312.2 to 350.4 ps
+     - 38.2 ps
+     - -68.4 ps, -22.2 ns
+   * - cts-icg-3: ICGx2, buffers moved onto the strap before balancing
+     - 308.5 to 331.7 ps
+     - 23.2 ps
+     - -77.6 ps, -12.4 ns
+   * - cts-icg-4: as cts-icg-3, clusters of 24 within 40 um
+     - 329.9 to 358.5 ps
+     - 28.6 ps
+     - -63.0 ps, -7.9 ns
+   * - cts-icg-5: clusters of 48 within 80 um
+     - 347.6 to 379.6 ps
+     - 32.0 ps
+     - -74.0 ps, -9.9 ns
+   * - cts-icg-6: no BUFx8 in the tree
+     - 307.7 to 344.4 ps
+     - 36.6 ps
+     - -67.3 ps, -11.1 ns
+
+Blocking the rail ends while the tree was built kept the builder's buffers off them, but its own estimate of the tree (300.8 to 318.5 ps) then lay 32 ps below the timer's, and the evening out could not close the spread. Moving the buffers afterwards left the builder's tree as it was, and the balancing then made up for the moves. With ``-clone_clock_gates`` the builder copied no gate, and the tree was the same as cts-icg-2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, extracted
+     - ``clk`` at SS
+     - skew SS, TT, FF
+     - setup WNS, TNS
+     - hold
+     - clock buffers on rail ends
+   * - final-4
+     - 333.0 to 367.5 ps
+     - 34.4, 31.7, 35.4 ps
+     - -1.07 ps, -2.8 ps
+     - +7.48 ps
+     - 223 of 5,601 past the strap by their middle, 19 of them BUFx16f or BUFx24 within 2.7 um of it
+   * - final-5: moves by the clock tree stage only
+     - 307.6 to 332.7 ps
+     - 25.1, 22.7, 24.0 ps
+     - -13.40 ps, -1.20 ns
+     - +6.89 ps
+     - 7 of 4,401
+   * - final-6: and the ECO's delay buffers
+     - 305.2 to 330.3 ps
+     - 25.1, 21.1, 23.2 ps
+     - -0.96 ps, -5.1 ps
+     - +4.40 ps (``hwdata[8]``)
+     - 4 of 4,288
+   * - final-8: swaps for buffers put back, ECO hold margin 6 ps
+     - 303.0 to 326.9 ps
+     - 23.9, 20.5, 21.9 ps
+     - -31.31 ps, -6.48 ns
+     - +8.26 ps
+     - 1 of 4,428
+   * - final-9: balance window 15 ps
+     - 306.6 to 332.0 ps
+     - 25.4, 24.4, 26.1 ps
+     - -5.45 ps, -9.8 ps
+     - +8.59 ps
+     - 1 of 5,561
+
+Setup after the ECO varies by tens of picoseconds between layouts that differ only in a few moved cells: runs final-5 to final-8 ended between -0.96 and -31.3 ps, and the ECO alone could not mend a bad draw (on the routes of final-8, three ECO rounds, a setup margin of 3 ps, and hold margins of 0 and 3 ps all ended between -28.5 and -33.2 ps). The misses lie on the same paths as before: ``u_intake.region_record`` to ``u_assembler.s4_run_total``, ``out_ready`` into the output registers and the assembler's fifth stage, whose capture registers come early on the tree. A balance window of 15 ps in place of 20 lifts those registers, and run final-9 ends at -5.45 ps with 1,861 hold buffers from the ECO's 6 ps margin. Run final-7 stopped in the ECO on an overlap left by an earlier form of the moves and is not counted.
+
+Run final-9 has 159,593 cells of 25,944 um2, 57.7% of the L and 20.5% SLVT (``make design-checks STAGE=final``). The scan shift passes through all eight chains and the reset check finds no unknown control output, on a netlist with the new gate. Equivalence of its routed netlist with the RTL is proved (``make equivalence``). The clock tree check fails only on the insertion delay at SS, 332.0 ps against the planned 300 ps, which the specification's section Clock trees derives from the tree's levels. One delay buffer of the ECO (``clock_balance89476``, a BUFx4 at 253.2, 42.1) stands on a rail end, where the swap found a place that the legalizer then gave back. Sign-off's IR check has not been run on this layout.

@@ -31,3 +31,12 @@ b0-final-1,b0,161723 cells,extracted after ECO,-50.1,-13460,-55.4,-31844,8.4,0,1
 cts-icg-1,a0,,clock tree stage (trial),,,-78.3,-5702,1.0,,,,,signoff_a0.rst
 final-3,a0,161175 cells,extracted after ECO,-32.2,-1379,-1.6,-15,8.7,0,1072,26028,,signoff_a0.rst
 final-4,a0,161853 cells,extracted after ECO,-32.2,-1379,-1.1,-3,7.5,0,1072,26107,,signoff_a0.rst
+cts-icg-2,a0,,clock tree stage (trial),,,-68.4,-22236,4.5,,,,,first_pass_a0.rst
+cts-icg-3,a0,,clock tree stage (trial),,,-77.6,-12441,1.1,,,,,first_pass_a0.rst
+cts-icg-4,a0,,clock tree stage (trial),,,-63.0,-7930,3.7,,,,,first_pass_a0.rst
+cts-icg-5,a0,,clock tree stage (trial),,,-74.0,-9865,4.2,,,,,first_pass_a0.rst
+cts-icg-6,a0,,clock tree stage (trial),,,-67.3,-11106,2.4,,,,,first_pass_a0.rst
+final-5,a0,160131 cells,extracted after ECO,-32.2,-1379,-13.4,-1204,6.9,,,25762,,first_pass_a0.rst
+final-6,a0,158479 cells,extracted after ECO,-32.2,-1379,-1.0,-5,4.4,,,25736,,first_pass_a0.rst
+final-8,a0,160025 cells,extracted after ECO,-32.2,-1379,-31.3,-6482,8.3,,,25745,,first_pass_a0.rst
+final-9,a0,159593 cells,extracted after ECO,-32.2,-1379,-5.5,-10,8.6,0,1072,25944,57.7,first_pass_a0.rst

@@ -62,7 +62,7 @@ $(OUT)/groute_cuts.rpt: $(OUT)/groute.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/groute.tcl > $(OUT)/groute.log 2>&1 || { tail -20 $(OUT)/groute.log; exit 1; }
 
 $(OUT)/cts.digest: $(OUT)/place.odb FORCE
-	$(call digest,$(OUT)/place.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
+	$(call digest,$(OUT)/place.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/cts.tcl flow/supply_ends.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
 
 $(OUT)/cts.odb: $(OUT)/cts.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(OUT)/cts.log 2>&1 || { tail -20 $(OUT)/cts.log; exit 1; }
@@ -80,7 +80,7 @@ $(OUT)/route.odb: $(OUT)/route.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl > $(OUT)/route.log 2>&1 || { tail -20 $(OUT)/route.log; exit 1; }
 
 $(OUT)/eco.digest: $(OUT)/route.odb FORCE
-	$(call digest,$(OUT)/route.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/eco.tcl flow/clock_arrival.tcl flow/clock_balance.tcl flow/vt_budget.tcl)
+	$(call digest,$(OUT)/route.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/eco.tcl flow/supply_ends.tcl flow/clock_arrival.tcl flow/clock_balance.tcl flow/vt_budget.tcl)
 
 $(OUT)/eco.odb: $(OUT)/eco.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
@@ -89,7 +89,7 @@ $(OUT)/eco.odb: $(OUT)/eco.digest
 ROUTED_DB ?= eco.odb
 
 $(OUT)/final.digest: $(OUT)/$(ROUTED_DB) FORCE
-	$(call digest,$(OUT)/$(ROUTED_DB) $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/final.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
+	$(call digest,$(OUT)/$(ROUTED_DB) $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/final.tcl flow/supply_ends.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
 
 $(OUT)/final.def: $(OUT)/final.digest
 	ROUTED_DB=$(ROUTED_DB) $(LAYOUT_ENV) $(LAYOUT) flow/final.tcl > $(OUT)/final.log 2>&1 || { tail -20 $(OUT)/final.log; exit 1; }
@@ -256,15 +256,17 @@ expect_failures = grep '^FAIL' $(1) | cut -d: -f1 | sed 's/^FAIL //' | sort > $(
 	grep '^FAIL' $(1); echo "$(2): refused as expected"
 
 # the kit's cell models are RVT only, so LVT and SLVT copies are made outside the repository; the project's
-# own clock gate model replaces the kit's
+# own clock gate models (sim/ICG*_ASAP7_75t_L.sv and _SL.sv) replace the kit's of the same flavour
 KIT_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
     AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 CELL_MODELS = $(BUILD)/cell_models/cells_L.v $(BUILD)/cell_models/cells_SL.v
 SIM_MODELS = $(sort $(wildcard sim/*.sv))
+own_cells = $(patsubst sim/%_ASAP7_75t_$(1).sv,%,$(filter sim/%_ASAP7_75t_$(1).sv,$(SIM_MODELS)))
 
-$(BUILD)/cell_models/cells_%.v: $(KIT_MODELS)
+$(BUILD)/cell_models/cells_%.v: $(KIT_MODELS) $(SIM_MODELS)
 	@mkdir -p $(@D)
-	sed -e '/^module ICGx1_ASAP7_75t_R /,/^endmodule/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@.new
+	sed $(foreach cell,$(call own_cells,$*),-e '/^module $(cell)_ASAP7_75t_R /,/^endmodule/d') \
+	    -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_MODELS) > $@.new
 	mv $@.new $@
 
 # scan shift through every chain of the stage's netlist, against the layout's chain report

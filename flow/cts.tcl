@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] stages.tcl]
 
 set out_dir $::env(OUT_DIR)
 read_db $out_dir/place.odb
+set block [ord::get_db_block]
 # the layout tool's own settings, if the make include names them
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 read_sdc $::env(SDC_FILE)
@@ -16,7 +17,6 @@ set_wire_rc -clock -layer M5
 
 # the memories' clock pins come off the tree while it is built and go back onto the register tree after,
 # because the builder otherwise clocks them from a macro tree of its own, well ahead of the registers
-set block [ord::get_db_block]
 set memory_clocks {}
 set memory_taps {}
 foreach inst [$block getInsts] {
@@ -26,9 +26,18 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# clock gates of the stronger SLVT cell, which drive their branches faster than the RTL's gate
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_rtl_cell} { $inst swapMaster $gate_master }
+}
+detailed_placement
+
 # tree of SLVT buffers, whose insertion delay is about a tenth below LVT's
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers -max_skew $clock_skew_target \
     {*}$clock_tree_options
+source [file join [file dirname [info script]] supply_ends.tcl]
+puts "clock tree: [llength [clock_buffers_on_supply_ends $block]] tree buffers on rail ends"
 
 # each memory takes its clock from the tree net nearby whose arrival comes closest to the registers' mean
 # less an advance: the memories need 50 ps of hold at their inputs, and their read paths are the longest
@@ -132,10 +141,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# clock buffers stay off the rail ends that one M5 strap feeds, where a large one read the worst drop of the
+# block (run final-3). They move onto the strap before the tree is balanced, so that the balancing sees
+# their delays; blocking the ends while the tree was built left 38 ps of skew (run cts-icg-2).
+puts "clock tree: [clear_supply_ends $block] clock buffers left on rail ends"
+
 # the early leaves of the tree get delay buffers, so that the registers' arrivals close up
 source [file join [file dirname [info script]] clock_balance.tcl]
 balance_clock_tree cts $clock_balance_window $clock_balance_quantile $clock_balance_rounds {estimate_parasitics -placement}
 detailed_placement
+puts "clock tree: [clear_supply_ends $block] delay buffers left on rail ends"
 register_spread "tree balanced"
 
 # repair at every corner, hold with a margin for the routes to come
@@ -145,6 +160,7 @@ register_spread "setup repaired"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 register_spread "hold repaired"
+puts "clock tree: [clear_supply_ends $block] clock buffers left on rail ends at the end of the stage"
 check_placement
 
 write_db $out_dir/cts.odb

@@ -48,3 +48,12 @@ b0-v9,b0,frozen netlist,extracted after ECO (v6 with repair at 10% area per 1% p
 b0-v10,b0,frozen netlist,extracted after ECO (v9 with the stream register strip),-8.6,-8.6,-2.5,-3.7,6.9,0,1072,,,signoff_b0.rst
 grid-1,a0,159734 cells,extracted after ECO,-9.5,-179,-3.3,-5,7.7,0,1072,25853.5,57.6,power_grid_a0.rst
 b0-grid-1,b0,161930 cells,extracted after ECO,-38.2,-3010,-38.5,-7071,8.6,0,1072,26025.5,62.1,power_grid_a0.rst
+cts-icg-2,a0,,clock tree stage (trial),,,-68.4,-22236,4.5,,,,,first_pass_a0.rst
+cts-icg-3,a0,,clock tree stage (trial),,,-77.6,-12441,1.1,,,,,first_pass_a0.rst
+cts-icg-4,a0,,clock tree stage (trial),,,-63.0,-7930,3.7,,,,,first_pass_a0.rst
+cts-icg-5,a0,,clock tree stage (trial),,,-74.0,-9865,4.2,,,,,first_pass_a0.rst
+cts-icg-6,a0,,clock tree stage (trial),,,-67.3,-11106,2.4,,,,,first_pass_a0.rst
+clock-1,a0,160131 cells,extracted after ECO,-32.2,-1379,-13.4,-1204,6.9,,,25762,,first_pass_a0.rst
+clock-2,a0,158479 cells,extracted after ECO,-32.2,-1379,-1.0,-5,4.4,,,25736,,first_pass_a0.rst
+clock-4,a0,160025 cells,extracted after ECO,-32.2,-1379,-31.3,-6482,8.3,,,25745,,first_pass_a0.rst
+clock-5,a0,159593 cells,extracted after ECO,-32.2,-1379,-5.5,-10,8.6,0,1072,25944,57.7,first_pass_a0.rst

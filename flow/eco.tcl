@@ -54,8 +54,8 @@ proc eco_round {round} {
     source [file join [file dirname [info script]] vt_budget.tcl]
     eco_port_buffers
     detailed_placement
-    # the legalizer can put a new delay buffer on a rail end, or push a tree buffer there (run final-5: six
-    # delay buffers, final-6: four buffers)
+    # the legalizer can put a new delay buffer on a rail end, or push a tree buffer there (run clock-1: six
+    # delay buffers, clock-2: four buffers)
     puts "eco: [clear_supply_ends $block] clock buffers left on rail ends"
 
     set changed {}

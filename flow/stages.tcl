@@ -7,7 +7,7 @@ set clock_gate_rtl_cell ICGx1_ASAP7_75t_L
 set clock_gate_cell ICGx2_ASAP7_75t_SL
 # leaves whose registers come more than the window before a high quantile of the arrivals get a delay
 # buffer from the ladder, fastest first (clock_balance.tcl); 15 ps rather than 20 lifts the early capture
-# registers of the port and assembler paths (runs final-8 and final-9: setup -31.3 and -5.5 ps)
+# registers of the port and assembler paths (runs clock-4 and clock-5: setup -31.3 and -5.5 ps)
 set clock_balance_window 15
 set clock_balance_quantile 0.999
 set clock_balance_rounds 4
@@ -20,7 +20,7 @@ set eco_setup_margin 0
 set eco_rounds 2
 set eco_slew_margin 10
 set eco_port_buffer BUFx4_ASAP7_75t_L
-# the ECO repairs hold to a margin, since without one an input of hclk ended at +4.4 ps (run final-6, hwdata[8])
+# the ECO repairs hold to a margin, since without one an input of hclk ended at +4.4 ps (run clock-2, hwdata[8])
 set eco_hold_margin 6
 set hold_margin 3
 

@@ -120,42 +120,84 @@ sources.VDD = [
     ["M7", 2.928, 70.200],
     ["M7", 2.928, 91.800],
     ["M7", 2.928, 113.400],
+    ["M7", 13.728, 5.400],
+    ["M7", 13.728, 27.000],
+    ["M7", 13.728, 48.600],
+    ["M7", 13.728, 70.200],
+    ["M7", 13.728, 91.800],
+    ["M7", 13.728, 113.400],
     ["M7", 24.528, 5.400],
     ["M7", 24.528, 27.000],
     ["M7", 24.528, 48.600],
     ["M7", 24.528, 70.200],
     ["M7", 24.528, 91.800],
     ["M7", 24.528, 113.400],
+    ["M7", 35.328, 5.400],
+    ["M7", 35.328, 27.000],
+    ["M7", 35.328, 48.600],
+    ["M7", 35.328, 70.200],
+    ["M7", 35.328, 91.800],
+    ["M7", 35.328, 113.400],
     ["M7", 46.128, 5.400],
     ["M7", 46.128, 27.000],
     ["M7", 46.128, 48.600],
     ["M7", 46.128, 70.200],
     ["M7", 46.128, 91.800],
     ["M7", 46.128, 113.400],
+    ["M7", 56.928, 5.400],
+    ["M7", 56.928, 27.000],
+    ["M7", 56.928, 48.600],
+    ["M7", 56.928, 70.200],
+    ["M7", 56.928, 91.800],
+    ["M7", 56.928, 113.400],
     ["M7", 67.728, 5.400],
     ["M7", 67.728, 27.000],
     ["M7", 67.728, 48.600],
     ["M7", 67.728, 70.200],
     ["M7", 67.728, 91.800],
     ["M7", 67.728, 113.400],
+    ["M7", 78.528, 5.400],
+    ["M7", 78.528, 27.000],
+    ["M7", 78.528, 48.600],
+    ["M7", 78.528, 70.200],
+    ["M7", 78.528, 91.800],
+    ["M7", 78.528, 113.400],
     ["M7", 89.328, 5.400],
     ["M7", 89.328, 27.000],
     ["M7", 89.328, 48.600],
     ["M7", 89.328, 70.200],
     ["M7", 89.328, 91.800],
     ["M7", 89.328, 113.400],
+    ["M7", 100.128, 5.400],
+    ["M7", 100.128, 27.000],
+    ["M7", 100.128, 48.600],
+    ["M7", 100.128, 70.200],
+    ["M7", 100.128, 91.800],
+    ["M7", 100.128, 113.400],
     ["M7", 110.928, 5.400],
     ["M7", 110.928, 27.000],
     ["M7", 110.928, 48.600],
     ["M7", 110.928, 70.200],
     ["M7", 110.928, 91.800],
     ["M7", 110.928, 113.400],
+    ["M7", 121.728, 5.400],
+    ["M7", 121.728, 27.000],
+    ["M7", 121.728, 48.600],
+    ["M7", 121.728, 70.200],
+    ["M7", 121.728, 91.800],
+    ["M7", 121.728, 113.400],
     ["M7", 132.528, 5.400],
     ["M7", 132.528, 27.000],
     ["M7", 132.528, 48.600],
     ["M7", 132.528, 70.200],
     ["M7", 132.528, 91.800],
     ["M7", 132.528, 113.400],
+    ["M7", 143.328, 5.400],
+    ["M7", 143.328, 27.000],
+    ["M7", 143.328, 48.600],
+    ["M7", 143.328, 70.200],
+    ["M7", 143.328, 91.800],
+    ["M7", 143.328, 113.400],
     ["M7", 154.128, 5.400],
     ["M7", 154.128, 27.000],
     ["M7", 154.128, 48.600],
@@ -166,6 +208,16 @@ sources.VDD = [
     ["M7", 154.128, 156.600],
     ["M7", 154.128, 178.200],
     ["M7", 154.128, 199.800],
+    ["M7", 164.928, 5.400],
+    ["M7", 164.928, 27.000],
+    ["M7", 164.928, 48.600],
+    ["M7", 164.928, 70.200],
+    ["M7", 164.928, 91.800],
+    ["M7", 164.928, 113.400],
+    ["M7", 164.928, 135.000],
+    ["M7", 164.928, 156.600],
+    ["M7", 164.928, 178.200],
+    ["M7", 164.928, 199.800],
     ["M7", 175.728, 5.400],
     ["M7", 175.728, 27.000],
     ["M7", 175.728, 48.600],
@@ -176,6 +228,16 @@ sources.VDD = [
     ["M7", 175.728, 156.600],
     ["M7", 175.728, 178.200],
     ["M7", 175.728, 199.800],
+    ["M7", 186.528, 5.400],
+    ["M7", 186.528, 27.000],
+    ["M7", 186.528, 48.600],
+    ["M7", 186.528, 70.200],
+    ["M7", 186.528, 91.800],
+    ["M7", 186.528, 113.400],
+    ["M7", 186.528, 135.000],
+    ["M7", 186.528, 156.600],
+    ["M7", 186.528, 178.200],
+    ["M7", 186.528, 199.800],
     ["M7", 197.328, 5.400],
     ["M7", 197.328, 27.000],
     ["M7", 197.328, 48.600],
@@ -186,6 +248,16 @@ sources.VDD = [
     ["M7", 197.328, 156.600],
     ["M7", 197.328, 178.200],
     ["M7", 197.328, 199.800],
+    ["M7", 208.128, 5.400],
+    ["M7", 208.128, 27.000],
+    ["M7", 208.128, 48.600],
+    ["M7", 208.128, 70.200],
+    ["M7", 208.128, 91.800],
+    ["M7", 208.128, 113.400],
+    ["M7", 208.128, 135.000],
+    ["M7", 208.128, 156.600],
+    ["M7", 208.128, 178.200],
+    ["M7", 208.128, 199.800],
     ["M7", 218.928, 5.400],
     ["M7", 218.928, 27.000],
     ["M7", 218.928, 48.600],
@@ -196,6 +268,16 @@ sources.VDD = [
     ["M7", 218.928, 156.600],
     ["M7", 218.928, 178.200],
     ["M7", 218.928, 199.800],
+    ["M7", 229.728, 5.400],
+    ["M7", 229.728, 27.000],
+    ["M7", 229.728, 48.600],
+    ["M7", 229.728, 70.200],
+    ["M7", 229.728, 91.800],
+    ["M7", 229.728, 113.400],
+    ["M7", 229.728, 135.000],
+    ["M7", 229.728, 156.600],
+    ["M7", 229.728, 178.200],
+    ["M7", 229.728, 199.800],
     ["M7", 240.528, 5.400],
     ["M7", 240.528, 27.000],
     ["M7", 240.528, 48.600],
@@ -206,6 +288,16 @@ sources.VDD = [
     ["M7", 240.528, 156.600],
     ["M7", 240.528, 178.200],
     ["M7", 240.528, 199.800],
+    ["M7", 251.328, 5.400],
+    ["M7", 251.328, 27.000],
+    ["M7", 251.328, 48.600],
+    ["M7", 251.328, 70.200],
+    ["M7", 251.328, 91.800],
+    ["M7", 251.328, 113.400],
+    ["M7", 251.328, 135.000],
+    ["M7", 251.328, 156.600],
+    ["M7", 251.328, 178.200],
+    ["M7", 251.328, 199.800],
     ["M7", 262.128, 5.400],
     ["M7", 262.128, 27.000],
     ["M7", 262.128, 48.600],
@@ -216,6 +308,16 @@ sources.VDD = [
     ["M7", 262.128, 156.600],
     ["M7", 262.128, 178.200],
     ["M7", 262.128, 199.800],
+    ["M7", 272.928, 5.400],
+    ["M7", 272.928, 27.000],
+    ["M7", 272.928, 48.600],
+    ["M7", 272.928, 70.200],
+    ["M7", 272.928, 91.800],
+    ["M7", 272.928, 113.400],
+    ["M7", 272.928, 135.000],
+    ["M7", 272.928, 156.600],
+    ["M7", 272.928, 178.200],
+    ["M7", 272.928, 199.800],
     ["M7", 283.728, 5.400],
     ["M7", 283.728, 27.000],
     ["M7", 283.728, 48.600],
@@ -226,6 +328,16 @@ sources.VDD = [
     ["M7", 283.728, 156.600],
     ["M7", 283.728, 178.200],
     ["M7", 283.728, 199.800],
+    ["M7", 294.528, 5.400],
+    ["M7", 294.528, 27.000],
+    ["M7", 294.528, 48.600],
+    ["M7", 294.528, 70.200],
+    ["M7", 294.528, 91.800],
+    ["M7", 294.528, 113.400],
+    ["M7", 294.528, 135.000],
+    ["M7", 294.528, 156.600],
+    ["M7", 294.528, 178.200],
+    ["M7", 294.528, 199.800],
     ["M7", 305.328, 5.400],
     ["M7", 305.328, 27.000],
     ["M7", 305.328, 48.600],
@@ -236,6 +348,16 @@ sources.VDD = [
     ["M7", 305.328, 156.600],
     ["M7", 305.328, 178.200],
     ["M7", 305.328, 199.800],
+    ["M7", 316.128, 5.400],
+    ["M7", 316.128, 27.000],
+    ["M7", 316.128, 48.600],
+    ["M7", 316.128, 70.200],
+    ["M7", 316.128, 91.800],
+    ["M7", 316.128, 113.400],
+    ["M7", 316.128, 135.000],
+    ["M7", 316.128, 156.600],
+    ["M7", 316.128, 178.200],
+    ["M7", 316.128, 199.800],
     ["M7", 326.928, 5.400],
     ["M7", 326.928, 27.000],
     ["M7", 326.928, 48.600],
@@ -246,6 +368,16 @@ sources.VDD = [
     ["M7", 326.928, 156.600],
     ["M7", 326.928, 178.200],
     ["M7", 326.928, 199.800],
+    ["M7", 337.728, 5.400],
+    ["M7", 337.728, 27.000],
+    ["M7", 337.728, 48.600],
+    ["M7", 337.728, 70.200],
+    ["M7", 337.728, 91.800],
+    ["M7", 337.728, 113.400],
+    ["M7", 337.728, 135.000],
+    ["M7", 337.728, 156.600],
+    ["M7", 337.728, 178.200],
+    ["M7", 337.728, 199.800],
     ["M7", 348.528, 5.400],
     ["M7", 348.528, 27.000],
     ["M7", 348.528, 48.600],
@@ -256,6 +388,16 @@ sources.VDD = [
     ["M7", 348.528, 156.600],
     ["M7", 348.528, 178.200],
     ["M7", 348.528, 199.800],
+    ["M7", 359.328, 5.400],
+    ["M7", 359.328, 27.000],
+    ["M7", 359.328, 48.600],
+    ["M7", 359.328, 70.200],
+    ["M7", 359.328, 91.800],
+    ["M7", 359.328, 113.400],
+    ["M7", 359.328, 135.000],
+    ["M7", 359.328, 156.600],
+    ["M7", 359.328, 178.200],
+    ["M7", 359.328, 199.800],
     ["M7", 370.128, 5.400],
     ["M7", 370.128, 27.000],
     ["M7", 370.128, 48.600],
@@ -266,6 +408,16 @@ sources.VDD = [
     ["M7", 370.128, 156.600],
     ["M7", 370.128, 178.200],
     ["M7", 370.128, 199.800],
+    ["M7", 380.928, 5.400],
+    ["M7", 380.928, 27.000],
+    ["M7", 380.928, 48.600],
+    ["M7", 380.928, 70.200],
+    ["M7", 380.928, 91.800],
+    ["M7", 380.928, 113.400],
+    ["M7", 380.928, 135.000],
+    ["M7", 380.928, 156.600],
+    ["M7", 380.928, 178.200],
+    ["M7", 380.928, 199.800],
     ["M7", 391.728, 5.400],
     ["M7", 391.728, 27.000],
     ["M7", 391.728, 48.600],
@@ -276,6 +428,16 @@ sources.VDD = [
     ["M7", 391.728, 156.600],
     ["M7", 391.728, 178.200],
     ["M7", 391.728, 199.800],
+    ["M7", 402.528, 5.400],
+    ["M7", 402.528, 27.000],
+    ["M7", 402.528, 48.600],
+    ["M7", 402.528, 70.200],
+    ["M7", 402.528, 91.800],
+    ["M7", 402.528, 113.400],
+    ["M7", 402.528, 135.000],
+    ["M7", 402.528, 156.600],
+    ["M7", 402.528, 178.200],
+    ["M7", 402.528, 199.800],
     ["M7", 413.328, 5.400],
     ["M7", 413.328, 27.000],
     ["M7", 413.328, 48.600],
@@ -286,6 +448,16 @@ sources.VDD = [
     ["M7", 413.328, 156.600],
     ["M7", 413.328, 178.200],
     ["M7", 413.328, 199.800],
+    ["M7", 424.128, 5.400],
+    ["M7", 424.128, 27.000],
+    ["M7", 424.128, 48.600],
+    ["M7", 424.128, 70.200],
+    ["M7", 424.128, 91.800],
+    ["M7", 424.128, 113.400],
+    ["M7", 424.128, 135.000],
+    ["M7", 424.128, 156.600],
+    ["M7", 424.128, 178.200],
+    ["M7", 424.128, 199.800],
     ["M7", 434.928, 5.400],
     ["M7", 434.928, 27.000],
     ["M7", 434.928, 48.600],
@@ -304,42 +476,84 @@ sources.VSS = [
     ["M7", 2.000, 81.000],
     ["M7", 2.000, 102.600],
     ["M7", 2.000, 124.200],
+    ["M7", 12.800, 16.200],
+    ["M7", 12.800, 37.800],
+    ["M7", 12.800, 59.400],
+    ["M7", 12.800, 81.000],
+    ["M7", 12.800, 102.600],
+    ["M7", 12.800, 124.200],
     ["M7", 23.600, 16.200],
     ["M7", 23.600, 37.800],
     ["M7", 23.600, 59.400],
     ["M7", 23.600, 81.000],
     ["M7", 23.600, 102.600],
     ["M7", 23.600, 124.200],
+    ["M7", 34.400, 16.200],
+    ["M7", 34.400, 37.800],
+    ["M7", 34.400, 59.400],
+    ["M7", 34.400, 81.000],
+    ["M7", 34.400, 102.600],
+    ["M7", 34.400, 124.200],
     ["M7", 45.200, 16.200],
     ["M7", 45.200, 37.800],
     ["M7", 45.200, 59.400],
     ["M7", 45.200, 81.000],
     ["M7", 45.200, 102.600],
     ["M7", 45.200, 124.200],
+    ["M7", 56.000, 16.200],
+    ["M7", 56.000, 37.800],
+    ["M7", 56.000, 59.400],
+    ["M7", 56.000, 81.000],
+    ["M7", 56.000, 102.600],
+    ["M7", 56.000, 124.200],
     ["M7", 66.800, 16.200],
     ["M7", 66.800, 37.800],
     ["M7", 66.800, 59.400],
     ["M7", 66.800, 81.000],
     ["M7", 66.800, 102.600],
     ["M7", 66.800, 124.200],
+    ["M7", 77.600, 16.200],
+    ["M7", 77.600, 37.800],
+    ["M7", 77.600, 59.400],
+    ["M7", 77.600, 81.000],
+    ["M7", 77.600, 102.600],
+    ["M7", 77.600, 124.200],
     ["M7", 88.400, 16.200],
     ["M7", 88.400, 37.800],
     ["M7", 88.400, 59.400],
     ["M7", 88.400, 81.000],
     ["M7", 88.400, 102.600],
     ["M7", 88.400, 124.200],
+    ["M7", 99.200, 16.200],
+    ["M7", 99.200, 37.800],
+    ["M7", 99.200, 59.400],
+    ["M7", 99.200, 81.000],
+    ["M7", 99.200, 102.600],
+    ["M7", 99.200, 124.200],
     ["M7", 110.000, 16.200],
     ["M7", 110.000, 37.800],
     ["M7", 110.000, 59.400],
     ["M7", 110.000, 81.000],
     ["M7", 110.000, 102.600],
     ["M7", 110.000, 124.200],
+    ["M7", 120.800, 16.200],
+    ["M7", 120.800, 37.800],
+    ["M7", 120.800, 59.400],
+    ["M7", 120.800, 81.000],
+    ["M7", 120.800, 102.600],
+    ["M7", 120.800, 124.200],
     ["M7", 131.600, 16.200],
     ["M7", 131.600, 37.800],
     ["M7", 131.600, 59.400],
     ["M7", 131.600, 81.000],
     ["M7", 131.600, 102.600],
     ["M7", 131.600, 124.200],
+    ["M7", 142.400, 16.200],
+    ["M7", 142.400, 37.800],
+    ["M7", 142.400, 59.400],
+    ["M7", 142.400, 81.000],
+    ["M7", 142.400, 102.600],
+    ["M7", 142.400, 124.200],
     ["M7", 153.200, 16.200],
     ["M7", 153.200, 37.800],
     ["M7", 153.200, 59.400],
@@ -350,6 +564,16 @@ sources.VSS = [
     ["M7", 153.200, 167.400],
     ["M7", 153.200, 189.000],
     ["M7", 153.200, 210.600],
+    ["M7", 164.000, 16.200],
+    ["M7", 164.000, 37.800],
+    ["M7", 164.000, 59.400],
+    ["M7", 164.000, 81.000],
+    ["M7", 164.000, 102.600],
+    ["M7", 164.000, 124.200],
+    ["M7", 164.000, 145.800],
+    ["M7", 164.000, 167.400],
+    ["M7", 164.000, 189.000],
+    ["M7", 164.000, 210.600],
     ["M7", 174.800, 16.200],
     ["M7", 174.800, 37.800],
     ["M7", 174.800, 59.400],
@@ -360,6 +584,16 @@ sources.VSS = [
     ["M7", 174.800, 167.400],
     ["M7", 174.800, 189.000],
     ["M7", 174.800, 210.600],
+    ["M7", 185.600, 16.200],
+    ["M7", 185.600, 37.800],
+    ["M7", 185.600, 59.400],
+    ["M7", 185.600, 81.000],
+    ["M7", 185.600, 102.600],
+    ["M7", 185.600, 124.200],
+    ["M7", 185.600, 145.800],
+    ["M7", 185.600, 167.400],
+    ["M7", 185.600, 189.000],
+    ["M7", 185.600, 210.600],
     ["M7", 196.400, 16.200],
     ["M7", 196.400, 37.800],
     ["M7", 196.400, 59.400],
@@ -370,6 +604,16 @@ sources.VSS = [
     ["M7", 196.400, 167.400],
     ["M7", 196.400, 189.000],
     ["M7", 196.400, 210.600],
+    ["M7", 207.200, 16.200],
+    ["M7", 207.200, 37.800],
+    ["M7", 207.200, 59.400],
+    ["M7", 207.200, 81.000],
+    ["M7", 207.200, 102.600],
+    ["M7", 207.200, 124.200],
+    ["M7", 207.200, 145.800],
+    ["M7", 207.200, 167.400],
+    ["M7", 207.200, 189.000],
+    ["M7", 207.200, 210.600],
     ["M7", 218.000, 16.200],
     ["M7", 218.000, 37.800],
     ["M7", 218.000, 59.400],
@@ -380,6 +624,16 @@ sources.VSS = [
     ["M7", 218.000, 167.400],
     ["M7", 218.000, 189.000],
     ["M7", 218.000, 210.600],
+    ["M7", 228.800, 16.200],
+    ["M7", 228.800, 37.800],
+    ["M7", 228.800, 59.400],
+    ["M7", 228.800, 81.000],
+    ["M7", 228.800, 102.600],
+    ["M7", 228.800, 124.200],
+    ["M7", 228.800, 145.800],
+    ["M7", 228.800, 167.400],
+    ["M7", 228.800, 189.000],
+    ["M7", 228.800, 210.600],
     ["M7", 239.600, 16.200],
     ["M7", 239.600, 37.800],
     ["M7", 239.600, 59.400],
@@ -390,6 +644,16 @@ sources.VSS = [
     ["M7", 239.600, 167.400],
     ["M7", 239.600, 189.000],
     ["M7", 239.600, 210.600],
+    ["M7", 250.400, 16.200],
+    ["M7", 250.400, 37.800],
+    ["M7", 250.400, 59.400],
+    ["M7", 250.400, 81.000],
+    ["M7", 250.400, 102.600],
+    ["M7", 250.400, 124.200],
+    ["M7", 250.400, 145.800],
+    ["M7", 250.400, 167.400],
+    ["M7", 250.400, 189.000],
+    ["M7", 250.400, 210.600],
     ["M7", 261.200, 16.200],
     ["M7", 261.200, 37.800],
     ["M7", 261.200, 59.400],
@@ -400,6 +664,16 @@ sources.VSS = [
     ["M7", 261.200, 167.400],
     ["M7", 261.200, 189.000],
     ["M7", 261.200, 210.600],
+    ["M7", 272.000, 16.200],
+    ["M7", 272.000, 37.800],
+    ["M7", 272.000, 59.400],
+    ["M7", 272.000, 81.000],
+    ["M7", 272.000, 102.600],
+    ["M7", 272.000, 124.200],
+    ["M7", 272.000, 145.800],
+    ["M7", 272.000, 167.400],
+    ["M7", 272.000, 189.000],
+    ["M7", 272.000, 210.600],
     ["M7", 282.800, 16.200],
     ["M7", 282.800, 37.800],
     ["M7", 282.800, 59.400],
@@ -410,6 +684,16 @@ sources.VSS = [
     ["M7", 282.800, 167.400],
     ["M7", 282.800, 189.000],
     ["M7", 282.800, 210.600],
+    ["M7", 293.600, 16.200],
+    ["M7", 293.600, 37.800],
+    ["M7", 293.600, 59.400],
+    ["M7", 293.600, 81.000],
+    ["M7", 293.600, 102.600],
+    ["M7", 293.600, 124.200],
+    ["M7", 293.600, 145.800],
+    ["M7", 293.600, 167.400],
+    ["M7", 293.600, 189.000],
+    ["M7", 293.600, 210.600],
     ["M7", 304.400, 16.200],
     ["M7", 304.400, 37.800],
     ["M7", 304.400, 59.400],
@@ -420,6 +704,16 @@ sources.VSS = [
     ["M7", 304.400, 167.400],
     ["M7", 304.400, 189.000],
     ["M7", 304.400, 210.600],
+    ["M7", 315.200, 16.200],
+    ["M7", 315.200, 37.800],
+    ["M7", 315.200, 59.400],
+    ["M7", 315.200, 81.000],
+    ["M7", 315.200, 102.600],
+    ["M7", 315.200, 124.200],
+    ["M7", 315.200, 145.800],
+    ["M7", 315.200, 167.400],
+    ["M7", 315.200, 189.000],
+    ["M7", 315.200, 210.600],
     ["M7", 326.000, 16.200],
     ["M7", 326.000, 37.800],
     ["M7", 326.000, 59.400],
@@ -430,6 +724,16 @@ sources.VSS = [
     ["M7", 326.000, 167.400],
     ["M7", 326.000, 189.000],
     ["M7", 326.000, 210.600],
+    ["M7", 336.800, 16.200],
+    ["M7", 336.800, 37.800],
+    ["M7", 336.800, 59.400],
+    ["M7", 336.800, 81.000],
+    ["M7", 336.800, 102.600],
+    ["M7", 336.800, 124.200],
+    ["M7", 336.800, 145.800],
+    ["M7", 336.800, 167.400],
+    ["M7", 336.800, 189.000],
+    ["M7", 336.800, 210.600],
     ["M7", 347.600, 16.200],
     ["M7", 347.600, 37.800],
     ["M7", 347.600, 59.400],
@@ -440,6 +744,16 @@ sources.VSS = [
     ["M7", 347.600, 167.400],
     ["M7", 347.600, 189.000],
     ["M7", 347.600, 210.600],
+    ["M7", 358.400, 16.200],
+    ["M7", 358.400, 37.800],
+    ["M7", 358.400, 59.400],
+    ["M7", 358.400, 81.000],
+    ["M7", 358.400, 102.600],
+    ["M7", 358.400, 124.200],
+    ["M7", 358.400, 145.800],
+    ["M7", 358.400, 167.400],
+    ["M7", 358.400, 189.000],
+    ["M7", 358.400, 210.600],
     ["M7", 369.200, 16.200],
     ["M7", 369.200, 37.800],
     ["M7", 369.200, 59.400],
@@ -450,6 +764,16 @@ sources.VSS = [
     ["M7", 369.200, 167.400],
     ["M7", 369.200, 189.000],
     ["M7", 369.200, 210.600],
+    ["M7", 380.000, 16.200],
+    ["M7", 380.000, 37.800],
+    ["M7", 380.000, 59.400],
+    ["M7", 380.000, 81.000],
+    ["M7", 380.000, 102.600],
+    ["M7", 380.000, 124.200],
+    ["M7", 380.000, 145.800],
+    ["M7", 380.000, 167.400],
+    ["M7", 380.000, 189.000],
+    ["M7", 380.000, 210.600],
     ["M7", 390.800, 16.200],
     ["M7", 390.800, 37.800],
     ["M7", 390.800, 59.400],
@@ -460,6 +784,16 @@ sources.VSS = [
     ["M7", 390.800, 167.400],
     ["M7", 390.800, 189.000],
     ["M7", 390.800, 210.600],
+    ["M7", 401.600, 16.200],
+    ["M7", 401.600, 37.800],
+    ["M7", 401.600, 59.400],
+    ["M7", 401.600, 81.000],
+    ["M7", 401.600, 102.600],
+    ["M7", 401.600, 124.200],
+    ["M7", 401.600, 145.800],
+    ["M7", 401.600, 167.400],
+    ["M7", 401.600, 189.000],
+    ["M7", 401.600, 210.600],
     ["M7", 412.400, 16.200],
     ["M7", 412.400, 37.800],
     ["M7", 412.400, 59.400],
@@ -470,6 +804,16 @@ sources.VSS = [
     ["M7", 412.400, 167.400],
     ["M7", 412.400, 189.000],
     ["M7", 412.400, 210.600],
+    ["M7", 423.200, 16.200],
+    ["M7", 423.200, 37.800],
+    ["M7", 423.200, 59.400],
+    ["M7", 423.200, 81.000],
+    ["M7", 423.200, 102.600],
+    ["M7", 423.200, 124.200],
+    ["M7", 423.200, 145.800],
+    ["M7", 423.200, 167.400],
+    ["M7", 423.200, 189.000],
+    ["M7", 423.200, 210.600],
     ["M7", 434.000, 16.200],
     ["M7", 434.000, 37.800],
     ["M7", 434.000, 59.400],

@@ -57,3 +57,7 @@ clock-1,a0,160131 cells,extracted after ECO,-32.2,-1379,-13.4,-1204,6.9,,,25762,
 clock-2,a0,158479 cells,extracted after ECO,-32.2,-1379,-1.0,-5,4.4,,,25736,,first_pass_a0.rst
 clock-4,a0,160025 cells,extracted after ECO,-32.2,-1379,-31.3,-6482,8.3,,,25745,,first_pass_a0.rst
 clock-5,a0,159593 cells,extracted after ECO,-32.2,-1379,-5.5,-10,8.6,0,1072,25944,57.7,first_pass_a0.rst
+b0-final-2,b0,165183 cells,extracted after ECO,-8.6,-8.6,-0.3,-0.6,6.5,0,1072,26355,62.5,signoff_b0.rst
+b0-final-3,b0,166503 cells,extracted after ECO,-10.2,-13.9,0.0,0.0,7.8,0,1072,26814,63.1,signoff_b0.rst
+b0-merged-1,b0,,trial route (final stage refused the layout),-10.2,-13.9,-169.1,-25619,,,,,,signoff_b0.rst
+final-5,a0,162719 cells,extracted after ECO,-17.8,-880,-0.1,-0.1,8.9,0,1072,26185,58.0,first_pass_a0.rst

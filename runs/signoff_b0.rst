@@ -1,0 +1,132 @@
+Layout and sign-off of revision B0
+==================================
+
+Revision B0 is laid out from the frozen netlist (``build/sstb_a0/synth.v``, RTL of commit 77a24bf) on a die 26.352 um narrower than A0's. The floorplan and its area budget are in the specification, section Floorplan, revision B0.
+
+Whole sign-off run
+------------------
+
+Run on the layout of run b0-final-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sstb_b0.toml -j 13 --record`` on commit c48b7c5 was started after the run below; it has not ended yet.
+
+Run on the layout of run b0-final-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sstb_b0.toml -j 10 --record`` on commit 477efe0, from a separate checkout with its own build folder. It ran for 78 minutes and ended ``SIGNOFF FAIL sstb_b0 (not signed off): 28 passed; failed: ir; not applicable: antenna, rebuilt, levels, faults, record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures and lines from the report
+   * - slack, corners, electrical, parasitics
+     - pass
+     - worst setup +4.28 ps, worst hold +8.07 ps; ``PASS slack 42 of 42 items passed``
+   * - frozen
+     - pass
+     - ``PASS frozen 4 of 4 items passed``; ``note: pins: frozen.except allows 557 changes``
+   * - equiv, rtl, lvs, gatesim
+     - pass
+     - ``PASS equiv 6 of 6``, ``PASS rtl 7 of 7``, ``PASS gatesim 24 of 24``
+   * - bench, coverage, mutants
+     - pass
+     - 16 of 16; lines 99.7%, branches 99.5%; mutants 86.7% and 95.0%, the same five survivors as A0
+   * - drc, routing
+     - pass
+     - no marker judged (106,256 markers of stock rules not judged)
+   * - power
+     - pass
+     - 220.6 mW
+   * - ir
+     - fail
+     - ``fail drop/VSS: 3.143 % (at most 3), 19.8 mV at u_filter.g_pair[2].u_bank.g_set[0].u_sram.u_macro (206.216, 20.784)``; VDD 2.90%
+   * - goals
+     - pass
+     - die 409.536 x 218.16 um, 89,344 um2
+
+B0 carries A0's power in less area, and its drop sits at the south filter row's memories like A0's. The grid with M7 straps every 10.8 um (``runs/power_grid_a0.rst``) read VDD 2.13% and VSS 1.94% on B0 (run b0-grid-1), so it was taken into B0's flow for run b0-final-3.
+
+Layout runs b0-final-2 and b0-final-3
+-------------------------------------
+
+``make final gds REV=b0`` from an empty build folder but for the frozen netlist: b0-final-2 on commit 477efe0 at four threads, and b0-final-3 on commit c48b7c5 (the same flow with M7 straps every 10.8 um) at five. Figures are the flow's own, after extraction at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b0-final-1 (A0's floorplan cut short)
+     - b0-final-2
+     - b0-final-3
+   * - placed WNS / TNS
+     - -50.1 ps / -13,460 ps
+     - -8.6 ps / -8.6 ps
+     - -10.2 ps / -13.9 ps
+   * - setup WNS / TNS after the ECO
+     - -55.4 ps / -31,844 ps
+     - -0.31 ps / -0.60 ps
+     - 0.00 ps / 0.00 ps
+   * - worst hold
+     - +8.4 ps
+     - +6.5 ps
+     - +7.8 ps
+   * - cells / area
+     - 161,723 / 26,041 um2
+     - 165,183 / 26,355 um2
+     - 166,503 / 26,814 um2
+   * - SLVT share
+     - 14.9%
+     - 25.2%
+     - 27.0%
+   * - ``clk`` at SS: insertion, skew
+     - 328.5 to 361.4 ps, 32.9 ps
+     - 322.9 to 355.2 ps, 32.3 ps
+     - 325.9 to 359.8 ps, 33.8 ps
+   * - router's markers
+     - 1,072
+     - 1,072
+     - 1,072
+
+On b0-final-2 the two paths left were from ``out_ready`` to ``u_writer.out_data[93]`` and ``[42]``, at -0.3 ps each. On b0-final-3 no path misses in the flow. Both meet the utilization limit of the own check (62.5% and 63.1% of the core, at most 65%) and the SLVT share (at most 28%), and the scan shift, reset and pin checks pass on b0-final-2. The own clock tree check fails on both, as on A0: insertion about 355 ps at SS against 300, and skew 32 to 34 ps against 30.
+
+Cause and fixes
+---------------
+
+On b0-final-1 the output writer's zone had shrunk to 39 um, and its registers spread west into the filter gap and over the assembler (their median x moved from 375 um to 283 um). The misses of about 50 ps were spread over the writer, the assembler's fifth stage and the intake's block counters, and the repair on the trial route ended where it began, at -66.6 ps, with 22,623 um2 still free.
+
+Placement trials of the floorplan, each from the same netlist, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from b0-final-1
+     - placed WNS / TNS
+   * - b0-v1
+     - block buffer and filter columns scaled to B0's width
+     - -89.5 ps / -21,300 ps
+   * - b0-v2
+     - filter columns end at 0.85 of B0's width
+     - -43.5 ps / -6,622 ps
+   * - b0-v3
+     - filter columns end at 0.83 of B0's width
+     - -141.4 ps / -40,463 ps
+   * - b0-v5, b0-v6, b0-v7
+     - b0-v2 at density 0.66, 0.74 and 0.78
+     - -49.7 / -9,832; -1.7 / -5.8; -26.9 / -1,842 ps
+   * - b0-v8
+     - A0's filter columns at density 0.74
+     - -63.2 ps / -7,205 ps
+
+Taken through the flow, b0-v6 ended at -17.9 ps, all on paths from ``out_ready``, and with the repair pricing period at 10% of area per 1% (b0-v9) at -10.3 ps but with 30.0% SLVT. Three causes were found on those layouts and fixed in the flow:
+
+- The registers of the output stream stood where their data cones pulled them, ``out_offset`` and ``out_bytes`` as far west as x = 140 um beside the index builder, so ``out_ready`` took 258 ps to reach them. They are now held in a 12 um region along the east edge (``stream_register_strip``), which placed at -8.6 ps with one failing end (b0-v10).
+- The threshold budget, which now also runs after the repairs of the trial route and the ECO, had turned 1,900 clock tree buffers back to LVT, and the skew grew from 33.8 ps to 63.4 ps. It now leaves the tree's cells alone and still counts them in the share.
+- Hold buffers put in ahead of the stream registers on estimated clocks stayed on the ``out_ready`` paths once the routed tree had given hold its slack (23 ps at ``out_data[68]``, where FF held 44.7 ps of hold slack). The ECO now takes such a buffer out when the input's hold slack stays 5 ps above its delay (196 buffers on b0-final-2), and the clock balancing aims the leaves of the stream registers at the top of its window.
+
+b0-v10 ended at -2.5 ps with these fixes, and b0-final-2 is the same flow from an empty folder at four threads.
+
+The flow on main after the clock tree changes (commit 53d69b3: SLVT clock gates of twice the drive, clock buffers kept off the rail ends while the tree is built, a balance window of 15 ps and an ECO hold margin of 6 ps) was also run on B0 (run b0-merged-1). Its tree stage met setup, but the repair on the trial route was taken back because it cost hold slack, which left -169 ps, and the final stage's extraction refused the layout on 31 places where nets touch. Revision B0 therefore stays on the flow of commit c48b7c5 until that is understood; it is the next work on the flow.

@@ -231,3 +231,32 @@ Blocking the rail ends while the tree was built kept the builder's buffers off t
 Setup after the ECO varies by tens of picoseconds between layouts that differ only in a few moved cells: runs clock-1 to clock-4 ended between -0.96 and -31.3 ps, and the ECO alone could not mend a bad draw (on the routes of clock-4, three ECO rounds, a setup margin of 3 ps, and hold margins of 0 and 3 ps all ended between -28.5 and -33.2 ps). The misses lie on the same paths as before: ``u_intake.region_record`` to ``u_assembler.s4_run_total``, ``out_ready`` into the output registers and the assembler's fifth stage, whose capture registers come early on the tree. A balance window of 15 ps in place of 20 lifts those registers, and run clock-5 ends at -5.45 ps with 1,861 hold buffers from the ECO's 6 ps margin. Run clock-3 stopped in the ECO on an overlap left by an earlier form of the moves and is not counted.
 
 Run clock-5 has 159,593 cells of 25,944 um2, 57.7% of the L and 20.5% SLVT (``make design-checks STAGE=final``). The scan shift passes through all eight chains and the reset check finds no unknown control output, on a netlist with the new gate. Equivalence of its routed netlist with the RTL is proved (``make equivalence``). The clock tree check fails only on the insertion delay at SS, 332.0 ps against the planned 300 ps, which the specification's section Clock trees derives from the tree's levels. One delay buffer of the ECO (``clock_balance89476``, a BUFx4 at 253.2, 42.1) stands on a rail end, where the swap found a place that the legalizer then gave back. Sign-off's IR check has not been run on this layout.
+
+Run final-5: the merged flow
+----------------------------
+
+Run final-5 is ``make final REV=a0 THREADS=3`` on commit 53d69b3, the flow with the SLVT clock gates and the clock buffers kept off the rails' ends (runs clock-1 to clock-5), the M7 straps every 10.8 um (run grid-1) and the ECO changes made for B0 (``runs/signoff_b0.rst``): the threshold budget after each repair, which leaves the clock tree alone, and hold buffers taken off setup paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final-4
+     - final-5
+   * - placed WNS
+     - -32.2 ps
+     - -17.8 ps
+   * - setup WNS / TNS after the ECO
+     - -1.07 ps / -2.8 ps
+     - -0.09 ps / -0.09 ps (``u_intake.region_shared[6]`` to ``u_assembler.s4_run_total[20]``)
+   * - worst hold
+     - +7.48 ps
+     - +8.89 ps
+   * - ``clk`` at SS, TT, FF: insertion and skew
+     - 333.0 to 367.5 ps; 34.4, 31.7, 35.4 ps
+     - 332.0 to 353.7 ps; 21.7, 18.1, 17.6 ps
+   * - cells / SLVT share / utilization of the core
+     - 161,853 / 20.5% / 57.9%
+     - 162,719 / 24.1% / 58.0%
+
+The scan shift check passes on all eight chains and the reset check finds no unknown control output, on the RTL and on the routed netlist. The clock tree check fails only on the insertion delay at SS. The ECO left 2 clock buffers on rail ends. No sign-off check has been run on final-5, so its IR drop, DRC and sign-off timing are open.

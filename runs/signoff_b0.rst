@@ -9,7 +9,7 @@ Whole sign-off run
 Run on the layout of run b0-final-3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/sstb_b0.toml -j 13 --record`` on commit c48b7c5 was started after the run below; it has not ended yet.
+``signoff run signoff/sstb_b0.toml -j 13 --record`` on commit c48b7c5, from a separate checkout with its own build folder. Every group up to routing passed: lock, size, placement, design, structure, grid, crossings, frozen, equiv, lvs, bench (16 of 16), electrical, parasitics, slack (42 of 42), corners, coverage, rtl, gatesim (24 of 24), macros, drc, power, mutants, ir and routing. Worst setup is +5.2 ps (func, SS, ``u_writer.queue_read_pointer[2]`` to ``u_writer.out_offset[31]``), worst hold +7.3 ps (FF); static IR drop reads VDD 2.36% and VSS 2.24% from the 324 feed points of each rail. The last groups (clocks, sdc, constrained, exceptions, goals, record) had not ended when this record was written, so no verdict of this run stands here.
 
 Run on the layout of run b0-final-2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

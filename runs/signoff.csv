@@ -15,3 +15,15 @@ sstb_a0,setup_slack_ns,0.001942
 sstb_a0,synth_cells,130560
 sstb_a0,timed_endpoints,138264
 sstb_a0,wire_length_um,1.82097e+06
+sstb_b0,bench_beats_per_kcycle,998
+sstb_b0,bench_cycles,8861
+sstb_b0,bench_keys_per_kcycle,1997
+sstb_b0,cell_area_um2,26814.4
+sstb_b0,core_area_um2,89344.4
+sstb_b0,die_area_um2,89344.4
+sstb_b0,hold_slack_ns,0.007273
+sstb_b0,period_ns,0.676
+sstb_b0,power_mw,226.258
+sstb_b0,setup_slack_ns,0.005169
+sstb_b0,synth_cells,130560
+sstb_b0,wire_length_um,1.97503e+06

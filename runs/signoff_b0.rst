@@ -9,7 +9,9 @@ Whole sign-off run
 Run on the layout of run b0-final-3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/sstb_b0.toml -j 13 --record`` on commit c48b7c5, from a separate checkout with its own build folder. Every group up to routing passed: lock, size, placement, design, structure, grid, crossings, frozen, equiv, lvs, bench (16 of 16), electrical, parasitics, slack (42 of 42), corners, coverage, rtl, gatesim (24 of 24), macros, drc, power, mutants, ir and routing. Worst setup is +5.2 ps (func, SS, ``u_writer.queue_read_pointer[2]`` to ``u_writer.out_offset[31]``), worst hold +7.3 ps (FF); static IR drop reads VDD 2.36% and VSS 2.24% from the 324 feed points of each rail. The last groups (clocks, sdc, constrained, exceptions, goals, record) had not ended when this record was written, so no verdict of this run stands here.
+``signoff run signoff/sstb_b0.toml -j 13 --record`` on commit c48b7c5, from a separate checkout with its own build folder. It ran for 101 minutes and ended ``SIGNOFF FAIL sstb_b0 (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: antenna, rebuilt, levels, faults, record``. Every check of the layout passed: lock, size, placement, design, structure, grid, crossings, frozen, equiv, lvs, bench (16 of 16), electrical, parasitics, slack (42 of 42), corners, coverage, rtl, gatesim (24 of 24), macros, drc, power, mutants, ir, routing and goals. Worst setup is +5.2 ps (func, SS, ``u_writer.queue_read_pointer[2]`` to ``u_writer.out_offset[31]``), worst hold +7.3 ps (FF), and static IR drop reads VDD 2.36% and VSS 2.24% from the 324 feed points of each rail.
+
+The four groups that failed ended in errors, not in findings: ``error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)``, in the audit of the constraints (``timing/func/SS/audit.log``). On b0-final-2 the same four groups passed (clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) in 106 minutes of run time. This run shared the machine with two layout runs and took 13 jobs, so the audit ran slower and reached the time-out. B0 is therefore not signed off. The next run of these groups goes alone on the machine, or with a longer time-out through the configuration's patience setting. Its 12 figures are in ``runs/signoff.csv``.
 
 Run on the layout of run b0-final-2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

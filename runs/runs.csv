@@ -61,3 +61,5 @@ b0-final-2,b0,165183 cells,extracted after ECO,-8.6,-8.6,-0.3,-0.6,6.5,0,1072,26
 b0-final-3,b0,166503 cells,extracted after ECO,-10.2,-13.9,0.0,0.0,7.8,0,1072,26814,63.1,signoff_b0.rst
 b0-merged-1,b0,,trial route (final stage refused the layout),-10.2,-13.9,-169.1,-25619,,,,,,signoff_b0.rst
 final-5,a0,162719 cells,extracted after ECO,-17.8,-880,-0.1,-0.1,8.9,0,1072,26185,58.0,first_pass_a0.rst
+so-b0-final-2,b0,165183 cells,whole sign-off (FAIL on VSS drop 3.143%),,,4.3,,8.1,,,26355,,signoff_b0.rst
+so-b0-final-3,b0,166503 cells,whole sign-off (FAIL: constraint audit timed out),,,5.2,,7.3,,,26814,,signoff_b0.rst

@@ -27,11 +27,13 @@ foreach inst [$block getInsts] {
 }
 
 # clock gates of the stronger SLVT cell, which drive their branches faster than the RTL's gate
-set gate_master [[ord::get_db] findMaster $clock_gate_cell]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $clock_gate_rtl_cell} { $inst swapMaster $gate_master }
+if {$clock_gate_cell ne $clock_gate_rtl_cell} {
+    set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $clock_gate_rtl_cell} { $inst swapMaster $gate_master }
+    }
+    detailed_placement
 }
-detailed_placement
 
 # tree of SLVT buffers, whose insertion delay is about a tenth below LVT's
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers -max_skew $clock_skew_target \
@@ -144,13 +146,13 @@ set_propagated_clock [all_clocks]
 # clock buffers stay off the rail ends that one M5 strap feeds, where a large one read the worst drop of the
 # block (run final-3). They move onto the strap before the tree is balanced, so that the balancing sees
 # their delays; blocking the ends while the tree was built left 38 ps of skew (run cts-icg-2).
-puts "clock tree: [clear_supply_ends $block] clock buffers left on rail ends"
+if {$clock_supply_ends} { puts "clock tree: [clear_supply_ends $block] clock buffers left on rail ends" }
 
 # the early leaves of the tree get delay buffers, so that the registers' arrivals close up
 source [file join [file dirname [info script]] clock_balance.tcl]
 balance_clock_tree cts $clock_balance_window $clock_balance_quantile $clock_balance_rounds {estimate_parasitics -placement}
 detailed_placement
-puts "clock tree: [clear_supply_ends $block] delay buffers left on rail ends"
+if {$clock_supply_ends} { puts "clock tree: [clear_supply_ends $block] delay buffers left on rail ends" }
 register_spread "tree balanced"
 
 # repair at every corner, hold with a margin for the routes to come
@@ -160,7 +162,9 @@ register_spread "setup repaired"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 register_spread "hold repaired"
-puts "clock tree: [clear_supply_ends $block] clock buffers left on rail ends at the end of the stage"
+if {$clock_supply_ends} {
+    puts "clock tree: [clear_supply_ends $block] clock buffers left on rail ends at the end of the stage"
+}
 check_placement
 
 write_db $out_dir/cts.odb

@@ -31,7 +31,7 @@ source [file join [file dirname [info script]] supply_ends.tcl]
 set block [ord::get_db_block]
 proc eco_round {round} {
     global block out_dir platform filler_cells clock_balance_window clock_balance_quantile eco_setup_margin eco_slew_margin
-    global eco_hold_margin
+    global eco_hold_margin clock_supply_ends
     if {$round > 1} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
         puts "eco: round $round starts at [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps of setup"
@@ -44,6 +44,7 @@ proc eco_round {round} {
     remove_fillers
     global_route -start_incremental
     if {$round == 1} {
+        if {!$clock_supply_ends} { eco_supply_ends }
         balance_clock_tree eco $clock_balance_window $clock_balance_quantile 2 {}
     }
     eco_hold_unbuffer
@@ -56,7 +57,7 @@ proc eco_round {round} {
     detailed_placement
     # the legalizer can put a new delay buffer on a rail end, or push a tree buffer there (run clock-1: six
     # delay buffers, clock-2: four buffers)
-    puts "eco: [clear_supply_ends $block] clock buffers left on rail ends"
+    if {$clock_supply_ends} { puts "eco: [clear_supply_ends $block] clock buffers left on rail ends" }
 
     set changed {}
     foreach inst [$block getInsts] {
@@ -110,6 +111,61 @@ proc eco_hold_unbuffer {} {
         incr removed [llength $doomed]
     }
     puts "eco: $removed hold buffers taken off setup paths"
+}
+
+# with clock_supply_ends at 0 (stages.tcl): a large clock buffer switches every cycle, and between the end
+# of a row and the last M5 strap before it the row's M1 and M2 rails are fed from one side only (run final-3: a BUFx24 4 um east of the last strap of its
+# row, beside a memory's halo, read 3.03% of VSS drop); a BUFx16f or BUFx24 more than eco_supply_reach um
+# beyond that strap moves to its far side, eco_supply_gap um from it
+set eco_supply_gap 0.5
+set eco_supply_reach 2.7
+set eco_supply_cells {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+proc eco_supply_ends {} {
+    global block eco_supply_cells eco_supply_gap eco_supply_reach
+    set straps {}
+    foreach supply {VDD VSS} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] > [$box getDY]} continue
+                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    set rows [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    set gap [ord::microns_to_dbu $eco_supply_gap]
+    set reach [ord::microns_to_dbu $eco_supply_reach]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ni $eco_supply_cells} continue
+        set box [$inst getBBox]
+        set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach row $rows {
+            lassign $row row_x0 row_y0 row_x1 row_y1
+            if {$center_y < $row_y0 || $center_y > $row_y1 || $center_x < $row_x0 || $center_x > $row_x1} continue
+            set west ""
+            set east ""
+            foreach strap $straps {
+                lassign $strap x y0 y1
+                if {$y0 > $row_y0 || $y1 < $row_y1 || $x < $row_x0 || $x > $row_x1} continue
+                if {$x <= $center_x && ($west eq "" || $x > $west)} { set west $x }
+                if {$x >= $center_x && ($east eq "" || $x < $east)} { set east $x }
+            }
+            if {$west ne "" && $east ne ""} break
+            lassign [$inst getLocation] x y
+            # within half the straps' pitch of the last strap, the rail's one-sided feed costs little
+            if {$east eq "" && $west ne "" && $center_x - $west > $reach} {
+                set x [expr {$west - $gap - [$master getWidth]}]
+            } elseif {$west eq "" && $east ne "" && $east - $center_x > $reach} {
+                set x [expr {$east + $gap}]
+            } else {
+                break
+            }
+            $inst setLocation $x $y
+            puts "eco: [$inst getName] ([$master getName]) stood beyond its row's last M5 strap and moves to x [ord::dbu_to_microns $x] um"
+            break
+        }
+    }
 }
 
 # every input but the clocks meets a buffer or an inverter first: the repairs may take out the buffer that

@@ -11,3 +11,16 @@ set filter_east [expr {0.85 * $east_edge}]
 # placement
 set place_density 0.74
 set stream_register_strip 12
+
+# clock tree and ECO: the settings under which B0 closed at 0.00 ps in the flow (run b0-final-3 and its
+# sign-off). A0's SLVT clock gates, rail-end clearing, 15 ps balance window and ECO hold margin, taken together
+# onto B0 (run b0-merged-1),
+# made the global-route repair give its setup gain back for the hold that it cost (-169 ps at the end) and left
+# touching nets that the final extraction refused; that cause is not yet found (runs/signoff_b0.rst)
+set stage_settings {
+    clock_gate_cell ICGx1_ASAP7_75t_L
+    clock_balance_window 20
+    eco_hold_margin 0
+    clock_supply_ends 0
+    eco_setup_margin 0
+}

@@ -15,14 +15,20 @@ set clock_balance_rounds 4
 set stream_clock_window 5
 set balance_ladder {BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set setup_margin 5
-# the ECO rounds repair setup on the extracted wires; the second round repairs what the reroute of the first moved
-set eco_setup_margin 0
+# the ECO rounds repair setup on the extracted wires; the second round repairs what the reroute of the first moved.
+# A margin of 2 ps, since the reroute of the last round moved the worst path by a fraction of a picosecond
+# below zero (run final-5: -0.09 ps)
+set eco_setup_margin 2
 set eco_rounds 2
 set eco_slew_margin 10
 set eco_port_buffer BUFx4_ASAP7_75t_L
 # the ECO repairs hold to a margin, since without one an input of hclk ended at +4.4 ps (run clock-2, hwdata[8])
 set eco_hold_margin 6
 set hold_margin 3
+# clock buffers move off the rail ends that one M5 strap feeds (flow/supply_ends.tcl), in the clock tree stage
+# and in each ECO round; with 0, only the first ECO round moves the large clock buffers that stand beyond
+# their row's last M5 strap to its far side (eco_supply_ends in flow/eco.tcl, the rule before run clock-1)
+set clock_supply_ends 1
 
 # routing
 set route_adjustment 0.20
@@ -37,3 +43,8 @@ set memory_clock_reach 160
 set memory_clock_wire 0.1
 set memory_clock_buffer BUFx4_ASAP7_75t_SL
 set memory_clock_buffer_delay 60
+
+# a revision's own values of these settings, as name and value pairs in its file (stage_settings)
+if {[info exists stage_settings]} {
+    dict for {name value} $stage_settings { set $name $value }
+}

@@ -30,11 +30,12 @@ place: $(OUT)/place.odb
 groute: $(OUT)/groute_cuts.rpt
 
 # a checkout gives every source a new date, so each stage depends on a digest of its inputs' contents,
-# which is rewritten only when it changes
+# which is rewritten only when it changes (through a file of the shell's own, since the two layouts of
+# make signoff check the synthesis digest side by side)
 define digest
 	@mkdir -p $(@D)
-	@{ $(TOOL_VERSIONS); sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { $(TOOL_VERSIONS); sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(SYNTH_DIR)/synth.digest: FORCE
@@ -169,14 +170,32 @@ SIGNOFF_CONFIG = signoff/sstb_$(REV).toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-ci signoff-early signoff design-checks
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 12
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci/sstb_$(REV)
 
-# the whole sign-off of a revision from its GDS and views, then the project's own checks of the final stage;
-# both run to the end, and the target fails if either failed
-signoff: $(OUT)/final.gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sstb_$(REV); status=$$?; \
+# both revisions from the frozen netlist: synthesis once, the two layouts side by side, then each revision's
+# whole sign-off alone on the machine, A0 first since B0's freeze check starts from A0's final DEF, and the
+# pin comparison of the final DEFs. Every step runs to the end, and the target fails if any failed.
+# SIGNOFF_FLAGS takes --record or --release.
+REVS = a0 b0
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-rev layouts $(addprefix layout-,$(REVS))
+signoff:
+	$(MAKE) synth
+	$(MAKE) -j2 layouts
+	status=0; \
+	for rev in $(REVS); do $(MAKE) signoff-rev REV=$$rev || status=1; done; \
+	$(MAKE) check-pins REV=b0 STAGE=final || status=1; \
+	exit $$status
+
+layouts: $(addprefix layout-,$(REVS))
+$(addprefix layout-,$(REVS)): layout-%:
+	$(MAKE) views REV=$*
+
+# the whole sign-off of one revision from its GDS and views, then the project's own checks of the final stage
+signoff-rev: $(OUT)/final.gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sstb_$(REV); status=$$?; \
 	$(MAKE) -k design-checks STAGE=final REV=$(REV) || status=1; \
 	exit $$status
 

@@ -1,5 +1,7 @@
 include = "signoff/sstb_a0.limits.toml"
 design = "design.json"
+# the constraint audit of this flat design ran past three times its time-out on a loaded machine (run so-b0-final-3)
+patience = 6
 
 [files]
 synth = "build/sstb_a0/synth.v"

@@ -1,0 +1,1 @@
+/^  PIN VDD$/,/^  END VDD$/d

@@ -1,0 +1,89 @@
+Integration trial of the hand-off views
+=======================================
+
+Each revision's abstract and timing models were placed in a small floorplan of the chip's corner, as a user of the block would take them. The views are those of build rel-1, a clean build of commit 9268f52 (``build/sstb_REV/views/``, copied from it). The corner is 480.384 um by 228.96 um. The block stands 10.8 um above its south edge, where the south pins get ports of the chip straight below their own. A stand-in of the merge engine, 140.832 um by 82.08 um, fills the notch less a channel of 4.32 um along its east and south sides, with a pin facing each record pin. A stand-in of the DMA writer stands 4.32 um east of the block and reaches the corner's east edge, so it is 40.176 um wide beside A0 and 66.528 um beside B0, with a pin facing each output pin. The chip's M8 straps are 1 um wide and run the width of the corner, one for each rail every 21.6 um, VDD at 5.4 um and VSS at 16.2 um from the block's south edge. The block's M7 pins are joined to them by a macro grid. Every signal net is then routed globally and in detail on M2 to M7.
+
+The scripts are ``flow/integration/corner.tcl``, which makes the stand-ins and the corner's netlist from the abstract's own pins, and ``flow/integration/amend_abstract.py``. Each revision was run with ``make -f Makefile -f flow/integration/integration.mk integration-trial REV=a0 THREADS=2`` and again with ``REV=b0``, which took a few seconds each. The trial prints one line for each result and fails if any fails. A copy of the abstract without its VDD pin is refused on that rail alone (``integration-trial-cases``, case ``tests/cases/integration_no_supply``).
+
+Runs
+----
+
+- integ-written: the abstract as written.
+- integ-unclipped: the obstructions above M7 dropped and the notch cut out of the rest (``amend_abstract.py --unclipped``).
+- integ-amended: as integ-unclipped, with the obstructions also clipped to the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - integ-written, A0 / B0
+     - integ-unclipped, A0 / B0
+     - integ-amended, A0 / B0
+   * - signal pins of the abstract in each corner's model
+     - 1,202 of 1,202 at SS, TT and FF
+     - same
+     - same
+   * - M7 shapes of the VDD and VSS pins
+     - 41 each / 38 each
+     - same
+     - same
+   * - M8-to-M7 vias of each rail
+     - 0 of 354 / 0 of 324
+     - 354 of 354 / 324 of 324
+     - 354 of 354 / 324 of 324
+   * - global route
+     - 1,202 nets, ends in congestion
+     - 1,202 nets, no overflow
+     - 1,202 nets, no overflow
+   * - signal pins reached by a guide on their own layer
+     - 1,202 of 1,202
+     - 1,202 of 1,202
+     - 1,202 of 1,202
+   * - detailed route
+     - 670 violations
+     - 109 violations (shorts on M5)
+     - none
+
+The vias of each rail were counted by position, one at each crossing of an M8 strap with an M7 pin shape of its own rail and none elsewhere. 354 and 324 are also the numbers of feed points that each sign-off configuration lists for each rail. The lines of integ-written on A0 (``build/integration/sstb_a0/written.log``):
+
+.. code-block:: text
+
+   FAIL upper-layers-free: obstructions of the block on M8 M9 Pad above M7
+   FAIL notch-free: obstructions of the block inside the notch on M1 M2 M3 M4 M5 M6 M7 M8 M9
+   FAIL vdd-connections: 0 M7-M8 vias at 354 crossings of 0 M8 straps, 354 missing, 0 elsewhere
+   FAIL vss-connections: 0 M7-M8 vias at 354 crossings of 0 M8 straps, 354 missing, 0 elsewhere
+   ok   signal-pins: 1202 of 1202 reached by a guide
+   FAIL detailed-route: 670 violations (4 Lef58EolKeepOut on M5, 1 Metal Spacing on M4, 1 Open on M1, 1 Short on M1, 1 Short on M2, 1 Short on M3, 537 Short on M4, 118 Short on M5, 6 Short on M6)
+
+and of integ-amended on B0 (``build/integration/sstb_b0/amended.log``):
+
+.. code-block:: text
+
+   ok   vdd-connections: 324 M7-M8 vias at 324 crossings of 10 M8 straps, 0 missing, 0 elsewhere
+   ok   vss-connections: 324 M7-M8 vias at 324 crossings of 10 M8 straps, 0 missing, 0 elsewhere
+   ok   signal-pins: 1202 of 1202 reached by a guide
+   ok   detailed-route: 0 violations
+   integration trial of sstb_b0: passed
+
+Both revisions gave the same results but for the counts of their M7 straps. The layout tool's own lines are in ``tools/logs/integration_trial.txt``.
+
+What the abstract lacks
+-----------------------
+
+The abstract is written with every layer obstructed over the block's whole bounding box, M8, M9 and Pad included. The chip's grid then refuses to draw its M8 straps over the block, so neither rail is connected, and no chip route can cross the block above M7. The block has no shape above M7, so its abstract must obstruct M1 to M7 only. The hand-off views are written by ``flow/views.tcl``, whose ``write_abstract_lef -bloat_occupied_layers`` makes these obstructions.
+
+The abstract's outline is the bounding box, 435.888 um (A0) or 409.536 um (B0) by 218.16 um, and its obstructions cover the notch on every layer. The merge engine in the notch therefore overlaps the block, and its 536 record nets cross the obstruction. The global route ended in congestion at the notch's inner corner (387% of the tracks) and the detailed route left 537 shorts on M4 there. The notch's extent is not in the abstract either. Only the record pins give its east edge (x 145.152 um), and its south edge (y 131.76 um) was taken from the integration notes. The obstructions must cover the L alone, as two rectangles, and the notes must give the notch.
+
+The obstructions reach 23 nm past the south and north edges (y from -0.023 to 218.183 um). Each of the 109 south pins, on M5, has its outer end on the south edge, so every wire that reaches one from the chip shorts the obstruction. Run integ-unclipped left 109 shorts on M5, one at each south pin. The obstructions stop exactly at the east and west edges, so the east and notch pins routed clean. The obstructions must be clipped to the outline.
+
+The supply pins carry, besides the M7 straps, small shapes on M1 and M2 (484 of each rail) and M6 stubs (34) along the edges, and VSS also 25 shapes on M5, all under the obstructions. A chip grid should join M7 alone.
+
+Timing models
+-------------
+
+Each corner's model loaded with all 1,202 signal pins. Timed at the corner's ports on ideal clocks, with the global route's parasitics, the latest ``hclk`` output, ``hrdata[12]``, arrives 455.7 ps after the clock at SS, 322.1 ps at TT and 246.2 ps at FF (A0, run integ-amended). The stand-ins have no models, so no path between the block and its neighbours was timed.
+
+Not checked
+-----------
+
+The trial draws no M9 and no chip clock tree, and times no path through a neighbour. The V7 arrays that the grid put at each crossing (13 by 7 cuts) were not checked against the kit's rules, and no antenna check was made on the nets that cross the block's edge. The amended abstract is a copy made for the trial. The views of build rel-1 are unchanged.

@@ -1,40 +1,290 @@
 Integration notes
 =================
 
-The SSTable output builder is handed over as a hardened block with its GDS, LEF abstract, a Liberty timing model for each corner, the routed netlist, its parasitics and the constraints it was closed with. This document gives what the chip needs to place, power, clock and time the block. The ports and their protocols are in the interface document, and the outline and floorplan in the specification.
+The SSTable output builder (``sstb``) is a flat hardened block on the ASAP7 kit, clocked at 676 ps (``clk``) and 2.5 ns (``hclk``). It comes in two revisions laid out from one frozen netlist (the RTL of commit 77a24bf): A0 with the full L outline, and B0, which gives up a strip of 6% of the width along the east edge to the DMA writer. Each revision is handed over as its GDS, a LEF abstract, a Liberty timing model at SS, TT and FF, the routed netlist, its parasitics and the constraints it was closed with. The views and figures below are those of build rel-1, a clean build of both revisions from commit 9268f52, unless a row names another run. The ports and their protocols are given in the interface document.
 
-Outline and pins
-----------------
+Outline
+-------
 
-The block is an L: a rectangle less a notch at its northwest corner, where the merge engine sits. Revision A0 has the full outline and revision B0 gives up a strip of 6% of the width along the east edge. Every pin is on M4 (east-facing and west-facing edges) or M5 (south edge), 24 nm wide and 84 nm deep, on the routing tracks.
+The block is an L, a rectangle less a notch at its northwest corner, where the merge engine sits. Coordinates are in microns from the block's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - outline
+     - notch
+     - area of the L
+   * - A0
+     - 435.888 by 218.16
+     - x 0 to 145.152, y 131.76 to 218.16
+     - 82,552 um2
+   * - B0
+     - 409.536 by 218.16
+     - x 0 to 145.152, y 131.76 to 218.16
+     - 76,803 um2
+
+The abstract's ``SIZE`` is the bounding box, so the notch is not visible in it (section Timing views and abstract).
+
+Pins
+----
+
+Every signal pin is a rectangle of 24 nm by 84 nm on a routing track, with its outer end on the edge: on M4 along the notch and east edges, on M5 along the south edge. Positions are pin centres. Buses run from bit 0 at the lower coordinate to the highest bit.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins
-   * - notch, east-facing inner edge
-     - record input stream (``rec_*``)
-   * - east edge
-     - output stream (``out_*``)
-   * - south edge
-     - AHB-Lite port, ``irq``, clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - layer
+     - pins, in order
+     - position
+   * - south (y 0)
+     - M5
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``rst_n``
+     - x 2.796 to 142.332
+   * - south (y 0)
+     - M5
+     - ``clk``
+     - x 261.420
+   * - notch (x 145.152, facing west)
+     - M4
+     - ``rec_last``, ``rec_bytes[6:0]``, ``rec_sop_valid[1:0]``, ``rec_sop_pos[11:0]``, ``rec_data[511:0]``, with ``rec_ready`` (y 174.876) and ``rec_valid`` (y 175.020) between ``rec_data[244]`` and ``rec_data[245]``
+     - y 132.924 to 217.020
+   * - east (x 435.888 in A0, 409.536 in B0)
+     - M4
+     - ``out_last``, ``out_kind[2:0]``, ``out_bytes[6:0]``, ``out_offset[31:0]``, ``out_data[511:0]``, with ``out_ready`` (y 108.684) and ``out_valid`` (y 109.068) between ``out_data[233]`` and ``out_data[234]``
+     - y 1.260 to 216.876
 
-Between the revisions every pin off the east edge keeps its position and layer, and the east-edge pins keep their order and layer and move with the edge.
+The east pins have the same order, layer and y in both revisions and move with the edge. Every other pin is the same in both. The abstract has 1,202 signal pins.
 
 Supply
 ------
 
-The block's supply pins are its M7 straps, 0.544 um wide at a pitch of 10.8 um for each rail, running north to south over the whole core and absent from the notch. The chip's M8 and M9 straps carry the supply to them, and no signal of the block uses M8 or M9.
+The block's supply pins are its M7 straps, 0.544 um wide, running north to south. Each rail has a strap every 10.8 um, VDD centred at x 2.928 and VSS at x 2.000 plus multiples of 10.8 um. The straps east of the notch run the full height, and the 14 of each rail in the foot stop at y 131.688. A0 has 41 straps of each rail and B0 has 38. No signal of the block uses M8 or M9.
 
-The block's IR drop is measured from feed points where its M7 straps cross the chip's M8 straps. The chip is expected to run M8 straps east to west, one for each rail every 21.6 um, VDD at 5.4 um plus a multiple of 21.6 um from the block's southern edge and VSS at 16.2 um plus a multiple of 21.6 um. Each crossing of an M8 strap with an M7 strap of the same rail is then a feed point. ``flow/feed_points.py`` writes these points from the routed DEF into the sign-off configuration. A chip whose M8 straps are further apart must add the extra drop to the block's own. With M8 straps 21.6 um apart for each rail, sign-off read 2.07% on VDD and 1.86% on VSS (run grid-1). With M8 straps 43.2 um apart and the block's earlier M7 straps at 21.6 um, it read 4.94% on VDD and 3.97% on VSS, over the block's 3% share.
+The chip must run M8 straps east to west over the block, one for each rail every 21.6 um, VDD centred at y 5.4 um and VSS at y 16.2 um plus multiples of 21.6 um from the block's south edge, with a via at every crossing of an M8 strap and an M7 strap of the same rail. That gives 354 crossings for each rail in A0 and 324 in B0. The block's IR drop is measured from exactly these crossings, and a chip whose M8 straps are further apart must add the extra drop to the block's own. The block's share is 3% of each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision and run
+     - M7 straps, each rail
+     - M8 straps, each rail
+     - VDD drop
+     - VSS drop
+   * - A0, final-4 (whole sign-off)
+     - every 21.6 um
+     - every 21.6 um, at 5.4 and 16.2 um
+     - 2.64%
+     - 2.95% (18.6 mV at a south filter memory)
+   * - A0, grid-1 (sign-off's power and IR checks)
+     - every 10.8 um
+     - every 21.6 um, at 5.4 and 16.2 um
+     - 2.07%
+     - 1.86%
+   * - B0, b0-final-3 (whole sign-off)
+     - every 10.8 um
+     - every 21.6 um, at 5.4 and 16.2 um
+     - 2.36%
+     - 2.24%
+   * - A0, freeze-1 (sign-off run, stopped before its verdict)
+     - every 21.6 um
+     - every 43.2 um
+     - 4.94%
+     - 3.97%
+
+A0 as handed over in build rel-1 has the M7 straps every 10.8 um, like grid-1. Its own drop has not been measured yet, and the signed-off figure of A0 is that of final-4 with half as many M7 straps.
 
 Clocks
 ------
 
-``clk`` (676 ps) and ``hclk`` (2.5 ns) each have a tree of their own inside the block, built from the south-edge clock pins. The timing models give the insertion delay of each tree, and the chip's tree should meet the block's clock pins at the arrival that balances the registers on either side of the two streams. The block's port budgets count from the mean arrival at its registers, as its constraints state.
+``clk`` and ``hclk`` each have a tree of their own inside the block, from their south pins. The memories are clocked ahead of the registers by design. The chip should bring each clock to its pin so that the block's registers, at the pin's arrival plus the insertion delay below, are balanced with the registers of the merge engine and the DMA writer. The timing models carry the same trees as clock tree paths of the clock pins.
 
-Timing views
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - A0 insertion delay at the registers
+     - A0 skew
+     - B0 insertion delay at the registers
+     - B0 skew
+   * - ``clk``, SS
+     - 332.0 to 353.8 ps (memories 273.5 to 294.5 ps)
+     - 21.7 ps
+     - 325.9 to 359.8 ps (memories 268.3 to 295.0 ps)
+     - 33.8 ps
+   * - ``clk``, TT
+     - 257.2 to 275.4 ps (memories 209.1 to 227.2 ps)
+     - 18.2 ps
+     - 254.8 to 286.6 ps (memories 209.5 to 232.7 ps)
+     - 31.8 ps
+   * - ``clk``, FF
+     - 216.1 to 233.7 ps (memories 173.5 to 191.2 ps)
+     - 17.6 ps
+     - 216.2 to 248.9 ps (memories 177.2 to 201.2 ps)
+     - 32.7 ps
+   * - ``hclk``, SS
+     - 129.7 to 132.4 ps
+     - 2.7 ps
+     - 117.7 to 123.0 ps
+     - 5.4 ps
+   * - ``hclk``, TT
+     - 98.5 to 101.9 ps
+     - 3.5 ps
+     - 89.6 to 92.9 ps
+     - 3.4 ps
+   * - ``hclk``, FF
+     - 81.9 to 86.4 ps
+     - 4.5 ps
+     - 72.6 to 76.8 ps
+     - 4.2 ps
+
+The figures are from the final stage's clock report of build rel-1 (``build/sstb_a0/final_clock.rpt`` and ``build/sstb_b0/final_clock.rpt``), after extraction. ``clk`` has 32,494 registers and the 23 memories, ``hclk`` 294 registers.
+
+Port budgets
 ------------
 
-The Liberty models are written one corner at a time, from the block's constraints without the port drivers, so the chip counts its own drivers once.
+Each port's budget is an input or output delay against its clock, counted from the mean arrival of that clock at the block's registers and not from the clock pin, at every corner. An input delay is the time after that arrival by which the chip must bring the signal to the pin. An output delay is the time that the chip keeps for itself after the pin. Every minimum delay is 0, so the chip must hold each input until the block's registers have taken it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``rec_valid``, ``rec_data``, ``rec_bytes``, ``rec_sop_valid``, ``rec_sop_pos``, ``rec_last``
+     - ``clk``
+     - 270 ps
+     -
+   * - ``rec_ready``
+     - ``clk``
+     -
+     - 270 ps
+   * - ``out_valid``, ``out_data``, ``out_bytes``, ``out_offset``, ``out_kind``, ``out_last``
+     - ``clk``
+     -
+     - 305 ps
+   * - ``out_ready``
+     - ``clk``
+     - 305 ps
+     -
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``, ``hresetn``
+     - ``hclk``
+     - 1,250 ps
+     -
+   * - ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
+     - ``hclk``
+     -
+     - 1,250 ps
+   * - ``scan_in[6:0]`` and ``scan_out[6:0]``
+     - ``clk``
+     - 270.4 ps
+     - 270.4 ps
+   * - ``scan_in[7]`` and ``scan_out[7]``
+     - ``hclk``
+     - 1,000 ps
+     - 1,000 ps
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 270.4 ps (3 ns in the flow, held constant in sign-off's modes)
+     -
+
+The outputs are closed with a load of 10 fF and a transition limit of 320 ps, and the inputs with a BUFx4 driver in LVT. The timing models leave that driver out, so the chip counts its own drivers once. ``rst_n`` has no clock and each of its paths is bounded to one period of the clock that captures it. The path from ``hresetn`` to the core's reset synchronizer is bounded to 1,250 ps plus one ``clk`` period. Paths between the two clocks pass through two-flop synchronizers inside the block and are bounded to one period of the receiving clock. The constraints are ``constraints/interfaces.sdc``, and the stage budget behind them is derived in the specification's section Timing budget.
+
+Resets
+------
+
+``rst_n`` resets the core domain (``clk``) and ``hresetn`` the control port (``hclk``). ``rst_n`` may be asserted and released at any time, because the block releases it through a two-flop synchronizer of its own in each domain. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite defines it. Both clocks must run through a reset, since each minimum length counts edges of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does
+   * - ``rst_n`` alone
+     - 4 cycles of ``clk`` and 2 of ``hclk``
+     - ``rec_ready`` and ``out_valid`` fall as soon as ``rst_n`` is asserted. The open file is abandoned, the core registers and counters return to their reset state, and after release the core clears its filters and reloads its configuration from the control port. ``rec_ready`` rises 258 to 320 cycles of ``clk`` after release. The control port keeps its registers and answers throughout, with ``STATUS.CORE_RESET`` at 1.
+   * - ``hresetn`` alone
+     - 2 cycles of ``hclk`` and 4 of ``clk``
+     - Every control port register returns to its reset value and ``irq`` falls. ``hreadyout`` is high from the first rising edge of ``hclk`` in reset. The core finishes the open file with its configuration and takes the default configuration for the next. Interrupt events during the reset are lost. The counters read their core values again within 40 cycles of ``hclk`` after release.
+   * - both
+     - the longer of the two
+     - as each alone, and the core takes the default configuration
+
+A reset of one domain alone leaves any transfer between the domains intact, and neither side sends a new one while the other is in reset or for three of its own cycles after. In ``test_mode`` the core's synchronizer is bypassed, so ``rst_n`` drives the core reset directly.
+
+Timing views and abstract
+-------------------------
+
+The timing models are ``sstb_a0_SS.lib`` to ``sstb_b0_FF.lib``, one for each revision and corner (SS, TT and FF of the kit). Each was written by the layout tool in a session of its own, with only its corner loaded, from the routed database and its extracted parasitics, with clocks propagated and the flow's constraints less the port drivers (``constraints/views.sdc``). Each model has setup and hold arcs for every input, clock-to-output arcs for every output, the clock tree paths of ``clk`` and ``hclk``, and combinational arcs from ``rst_n`` and ``test_mode`` to ``rec_ready``, ``out_valid`` and ``hrdata[1]``, which follow the reset gating and the ``CORE_RESET`` status bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - minimum period in the model
+     - SS
+     - TT
+     - FF
+   * - A0, ``clk`` / ``hclk``
+     - 675.8 / 566.6 ps
+     - 557.8 / 421.9 ps
+     - 503.9 / 341.5 ps
+   * - B0, ``clk`` / ``hclk``
+     - 675.8 / 477.6 ps
+     - 580.6 / 358.4 ps
+     - 541.8 / 294.0 ps
+
+The model writer leaves out path exceptions given with ``-through`` or ``-to``. The bounds on ``rst_n`` and ``hresetn`` and on the paths between the clocks are therefore absent from the models, whose arcs for those ports are those of an ordinary path and can be tighter than the block's own constraints. The memories have typical views only, so the delays of their paths in the SS and FF models are estimates.
+
+The abstract is written in the session of the SS model. In the integration trial (``runs/integration_trial.rst``) both revisions' models loaded with all 1,202 signal pins, but the abstract as written could not be integrated: it obstructs every layer up to Pad, including M8 and M9, over the block's whole bounding box, notch included, and its obstructions reach 23 nm past the south and north edges. The chip's M8 straps could not be drawn over the block, the merge engine in the notch overlapped it, and every south pin shorted the obstruction beyond the edge. With the obstructions restricted to M1 to M7, cut back to the L and clipped to the outline, every crossing got its via (354 for each rail in A0, 324 in B0) and the corner routed without a violation. The abstract must be written that way before the hand-off. Its supply pins also carry small shapes on M1, M2, M5 and M6 along the edges, and a chip grid should join M7 alone.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - A0 of build rel-1 has had no whole sign-off run. A0 is signed off on final-4, whose grid and clock tree differ.
+     - setup +0.30 ps at SS and hold +8.89 ps at FF in the flow's own extraction
+     - rel-1
+   * - B0 is not signed off. Its whole run passed every check of the layout but ended ``SIGNOFF FAIL`` when the audit of the constraints reached its time-out.
+     - setup +5.2 ps and hold +7.3 ps in sign-off (b0-final-3), setup +0.22 ps and hold +7.83 ps in the flow (rel-1)
+     - b0-final-3, rel-1
+   * - The abstract obstructs M8, M9 and the notch and reaches past the south and north edges.
+     - 0 of 354 (A0) and 0 of 324 (B0) crossings connected, 109 shorts at the south pins
+     - integration trial on rel-1
+   * - The model writer leaves out the exceptions of the resets and the clock crossings.
+     - 
+     - rel-1
+   * - ``clk`` misses the plan's 300 ps of insertion delay at SS. B0 also misses the 30 ps of skew.
+     - 353.8 ps (A0) and 359.8 ps (B0) at SS, and B0's skew 33.8 ps at SS, 31.8 ps at TT and 32.7 ps at FF
+     - rel-1
+   * - The flow's extraction reads less setup slack than sign-off on the same paths.
+     - 1.5 to 5 ps
+     - final-4
+   * - A0's VSS drop had little margin with M7 straps every 21.6 um, and the drop rests on typical memory views and an assumed memory power.
+     - 2.95% against 3%
+     - final-4
+   * - The router counts markers where the record pins touch the notch's obstruction. Sign-off's routing check reads none.
+     - 1,072 markers (536 shorts and 536 end-of-line faults on M4) in each revision
+     - rel-1
+   * - ``htrans[0]`` is not read, so it ends no timing path.
+     - 1 unconstrained endpoint
+     - rel-1
+   * - A beat shorter than 64 bytes that ends inside a record is taken without a framing error, and no test covers it. A fix would be a new freeze of both revisions.
+     - 
+     - RTL of commit 77a24bf
+   * - Equivalence rests part of its compare points on random simulation.
+     - about 410 of 101,633 points on 20,000 cycles
+     - final-4
+   * - The mutation check leaves survivors, none of which changes an output for any input that the interface allows.
+     - 26 of 30 caught (19 of 20 in control logic)
+     - final-4
+   * - The flow's placement and trial route of A0 carry negative slack and overflow, which the later stages recover.
+     - placed WNS -17.8 ps (final-5), trial route WNS -47.8 ps and 68 gcell edges over capacity (grid-1)
+     - final-5, grid-1

@@ -171,7 +171,7 @@ Diagnosis and what followed
 
 The listed bench run is the three-row case of the block buffer (DR19): a 65-byte slot at row offset 63 completes two rows, and the slot behind it a third, so the one write port held the assembler for a cycle. The frozen RTL (commit 77a24bf) adds a spare row register to each buffer, which takes that row at its edge 7. On it the sign-off command's bench (16 of 16), coverage (8 of 8) and mutants (2 of 2) pass, in ``signoff run --only lock,design,bench,coverage,mutants`` and in CI.
 
-The IR drop was read from feed points where the chip's M8 straps, 43.2 um apart for each rail, cross the block's M7 straps. The worst points lie midway between two M8 straps of their rail (VDD at the north edge, VSS beside a filter bank in the south). The integration notes now ask for M8 straps 21.6 um apart for each rail, and the configuration's feed points follow; that has not been run yet.
+The IR drop was read from feed points where the chip's M8 straps, 43.2 um apart for each rail, cross the block's M7 straps. The worst points lie midway between two M8 straps of their rail (VDD at the north edge, VSS beside a filter bank in the south). The integration notes now ask for M8 straps 21.6 um apart for each rail, and the configuration's feed points follow. The drop at that pitch was measured later: 2.62% and 2.94% on final-1 (IR check alone), 2.63% and 3.03% on final-3 and 2.64% and 2.95% on final-4 (whole runs above), VDD first.
 
 The frozen RTL's layout (run final-1) ended at -32.8 ps of setup in the flow's own extraction, on the paths from ``out_ready`` to the output registers' enables; the clock tree was evened out for the next layout (runs final-2 and final-3 above).
 

@@ -144,7 +144,7 @@ The figures are from the final stage's clock report of build rel-1 (``build/sstb
 Port budgets
 ------------
 
-Each port's budget is an input or output delay against its clock, counted from the mean arrival of that clock at the block's registers and not from the clock pin, at every corner. An input delay is the time after that arrival by which the chip must bring the signal to the pin. An output delay is the time that the chip keeps for itself after the pin. Every minimum delay is 0, so the chip must hold each input until the block's registers have taken it.
+Each port's budget is an input or output delay against its clock, counted from the mean arrival of that clock at the block's registers and not from the clock pin, at every corner. An input delay is the time after that arrival by which the chip must bring the signal to the pin. An output delay is the time that the chip keeps for itself after the pin. Every minimum delay is 0, so an input must not change before the mean arrival of its clock at the block's registers, and an output leaves the chip's receiver no hold margin beyond that arrival.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,7 @@ A reset of one domain alone leaves any transfer between the domains intact, and 
 Timing views and abstract
 -------------------------
 
-The timing models are ``sstb_a0_SS.lib`` to ``sstb_b0_FF.lib``, one for each revision and corner (SS, TT and FF of the kit). Each was written by the layout tool in a session of its own, with only its corner loaded, from the routed database and its extracted parasitics, with clocks propagated and the flow's constraints less the port drivers (``constraints/views.sdc``). Each model has setup and hold arcs for every input, clock-to-output arcs for every output, the clock tree paths of ``clk`` and ``hclk``, and combinational arcs from ``rst_n`` and ``test_mode`` to ``rec_ready``, ``out_valid`` and ``hrdata[1]``, which follow the reset gating and the ``CORE_RESET`` status bit.
+The timing models are ``sstb_a0_SS.lib`` to ``sstb_b0_FF.lib``, one for each revision and corner (SS, TT and FF of the kit). Each was written by the layout tool in a session of its own, with only its corner loaded, from the routed database and its extracted parasitics, with clocks propagated and the flow's constraints less the port drivers (``constraints/views.sdc``). Each model has setup and hold arcs at the inputs (setup only at ``rst_n``), clock-to-output arcs for every output, the clock tree paths of ``clk`` and ``hclk``, and combinational arcs from ``rst_n`` and ``test_mode`` to ``rec_ready``, ``out_valid`` and ``hrdata[1]``, which follow the reset gating and the ``CORE_RESET`` status bit.
 
 .. list-table::
    :header-rows: 1

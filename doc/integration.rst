@@ -249,9 +249,9 @@ Open items
    * - item
      - figure
      - run
-   * - A0 of build rel-1 has had no whole sign-off run. A0 is signed off on final-4, whose grid and clock tree differ.
-     - setup +0.30 ps at SS and hold +8.89 ps at FF in the flow's own extraction
-     - rel-1
+   * - Build rel-1 (``make signoff`` from an empty build folder, both revisions on one commit) has no verdict yet. A0 is signed off on final-4, whose grid and clock tree differ from rel-1's.
+     - A0 setup +0.30 ps at SS and hold +8.89 ps at FF in the flow's own extraction (final-5, on the flow before the ECO's setup margin, read -0.09 ps)
+     - rel-1, final-5
    * - B0 is not signed off. Its whole run passed every check of the layout but ended ``SIGNOFF FAIL`` when the audit of the constraints reached its time-out.
      - setup +5.2 ps and hold +7.3 ps in sign-off (b0-final-3), setup +0.22 ps and hold +7.83 ps in the flow (rel-1)
      - b0-final-3, rel-1
@@ -264,6 +264,9 @@ Open items
    * - ``clk`` misses the plan's 300 ps of insertion delay at SS. B0 also misses the 30 ps of skew.
      - 353.8 ps (A0) and 359.8 ps (B0) at SS, and B0's skew 33.8 ps at SS, 31.8 ps at TT and 32.7 ps at FF
      - rel-1
+   * - B0 keeps its own clock tree and ECO settings, those of b0-final-3, because A0's settings failed on B0. The cause is not found.
+     - hold -169 ps after the trial route's repair, and 31 touching nets that the final extraction refused
+     - b0-merged-1
    * - The flow's extraction reads less setup slack than sign-off on the same paths.
      - 1.5 to 5 ps
      - final-4
@@ -284,6 +287,9 @@ Open items
      - final-4
    * - The mutation check leaves survivors, none of which changes an output for any input that the interface allows.
      - 26 of 30 caught (19 of 20 in control logic)
+     - final-4
+   * - The block has about twice the planned number of cells, mostly registers, and a whole sign-off run of one revision is long.
+     - 161,853 routed cells against 80,000 planned, 75 to 130 minutes a sign-off run
      - final-4
    * - The flow's placement and trial route of A0 carry negative slack and overflow, which the later stages recover.
      - placed WNS -17.8 ps (final-5), trial route WNS -47.8 ps and 68 gcell edges over capacity (grid-1)

@@ -1,9 +1,7 @@
-# integration trial: the revision's abstract and timing models in a corner of the chip, with the merge engine
-# in the notch and the DMA writer at the east edge; once with the abstract as written and once with the
-# obstructions that the chip needs (above M7 free, the notch cut out)
+# integration trial of the revision's views in a corner of the chip, with the abstract as written and with the
+# obstructions that the chip needs (none above M7, the notch cut out, all clipped to the outline)
 INTEGRATION_DIR = $(BUILD)/integration/sstb_$(REV)
 INTEGRATION_NOTCH = 145.152 131.76
-INTEGRATION_SCRIPTS = flow/integration/corner.tcl flow/integration/standins.tcl
 
 integration_trial = REVISION=sstb_$(REV) VIEWS_DIR=$(OUT)/views ABSTRACT=$(1) OUT_DIR=$(2) \
     $(LAYOUT) flow/integration/corner.tcl > $(2).log 2>&1

@@ -29,7 +29,7 @@ The abstract's ``SIZE`` is the bounding box, so the notch is not visible in it (
 Pins
 ----
 
-Every signal pin is a rectangle of 24 nm by 84 nm on a routing track, with its outer end on the edge: on M4 along the notch and east edges, on M5 along the south edge. Positions are pin centres. Buses run from bit 0 at the lower coordinate to the highest bit.
+Every signal pin is a rectangle of 24 nm by 84 nm on a routing track, with its outer end on the edge. The pins are on M4 along the notch and east edges and on M5 along the south edge. Positions are pin centres. Buses run from bit 0 at the lower coordinate to the highest bit.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ The timing models are ``sstb_a0_SS.lib`` to ``sstb_b0_FF.lib``, one for each rev
 
 The model writer leaves out path exceptions given with ``-through`` or ``-to``. The bounds on ``rst_n`` and ``hresetn`` and on the paths between the clocks are therefore absent from the models, whose arcs for those ports are those of an ordinary path and can be tighter than the block's own constraints. The memories have typical views only, so the delays of their paths in the SS and FF models are estimates.
 
-The abstract is written in the session of the SS model. In the integration trial (``runs/integration_trial.rst``) both revisions' models loaded with all 1,202 signal pins, but the abstract as written could not be integrated: it obstructs every layer up to Pad, including M8 and M9, over the block's whole bounding box, notch included, and its obstructions reach 23 nm past the south and north edges. The chip's M8 straps could not be drawn over the block, the merge engine in the notch overlapped it, and every south pin shorted the obstruction beyond the edge. With the obstructions restricted to M1 to M7, cut back to the L and clipped to the outline, every crossing got its via (354 for each rail in A0, 324 in B0) and the corner routed without a violation. The abstract must be written that way before the hand-off. Its supply pins also carry small shapes on M1, M2, M5 and M6 along the edges, and a chip grid should join M7 alone.
+The abstract is written in the session of the SS model. In the run record Integration trial of the hand-off views, both revisions' models loaded with all 1,202 signal pins, but the abstract as written could not be integrated. It obstructs every layer up to Pad, including M8 and M9, over the block's whole bounding box, notch included, and its obstructions reach 23 nm past the south and north edges. The chip's M8 straps could not be drawn over the block, the merge engine in the notch overlapped it, and every south pin shorted the obstruction beyond the edge. With the obstructions restricted to M1 to M7, cut back to the L and clipped to the outline, every crossing got its via (354 for each rail in A0, 324 in B0) and the corner routed without a violation. The abstract must be written that way before the hand-off. Its supply pins also carry small shapes on M1, M2, M5 and M6 along the edges, and a chip grid should join M7 alone.
 
 Open items
 ----------

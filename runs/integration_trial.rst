@@ -81,7 +81,7 @@ The supply pins carry, besides the M7 straps, small shapes on M1 and M2 (484 of 
 Timing models
 -------------
 
-Each corner's model loaded with all 1,202 signal pins. Timed at the corner's ports on ideal clocks, with the global route's parasitics, the latest ``hclk`` output, ``hrdata[12]``, arrives 455.7 ps after the clock at SS, 322.1 ps at TT and 246.2 ps at FF (A0, run integ-amended). The stand-ins have no models, so no path between the block and its neighbours was timed.
+The abstract and the three models of each revision were read without a warning, and each corner's model has a port for every one of the 1,202 signal pins. The only warnings of the runs were that the stand-ins have no models and that the corner's clocks are ideal. Timed at the corner's ports on ideal clocks, with the global route's parasitics, the latest ``hclk`` output, ``hrdata[12]``, arrives 455.7 ps after the clock at SS, 322.1 ps at TT and 246.2 ps at FF (A0, run integ-amended). The stand-ins have no models, so no path between the block and its neighbours was timed.
 
 Not checked
 -----------

@@ -6,7 +6,7 @@ set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 source [file join [file dirname [info script]] standins.tcl]
 
-# each result prints as ok or FAIL, and any FAIL ends the run with status 1
+# results as ok or FAIL lines, and any FAIL ends the run with status 1
 set failures {}
 proc result {name passed text} {
     if {$passed} {
@@ -39,7 +39,7 @@ foreach corner {SS TT FF} {
     read_liberty -corner $corner $views_dir/${revision}_$corner.lib
 }
 
-# block pins by edge; the notch edge is the one inside the outline
+# block pins by edge, the notch edge lying inside the outline
 set south {}
 set east {}
 set notch {}
@@ -172,7 +172,7 @@ if {[catch {pdngen} message]} {
     result supply-grid 1 "M8 straps drawn"
 }
 
-# M8-to-M7 connections of each rail, against every crossing of an M8 strap with an M7 pin of its rail
+# M8-to-M7 vias of each rail against the crossings of its straps
 set block_inst [$block findInst u_sstb]
 foreach net {VDD VSS} {
     set pin_straps {}
@@ -258,7 +258,7 @@ foreach iterm [$block_inst getITerms] {
 result signal-pins [expr {[llength $unreached] == 0}] \
     "$reached of [expr {$reached + [llength $unreached]}] reached by a guide[expr {[llength $unreached] ? ", not [lrange $unreached 0 9]" : ""}]"
 
-# detailed route, which tries the access to every pin
+# detailed route, which tries every pin access
 set violations_report $out_dir/route_drc.rpt
 detailed_route -droute_end_iter 8 -output_drc $violations_report
 set violations {}

@@ -77,6 +77,11 @@ The chip must run M8 straps east to west over the block, one for each rail every
      - every 21.6 um, at 5.4 and 16.2 um
      - 2.64%
      - 2.95% (18.6 mV at a south filter memory)
+   * - A0, rel-1 (the IR check of its whole sign-off run)
+     - every 10.8 um
+     - every 21.6 um, at 5.4 and 16.2 um
+     - 2.21% (13.9 mV)
+     - 1.96% (12.4 mV)
    * - A0, grid-1 (sign-off's power and IR checks)
      - every 10.8 um
      - every 21.6 um, at 5.4 and 16.2 um
@@ -93,7 +98,7 @@ The chip must run M8 straps east to west over the block, one for each rail every
      - 4.94%
      - 3.97%
 
-A0 as handed over in build rel-1 has the M7 straps every 10.8 um, like grid-1. Its own drop has not been measured yet, and the signed-off figure of A0 is that of final-4 with half as many M7 straps.
+A0 as handed over in build rel-1 has the M7 straps every 10.8 um, like grid-1. Its whole sign-off run passed the IR check at 224 mW but had no verdict yet when these notes were written, so the signed-off figure of A0 is still that of final-4, with half as many M7 straps.
 
 Clocks
 ------

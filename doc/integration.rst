@@ -98,7 +98,7 @@ The chip must run M8 straps east to west over the block, one for each rail every
      - 4.94%
      - 3.97%
 
-A0 as handed over in build rel-1 has the M7 straps every 10.8 um, like grid-1. Its whole sign-off run passed the IR check at 224 mW but had no verdict yet when these notes were written, so the signed-off figure of A0 is still that of final-4, with half as many M7 straps.
+A0 as handed over in build rel-1 has the M7 straps every 10.8 um, like grid-1. Its whole sign-off run has passed the IR check at 224 mW but has not ended, so the signed-off figure of A0 is still that of final-4, with half as many M7 straps.
 
 Clocks
 ------
@@ -275,9 +275,9 @@ Open items
    * - The flow's extraction reads less setup slack than sign-off on the same paths.
      - 1.5 to 5 ps
      - final-4
-   * - A0's VSS drop had little margin with M7 straps every 21.6 um, and the drop rests on typical memory views and an assumed memory power.
-     - 2.95% against 3%
-     - final-4
+   * - A0's signed-off VSS drop, with M7 straps every 21.6 um, has little margin. Every drop figure rests on typical memory views and an assumed memory power.
+     - 2.95% against 3% (final-4), 1.96% with the denser straps (rel-1)
+     - final-4, rel-1
    * - The router counts markers where the record pins touch the notch's obstruction. Sign-off's routing check reads none.
      - 1,072 markers (536 shorts and 536 end-of-line faults on M4) in each revision
      - rel-1

@@ -7,6 +7,9 @@ BOUNDARY_NAME ?= boundary
 BOUNDARY_DIR = $(OUT)/$(BOUNDARY_NAME)
 
 .PHONY: boundary-timing boundary-paths boundary-timing-case
+# the views take the derates of their session from this script
+$(foreach corner,$(VIEW_CORNERS),$(OUT)/views/sstb_$(REV)_$(corner).lib): flow/model_derates.py
+
 boundary-timing:
 	status=0; for rev in $(REVS); do $(MAKE) boundary-paths REV=$$rev || status=1; done; exit $$status
 	python3 checks/boundary_timing.py $(foreach rev,$(REVS),--run $(rev)=$(BUILD)/sstb_$(rev)/$(BOUNDARY_NAME)) \

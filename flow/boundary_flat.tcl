@@ -12,6 +12,9 @@ foreach name {final.v final.spef} {
 read_verilog $out_dir/final.v
 link_design sstb
 set ::clock_tree_built 1
+# the port budgets take their reference register from the extracted clock tree, as at sign-off, and the
+# loads that the constraints set are timed only once the parasitics are read again
+read_spef $out_dir/final.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $out_dir/final.spef

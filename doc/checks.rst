@@ -1,7 +1,7 @@
 Design checks
 =============
 
-The sign-off command judges the finished layout of the SSTable output builder. Beside it the project keeps checks of its own for what sign-off does not measure: the scan chains in shift, unknown control outputs after reset, the utilization of the L-shaped core, the share of SLVT cells, the clock tree's insertion delay and skew, and the pins of revision B0 against those of A0.
+The sign-off command judges the finished layout of the SSTable output builder. Beside it the project keeps checks of its own for what sign-off does not measure: the scan chains in shift, unknown control outputs after reset, the utilization of the L-shaped core, the share of SLVT cells, the clock tree's insertion delay and skew, the pins of revision B0 against those of A0, and the boundary paths through the timing model against flat timing.
 
 Each check is a make target. It takes the revision (``REV``, ``a0`` by default) and a layout stage (``STAGE``, ``place`` by default), reads that stage's DEF or netlist in ``build/sstb_REV/``, prints a ``PASS`` or ``FAIL`` line for each item and exits non-zero if any item fails. A check also fails when an input is missing, when it meets a line or statement that it does not understand, and when its simulation exits with an error, writes no results or runs out of time.
 
@@ -32,6 +32,9 @@ Targets
    * - ``check-pins``
      - ``STAGE.def`` of A0 and of ``REV``
      - pins off the east edge are unchanged, and east-edge pins keep their order and layers
+   * - ``boundary-timing``
+     - ``final.v``, ``final.spef`` and the views of A0 and B0
+     - each boundary class through the timing model is within 1% of its clock's period of flat timing, at SS and FF
 
 ``make check`` runs the first four on revision A0 and every refused case, and ``make check-cases`` runs the refused cases alone. ``make design-checks`` runs the first five on one stage (``STAGE=final`` for the routed design, whose clock tree report is ``final_clock.rpt``), and ``check-pins`` needs a placed B0 (``make check-pins REV=b0``).
 
@@ -97,6 +100,11 @@ The clock tree stage writes ``cts_clock.rpt`` with one line for each clock and c
    clock CLOCK corner CORNER insertion_min_ps N insertion_max_ps N skew_ps N sinks N
 
 Insertion delay is ``insertion_max_ps``. ``clk`` and ``hclk`` must each have exactly one line at each of ``SS``, ``TT`` and ``FF``. A line that does not match, a repeated pair and a pair of another clock or corner fail. So do figures that contradict each other: a minimum above the maximum, a skew more than 0.15 ps above the spread between them (each figure is rounded to 0.1 ps), or no sinks. The limits are set in ``CLOCK_TREE`` in the Makefile. The case ``clock_tree_within`` must pass, ``clock_tree_over`` has a skew of 34.5 ps on ``clk`` at SS, ``clock_tree_missing`` lacks ``hclk`` at TT, and ``clock_tree_inconsistent`` gives ``clk`` at TT 20.3 ps of skew over a spread of 20 ps.
+
+Boundary timing
+---------------
+
+The check times the block's boundary paths twice at each corner, in sessions of the layout tool one after the other: flat, on the routed netlist with its parasitics and the flow's constraints, and through the Liberty model, as one cell under a top with the same port constraints. The flat session writes its constraints out, and the top takes them with each reference pin replaced by its arrival in the flat session. The classes are the record inputs, the stream outputs, ``out_ready``, the AHB-Lite inputs and outputs, and the insertion delay of each clock. For each class and for setup and hold, the model's worst slack must lie within 1% of the period (``--share``) of the flat one, less the flat path's CRPR credit against its reference register, which a model cannot carry. The insertion delays are the model's clock tree delays against the earliest early and latest late arrival at the flat sinks. ``BOUNDARY_VIEWS`` names other views than those of ``make views``, and ``BOUNDARY_NAME`` keeps their results apart. The case ``boundary_timing_over`` holds A0 at FF on views whose clock-to-output and clock tree delays lacked the derates.
 
 Pins of revision B0
 -------------------

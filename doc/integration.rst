@@ -37,4 +37,8 @@ Clocks
 Timing views
 ------------
 
-The Liberty models are written one corner at a time, from the block's constraints without the port drivers, so the chip counts its own drivers once.
+The Liberty models are written one corner at a time, from the block's constraints without the port drivers, so the chip counts its own drivers once. Every arc of a model carries the block's derates (5% on cells and wires, early and late), its clock-to-output and clock tree delays as well as its checks, so the chip must exempt the model's cell from its own derates. Through the models, the boundary paths of both revisions at SS and FF agree with flat timing of the routed block within 3.2 ps, apart from the credit described below (run boundary-views-1 on build rel-1, in the record "Boundary timing through the timing model").
+
+A model's clock tree delays span all its sinks. The earliest are the memories, clocked about 50 ps ahead of the registers, so the model's earliest delay lies about 50 ps before that of the earliest port register. The port budgets count from the registers' mean arrival, which the model does not carry. On build rel-1 the register that the constraints take for the mean arrival of ``clk`` is reached at 316.5 ps (early) and 364.1 ps (late) at SS on A0, and at 315.3 ps and 364.9 ps on B0.
+
+Flat timing of the block credits an output's path with the clock path that its launching register shares with that reference register inside the block. A chip's register does not share it, so the chip sees an output's slack less that credit. On B0 at SS the stream outputs read +37.52 ps flat and -4.18 ps through the model, since ``out_valid`` had 40.9 ps of credit.

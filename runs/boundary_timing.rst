@@ -26,7 +26,7 @@ Method
    * - insertion of ``clk`` and ``hclk``
      - the model's clock tree delays against the earliest early and latest late arrival at the block's sinks
 
-Each class gives its worst setup and hold slack. ``checks/boundary_timing.py`` fails a class where the two differ by more than 1% of the period (6.76 ps for ``clk``, 25 ps for ``hclk``) once the flat figure's CRPR credit is taken off. An output's budget counts from a register inside the block, whose clock path shares the block's tree with the launching register, and flat timing credits the common part. A chip's register is not on that tree, so the model cannot carry the credit. The case ``tests/cases/boundary_timing_over`` holds A0 at FF from run boundary-rel1 and must fail its four rows.
+Each class gives its worst setup and hold slack. ``checks/boundary_timing.py`` fails a class where the two differ by more than 1% of the period (6.76 ps for ``clk``, 25 ps for ``hclk``) once the flat figure's CRPR credit is taken off. An output's budget counts from a register inside the block, whose clock path shares the block's tree with the launching register, and flat timing credits the common part. A chip's register is not on that tree, so the model cannot carry the credit. The case ``tests/cases/boundary_timing_over`` holds A0 at FF from run boundary-rel1 and must fail its four rows. The check writes its full table, one row a class, check, revision and corner, to ``build/boundary_timing.rst``.
 
 Before
 ------
@@ -174,4 +174,4 @@ Open points
 - B0's stream outputs miss setup at SS by 4.18 ps as a chip sees them, and pass by 37.52 ps flat. Sign-off times the same constraints flat, and was not run here to see whether it grants the same credit.
 - The flow's final stage and the view script read the constraints before the parasitics, so their reference registers are chosen on unextracted wires. On A0 at SS the flat session's first runs, in that order, picked a register 5.4 ps later (early) and 7.8 ps later (late), and read ``out_ready`` at -4.45 ps against +3.38 ps. The model's arcs start at its clock pin and do not depend on it.
 - The model's earliest clock tree delay is that of the memories, whose clocks run about 50 ps ahead of the registers (258.6 ps at SS on A0, against 308.8 ps at the earliest port register). The model has no mean arrival, from which the port budgets count, so the chip needs it from the figures above.
-- TT was not compared, and its views were not written again. The resets, ``scan_*``, ``test_mode``, ``irq`` and ``rec_ready`` are in no class. Recovery and removal, and the arcs from ``rst_n`` and ``test_mode`` through the block, were not compared. Sign-off was not run on the new views.
+- TT is not tabled. Its views, written again the same way, put every row within 2.9 ps of flat timing beyond the credit (run boundary-tt-1). The resets, ``scan_*``, ``test_mode``, ``irq`` and ``rec_ready`` are in no class. Recovery and removal, and the arcs from ``rst_n`` and ``test_mode`` through the block, were not compared. Sign-off was not run on the new views.

@@ -166,6 +166,48 @@ Run boundary-views-1, slack or insertion delay in ps as flat / model (difference
      - 133.59 / 134.48 (+0.89)
      - 82.75 / 83.62 (+0.87)
 
+The latest register on the port paths is reached at most 6.0 ps before the model's latest clock tree delay, and the earliest of ``hclk`` within 1.0 ps of the model's earliest. The earliest of ``clk`` comes 39 to 58 ps after the model's earliest delay, which is that of the memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - revision, corner
+     - port registers, earliest early to latest late (ps)
+     - model's clock tree delays (ps)
+   * - ``clk``
+     - A0 SS
+     - 308.8 to 372.9
+     - 258.6 to 378.9
+   * - ``clk``
+     - A0 FF
+     - 204.4 to 247.9
+     - 165.1 to 251.1
+   * - ``clk``
+     - B0 SS
+     - 309.2 to 386.4
+     - 250.8 to 386.7
+   * - ``clk``
+     - B0 FF
+     - 204.8 to 266.8
+     - 165.9 to 267.0
+   * - ``hclk``
+     - A0 SS
+     - 119.8 to 141.1
+     - 120.6 to 142.6
+   * - ``hclk``
+     - A0 FF
+     - 76.2 to 91.8
+     - 77.2 to 93.2
+   * - ``hclk``
+     - B0 SS
+     - 109.0 to 132.5
+     - 109.7 to 134.5
+   * - ``hclk``
+     - B0 FF
+     - 67.6 to 81.3
+     - 67.9 to 83.6
+
 The CRPR credit of the output classes is 3.3 to 9.3 ps on the AHB-Lite outputs and 4.2 to 24.1 ps on the stream outputs, except for B0's setup at SS. There ``out_valid``, launched by ``u_reset.second_stage``, takes 40.90 ps of credit against the reference register ``u_writer.read_valid``, and the stream outputs read +37.52 ps flat and -4.18 ps through the model. The reference registers of ``clk`` arrive at 316.5 to 364.1 ps at SS (A0) and 315.3 to 364.9 ps (B0), early to late.
 
 Open points

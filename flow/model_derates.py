@@ -28,6 +28,9 @@ if set(derates) != {"early", "late"}:
 
 
 def scale_values(block, factor):
+    # only the values may scale, so a table that brings its own indices is refused
+    if "index_" in block:
+        sys.exit(f"{args.raw}: a delay table with its own indices")
     def scale(match):
         numbers = [f"{float(value) * factor:.2f}".rstrip("0").rstrip(".") for value in match.group(1).split(",")]
         return '"' + ",".join(numbers) + '"'

@@ -6,7 +6,7 @@ A chip times the block through its Liberty model, one for each corner, written b
 Method
 ------
 
-``make boundary-timing`` runs two sessions of the layout tool for each revision and corner, one after the other, at 2 threads. The flat session reads ``final.v`` and ``final.spef`` with ``constraints/flow.sdc``, drivers included, one corner a session. It reads the parasitics before the constraints and once more after them, as sign-off does, so that the port budgets count from a reference register chosen on the extracted tree. The model session reads a top that holds one instance of the model, with the constraints that the flat session wrote out. Each reference pin is replaced by its arrival in the flat session, late for an input's ``-max`` and an output's ``-min`` and early otherwise, as the timer takes it. The model is exempt from the top's derates, because its arcs carry the block's own, and the BUFx4 drivers stay on the top's inputs and clocks.
+``make boundary-timing`` runs two sessions of the layout tool for each revision and corner, one after the other, at 2 threads. The flat session reads ``final.v`` and ``final.spef`` with ``constraints/flow.sdc``, drivers included, one corner a session. It reads the parasitics before the constraints, as sign-off does, so that the port budgets count from a reference register chosen on the extracted tree, and once more after them for the loads that the constraints set. The model session reads a top that holds one instance of the model, with the constraints that the flat session wrote out. Each reference pin is replaced by its arrival in the flat session, late for an input's ``-max`` and an output's ``-min`` and early otherwise, as the timer takes it. The model is exempt from the top's derates, because its arcs carry the block's own, and the BUFx4 drivers stay on the top's inputs and clocks.
 
 .. list-table::
    :header-rows: 1

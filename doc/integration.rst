@@ -241,6 +241,12 @@ The timing models are ``sstb_a0_SS.lib`` to ``sstb_b0_FF.lib``, one for each rev
      - 580.6 / 358.4 ps
      - 541.8 / 294.0 ps
 
+Every arc of a model carries the block's derates (5% on cells and wires, early and late), its clock-to-output and clock tree delays as well as its checks, so the chip must exempt the model's cell from its own derates. Through the models, the boundary paths of both revisions at SS and FF agree with flat timing of the routed block within 3.2 ps, apart from the credit described below (runs boundary-rel1 and boundary-views-1 in the record Boundary timing through the timing model).
+
+A model's clock tree delays span all its sinks. The earliest are the memories, clocked about 50 ps ahead of the registers, so the model's earliest delay lies about 50 ps before that of the earliest port register. The port budgets count from the registers' mean arrival, which the model does not carry. On build rel-1 the register that the constraints take for the mean arrival of ``clk`` is reached at 316.5 ps (early) and 364.1 ps (late) at SS on A0, and at 315.3 ps and 364.9 ps on B0.
+
+Flat timing of the block credits an output's path with the clock path that its launching register shares with that reference register inside the block. A chip's register does not share it, so the chip sees an output's slack less that credit. On B0 at SS the stream outputs read +37.52 ps flat and -4.18 ps through the model, since ``out_valid`` had 40.9 ps of credit.
+
 The model writer leaves out path exceptions given with ``-through`` or ``-to``. The bounds on ``rst_n`` and ``hresetn`` and on the paths between the clocks are therefore absent from the models, whose arcs for those ports are those of an ordinary path and can be tighter than the block's own constraints. The memories have typical views only, so the delays of their paths in the SS and FF models are estimates.
 
 The abstract is written in the session of the SS model. In the run record Integration trial of the hand-off views, both revisions' models loaded with all 1,202 signal pins, but the abstract as written could not be integrated. It obstructs every layer up to Pad, including M8 and M9, over the block's whole bounding box, notch included, and its obstructions reach 23 nm past the south and north edges. The chip's M8 straps could not be drawn over the block, the merge engine in the notch overlapped it, and every south pin shorted the obstruction beyond the edge. With the obstructions restricted to M1 to M7, cut back to the L and clipped to the outline, every crossing got its via (354 for each rail in A0, 324 in B0) and the corner routed without a violation. The abstract must be written that way before the hand-off. Its supply pins also carry small shapes on M1, M2, M5 and M6 along the edges, and a chip grid should join M7 alone.

@@ -111,14 +111,44 @@ $(OUT)/final.gds: $(OUT)/final.def
 	@if grep -q ERROR $(OUT)/gds.log; then grep ERROR $(OUT)/gds.log | head; exit 1; fi
 	mv $(OUT)/final.new.gds $@
 
-# hand-off views: a timing model for each corner, each in a session of its own, and the abstract with SS
+# hand-off views, each written by the layout tool in a session of its own from the routed database that sign-off
+# judges, final.odb with its extraction final.spef (flow/views.tcl): the timing model of each corner from the
+# constraints without port drivers, the abstract, and the constraints of each sign-off mode
 VIEW_CORNERS = SS TT FF
-VIEWS = $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/sstb_$(REV)_$(corner).lib)
+VIEWS_DIR = $(OUT)/views
+VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=constraints/views.sdc $(LAYOUT_ENV)
+# the modes of the revision's sign-off configuration, as words NAME=SDC[,SDC...]
+comma = ,
+VIEW_MODES := $(shell python3 flow/signoff_modes.py signoff/sstb_$(REV).toml)
+VIEW_MODE_NAMES = $(foreach mode,$(VIEW_MODES),$(firstword $(subst =, ,$(mode))))
+mode_sdc = $(subst $(comma), ,$(lastword $(subst =, ,$(filter $(1)=%,$(VIEW_MODES)))))
+VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sstb_$(REV)_$(corner).lib \
+    $(VIEWS_DIR)/sstb_$(REV)_$(corner)_clocks.txt) $(VIEWS_DIR)/sstb_$(REV).lef $(foreach mode,$(VIEW_MODE_NAMES),$(VIEWS_DIR)/sstb_$(REV)_$(mode).sdc)
+# the abstract's obstructions: the layers that the block routes on, as the sign-off limits' [routing] give them
+ABSTRACT_LAYERS = M1 M2 M3 M4 M5 M6 M7
 
-$(OUT)/views/sstb_$(REV)_%.lib: $(OUT)/final.def flow/views.tcl constraints/views.sdc
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_SDC=constraints/views.sdc $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl > $(OUT)/views_$*.log 2>&1 || \
-	    { tail -20 $(OUT)/views_$*.log; exit 1; }
+# $(call write_view,VIEW[,ENVIRONMENT[,LOG SUFFIX]]): one session, logged in views_VIEW[SUFFIX].log
+define write_view
+	@mkdir -p $(VIEWS_DIR)
+	$(2) VIEW=$(1) $(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(OUT)/views_$(1)$(3).log 2>&1 || \
+	    { tail -20 $(OUT)/views_$(1)$(3).log; exit 1; }
+	@grep '^view ' $(OUT)/views_$(1)$(3).log
+endef
+
+# a corner's timing model, and beside it the clock arrivals from which its port budgets count
+$(VIEWS_DIR)/sstb_$(REV)_%.lib $(VIEWS_DIR)/sstb_$(REV)_%_clocks.txt: $(OUT)/final.def flow/views.tcl flow/setup.tcl \
+    constraints/views.sdc $(SDC_FILES)
+	$(call write_view,$*)
+
+$(VIEWS_DIR)/sstb_$(REV).lef: $(OUT)/final.def flow/views.tcl flow/setup.tcl flow/abstract_lef.py
+	$(call write_view,abstract)
+	python3 flow/abstract_lef.py --def $(OUT)/final.def $(VIEWS_DIR)/sstb_$(REV).tool.lef $@ --layers $(ABSTRACT_LAYERS)
+
+# the constraints of each mode, one a session
+$(foreach mode,$(VIEW_MODE_NAMES),$(VIEWS_DIR)/sstb_$(REV)_$(mode).sdc): $(VIEWS_DIR)/sstb_$(REV)_%.sdc: \
+    $(OUT)/final.def flow/views.tcl flow/setup.tcl $(sort $(foreach mode,$(VIEW_MODE_NAMES),$(call mode_sdc,$(mode)))) \
+    constraints/interfaces.sdc signoff/sstb_$(REV).toml
+	$(call write_view,mode,VIEW_MODE=$* VIEW_MODE_SDC="$(call mode_sdc,$*)",_$*)
 
 $(OUT)/final.v $(OUT)/final.odb $(OUT)/final.spef: $(OUT)/final.def ;
 
@@ -131,8 +161,25 @@ FEED_VSS_Y = 16.2
 feed-points: $(OUT)/final.def
 	python3 flow/feed_points.py $< --pitch $(FEED_PITCH) --vdd-y $(FEED_VDD_Y) --vss-y $(FEED_VSS_Y)
 
-.PHONY: views
+.PHONY: views handoff
 views: $(VIEWS) $(OUT)/final.gds
+
+# the hand-off folder of one revision: GDS, abstract, the timing model of each corner with its clock arrivals,
+# netlist, the parasitics of each corner and the constraints of each mode, all of the routed database that sign-off
+# judges.
+# The parasitics: the kit's extraction rules (rcx_patterns.rules) hold one process model and no other (laypnr's
+# define_process_corner -ext_model_index 1 stops with 'rcx_patterns.rules has no model 1'), so R and C are the same at
+# SS, TT and FF, and each corner's SPEF is a copy of final.spef, the one extraction of the routed database
+# (flow/final.tcl), with which the timing model of every corner was written.
+HANDOFF = $(BUILD)/handoff/sstb_$(REV)
+handoff: views $(OUT)/final.v $(OUT)/final.spef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(OUT)/final.gds $(HANDOFF)/sstb_$(REV).gds
+	cp $(VIEWS) $(HANDOFF)/
+	cp $(OUT)/final.v $(HANDOFF)/sstb_$(REV).v
+	for corner in $(VIEW_CORNERS); do cp $(OUT)/final.spef $(HANDOFF)/sstb_$(REV)_$$corner.spef || exit 1; done
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 
 # floorplan and scan targets on the placed design, and the design checks below with their refused cases
 check: check-floorplan check-floorplan-cases check-scan-shift check-reset-x check-utilization check-slvt check-cases
@@ -187,6 +234,7 @@ signoff:
 	status=0; \
 	for rev in $(REVS); do $(MAKE) signoff-rev REV=$$rev || status=1; done; \
 	$(MAKE) check-pins REV=b0 STAGE=final || status=1; \
+	$(MAKE) check-pins-lef REV=b0 || status=1; \
 	exit $$status
 
 layouts: $(addprefix layout-,$(REVS))
@@ -263,9 +311,9 @@ CHECKS_DIR = $(BUILD)/checks/sstb_$(REV)
 
 .PHONY: check-scan-shift check-reset-x check-utilization check-slvt check-clock-tree check-pins
 .PHONY: check-cases check-scan-shift-cases check-reset-x-case check-utilization-case check-slvt-case
-.PHONY: check-clock-tree-cases check-pins-cases
+.PHONY: check-clock-tree-cases check-pins-cases check-pins-lef check-views check-views-cases
 check-cases: check-scan-shift-cases check-reset-x-case check-utilization-case check-slvt-case \
-    check-clock-tree-cases check-pins-cases
+    check-clock-tree-cases check-pins-cases check-views-cases
 
 # a case must fail exactly the checks that its expected file names
 expect_failures = grep '^FAIL' $(1) | cut -d: -f1 | sed 's/^FAIL //' | sort > $(1).failed; \
@@ -376,13 +424,44 @@ PINS_REFERENCE ?= $(BUILD)/sstb_a0/$(STAGE).def
 check-pins: $(PINS_REFERENCE) $(STAGE_DEF)
 	python3 checks/pin_compare.py --reference $(PINS_REFERENCE) --revised $(STAGE_DEF)
 
+# the abstract of this revision against A0's, by the same rules
+PINS_LEF_REFERENCE ?= $(BUILD)/sstb_a0/views/sstb_a0.lef
+
+check-pins-lef: $(PINS_LEF_REFERENCE) $(VIEWS_DIR)/sstb_$(REV).lef
+	python3 checks/pin_compare.py --reference $(PINS_LEF_REFERENCE) --revised $(VIEWS_DIR)/sstb_$(REV).lef
+
+# a south pin moved by one M5 track, two east pins that changed places, and an east pin moved to M6; each as a DEF
+# and as the abstract that tests/cases/pins_lef.py writes of it
 check-pins-cases:
 	@mkdir -p $(BUILD)/cases
-	@for case in tests/cases/pins_b0_moved tests/cases/pins_b0_swapped; do \
-	    out=$(BUILD)/cases/$$(basename $$case).out; \
-	    if python3 checks/pin_compare.py --reference tests/cases/pins_a0/place.def --revised $$case/place.def \
-	            > $$out 2>&1; then \
-	        cat $$out; echo "$$case: passed, but must fail"; exit 1; \
-	    fi; \
-	    $(call expect_failures,$$out,$$case); \
+	@PYTHONPATH=checks python3 tests/cases/pins_lef.py tests/cases/pins_a0/place.def $(BUILD)/cases/pins_a0.lef
+	@for case in tests/cases/pins_b0_moved tests/cases/pins_b0_swapped tests/cases/pins_b0_layer; do \
+	    name=$$(basename $$case); \
+	    PYTHONPATH=checks python3 tests/cases/pins_lef.py $$case/place.def $(BUILD)/cases/$$name.lef || exit 1; \
+	    for form in def lef; do \
+	        out=$(BUILD)/cases/$$name.$$form.out; \
+	        if [ $$form = def ]; then reference=tests/cases/pins_a0/place.def; revised=$$case/place.def; \
+	        else reference=$(BUILD)/cases/pins_a0.lef; revised=$(BUILD)/cases/$$name.lef; fi; \
+	        if python3 checks/pin_compare.py --reference $$reference --revised $$revised > $$out 2>&1; then \
+	            cat $$out; echo "$$case, $$form: passed, but must fail"; exit 1; \
+	        fi; \
+	        echo "$$case, $$form:"; \
+	        $(call expect_failures,$$out,$$case); \
+	    done; \
 	done
+
+# the hand-off views against the layout and the specification (checks/view_check.py)
+check-views: handoff
+	python3 checks/view_check.py --folder $(HANDOFF) --name sstb_$(REV) --def $(OUT)/final.def \
+	    --corners $(VIEW_CORNERS) --layers $(ABSTRACT_LAYERS)
+
+# an abstract as the layout tool writes it, its obstructions over the notch and on M8 and M9, and a model whose
+# record input is timed by hclk
+check-views-cases:
+	@mkdir -p $(BUILD)/cases
+	@out=$(BUILD)/cases/views_bad.out; case=tests/cases/views_bad; \
+	if python3 checks/view_check.py --folder $$case --name sstb_case --def $$case/final.def --corners SS \
+	        --interface $$case/interface.rst > $$out 2>&1; then \
+	    cat $$out; echo "$$case: passed, but must fail"; exit 1; \
+	fi; \
+	$(call expect_failures,$$out,$$case)

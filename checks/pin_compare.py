@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Compare the pins of a revision whose east edge moved with those of the reference revision."""
+"""Compare the pins of a revision whose east edge moved with those of the reference revision, in their DEFs or in
+their LEF abstracts (files ending in .lef)."""
 
 import argparse
 import sys
@@ -8,6 +9,8 @@ import layout_files
 
 
 def load(path):
+    if path.endswith(".lef"):
+        return load_abstract(path)
     try:
         design = layout_files.read_def(path, sections=("PINS",))
     except (OSError, layout_files.LayoutError) as error:
@@ -28,13 +31,32 @@ def load(path):
         pin["boxes"] = boxes
         pin["east"] = any(box[3] == east for box in boxes)
         pin["signal"] = pin["use"] not in ("POWER", "GROUND")
+        pin["signature"] = (pin["net"], pin["direction"], pin["use"], pin["special"],
+                            [(p["status"], p["at"], p["orient"], p["shapes"]) for p in pin["ports"]])
         pins[name] = pin
-    return design, pins
+    return {"dbu": design["dbu"], "east": east, "macro": None}, pins
 
 
-def signature(pin):
-    return (pin["net"], pin["direction"], pin["use"], pin["special"],
-            [(p["status"], p["at"], p["orient"], p["shapes"]) for p in pin["ports"]])
+def load_abstract(path):
+    """The one macro of a LEF abstract, with its pins as the DEF's are loaded; the east edge is its SIZE's."""
+    try:
+        abstract = layout_files.read_abstract(path)
+    except layout_files.LayoutError as error:
+        raise SystemExit("FAIL pins: %s" % error)
+    if len(abstract["macros"]) != 1:
+        raise SystemExit("FAIL pins: %s holds %d macros, not one" % (path, len(abstract["macros"])))
+    (name, macro), = abstract["macros"].items()
+    east = macro["origin"][0] + macro["size"][0]
+    pins = {}
+    for pin_name, pin in macro["pins"].items():
+        boxes = [box for port in pin["ports"] for box in port]
+        if not boxes:
+            raise SystemExit("FAIL pins: %s in %s has no shape" % (pin_name, path))
+        pins[pin_name] = {"direction": pin["direction"], "use": pin["use"], "boxes": boxes,
+                          "east": any(box[3] == east for box in boxes), "signal": pin["use"] not in ("POWER", "GROUND"),
+                          "signature": (pin["direction"], pin["use"], pin["shape"], sorted(boxes))}
+    macro["name"] = name
+    return {"dbu": abstract["dbu"], "east": east, "macro": macro}, pins
 
 
 def along_edge(pins):
@@ -58,8 +80,11 @@ def main():
         print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
         failed += not ok
 
-    widths = [max(x for x, _ in d["die"]) / d["dbu"] for d in (reference_design, revised_design)]
+    widths = [d["east"] / d["dbu"] for d in (reference_design, revised_design)]
     print("east edge at %.3f um in %s and at %.3f um in %s" % (widths[0], args.reference, widths[1], args.revised))
+    if reference_design["dbu"] != revised_design["dbu"] or (reference_design["macro"] is None) != \
+            (revised_design["macro"] is None):
+        raise SystemExit("FAIL pins: the two files are not of one kind and unit")
 
     missing = sorted(set(reference) - set(revised))
     extra = sorted(set(revised) - set(reference))
@@ -68,7 +93,7 @@ def main():
 
     # signal pins away from the east edge stay exactly as they were
     kept = [n for n, p in reference.items() if not p["east"] and p["signal"] and n in revised]
-    changed = [n for n in kept if signature(reference[n]) != signature(revised[n])]
+    changed = [n for n in kept if reference[n]["signature"] != revised[n]["signature"]]
     check("pins off the east edge", kept and not changed, "%d compared, %d changed%s"
           % (len(kept), len(changed), listed(changed, revised)))
 
@@ -88,12 +113,32 @@ def main():
               or reference[n]["direction"] != revised[n]["direction"]]
     check("east edge layers", common and not layers, "%d on another layer or direction%s"
           % (len(layers), listed(layers)))
+    # and keep their offsets along the edge, moved with it
+    shift = revised_design["east"] - reference_design["east"]
+    offsets = [n for n in common if sorted(b[1:] for b in revised[n]["boxes"])
+               != sorted((b[1] + shift, b[2], b[3] + shift, b[4]) for b in reference[n]["boxes"])]
+    check("east edge offsets", common and not offsets, "%d pins moved %.3f um with the edge, %d elsewhere%s"
+          % (len(common) - len(offsets), shift / reference_design["dbu"], len(offsets), listed(offsets, revised)))
 
     # the supply pins are straps over the whole core, which the narrower outline shortens
     supplies = [n for n, p in reference.items() if not p["signal"] and n in revised]
     unlike = [n for n in supplies if {b[0] for b in reference[n]["boxes"]} != {b[0] for b in revised[n]["boxes"]}]
     check("supply pins", not unlike, "%d compared by layer only, %d differ%s" % (len(supplies), len(unlike),
                                                                                  listed(unlike)))
+
+    # an abstract's own statements: all but the width and the obstructions' extent stay as they were
+    if reference_design["macro"] is not None:
+        old, new = reference_design["macro"], revised_design["macro"]
+        keys = ("name", "class", "foreign", "origin", "symmetry")
+        differ = [k for k in keys if old[k] != new[k]]
+        if old["size"][1] != new["size"][1]:
+            differ.append("height")
+        if sorted({b[0] for b in old["obs"]}) != sorted({b[0] for b in new["obs"]}):
+            differ.append("obstruction layers")
+        check("macro", not differ, "%s, CLASS %s, FOREIGN %s, height %.3f um, obstructions on %s; %s"
+              % (new["name"], new["class"], new["foreign"], new["size"][1] / revised_design["dbu"],
+                 " ".join(sorted({b[0] for b in new["obs"]})) or "no layer",
+                 "differ in " + ", ".join(differ) if differ else "as in the reference"))
     print("%d failed" % failed)
     return 1 if failed else 0
 

@@ -1,7 +1,7 @@
 Design checks
 =============
 
-The sign-off command judges the finished layout of the SSTable output builder. Beside it the project keeps checks of its own for what sign-off does not measure: the scan chains in shift, unknown control outputs after reset, the utilization of the L-shaped core, the share of SLVT cells, the clock tree's insertion delay and skew, and the pins of revision B0 against those of A0.
+The sign-off command judges the finished layout of the SSTable output builder. Beside it the project keeps checks of its own for what sign-off does not measure: the scan chains in shift, unknown control outputs after reset, the utilization of the L-shaped core, the share of SLVT cells, the clock tree's insertion delay and skew, the pins of revision B0 against those of A0, and the hand-off views against the layout and the specification.
 
 Each check is a make target. It takes the revision (``REV``, ``a0`` by default) and a layout stage (``STAGE``, ``place`` by default), reads that stage's DEF or netlist in ``build/sstb_REV/``, prints a ``PASS`` or ``FAIL`` line for each item and exits non-zero if any item fails. A check also fails when an input is missing, when it meets a line or statement that it does not understand, and when its simulation exits with an error, writes no results or runs out of time.
 
@@ -31,9 +31,15 @@ Targets
      - insertion delay at most 300 ps and skew at most 30 ps, for each clock at each corner
    * - ``check-pins``
      - ``STAGE.def`` of A0 and of ``REV``
-     - pins off the east edge are unchanged, and east-edge pins keep their order and layers
+     - pins off the east edge are unchanged, and east-edge pins keep their order, layers and offsets along the edge
+   * - ``check-pins-lef``
+     - the abstracts of A0 and of ``REV``
+     - the same, and the abstracts' other statements are A0's
+   * - ``check-views``
+     - ``build/handoff/sstb_REV/``, ``final.def``
+     - the abstract and the timing models match the layout, the pin sides, the clocks and the port budgets
 
-``make check`` runs the first four on revision A0 and every refused case, and ``make check-cases`` runs the refused cases alone. ``make design-checks`` runs the first five on one stage (``STAGE=final`` for the routed design, whose clock tree report is ``final_clock.rpt``), and ``check-pins`` needs a placed B0 (``make check-pins REV=b0``).
+``make check`` runs the first four on revision A0 and every refused case, and ``make check-cases`` runs the refused cases alone. ``make design-checks`` runs the first five on one stage (``STAGE=final`` for the routed design, whose clock tree report is ``final_clock.rpt``), and ``check-pins`` needs a placed B0 (``make check-pins REV=b0``). ``check-pins-lef`` and ``check-views`` need the routed design and its views (``make check-views REV=a0``, ``make check-pins-lef REV=b0``); ``make signoff`` runs ``check-pins`` on the final DEFs and ``check-pins-lef``.
 
 .. code-block:: sh
 
@@ -101,6 +107,28 @@ Insertion delay is ``insertion_max_ps``. ``clk`` and ``hclk`` must each have exa
 Pins of revision B0
 -------------------
 
-Revision B0 loses a strip of 6% of the width at the east edge. The check compares the revision's DEF with A0's at the same stage (``PINS_REFERENCE``). A pin is on the east edge when one of its shapes reaches the die's largest x. Both DEFs must have the same pins. A signal pin off the east edge must be identical in net, direction, use, layer, shape, position, orientation and status. An east-edge pin of A0 must lie on the revision's east edge, in the same order from south to north and on the same layer, with the same direction. The supply pins are straps over the core, which the narrower outline shortens, so they are compared by layer only.
+Revision B0 loses a strip of 6% of the width at the east edge. The check compares the revision's DEF with A0's at the same stage (``PINS_REFERENCE``). A pin is on the east edge when one of its shapes reaches the die's largest x. Both DEFs must have the same pins. A signal pin off the east edge must be identical in net, direction, use, layer, shape, position, orientation and status. An east-edge pin of A0 must lie on the revision's east edge, in the same order from south to north and on the same layer, with the same direction, and its shapes must be A0's moved in x by exactly as much as the edge, so that it keeps its offset along the edge. The supply pins are straps over the core, which the narrower outline shortens, so they are compared by layer only.
 
-The cases are small DEFs against ``pins_a0``. In ``pins_b0_moved`` the ``hclk`` pin on the south edge has moved by one track, and in ``pins_b0_swapped`` two east-edge pins have exchanged places.
+Given two LEF abstracts (files ending in ``.lef``), the check compares their pins by the same rules, the east edge being the macro's ``SIZE``, and then the macro's own statements: its name, ``CLASS``, ``FOREIGN``, origin, symmetry, height and the layers of its obstructions must be A0's, so that only the width and the obstructions' extent differ. ``check-pins-lef`` compares the revision's abstract with A0's (``PINS_LEF_REFERENCE``).
+
+The cases are small DEFs against ``pins_a0``. In ``pins_b0_moved`` the ``hclk`` pin on the south edge has moved by one M5 track (48 nm), in ``pins_b0_swapped`` two east-edge pins have exchanged places, and in ``pins_b0_layer`` the east-edge pin ``out_last`` is on M6 instead of M4. ``tests/cases/pins_lef.py`` writes the abstract of each case's DEF, and each case must be refused in both forms.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers in ``build/handoff/sstb_REV/`` what the integration notes list, all from the routed database that sign-off judges: the GDS, the abstract, the timing model of each corner with its clock arrivals, the netlist, the parasitics of each corner and the constraints of each mode. ``checks/view_check.py`` reads the abstract and the models back and holds them to the final DEF and to the documents:
+
+- outline: the abstract's ``SIZE`` is the bounding box of the DEF's ``DIEAREA``, at the origin, of class ``BLOCK``;
+- notch: on every obstructed layer the obstructions cover the ``DIEAREA`` polygon exactly, so the notch and the area outside the die stay free;
+- obstruction layers: M1 to M7 are obstructed and nothing else; M8 and M9 carry no obstruction and no pin;
+- pin count: the abstract, the DEF, the interface document's table of ports and each model have the same signal pins with the same directions;
+- pin shapes: each pin's shapes in the abstract are the DEF's;
+- pin sides: each pin lies on the edge that the integration notes' table gives it, named there by pattern or, for the AHB-Lite port, clocks and resets, by the interface document's functions;
+- supply pins: ``VDD`` is ``USE POWER`` and ``VSS`` ``USE GROUND``, each with exactly the DEF's M7 straps as its shapes, and each model has them as primary power and ground;
+- clock pins, at each corner: ``clk`` and ``hclk`` are the model's only clock pins, each with its clock tree paths, and the mean arrival beside the model lies between them;
+- clock arcs, at each corner: every setup, hold or clock-to-output arc of a port refers to a clock that the port's constraints name, by its input or output delay or by a ``set_max_delay`` from it, and a port with arcs has one to the clock of its delay;
+- port budgets, at each corner: an input's setup plus the late arrival of the register from which its budget counts, and an output's clock-to-output less that register's early arrival, fit in the cycle less the setup uncertainty and the neighbour's budget (the port's maximum delay in ``constraints/interfaces.sdc``); a ``set_max_delay`` from the port stands for the cycle, as for ``scan_en`` and ``test_mode``. The periods and uncertainties must be the specification's, and the section Timing budget's stage the core clock's. Tables are read at their smallest transitions, as the constraints without port drivers give them, and at each output's load.
+
+The constraints are read by ``tclsh`` with the timing commands replaced by ones that print what they set (``checks/constraints_stub.tcl``). The model gives the registers' earliest and latest arrival as its clock tree paths, but not the mean from which the budgets count, so the layout tool writes it beside each model (``sstb_REV_CORNER_clocks.txt``), with the register nearest it that the constraints take as their reference and that register's early and late arrival.
+
+The case ``views_bad`` is a small layout with its abstract as the layout tool writes it, before ``flow/abstract_lef.py``: every layer obstructed over the bounding box, the notch, M8 and M9 included. Its model, an excerpt of A0's at SS, times ``rec_valid`` by ``hclk``.

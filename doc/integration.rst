@@ -22,6 +22,8 @@ The block is an L: a rectangle less a notch at its northwest corner, where the m
 
 Between the revisions every pin off the east edge keeps its position and layer, and the east-edge pins keep their order and layer and move with the edge.
 
+The LEF abstract obstructs M1 to M7 over the L and nothing else: the notch and M8 and M9 are the chip's. The kit's technology has no overlap layer, so the abstract's ``SIZE`` is the bounding box of the L, and a placer that reads the abstract alone keeps cells out of the notch: the chip must open the notch to placement itself. Routing there is free on every layer. The pins lie inside the obstructions at the edges, as in the kit's memories.
+
 Supply
 ------
 
@@ -38,3 +40,31 @@ Timing views
 ------------
 
 The Liberty models are written one corner at a time, from the block's constraints without the port drivers, so the chip counts its own drivers once.
+
+``make handoff`` writes the views of a revision into ``build/handoff/sstb_REV/``, all from the routed database that sign-off judges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what
+   * - ``sstb_REV.gds``
+     - the layout, the memories as their LEF shapes
+   * - ``sstb_REV.lef``
+     - the abstract, with ``VDD`` and ``VSS`` as their M7 straps
+   * - ``sstb_REV_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing model of each corner
+   * - ``sstb_REV_SS_clocks.txt``, ``_TT_``, ``_FF_``
+     - for each clock, the mean arrival at its registers from which the port budgets count, and the register nearest it with its early and late arrival
+   * - ``sstb_REV.v``
+     - the routed netlist, without taps, fill and decaps
+   * - ``sstb_REV_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the parasitics
+   * - ``sstb_REV_func.sdc``, ``sstb_REV_shift.sdc``
+     - the constraints of each sign-off mode, as the layout tool resolves them, with drivers, loads and the reference register of each port budget
+   * - ``SHA256SUMS``
+     - the files' checksums
+
+The kit's extraction rules hold one process model, so the resistance and capacitance of the wires are the same at every corner: the SPEF of each corner is the one extraction of the routed database, and the corners differ in the cells' libraries alone.
+
+A model's clock tree paths are the earliest and the latest arrival at the block's registers, without derates. The port budgets count from the mean arrival, which lies between them and which ``sstb_REV_CORNER_clocks.txt`` gives: at SS 315.0 ps for ``clk`` and 111.0 ps for ``hclk`` in A0, against tree paths of 245.0 to 333.0 ps and 106.8 to 114.7 ps.

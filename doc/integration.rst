@@ -57,6 +57,8 @@ Every signal pin is a rectangle of 24 nm by 84 nm on a routing track, with its o
 
 The east pins have the same order, layer and y in both revisions and move with the edge. Every other pin is the same in both. The abstract has 1,202 signal pins.
 
+The LEF abstract obstructs M1 to M7 over the L and nothing else: the notch and M8 and M9 are the chip's. The kit's technology has no overlap layer, so the abstract's ``SIZE`` is the bounding box of the L, and a placer that reads the abstract alone keeps cells out of the notch: the chip must open the notch to placement itself. Routing there is free on every layer. The pins lie inside the obstructions at the edges, as in the kit's memories.
+
 Supply
 ------
 
@@ -219,6 +221,37 @@ Resets
      - as each alone, and the core takes the default configuration
 
 A reset of one domain alone leaves any transfer between the domains intact, and neither side sends a new one while the other is in reset or for three of its own cycles after. In ``test_mode`` the core's synchronizer is bypassed, so ``rst_n`` drives the core reset directly.
+
+Hand-off files
+--------------
+
+``make handoff REV=a0`` (or ``b0``) writes the views of a revision into ``build/handoff/sstb_REV/``, all from the routed database that sign-off judges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what
+   * - ``sstb_REV.gds``
+     - the layout, the memories as their LEF shapes
+   * - ``sstb_REV.lef``
+     - the abstract, with ``VDD`` and ``VSS`` as their M7 straps
+   * - ``sstb_REV_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing model of each corner
+   * - ``sstb_REV_SS_clocks.txt``, ``_TT_``, ``_FF_``
+     - for each clock, the mean arrival at its registers from which the port budgets count, and the register nearest it with its early and late arrival
+   * - ``sstb_REV.v``
+     - the routed netlist, without taps, fill and decaps
+   * - ``sstb_REV_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the parasitics
+   * - ``sstb_REV_func.sdc``, ``sstb_REV_shift.sdc``
+     - the constraints of each sign-off mode, as the layout tool resolves them, with drivers, loads and the reference register of each port budget
+   * - ``SHA256SUMS``
+     - the files' checksums
+
+The kit's extraction rules hold one process model, so the resistance and capacitance of the wires are the same at every corner: the SPEF of each corner is the one extraction of the routed database, and the corners differ in the cells' libraries alone.
+
+A model's clock tree paths are the earliest and the latest arrival at the block's registers, without derates. The port budgets count from the mean arrival, which lies between them and which ``sstb_REV_CORNER_clocks.txt`` gives: at SS 315.0 ps for ``clk`` and 111.0 ps for ``hclk`` in A0, against tree paths of 245.0 to 333.0 ps and 106.8 to 114.7 ps.
 
 Timing views and abstract
 -------------------------

@@ -121,11 +121,11 @@ def pin_sides(path, ports):
     """[(edge words, [port names])] from the integration notes' table of pins; names by ``literals`` (a * matches
     any name) or by the interface document's functions: 'AHB-Lite port', 'clocks' and 'resets'."""
     with open(path) as handle:
-        tables = list_tables(section(handle.read(), "Outline and pins"))
-    if not tables or tables[0][0] != ["edge", "pins"]:
+        tables = list_tables(section(handle.read(), "Pins"))
+    if not tables or tables[0][0][:3] != ["edge", "layer", "pins, in order"]:
         raise ValueError("%s: no table of edges and pins" % path)
     rows = []
-    for edge, text in tables[0][1:]:
+    for edge, _, text, *_ in tables[0][1:]:
         claimed, unknown = set(), []
         for term in [t.strip() for t in re.split(r",|\band\b", text) if t.strip()]:
             names = literals(term)

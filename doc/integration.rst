@@ -282,7 +282,7 @@ Flat timing of the block credits an output's path with the clock path that its l
 
 The model writer leaves out path exceptions given with ``-through`` or ``-to``. The bounds on ``rst_n`` and ``hresetn`` and on the paths between the clocks are therefore absent from the models, whose arcs for those ports are those of an ordinary path and can be tighter than the block's own constraints. The memories have typical views only, so the delays of their paths in the SS and FF models are estimates.
 
-The abstract is written in the session of the SS model. In the run record Integration trial of the hand-off views, both revisions' models loaded with all 1,202 signal pins, but the abstract as written could not be integrated. It obstructs every layer up to Pad, including M8 and M9, over the block's whole bounding box, notch included, and its obstructions reach 23 nm past the south and north edges. The chip's M8 straps could not be drawn over the block, the merge engine in the notch overlapped it, and every south pin shorted the obstruction beyond the edge. With the obstructions restricted to M1 to M7, cut back to the L and clipped to the outline, every crossing got its via (354 for each rail in A0, 324 in B0) and the corner routed without a violation. The abstract must be written that way before the hand-off. Its supply pins also carry small shapes on M1, M2, M5 and M6 along the edges, and a chip grid should join M7 alone.
+The abstract is written in a session of its own. The layout tool obstructs every layer of the kit over the block's bounding box, so ``flow/abstract_lef.py`` keeps its obstructions on M1 to M7 alone, cut to the two rectangles of the L and clipped to the outline, and the supply pins keep only their M7 straps. In the integration trial (run integ-views-1), every crossing of the chip's M8 straps with the block's M7 straps got its via (354 for each rail in A0, 324 in B0), all 1,202 signal pins were reached, and the corner routed without a violation. The abstract as the layout tool writes it had failed the same trial (runs integ-written to integ-amended).
 
 Open items
 ----------

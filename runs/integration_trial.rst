@@ -78,6 +78,23 @@ The obstructions reach 23 nm past the south and north edges (y from -0.023 to 21
 
 The supply pins carry, besides the M7 straps, small shapes on M1 and M2 (484 of each rail) and M6 stubs (34) along the edges, and VSS also 25 shapes on M5, all under the obstructions. A chip grid should join M7 alone.
 
+Run on the abstract of the hand-off views
+-----------------------------------------
+
+``flow/views.tcl`` now keeps only the M7 straps as the supply pins, and ``flow/abstract_lef.py`` keeps the layout tool's obstructions on M1 to M7 alone, cut to the two rectangles of the L and clipped to the outline. Run integ-views-1 took the abstracts and models that ``make handoff`` writes from the routed databases of build rel-1 through the same trial, with ``make integration-trial REV=a0`` and ``REV=b0``. Every line passed for both revisions with the abstract as written (``build/integration/sstb_a0/written.log``):
+
+.. code-block:: text
+
+   ok   upper-layers-free: obstructions of the block on no layer above M7
+   ok   notch-free: obstructions of the block inside the notch on no routing layer
+   ok   vdd-connections: 354 M7-M8 vias at 354 crossings of 10 M8 straps, 0 missing, 0 elsewhere
+   ok   vss-connections: 354 M7-M8 vias at 354 crossings of 10 M8 straps, 0 missing, 0 elsewhere
+   ok   signal-pins: 1202 of 1202 reached by a guide
+   ok   detailed-route: 0 violations
+   integration trial of sstb_a0: passed
+
+B0 read 324 vias at 324 crossings for each rail and passed the same way.
+
 Timing models
 -------------
 
@@ -86,4 +103,4 @@ The abstract and the three models of each revision were read without a warning, 
 Not checked
 -----------
 
-The trial draws no M9 and no chip clock tree, and times no path through a neighbour. The V7 arrays that the grid put at each crossing (13 by 7 cuts) were not checked against the kit's rules, and no antenna check was made on the nets that cross the block's edge. The amended abstract is a copy made for the trial. The views of build rel-1 are unchanged.
+The trial draws no M9 and no chip clock tree, and times no path through a neighbour. The V7 arrays that the grid put at each crossing (13 by 7 cuts) were not checked against the kit's rules, and no antenna check was made on the nets that cross the block's edge. The amended abstract of the first runs was a copy made for the trial; run integ-views-1 took the abstract that ``make handoff`` writes.

@@ -131,4 +131,8 @@ Taken through the flow, b0-v6 ended at -17.9 ps, all on paths from ``out_ready``
 
 b0-v10 ended at -2.5 ps with these fixes, and b0-final-2 is the same flow from an empty folder at four threads.
 
-The flow on main after the clock tree changes (commit 53d69b3: SLVT clock gates of twice the drive, clock buffers kept off the rail ends while the tree is built, a balance window of 15 ps and an ECO hold margin of 6 ps) was also run on B0 (run b0-merged-1). Its tree stage met setup, but the repair on the trial route was taken back because it cost hold slack, which left -169 ps, and the final stage's extraction refused the layout on 31 places where nets touch. Revision B0 therefore stays on the flow of commit c48b7c5 until that is understood; it is the next work on the flow.
+The flow on main after the clock tree changes (commit 53d69b3: SLVT clock gates of twice the drive, clock buffers kept off the rail ends while the tree is built, a balance window of 15 ps and an ECO hold margin of 6 ps) was also run on B0 (run b0-merged-1). Its tree stage met setup, but the repair on the trial route was taken back because it cost hold slack, which left -169 ps, and the final stage's extraction refused the layout on 31 places where nets touch. Revision B0 therefore keeps the settings of b0-final-3: since commit 917a8c9 the flow takes them from ``stage_settings`` in ``flow/sstb_b0.tcl`` (the RTL's LVT clock gate, a 20 ps window, no ECO hold margin, the older rule for clock buffers at the rail ends and no ECO setup margin), so that one commit lays out both revisions.
+
+Run b0-merged-1 was repeated at four threads from b0-final-4's placement to read its paths, and ended at the same -169.08 ps. At the trial route the worst path ran from ``u_writer.index_held_offset[1]`` to ``u_writer.out_offset[1]`` at -172.0 ps. Its launching register sits behind the index gate (``u_writer.u_index_gate``) on a branch that the balancing had slowed with a BUFx4 in LVT (32.5 ps), and its clock arrived at 403.5 ps, against 356.9 ps as the latest arrival of the tree stage's estimate, while the capturing stream register was clocked at 324.2 ps. The data passed two INVx1 that drove 11 to 15 fF at 160 to 200 ps of slew. The repair took it to -4.3 ps, but hold on the scan inputs of ``u_filter.drain_data`` stood at -16.4 ps on the routed estimates, so the repair was taken back whole. With the old settings the same stage began at -49.7 ps, on ``u_writer.g_queue[7].offset[1]`` to ``out_offset[1]``, and closed.
+
+Run b0-merged-2 kept A0's clock gates, rail-end rule and ECO hold margin but went back to the 20 ps window. It routed and closed at 0.00 ps of setup and +8.74 ps of hold, but the clock tree of ``clk`` came out worse than b0-final-3's at SS: 324.9 to 366.4 ps and 41.5 ps of skew (28.9 ps at TT and 24.2 ps at FF), with 49 clock buffers left on rail ends, most of them along the east edge, where the stream registers' strip ends every row beyond its last M5 strap. B0's skew at SS therefore stays above 30 ps in all three settings tried (33.8, 41.5 ps, and no routed result for b0-merged-1).

@@ -66,3 +66,4 @@ so-b0-final-3,b0,166503 cells,whole sign-off (FAIL: constraint audit timed out),
 final-6,a0,162721 cells,extracted after ECO (build rel-1),-17.8,-880,0.0,0.0,8.9,0,1072,26185,58.0,signoff_a0.rst
 b0-final-4,b0,166503 cells,extracted after ECO (build rel-1; the layout of b0-final-3 again),-10.2,-13.9,0.0,0.0,7.8,0,1072,26814,63.1,signoff_b0.rst
 b0-merged-2,b0,170034 cells,extracted after ECO (A0's clock settings with a 20 ps window; skew 41.5 ps at SS),-10.2,-13.9,0.0,0.0,8.7,0,1072,26741,,signoff_b0.rst
+so-b0-final-4,b0,166503 cells,whole sign-off in build rel-1 (SIGNOFF PASS),,,5.2,,7.3,,,26814,,signoff_b0.rst

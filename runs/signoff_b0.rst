@@ -6,6 +6,37 @@ Revision B0 is laid out from the frozen netlist (``build/sstb_a0/synth.v``, RTL 
 Whole sign-off run
 ------------------
 
+Run on build rel-1 (layout b0-final-4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit 9268f52, from a separate checkout with an empty build folder (build rel-1). It synthesized the frozen RTL, laid out A0 and B0 side by side (about 15 minutes each), and ran ``signoff run signoff/sstb_b0.toml -j 12 --record`` alone on the machine once A0's run had stopped (below). B0's layout, b0-final-4, is the same as b0-final-3's to the cell: 166,503 cells, 27.0% SLVT, 0.00 ps of setup and +7.83 ps of hold in the flow, and the same clock report. The run took 111 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS sstb_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figures and lines from the report
+   * - slack, corners, electrical, parasitics
+     - worst setup +5.17 ps (func, SS, ``u_writer.queue_read_pointer[2]`` to ``u_writer.out_offset[31]``), worst hold +7.27 ps (func and shift, FF, ``scan_in[7]`` to ``u_control.copy_out_bytes[22]``)
+   * - ir
+     - ``drop/VDD : 2.3608 % (at most 3), 14.9 mV at clkbuf_leaf_12__035239_``; ``drop/VSS : 2.2356 % (at most 3), 14.1 mV at clkbuf_leaf_14__035238_``, from 324 feed points of each rail
+   * - frozen
+     - ``ports : 0 changes``, ``pins : 0 changes``, ``pin_order : 0 changes`` against A0's final DEF of the same build
+   * - clocks, sdc, constrained, exceptions
+     - 16, 21, 19 and 3 items passed; the constraint audit took about 100 minutes, within the time-out that ``patience = 6`` gives
+   * - drc, lvs, routing, equiv, rtl
+     - ``deck : ran 258 rules``; LVS 7 of 7, routing 6 of 6, equivalence 6 of 6 (406 of 101,633 compare points rest on 20,000 random cycles)
+   * - bench, gatesim, coverage, mutants
+     - 16 of 16, 24 of 24, 8 of 8; ``all : 86.667 % (at least 85), 26 of 30 caught``, control 19 of 20
+   * - power, goals
+     - 226.3 mW on the workload at SS; die area 89,344 um2 (at most 89,344), bench 998 beats and 1997 keys per kcycle
+
+The project's own checks on the final stage: scan shift passed through all eight chains, no control output was unknown after reset in the RTL or the routed netlist, utilization 63.1% (at most 65%) and SLVT 27.0% (at most 28%). The clock tree check failed on ``clk``: ``FAIL clk SS: insertion 325.9 to 359.8 ps, skew 33.8 ps``, and skew 31.8 ps at TT and 32.7 ps at FF. The pin comparison of B0's final DEF with A0's passed (645 pins unchanged, 557 east pins in order on B0's edge). The 16 figures of this run are in ``runs/signoff.csv``.
+
 Run on the layout of run b0-final-3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -135,4 +166,4 @@ The flow on main after the clock tree changes (commit 53d69b3: SLVT clock gates 
 
 Run b0-merged-1 was repeated at four threads from b0-final-4's placement to read its paths, and ended at the same -169.08 ps. At the trial route the worst path ran from ``u_writer.index_held_offset[1]`` to ``u_writer.out_offset[1]`` at -172.0 ps. Its launching register sits behind the index gate (``u_writer.u_index_gate``) on a branch that the balancing had slowed with a BUFx4 in LVT (32.5 ps), and its clock arrived at 403.5 ps, against 356.9 ps as the latest arrival of the tree stage's estimate, while the capturing stream register was clocked at 324.2 ps. The data passed two INVx1 that drove 11 to 15 fF at 160 to 200 ps of slew. The repair took it to -4.3 ps, but hold on the scan inputs of ``u_filter.drain_data`` stood at -16.4 ps on the routed estimates, so the repair was taken back whole. With the old settings the same stage began at -49.7 ps, on ``u_writer.g_queue[7].offset[1]`` to ``out_offset[1]``, and closed.
 
-Run b0-merged-2 kept A0's clock gates, rail-end rule and ECO hold margin but went back to the 20 ps window. It routed and closed at 0.00 ps of setup and +8.74 ps of hold, but the clock tree of ``clk`` came out worse than b0-final-3's at SS: 324.9 to 366.4 ps and 41.5 ps of skew (28.9 ps at TT and 24.2 ps at FF), with 49 clock buffers left on rail ends, most of them along the east edge, where the stream registers' strip ends every row beyond its last M5 strap. B0's skew at SS therefore stays above 30 ps in all three settings tried (33.8, 41.5 ps, and no routed result for b0-merged-1).
+Run b0-merged-2 kept A0's clock gates, rail-end rule and ECO hold margin but went back to the 20 ps window. It routed and closed at 0.00 ps of setup and +8.74 ps of hold, but the clock tree of ``clk`` came out worse than b0-final-3's at SS: 324.9 to 366.4 ps and 41.5 ps of skew (28.9 ps at TT and 24.2 ps at FF), with 49 clock buffers left on rail ends, most of them along the east edge, where the stream registers' strip ends every row beyond its last M5 strap. B0's skew at SS therefore stays above 30 ps in all three settings tried (33.8, 41.5 ps, and no routed result for b0-merged-1). On b0-final-4 the 32,494 registers of ``clk`` arrive at SS between 325.9 and 359.8 ps on the extracted tree: 241 below 330 ps (mostly ``u_assembler.s5_byte``, ``u_assembler.g_restart``, ``u_intake.s2_key`` and ``u_index.g_slot``) and 1,008 at 350 ps or later, among them the 550 output stream registers that the balancing aims at the top of its window and 107 of ``u_filter.drain_data``. After the ECO's second balancing round 189 leaves were still early. That is where the next attempt on B0's skew starts.

@@ -296,21 +296,15 @@ Open items
    * - Build rel-1 (``make signoff`` from an empty build folder, both revisions on one commit) has no verdict yet. A0 is signed off on final-4, whose grid and clock tree differ from rel-1's.
      - A0 setup +0.30 ps at SS and hold +8.89 ps at FF in the flow's own extraction (final-5, on the flow before the ECO's setup margin, read -0.09 ps)
      - rel-1, final-5
-   * - B0 is not signed off. Its whole run passed every check of the layout but ended ``SIGNOFF FAIL`` when the audit of the constraints reached its time-out.
-     - setup +5.2 ps and hold +7.3 ps in sign-off (b0-final-3), setup +0.22 ps and hold +7.83 ps in the flow (rel-1)
-     - b0-final-3, rel-1
-   * - The abstract obstructs M8, M9 and the notch and reaches past the south and north edges.
-     - 0 of 354 (A0) and 0 of 324 (B0) crossings connected, 109 shorts at the south pins
-     - integration trial on rel-1
    * - The model writer leaves out the exceptions of the resets and the clock crossings.
      - 
      - rel-1
    * - ``clk`` misses the plan's 300 ps of insertion delay at SS. B0 also misses the 30 ps of skew.
      - 353.8 ps (A0) and 359.8 ps (B0) at SS, and B0's skew 33.8 ps at SS, 31.8 ps at TT and 32.7 ps at FF
      - rel-1
-   * - B0 keeps its own clock tree and ECO settings, those of b0-final-3, because A0's settings failed on B0. The cause is not found.
-     - hold -169 ps after the trial route's repair, and 31 touching nets that the final extraction refused
-     - b0-merged-1
+   * - B0 keeps its own clock tree and ECO settings, those of b0-final-3, because A0's settings made the trial route's repair take itself back on B0, and with a 20 ps window they gave more skew.
+     - -169 ps after the trial route (b0-merged-1); skew 41.5 ps at SS (b0-merged-2)
+     - b0-merged-1, b0-merged-2
    * - The flow's extraction reads less setup slack than sign-off on the same paths.
      - 1.5 to 5 ps
      - final-4

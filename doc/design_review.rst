@@ -48,7 +48,7 @@ Every testbench run named below is one of the twelve runs of sign-off's bench, w
      - serious
      - The whole 3% drop could be taken inside the block, measured from every M7 strap, while the chip's grid adds its own drop.
      - The drop is measured from feed points at the chip's M8 strap crossings only, and the integration notes give the feed pitch and the measured drop.
-     - sign-off IR check with those feed points, at the crossings of M8 straps 21.6 um apart with the block's M7 straps every 10.8 um, in build rel-1: A0 VDD @A0VDD@ and VSS @A0VSS@ (run final-6), B0 VDD 2.36% and VSS 2.24% (run b0-final-4). With M7 straps every 21.6 um: A0 VDD 2.64% and VSS 2.95% (run final-4), B0 VSS 3.143%, over the limit (run b0-final-2)
+     - sign-off IR check with those feed points, at the crossings of M8 straps 21.6 um apart with the block's M7 straps every 10.8 um, in build rel-1: A0 VDD 2.21% and VSS 1.96% (run final-6), B0 VDD 2.36% and VSS 2.24% (run b0-final-4). With M7 straps every 21.6 um: A0 VDD 2.64% and VSS 2.95% (run final-4), B0 VSS 3.143%, over the limit (run b0-final-2)
    * - DR8
      - serious
      - The per-stage budget used the typical clock-to-output and left out skew.

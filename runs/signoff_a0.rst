@@ -3,6 +3,13 @@ Whole sign-off runs of revision A0
 
 Each run below is ``signoff run signoff/sstb_a0.toml`` in full, from a separate checkout of the named commit with its own build folder, so that no file changed under it. Both modes (``func`` and ``shift``) are timed at SS, TT and FF. The design is flat, in one level, so flat timing across a hierarchy does not arise. Lines in quotes are from the runs' reports.
 
+Run on build rel-1 (layout final-6)
+-----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit 9268f52 built both revisions from an empty build folder (build rel-1) and then ran ``signoff run signoff/sstb_a0.toml -j 12 --record``. Layout final-6 is final-5's flow with a setup margin of 2 ps in the ECO: 162,721 cells, 24.1% SLVT, 58.0% of the core, 0.00 ps of setup (worst +0.30 ps) and +8.89 ps of hold in the flow's own extraction, so the pending row of the routed slack was taken out. The clock tree of ``clk`` reads 332.0 to 353.8 ps at SS with 21.7 ps of skew (18.2 ps at TT, 17.6 ps at FF).
+
+The first sign-off run was stopped by the kernel's out-of-memory killer after 56 minutes (``Killed``), when a second whole sign-off run had been started beside it on the machine. By then lock, size, placement, structure, design, grid, crossings, lvs, rtl, equiv, coverage, bench, power, electrical, parasitics, slack (42 of 42), corners, macros and ir had passed, with static IR drop of VDD 2.21% and VSS 1.96%. Its design checks then ran: scan shift passed through all eight chains, no control output was unknown after reset, utilization 58.0% and SLVT 24.1% passed, and the clock tree check failed on the insertion delay at SS (``FAIL clk SS: insertion 332.0 to 353.8 ps, skew 21.7 ps``). The run was started again alone on the same build with ``make signoff-rev REV=a0 SIGNOFF_FLAGS=--record``.
+
 Run on the layout of run final-4
 --------------------------------
 

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The SSTable output builder (``sstb``) is a flat hardened block on the ASAP7 kit, clocked at 676 ps (``clk``) and 2.5 ns (``hclk``). It comes in two revisions laid out from one frozen netlist (the RTL of commit 77a24bf): A0 with the full L outline, and B0, which gives up a strip of 6% of the width along the east edge to the DMA writer. Each revision is handed over as its GDS, a LEF abstract, a Liberty timing model at SS, TT and FF, the routed netlist, its parasitics and the constraints it was closed with. The views and figures below are those of build rel-1, a clean build of both revisions from commit 9268f52, unless a row names another run. The ports and their protocols are given in the interface document.
+The SSTable output builder (``sstb``) is a flat hardened block on the ASAP7 kit, clocked at 676 ps (``clk``) and 2.5 ns (``hclk``). It comes in two revisions laid out from one frozen netlist (the RTL of commit 77a24bf): A0 with the full L outline, and B0, which gives up a strip of 6% of the width along the east edge to the DMA writer. Each revision is handed over as its GDS, a LEF abstract, a Liberty timing model at SS, TT and FF, the routed netlist, its parasitics and the constraints it was closed with. The layouts and figures below are those of build rel-1, a clean build of both revisions from commit 9268f52 that signed off both, unless a row names another run. Its views were written again from the same routed databases with the view scripts of commit 52b63a2, which derate the models' delays and bound the abstract's obstructions to M1 to M7 over the L; the models' minimum periods in the table below are those of build rel-1's own views. The ports and their protocols are given in the interface document.
 
 Outline
 -------
@@ -293,9 +293,6 @@ Open items
    * - item
      - figure
      - run
-   * - Build rel-1 (``make signoff`` from an empty build folder, both revisions on one commit) has no verdict yet. A0 is signed off on final-4, whose grid and clock tree differ from rel-1's.
-     - A0 setup +0.30 ps at SS and hold +8.89 ps at FF in the flow's own extraction (final-5, on the flow before the ECO's setup margin, read -0.09 ps)
-     - rel-1, final-5
    * - The model writer leaves out the exceptions of the resets and the clock crossings.
      - 
      - rel-1
@@ -308,7 +305,7 @@ Open items
    * - The flow's extraction reads less setup slack than sign-off on the same paths.
      - 1.5 to 5 ps
      - final-4
-   * - A0's signed-off VSS drop, with M7 straps every 21.6 um, has little margin. Every drop figure rests on typical memory views and an assumed memory power.
+   * - A0's VSS drop with M7 straps every 21.6 um had little margin; with the straps every 10.8 um both revisions keep more than 0.6 points. Every drop figure rests on typical memory views and an assumed memory power.
      - 2.95% against 3% (final-4), 1.96% with the denser straps (rel-1)
      - final-4, rel-1
    * - The router counts markers where the record pins touch the notch's obstruction. Sign-off's routing check reads none.

@@ -68,3 +68,4 @@ b0-final-4,b0,166503 cells,extracted after ECO (build rel-1; the layout of b0-fi
 b0-merged-2,b0,170034 cells,extracted after ECO (A0's clock settings with a 20 ps window; skew 41.5 ps at SS),-10.2,-13.9,0.0,0.0,8.7,0,1072,26741,,signoff_b0.rst
 so-b0-final-4,b0,166503 cells,whole sign-off in build rel-1 (SIGNOFF PASS),,,5.2,,7.3,,,26814,,signoff_b0.rst
 so-final-6-stopped,a0,162721 cells,whole sign-off in build rel-1 (stopped by the out-of-memory killer after 56 minutes; every check reached had passed),,,,,,,,26185,,signoff_a0.rst
+so-final-6,a0,162721 cells,whole sign-off in build rel-1 (SIGNOFF PASS),,,3.3,,8.9,,,26185,,signoff_a0.rst

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the timing, area, pin and power budgets. Each fault below was shown with a failing case, and the plan and the specification were fixed. DR14 records a later change to the filter engine in the same form, with its case worked by reasoning and the units' own tests, without a separate review. DR15 to DR19 were worked later as directed tests and assertions on the RTL, and their last column names the runs that show them. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding; runs are recorded in ``runs/``.
 
-Every testbench run named below is one of the twelve runs of sign-off's bench, which passed 16 of 16 items on the frozen RTL (commit 77a24bf) in the whole sign-off runs of both revisions in build rel-1 (commit 9268f52, layouts final-6 and b0-final-4), where the gate-level runs of each routed netlist passed too (24 of 24). The layout findings DR6 and DR7 were checked again on the routed layouts of both revisions, as their rows say.
+Every testbench run named below is one of the twelve runs of sign-off's bench, which passed 16 of 16 items on the frozen RTL (commit 77a24bf) in the whole sign-off runs of both revisions in the release run of release 1.0 (commit 11f7953, layouts final-7 and b0-final-5, the same as final-6 and b0-final-4 of build rel-1), where the gate-level runs of each routed netlist passed too (24 of 24). The layout findings DR6 and DR7 were checked again on the routed layouts of both revisions, as their rows say.
 
 .. list-table::
    :header-rows: 1
@@ -43,12 +43,12 @@ Every testbench run named below is one of the twelve runs of sign-off's bench, w
      - serious
      - Block buffer macros on the upper arm's north edge leave about 2,500 horizontal tracks where the buses and shifters need about 3,000.
      - The block buffer pairs straddle the arm's south boundary, and the filter rows pack into the lowest 87 um.
-     - trial global route of the floorplan, with congestion and track counts in the run record "Trial global route of revision A0"; the detailed router completes every net of A0 and B0 in build rel-1 (runs final-6 and b0-final-4), and sign-off's routing check passes on both (6 of 6 items each)
+     - trial global route of the floorplan, with congestion and track counts in the run record "Trial global route of revision A0"; the detailed router completes every net of A0 and B0 in release 1.0 (runs final-7 and b0-final-5), and sign-off's routing check passes on both (6 of 6 items each)
    * - DR7
      - serious
      - The whole 3% drop could be taken inside the block, measured from every M7 strap, while the chip's grid adds its own drop.
      - The drop is measured from feed points at the chip's M8 strap crossings only, and the integration notes give the feed pitch and the measured drop.
-     - sign-off IR check with those feed points, at the crossings of M8 straps 21.6 um apart with the block's M7 straps every 10.8 um, in build rel-1: A0 VDD 2.21% and VSS 1.96% (run final-6), B0 VDD 2.36% and VSS 2.24% (run b0-final-4). With M7 straps every 21.6 um: A0 VDD 2.64% and VSS 2.95% (run final-4), B0 VSS 3.143%, over the limit (run b0-final-2)
+     - sign-off IR check with those feed points, at the crossings of M8 straps 21.6 um apart with the block's M7 straps every 10.8 um, in release 1.0: A0 VDD 2.21% and VSS 1.96% (run final-7), B0 VDD 2.36% and VSS 2.24% (run b0-final-5). With M7 straps every 21.6 um: A0 VDD 2.64% and VSS 2.95% (run final-4), B0 VSS 3.143%, over the limit (run b0-final-2)
    * - DR8
      - serious
      - The per-stage budget used the typical clock-to-output and left out skew.

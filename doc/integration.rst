@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The SSTable output builder (``sstb``) is a flat hardened block on the ASAP7 kit, clocked at 676 ps (``clk``) and 2.5 ns (``hclk``). It comes in two revisions laid out from one frozen netlist (the RTL of commit 77a24bf): A0 with the full L outline, and B0, which gives up a strip of 6% of the width along the east edge to the DMA writer. Each revision is handed over as its GDS, a LEF abstract, a Liberty timing model at SS, TT and FF, the routed netlist, its parasitics and the constraints it was closed with. The layouts and figures below are those of build rel-1, a clean build of both revisions from commit 9268f52 that signed off both, unless a row names another run. Its views were written again from the same routed databases with the view scripts of commit 52b63a2, which derate the models' delays and bound the abstract's obstructions to M1 to M7 over the L; the models' minimum periods in the table below are those of build rel-1's own views. The ports and their protocols are given in the interface document.
+The SSTable output builder (``sstb``) is a flat hardened block on the ASAP7 kit, clocked at 676 ps (``clk``) and 2.5 ns (``hclk``). It comes in two revisions laid out from one frozen netlist (the RTL of commit 77a24bf): A0 with the full L outline, and B0, which gives up a strip of 6% of the width along the east edge to the DMA writer. Each revision is handed over as its GDS, a LEF abstract, a Liberty timing model at SS, TT and FF, the routed netlist, its parasitics and the constraints it was closed with. The layouts, views and figures below are those of release 1.0, a clean build of both revisions from commit 11f7953 (layout runs final-7 and b0-final-5), unless a row names another run. Its routed databases are the same, byte for byte, as those of build rel-1 (commit 9268f52, runs final-6 and b0-final-4), so figures of rel-1 hold for the release as well. The ports and their protocols are given in the interface document.
 
 Outline
 -------
@@ -79,7 +79,7 @@ The chip must run M8 straps east to west over the block, one for each rail every
      - every 21.6 um, at 5.4 and 16.2 um
      - 2.64%
      - 2.95% (18.6 mV at a south filter memory)
-   * - A0, rel-1 (the IR check of its whole sign-off run)
+   * - A0, final-7 (whole sign-off of release 1.0)
      - every 10.8 um
      - every 21.6 um, at 5.4 and 16.2 um
      - 2.21% (13.9 mV)
@@ -89,7 +89,7 @@ The chip must run M8 straps east to west over the block, one for each rail every
      - every 21.6 um, at 5.4 and 16.2 um
      - 2.07%
      - 1.86%
-   * - B0, b0-final-3 (whole sign-off)
+   * - B0, b0-final-5 (whole sign-off of release 1.0)
      - every 10.8 um
      - every 21.6 um, at 5.4 and 16.2 um
      - 2.36%
@@ -100,7 +100,7 @@ The chip must run M8 straps east to west over the block, one for each rail every
      - 4.94%
      - 3.97%
 
-A0 as handed over in build rel-1 has the M7 straps every 10.8 um, like grid-1. Its whole sign-off run has passed the IR check at 224 mW but has not ended, so the signed-off figure of A0 is still that of final-4, with half as many M7 straps.
+A0 and B0 as released have the M7 straps every 10.8 um, like grid-1. The IR check of each revision's whole sign-off run of release 1.0 is given in ``runs/release_1_0.rst``.
 
 Clocks
 ------
@@ -146,7 +146,7 @@ Clocks
      - 72.6 to 76.8 ps
      - 4.2 ps
 
-The figures are from the final stage's clock report of build rel-1 (``build/sstb_a0/final_clock.rpt`` and ``build/sstb_b0/final_clock.rpt``), after extraction. ``clk`` has 32,494 registers and the 23 memories, ``hclk`` 294 registers.
+The figures are from the final stage's clock report of release 1.0, the same as build rel-1's (``build/sstb_a0/final_clock.rpt`` and ``build/sstb_b0/final_clock.rpt``), after extraction. ``clk`` has 32,494 registers and the 23 memories, ``hclk`` 294 registers.
 
 Port budgets
 ------------
@@ -251,7 +251,7 @@ Hand-off files
 
 The kit's extraction rules hold one process model, so the resistance and capacitance of the wires are the same at every corner: the SPEF of each corner is the one extraction of the routed database, and the corners differ in the cells' libraries alone.
 
-A model's clock tree paths are the earliest and the latest arrival at the block's registers, without derates. The port budgets count from the mean arrival, which lies between them and which ``sstb_REV_CORNER_clocks.txt`` gives: at SS 315.0 ps for ``clk`` and 111.0 ps for ``hclk`` in A0, against tree paths of 245.0 to 333.0 ps and 106.8 to 114.7 ps.
+A model's clock tree paths are the earliest early arrival at any of the block's clock sinks, the memories included, and the latest late arrival, with the block's derates. The port budgets count from the mean arrival, which lies between them and which ``sstb_REV_CORNER_clocks.txt`` gives: at SS 315.0 ps for ``clk`` and 111.0 ps for ``hclk`` in A0, against tree paths of 232.8 to 349.7 ps and 101.5 to 120.4 ps (release 1.0).
 
 Timing views and abstract
 -------------------------
@@ -274,9 +274,9 @@ The timing models are ``sstb_a0_SS.lib`` to ``sstb_b0_FF.lib``, one for each rev
      - 580.6 / 358.4 ps
      - 541.8 / 294.0 ps
 
-Every arc of a model carries the block's derates (5% on cells and wires, early and late), its clock-to-output and clock tree delays as well as its checks, so the chip must exempt the model's cell from its own derates. Through the models, the boundary paths of both revisions at SS and FF agree with flat timing of the routed block within 3.2 ps, apart from the credit described below (runs boundary-rel1 and boundary-views-1 in the record Boundary timing through the timing model).
+Every arc of a model carries the block's derates (5% on cells and wires, early and late), its clock-to-output and clock tree delays as well as its checks, so the chip must exempt the model's cell from its own derates. Through the models, the boundary paths of both revisions at SS and FF agree with flat timing of the routed block within 3.2 ps on A0 and 5.0 ps on B0 (the hold of the record inputs at SS), apart from the credit described below (runs boundary-rel1 and boundary-views-1, and on the views of release 1.0 run boundary-rel10, in the record Boundary timing through the timing model).
 
-A model's clock tree delays span all its sinks. The earliest are the memories, clocked about 50 ps ahead of the registers, so the model's earliest delay lies about 50 ps before that of the earliest port register. The port budgets count from the registers' mean arrival, which the model does not carry. On build rel-1 the register that the constraints take for the mean arrival of ``clk`` is reached at 316.5 ps (early) and 364.1 ps (late) at SS on A0, and at 315.3 ps and 364.9 ps on B0.
+A model's clock tree delays span all its sinks. The earliest are the memories, clocked about 50 ps ahead of the registers, so the model's earliest delay lies about 50 ps before that of the earliest port register. The port budgets count from the registers' mean arrival, which the model does not carry. In release 1.0 the mean arrival of ``clk`` at SS is 315.0 ps on A0 and 329.3 ps on B0, and the register nearest it is reached at 292.3 ps (early) and 337.7 ps (late) on A0, and at 305.6 ps and 352.9 ps on B0, as the view sessions give them without a driver on the clock pin (``sstb_REV_SS_clocks.txt``). Flat timing of the routed netlist with the clock pin's BUFx4 driver, reading the parasitics before the constraints, takes a reference register reached at 316.5 ps and 364.1 ps on A0, and at 315.3 ps and 364.9 ps on B0 (record Boundary timing through the timing model).
 
 Flat timing of the block credits an output's path with the clock path that its launching register shares with that reference register inside the block. A chip's register does not share it, so the chip sees an output's slack less that credit. On B0 at SS the stream outputs read +37.52 ps flat and -4.18 ps through the model, since ``out_valid`` had 40.9 ps of credit.
 
@@ -295,10 +295,10 @@ Open items
      - run
    * - The model writer leaves out the exceptions of the resets and the clock crossings.
      - 
-     - rel-1
+     - release 1.0
    * - ``clk`` misses the plan's 300 ps of insertion delay at SS. B0 also misses the 30 ps of skew.
      - 353.8 ps (A0) and 359.8 ps (B0) at SS, and B0's skew 33.8 ps at SS, 31.8 ps at TT and 32.7 ps at FF
-     - rel-1
+     - release 1.0
    * - B0 keeps its own clock tree and ECO settings, those of b0-final-3, because A0's settings made the trial route's repair take itself back on B0, and with a 20 ps window they gave more skew.
      - -169 ps after the trial route (b0-merged-1); skew 41.5 ps at SS (b0-merged-2)
      - b0-merged-1, b0-merged-2
@@ -306,14 +306,14 @@ Open items
      - 1.5 to 5 ps
      - final-4
    * - A0's VSS drop with M7 straps every 21.6 um had little margin; with the straps every 10.8 um both revisions keep more than 0.6 points. Every drop figure rests on typical memory views and an assumed memory power.
-     - 2.95% against 3% (final-4), 1.96% with the denser straps (rel-1)
-     - final-4, rel-1
+     - 2.95% against 3% (final-4), 1.96% with the denser straps (release 1.0)
+     - final-4, final-7
    * - The router counts markers where the record pins touch the notch's obstruction. Sign-off's routing check reads none.
      - 1,072 markers (536 shorts and 536 end-of-line faults on M4) in each revision
-     - rel-1
+     - release 1.0
    * - ``htrans[0]`` is not read, so it ends no timing path.
      - 1 unconstrained endpoint
-     - rel-1
+     - release 1.0
    * - A beat shorter than 64 bytes that ends inside a record is taken without a framing error, and no test covers it. A fix would be a new freeze of both revisions.
      - 
      - RTL of commit 77a24bf
@@ -324,8 +324,8 @@ Open items
      - 26 of 30 caught (19 of 20 in control logic)
      - final-4
    * - The block has about twice the planned number of cells, mostly registers, and a whole sign-off run of one revision is long.
-     - 161,853 routed cells against 80,000 planned, 75 to 130 minutes a sign-off run
-     - final-4
+     - 162,721 (A0) and 166,503 (B0) routed cells against 80,000 planned, 98 to 130 minutes a sign-off run
+     - final-7, b0-final-5
    * - The flow's placement and trial route of A0 carry negative slack and overflow, which the later stages recover.
      - placed WNS -17.8 ps (final-5), trial route WNS -47.8 ps and 68 gcell edges over capacity (grid-1)
      - final-5, grid-1

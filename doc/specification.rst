@@ -550,6 +550,15 @@ B0 is therefore planned from its own data flow. The intake, which feeds the whol
 
 The registers that drive the output stream pins (``out_data``, ``out_offset``, ``out_bytes``, ``out_kind``, ``out_last`` and ``out_valid``, with the inverters behind their scan flops) are held in a region 12 um wide along the east edge, beside their pins. ``out_ready`` then reaches all of them over the edge alone, and their data cones, which have a whole cycle, stretch west instead. B0 is placed at a target density of 0.74. The south, notch and west pins and every pin layer are exactly as in A0, and the east pins keep their order and their offsets along the edge, which the sign-off configuration's ``[frozen]`` table holds against A0's final DEF.
 
+Status of the freezes
+~~~~~~~~~~~~~~~~~~~~~
+
+At release 1.0 (commit 11f7953, record ``runs/release_1_0.rst``):
+
+- RTL freeze: the RTL of commit 77a24bf, unchanged since. Both revisions are laid out from its one netlist, and each release sign-off run proves the routed netlist equal to it.
+- A0's outline: the die of 435.888 um by 218.16 um with the notch above, fixed at RTL freeze. The die goals of A0's sign-off configuration pass.
+- B0's outline and pins: the die of 409.536 um by 218.16 um. Sign-off's frozen check against A0's final DEF of the same build passes (ports, pins and pin order, the east pins excepted since they move with the edge), and the project's pin comparison passes on the final DEFs and on the abstracts.
+
 Timing budget
 -------------
 

@@ -65,7 +65,7 @@ The other suspects were ruled out. The view session reads no driving cell (no ``
 Fix
 ---
 
-``flow/views.tcl`` writes the model, then the constraints as read, and ``flow/model_derates.py`` scales the cell delays of the clock-to-output, combinational and clock tree groups (1,222 in each model) by the session's early derate (0.95) in the early groups and its late derate (1.05) in the others. No port arc passes a memory, whose own derate is 10%. After the fix every row is within 3.2 ps of flat timing beyond the CRPR credit (run boundary-views-1). The abstract is unchanged.
+``flow/views.tcl`` writes the model, then the constraints as read, and ``flow/model_derates.py`` scales the cell delays of the clock-to-output, combinational and clock tree groups (1,222 in each model) by the session's early derate (0.95) in the early groups and its late derate (1.05) in the others. No port arc passes a memory, whose own derate is 10%. After the fix every row is within 5.0 ps of flat timing beyond the CRPR credit (run boundary-views-1): within 3.2 ps on A0, and on B0 within 1.0 ps apart from the hold of the record inputs at SS, +4.97 ps, a row that the fix did not touch. An earlier version of this record said 3.2 ps for every row, which was wrong for that row. The abstract is unchanged.
 
 Figures
 -------
@@ -209,6 +209,11 @@ The latest register on the port paths is reached at most 6.0 ps before the model
      - 67.9 to 83.6
 
 The CRPR credit of the output classes is 3.3 to 9.3 ps on the AHB-Lite outputs and 4.2 to 24.1 ps on the stream outputs, except for B0's setup at SS. There ``out_valid``, launched by ``u_reset.second_stage``, takes 40.90 ps of credit against the reference register ``u_writer.read_valid``, and the stream outputs read +37.52 ps flat and -4.18 ps through the model. The reference registers of ``clk`` arrive at 316.5 to 364.1 ps at SS (A0) and 315.3 to 364.9 ps (B0), early to late.
+
+Release 1.0
+-----------
+
+Run boundary-rel10 is ``make boundary-timing THREADS=2`` on the build of release 1.0 (commit 11f7953, ``runs/release_1_0.rst``), whose views were written by that commit's view scripts from routed databases that are the same, byte for byte, as build rel-1's. It ended ``0 failed``: all 56 rows pass, and each flat and model figure equals the one of run boundary-views-1 in the table above. The worst difference beyond the CRPR credit is +4.97 ps (B0 SS, record inputs, hold), against 6.76 ps.
 
 Open points
 -----------

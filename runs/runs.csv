@@ -69,3 +69,7 @@ b0-merged-2,b0,170034 cells,extracted after ECO (A0's clock settings with a 20 p
 so-b0-final-4,b0,166503 cells,whole sign-off in build rel-1 (SIGNOFF PASS),,,5.2,,7.3,,,26814,,signoff_b0.rst
 so-final-6-stopped,a0,162721 cells,whole sign-off in build rel-1 (stopped by the out-of-memory killer after 56 minutes; every check reached had passed),,,,,,,,26185,,signoff_a0.rst
 so-final-6,a0,162721 cells,whole sign-off in build rel-1 (SIGNOFF PASS),,,3.3,,8.9,,,26185,,signoff_a0.rst
+final-7,a0,162721 cells,extracted after ECO (release 1.0; the layout of final-6 again),-17.8,-880,0.0,0.0,8.9,0,1072,26185,58.0,release_1_0.rst
+b0-final-5,b0,166503 cells,extracted after ECO (release 1.0; the layout of b0-final-4 again),-10.2,-13.9,0.0,0.0,7.8,0,1072,26814,63.1,release_1_0.rst
+so-final-7,a0,162721 cells,whole sign-off with --release in release 1.0 (SIGNOFF PASS),,,3.3,,8.9,,,26185,,release_1_0.rst
+so-b0-final-5,b0,166503 cells,whole sign-off with --release in release 1.0 (SIGNOFF PASS),,,5.2,,7.3,,,26814,,release_1_0.rst

@@ -3,6 +3,11 @@ Whole sign-off runs of revision A0
 
 Each run below is ``signoff run signoff/sstb_a0.toml`` in full, from a separate checkout of the named commit with its own build folder, so that no file changed under it. Both modes (``func`` and ``shift``) are timed at SS, TT and FF. The design is flat, in one level, so flat timing across a hierarchy does not arise. Lines in quotes are from the runs' reports.
 
+Release 1.0 (layout final-7)
+----------------------------
+
+The release run of release 1.0, ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on commit 11f7953 from a fresh checkout with an empty build folder, laid out final-7, the same layout as final-6 byte for byte, and ran ``signoff run signoff/sstb_a0.toml -j 12 --release`` in 98 minutes. It ended ``SIGNOFF PASS sstb_a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the record check passing 18 of 18 against the figures of build rel-1 and the same figures as below. Its record is ``runs/release_1_0.rst``.
+
 Run on build rel-1 (layout final-6)
 -----------------------------------
 
@@ -34,7 +39,7 @@ The second run took 107 minutes alone on the machine and ended:
    * - power, goals
      - 223.8 mW on the workload at SS; die area 95,093.3 um2 (at most 95,093.33)
 
-The design checks of the final stage gave the same lines as after the first run, the clock tree check failing only on ``clk``'s insertion delay at SS. Both revisions are therefore signed off on one commit from one clean build. Its 16 figures of A0 and of B0 are in ``runs/signoff.csv``.
+The design checks of the final stage gave the same lines as after the first run, the clock tree check failing only on ``clk``'s insertion delay at SS. Both revisions therefore pass the sign-off command on one commit from one clean build; with the clock tree check failing, the design is not signed off (an earlier version of this record said it was). Its 16 figures of A0 and of B0 are in ``runs/signoff.csv``.
 
 Run on the layout of run final-4
 --------------------------------

@@ -6,6 +6,11 @@ Revision B0 is laid out from the frozen netlist (``build/sstb_a0/synth.v``, RTL 
 Whole sign-off run
 ------------------
 
+Release 1.0 (layout b0-final-5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of release 1.0, ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on commit 11f7953 from a fresh checkout with an empty build folder, laid out b0-final-5, the same layout as b0-final-4 byte for byte, and ran ``signoff run signoff/sstb_b0.toml -j 12 --release`` in 125 minutes. It ended ``SIGNOFF PASS sstb_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with the record check passing 18 of 18 against the figures of build rel-1, frozen 4 of 4 and the same figures as below. Its record is ``runs/release_1_0.rst``.
+
 Run on build rel-1 (layout b0-final-4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

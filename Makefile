@@ -179,6 +179,7 @@ handoff: views $(OUT)/final.v $(OUT)/final.spef
 	cp $(VIEWS) $(HANDOFF)/
 	cp $(OUT)/final.v $(HANDOFF)/sstb_$(REV).v
 	for corner in $(VIEW_CORNERS); do cp $(OUT)/final.spef $(HANDOFF)/sstb_$(REV)_$$corner.spef || exit 1; done
+	cp constraints/chip_exceptions.sdc $(HANDOFF)/sstb_$(REV)_exceptions.sdc
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 
 # floorplan and scan targets on the placed design, and the design checks below with their refused cases

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the boundary paths through the timing model to flat timing of the routed netlist, at each corner."""
+"""Holds the boundary paths through the timing model to flat timing of the routed netlist, and to a slack of
+at least 0, at each corner."""
 import argparse
 import re
 import sys
@@ -8,6 +9,7 @@ from pathlib import Path
 CHECKS = {"max": "setup", "min": "hold"}
 LABELS = {
     "record_inputs": "rec_* to registers",
+    "rec_ready": "registers to rec_ready",
     "stream_outputs": "registers to out_*",
     "out_ready": "out_ready to registers",
     "control_inputs": "h* inputs to registers",
@@ -71,6 +73,7 @@ def periods(path):
 
 
 rows = []
+worst = {}
 failed = 0
 
 
@@ -79,7 +82,15 @@ def judge(key, residual, limit, message):
     passed = abs(residual) <= limit
     failed += not passed
     print(f"{'PASS' if passed else 'FAIL'} {key}: {message}, {residual:+.2f} ps against {limit:.2f}")
-    return "ok" if passed else "over"
+    return [] if passed else ["over"]
+
+
+def judge_slack(key, slack):
+    global failed
+    passed = slack >= 0
+    failed += not passed
+    print(f"{'PASS' if passed else 'FAIL'} {key} slack: {slack:.2f} ps through the model")
+    return [] if passed else ["negative"]
 
 
 for run in args.run:
@@ -108,10 +119,13 @@ for run in args.run:
             credit = figures["slack"] - figures["bare"]
             difference = through_model - figures["slack"]
             residual = difference + credit
-            verdict = judge(key, residual, limit, f"model {through_model:.2f}, flat {figures['slack']:.2f} "
-                            f"with {credit:.2f} of CRPR credit")
+            verdict = judge_slack(key, through_model)
+            verdict += judge(key, residual, limit, f"model {through_model:.2f}, flat {figures['slack']:.2f} "
+                             f"with {credit:.2f} of CRPR credit")
             rows.append([revision, corner, LABELS[name], CHECKS[side], figures["slack"], through_model, difference,
-                         credit, residual, limit, verdict])
+                         credit, residual, limit, ", ".join(verdict) or "ok"])
+            if (revision, side) not in worst or through_model < worst[(revision, side)][0]:
+                worst[(revision, side)] = (through_model, corner, LABELS[name])
         for clock in ("clk", "hclk"):
             limit = args.share * period[clock]
             ports = [row for row in flat.values() if row["clock"] == clock]
@@ -124,7 +138,7 @@ for run in args.run:
                                 f"port registers {early:.1f} to {late:.1f}")
                 rows.append([revision, corner, f"{clock} insertion, {bound}", f"port registers {early:.1f} to {late:.1f}",
                              flat_tree[clock][index], model_tree[clock][index], difference, 0.0, difference, limit,
-                             verdict])
+                             ", ".join(verdict) or "ok"])
 
 if args.table:
     header = ["revision", "corner", "paths", "check", "flat (ps)", "model (ps)", "difference", "CRPR credit",
@@ -137,5 +151,7 @@ if args.table:
 if not rows:
     print("FAIL no figures")
     sys.exit(1)
+for (revision, side), (slack, corner, paths) in sorted(worst.items()):
+    print(f"worst {CHECKS[side]} slack of {revision} through the model: {slack:.2f} ps, {corner}, {paths}")
 print(f"{failed} failed")
 sys.exit(1 if failed else 0)

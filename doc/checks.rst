@@ -40,7 +40,7 @@ Targets
      - the abstract and the timing models match the layout, the pin sides, the clocks and the port budgets
    * - ``boundary-timing``
      - ``final.v``, ``final.spef`` and the views of A0 and B0
-     - each boundary class through the timing model is within 1% of its clock's period of flat timing, at SS and FF
+     - each boundary class has a slack of at least 0 through the timing model and is within 1% of its clock's period of flat timing, at SS, TT and FF
 
 ``make check`` runs the first four on revision A0 and every refused case, and ``make check-cases`` runs the refused cases alone. ``make design-checks`` runs the first five on one stage (``STAGE=final`` for the routed design, whose clock tree report is ``final_clock.rpt``), and ``check-pins`` needs a placed B0 (``make check-pins REV=b0``). ``check-pins-lef`` and ``check-views`` need the routed design and its views (``make check-views REV=a0``, ``make check-pins-lef REV=b0``); ``make signoff`` runs ``check-pins`` on the final DEFs and ``check-pins-lef``.
 
@@ -87,14 +87,14 @@ Each sample must be 0 or 1, and each output must take both values during the run
 Utilization
 -----------
 
-Utilization is the area of the standard cells and the memories over the area of the core, as the specification's section "Floorplan" sizes the outline. The core is the L of the die, with the notch left out. Standard cells are the LEF's class ``CORE``, tie cells included. Taps, fill and decap cells are not counted, because the outline was sized from the synthesized area, which has none. The check also prints the standard cells' share of the core less the memories.
+Utilization is the area of the standard cells and the memories over the area of the core, as the specification's section "Floorplan" sizes the outline. The core is the L of the die, with the notch left out. Standard cells are the LEF's class ``CORE``, tie cells included. Taps, fill and decap cells are not counted, because the outline was sized from the synthesized area, which has none. Spare cells (instances named ``spare_*``) take rows like any other cell, so they are counted, and the check prints their number and area. The check also prints the standard cells' share of the core less the memories.
 
-The limit ``UTILIZATION_MAX`` is 0.65 for both revisions. Revision A0's target of 55% holds at RTL freeze, so it is checked on the floorplan (``STAGE=floorplan UTILIZATION_MAX=0.55``). The floorplan check counts the taps as well, so its figure is about 0.4 points higher. The case ``utilization_over`` is a small L at 71%.
+The limit ``UTILIZATION_MAX`` is 0.65 for both revisions. Revision A0's target of 55% holds at RTL freeze, so it is checked on the floorplan (``STAGE=floorplan UTILIZATION_MAX=0.55``). The floorplan check counts the taps as well, so its figure is about 0.4 points higher. The case ``utilization_over`` is a small L at 72.5%, of which ten spare cells take 12.5 points, so it fails only because the spares are counted.
 
 SLVT share
 ----------
 
-The share is the number of standard cells whose name ends in ``_SL`` over the number of standard cells, counted as for utilization. All other cells must end in ``_L``. The check reads a DEF, or a netlist with ``--netlist``. The case ``slvt_over`` holds 3 SLVT cells of 10, beside SLVT taps, fill and decaps that are not counted.
+The share is the number of standard cells whose name ends in ``_SL`` over the number of standard cells, counted as for utilization. All other cells must end in ``_L``. Spare cells (instances named ``spare_*``) are not the design's own, so they are left out of both counts, and the check prints how many it left out. Every spare cell must be LVT. The check reads a DEF, or a netlist with ``--netlist``. The case ``slvt_over`` holds 3 SLVT cells of 10, beside SLVT taps, fill and decaps that are not counted and four LVT spare cells that are left out, with which the share would be 21.4%.
 
 Clock tree
 ----------
@@ -110,7 +110,29 @@ Insertion delay is ``insertion_max_ps``. ``clk`` and ``hclk`` must each have exa
 Boundary timing
 ---------------
 
-The check times the block's boundary paths twice at each corner, in sessions of the layout tool one after the other: flat, on the routed netlist with its parasitics and the flow's constraints, and through the Liberty model, as one cell under a top with the same port constraints. The flat session writes its constraints out, and the top takes them with each reference pin replaced by its arrival in the flat session. The classes are the record inputs, the stream outputs, ``out_ready``, the AHB-Lite inputs and outputs, and the insertion delay of each clock. For each class and for setup and hold, the model's worst slack must lie within 1% of the period (``--share``) of the flat one, less the flat path's CRPR credit against its reference register, which a model cannot carry. The insertion delays are the model's clock tree delays against the earliest early and latest late arrival at the flat sinks. ``BOUNDARY_VIEWS`` names other views than those of ``make views``, and ``BOUNDARY_NAME`` keeps their results apart. The case ``boundary_timing_over`` holds A0 at FF on views whose clock-to-output and clock tree delays lacked the derates.
+The check times the block's boundary paths twice at each corner (SS, TT and FF, ``BOUNDARY_CORNERS``), in sessions of the layout tool one after the other: flat, on the routed netlist with its parasitics and the flow's constraints, and through the Liberty model, as one cell under a top with the same port constraints. The flat session writes its constraints out, and the top takes them with each reference pin replaced by its arrival in the flat session. Each class gives its worst setup and hold slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - paths
+   * - ``record_inputs``
+     - ``rec_valid``, ``rec_data``, ``rec_bytes``, ``rec_sop_valid``, ``rec_sop_pos`` and ``rec_last`` to registers
+   * - ``rec_ready``
+     - registers to ``rec_ready``
+   * - ``stream_outputs``
+     - registers to ``out_valid``, ``out_data``, ``out_bytes``, ``out_offset``, ``out_kind`` and ``out_last``
+   * - ``out_ready``
+     - ``out_ready`` to registers
+   * - ``control_inputs``
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata`` and ``hready`` to registers
+   * - ``control_outputs``
+     - registers to ``hreadyout``, ``hresp`` and ``hrdata``
+
+An output class counts only paths launched by a register, so the arcs from ``rst_n`` and ``test_mode`` through the block stay out. Every class is judged for setup and for hold, at every corner and revision, by two rules. Its slack through the model must be at least 0, since that is the slack a chip sees. The difference between the model and flat slack, less the flat path's CRPR credit against its reference register, which a model cannot carry, must be within 1% of the period (``--share``). The insertion delays of ``clk`` and ``hclk`` are the model's clock tree delays against the earliest early and latest late arrival at the flat sinks, within the same 1%. The check writes one row for each class, check, revision and corner, with the flat and model slacks and the verdict, to ``BOUNDARY_NAME_timing.rst`` in ``BOUNDARY_BUILD``, and prints the worst setup and hold slack of each revision through the model.
+
+``BOUNDARY_VIEWS`` names other views than those of ``make views``, ``BOUNDARY_NAME`` keeps their results apart, and ``BOUNDARY_BUILD`` (``BUILD`` by default) takes the results to another build folder than the layouts, so that a read-only build can be timed. The case ``boundary_timing_over`` holds A0 at FF on views whose clock-to-output and clock tree delays lacked the derates, and must fail on the difference of ``rec_ready`` and the stream outputs and on the insertion of ``clk``. The case ``boundary_timing_negative`` holds B0 at SS on the views of release 1.0, where every difference is within its limit but the stream outputs read -4.18 ps of setup through the model.
 
 Pins of revision B0
 -------------------

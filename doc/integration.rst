@@ -246,6 +246,8 @@ Hand-off files
      - the parasitics
    * - ``sstb_REV_func.sdc``, ``sstb_REV_shift.sdc``
      - the constraints of each sign-off mode, as the layout tool resolves them, with drivers, loads and the reference register of each port budget
+   * - ``sstb_REV_exceptions.sdc``
+     - the path exceptions of the resets and the clock crossings that the timing models leave out, on the pins of an instance (section Exceptions for the chip)
    * - ``SHA256SUMS``
      - the files' checksums
 
@@ -274,15 +276,58 @@ The timing models are ``sstb_a0_SS.lib`` to ``sstb_b0_FF.lib``, one for each rev
      - 580.6 / 358.4 ps
      - 541.8 / 294.0 ps
 
-Every arc of a model carries the block's derates (5% on cells and wires, early and late), its clock-to-output and clock tree delays as well as its checks, so the chip must exempt the model's cell from its own derates. Through the models, the boundary paths of both revisions at SS and FF agree with flat timing of the routed block within 3.2 ps on A0 and 5.0 ps on B0 (the hold of the record inputs at SS), apart from the credit described below (runs boundary-rel1 and boundary-views-1, and on the views of release 1.0 run boundary-rel10, in the record Boundary timing through the timing model).
+Every arc of a model carries the block's derates (5% on cells and wires, early and late), its clock-to-output and clock tree delays as well as its checks, so the chip must exempt the model's cell from its own derates. Through the models, the boundary paths of both revisions at SS, TT and FF, ``rec_ready`` among them, agree with flat timing of the routed block within 3.2 ps on A0 and 5.0 ps on B0 (the hold of the record inputs at SS), apart from the credit described below (run boundary-models-rel10 on the views of release 1.0, in the record Boundary timing through the timing model).
 
 A model's clock tree delays span all its sinks. The earliest are the memories, clocked about 50 ps ahead of the registers, so the model's earliest delay lies about 50 ps before that of the earliest port register. The port budgets count from the registers' mean arrival, which the model does not carry. In release 1.0 the mean arrival of ``clk`` at SS is 315.0 ps on A0 and 329.3 ps on B0, and the register nearest it is reached at 292.3 ps (early) and 337.7 ps (late) on A0, and at 305.6 ps and 352.9 ps on B0, as the view sessions give them without a driver on the clock pin (``sstb_REV_SS_clocks.txt``). Flat timing of the routed netlist with the clock pin's BUFx4 driver, reading the parasitics before the constraints, takes a reference register reached at 316.5 ps and 364.1 ps on A0, and at 315.3 ps and 364.9 ps on B0 (record Boundary timing through the timing model).
 
-Flat timing of the block credits an output's path with the clock path that its launching register shares with that reference register inside the block. A chip's register does not share it, so the chip sees an output's slack less that credit. On B0 at SS the stream outputs read +37.52 ps flat and -4.18 ps through the model, since ``out_valid`` had 40.9 ps of credit.
+Flat timing of the block credits an output's path with the clock path that its launching register shares with that reference register inside the block. A chip's register does not share it, so the chip sees an output's slack less that credit. On B0 at SS the stream outputs read +37.52 ps flat and -4.18 ps through the model, since ``out_valid`` had 40.9 ps of credit, and the boundary timing check fails that revision for it. ``rec_ready`` is launched by the same register, the core's reset synchronizer, with the same credit, and keeps 94.11 ps through the model. Every other class of both revisions has at least 4.75 ps of setup and 7.31 ps of hold slack through the models at each corner.
 
 The model writer leaves out path exceptions given with ``-through`` or ``-to``. The bounds on ``rst_n`` and ``hresetn`` and on the paths between the clocks are therefore absent from the models, whose arcs for those ports are those of an ordinary path and can be tighter than the block's own constraints. The memories have typical views only, so the delays of their paths in the SS and FF models are estimates.
 
 The abstract is written in a session of its own. The layout tool obstructs every layer of the kit over the block's bounding box, so ``flow/abstract_lef.py`` keeps its obstructions on M1 to M7 alone, cut to the two rectangles of the L and clipped to the outline, and the supply pins keep only their M7 straps. In the integration trial (run integ-views-1), every crossing of the chip's M8 straps with the block's M7 straps got its via (354 for each rail in A0, 324 in B0), all 1,202 signal pins were reached, and the corner routed without a violation. The abstract as the layout tool writes it had failed the same trial (runs integ-written to integ-amended).
+
+Exceptions for the chip
+-----------------------
+
+The path exceptions of the block's constraints on its resets and clock crossings are absent from the timing models, so they are handed over in ``sstb_REV_exceptions.sdc`` (``constraints/chip_exceptions.sdc``), written on the pins of one instance of the block. The chip reads it after its own clocks and port delays, once for each instance, with ``sstb_instance`` set to the instance's hierarchical name:
+
+.. code-block:: tcl
+
+   set sstb_instance u_sstb
+   read_sdc sstb_a0_exceptions.sdc
+
+Each bound is a maximum delay with the clock latencies ignored, as in the block's own constraints, and its period is that of the chip's clock at the instance's ``clk`` or ``hclk`` pin. The file stops with an error if ``sstb_instance`` is not set or if a clock pin carries no clock or more than one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - through the pin
+     - launched by
+     - captured by
+     - maximum delay
+     - hold check
+   * - ``rst_n``
+     - any clock
+     - ``clk``
+     - one ``clk`` period (676 ps)
+     - none
+   * - ``rst_n``
+     - any clock
+     - ``hclk``
+     - one ``hclk`` period (2,500 ps)
+     - none
+   * - ``hresetn``
+     - any clock
+     - ``clk``
+     - the control port's input delay plus one ``clk`` period (1,926 ps)
+     - none
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - ``hclk``, ``hrdata[1]`` included
+     - one ``hclk`` period (2,500 ps)
+     - none
+
+Through a model, a bound reads more slack than the block's own timing of the same path, because the model's setup arcs count from the clock pin and so take off the clock tree inside the block, which the block's bound leaves out. In release 1.0 at SS, ``rst_n`` to ``clk`` read +385.33 ps through the A0 model and +89.03 ps in flat timing of the routed block, and on ``rst_n`` and ``hresetn`` into ``clk`` and ``scan_en`` into ``hclk`` the difference lies between 296 and 469 ps in both revisions. The block's own part of each path meets its bound in flat timing, with the port's input delay outside the block and none for ``rst_n``. The integration trial fails unless each path of the table fails without the file and passes with it, and unless the file's bounds equal those of ``sstb_REV_func.sdc`` (record Integration trial of the hand-off views, section Exceptions for the chip).
 
 Open items
 ----------

@@ -1,19 +1,21 @@
-# boundary paths through the timing model against flat timing of the routed netlist, at the slow and fast
-# corners, each session alone; the views are those of make views unless BOUNDARY_VIEWS names others, and
+# boundary paths through the timing model against flat timing of the routed netlist, at each corner of the
+# views, each session alone; the views are those of make views unless BOUNDARY_VIEWS names others, and
 # BOUNDARY_NAME keeps the results of such a run apart
-BOUNDARY_CORNERS ?= SS FF
+BOUNDARY_CORNERS ?= SS TT FF
 BOUNDARY_VIEWS ?= $(OUT)/views
 BOUNDARY_NAME ?= boundary
-BOUNDARY_DIR = $(OUT)/$(BOUNDARY_NAME)
+# results can go to another build folder than the layouts they time, so a read-only build can be timed
+BOUNDARY_BUILD ?= $(BUILD)
+BOUNDARY_DIR = $(BOUNDARY_BUILD)/sstb_$(REV)/$(BOUNDARY_NAME)
 
-.PHONY: boundary-timing boundary-paths boundary-timing-case
+.PHONY: boundary-timing boundary-paths boundary-timing-case boundary-timing-negative-case
 # the views take the derates of their session from this script
 $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/sstb_$(REV)_$(corner).lib): flow/model_derates.py
 
 boundary-timing:
 	status=0; for rev in $(REVS); do $(MAKE) boundary-paths REV=$$rev || status=1; done; exit $$status
-	python3 checks/boundary_timing.py $(foreach rev,$(REVS),--run $(rev)=$(BUILD)/sstb_$(rev)/$(BOUNDARY_NAME)) \
-	    --corners $(BOUNDARY_CORNERS) --table $(BUILD)/$(BOUNDARY_NAME)_timing.rst
+	python3 checks/boundary_timing.py $(foreach rev,$(REVS),--run $(rev)=$(BOUNDARY_BUILD)/sstb_$(rev)/$(BOUNDARY_NAME)) \
+	    --corners $(BOUNDARY_CORNERS) --table $(BOUNDARY_BUILD)/$(BOUNDARY_NAME)_timing.rst
 
 # no prerequisites on the layout files, so that a missing one stops the sessions rather than starting a layout
 boundary-paths:
@@ -30,10 +32,18 @@ boundary-paths:
 	done
 
 # A0 at the fast corner on the views of build rel-1 (commit 9268f52)
-check-cases: boundary-timing-case
+check-cases: boundary-timing-case boundary-timing-negative-case
 boundary-timing-case:
 	@out=$(BUILD)/cases/boundary_timing_over.out; mkdir -p $(BUILD)/cases; \
 	if python3 checks/boundary_timing.py --run a0=tests/cases/boundary_timing_over --corners FF > $$out 2>&1; then \
 	    cat $$out; echo "tests/cases/boundary_timing_over: passed, but must fail"; exit 1; \
 	fi; \
 	$(call expect_failures,$$out,tests/cases/boundary_timing_over)
+
+# B0 at the slow corner on the views of release 1.0 (commit 11f7953), where the stream outputs miss setup
+boundary-timing-negative-case:
+	@out=$(BUILD)/cases/boundary_timing_negative.out; mkdir -p $(BUILD)/cases; \
+	if python3 checks/boundary_timing.py --run b0=tests/cases/boundary_timing_negative --corners SS > $$out 2>&1; then \
+	    cat $$out; echo "tests/cases/boundary_timing_negative: passed, but must fail"; exit 1; \
+	fi; \
+	$(call expect_failures,$$out,tests/cases/boundary_timing_negative)

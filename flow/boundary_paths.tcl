@@ -2,6 +2,7 @@
 # the resets are left out, since they enter synchronizers and their crossings are bounded by set_max_delay
 set boundary_classes {
     record_inputs {from {rec_valid rec_data[*] rec_bytes[*] rec_sop_valid[*] rec_sop_pos[*] rec_last}}
+    rec_ready {to {rec_ready}}
     stream_outputs {to {out_valid out_data[*] out_bytes[*] out_offset[*] out_kind[*] out_last}}
     out_ready {from {out_ready}}
     control_inputs {from {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}}

@@ -215,10 +215,142 @@ Release 1.0
 
 Run boundary-rel10 is ``make boundary-timing THREADS=2`` on the build of release 1.0 (commit 11f7953, ``runs/release_1_0.rst``), whose views were written by that commit's view scripts from routed databases that are the same, byte for byte, as build rel-1's. It ended ``0 failed``: all 56 rows pass, and each flat and model figure equals the one of run boundary-views-1 in the table above. The worst difference beyond the CRPR credit is +4.97 ps (B0 SS, record inputs, hold), against 6.76 ps.
 
+Release 1.0 through the models
+------------------------------
+
+The check now also fails any negative slack through the model, in every class, for setup and for hold, at every corner and revision, because that is the slack a chip sees. The difference beyond the CRPR credit is still held to 1% of the period. A class ``rec_ready`` (registers to ``rec_ready``, whose output budget is 270 ps against the stream outputs' 305 ps) was added, and TT is timed beside SS and FF.
+
+Run boundary-models-rel10 is ``make boundary-timing THREADS=2 BOUNDARY_NAME=boundary-models-rel10`` on the layouts and views of release 1.0 (commit 11f7953), with ``BOUNDARY_BUILD`` naming a build folder of its own, so that the release build is only read. No layout was rebuilt. The 12 sessions took 47 s. It ended with one failure out of 168 items:
+
+.. code-block:: text
+
+   FAIL b0 SS stream_outputs max slack: -4.18 ps through the model
+   worst setup slack of a0 through the model: 4.75 ps, SS, out_ready to registers
+   worst hold slack of a0 through the model: 11.16 ps, FF, h* inputs to registers
+   worst setup slack of b0 through the model: -4.18 ps, SS, registers to out_*
+   worst hold slack of b0 through the model: 7.31 ps, FF, h* inputs to registers
+   1 failed
+
+At SS and FF every flat and model figure of the five earlier classes, and every insertion delay, equals that of run boundary-rel10. Every difference beyond the credit is within its limit: the largest is +4.97 ps (B0 SS, record inputs, hold), at TT -2.88 ps (A0, stream outputs, setup), and for ``rec_ready`` -2.92 ps (A0 FF, setup). The insertion delays at TT differ by at most 2.41 ps.
+
+Slack through the models in ps, the worst of each class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - check
+     - A0 SS
+     - A0 TT
+     - A0 FF
+     - B0 SS
+     - B0 TT
+     - B0 FF
+   * - ``rec_*`` to registers
+     - setup
+     - 12.83
+     - 121.47
+     - 181.21
+     - 54.23
+     - 150.24
+     - 203.09
+   * - ``rec_*`` to registers
+     - hold
+     - 55.60
+     - 28.60
+     - 11.59
+     - 53.81
+     - 30.72
+     - 17.26
+   * - registers to ``rec_ready``
+     - setup
+     - 62.75
+     - 144.15
+     - 189.49
+     - 94.11
+     - 159.92
+     - 197.60
+   * - registers to ``rec_ready``
+     - hold
+     - 102.38
+     - 70.02
+     - 49.94
+     - 96.92
+     - 65.21
+     - 48.65
+   * - registers to ``out_*``
+     - setup
+     - 8.87
+     - 84.80
+     - 124.96
+     - -4.18
+     - 79.11
+     - 126.67
+   * - registers to ``out_*``
+     - hold
+     - 50.03
+     - 30.27
+     - 18.13
+     - 58.61
+     - 37.46
+     - 27.01
+   * - ``out_ready`` to registers
+     - setup
+     - 4.75
+     - 83.27
+     - 126.85
+     - 8.85
+     - 101.66
+     - 150.32
+   * - ``out_ready`` to registers
+     - hold
+     - 77.54
+     - 55.91
+     - 44.94
+     - 41.21
+     - 29.07
+     - 17.70
+   * - ``h*`` inputs to registers
+     - setup
+     - 703.53
+     - 849.10
+     - 928.26
+     - 721.72
+     - 861.96
+     - 938.53
+   * - ``h*`` inputs to registers
+     - hold
+     - 32.08
+     - 21.05
+     - 11.16
+     - 22.75
+     - 13.00
+     - 7.31
+   * - registers to ``hrdata``, ``hreadyout``, ``hresp``
+     - setup
+     - 662.78
+     - 810.35
+     - 892.77
+     - 726.20
+     - 851.80
+     - 917.20
+   * - registers to ``hrdata``, ``hreadyout``, ``hresp``
+     - hold
+     - 103.64
+     - 69.79
+     - 49.84
+     - 96.07
+     - 65.55
+     - 47.84
+
+``rec_ready`` is launched by ``u_reset.second_stage``, the register that launches ``out_valid``, and on B0 at SS it takes the same 40.9 ps of credit against ``u_writer.read_valid``, reading +135.81 ps flat and +94.11 ps through the model. Its path from that register is about 130 ps shorter than that of ``out_valid``, so the tighter budget leaves it ample slack.
+
+The refused case ``tests/cases/boundary_timing_negative`` holds B0 at SS from this run: the class figures of both sessions, both clock latency reports and the clock periods of the flat constraints. Its one expected failure is ``b0 SS stream_outputs max slack``. The difference on that row is -0.80 ps, so the check before this change passed it. The case ``boundary_timing_over`` gained the ``rec_ready`` lines of A0 at FF on the views of build rel-1 (run boundary-rel1-views, the same flat session with those views), where ``rec_ready`` differs by +15.93 ps (setup) and +17.22 ps (hold) beyond the credit, so it now fails six items. Both cases are refused as expected. The other refused cases of ``make check-cases`` were not run.
+
 Open points
 -----------
 
-- B0's stream outputs miss setup at SS by 4.18 ps as a chip sees them, and pass by 37.52 ps flat. Sign-off times the same constraints flat, and was not run here to see whether it grants the same credit.
+- B0's stream outputs miss setup at SS by 4.18 ps as a chip sees them, and pass by 37.52 ps flat, so the boundary timing check fails release 1.0 on B0. Sign-off times the same constraints flat, and was not run here to see whether it grants the same credit.
 - The flow's final stage and the view script read the constraints before the parasitics, so their reference registers are chosen on unextracted wires. On A0 at SS the flat session's first runs, in that order, picked a register 5.4 ps later (early) and 7.8 ps later (late), and read ``out_ready`` at -4.45 ps against +3.38 ps. The model's arcs start at its clock pin and do not depend on it.
 - The model's earliest clock tree delay is that of the memories, whose clocks run about 50 ps ahead of the registers (258.6 ps at SS on A0, against 308.8 ps at the earliest port register). The model has no mean arrival, from which the port budgets count, so the chip needs it from the figures above.
-- TT is not tabled. Its views, written again the same way, put every row within 2.9 ps of flat timing beyond the credit (run boundary-tt-1). The resets, ``scan_*``, ``test_mode``, ``irq`` and ``rec_ready`` are in no class. Recovery and removal, and the arcs from ``rst_n`` and ``test_mode`` through the block, were not compared. Sign-off was not run on the new views.
+- TT and ``rec_ready`` are tabled in run boundary-models-rel10 above. The resets, ``scan_*``, ``test_mode`` and ``irq`` are in no class. Recovery and removal, and the arcs from ``rst_n`` and ``test_mode`` through the block, were not compared. Sign-off was not run on the new views.

@@ -100,6 +100,60 @@ Timing models
 
 The abstract and the three models of each revision were read without a warning, and each corner's model has a port for every one of the 1,202 signal pins. The only warnings of the runs were that the stand-ins have no models and that the corner's clocks are ideal. Timed at the corner's ports on ideal clocks, with the global route's parasitics, the latest ``hclk`` output, ``hrdata[12]``, arrives 455.7 ps after the clock at SS, 322.1 ps at TT and 246.2 ps at FF (A0, run integ-amended). The stand-ins have no models, so no path between the block and its neighbours was timed.
 
+Exceptions for the chip
+-----------------------
+
+The timing models leave out the bounds of the block's constraints on ``rst_n`` and ``hresetn`` and on the clock crossings, so a chip that times the block through them sees those paths as ordinary ones. Run integ-exceptions-1 took the views of release 1.0 (commit 11f7953) through the trial with ``make integration-trial REV=a0 THREADS=2`` and ``REV=b0``, with ``INTEGRATION_VIEWS`` naming the release's views, so that no layout stage was started. After the trial's own timing, the corner's ports take the block's budgets from ``sstb_REV_func.sdc``: ``hresetn`` 1,250 ps after ``hclk``, ``scan_en`` and ``test_mode`` 270.4 ps after ``clk``, each with a minimum of 0. The corner releases ``rst_n`` from a register of ``hclk``, so that its path into the core is a crossing. Each path is then timed at SS, TT and FF on ideal clocks, before and after the corner reads ``constraints/chip_exceptions.sdc`` with ``sstb_instance`` set to ``u_sstb``, and the worst setup slack of each is compared. Both variants of the abstract gave the same figures, and SS was the worst corner of every path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - A0 without / with the file
+     - B0 without / with the file
+   * - ``rst_n`` to ``clk``
+     - -519.44 / +385.33 ps
+     - -451.59 / +461.26 ps
+   * - ``hresetn`` to ``clk``
+     - -1,547.22 / +607.57 ps
+     - -1,543.72 / +619.10 ps
+   * - ``scan_en`` to ``hclk``
+     - -1,489.56 / +1,107.95 ps
+     - -1,003.19 / +1,585.30 ps
+   * - ``test_mode`` to ``hclk`` (``hrdata[1]``)
+     - -664.78 / +1,932.71 ps
+     - -707.20 / +1,881.29 ps
+
+Without the file the tool takes the closest edges of the two clocks and the model's setup arc, so ``hresetn`` at its own budget of 1,250 ps misses the core clock by more than a cycle. With the file every path meets its bound. The file's five bounds, as the corner writes them back, equal those of each revision's ``sstb_REV_func.sdc``. The lines of A0:
+
+.. code-block:: text
+
+   ok   exceptions-rst_n: through u_sstb/rst_n to clk, worst setup slack -519.44 ps (SS) without the exceptions, +385.33 ps (SS) with them
+   ok   exceptions-hresetn: through u_sstb/hresetn to clk, worst setup slack -1547.22 ps (SS) without the exceptions, +607.57 ps (SS) with them
+   ok   exceptions-bounds: 5 bounds against sstb_a0_func.sdc (scan_en>hclk 2500, test_mode>hclk 2500, hresetn>clk 1926, rst_n>clk 676, rst_n>hclk 2500)
+
+The trial fails a path that passes without the file, since it would show nothing. With ``rst_n`` released from a register of ``clk`` instead, ``rst_n`` to ``clk`` read +152.56 ps without the file and the trial failed on it. With an empty file every path and the bounds failed, and a file that is missing stops the trial. ``make integration-trial-cases`` reads a copy of the file that takes no input delay of the control port outside the block, which fails on ``hresetn`` (-642.43 ps on A0, -630.90 ps on B0) and on the bounds (676 ps against 1,926 ps), and on nothing else.
+
+Through the model, the file's bounds read more slack than the block's own timing of the same paths, because the model's setup arcs count from the clock pin and so take off the clock tree inside the block. The routed netlist of each revision was timed flat at SS with its extraction and the block's interface constraints, without the case analysis of the sign-off modes, in a session of its own outside the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, to registers
+     - A0 flat / through the model
+     - B0 flat / through the model
+   * - ``rst_n`` to ``clk``
+     - +89.03 / +385.33 ps
+     - +143.98 / +461.26 ps
+   * - ``hresetn`` to ``clk``
+     - +212.34 / +607.57 ps
+     - +239.72 / +619.10 ps
+   * - ``scan_en`` to ``hclk``
+     - +665.61 / +1,107.95 ps
+     - +1,116.04 / +1,585.30 ps
+
+The difference, 296 to 469 ps, is about the clock tree of the capturing clock inside the block, and for ``hresetn`` and ``scan_en`` also the arrival of the launching clock at the reference register of their budget, which the block counts and the chip's reading leaves out. The trial does not check hold through these pins, and its clocks are ideal, so the reading with propagated clocks was not tried.
+
 Not checked
 -----------
 

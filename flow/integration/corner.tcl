@@ -286,6 +286,9 @@ foreach corner {SS TT FF} {
     report_checks -corner $corner -path_delay min -format end
 }
 
+# the chip's path exceptions on the reset and crossing pins
+source [file join [file dirname [info script]] exceptions.tcl]
+
 write_def $out_dir/corner.def
 if {[llength $failures]} {
     puts "integration trial of $revision: [llength $failures] failed ([join $failures {, }])"

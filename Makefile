@@ -51,7 +51,7 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(OUT)/floorplan.log 2>&1 || { tail -20 $(OUT)/floorplan.log; exit 1; }
 
 $(OUT)/place.digest: $(OUT)/floorplan.odb FORCE
-	$(call digest,$(OUT)/floorplan.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/place.tcl flow/scan_stitch.tcl flow/cell_mix.tcl flow/vt_budget.tcl)
+	$(call digest,$(OUT)/floorplan.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/cell_mix.tcl flow/vt_budget.tcl)
 
 $(OUT)/place.odb: $(OUT)/place.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(OUT)/place.log 2>&1 || { tail -20 $(OUT)/place.log; exit 1; }

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 from collections import Counter
 
@@ -11,6 +12,8 @@ import netlist as verilog
 
 # counted as in the outline's sizing: no memories, taps, fill or decaps
 COUNTED = ("CORE", "CORE TIEHIGH", "CORE TIELOW")
+# the spare cells of the placement stage are left out, since they are not the design's own and stay LVT
+SPARE = re.compile(r"spare_\d+_")
 
 
 def main():
@@ -26,16 +29,21 @@ def main():
     try:
         cells = layout_files.read_lef(layout_files.kit_lefs(args.platform))
         if args.def_file:
-            masters = Counter(c["master"] for c in
-                              layout_files.read_def(args.def_file, sections=("COMPONENTS",))["COMPONENTS"].values())
+            instances = {name: c["master"] for name, c in
+                         layout_files.read_def(args.def_file, sections=("COMPONENTS",))["COMPONENTS"].items()}
         else:
-            masters = Counter(verilog.read(args.netlist).cells.values())
+            instances = verilog.read(args.netlist).cells
     except (OSError, layout_files.LayoutError, verilog.NetlistError) as error:
         raise SystemExit("FAIL SLVT share: %s" % error)
 
-    unknown = sorted(m for m in masters if m not in cells)
+    unknown = sorted(set(m for m in instances.values() if m not in cells))
     if unknown:
         raise SystemExit("FAIL SLVT share: masters not in the kit's LEF: %s" % ", ".join(unknown[:5]))
+    spares = {name: master for name, master in instances.items() if SPARE.match(name)}
+    fast_spares = sorted(name for name, master in spares.items() if not master.endswith("_L"))
+    if fast_spares:
+        raise SystemExit("FAIL SLVT share: spare cells not LVT: %s" % ", ".join(fast_spares[:5]))
+    masters = Counter(master for name, master in instances.items() if name not in spares)
     counted = {m: n for m, n in masters.items() if cells[m]["class"] in COUNTED}
     flavours = Counter()
     for master, number in counted.items():
@@ -50,6 +58,7 @@ def main():
 
     share = flavours["SL"] / total
     ok = share <= args.limit
+    print("spare cells left out: %d (spare_*, all LVT)" % len(spares))
     print("%s SLVT share: %d of %d cells (%.1f%%, limit %.1f%%), %d LVT"
           % ("PASS" if ok else "FAIL", flavours["SL"], total, 100 * share, 100 * args.limit, flavours["L"]))
     return 0 if ok else 1

@@ -3,9 +3,13 @@
 
 import argparse
 import os
+import re
 import sys
 
 import layout_files
+
+# the spare cells of the placement stage take their room like any other cell, so they are counted
+SPARE = re.compile(r"spare_\d+_")
 
 
 def main():
@@ -26,8 +30,9 @@ def main():
     # areas by LEF class; taps, fill and decaps are physical only and not counted, as in the outline's sizing
     area = {"standard": 0.0, "macro": 0.0, "tap": 0.0, "spacer": 0.0}
     count = dict.fromkeys(area, 0)
+    spare_count, spare_area = 0, 0.0
     unknown = set()
-    for item in design["COMPONENTS"].values():
+    for name, item in design["COMPONENTS"].items():
         cell = cells.get(item["master"])
         if cell is None:
             unknown.add(item["master"])
@@ -39,6 +44,9 @@ def main():
             continue
         area[kind] += cell["size"][0] * cell["size"][1]
         count[kind] += 1
+        if SPARE.match(name) and kind == "standard":
+            spare_count += 1
+            spare_area += cell["size"][0] * cell["size"][1]
     if unknown:
         raise SystemExit("FAIL utilization: masters not in the kit's LEF or of another class: %s"
                          % ", ".join(sorted(unknown)[:5]))
@@ -50,6 +58,7 @@ def main():
     density = area["standard"] / (core - area["macro"])
     print("core: %d-sided outline of %.1f um2" % (len(design["die"]), core))
     print("standard cells: %d, %.1f um2" % (count["standard"], area["standard"]))
+    print("of which spare cells, counted: %d, %.1f um2 (spare_*)" % (spare_count, spare_area))
     print("memories: %d, %.1f um2" % (count["macro"], area["macro"]))
     print("not counted: %d taps of %.1f um2, %d fill and decap cells of %.1f um2"
           % (count["tap"], area["tap"], count["spacer"], area["spacer"]))

@@ -597,3 +597,74 @@ Power and IR drop
 -----------------
 
 The macros take 39.5 mW (2.0 mW for each 64x256, 1.5 mW for each 256x64 and 2.5 mW for each 256x128, all active every cycle), and the standard cells about 150 mW at the slow corner, about 300 mA at 0.63 V. The 3% limit is 19 mV on each rail. It is this block's own share, measured from feed points at the crossings of its M7 straps with the chip's M8 straps. The block's grid runs M1 and M2 rails along the rows, and straps of each rail on M5 every 5.4 um, on M6 every 10.8 um and on M7 every 10.8 um. The M7 straps stand at half the pitch of the chip's M8 straps, so that every M8 strap crosses two M7 straps of its rail in each 21.6 um. With M7 at 21.6 um, a feed point lay midway between two M6 straps of its rail, and about 2 mA reached it along 5 um of M7 (0.74 ohm/um), which alone dropped 7 mV at the south filter memories. The denser straps halve that current and the M6 runs between M7 straps. Where a row ends at a memory's halo its rails are fed only from the last M5 strap before the end, so clock buffers are kept from standing beyond that strap (section Clock trees).
+
+Spare cells
+-----------
+
+Both revisions carry spare logic cells for metal-only changes after tape-out. They are placed in groups, one at each point of a square grid with a pitch of 17.28 um (eight 2.16 um steps of the placement grid), starting half a pitch from the south and west edges of the die. A point is skipped when its group would not lie on two rows of standard cells, which leaves out the notch and the memories with their halo. A point is also skipped on a placement blockage (the strips in front of the memory pins and the top row of the foot) and, in revision B0, in the 12 um region of the output stream registers along the east edge, whose rows those registers need beside their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - use
+   * - ``tie``
+     - TIELOx1
+     - holds every input of the group low
+   * - ``nand2_0``, ``nand2_1``
+     - NAND2x1
+     -
+   * - ``nor2_0``, ``nor2_1``
+     - NOR2x1
+     -
+   * - ``nand3``, ``nor3``
+     - NAND3x1, NOR3x1
+     -
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     -
+   * - ``xor2``
+     - XOR2x1
+     -
+   * - ``mux``, ``mux_select``
+     - AO22x1, INVx1
+     - two-input multiplexer
+   * - ``inv_0``, ``inv_1``
+     - INVx2
+     -
+   * - ``buf_0``, ``buf_1``
+     - BUFx2, BUFx4
+     -
+
+A group has 16 cells of 1.65 um2, all LVT, and stands in two rows about 3.3 um wide. Instances are named ``spare_G_NAME`` (``spare_17_nand2_0``), where G counts the groups from the southwest corner, row of points by row of points. The kit's 7.5-track library has no MUX2 cell in its LEF or its Liberty, so the multiplexer is an AO22x1 with an INVx1, wired inside the group. The select drives B2 and the inverter, and the inverter drives A2, so the output follows A1 with the select low and B1 with it high. Every other input is connected to the group's tie cell (net ``spare_G_low``), and every output is left open.
+
+The groups hold no flops. A spare flop would have its clock tied, so it would be an unclocked register whose data and scan inputs are unconstrained endpoints, and sign-off's constraint checks fail on those. The scan chains are therefore unchanged, and so is the scan shift check.
+
+The groups are inserted after the timing-driven global placement, each cell set to its place at the group's grid point, and detailed placement legalizes them with the rest. Their instances and nets are dont_touch, so the repairs, the clock tree and the ECO rounds neither size, buffer nor remove them. The counts below come from run spares-1, the placement of both revisions with the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - groups
+     - cells
+     - area
+     - share of the design's cell area at placement
+     - utilization of the L at placement, without and with spares
+   * - A0
+     - 163
+     - 2,608
+     - 268.5 um2
+     - 1.12%
+     - 55.2%, 55.6%
+   * - B0
+     - 131
+     - 2,096
+     - 215.8 um2
+     - 0.90%
+     - 59.3%, 59.6%
+
+The spare cells take rows like any other cell, so the utilization check counts them, and B0 stays within its 65%. The SLVT share limits the design's own cells, so the SLVT check leaves the spares out by their names and prints how many it left out. The equivalence proof reads them, but with their outputs open they reach no compare point until a change connects them.
+
+A metal-only change takes the cells that it needs from the nearest group. The connection of each input that the change uses is cut from the tie net, the new nets are connected to those inputs and to the outputs, and only the nets that the change touches are routed again. The tie stays in place for the inputs that remain unused.

@@ -38,6 +38,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # placement
 buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density
+source [file join [file dirname [info script]] spares.tcl]
 
 estimate_parasitics -placement
 repair_design

@@ -43,3 +43,12 @@ set die_width [snap $east_edge 0.432]
 set die_height [snap $outline_height 2.16]
 set notch_x [snap $notch_width 0.432]
 set notch_y [expr {$die_height - [snap $notch_height 2.16]}]
+
+# spare cells: LVT, one group at each point of the grid (flow/spares.tcl)
+set spare_pitch 17.28
+set spare_tie TIELOx1
+set spare_group {
+    nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1 nand3 NAND3x1 nor3 NOR3x1
+    aoi22 AOI22x1 oai22 OAI22x1 xor2 XOR2x1 mux AO22x1 mux_select INVx1
+    inv_0 INVx2 inv_1 INVx2 buf_0 BUFx2 buf_1 BUFx4
+}

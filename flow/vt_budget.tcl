@@ -8,6 +8,8 @@ set fast_clock 0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     if {[regexp {^(TAPCELL|FILLER|DECAP|fakeram)} $master]} continue
+    # spare cells count in neither the share nor its base
+    if {[string match spare_* [get_full_name $cell]]} continue
     lappend logic $cell
     if {![string match *_ASAP7_75t_SL $master]} continue
     set clock_cell 0

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN sstb ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 0 1350 ) ( 1296 1350 ) ( 1296 2160 ) ( 4320 2160 ) ( 4320 0 ) ;
-COMPONENTS 14 ;
+COMPONENTS 18 ;
     - tap_0 TAPCELL_ASAP7_75t_SL + FIXED ( 0 0 ) N ;
     - tap_1 TAPCELL_ASAP7_75t_SL + FIXED ( 0 270 ) FS ;
     - fill_0 FILLER_ASAP7_75t_SL + PLACED ( 4212 0 ) N ;
@@ -19,5 +19,9 @@ COMPONENTS 14 ;
     - gate_5 OR2x2_ASAP7_75t_L + PLACED ( 1944 0 ) N ;
     - tie_0 TIELOx1_ASAP7_75t_L + PLACED ( 2214 0 ) N ;
     - gate_6 XOR2x2_ASAP7_75t_L + PLACED ( 2214 270 ) FS ;
+    - spare_0_tie TIELOx1_ASAP7_75t_L + PLACED ( 2862 0 ) N ;
+    - spare_0_nand2_0 NAND2x1_ASAP7_75t_L + PLACED ( 3024 0 ) N ;
+    - spare_0_nor2_0 NOR2x1_ASAP7_75t_L + PLACED ( 2862 270 ) FS ;
+    - spare_0_inv_0 INVx2_ASAP7_75t_L + PLACED ( 3186 270 ) FS ;
 END COMPONENTS
 END DESIGN

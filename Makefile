@@ -62,11 +62,16 @@ $(OUT)/groute.digest: $(OUT)/place.odb FORCE
 $(OUT)/groute_cuts.rpt: $(OUT)/groute.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/groute.tcl > $(OUT)/groute.log 2>&1 || { tail -20 $(OUT)/groute.log; exit 1; }
 
+# the clock tree stage: the tree builder's tree (flow/cts.tcl), or the designed tree (flow/cts_designed.tcl)
+CTS_SCRIPT ?= flow/cts.tcl
+CTS_FILES = $(CTS_SCRIPT) $(if $(filter flow/cts_designed.tcl,$(CTS_SCRIPT)),flow/clock_gates.tcl flow/clock_trunk.tcl \
+    flow/clock_leaves.tcl flow/clock_route.tcl)
+
 $(OUT)/cts.digest: $(OUT)/place.odb FORCE
-	$(call digest,$(OUT)/place.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/cts.tcl flow/supply_ends.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
+	$(call digest,$(OUT)/place.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl $(CTS_FILES) flow/supply_ends.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)
 
 $(OUT)/cts.odb: $(OUT)/cts.digest
-	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(OUT)/cts.log 2>&1 || { tail -20 $(OUT)/cts.log; exit 1; }
+	$(LAYOUT_ENV) $(LAYOUT) $(CTS_SCRIPT) > $(OUT)/cts.log 2>&1 || { tail -20 $(OUT)/cts.log; exit 1; }
 
 $(OUT)/global_route.digest: $(OUT)/cts.odb FORCE
 	$(call digest,$(OUT)/cts.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/global_route.tcl flow/vt_budget.tcl)

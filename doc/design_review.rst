@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the timing, area, pin and power budgets. Each fault below was shown with a failing case, and the plan and the specification were fixed. DR14 records a later change to the filter engine in the same form, with its case worked by reasoning and the units' own tests, without a separate review. DR15 to DR19 were worked later as directed tests and assertions on the RTL, and their last column names the runs that show them. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding; runs are recorded in ``runs/``.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the timing, area, pin and power budgets. Each fault below was shown with a failing case, and the plan and the specification were fixed. DR14 records a later change to the filter engine in the same form, with its case worked by reasoning and the units' own tests, without a separate review. DR15 to DR19 were worked later as directed tests and assertions on the RTL, and their last column names the runs that show them. DR20 to DR23 come from a review, by reading only, of the plan for the designed clock tree, the boundary check through the timing models and the spare cells. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding; runs are recorded in ``runs/``.
 
 Every testbench run named below is one of the twelve runs of sign-off's bench, which passed 16 of 16 items on the frozen RTL (commit 77a24bf) in the whole sign-off runs of both revisions in the release run of release 1.0 (commit 11f7953, layouts final-7 and b0-final-5, the same as final-6 and b0-final-4 of build rel-1), where the gate-level runs of each routed netlist passed too (24 of 24). The layout findings DR6 and DR7 were checked again on the routed layouts of both revisions, as their rows say.
 
@@ -109,3 +109,23 @@ Every testbench run named below is one of the twelve runs of sign-off's bench, w
      - Bytes that run past the end of a row are loaded into the partial-row register at edge 7 and reach the macros only with a later row. A slot of 65 bytes at row offset 63 fills two rows and holds the assembler for a cycle, so the beats behind it reach the block buffer at edge 8. Split passes and multi-phase filter offers hold the intake for a cycle in the same way.
      - The partial-row register counts as part of the block buffer, and the pipeline section states the edge that the count starts from and the intake's two one-cycle holds. Each buffer has a spare row register, also part of the block buffer, which takes the complete row of the slot behind a two-row slot while the port writes the partial row, so those bytes reach the buffer at edge 7. The restart array starts only when its rows will not need the spare.
      - assertions in the intake and the assembler in every run; ``stalls`` with seeds 1 to 3
+   * - DR20
+     - serious
+     - B0's stream outputs miss setup by 4.18 ps at SS through its timing model, launched by the core reset synchronizer's second stage. Clocking the stream's pin registers early would take each picosecond off the paths from ``out_ready`` and to ``out_offset``, the worst of both revisions, and break both skew limits.
+     - The pin registers keep their clock. The register that gates ``out_valid`` is the one to place for its two ports or to advance alone, and the clock tree stage reports ``out_ready``, ``out_offset`` and the reset-launched outputs at SS (``cts_ports.rpt``).
+     - ``cts_ports.rpt`` of the clock tree stage; not yet read on a layout of release 1.1
+   * - DR21
+     - serious
+     - The boundary check judged only how far the timing model lies from flat timing, so it passed B0 at -4.18 ps through the model. It also ran SS and FF only and had no ``rec_ready`` class.
+     - The check fails any negative slack through the model in every class, at SS, TT and FF, with a ``rec_ready`` class.
+     - the refused case ``boundary_timing_negative`` (B0 at SS on release 1.0's views), and run boundary-models-rel10
+   * - DR22
+     - serious
+     - The clock tree stage's estimate prices every clock wire at M5's resistance and capacitance, so a tree judged on it misjudges a wide trunk on M6 and M7.
+     - The designed tree is judged on its clock nets routed with their rules and extracted, in a scripted step of the clock tree stage, and the memories' taps are chosen on the extracted arrivals.
+     - the table of trunk stages estimated against extracted (runs tree-1 and tree-2, runs/clock_tree_designed.rst): the estimate lay 1 to 5 ps a stage above the extraction
+   * - DR23
+     - serious
+     - A spare flop with a tied clock is an unclocked register, and its data and scan inputs are unconstrained endpoints, which fail sign-off's constraint checks and the flow's gate.
+     - The spare groups hold no flops.
+     - ``signoff run --early`` on the placed DEFs with the spares (run spares-1, A0 and B0)

@@ -593,6 +593,41 @@ Nine in ten registers of ``clk`` (30,013 of 32,494) sit behind one of the 362 cl
      - 24.4 ps
      - 26.1 ps
 
+Designed tree
+~~~~~~~~~~~~~
+
+A tree of ``clk`` built by the flow's own script (``flow/cts_designed.tcl``, chosen by ``CTS_SCRIPT``) was designed from the registers' places to reach 300 ps, and missed it in three attempts (runs tree-1 to tree-3), so the flow keeps the tree builder's tree above. The die is cut into 8 by 4 tiles. Every clock gate whose registers lie in more than one tile is copied, one copy at the centroid of its registers in each tile, with the gate's own enable and test enable, and a group is split further above 72 registers. The free registers of a tile get a buffer in place of a gate. An H-tree of BUFx24 on M6 and M7 runs from the pin to the tiles, and each register then lies six cells below the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (run tree-3, A0, SS, routed and extracted; medians of the inputs' arrivals)
+     - cell
+     - delay
+   * - pin to the die's centre
+     - wire
+     - 32.6 ps
+   * - centre to the centres of the two halves
+     - BUFx24
+     - 45 ps
+   * - through an H to the centres of each half's quarters
+     - BUFx24
+     - 48 ps
+   * - through an H to the mid buffers of four tiles
+     - BUFx24
+     - 55 ps
+   * - mid buffer, driving at most 8 gates of its tile
+     - BUFx16f
+     - 33 ps
+   * - clock gate or copy, or the free register buffer
+     - ICGx2 to ICGx4, or BUFx4 to BUFx8
+     - 23 ps
+   * - leaf, driving at most 24 registers
+     - BUFx8 to BUFx16f
+     - 22 ps
+
+As built, the registers of A0 lay 220.9 to 288.2 ps after the pin. The tiles' loads differ, so the spread was 67 ps, and evening it out with delay buffers moved the whole tree later (255.3 to 320.0 ps). The copies of the clock gates are not proven equivalent to the RTL's gates, so the structure cannot be used until they are (runs/clock_tree_designed.rst).
+
 Power and IR drop
 -----------------
 

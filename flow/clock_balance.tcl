@@ -120,7 +120,14 @@ proc balance_clock_tree {label window quantile rounds estimate} {
         set arrivals [balance_arrivals]
         set sorted [lsort -real [dict values $arrivals]]
         if {$round == 1} {
-            set ceiling [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+            # the designed tree takes the ceiling from the registers alone, since its memories are aimed by their
+            # taps and come later than the advance
+            set registers $sorted
+            if {[info exists ::balance_ceiling_registers]} {
+                set registers [lsort -real [dict values [dict filter $arrivals script {pin arrival} {
+                    expr {![string match *u_macro/clk $pin]} }]]]
+            }
+            set ceiling [lindex $registers [expr {int($quantile * ([llength $registers] - 1))}]]
             set floor [expr {$ceiling - $window}]
         }
         set balance_ranges {}
@@ -179,5 +186,70 @@ proc balance_clock_tree {label window quantile rounds estimate} {
             puts [format "clock balance %s: %s adds %.1f ps on average over %d leaves" $label $cell \
                 [expr {[tcl::mathop::+ {*}$seen] / [llength $seen]}] [llength $seen]]
         }
+    }
+}
+
+# The taps of the trunk are evened out before the leaves. Where the L or the load of a tile leaves a tap's
+# latest register early, delay buffers go ahead of the tap, so that whole tiles move together and the leaves
+# are left only with the spread inside their tiles. The ceiling is the latest tap of the first round.
+proc balance_clock_taps {rounds estimate} {
+    global balance_ranges balance_ladder clock_tap_buffer
+    set balance_tap_pattern [expr {$clock_tap_buffer eq "" ? "clk_mid_*" : "clk_tap_*"}]
+    set block [ord::get_db_block]
+    set database [ord::get_db]
+    set padded {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        eval $estimate
+        set arrivals [dict filter [balance_arrivals] script {pin arrival} { expr {![string match *u_macro/clk $pin]} }]
+        set balance_ranges {}
+        set highs {}
+        foreach inst [$block getInsts] {
+            if {![string match $balance_tap_pattern [$inst getName]]} continue
+            lassign [balance_range [[$inst findITerm Y] getNet] $arrivals] low high
+            dict set highs [$inst getName] $high
+        }
+        if {$round == 1} { set ceiling [tcl::mathfunc::max {*}[dict values $highs]] }
+        set added 0
+        set moved 0
+        dict for {tap high} $highs {
+            set need [expr {$ceiling - $high}]
+            set chain [expr {[dict exists $padded $tap] ? [dict get $padded $tap] : {}}]
+            if {[llength $chain]} {
+                lassign [lindex $chain end] buffer step
+                set next $step
+                if {$need < -2 && $step > 0} {
+                    set next [expr {$step - 1}]
+                } elseif {$need > 4 && $step < [llength $balance_ladder] - 1} {
+                    set next [expr {$step + 1}]
+                }
+                if {$next != $step} {
+                    [$block findInst $buffer] swapMaster [$database findMaster [lindex $balance_ladder $next]]
+                    lset chain end [list $buffer $next]
+                    dict set padded $tap $chain
+                    incr moved
+                    continue
+                }
+                if {$need <= 4} continue
+            } elseif {$need <= 4} {
+                continue
+            }
+            # a new buffer ahead of the tap, or ahead of the last one of its chain
+            set step 0
+            for {set candidate 0} {$candidate < [llength $balance_ladder]} {incr candidate} {
+                if {10 + 4 * $candidate <= $need + 2} { set step $candidate }
+            }
+            set input [expr {[llength $chain] ? "[lindex $chain end 0]/A" : "$tap/A"}]
+            lassign [[$block findInst $tap] getLocation] x y
+            set buffer [insert_buffer -buffer_cell [lindex $balance_ladder $step] -load_pins [get_pins $input] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_tap_delay \
+                -net_name clock_tap_delay]
+            lappend chain [list [get_full_name $buffer] $step]
+            dict set padded $tap $chain
+            incr added
+        }
+        set sorted [lsort -real [dict values $highs]]
+        puts [format "clock balance taps: round %d, latest register of a tap %.1f to %.1f ps, ceiling %.1f ps,\
+            %d buffers added, %d resized" $round [lindex $sorted 0] [lindex $sorted end] $ceiling $added $moved]
+        if {$added == 0 && $moved == 0} break
     }
 }

@@ -179,5 +179,11 @@ report_worst_slack -min >> $out_dir/cts_slack.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} \
     -digits 1 > $out_dir/cts_paths.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $out_dir/cts_paths.rpt
+# the ports whose budgets follow the tree: out_ready into the stream registers, out_offset out of them, and the
+# outputs that the core reset synchronizer launches
+report_checks -path_delay max -from [get_ports out_ready] -digits 1 > $out_dir/cts_ports.rpt
+report_checks -path_delay max -to [get_ports {out_offset[*]}] -digits 1 >> $out_dir/cts_ports.rpt
+report_checks -path_delay max -to [get_ports {out_valid rec_ready}] -group_path_count 2 -endpoint_path_count 1 \
+    -digits 1 >> $out_dir/cts_ports.rpt
 set mix_report $out_dir/cts_cells.rpt
 source [file join [file dirname [info script]] cell_mix.tcl]

@@ -12,6 +12,10 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7* ICG*_ASAP7*}
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+# the designed trunk of clk keeps to its layers, which the database does not hold
+if {[llength [get_nets -quiet clk_trunk_*]]} {
+    set_net_routing -layers $clock_trunk_layers [get_nets {clk clk_trunk_*}]
+}
 
 # timing on the extracted routes
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

@@ -13,6 +13,10 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7* ICG*_ASAP7*}
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+# the designed trunk of clk keeps to its layers, which the database does not hold
+if {[llength [get_nets -quiet clk_trunk_*]]} {
+    set_net_routing -layers $clock_trunk_layers [get_nets {clk clk_trunk_*}]
+}
 
 # global route; the adjustment keeps a share of every layer for the detailed router
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment

@@ -1,3 +1,28 @@
+# the designed tree of clk (flow/cts_designed.tcl): an H-tree over tiles of the die, with a tap in each tile that
+# has registers, or none where clock_tap_buffer is empty; a gate's registers in another tile get a copy of the
+# gate there, unless they are fewer than clock_clone_registers
+set clock_tap_columns 8
+set clock_tap_rows 4
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_tap_buffer ""
+set clock_trunk_buffered {0 1 3}
+set clock_trunk_layers M6-M7
+set clock_trunk_width 4
+set clock_trunk_clearance 3.0
+set clock_clone_registers 16
+set clock_gate_registers 72
+set clock_mid_buffer BUFx16f_ASAP7_75t_SL
+set clock_mid_sinks 8
+set clock_free_buffer BUFx4_ASAP7_75t_SL
+set clock_leaf_ladder {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_leaf_registers 24
+# gates and free register buffers by the number of leaves that they drive, one to three
+set clock_gate_ladder {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
+set clock_free_ladder {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# a memory's clock buffer beside its pin, fed from a mid buffer's net
+set clock_memory_buffer BUFx12f_ASAP7_75t_SL
+set clock_memory_buffer_delay 30
+
 # clock tree and repair
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_skew_target 20

@@ -73,3 +73,9 @@ final-7,a0,162721 cells,extracted after ECO (release 1.0; the layout of final-6 
 b0-final-5,b0,166503 cells,extracted after ECO (release 1.0; the layout of b0-final-4 again),-10.2,-13.9,0.0,0.0,7.8,0,1072,26814,63.1,release_1_0.rst
 so-final-7,a0,162721 cells,whole sign-off with --release in release 1.0 (SIGNOFF PASS),,,3.3,,8.9,,,26185,,release_1_0.rst
 so-b0-final-5,b0,166503 cells,whole sign-off with --release in release 1.0 (SIGNOFF PASS),,,5.2,,7.3,,,26814,,release_1_0.rst
+spares-1,a0,130583 cells,placement with the spare cells (163 groups),-70.0,-6612,,,11.8,,,,55.6,clock_tree_designed.rst
+spares-1,b0,130583 cells,placement with the spare cells (131 groups),0.0,0.0,,,11.7,,,,59.6,clock_tree_designed.rst
+tree-1,a0,130583 cells,clock tree stage: designed trunk and the tree builder's trees below taps and gates (release 1.0's placement),,,,,,,,,,clock_tree_designed.rst
+tree-2,a0,130583 cells,clock tree stage: designed trunk with taps and mid buffers,,,,,,,,,,clock_tree_designed.rst
+tree-3,a0,130583 cells,clock tree stage: designed trunk without taps,,,,,,,,,,clock_tree_designed.rst
+tree-3,b0,130583 cells,clock tree stage: designed trunk without taps,,,,,,,,,,clock_tree_designed.rst

@@ -53,7 +53,7 @@ verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [${liberty_list%, }]
 mode: replace
-golden_x: dont_care
+golden_x: ${GOLDEN_X:-dont_care}
 coarse_cells: true
 clock: [${clock_list%, }]
 control_rule: off
@@ -67,6 +67,11 @@ EOF
 if [ -n "${CONSTANTS:-}" ]; then
     echo "constants: {$CONSTANTS}" >> "$folder/job.yaml"
 fi
+# further keys of the job, one a line, for trials of the proof's settings (the copied clock gates of the designed
+# clock tree, tools/logs/equivalence.txt)
+if [ -n "${JOB_EXTRA:-}" ]; then
+    printf '%s\n' "$JOB_EXTRA" >> "$folder/job.yaml"
+fi
 
 # proof
 status=0
@@ -77,6 +82,7 @@ grep 'Verdict:' "$folder/run.log" || tail -20 "$folder/run.log"
 if [ -f "$folder/report.json" ]; then
     python3 - "$folder/report.json" "$netlist" > "$folder/summary.txt" <<'EOF'
 import json
+import re
 import sys
 
 report = json.load(open(sys.argv[1]))
@@ -90,6 +96,11 @@ print(f"compare points {comparison.get('compare_points_compared')}, "
       f"stores of reference and netlist {report.get('counted', {}).get('stores')}")
 for assumption in report.get("assumes", []):
     print(f"assumes {assumption}")
+
+# spare cells are read like any cell and dropped by neither side; with open outputs they reach no compare
+# point, so the proof says nothing of them until a change connects them
+spares = sum(1 for line in open(sys.argv[2]) if re.match(r"\s*\S+\s+\\?spare_\d+_\S*\s*\(", line))
+print(f"spare cells {spares} (spare_*), instances dropped by the proof {report.get('counted', {}).get('instances_dropped')}")
 EOF
     cat "$folder/summary.txt"
 fi

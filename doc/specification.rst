@@ -626,7 +626,7 @@ A tree of ``clk`` built by the flow's own script (``flow/cts_designed.tcl``, cho
      - BUFx8 to BUFx16f
      - 22 ps
 
-As built, the registers of A0 lay 220.9 to 288.2 ps after the pin. The tiles' loads differ, so the spread was 67 ps, and evening it out with delay buffers moved the whole tree later (255.3 to 320.0 ps). The copies of the clock gates are not proven equivalent to the RTL's gates, so the structure cannot be used until they are (runs/clock_tree_designed.rst).
+As built, the registers of A0 lay 220.9 to 288.2 ps after the pin. The tiles' loads differ, so the spread was 67 ps, and evening it out with delay buffers moved the whole tree later (272.6 to 320.0 ps at the end of the stage, skew 47.4 ps at SS, 34.2 ps at TT and 30.8 ps at FF). The copies of the clock gates are not proven equivalent to the RTL's gates, so the structure cannot be used until they are (runs/clock_tree_designed.rst).
 
 Power and IR drop
 -----------------

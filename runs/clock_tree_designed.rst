@@ -37,6 +37,17 @@ The three attempts
 
 In tree-1 the tree builder's trees below the taps took 4 to 58 ps and those below the gates 32 to 92 ps, and with ``-clk_nets`` it balances none of them against the others, so the spread came to 156 ps. Trees 2 and 3 build every level themselves, so that each register lies the same number of cells below the pin.
 
+Tree-3 at the end of the clock tree stage of A0 (run tree-3, after the evening out and the stage's repairs, clock nets routed again and extracted), from ``cts_clock.rpt``:
+
+.. code-block:: text
+
+   clock clk corner SS insertion_min_ps 272.6 insertion_max_ps 320.0 skew_ps 47.4 sinks 32494
+   clock clk corner TT insertion_min_ps 214.2 insertion_max_ps 248.4 skew_ps 34.2 sinks 32494
+   clock clk corner FF insertion_min_ps 183.5 insertion_max_ps 214.3 skew_ps 30.8 sinks 32494
+   clock hclk corner SS insertion_min_ps 60.7 insertion_max_ps 130.7 skew_ps 70.0 sinks 294
+
+``hclk`` took a tree of the tree builder on its own net and on each of its gates' nets, and these are not balanced against each other, so its skew rose from about 3 ps to 70 ps. The stage's estimated setup slack was -23.4 ps. Its ports report (``cts_ports.rpt``) gave +78.0 ps from ``out_ready`` into ``u_writer.out_data[149]``, +174.1 ps from ``u_writer.out_offset[6]`` to its port, and +179.7 and +210.9 ps on the paths to ``rec_ready`` and ``out_valid``.
+
 Tree-3 as built, A0, arrival of ``clk`` at the inputs of each level:
 
 .. code-block:: text
@@ -75,7 +86,16 @@ Run tree-2, whose taps carry the delay buffers of the evening out:
    to trunk_3          8     45.9    51.2    54.8        43.7    48.3    51.4
    to tap             28     39.3    82.3   176.4        38.0    78.7   178.8
 
-The estimate lies 1 to 5 ps above the extraction in each stage, 12 ps over the whole trunk of tree-1, and not the 40 ps that the plan expected. The trunk is slow for another reason: a BUFx24 takes 31 to 33 ps at SS even with two loads, and each H of 109 um arms adds 12 to 14 ps of wire. The pin's run of 150 um to the die's centre takes 28 to 33 ps on A0 and 43 to 45 ps on B0, whose centre lies further west of the pin. Doubling or quadrupling the rule's width changed the extracted delay to the centre buffer by under 1 ps (31.9 and 32.6 ps), which was not looked into further.
+Run tree-3 on A0, at the end of the clock tree stage:
+
+.. code-block:: text
+
+   stage           count  estimated min/mean/max ps   extracted min/mean/max ps
+   pin to trunk_0      1     29.5    29.5    29.5        31.7    31.7    31.7
+   to trunk_1          2     40.8    41.2    41.7        44.1    46.2    48.3
+   to trunk_3          8     39.6    41.8    43.4        43.3    47.1    48.8
+
+In trees 1 and 2 the estimate lay 1 to 5 ps above the extraction in each stage, 12 ps over the whole trunk of tree-1. In tree-3, whose stages are longer, it lay 2 to 5 ps below. Neither is the 40 ps that the plan expected. The trunk is slow for another reason: a BUFx24 takes 31 to 33 ps at SS even with two loads, and each H of 109 um arms adds 12 to 14 ps of wire. The pin's run of 150 um to the die's centre takes 28 to 33 ps on A0 and 43 to 45 ps on B0, whose centre lies further west of the pin. Doubling or quadrupling the rule's width changed the extracted delay to the centre buffer by under 1 ps (31.9 and 32.6 ps), which was not looked into further.
 
 What limits it
 --------------
@@ -83,9 +103,9 @@ What limits it
 - Depth. The trunk reaches the tiles at about 125 ps on A0 (140 ps on B0), and the four cells below it (mid buffer, gate, leaf, register pin) add 95 to 160 ps, so the latest register lies near 290 ps before anything is evened out and the earliest 65 ps before it.
 - Evening out by delay. Lifting the early tiles to the latest one put a delay buffer ahead of 111 of the 113 mid buffers, and the leaves then got 1,660 more on A0, which moves the whole tree later rather than closing it up. Sizing the early cells down in place of adding delay was not tried.
 - The memories. Joined to the trunk's H nets they slowed every register below them by up to 38 ps. Joined to the mid buffers' nets through a buffer beside the memory, they came 15 to 42 ps after their aim of 50 ps ahead of the registers' mean.
-- Equivalence. The copies of the clock gates are not proven. On release 1.0's routed netlist with one gate copied, equivalence ended without an answer (exit 2) with the project's settings, with copies of clock gates allowed, and with clock gates read as enables, because the copy has no partner in the RTL. Pairing the registers by name left 24,535 registers without a partner (run eq-clone-1 to eq-clone-4).
+- Equivalence. The copies of the clock gates are not proven. On release 1.0's routed netlist with one gate copied, equivalence ended without an answer (exit 2) with the project's settings, with copies of clock gates allowed, and with clock gates read as enables, because the copy has no partner in the RTL. Pairing the registers by name left 24,535 registers without a partner (runs eq-clone-1 to eq-clone-6, in the tools' log of equivalence).
 
 Not done
 --------
 
-No signal was routed on the three trees, so their setup and hold after routing, their sign-off and their power are unknown. The tree's clocks check by sign-off and the ports' setup at the clock tree stage come only from the stage's own reports.
+No signal was routed on the three trees, so their setup and hold after routing, their sign-off and their power are unknown, and B0's tree-3 was not run to the end of its stage.

@@ -103,7 +103,7 @@ What limits it
 - Depth. The trunk reaches the tiles at about 125 ps on A0 (140 ps on B0), and the four cells below it (mid buffer, gate, leaf, register pin) add 95 to 160 ps, so the latest register lies near 290 ps before anything is evened out and the earliest 65 ps before it.
 - Evening out by delay. Lifting the early tiles to the latest one put a delay buffer ahead of 111 of the 113 mid buffers, and the leaves then got 1,660 more on A0, which moves the whole tree later rather than closing it up. Sizing the early cells down in place of adding delay was not tried.
 - The memories. Joined to the trunk's H nets they slowed every register below them by up to 38 ps. Joined to the mid buffers' nets through a buffer beside the memory, they came 15 to 42 ps after their aim of 50 ps ahead of the registers' mean.
-- Equivalence. The copies of the clock gates are not proven. On release 1.0's routed netlist with one gate copied, equivalence ended without an answer (exit 2) with the project's settings, with copies of clock gates allowed, and with clock gates read as enables, because the copy has no partner in the RTL. Pairing the registers by name left 24,535 registers without a partner (runs eq-clone-1 to eq-clone-6, in the tools' log of equivalence).
+- Equivalence. The copies of the clock gates are not proven. On release 1.0's routed netlist with one gate copied, equivalence ended without an answer (exit 2) with the project's settings, with copies of clock gates allowed, and with clock gates read as enables, because the copy has no partner in the RTL. Pairing the registers by name left 24,535 registers without a partner (runs eq-clone-1 to eq-clone-7, in the tools' log of equivalence).
 
 Not done
 --------

@@ -573,6 +573,8 @@ The memories are not sinks of the tree. Each memory's clock pin is driven by a b
 
 The tree builder's own tree is balanced to about 19 ps, but the clock gates, the memories' taps, legalization and routing spread the registers' arrivals to about 50 ps at the slow corner, and the earliest registers include the output stream's registers along the east edge, whose paths from ``out_ready`` then miss. The tree is therefore evened out twice by the same script (``flow/clock_balance.tcl``): in the clock tree stage on estimated wires, and in the first ECO round on the extracted routes. Each leaf of the tree whose registers arrive more than 15 ps before the 99.9th percentile of all arrivals gets a buffer ahead of its input, from a ladder of five buffers that add about 12 to 27 ps; a leaf that then arrives too late steps down the ladder, and one still early steps up. The memories count at their arrival plus their 50 ps advance, so they keep it.
 
+The core reset synchronizer's second stage launches ``out_valid`` and ``rec_ready``, whose budgets count from the registers' mean arrival, and in both revisions it came out among the latest registers once the spare cells were placed (-7.1 ps on ``out_valid`` in A0 and -0.2 ps in B0, runs final-8 and b0-final-6). Its clock pin therefore moves up the tree, one buffer at a time, while it arrives after the mean and comes no earlier than the earliest register, after the evening out of the clock tree stage, and in each ECO round on the extracted wires while ``out_valid`` and ``rec_ready`` have less setup slack than the round's margin. The stream's own registers keep their clock, since they capture ``out_ready`` and launch ``out_offset``, the worst paths of both revisions.
+
 Clock buffers are kept off the rail ends. A rail end is the part of a row between its end and the nearest M5 strap that crosses the whole row, where the M1 and M2 rails are fed from one side only (section Power and IR drop). The tree builder places its buffers freely, and those on a rail end are then moved onto the strap, before the tree is evened out, so that the evening out sees their delays. The delay buffers that the evening out and the ECO rounds add are treated the same way. A buffer that the legalizer puts back on the end, for want of room, changes places with a nearby cell of at least its width. The final stage lists any clock buffer on a rail end in ``final_supply_ends.rpt``.
 
 Nine in ten registers of ``clk`` (30,013 of 32,494) sit behind one of the 362 clock gates, and the registers of one gate spread as far as its enable's logic does: each of the output writer's eight queue gates clocks 552 registers over about 325 um by 185 um, and has six or seven levels of buffers below it. In run clock-5 the latest register, ``u_writer.g_queue[3].data[4]`` at 332.0 ps at SS after extraction, sits ten cells below the pin: the root, two trunk buffers, its clock gate, four levels of the gate's tree, a delay buffer of the evening out and the leaf. The wire from the pin to the root takes 20 ps, and a cell with its wire takes 31 ps on average (a buffer 20 to 32 ps, the gate 17.5 ps), so the tree comes to 20 ps plus ten times 31 ps, about 330 ps. The planned 300 ps would need one level fewer on the deepest gated branches. Trees with clusters of 24 or 48 registers, or without BUFx8, came 13 to 48 ps later at the clock tree stage (runs cts-icg-4 to cts-icg-6), so about 330 ps of insertion delay at SS is what the kit's buffers give on this outline, against the 300 ps of the timing budget. The skew stays within 30 ps at every corner.

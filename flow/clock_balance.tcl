@@ -253,3 +253,50 @@ proc balance_clock_taps {rounds estimate} {
         if {$added == 0 && $moved == 0} break
     }
 }
+
+# The core reset synchronizer's second stage launches out_valid and rec_ready, whose budgets count from the
+# registers' mean arrival. Where it arrives after the mean, or those outputs have less setup slack than the
+# margin where one is given, its clock pin moves up the tree, one buffer at a time, as long as it comes no
+# earlier than the earliest register, memories aside, so that the skew does not grow (design review DR20). It
+# runs after the evening out, which may have put a delay buffer ahead of it. The hold and removal margin that
+# this takes from the paths that it launches is left to the hold repair that follows. Returns the clock nets
+# whose pins changed.
+proc advance_reset_stage {label estimate margin} {
+    set block [ord::get_db_block]
+    eval $estimate
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend arrivals [clock_arrival $pin clk slow]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set floor [tcl::mathfunc::min {*}$arrivals]
+    set stage [$block findInst [get_full_name [get_cells u_reset.second_stage*]]]
+    set name "[get_full_name [get_cells u_reset.second_stage*]]/CLK"
+    set pin [$stage findITerm CLK]
+    set start [clock_arrival [get_pins $name] clk slow]
+    set touched {}
+    while {1} {
+        set arrival [clock_arrival [get_pins $name] clk slow]
+        set driver [[$pin getNet] getFirstOutput]
+        set slack [get_property [lindex [find_timing_paths -to [get_ports {out_valid rec_ready}] -path_delay max] 0] slack]
+        if {($arrival <= $mean && ($margin eq "" || $slack >= $margin)) || $driver eq "NULL"
+            || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set previous [$pin getNet]
+        set upper [[[$driver getInst] findITerm A] getNet]
+        $pin disconnect
+        $pin connect $upper
+        eval $estimate
+        if {[clock_arrival [get_pins $name] clk slow] < $floor} {
+            $pin disconnect
+            $pin connect $previous
+            eval $estimate
+            break
+        }
+        lappend touched $previous $upper
+    }
+    set slack [get_property [lindex [find_timing_paths -to [get_ports {out_valid rec_ready}] -path_delay max] 0] slack]
+    puts [format "clock balance %s: reset synchronizer's second stage from %.1f to %.1f ps, registers' mean %.1f ps, earliest %.1f ps, out_valid and rec_ready %.1f ps" \
+        $label $start [clock_arrival [get_pins $name] clk slow] $mean $floor $slack]
+    return [lsort -unique $touched]
+}

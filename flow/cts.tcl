@@ -155,6 +155,9 @@ detailed_placement
 if {$clock_supply_ends} { puts "clock tree: [clear_supply_ends $block] delay buffers left on rail ends" }
 register_spread "tree balanced"
 
+# the core reset synchronizer's second stage, which launches out_valid and rec_ready, no later than the mean
+advance_reset_stage cts {estimate_parasitics -placement} {}
+
 # repair at every corner, hold with a margin for the routes to come
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -51,6 +51,8 @@ proc eco_round {round} {
         if {!$clock_supply_ends} { eco_supply_ends }
         balance_clock_tree eco $clock_balance_window $clock_balance_quantile 2 {}
     }
+    # the reset synchronizer's outputs read their slack on a fresh extraction from the second round on
+    set advanced [advance_reset_stage eco {} $eco_setup_margin]
     eco_hold_unbuffer
     # slew and load first, since a rerouted net can pass a pin's limit (run final-2: one flop input at 348 ps)
     repair_design -slew_margin $eco_slew_margin
@@ -72,6 +74,7 @@ proc eco_round {round} {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
         }
     }
+    foreach net $advanced { dict set changed [$net getName] $net }
     foreach net [dict values $changed] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

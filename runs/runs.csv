@@ -79,3 +79,7 @@ tree-1,a0,130583 cells,clock tree stage: designed trunk and the tree builder's t
 tree-2,a0,130583 cells,clock tree stage: designed trunk with taps and mid buffers,,,,,,,,,,clock_tree_designed.rst
 tree-3,a0,130583 cells,clock tree stage: designed trunk without taps,,,,,,,,,,clock_tree_designed.rst
 tree-3,b0,130583 cells,clock tree stage: designed trunk without taps,,,,,,,,,,clock_tree_designed.rst
+final-8,a0,130583 cells,extracted after ECO with the spare cells,-70.0,-6612,-7.1,-7.1,8.8,0,1072,,58.4,layouts_spares.rst
+b0-final-6,b0,130583 cells,extracted after ECO with the spare cells,0.0,0.0,-0.2,-0.3,8.2,0,1072,,62.5,layouts_spares.rst
+final-9,a0,130583 cells,extracted after ECO with the reset synchronizer's pin move (the same as final-8),-70.0,-6612,-7.1,-7.1,8.8,0,1072,,58.4,layouts_spares.rst
+b0-final-7,b0,130583 cells,extracted after ECO with the reset synchronizer's pin move,0.0,0.0,0.0,0.0,8.2,0,1072,,62.5,layouts_spares.rst

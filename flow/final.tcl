@@ -31,6 +31,10 @@ source [file join [file dirname [info script]] routed_checks.tcl]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef
+# the port budgets count from the registers' mean clock arrival, which the constraints look up when they are
+# read, so they are read again on the extracted wires (run final-9 read -7.1 ps on out_valid without this)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 report_wns > $out_dir/final_slack.rpt
 report_tns >> $out_dir/final_slack.rpt

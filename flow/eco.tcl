@@ -17,11 +17,8 @@ if {[llength [get_nets -quiet clk_trunk_*]]} {
     set_net_routing -layers $clock_trunk_layers [get_nets {clk clk_trunk_*}]
 }
 
-# timing on the extracted routes; the port budgets count from the registers' mean clock arrival, which the
-# constraints look up when they are read, so they are read again on the extracted wires
+# timing on the extracted routes
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 report_wns > $out_dir/eco_before.rpt
 report_tns >> $out_dir/eco_before.rpt
 report_worst_slack -min >> $out_dir/eco_before.rpt
@@ -41,8 +38,6 @@ proc eco_round {round} {
     global eco_hold_margin clock_supply_ends
     if {$round > 1} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-        read_sdc $::env(SDC_FILE)
-        set_propagated_clock [all_clocks]
         puts "eco: round $round starts at [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps of setup"
     }
     set places {}

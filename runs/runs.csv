@@ -84,3 +84,4 @@ b0-final-6,b0,130583 cells,extracted after ECO with the spare cells,0.0,0.0,-0.2
 final-9,a0,130583 cells,extracted after ECO with the reset synchronizer's pin move (the same as final-8),-70.0,-6612,-7.1,-7.1,8.8,0,1072,,58.4,layouts_spares.rst
 b0-final-7,b0,130583 cells,extracted after ECO with the reset synchronizer's pin move,0.0,0.0,0.0,0.0,8.2,0,1072,,62.5,layouts_spares.rst
 final-10,a0,130583 cells,extracted after ECO with the constraints read again after each extraction,-70.0,-6612,-2.7,-2.7,8.8,0,1072,,58.4,layouts_spares.rst
+b0-final-8,b0,130583 cells,ECO with the constraints read again after each extraction; the final extraction refused 21 faults of the layout,0.0,0.0,,,,0,,,,layouts_spares.rst

@@ -19,6 +19,9 @@ proc balance_arrivals {} {
     global memory_clock_advance
     set arrivals {}
     foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        # the core reset synchronizer's second stage is aimed ahead of the others (advance_reset_stage), so
+        # that no evening out delays it again
+        if {$::reset_stage_aim && [string match u_reset.second_stage* [get_full_name [get_cells -of_objects $pin]]]} continue
         set arrival [clock_arrival $pin clk slow]
         if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
             set arrival [expr {$arrival + $memory_clock_advance}]
@@ -108,7 +111,11 @@ proc balance_leaves {net} {
 # its input, from a ladder of buffers of rising delay; one that then passes the ceiling steps down the
 # ladder, and one still early steps up. The ceiling is a high quantile of the first round's arrivals, so
 # that a few late registers don't lift the whole tree, and the floor lies the window's width below it.
-proc balance_clock_tree {label window quantile rounds estimate} {
+#
+# A later call, in the second ECO round on a fresh extraction, passes the first call's ceiling, so that the
+# window stays where it was and only the leaves that the reroute left early get a buffer, ahead of the one that
+# they have. The ceiling of the last call is left in ::balance_ceiling.
+proc balance_clock_tree {label window quantile rounds estimate {given_ceiling ""}} {
     global balance_ranges balance_ladder stream_clock_window
     set block [ord::get_db_block]
     set database [ord::get_db]
@@ -128,6 +135,8 @@ proc balance_clock_tree {label window quantile rounds estimate} {
                     expr {![string match *u_macro/clk $pin]} }]]]
             }
             set ceiling [lindex $registers [expr {int($quantile * ([llength $registers] - 1))}]]
+            if {$given_ceiling ne ""} { set ceiling $given_ceiling }
+            set ::balance_ceiling $ceiling
             set floor [expr {$ceiling - $window}]
         }
         set balance_ranges {}
@@ -255,13 +264,81 @@ proc balance_clock_taps {rounds estimate} {
 }
 
 # The core reset synchronizer's second stage launches out_valid and rec_ready, whose budgets count from the
-# registers' mean arrival. Where it arrives after the mean, or those outputs have less setup slack than the
-# margin where one is given, its clock pin moves up the tree, one buffer at a time, as long as it comes no
-# earlier than the earliest register, memories aside, so that the skew does not grow (design review DR20). It
-# runs after the evening out, which may have put a delay buffer ahead of it. The hold and removal margin that
-# this takes from the paths that it launches is left to the hold repair that follows. Returns the clock nets
-# whose pins changed.
+# registers' mean arrival, with 300 ps or more of logic and wire on the way (design review DR20). Its clock pin
+# is aimed reset_stage_lead ps ahead of the registers' mean: where it arrives later, or those outputs have less
+# setup slack than the margin where one is given, the pin moves up the tree, one buffer at a time. It comes no
+# earlier than the earliest register, memories aside, or, where that is the later bound, reset_stage_skew ps
+# after the latest one, so that it never widens the skew beyond that. Where it comes below that floor, after a
+# step up or since an evening out raised the earliest register, buffers of the evening out's ladder go between
+# its net and the pin, fastest first and stepping up the ladder, until the pin comes back above the floor. It runs after the evening out, which leaves this register
+# out. The hold and removal margin that this takes from the paths that it launches is left to the hold repair
+# that follows. Returns the clock nets whose pins changed.
 proc advance_reset_stage {label estimate margin} {
+    global reset_stage_lead reset_stage_skew balance_ladder reset_stage_aim
+    if {!$reset_stage_aim} { return [advance_reset_stage_to_mean $label $estimate $margin] }
+    set block [ord::get_db_block]
+    set database [ord::get_db]
+    eval $estimate
+    set cells [get_cells u_reset.second_stage*]
+    set name "[get_full_name $cells]/CLK"
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {[get_full_name $pin] eq $name} continue
+        lappend arrivals [clock_arrival $pin clk slow]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set floor [expr {min($earliest, $latest - $reset_stage_skew)}]
+    set target [expr {max($floor, $mean - $reset_stage_lead)}]
+    set stage [$block findInst [get_full_name $cells]]
+    set pin [$stage findITerm CLK]
+    set start [clock_arrival [get_pins $name] clk slow]
+    set touched {}
+    set slack_of {{} {get_property [lindex [find_timing_paths -to [get_ports {out_valid rec_ready}] -path_delay max] 0] slack}}
+    while {1} {
+        set arrival [clock_arrival [get_pins $name] clk slow]
+        set driver [[$pin getNet] getFirstOutput]
+        if {($arrival <= $target + 1 && ($margin eq "" || [apply $slack_of] >= $margin)) || $driver eq "NULL"
+            || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set previous [$pin getNet]
+        set upper [[[$driver getInst] findITerm A] getNet]
+        $pin disconnect
+        $pin connect $upper
+        lappend touched $previous $upper
+        eval $estimate
+        if {[clock_arrival [get_pins $name] clk slow] < $floor} break
+    }
+    # below the floor, after a step up or since the evening out raised the earliest register: ladder buffers go
+    # between the pin's net and the pin, until it comes back above it
+    set chain 0
+    while {[clock_arrival [get_pins $name] clk slow] < $floor && $chain < 3} {
+        lappend touched [$pin getNet]
+        lassign [$stage getLocation] x y
+        set buffer [insert_buffer -buffer_cell [lindex $balance_ladder 0] -load_pins [get_pins $name] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name reset_clock \
+            -net_name reset_clock]
+        incr chain
+        eval $estimate
+        foreach cell [lrange $balance_ladder 1 end] {
+            if {[clock_arrival [get_pins $name] clk slow] >= $floor} break
+            [$block findInst [get_full_name $buffer]] swapMaster [$database findMaster $cell]
+            eval $estimate
+        }
+        lappend touched [$pin getNet]
+    }
+    set slack [apply $slack_of]
+    puts [format "clock balance %s: reset synchronizer's second stage from %.1f to %.1f ps, aimed at %.1f ps, registers' mean %.1f ps, earliest %.1f ps, latest %.1f ps, floor %.1f ps, out_valid and rec_ready %.1f ps" \
+        $label $start [clock_arrival [get_pins $name] clk slow] $target $mean $earliest $latest $floor $slack]
+    return [lsort -unique $touched]
+}
+
+# The method before reset_stage_aim, which B0 keeps (flow/sstb_b0.tcl): the pin moves up the tree while it arrives
+# after the registers' mean, or while out_valid and rec_ready have less setup slack than the margin where one is
+# given, and goes back one step if it comes before the earliest register; the evening out counts this register
+# like any other.
+proc advance_reset_stage_to_mean {label estimate margin} {
     set block [ord::get_db_block]
     eval $estimate
     set arrivals {}

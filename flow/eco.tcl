@@ -17,8 +17,17 @@ if {[llength [get_nets -quiet clk_trunk_*]]} {
     set_net_routing -layers $clock_trunk_layers [get_nets {clk clk_trunk_*}]
 }
 
-# timing on the extracted routes
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# timing on the extracted routes; the port budgets count from the registers' mean clock arrival, which the
+# constraints look up when they are read, so with eco_constraints_again they are read again on the extracted wires
+proc eco_extract {} {
+    global platform eco_constraints_again
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    if {$eco_constraints_again} {
+        read_sdc $::env(SDC_FILE)
+        set_propagated_clock [all_clocks]
+    }
+}
+eco_extract
 report_wns > $out_dir/eco_before.rpt
 report_tns >> $out_dir/eco_before.rpt
 report_worst_slack -min >> $out_dir/eco_before.rpt
@@ -35,9 +44,9 @@ source [file join [file dirname [info script]] supply_ends.tcl]
 set block [ord::get_db_block]
 proc eco_round {round} {
     global block out_dir platform filler_cells clock_balance_window clock_balance_quantile eco_setup_margin eco_slew_margin
-    global eco_hold_margin clock_supply_ends
+    global eco_hold_margin clock_supply_ends eco_rebalance
     if {$round > 1} {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+        eco_extract
         puts "eco: round $round starts at [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps of setup"
     }
     set places {}
@@ -50,9 +59,12 @@ proc eco_round {round} {
     if {$round == 1} {
         if {!$clock_supply_ends} { eco_supply_ends }
         balance_clock_tree eco $clock_balance_window $clock_balance_quantile 2 {}
+    } elseif {$eco_rebalance && $round == 2} {
+        balance_clock_tree eco $clock_balance_window $clock_balance_quantile 1 {} $::balance_ceiling
     }
     # the reset synchronizer's outputs read their slack on a fresh extraction from the second round on
     set advanced [advance_reset_stage eco {} $eco_setup_margin]
+    eco_capture_skew
     eco_hold_unbuffer
     # slew and load first, since a rerouted net can pass a pin's limit (run final-2: one flop input at 348 ps)
     repair_design -slew_margin $eco_slew_margin
@@ -177,6 +189,69 @@ proc eco_supply_ends {} {
 
 # every input but the clocks meets a buffer or an inverter first: the repairs may take out the buffer that
 # the placement stage put on a port (run final-2 lost that of rst_n, whose flops then met the port)
+# Registers that capture one of eco_capture_skew_ports and miss setup from it by the margin get their clock
+# later, each through a buffer of its own ahead of its clock pin, by no more than the setup slack of the paths
+# that the register itself launches leaves above the margin, since the stream registers that capture out_ready
+# also launch the outputs (design review DR20), and no later than the bound below. The port budgets count from
+# the registers' mean arrival, and these registers came up to 39 ps before it (run final-14: out_ready to
+# u_writer.out_block_end, -4.68 ps). The buffer is the fastest of the evening out's ladder whose delay, as the
+# evening out measured them, covers the shortfall, or else the slowest that fits; the hold repair that follows
+# takes what this costs. Returns the number of buffers.
+proc eco_capture_skew {} {
+    global eco_capture_skew_ports eco_setup_margin eco_capture_skew_delays eco_capture_skew_reach
+    if {![llength $eco_capture_skew_ports]} { return 0 }
+    set block [ord::get_db_block]
+    # no register comes later than the latest one did, nor more than eco_capture_skew_reach after the mean, so
+    # that the skew does not grow and sign-off's clocks check, which holds registers on port paths to 30 ps of
+    # the mean, still passes (run final-15 without this bound: 347 registers, the latest 43 ps after the mean)
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend arrivals [clock_arrival $pin clk slow]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set cap [expr {min([tcl::mathfunc::max {*}$arrivals], $mean + $eco_capture_skew_reach)}]
+    set done {}
+    set added 0
+    set short 0
+    foreach path [find_timing_paths -from [get_ports $eco_capture_skew_ports] -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        set endpoint [get_property $path endpoint]
+        if {[catch {get_cells -of_objects $endpoint} cell] || ![llength $cell]} continue
+        # registers only: a clock gate's clock carries its whole branch
+        if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+        set name [get_full_name $cell]
+        if {$name in $done} continue
+        lappend done $name
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {![llength $clock_pin]} continue
+        set driver [[[$block findInst $name] findITerm CLK] getNet]
+        if {[string match port_skew* [$driver getName]]} continue
+        set need [expr {$eco_setup_margin - [get_property $path slack]}]
+        set launched [lindex [find_timing_paths -from $cell -path_delay max] 0]
+        set room [expr {[llength $launched] ? [get_property $launched slack] - $eco_setup_margin : 1e9}]
+        set room [expr {min($room, $cap - [clock_arrival $clock_pin clk slow])}]
+        # the fastest buffer that covers the shortfall, else the slowest that the room allows
+        set chosen ""
+        set fitting ""
+        foreach {buffer delay} $eco_capture_skew_delays {
+            if {$delay <= $room} { set fitting $buffer }
+            if {$delay >= $need && $delay <= $room} { set chosen $buffer; break }
+        }
+        if {$chosen eq ""} {
+            if {$fitting eq ""} continue
+            set chosen $fitting
+            incr short
+        }
+        lassign [[$block findInst $name] getLocation] x y
+        insert_buffer -buffer_cell $chosen -load_pins $clock_pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_skew -net_name port_skew
+        incr added
+    }
+    puts [format "eco: %d registers that capture %s clocked later, %d of them by less than they miss; mean %.1f ps, none after %.1f ps" \
+        $added $eco_capture_skew_ports $short $mean $cap]
+    return $added
+}
 proc eco_port_buffers {} {
     global block eco_port_buffer
     foreach bterm [$block getBTerms] {

@@ -13,7 +13,9 @@ set place_density 0.74
 set stream_register_strip 12
 
 # clock tree and ECO: the settings under which B0 closed at 0.00 ps in the flow (run b0-final-3 and its
-# sign-off). A0's SLVT clock gates, rail-end clearing, 15 ps balance window and ECO hold margin, taken together
+# sign-off), and the reset synchronizer's move to the mean under which it closed with the spare cells (run
+# b0-final-7; aiming it ahead of the mean left 22 faults of the layout in the ECO's routes, run b0-final-9),
+# with the constraints read once in the ECO rounds (read after each extraction, they left 21 faults, run b0-final-8). A0's SLVT clock gates, rail-end clearing, 15 ps balance window and ECO hold margin, taken together
 # onto B0 (run b0-merged-1),
 # made the global-route repair give its setup gain back for the hold that it cost (-169 ps at the end) and left
 # touching nets that the final extraction refused; that cause is not yet found (runs/signoff_b0.rst)
@@ -23,4 +25,7 @@ set stage_settings {
     eco_hold_margin 0
     clock_supply_ends 0
     eco_setup_margin 0
+    reset_stage_aim 0
+    eco_constraints_again 0
+    eco_capture_skew_ports {}
 }

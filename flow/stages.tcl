@@ -40,10 +40,31 @@ set clock_balance_rounds 4
 set stream_clock_window 5
 set balance_ladder {BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set setup_margin 5
+# the core reset synchronizer's second stage is aimed this far ahead of the registers' mean arrival, and may widen
+# the skew up to reset_stage_skew at most, below the project's limit of 30 ps; sign-off's clocks check holds
+# registers on port paths to 30 ps of the mean (advance_reset_stage in clock_balance.tcl)
+# with reset_stage_aim 0, the earlier method: to the mean, no earlier than the earliest register
+set reset_stage_aim 1
+set reset_stage_lead 15
+set reset_stage_skew 27
 # the ECO rounds repair setup on the extracted wires; the second round repairs what the reroute of the first moved.
 # A margin of 2 ps, since the reroute of the last round moved the worst path by a fraction of a picosecond
 # below zero (run final-5: -0.09 ps)
 set eco_setup_margin 2
+# the ECO rounds read the constraints again after each extraction, as the final stage and sign-off read them after
+# the parasitics: read once, before the extraction, they took another reference register for the port budgets,
+# and A0's ECO rounds read -1.2 ps where its final stage read -4.59 ps from out_ready (run final-13)
+set eco_constraints_again 1
+# the ports whose capture registers may be clocked later in the ECO rounds (eco_capture_skew in eco.tcl), and the
+# delay buffers for it with the delays that the evening out measured for them on A0's extracted wires (run final-13)
+set eco_capture_skew_ports {out_ready}
+set eco_capture_skew_reach 20
+set eco_capture_skew_delays {BUFx6f_ASAP7_75t_SL 10.6 BUFx2_ASAP7_75t_SL 13.5 BUFx2_ASAP7_75t_L 17.6 BUFx4_ASAP7_75t_L 22.5}
+# with 1, the second ECO round evens out the leaves again, on the extraction of the first round's routes, under
+# the first round's ceiling, and a third round repairs what that moved: A0's skew then came to 25.6, 25.0 and
+# 27.9 ps at SS, TT and FF, but the registers that capture out_ready stayed early while the reference register
+# of its budget came later, and setup read -8.68 ps there after the third round (runs final-11 and final-12)
+set eco_rebalance 0
 set eco_rounds 2
 set eco_slew_margin 10
 set eco_port_buffer BUFx4_ASAP7_75t_L

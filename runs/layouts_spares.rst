@@ -41,3 +41,60 @@ In A0 the register came out 353.2 ps late at its launch against the 305.6 ps of 
 With the synchronizer's pin moved (runs final-9 and b0-final-7), B0 closed in the flow: setup 0.00 ps at SS and hold +8.24 ps at FF, with ``clk`` unchanged (341.9 to 390.3 ps at SS, skew 48.4, 37.5 and 36.1 ps at SS, TT and FF). A0 did not change. Its ECO rounds read +40.5 ps and then +72.4 ps on ``out_valid`` and ``rec_ready``, with the register at the registers' mean (331.3 ps against 331.4 ps), so the pin stayed, and the final stage read the same -7.14 ps on ``out_valid`` as run final-8. The two stages time that path 80 ps apart because the output budgets count from the registers' mean arrival, which the constraints look up (``at_mean_arrival``) when they are read, and both stages read them before the extraction, on a database without wire parasitics. The final stage's reference register (``u_filter.g_pair[6].u_bank.g_entry[14].bits[10]``) sits at 305.6 ps once the wires are extracted, about 25 ps before the registers' mean. With the ECO rounds and the final stage reading the constraints again after each extraction, A0's final stage reads -2.70 ps on the same path (run final-10, reference register at 309.7 ps against a launch at 353.4 ps), and the ECO rounds still read +72.2 ps, so the reference that the constraints find is still not at the extracted mean and the pin did not move. The same change on B0 (run b0-final-8) left 21 faults of the layout after the ECO rounds, which the final extraction refused, as in run b0-merged-1, so the ECO rounds went back to reading the constraints once, and only the final stage reads them again. That combination was not run before this record was written. The miss is listed in ``signoff/pending`` as ``sstb_a0-route-slack``.
 
 Against release 1.0, the spare cells lengthened and spread the tree builder's tree: A0's ``clk`` reads 313.2 to 346.3 ps (332.0 to 353.8 ps in final-7) with 33.1 ps of skew at SS (21.7 ps), and B0's 341.9 to 390.3 ps (325.9 to 359.8 ps) with 48.4 ps (33.8 ps). Neither layout went through sign-off, boundary timing or the hand-off checks.
+
+The reset synchronizer aimed ahead of the mean
+----------------------------------------------
+
+Runs final-11 to final-14 and b0-final-9 and b0-final-10 followed on the same build, from the placement of runs final-9 and b0-final-7, at 8 threads. In final-10 the synchronizer's second stage arrived at the registers' mean, and the path to ``out_valid`` still missed there, since it carries about 317 ps of logic and wire (an OA222 gate and ten inverters across the block). The flow now aims that register ``reset_stage_lead`` (15 ps) ahead of the registers' mean, no earlier than the earliest register or, where that is the later bound, ``reset_stage_skew`` (27 ps) after the latest one, with delay buffers of the evening out's ladder between its net and its pin where a step up the tree overshoots that floor; the evening out leaves the register out (``advance_reset_stage`` in ``flow/clock_balance.tcl``). Sign-off's clocks check holds registers on port paths to 30 ps of the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup at SS (flow's extraction)
+     - ``clk`` at SS, skew at SS / TT / FF
+   * - final-11 (A0)
+     - reset stage aimed ahead of the mean; the second ECO round evens out the leaves again under the first round's ceiling
+     - -10.46 ps (clock gate enable of ``u_filter.g_pair[5]``, behind five hold buffers; assembler paths)
+     - 311.9 to 351.2 ps; 39.3 / 35.5 / 34.3 ps, the earliest register being the reset stage, which the second evening out left below the raised floor
+   * - final-12 (A0)
+     - as final-11, with a floor for the reset stage after every evening out and a third ECO round
+     - -8.68 ps (``out_ready`` to ``u_writer.out_block_end``)
+     - 325.6 to 351.2 ps; 25.6 / 25.0 / 27.9 ps
+   * - b0-final-9 (B0)
+     - as final-11
+     - none: the ECO's routes kept 22 faults, which the final extraction refused
+     -
+   * - final-13 (A0)
+     - reset stage aimed ahead of the mean, two ECO rounds without a second evening out
+     - -4.59 ps (``out_ready`` to ``u_writer.out_block_end``); ``out_valid`` met
+     - 311.6 to 347.3 ps; 35.7 / 29.0 / 29.6 ps
+   * - b0-final-10 (B0)
+     - B0 keeps the earlier move to the mean and the ECO of b0-final-7 (``stage_settings`` in ``flow/sstb_b0.tcl``)
+     - 0.00 ps; hold +8.24 ps
+     - 341.9 to 390.3 ps; 48.4 / 37.5 / 36.1 ps (the same layout as b0-final-7)
+   * - final-14 (A0)
+     - as final-13, with the ECO rounds reading the constraints again after each extraction
+     - -4.68 ps (``out_ready`` to ``u_writer.out_block_end``)
+     - 311.6 to 347.3 ps; 35.6 / 29.0 / 29.6 ps
+
+The second evening out brought A0's skew within 30 ps at every corner (final-12), but the registers that capture ``out_ready`` stayed up to 39 ps before the mean while the reference register of its budget came later, and repair could not mend those paths. Without it (final-13), ``out_valid`` met and ``out_ready`` missed by 4.59 ps in the final stage, where the ECO rounds, reading the constraints before their extraction and so another reference register, had read -1.2 ps at most; reading them again after each extraction (final-14) showed the ECO that miss (-31.5 ps at the start of its second round), which repair took only to -4.6 ps. A0's ECO rounds therefore now also clock the registers that miss setup from ``out_ready`` later, each through a delay buffer of its own, by no more than the slack of the paths that the register launches allows (``eco_capture_skew`` in ``flow/eco.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup at SS (flow's extraction)
+     - ``clk`` at SS, skew at SS / TT / FF
+   * - final-15 (A0)
+     - as final-14, with the registers that miss setup from ``out_ready`` clocked later
+     - 0.00 ps; hold +8.53 ps
+     - 311.6 to 375.5 ps; 63.9 / 50.1 / 45.1 ps: 347 registers moved, the latest 43 ps after the mean, beyond sign-off's 30 ps for registers on port paths
+   * - final-16 (A0)
+     - as final-15, no register later than the latest one nor 20 ps after the mean (``eco_capture_skew_reach``)
+     - 0.00 ps; hold +8.55 ps
+     - 311.6 to 357.5 ps; 45.9 / 36.6 / 36.2 ps
+
+In final-16 the first ECO round clocked 292 registers later, 97 of them by less than they missed, and the second round began at +1.5 ps. The bound held on the round's own timing, but the new buffers' wires were not yet extracted there, and the latest register came out at 357.5 ps, 25.4 ps after the mean. The earliest register is the reset synchronizer's second stage (311.6 ps), aimed ahead of the mean. Final-16 is A0's layout from here on, and b0-final-10 B0's; both miss the project's 300 ps and 30 ps, and A0's skew is wider than in release 1.0 (21.7 ps at SS), the price of closing ``out_valid`` and ``out_ready`` with the spare cells in place.

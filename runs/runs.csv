@@ -85,3 +85,11 @@ final-9,a0,130583 cells,extracted after ECO with the reset synchronizer's pin mo
 b0-final-7,b0,130583 cells,extracted after ECO with the reset synchronizer's pin move,0.0,0.0,0.0,0.0,8.2,0,1072,,62.5,layouts_spares.rst
 final-10,a0,130583 cells,extracted after ECO with the constraints read again after each extraction,-70.0,-6612,-2.7,-2.7,8.8,0,1072,,58.4,layouts_spares.rst
 b0-final-8,b0,130583 cells,ECO with the constraints read again after each extraction; the final extraction refused 21 faults of the layout,0.0,0.0,,,,0,,,,layouts_spares.rst
+final-11,a0,130583 cells,"extracted after ECO: reset synchronizer aimed 15 ps ahead of the mean, leaves evened out again in the second ECO round",-70.0,-6612,-10.5,-115.4,8.9,0,1072,26415.4,,layouts_spares.rst
+b0-final-9,b0,130583 cells,"ECO with the reset synchronizer aimed ahead of the mean and the leaves evened out again; the final extraction refused 22 faults of the layout",0.0,0.0,,,,0,,,,layouts_spares.rst
+final-12,a0,130583 cells,"extracted after three ECO rounds, the second evening out the leaves again",-70.0,-6612,-8.7,-87.4,8.9,0,1072,26417.9,,layouts_spares.rst
+b0-final-10,b0,130583 cells,extracted after ECO with B0's earlier reset synchronizer method (the same layout as b0-final-7),0.0,0.0,0.0,0.0,8.2,0,1072,26312.1,,layouts_spares.rst
+final-13,a0,130583 cells,"extracted after two ECO rounds with the reset synchronizer aimed ahead of the mean",-70.0,-6612,-4.6,-32.4,8.9,0,1072,26366.2,,layouts_spares.rst
+final-14,a0,130583 cells,"as final-13, with the ECO rounds reading the constraints again after each extraction",-70.0,-6612,-4.7,-8.6,8.9,0,1072,26349.0,,layouts_spares.rst
+final-15,a0,130583 cells,"as final-14, with the registers that capture out_ready clocked later without a bound",-70.0,-6612,0.0,0.0,8.5,0,1072,,,layouts_spares.rst
+final-16,a0,130583 cells,"as final-15, the later clock bounded by the latest register and 20 ps after the mean",-70.0,-6612,0.0,0.0,8.6,0,1072,26424.3,,layouts_spares.rst

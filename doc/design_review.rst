@@ -113,7 +113,7 @@ Every testbench run named below is one of the twelve runs of sign-off's bench, w
      - serious
      - B0's stream outputs miss setup by 4.18 ps at SS through its timing model, launched by the core reset synchronizer's second stage. Clocking the stream's pin registers early would take each picosecond off the paths from ``out_ready`` and to ``out_offset``, the worst of both revisions, and break both skew limits.
      - The pin registers keep their clock. The register that gates ``out_valid`` is the one to place for its two ports or to advance alone, and the clock tree stage reports ``out_ready``, ``out_offset`` and the reset-launched outputs at SS (``cts_ports.rpt``).
-     - ``cts_ports.rpt`` of the clock tree stage (run tree-3: +78.0 ps from ``out_ready``, +174.1 ps to ``out_offset``); the move of the synchronizer's pin closed B0 (run b0-final-7) but not A0, whose final stage still reads -7.14 ps on ``out_valid`` (run final-9; -2.70 ps in run final-10, whose ECO change B0 could not take; listed in ``signoff/pending``)
+     - ``cts_ports.rpt`` of the clock tree stage (run tree-3: +78.0 ps from ``out_ready``, +174.1 ps to ``out_offset``); the move of the synchronizer's pin closed B0 (runs b0-final-7 and b0-final-10) but not A0 (-7.14 ps on ``out_valid``, run final-9); aiming it 15 ps ahead of the registers' mean and clocking the registers that miss from ``out_ready`` later closed A0 in the flow (run final-16), and boundary timing through the models passes both (run boundary-models-2)
    * - DR21
      - serious
      - The boundary check judged only how far the timing model lies from flat timing, so it passed B0 at -4.18 ps through the model. It also ran SS and FF only and had no ``rec_ready`` class.

@@ -347,10 +347,25 @@ Slack through the models in ps, the worst of each class:
 
 The refused case ``tests/cases/boundary_timing_negative`` holds B0 at SS from this run: the class figures of both sessions, both clock latency reports and the clock periods of the flat constraints. Its one expected failure is ``b0 SS stream_outputs max slack``. The difference on that row is -0.80 ps, so the check before this change passed it. The case ``boundary_timing_over`` gained the ``rec_ready`` lines of A0 at FF on the views of build rel-1 (run boundary-rel1-views, the same flat session with those views), where ``rec_ready`` differs by +15.93 ps (setup) and +17.22 ps (hold) beyond the credit, so it now fails six items. Both cases are refused as expected. The other refused cases of ``make check-cases`` were not run.
 
+Layouts with the spare cells through the models
+-----------------------------------------------
+
+Run boundary-models-2 is ``make boundary-paths`` at two threads for A0 on the build of run final-16 and for B0 on that of run b0-final-10 (commit 456eb98, ``runs/layouts_spares.rst``), with the views that ``make views`` wrote from those databases, then ``checks/boundary_timing.py`` on both at SS, TT and FF. It ended ``0 failed`` over 168 items. The worst slack through the models:
+
+.. code-block:: text
+
+   worst setup slack of a0 through the model: 3.01 ps, SS, out_ready to registers
+   worst hold slack of a0 through the model: 12.30 ps, FF, rec_* to registers
+   worst setup slack of b0 through the model: 13.62 ps, SS, out_ready to registers
+   worst hold slack of b0 through the model: 8.20 ps, FF, h* inputs to registers
+   0 failed
+
+B0's stream outputs read +19.42 ps at SS through the model (-4.18 ps in release 1.0), with 14.54 ps of CRPR credit in the flat session instead of 40.9 ps, and ``rec_ready`` +61.99 ps. A0's stream outputs read +7.34 ps and ``rec_ready`` +34.74 ps at SS, since the core reset synchronizer's second stage, which launches both, is now aimed ahead of the registers' mean. The largest difference beyond the credit is -2.75 ps (A0 FF, ``rec_ready``, setup), against 6.76 ps. These are not the release's views; the release's own run is recorded with it.
+
 Open points
 -----------
 
-- B0's stream outputs miss setup at SS by 4.18 ps as a chip sees them, and pass by 37.52 ps flat, so the boundary timing check fails release 1.0 on B0. Sign-off times the same constraints flat, and was not run here to see whether it grants the same credit.
+- B0's stream outputs miss setup at SS by 4.18 ps as a chip sees them in release 1.0, and pass by 37.52 ps flat, so the boundary timing check fails release 1.0 on B0. The layouts with the spare cells pass (run boundary-models-2).
 - The flow's final stage and the view script read the constraints before the parasitics, so their reference registers are chosen on unextracted wires. On A0 at SS the flat session's first runs, in that order, picked a register 5.4 ps later (early) and 7.8 ps later (late), and read ``out_ready`` at -4.45 ps against +3.38 ps. The model's arcs start at its clock pin and do not depend on it.
 - The model's earliest clock tree delay is that of the memories, whose clocks run about 50 ps ahead of the registers (258.6 ps at SS on A0, against 308.8 ps at the earliest port register). The model has no mean arrival, from which the port budgets count, so the chip needs it from the figures above.
 - TT and ``rec_ready`` are tabled in run boundary-models-rel10 above. The resets, ``scan_*``, ``test_mode`` and ``irq`` are in no class. Recovery and removal, and the arcs from ``rst_n`` and ``test_mode`` through the block, were not compared. Sign-off was not run on the new views.

@@ -109,4 +109,55 @@ The power of the registers' clock pins was not measured. It stays in the Sequent
 New clock tree
 --------------
 
-The figures of the new tree will follow here once its routed databases and the workload activity of their sign-off runs exist.
+No designed tree went past the clock tree stage (``runs/clock_tree_designed.rst``), so the tree after release 1.0 is the tree builder's again, on the layouts with the spare cells that release 1.1 takes: run final-16 (A0) and run b0-final-10 (B0), commit 456eb98 (``runs/layouts_spares.rst``). The activity is that of their sign-off runs with ``--record --only`` (record Layouts for release 1.1 in ``runs/layouts_spares.rst``), written for each layout's own final netlist; it names every pin of each database (700,235 lines for A0, 694,199 for B0). The script ran as above, at two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, this script
+     - A0 release 1.0 (final-7)
+     - A0 after (final-16)
+     - B0 release 1.0 (b0-final-5)
+     - B0 after (b0-final-10)
+   * - block power, with the memory allowance
+     - 224.86 mW
+     - 222.97 mW
+     - 227.35 mW
+     - 219.00 mW
+   * - clock tree of ``clk``
+     - 24.32 mW, 6,506 cells
+     - 22.00 mW, 5,864 cells
+     - 24.65 mW, 7,096 cells
+     - 19.44 mW, 5,421 cells
+   * - both clock trees, share of the block
+     - 24.44 mW, 10.87%
+     - 22.12 mW, 9.92%
+     - 24.72 mW, 10.87%
+     - 19.51 mW, 8.91%
+   * - ``clk``: ahead of the gates, gates, behind a gate
+     - 7.93, 0.55, 15.84 mW
+     - 8.61, 0.54, 12.85 mW
+     - 8.23, 0.32, 16.11 mW
+     - 6.68, 0.30, 12.46 mW
+
+Sign-off's own figures, from the same runs: 221.93 mW with 21.91 mW in the clock trees on A0 (9.87%), and 217.94 mW with 19.31 mW on B0 (8.86%), against 223.83 and 24.23 mW, and 226.26 and 24.51 mW, in release 1.0. The release run of release 1.1 will give its own.
+
+The trees of both revisions have fewer buffers behind the clock gates than in release 1.0 (4,622 against 5,503 on A0, 4,542 against 5,963 on B0), which is where the power went down; A0 has more ahead of the gates (883 against 644 cells), among them the delay buffers of the evening out and of the registers that capture ``out_ready``. The lines of A0's report:
+
+.. code-block:: text
+
+   clock           ahead  gates behind other internal_mw switching_mw leakage_mw  total_mw  % total  % block
+   clk               883    359   4622     0      12.216        8.574      1.214    22.004    11.99     9.87
+   hclk               15      3     23     0       0.084        0.016      0.012     0.112     0.06     0.05
+   all               898    362   4645     0      12.300        8.590      1.226    22.117    12.05     9.92
+   Clock group of report_power 22.117 mW, clock tree cells 22.117 mW, difference -0.000 mW
+
+and of B0's:
+
+.. code-block:: text
+
+   clk               520    359   4542     0       9.981        8.127      1.334    19.442    10.83     8.88
+   hclk                6      3     12     0       0.045        0.014      0.007     0.067     0.04     0.03
+   all               526    362   4554     0      10.026        8.141      1.341    19.509    10.87     8.91
+   Clock group of report_power 19.509 mW, clock tree cells 19.509 mW, difference 0.000 mW
+

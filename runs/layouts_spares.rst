@@ -98,3 +98,68 @@ The second evening out brought A0's skew within 30 ps at every corner (final-12)
      - 311.6 to 357.5 ps; 45.9 / 36.6 / 36.2 ps
 
 In final-16 the first ECO round clocked 292 registers later, 97 of them by less than they missed, and the second round began at +1.5 ps. The bound held on the round's own timing, but the new buffers' wires were not yet extracted there, and the latest register came out at 357.5 ps, 25.4 ps after the mean. The earliest register is the reset synchronizer's second stage (311.6 ps), aimed ahead of the mean. Final-16 is A0's layout from here on, and b0-final-10 B0's; both miss the project's 300 ps and 30 ps, and A0's skew is wider than in release 1.0 (21.7 ps at SS), the price of closing ``out_valid`` and ``out_ready`` with the spare cells in place.
+
+Sign-off of the layouts for release 1.1, with ``--record``
+----------------------------------------------------------
+
+The figures of both layouts moved beyond the 2% of the record check (B0's power by -3.7%), so sign-off was run on them with ``--record`` before the release run, on the checks whose figures the record holds and those that judge the layout and its timing. Run signoff-record-a0 was made from a fresh clone of commit 456eb98 whose ``build/`` linked to the build of run final-16, and run signoff-record-b0 from the working copy at that commit with ``build/`` linked to the build of run b0-final-10, side by side at 6 jobs each (started 21:48 and 21:59 UTC, ended 23:23 and 23:32 UTC on 2026-12-24):
+
+.. code-block:: sh
+
+   signoff run signoff/sstb_REV.toml -j 6 --record --out build/signoff-record/sstb_REV \
+       --only placement,routing,power,ir,slack,clocks,electrical,constrained,exceptions,sdc,parasitics,corners
+
+Each passed all 12 checks and wrote its 12 figures to ``runs/signoff.csv``; the other checks (the function, logic and deck groups, ``frozen`` and ``faults`` among them) were not run, so these are partial verdicts and sign off nothing:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL sstb_a0 (not signed off): 12 passed; not applicable: record; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, drc, lvs, rebuilt, levels, goals, faults
+   figures: die_area_um2=95093 core_area_um2=95093 cell_area_um2=26424 wire_length_um=1.8247e+06 power_mw=221.93 period_ns=0.676 setup_slack_ns=0.000502 hold_slack_ns=0.008489 timed_endpoints=1.3826e+05 exceptions=12 excepted_endpoints=6411 max_delays_ns=16.352
+   SIGNOFF PARTIAL sstb_b0 (not signed off): 12 passed; not applicable: record; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, drc, lvs, rebuilt, levels, goals, faults
+   figures: die_area_um2=89344 core_area_um2=89344 cell_area_um2=26312 wire_length_um=1.9361e+06 power_mw=217.94 period_ns=0.676 setup_slack_ns=0.004009 hold_slack_ns=0.007879 timed_endpoints=1.3826e+05 exceptions=12 excepted_endpoints=6411 max_delays_ns=16.352
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - A0 release 1.0
+     - A0 final-16
+     - B0 release 1.0
+     - B0 b0-final-10
+   * - setup at SS, func
+     - +3.34 ps
+     - +0.50 ps
+     - +5.17 ps
+     - +4.01 ps
+   * - hold at FF
+     - +8.86 ps
+     - +8.49 ps
+     - +7.27 ps
+     - +7.88 ps
+   * - cell area
+     - 26,185.3 um2
+     - 26,424.3 um2
+     - 26,814.4 um2
+     - 26,312.1 um2
+   * - wire length
+     - 1.817 m
+     - 1.825 m
+     - 1.975 m
+     - 1.936 m
+   * - power, of it the clock trees
+     - 223.83 mW, 24.23 mW
+     - 221.93 mW, 21.91 mW
+     - 226.26 mW, 24.51 mW
+     - 217.94 mW, 19.31 mW
+   * - IR drop, worst rail
+     - 2.21%
+     - 2.24%
+     - 2.36%
+     - 2.26%
+   * - clock latency and skew (sign-off's figures, SS)
+     - 343.3 ps, 26.4 ps
+     - 336.6 ps, 41.1 ps
+     - 341.2 ps, 33.1 ps
+     - 365.4 ps, 44.0 ps
+
+Sign-off's clocks check, which holds the registers on port paths to 30 ps of the mean, passed both (port skew 22.5 ps on A0, 22.8 ps on B0). A0's setup margin in sign-off is 0.50 ps, against 0.00 ps in the flow's own extraction. Equivalence of final-16's netlist was run with the project's own proof (``make equivalence``); its result is below.

@@ -2,32 +2,32 @@ name,figure,value
 sstb_a0,bench_beats_per_kcycle,998
 sstb_a0,bench_cycles,8861
 sstb_a0,bench_keys_per_kcycle,1997
-sstb_a0,cell_area_um2,26185.3
+sstb_a0,cell_area_um2,26424.3
 sstb_a0,core_area_um2,95093.3
 sstb_a0,die_area_um2,95093.3
 sstb_a0,excepted_endpoints,6411
 sstb_a0,exceptions,12
-sstb_a0,hold_slack_ns,0.008862
+sstb_a0,hold_slack_ns,0.008489
 sstb_a0,max_delays_ns,16.352
 sstb_a0,period_ns,0.676
-sstb_a0,power_mw,223.827
-sstb_a0,setup_slack_ns,0.003339
+sstb_a0,power_mw,221.929
+sstb_a0,setup_slack_ns,0.000502
 sstb_a0,synth_cells,130560
 sstb_a0,timed_endpoints,138264
-sstb_a0,wire_length_um,1.81688e+06
+sstb_a0,wire_length_um,1.82474e+06
 sstb_b0,bench_beats_per_kcycle,998
 sstb_b0,bench_cycles,8861
 sstb_b0,bench_keys_per_kcycle,1997
-sstb_b0,cell_area_um2,26814.4
+sstb_b0,cell_area_um2,26312.1
 sstb_b0,core_area_um2,89344.4
 sstb_b0,die_area_um2,89344.4
 sstb_b0,excepted_endpoints,6411
 sstb_b0,exceptions,12
-sstb_b0,hold_slack_ns,0.007273
+sstb_b0,hold_slack_ns,0.007879
 sstb_b0,max_delays_ns,16.352
 sstb_b0,period_ns,0.676
-sstb_b0,power_mw,226.258
-sstb_b0,setup_slack_ns,0.005169
+sstb_b0,power_mw,217.942
+sstb_b0,setup_slack_ns,0.004009
 sstb_b0,synth_cells,130560
 sstb_b0,timed_endpoints,138264
-sstb_b0,wire_length_um,1.97503e+06
+sstb_b0,wire_length_um,1.93606e+06

@@ -162,4 +162,12 @@ Each passed all 12 checks and wrote its 12 figures to ``runs/signoff.csv``; the 
      - 341.2 ps, 33.1 ps
      - 365.4 ps, 44.0 ps
 
-Sign-off's clocks check, which holds the registers on port paths to 30 ps of the mean, passed both (port skew 22.5 ps on A0, 22.8 ps on B0). A0's setup margin in sign-off is 0.50 ps, against 0.00 ps in the flow's own extraction. Equivalence of final-16's netlist was run with the project's own proof (``make equivalence``); its result is below.
+Sign-off's clocks check, which holds the registers on port paths to 30 ps of the mean, passed both (port skew 22.5 ps on A0, 22.8 ps on B0). A0's setup margin in sign-off is 0.50 ps, against 0.00 ps in the flow's own extraction. Equivalence of final-16's routed netlist against the RTL was run with the project's own proof (``make equivalence`` at two threads on that build, 63 s), which holds ``scan_en`` at 0 and leaves the 2,608 spare cells to the proof, as in release 1.0:
+
+.. code-block:: text
+
+   verdict EQUIVALENT (exit 0)
+   compare points 4355, stores of reference and netlist [33156, 33150]
+   spare cells 2608 (spare_*), instances dropped by the proof [0, 0]
+
+The project's design checks on final-16 (``make -k design-checks STAGE=final``) passed scan shift through all eight chains, no unknown control output after reset on the RTL and on the routed netlist, utilization 58.3% of the L and an SLVT share of 22.3% of the design's own cells, and failed the clock tree check on ``clk`` at every corner (listed in ``signoff/pending``). On b0-final-10 only utilization (62.5%), the SLVT share (19.6%, the 2,096 spare cells left out) and the clock tree report (the table above) were read; its scan shift and reset checks, and equivalence, were not run on this build and are left to the release run.

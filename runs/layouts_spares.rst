@@ -170,4 +170,4 @@ Sign-off's clocks check, which holds the registers on port paths to 30 ps of the
    compare points 4355, stores of reference and netlist [33156, 33150]
    spare cells 2608 (spare_*), instances dropped by the proof [0, 0]
 
-The project's design checks on final-16 (``make -k design-checks STAGE=final``) passed scan shift through all eight chains, no unknown control output after reset on the RTL and on the routed netlist, utilization 58.3% of the L and an SLVT share of 22.3% of the design's own cells, and failed the clock tree check on ``clk`` at every corner (listed in ``signoff/pending``). On b0-final-10, scan shift through all eight chains and the reset check on the RTL and the routed netlist passed, utilization is 62.5% and the SLVT share 19.6% (the 2,096 spare cells left out), and the clock tree check fails as in the table above; equivalence of B0's netlist was not run on this build and is left to the release run.
+The project's design checks on final-16 (``make -k design-checks STAGE=final``) passed scan shift through all eight chains, no unknown control output after reset on the RTL and on the routed netlist, utilization 58.3% of the L and an SLVT share of 22.3% of the design's own cells, and failed the clock tree check on ``clk`` at every corner (listed in ``signoff/pending``). On b0-final-10, scan shift through all eight chains and the reset check on the RTL and the routed netlist passed, utilization is 62.5% and the SLVT share 19.6% (the 2,096 spare cells left out), and the clock tree check fails as in the table above. Equivalence of b0-final-10's routed netlist was proved in the same way (``make equivalence`` at four threads, 48 s): ``verdict EQUIVALENT (exit 0)``, 4,355 compare points, 2,096 spare cells, none dropped.

@@ -360,12 +360,12 @@ Run boundary-models-2 is ``make boundary-paths`` at two threads for A0 on the bu
    worst hold slack of b0 through the model: 8.20 ps, FF, h* inputs to registers
    0 failed
 
-B0's stream outputs read +19.42 ps at SS through the model (-4.18 ps in release 1.0), with 14.54 ps of CRPR credit in the flat session instead of 40.9 ps, and ``rec_ready`` +61.99 ps. A0's stream outputs read +7.34 ps and ``rec_ready`` +34.74 ps at SS, since the core reset synchronizer's second stage, which launches both, is now aimed ahead of the registers' mean. The largest difference beyond the credit is -2.75 ps (A0 FF, ``rec_ready``, setup), against 6.76 ps. These are not the release's views; the release's own run is recorded with it.
+B0's stream outputs read +19.42 ps at SS through the model (-4.18 ps in release 1.0), with 14.54 ps of CRPR credit in the flat session instead of 40.9 ps, and ``rec_ready`` +61.99 ps. A0's stream outputs read +7.34 ps and ``rec_ready`` +34.74 ps at SS, since the core reset synchronizer's second stage, which launches both, is now aimed ahead of the registers' mean. The largest difference beyond the credit is -2.75 ps (A0 FF, ``rec_ready``, setup), against 6.76 ps. These layouts are those of release 1.1: run boundary-rel11, ``make boundary-timing`` at two threads on the release run's own build and views (commit c86996a, layouts final-17 and b0-final-11, the same as final-16 and b0-final-10), ended ``0 failed`` with the same table, row for row, and the same worst lines (record Release 1.1).
 
 Open points
 -----------
 
-- B0's stream outputs miss setup at SS by 4.18 ps as a chip sees them in release 1.0, and pass by 37.52 ps flat, so the boundary timing check fails release 1.0 on B0. The layouts with the spare cells pass (run boundary-models-2).
+- B0's stream outputs miss setup at SS by 4.18 ps as a chip sees them in release 1.0, and pass by 37.52 ps flat, so the boundary timing check fails release 1.0 on B0. The layouts with the spare cells pass (run boundary-models-2), and so does release 1.1 (run boundary-rel11).
 - The flow's final stage and the view script read the constraints before the parasitics, so their reference registers are chosen on unextracted wires. On A0 at SS the flat session's first runs, in that order, picked a register 5.4 ps later (early) and 7.8 ps later (late), and read ``out_ready`` at -4.45 ps against +3.38 ps. The model's arcs start at its clock pin and do not depend on it.
 - The model's earliest clock tree delay is that of the memories, whose clocks run about 50 ps ahead of the registers (258.6 ps at SS on A0, against 308.8 ps at the earliest port register). The model has no mean arrival, from which the port budgets count, so the chip needs it from the figures above.
 - TT and ``rec_ready`` are tabled in run boundary-models-rel10 above. The resets, ``scan_*``, ``test_mode`` and ``irq`` are in no class. Recovery and removal, and the arcs from ``rst_n`` and ``test_mode`` through the block, were not compared. Sign-off was not run on the new views.

@@ -140,7 +140,7 @@ No designed tree went past the clock tree stage (``runs/clock_tree_designed.rst`
      - 8.23, 0.32, 16.11 mW
      - 6.68, 0.30, 12.46 mW
 
-Sign-off's own figures, from the same runs: 221.93 mW with 21.91 mW in the clock trees on A0 (9.87%), and 217.94 mW with 19.31 mW on B0 (8.86%), against 223.83 and 24.23 mW, and 226.26 and 24.51 mW, in release 1.0. The release run of release 1.1 will give its own.
+Sign-off's own figures, from the same runs: 221.93 mW with 21.91 mW in the clock trees on A0 (9.87%), and 217.94 mW with 19.31 mW on B0 (8.86%), against 223.83 and 24.23 mW, and 226.26 and 24.51 mW, in release 1.0. The release run of release 1.1 gives its own below.
 
 The trees of both revisions have fewer buffers behind the clock gates than in release 1.0 (4,622 against 5,503 on A0, 4,542 against 5,963 on B0), which is where the power went down; A0 has more ahead of the gates (883 against 644 cells), among them the delay buffers of the evening out and of the registers that capture ``out_ready``. The lines of A0's report:
 
@@ -161,3 +161,7 @@ and of B0's:
    all               526    362   4554     0      10.026        8.141      1.341    19.509    10.87     8.91
    Clock group of report_power 19.509 mW, clock tree cells 19.509 mW, difference 0.000 mW
 
+Release 1.1
+-----------
+
+The release run of release 1.1 (commit c86996a, record Release 1.1) laid out final-17 and b0-final-11, the same databases, byte for byte, as final-16 and b0-final-10. The script was run as above, at two threads, on the release run's build with the workload activity of its sign-off runs with ``--release``. Both reports are the same, line for line apart from the file names at their heads, as those of final-16 and b0-final-10 in the table above: 222.97 mW with 22.12 mW in both clock trees on A0 (9.92%), and 219.00 mW with 19.51 mW on B0 (8.91%). Sign-off's own figures in the release run are those of the record runs as well: 221.93 mW with 21.91 mW in the clock trees on A0 (9.87%), and 217.94 mW with 19.31 mW on B0 (8.86%), against 223.83 and 24.23 mW, and 226.26 and 24.51 mW, in release 1.0.

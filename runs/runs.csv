@@ -93,3 +93,7 @@ final-13,a0,130583 cells,"extracted after two ECO rounds with the reset synchron
 final-14,a0,130583 cells,"as final-13, with the ECO rounds reading the constraints again after each extraction",-70.0,-6612,-4.7,-8.6,8.9,0,1072,26349.0,,layouts_spares.rst
 final-15,a0,130583 cells,"as final-14, with the registers that capture out_ready clocked later without a bound",-70.0,-6612,0.0,0.0,8.5,0,1072,,,layouts_spares.rst
 final-16,a0,130583 cells,"as final-15, the later clock bounded by the latest register and 20 ps after the mean",-70.0,-6612,0.0,0.0,8.6,0,1072,26424.3,,layouts_spares.rst
+final-17,a0,130583 cells,"extracted after ECO (release 1.1; the layout of final-16 again, 166,480 cells routed)",-70.0,-6612,0.0,0.0,8.6,0,1072,26424.3,58.3,release_1_1.rst
+b0-final-11,b0,130583 cells,"extracted after ECO (release 1.1; the layout of b0-final-10 again, 164,824 cells routed)",0.0,0.0,0.0,0.0,8.2,0,1072,26312.1,62.5,release_1_1.rst
+so-final-17,a0,130583 cells,whole sign-off with --release in release 1.1 (SIGNOFF PASS),,,0.5,,8.5,,,26424.3,,release_1_1.rst
+so-b0-final-11,b0,130583 cells,whole sign-off with --release in release 1.1 (SIGNOFF PASS),,,4.0,,7.9,,,26312.1,,release_1_1.rst

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the timing, area, pin and power budgets. Each fault below was shown with a failing case, and the plan and the specification were fixed. DR14 records a later change to the filter engine in the same form, with its case worked by reasoning and the units' own tests, without a separate review. DR15 to DR19 were worked later as directed tests and assertions on the RTL, and their last column names the runs that show them. DR20 to DR23 come from a review, by reading only, of the plan for the designed clock tree, the boundary check through the timing models and the spare cells. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding; runs are recorded in ``runs/``.
 
-Every testbench run named below is one of the twelve runs of sign-off's bench, which passed 16 of 16 items on the frozen RTL (commit 77a24bf) in the whole sign-off runs of both revisions in the release run of release 1.0 (commit 11f7953, layouts final-7 and b0-final-5, the same as final-6 and b0-final-4 of build rel-1), where the gate-level runs of each routed netlist passed too (24 of 24). The layout findings DR6 and DR7 were checked again on the routed layouts of both revisions, as their rows say.
+Every testbench run named below is one of the twelve runs of sign-off's bench, which passed 16 of 16 items on the frozen RTL (commit 77a24bf) in the whole sign-off runs of both revisions in the release run of release 1.1 (commit c86996a, layouts final-17 and b0-final-11, the same as final-16 and b0-final-10), as it did in release 1.0 (commit 11f7953), and where the gate-level runs of each routed netlist passed too (24 of 24 in each revision). The layout findings DR6 and DR7 were checked again on the routed layouts of both revisions in release 1.1, as their rows say.
 
 .. list-table::
    :header-rows: 1
@@ -43,12 +43,12 @@ Every testbench run named below is one of the twelve runs of sign-off's bench, w
      - serious
      - Block buffer macros on the upper arm's north edge leave about 2,500 horizontal tracks where the buses and shifters need about 3,000.
      - The block buffer pairs straddle the arm's south boundary, and the filter rows pack into the lowest 87 um.
-     - trial global route of the floorplan, with congestion and track counts in the run record "Trial global route of revision A0"; the detailed router completes every net of A0 and B0 in release 1.0 (runs final-7 and b0-final-5), and sign-off's routing check passes on both (6 of 6 items each)
+     - trial global route of the floorplan, with congestion and track counts in the run record "Trial global route of revision A0"; the detailed router completes every net of A0 and B0 in release 1.0 (runs final-7 and b0-final-5) and in release 1.1 (runs final-17 and b0-final-11), and sign-off's routing check passes on both (6 of 6 items each)
    * - DR7
      - serious
      - The whole 3% drop could be taken inside the block, measured from every M7 strap, while the chip's grid adds its own drop.
      - The drop is measured from feed points at the chip's M8 strap crossings only, and the integration notes give the feed pitch and the measured drop.
-     - sign-off IR check with those feed points, at the crossings of M8 straps 21.6 um apart with the block's M7 straps every 10.8 um, in release 1.0: A0 VDD 2.21% and VSS 1.96% (run final-7), B0 VDD 2.36% and VSS 2.24% (run b0-final-5). With M7 straps every 21.6 um: A0 VDD 2.64% and VSS 2.95% (run final-4), B0 VSS 3.143%, over the limit (run b0-final-2)
+     - sign-off IR check with those feed points, at the crossings of M8 straps 21.6 um apart with the block's M7 straps every 10.8 um, in release 1.1: A0 VDD 2.24% and VSS 1.99% (run final-17), B0 VDD 2.26% and VSS 2.12% (run b0-final-11); in release 1.0: A0 VDD 2.21% and VSS 1.96% (run final-7), B0 VDD 2.36% and VSS 2.24% (run b0-final-5). With M7 straps every 21.6 um: A0 VDD 2.64% and VSS 2.95% (run final-4), B0 VSS 3.143%, over the limit (run b0-final-2)
    * - DR8
      - serious
      - The per-stage budget used the typical clock-to-output and left out skew.
@@ -113,12 +113,12 @@ Every testbench run named below is one of the twelve runs of sign-off's bench, w
      - serious
      - B0's stream outputs miss setup by 4.18 ps at SS through its timing model, launched by the core reset synchronizer's second stage. Clocking the stream's pin registers early would take each picosecond off the paths from ``out_ready`` and to ``out_offset``, the worst of both revisions, and break both skew limits.
      - The pin registers keep their clock. The register that gates ``out_valid`` is the one to place for its two ports or to advance alone, and the clock tree stage reports ``out_ready``, ``out_offset`` and the reset-launched outputs at SS (``cts_ports.rpt``).
-     - ``cts_ports.rpt`` of the clock tree stage (run tree-3: +78.0 ps from ``out_ready``, +174.1 ps to ``out_offset``); the move of the synchronizer's pin closed B0 (runs b0-final-7 and b0-final-10) but not A0 (-7.14 ps on ``out_valid``, run final-9); aiming it 15 ps ahead of the registers' mean and clocking the registers that miss from ``out_ready`` later closed A0 in the flow (run final-16), and boundary timing through the models passes both (run boundary-models-2)
+     - ``cts_ports.rpt`` of the clock tree stage (run tree-3: +78.0 ps from ``out_ready``, +174.1 ps to ``out_offset``); the move of the synchronizer's pin closed B0 (runs b0-final-7 and b0-final-10) but not A0 (-7.14 ps on ``out_valid``, run final-9); aiming it 15 ps ahead of the registers' mean and clocking the registers that miss from ``out_ready`` later closed A0 in the flow (run final-16), and boundary timing through the models passes both, in release 1.1 as well (runs boundary-models-2 and boundary-rel11: worst setup +3.01 ps on A0 and +13.62 ps on B0, stream outputs of B0 +19.42 ps at SS)
    * - DR21
      - serious
      - The boundary check judged only how far the timing model lies from flat timing, so it passed B0 at -4.18 ps through the model. It also ran SS and FF only and had no ``rec_ready`` class.
      - The check fails any negative slack through the model in every class, at SS, TT and FF, with a ``rec_ready`` class.
-     - the refused case ``boundary_timing_negative`` (B0 at SS on release 1.0's views), and run boundary-models-rel10
+     - the refused case ``boundary_timing_negative`` (B0 at SS on release 1.0's views), and runs boundary-models-rel10 (release 1.0's B0 fails at -4.18 ps) and boundary-rel11 (release 1.1: no negative slack in either revision at SS, TT or FF)
    * - DR22
      - serious
      - The clock tree stage's estimate prices every clock wire at M5's resistance and capacitance, so a tree judged on it misjudges a wide trunk on M6 and M7.

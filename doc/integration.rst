@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The SSTable output builder (``sstb``) is a flat hardened block on the ASAP7 kit, clocked at 676 ps (``clk``) and 2.5 ns (``hclk``). It comes in two revisions laid out from one frozen netlist (the RTL of commit 77a24bf): A0 with the full L outline, and B0, which gives up a strip of 6% of the width along the east edge to the DMA writer. Each revision is handed over as its GDS, a LEF abstract, a Liberty timing model at SS, TT and FF, the routed netlist, its parasitics and the constraints it was closed with. The layouts, views and figures below are those of release 1.0, a clean build of both revisions from commit 11f7953 (layout runs final-7 and b0-final-5), unless a row names another run. Its routed databases are the same, byte for byte, as those of build rel-1 (commit 9268f52, runs final-6 and b0-final-4), so figures of rel-1 hold for the release as well. The ports and their protocols are given in the interface document.
+The SSTable output builder (``sstb``) is a flat hardened block on the ASAP7 kit, clocked at 676 ps (``clk``) and 2.5 ns (``hclk``). It comes in two revisions laid out from one frozen netlist (the RTL of commit 77a24bf): A0 with the full L outline, and B0, which gives up a strip of 6% of the width along the east edge to the DMA writer. Each revision is handed over as its GDS, a LEF abstract, a Liberty timing model at SS, TT and FF, the routed netlist, its parasitics and the constraints it was closed with. The layouts, views and figures below are those of release 1.1, a clean build of both revisions from commit c86996a (layout runs final-17 and b0-final-11), unless a row names another run. Its routed databases are the same, byte for byte, as those of runs final-16 and b0-final-10 (commit 456eb98), so figures of those runs hold for the release as well. Release 1.1 has spare cells for metal-only changes and a new clock tree of ``clk``; its pins, its abstract and its supply straps are those of release 1.0. The ports and their protocols are given in the interface document.
 
 Outline
 -------
@@ -84,6 +84,16 @@ The chip must run M8 straps east to west over the block, one for each rail every
      - every 21.6 um, at 5.4 and 16.2 um
      - 2.21% (13.9 mV)
      - 1.96% (12.4 mV)
+   * - A0, final-17 (whole sign-off of release 1.1)
+     - every 10.8 um
+     - every 21.6 um, at 5.4 and 16.2 um
+     - 2.24% (14.1 mV)
+     - 1.99% (12.5 mV)
+   * - B0, b0-final-11 (whole sign-off of release 1.1)
+     - every 10.8 um
+     - every 21.6 um, at 5.4 and 16.2 um
+     - 2.26% (14.2 mV)
+     - 2.12% (13.4 mV)
    * - A0, grid-1 (sign-off's power and IR checks)
      - every 10.8 um
      - every 21.6 um, at 5.4 and 16.2 um
@@ -100,7 +110,7 @@ The chip must run M8 straps east to west over the block, one for each rail every
      - 4.94%
      - 3.97%
 
-A0 and B0 as released have the M7 straps every 10.8 um, like grid-1. The IR check of each revision's whole sign-off run of release 1.0 is given in ``runs/release_1_0.rst``.
+A0 and B0 as released have the M7 straps every 10.8 um, like grid-1. The IR check of each revision's whole sign-off run is given in ``runs/release_1_0.rst`` and ``runs/release_1_1.rst``.
 
 Clocks
 ------
@@ -116,37 +126,37 @@ Clocks
      - B0 insertion delay at the registers
      - B0 skew
    * - ``clk``, SS
-     - 332.0 to 353.8 ps (memories 273.5 to 294.5 ps)
-     - 21.7 ps
-     - 325.9 to 359.8 ps (memories 268.3 to 295.0 ps)
-     - 33.8 ps
+     - 311.6 to 357.5 ps (memories 227.6 to 287.6 ps)
+     - 45.9 ps
+     - 341.9 to 390.3 ps (memories 300.4 to 327.0 ps)
+     - 48.4 ps
    * - ``clk``, TT
-     - 257.2 to 275.4 ps (memories 209.1 to 227.2 ps)
-     - 18.2 ps
-     - 254.8 to 286.6 ps (memories 209.5 to 232.7 ps)
-     - 31.8 ps
+     - 240.4 to 277.0 ps (memories 174.2 to 222.8 ps)
+     - 36.6 ps
+     - 271.7 to 309.3 ps (memories 238.4 to 256.8 ps)
+     - 37.5 ps
    * - ``clk``, FF
-     - 216.1 to 233.7 ps (memories 173.5 to 191.2 ps)
-     - 17.6 ps
-     - 216.2 to 248.9 ps (memories 177.2 to 201.2 ps)
-     - 32.7 ps
+     - 200.3 to 236.5 ps (memories 144.3 to 187.9 ps)
+     - 36.2 ps
+     - 231.3 to 267.5 ps (memories 204.8 to 222.3 ps)
+     - 36.1 ps
    * - ``hclk``, SS
-     - 129.7 to 132.4 ps
+     - 129.2 to 131.9 ps
      - 2.7 ps
-     - 117.7 to 123.0 ps
-     - 5.4 ps
-   * - ``hclk``, TT
-     - 98.5 to 101.9 ps
-     - 3.5 ps
-     - 89.6 to 92.9 ps
-     - 3.4 ps
-   * - ``hclk``, FF
-     - 81.9 to 86.4 ps
+     - 118.7 to 123.2 ps
      - 4.5 ps
-     - 72.6 to 76.8 ps
-     - 4.2 ps
+   * - ``hclk``, TT
+     - 98.6 to 101.6 ps
+     - 3.0 ps
+     - 90.5 to 92.7 ps
+     - 2.1 ps
+   * - ``hclk``, FF
+     - 82.0 to 86.1 ps
+     - 4.0 ps
+     - 74.6 to 78.4 ps
+     - 3.8 ps
 
-The figures are from the final stage's clock report of release 1.0, the same as build rel-1's (``build/sstb_a0/final_clock.rpt`` and ``build/sstb_b0/final_clock.rpt``), after extraction. ``clk`` has 32,494 registers and the 23 memories, ``hclk`` 294 registers.
+The figures are from the final stage's clock report of release 1.1 (``build/sstb_a0/final_clock.rpt`` and ``build/sstb_b0/final_clock.rpt``), after extraction. ``clk`` has 32,494 registers and the 23 memories, ``hclk`` 294 registers; the spare cells hold no flops. ``clk`` misses the specification's 300 ps of insertion delay at SS and 30 ps of skew at every corner in both revisions (specification, section Clock trees). Its skew is wider than in release 1.0 (21.7 ps on A0 and 33.8 ps on B0 at SS) because the core reset synchronizer's second stage, which launches ``out_valid`` and ``rec_ready``, is clocked ahead of the registers' mean, and on A0 the registers that capture ``out_ready`` and miss setup from it are clocked later, so that the port budgets, which count from the mean, are met through the timing models; in release 1.0 B0's stream outputs missed setup at SS through its model by 4.18 ps.
 
 Port budgets
 ------------
@@ -253,7 +263,7 @@ Hand-off files
 
 The kit's extraction rules hold one process model, so the resistance and capacitance of the wires are the same at every corner: the SPEF of each corner is the one extraction of the routed database, and the corners differ in the cells' libraries alone.
 
-A model's clock tree paths are the earliest early arrival at any of the block's clock sinks, the memories included, and the latest late arrival, with the block's derates. The port budgets count from the mean arrival, which lies between them and which ``sstb_REV_CORNER_clocks.txt`` gives: at SS 315.0 ps for ``clk`` and 111.0 ps for ``hclk`` in A0, against tree paths of 232.8 to 349.7 ps and 101.5 to 120.4 ps (release 1.0).
+A model's clock tree paths are the earliest early arrival at any of the block's clock sinks, the memories included, and the latest late arrival, with the block's derates. The port budgets count from the mean arrival, which lies between them and which ``sstb_REV_CORNER_clocks.txt`` gives: at SS 309.4 ps for ``clk`` and 110.7 ps for ``hclk`` in A0, against tree paths of 192.7 to 358.5 ps and 101.1 to 119.9 ps (release 1.1).
 
 Timing views and abstract
 -------------------------
@@ -268,23 +278,23 @@ The timing models are ``sstb_a0_SS.lib`` to ``sstb_b0_FF.lib``, one for each rev
      - TT
      - FF
    * - A0, ``clk`` / ``hclk``
-     - 675.8 / 566.6 ps
-     - 557.8 / 421.9 ps
-     - 503.9 / 341.5 ps
+     - 674.5 / 567.3 ps
+     - 536.5 / 422.4 ps
+     - 492.4 / 342.0 ps
    * - B0, ``clk`` / ``hclk``
-     - 675.8 / 477.6 ps
-     - 580.6 / 358.4 ps
-     - 541.8 / 294.0 ps
+     - 675.9 / 519.0 ps
+     - 584.1 / 389.0 ps
+     - 538.5 / 317.3 ps
 
-Every arc of a model carries the block's derates (5% on cells and wires, early and late), its clock-to-output and clock tree delays as well as its checks, so the chip must exempt the model's cell from its own derates. Through the models, the boundary paths of both revisions at SS, TT and FF, ``rec_ready`` among them, agree with flat timing of the routed block within 3.2 ps on A0 and 5.0 ps on B0 (the hold of the record inputs at SS), apart from the credit described below (run boundary-models-rel10 on the views of release 1.0, in the record Boundary timing through the timing model).
+Every arc of a model carries the block's derates (5% on cells and wires, early and late), its clock-to-output and clock tree delays as well as its checks, so the chip must exempt the model's cell from its own derates. Through the models, the boundary paths of both revisions at SS, TT and FF, ``rec_ready`` among them, agree with flat timing of the routed block within 2.8 ps on A0 and 4.2 ps on B0, apart from the credit described below (run boundary-rel11 on the views of release 1.1, in the record Release 1.1; the same table as run boundary-models-2 in the record Boundary timing through the timing model).
 
-A model's clock tree delays span all its sinks. The earliest are the memories, clocked about 50 ps ahead of the registers, so the model's earliest delay lies about 50 ps before that of the earliest port register. The port budgets count from the registers' mean arrival, which the model does not carry. In release 1.0 the mean arrival of ``clk`` at SS is 315.0 ps on A0 and 329.3 ps on B0, and the register nearest it is reached at 292.3 ps (early) and 337.7 ps (late) on A0, and at 305.6 ps and 352.9 ps on B0, as the view sessions give them without a driver on the clock pin (``sstb_REV_SS_clocks.txt``). Flat timing of the routed netlist with the clock pin's BUFx4 driver, reading the parasitics before the constraints, takes a reference register reached at 316.5 ps and 364.1 ps on A0, and at 315.3 ps and 364.9 ps on B0 (record Boundary timing through the timing model).
+A model's clock tree delays span all its sinks. The earliest are the memories, clocked about 50 ps ahead of the registers, so the model's earliest delay lies about 50 ps before that of the earliest port register. The port budgets count from the registers' mean arrival, which the model does not carry. In release 1.1 the mean arrival of ``clk`` at SS is 309.4 ps on A0 and 351.5 ps on B0, and the register nearest it is reached at 287.3 ps (early) and 331.4 ps (late) on A0, and at 325.4 ps and 377.6 ps on B0, as the view sessions give them without a driver on the clock pin (``sstb_REV_SS_clocks.txt``). Flat timing of the routed netlist with the clock pin's BUFx4 driver, reading the parasitics before the constraints, takes a reference register reached at 308.6 ps and 355.5 ps on A0, and at 338.7 ps and 390.8 ps on B0 (run boundary-rel11).
 
-Flat timing of the block credits an output's path with the clock path that its launching register shares with that reference register inside the block. A chip's register does not share it, so the chip sees an output's slack less that credit. On B0 at SS the stream outputs read +37.52 ps flat and -4.18 ps through the model, since ``out_valid`` had 40.9 ps of credit, and the boundary timing check fails that revision for it. ``rec_ready`` is launched by the same register, the core's reset synchronizer, with the same credit, and keeps 94.11 ps through the model. Every other class of both revisions has at least 4.75 ps of setup and 7.31 ps of hold slack through the models at each corner.
+Flat timing of the block credits an output's path with the clock path that its launching register shares with that reference register inside the block. A chip's register does not share it, so the chip sees an output's slack less that credit. In release 1.0, B0's stream outputs at SS read +37.52 ps flat and -4.18 ps through the model, since ``out_valid`` had 40.9 ps of credit, and the boundary timing check fails those views (its refused case ``boundary_timing_negative``). In release 1.1 the core reset synchronizer's second stage, which launches ``out_valid`` and ``rec_ready``, is clocked ahead of the registers' mean, and the credit is 11.6 ps on A0 and 14.5 ps on B0 at SS: the stream outputs read +20.86 ps flat and +7.34 ps through the model on A0, and +35.59 ps and +19.42 ps on B0, and ``rec_ready`` +34.74 ps and +61.99 ps through the models. No class of either revision has a negative slack through the models at any corner: the worst setup is +3.01 ps on A0 and +13.62 ps on B0, both from ``out_ready`` at SS, and the worst hold +12.30 ps on A0 (the record inputs at FF) and +8.20 ps on B0 (the control port's inputs at FF).
 
 The model writer leaves out path exceptions given with ``-through`` or ``-to``. The bounds on ``rst_n`` and ``hresetn`` and on the paths between the clocks are therefore absent from the models, whose arcs for those ports are those of an ordinary path and can be tighter than the block's own constraints. The memories have typical views only, so the delays of their paths in the SS and FF models are estimates.
 
-The abstract is written in a session of its own. The layout tool obstructs every layer of the kit over the block's bounding box, so ``flow/abstract_lef.py`` keeps its obstructions on M1 to M7 alone, cut to the two rectangles of the L and clipped to the outline, and the supply pins keep only their M7 straps. In the integration trial (run integ-views-1), every crossing of the chip's M8 straps with the block's M7 straps got its via (354 for each rail in A0, 324 in B0), all 1,202 signal pins were reached, and the corner routed without a violation. The abstract as the layout tool writes it had failed the same trial (runs integ-written to integ-amended).
+The abstract is written in a session of its own. The layout tool obstructs every layer of the kit over the block's bounding box, so ``flow/abstract_lef.py`` keeps its obstructions on M1 to M7 alone, cut to the two rectangles of the L and clipped to the outline, and the supply pins keep only their M7 straps. In the integration trial (run integ-views-1, and again on the views of release 1.1), every crossing of the chip's M8 straps with the block's M7 straps got its via (354 for each rail in A0, 324 in B0), all 1,202 signal pins were reached, and the corner routed without a violation. The abstract as the layout tool writes it had failed the same trial (runs integ-written to integ-amended).
 
 Exceptions for the chip
 -----------------------
@@ -327,7 +337,7 @@ Each bound is a maximum delay with the clock latencies ignored, as in the block'
      - one ``hclk`` period (2,500 ps)
      - none
 
-Through a model, a bound reads more slack than the block's own timing of the same path, because the model's setup arcs count from the clock pin and so take off the clock tree inside the block, which the block's bound leaves out. In release 1.0 at SS, ``rst_n`` to ``clk`` read +385.33 ps through the A0 model and +89.03 ps in flat timing of the routed block, and on ``rst_n`` and ``hresetn`` into ``clk`` and ``scan_en`` into ``hclk`` the difference lies between 296 and 469 ps in both revisions. The block's own part of each path meets its bound in flat timing, with the port's input delay outside the block and none for ``rst_n``. The integration trial fails unless each path of the table fails without the file and passes with it, and unless the file's bounds equal those of ``sstb_REV_func.sdc`` (record Integration trial of the hand-off views, section Exceptions for the chip).
+Through a model, a bound reads more slack than the block's own timing of the same path, because the model's setup arcs count from the clock pin and so take off the clock tree inside the block, which the block's bound leaves out. In release 1.0 at SS, ``rst_n`` to ``clk`` read +385.33 ps through the A0 model and +89.03 ps in flat timing of the routed block, and on ``rst_n`` and ``hresetn`` into ``clk`` and ``scan_en`` into ``hclk`` the difference lies between 296 and 469 ps in both revisions. The block's own part of each path meets its bound in flat timing, with the port's input delay outside the block and none for ``rst_n``. The integration trial fails unless each path of the table fails without the file and passes with it, and unless the file's bounds equal those of ``sstb_REV_func.sdc`` (record Integration trial of the hand-off views, section Exceptions for the chip). On the views of release 1.1 the trial passed in both revisions: at SS, ``rst_n`` into ``clk`` read -493.50 ps without the file and +371.16 ps with it on A0 (-495.88 and +445.33 ps on B0), and ``hresetn`` into ``clk`` -1,554.28 and +560.36 ps (-1,566.91 and +624.27 ps on B0), with ``scan_en`` and ``test_mode`` into ``hclk`` likewise (record Release 1.1).
 
 Open items
 ----------
@@ -338,12 +348,12 @@ Open items
    * - item
      - figure
      - run
-   * - The model writer leaves out the exceptions of the resets and the clock crossings.
+   * - The model writer leaves out the exceptions of the resets and the clock crossings. The hand-off carries them as ``sstb_REV_exceptions.sdc``.
      - 
-     - release 1.0
-   * - ``clk`` misses the plan's 300 ps of insertion delay at SS. B0 also misses the 30 ps of skew.
-     - 353.8 ps (A0) and 359.8 ps (B0) at SS, and B0's skew 33.8 ps at SS, 31.8 ps at TT and 32.7 ps at FF
-     - release 1.0
+     - release 1.0, release 1.1
+   * - ``clk`` misses the plan's 300 ps of insertion delay at SS (and at TT on B0) and 30 ps of skew at every corner in both revisions.
+     - 357.5 ps (A0) and 390.3 ps (B0) at SS, 309.3 ps at TT on B0; skew 45.9, 36.6 and 36.2 ps on A0 and 48.4, 37.5 and 36.1 ps on B0 at SS, TT and FF
+     - release 1.1 (final-17, b0-final-11)
    * - B0 keeps its own clock tree and ECO settings, those of b0-final-3, because A0's settings made the trial route's repair take itself back on B0, and with a 20 ps window they gave more skew.
      - -169 ps after the trial route (b0-merged-1); skew 41.5 ps at SS (b0-merged-2)
      - b0-merged-1, b0-merged-2
@@ -355,10 +365,10 @@ Open items
      - final-4, final-7
    * - The router counts markers where the record pins touch the notch's obstruction. Sign-off's routing check reads none.
      - 1,072 markers (536 shorts and 536 end-of-line faults on M4) in each revision
-     - release 1.0
+     - release 1.1
    * - ``htrans[0]`` is not read, so it ends no timing path.
      - 1 unconstrained endpoint
-     - release 1.0
+     - release 1.1
    * - A beat shorter than 64 bytes that ends inside a record is taken without a framing error, and no test covers it. A fix would be a new freeze of both revisions.
      - 
      - RTL of commit 77a24bf

@@ -553,9 +553,9 @@ The registers that drive the output stream pins (``out_data``, ``out_offset``, `
 Status of the freezes
 ~~~~~~~~~~~~~~~~~~~~~
 
-At release 1.0 (commit 11f7953, record ``runs/release_1_0.rst``):
+At release 1.1 (commit c86996a, record ``runs/release_1_1.rst``), as at release 1.0 (commit 11f7953):
 
-- RTL freeze: the RTL of commit 77a24bf, unchanged since. Both revisions are laid out from its one netlist, and each release sign-off run proves the routed netlist equal to it.
+- RTL freeze: the RTL of commit 77a24bf, unchanged since. Both revisions are laid out from its one netlist, and each release sign-off run proves the routed netlist equal to it. Release 1.1 changed the layouts alone: spare cells, the clock tree and the ECO rounds.
 - A0's outline: the die of 435.888 um by 218.16 um with the notch above, fixed at RTL freeze. The die goals of A0's sign-off configuration pass.
 - B0's outline and pins: the die of 409.536 um by 218.16 um. Sign-off's frozen check against A0's final DEF of the same build passes (ports, pins and pin order, the east pins excepted since they move with the edge), and the project's pin comparison passes on the final DEFs and on the abstracts.
 

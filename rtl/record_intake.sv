@@ -402,6 +402,7 @@ module record_intake #(
   logic [17:0]                  partition_keys;
   logic                         split_hold_next;
   logic [CONFIG_BITS-1:0]       s2_config;
+  logic [CONFIG_BITS-1:0]       active_config;
 
   logic [16:0]                  remain;
   logic [16:0]                  carry;
@@ -502,7 +503,7 @@ module record_intake #(
     if (s1_final && expect_start < {10'd0, s1_size}) begin
       framing_error = 1'b1;
     end
-    if (s1_final && s1_beat_last && expect_start != {10'd0, s1_size}) begin
+    if (s1_final && (s1_beat_last || s1_size != 7'd64) && expect_start != {10'd0, s1_size}) begin
       framing_error = 1'b1;
     end
     extent_end = expect_start;
@@ -537,7 +538,7 @@ module record_intake #(
       // so may a first record that opens a block when the second then finds the
       // partition full; the beat still being decided adds at most two keys, so
       // every beat within three keys of the capacity takes two passes
-      if ({1'b0, partition_keys} + 19'd3 >= {1'b0, s1_config[CONFIG_BITS-1 -: 18]}) begin
+      if ({1'b0, partition_keys} + 19'd3 >= {1'b0, active_config[KEY_CAPACITY_AT +: 18]}) begin
         split_needed = 1'b1;
       end
     end
@@ -714,7 +715,6 @@ module record_intake #(
     input logic                   long,
     input logic [4:0]             length,
     input logic [11:0]            value_length,
-    input logic [CONFIG_BITS-1:0] next_config,
     input logic                   short,
     input logic signed [14:0]     room_kept,
     input logic [11:0]            bytes_kept
@@ -726,11 +726,8 @@ module record_intake #(
     logic [4:0]  shared_kept;
     logic [5:0]  phase_kept;
     logic [5:0]  phase_fresh;
-    logic [5:0]  phase_next;
     logic [17:0] capacity;
-    logic [17:0] capacity_next;
     logic signed [14:0] room_fresh;
-    logic signed [14:0] room_next;
     logic [31:0] header_kept;
     logic [31:0] header_fresh;
 
@@ -749,11 +746,8 @@ module record_intake #(
     shared_kept = restart_kept ? 5'd0 : common;
     phase_kept = phase_step(state.phase, state.settings[RESTART_INTERVAL_AT +: 6]);
     room_fresh = 15'($signed({2'b00, state.settings[BLOCK_SIZE_AT +: 13]}) - 15'sd13 - 15'(size));
-    room_next = 15'($signed({2'b00, next_config[BLOCK_SIZE_AT +: 13]}) - 15'sd13 - 15'(size));
     phase_fresh = (state.settings[RESTART_INTERVAL_AT +: 6] == 6'd1) ? 6'd0 : 6'd1;
-    phase_next = (next_config[RESTART_INTERVAL_AT +: 6] == 6'd1) ? 6'd0 : 6'd1;
     capacity = state.settings[KEY_CAPACITY_AT +: 18];
-    capacity_next = next_config[KEY_CAPACITY_AT +: 18];
     header_kept = {3'd0, value_length[11:7], long, value_length[6:0], 3'd0, length - shared_kept, 3'd0, shared_kept};
     header_fresh = {3'd0, value_length[11:7], long, value_length[6:0], 3'd0, length, 8'd0};
     if (taken) begin
@@ -789,9 +783,6 @@ module record_intake #(
         end
         if (step.close_file) begin
           step.state.partitions = 8'd0;
-          step.state.settings = next_config;
-          step.state.full = 18'd1 >= capacity_next;
-          step.state.full_next = 18'd2 >= capacity_next;
           step.state.file_start = 1'b1;
         end
       end
@@ -804,17 +795,11 @@ module record_intake #(
         step.restart_index = 6'd0;
         step.restart_offset = 12'd0;
         step.state.bytes = size;
-        step.state.room = step.close_file ? room_next : room_fresh;
+        step.state.room = room_fresh;
         step.state.restarts = 7'd1;
-        if (step.close_file) begin
-          step.state.phase = phase_next;
-          step.state.restart = phase_next == 6'd0;
-          step.state.restart_next = phase_step(phase_next, next_config[RESTART_INTERVAL_AT +: 6]) == 6'd0;
-        end else begin
-          step.state.phase = phase_fresh;
-          step.state.restart = phase_fresh == 6'd0;
-          step.state.restart_next = phase_step(phase_fresh, state.settings[RESTART_INTERVAL_AT +: 6]) == 6'd0;
-        end
+        step.state.phase = phase_fresh;
+        step.state.restart = phase_fresh == 6'd0;
+        step.state.restart_next = phase_step(phase_fresh, state.settings[RESTART_INTERVAL_AT +: 6]) == 6'd0;
       end else begin
         step.restart = restart_kept;
         step.shared = shared_kept;
@@ -835,16 +820,15 @@ module record_intake #(
   // the first lane under an assumed outcome, of which only the state is read
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic block_state_t first_state(input block_state_t state, input logic [2:0] mode, input logic [11:0] size,
-                                               input logic [4:0] common, input logic [CONFIG_BITS-1:0] next_config,
-                                               input logic signed [14:0] room_kept, input logic [11:0] bytes_kept);
+                                               input logic [4:0] common, input logic signed [14:0] room_kept,
+                                               input logic [11:0] bytes_kept);
     lane_step_t step;
-    step = lane_step(state, 1'b1, mode, size, common, 1'b0, 5'd0, 12'd0, next_config, 1'b0, room_kept, bytes_kept);
+    step = lane_step(state, 1'b1, mode, size, common, 1'b0, 5'd0, 12'd0, 1'b0, room_kept, bytes_kept);
     return step.state;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic                         file_active;
-  logic [CONFIG_BITS-1:0]       active_config;
   logic                         block_open;
   logic                         block_buffer;
   logic [11:0]                  block_bytes;
@@ -878,7 +862,6 @@ module record_intake #(
   logic                         decide_split_lane;
   logic                         decide_close_end;
   logic                         decide_empty_file;
-  logic                         decide_switch;
   logic [LANES-1:0]             decide_restart;
   logic [LANES-1:0][5:0]        decide_restart_index;
   logic [LANES-1:0][11:0]       decide_restart_offset;
@@ -940,7 +923,7 @@ module record_intake #(
   lane_step_t                   lead_result;
 
   assign lead_result = lane_step(state_now, pass_accept[0], STEP_DECIDE, s2_entry_size[0], s2_common[0], s2_long[0],
-                                 s2_key_length[0], s2_value_length[0], s2_config, lane_room[0][15], lane_room[0][14:0],
+                                 s2_key_length[0], s2_value_length[0], lane_room[0][15], lane_room[0][14:0],
                                  lane_bytes[0]);
   assign lane_result[0] = lead_result;
 
@@ -955,10 +938,10 @@ module record_intake #(
     logic [4:0] append_overhead;
     logic [15:0] append_room;
     logic [11:0] append_bytes;
-    logic [1:0] reopen_restart;
-    logic [1:0][4:0] reopen_shared;
-    logic [1:0][15:0] reopen_room;
-    logic [1:0][11:0] reopen_bytes;
+    logic reopen_restart;
+    logic [4:0] reopen_shared;
+    logic [15:0] reopen_room;
+    logic [11:0] reopen_bytes;
 
     // behind an appended first entry, both entries are taken from the block at once
     assign append_shared = block_restart_next ? 5'd0 : s2_common[1];
@@ -966,40 +949,34 @@ module record_intake #(
     assign append_room = room_left(block_room, s2_entry_total, append_overhead, lane_shared[0], append_shared);
     assign append_bytes = 12'(block_bytes + s2_entry_total - {8'd0, lane_shared[0]} - {8'd0, append_shared});
 
-    // behind a first entry that opens a block, with this file's configuration or the next one
-    for (genvar c = 0; c < 2; c++) begin : g_reopen_room
-      logic [12:0] block_size;
-      logic [5:0] interval;
-      assign block_size = (c == 0) ? active_config[BLOCK_SIZE_AT +: 13] : s2_config[BLOCK_SIZE_AT +: 13];
-      assign interval = (c == 0) ? active_config[RESTART_INTERVAL_AT +: 6] : s2_config[RESTART_INTERVAL_AT +: 6];
-      assign reopen_restart[c] = interval == 6'd1;
-      assign reopen_shared[c] = reopen_restart[c] ? 5'd0 : s2_common[1];
-      assign reopen_room[c] = room_left($signed({2'b00, block_size}), s2_entry_total, reopen_restart[c] ? 5'd17 : 5'd13,
-                                        5'd0, reopen_shared[c]);
-      assign reopen_bytes[c] = 12'(s2_entry_total - {8'd0, reopen_shared[c]});
-    end
+    // behind a first entry that opens a block
+    assign reopen_restart = active_config[RESTART_INTERVAL_AT +: 6] == 6'd1;
+    assign reopen_shared = reopen_restart ? 5'd0 : s2_common[1];
+    assign reopen_room = room_left($signed({2'b00, active_config[BLOCK_SIZE_AT +: 13]}), s2_entry_total,
+                                   reopen_restart ? 5'd17 : 5'd13, 5'd0, reopen_shared);
+    assign reopen_bytes = 12'(s2_entry_total - {8'd0, reopen_shared});
 
-    assign first_append = first_state(state_now, STEP_APPEND, s2_entry_size[0], s2_common[0], s2_config,
+    assign first_append = first_state(state_now, STEP_APPEND, s2_entry_size[0], s2_common[0],
                                       lane_room[0][14:0], lane_bytes[0]);
-    assign first_reopen[0] = first_state(state_now, STEP_BLOCK, s2_entry_size[0], s2_common[0], s2_config,
+    assign first_reopen[0] = first_state(state_now, STEP_BLOCK, s2_entry_size[0], s2_common[0],
                                          lane_room[0][14:0], lane_bytes[0]);
-    assign first_reopen[1] = first_state(state_now, STEP_PARTITION, s2_entry_size[0], s2_common[0], s2_config,
+    assign first_reopen[1] = first_state(state_now, STEP_PARTITION, s2_entry_size[0], s2_common[0],
                                          lane_room[0][14:0], lane_bytes[0]);
-    assign first_reopen[2] = first_state(state_now, STEP_FILE, s2_entry_size[0], s2_common[0], s2_config,
+    assign first_reopen[2] = first_state(state_now, STEP_FILE, s2_entry_size[0], s2_common[0],
                                          lane_room[0][14:0], lane_bytes[0]);
     assign second_keep = lane_step(state_now, pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
                                    s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
-                                   s2_value_length[LANES - 1], s2_config, lane_room[LANES - 1][15],
+                                   s2_value_length[LANES - 1], lane_room[LANES - 1][15],
                                    lane_room[LANES - 1][14:0], lane_bytes[LANES - 1]);
     assign second_append = lane_step(first_append, pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
                                      s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
-                                     s2_value_length[LANES - 1], s2_config, append_room[15], append_room[14:0],
+                                     s2_value_length[LANES - 1], append_room[15], append_room[14:0],
                                      append_bytes);
     for (genvar v = 0; v < 3; v++) begin : g_reopen
       assign second_reopen[v] = lane_step(first_reopen[v], pass_accept[LANES - 1], STEP_DECIDE, s2_entry_size[LANES - 1],
                                           s2_common[LANES - 1], s2_long[LANES - 1], s2_key_length[LANES - 1],
-                                          s2_value_length[LANES - 1], s2_config, reopen_room[v / 2][15],
-                                          reopen_room[v / 2][14:0], reopen_bytes[v / 2]);
+                                          s2_value_length[LANES - 1], reopen_room[15], reopen_room[14:0],
+                                          reopen_bytes);
     end
 
     // the first lane's close only picks among outcomes already worked out
@@ -1022,7 +999,6 @@ module record_intake #(
     decide_split_lane = 1'b0;
     decide_close_end = 1'b0;
     decide_empty_file = 1'b0;
-    decide_switch = 1'b0;
 
     // continuation of the record open at the beat start
     decide_region_record[0] = continue_record;
@@ -1063,14 +1039,8 @@ module record_intake #(
         decide_open = 1'b1;
         decide_open_lane = 1'(k);
       end
-      if (lane_result[k].close_file) begin
-        decide_switch = 1'b1;
-      end
     end
     decide_file_active = 1'b1;
-
-    // only a file close brings in the next configuration
-    decide_state.settings = decide_switch ? s2_config : active_config;
 
     // continuation state for the next beat
     last_found = 1'b0;
@@ -1192,19 +1162,16 @@ module record_intake #(
   // is open, so that the decision starts from a register
   always_ff @(posedge clk) begin
     logic                   active_next;
-    logic [CONFIG_BITS-1:0] file_config_next;
     logic [CONFIG_BITS-1:0] s2_config_next;
     active_next = file_active;
-    file_config_next = active_config;
     if (advance && s2_valid) begin
       active_next = decide_file_active;
-      file_config_next = decide_state.settings;
     end
     if (reset) begin
       active_next = 1'b0;
     end
     s2_config_next = advance_low ? s1_config : s2_config;
-    active_config <= active_next ? file_config_next : s2_config_next;
+    active_config <= active_next ? active_config : s2_config_next;
   end
 
   always_ff @(posedge pipe_clk) begin

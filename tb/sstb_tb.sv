@@ -319,8 +319,10 @@ module sstb_tb;
     if (!beats_in.exists(offer.tag))
       beats_in[offer.tag] = 0;
     beats_in[offer.tag]++;
-    if (offer.first)
+    if (offer.first) begin
       first_accept[offer.tag] = clk_cycle;
+      check_first_config(offer.tag);
+    end
     if (offer.last) begin
       last_accept[offer.tag] = clk_cycle;
       input_done[offer.tag] = 1;
@@ -337,6 +339,19 @@ module sstb_tb;
         measuring = 0;
       end
     end
+  endfunction
+
+  // the model builds a file when it is queued, which holds only if the core still has that
+  // configuration when it takes the file's first beat (Interface, section Configuration)
+  function automatic void check_first_config(int tag);
+    foreach (expected[i])
+      if (expected[i].tag == tag && expected[i].checked) begin
+        if (!same_config(reg_cfg, core_cfg))
+          fail($sformatf("bench: %s: first beat taken while a configuration write had not landed", expected[i].name()));
+        else if (!same_config(expected[i].cfg, core_cfg))
+          fail($sformatf("bench: %s was modelled with %s, but its first beat was taken with %s", expected[i].name(),
+                         config_text(expected[i].cfg), config_text(core_cfg)));
+      end
   endfunction
 
   function automatic void sample_output();
@@ -1602,6 +1617,8 @@ module sstb_tb;
     report_closes(0);
     check_three_block_beats();
     check_capacity_three_blocks();
+    check_capacity_three_blocks(32, 10);
+    check_capacity_three_blocks(24, 32);
   endtask
 
   // top-level index full at 128 one-block partitions, then a file right behind it
@@ -2355,9 +2372,10 @@ module sstb_tb;
 
   // the key that fills the partition opens a block by size, and the next key, in the same
   // beat, closes that block by capacity, so the beat touches three blocks with records whose
-  // keys and values are too small for a split pass
-  task automatic check_capacity_three_blocks();
-    config_t cfg = make_config(4096, 128, 1, 32);
+  // keys and values are too small for a split pass. With written_bits, BITS_PER_KEY changes
+  // during the file, whose capacity and split must still come from file_bits.
+  task automatic check_capacity_three_blocks(int file_bits = 32, int written_bits = 0);
+    config_t cfg = make_config(4096, 128, 1, file_bits);
     int capacity = CAPACITY_BITS / cfg.bits_per_key;
     record_item records[$];
     int bytes = 0;
@@ -2400,8 +2418,33 @@ module sstb_tb;
     tag = send_file(records);
     if (three_block_beats(records, tag) != 1 || records[capacity - 1].beat != records[capacity].beat)
       fail("bench: the capacity key and the one before it do not open blocks in one beat");
+    if (written_bits == 0) begin
+      wait_idle();
+      note("three-block beat at a capacity close: output checked");
+      return;
+    end
+
+    // write during the file, then a file with the written value
+    write_bits_in_file(tag, written_bits, records[capacity - 1].beat);
     wait_idle();
-    note("three-block beat at a capacity close: output checked");
+    small_file($sformatf("the file after a write of BITS_PER_KEY %0d", written_bits));
+    note($sformatf("three-block beat at a capacity close of %0d bits a key, BITS_PER_KEY %0d written in the file: output checked",
+                   file_bits, written_bits));
+  endtask
+
+  // a BITS_PER_KEY write once the file's first beat is taken, which must land well before
+  // the beat that holds the capacity key
+  task automatic write_bits_in_file(int tag, int bits, int capacity_beat);
+    ahb_op_t ops[$];
+    wait_accepted(tag);
+    ops.push_back(transfer(1'b1, REG_BITS_PER_KEY, bits));
+    ahb_run(ops);
+    note_register_write(REG_BITS_PER_KEY, bits);
+    wait_config(ops[0].done_edge, 1);
+    note($sformatf("BITS_PER_KEY %0d landed after %0d beats of the file, the capacity key is in beat %0d", bits,
+                   beats_in[tag], capacity_beat));
+    if (beats_in[tag] + 100 > capacity_beat)
+      fail("bench: CONFIG_PENDING fell too close to the capacity beat");
   endtask
 
   // output bytes of the next file, by offset

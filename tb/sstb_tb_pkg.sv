@@ -65,6 +65,11 @@ package sstb_tb_pkg;
     return int'(value);
   endfunction
 
+  function automatic bit same_config(config_t a, config_t b);
+    return a.block_size == b.block_size && a.partition_blocks == b.partition_blocks
+           && a.restart_interval == b.restart_interval && a.bits_per_key == b.bits_per_key;
+  endfunction
+
   function automatic string config_text(config_t cfg);
     return $sformatf("block %0d, partition %0d blocks, restart %0d, %0d bits per key",
                      cfg.block_size, cfg.partition_blocks, cfg.restart_interval, cfg.bits_per_key);

@@ -82,9 +82,16 @@ def key_hash(key):
     return crc64(key.ljust(MAX_KEY_LENGTH, b"\0") + bytes([len(key)]))
 
 
+# the low three bits of the last byte pick the bank through an XOR, so that
+# eight consecutive keys take eight banks at every length
+def filter_bank(key):
+    last = key[-1]
+    return (key_hash(key[:-1] + bytes([last & 0xF8])) ^ last) & 7
+
+
 def filter_probe(key):
     digest = key_hash(key)
-    word = digest & 0x7FF
+    word = (digest & 0x7F8) | filter_bank(key)
     bits = [(digest >> (11 + 6 * field_index)) & 0x3F for field_index in range(6)]
     return word, bits
 
@@ -797,6 +804,12 @@ def self_test():
     value = crc64(b"123456789")
     check(f"crc-64/ecma-182 of 123456789 is {value:#018x}, expected 0x6c40df5f0b497347", value == 0x6C40DF5F0B497347)
     check("varints of 127 and 2048", varint(127) == b"\x7f" and varint(2048) == b"\x80\x10")
+    spread = [len({filter_bank((8 * number + low).to_bytes(length, "big")) for low in range(8)}) == 8
+              for length in range(1, MAX_KEY_LENGTH + 1) for number in (0, 1, 0x1F)]
+    check("eight consecutive keys take eight banks, lengths 1 to 24", all(spread))
+    rng = random.Random(5)
+    banks = [filter_bank(rng.randbytes(rng.randint(1, MAX_KEY_LENGTH))) for _ in range(4096)]
+    check("random keys spread evenly over the banks", all(412 <= banks.count(bank) <= 612 for bank in range(8)))
     check("separator shortens", separator(b"abc", b"abf") == b"abd")
     check("separator keeps a prefix key", separator(b"ab", b"abc") == b"ab")
     check("separator keeps adjacent bytes", separator(b"abc", b"abd") == b"abc")

@@ -4,6 +4,8 @@ import random
 import sys
 from multiprocessing import Pool
 
+from sstb_model import MAX_KEY_LENGTH, filter_probe, key_hash
+
 BANKS = 8
 BANK_WORDS = 256
 LANES = 2
@@ -18,6 +20,11 @@ PIPELINE_STAGES = 4
 HOLD_CYCLES = 3
 
 RESERVE = LANES * (PIPELINE_STAGES + HOLD_CYCLES)
+
+# the filter engine as built holds once a queue and its requests in hash stage
+# 2 and the two request registers reach the threshold
+QUEUE_DEPTH = 16
+THRESHOLD = 8
 
 
 class Bank:
@@ -53,24 +60,49 @@ class Bank:
         return occupancy
 
 
-def traffic(kind, rng):
+def current_word(key):
+    return filter_probe(key)[0]
+
+
+# the earlier mapping, with h[2:0] as the bank
+def old_word(key):
+    return key_hash(key) & 0x7FF
+
+
+# consecutive big-endian integers from a random start
+def counter_keys(rng, length, word_of):
+    number = rng.getrandbits(8 * length)
+
+    def request():
+        nonlocal number
+        number = (number + 1) % (1 << 8 * length)
+        return word_of(number.to_bytes(length, "big"))
+
+    return request
+
+
+def traffic(kind, rng, length, old_map):
     if kind == "random":
         return lambda: rng.getrandbits(11)
     if kind == "hot bank":
         return lambda: rng.getrandbits(8) << 3
     if kind == "one word":
         return lambda: 0x2A << 3
+    if kind == "counter":
+        return counter_keys(rng, length, old_word if old_map else current_word)
     raise ValueError(kind)
 
 
-def simulate(kind, seed, cycles, depth=None):
-    """Cycle-by-cycle run of the active set. Without depth the queues are unbounded and hold never rises."""
+def simulate(kind, seed, cycles, depth=None, lanes=LANES, length=None, old_map=False, threshold=None):
+    """Cycle-by-cycle run of the active set. Without depth the queues are unbounded and hold never rises.
+    With a threshold, hold follows the filter engine's own rule instead of the reserve."""
     rng = random.Random(seed)
-    request = traffic(kind, rng)
+    request = traffic(kind, rng, length, old_map)
     banks = [Bank() for _ in range(BANKS)]
     counts = [0] * BANKS
     pipeline = [[] for _ in range(PIPELINE_STAGES)]
     holds = [False] * HOLD_CYCLES
+    full = False
     window = RESERVE // LANES
     recent = []
     rises = []
@@ -78,11 +110,23 @@ def simulate(kind, seed, cycles, depth=None):
     worst_histogram = {}
     offered = 0
     stalls = 0
+    held = 0
     overflow = 0
     after_hold = 0
 
     for cycle in range(cycles):
-        hold = depth is not None and depth - max(counts) < RESERVE
+        if threshold is None:
+            hold = depth is not None and depth - max(counts) < RESERVE
+        else:
+            # hold is registered from the queue counts and the requests in hash
+            # stage 2 and the two request registers, offered two to four cycles ago
+            hold = full
+            flight = list(counts)
+            for offers in pipeline[1:]:
+                for address in offers:
+                    flight[address & 7] += 1
+            full = max(flight) >= threshold
+        held += hold
         if hold and not holds[-1]:
             rises.append(cycle)
         allowed = not holds[0]
@@ -106,13 +150,13 @@ def simulate(kind, seed, cycles, depth=None):
             after_hold = max(after_hold, max(sum(column) for column in zip(*recent)))
 
         if allowed:
-            pipeline.insert(0, [request() for _ in range(LANES)])
-            offered += LANES
+            pipeline.insert(0, [request() for _ in range(lanes)])
+            offered += lanes
         else:
             pipeline.insert(0, [])
             stalls += 1
 
-    return dict(histogram=histogram, worst=worst_histogram, offered=offered, stalls=stalls, overflow=overflow,
+    return dict(histogram=histogram, worst=worst_histogram, offered=offered, stalls=stalls, held=held, overflow=overflow,
                 served=sum(bank.served for bank in banks), merged=sum(bank.merged for bank in banks),
                 after_hold=after_hold)
 
@@ -136,7 +180,7 @@ def merge_histograms(histograms):
 
 
 def run(job):
-    return simulate(*job)
+    return simulate(*job[:4], **job[4])
 
 
 def main():
@@ -148,7 +192,7 @@ def main():
 
     seeds = list(range(1, arguments.seeds + 1))
     with Pool(arguments.jobs) as pool:
-        free = pool.map(run, [("random", seed, arguments.cycles) for seed in seeds])
+        free = pool.map(run, [("random", seed, arguments.cycles, None, {}) for seed in seeds])
 
     # occupancy with unbounded queues
     print(f"random keys, two a cycle, {arguments.cycles} cycles a seed, unbounded queues")
@@ -178,23 +222,55 @@ def main():
 
     # held runs at that depth
     cycles = arguments.cycles // 4
-    jobs = [("random", 11, cycles, depth), ("hot bank", 12, cycles, depth), ("one word", 13, cycles, depth),
-            ("random", 14, cycles, depth - 4), ("hot bank", 15, cycles, RESERVE)]
+    jobs = [("random", 11, cycles, depth, {}), ("hot bank", 12, cycles, depth, {}), ("one word", 13, cycles, depth, {}),
+            ("random", 14, cycles, depth - 4, {}), ("hot bank", 15, cycles, RESERVE, {})]
     with Pool(arguments.jobs) as pool:
         held = pool.map(run, jobs)
     print()
     print(f"with hold, {cycles} cycles")
     print(f"{'traffic':>10} {'depth':>6} {'keys/cycle':>11} {'stall':>7} {'max occ':>8} {'overflow':>9} {'after hold':>11}")
     failed = 0
-    for (kind, _, _, run_depth), result in zip(jobs, held):
+    for (kind, _, _, run_depth, _), result in zip(jobs, held):
         rate = result["offered"] / cycles
         stall = result["stalls"] / cycles
         print(f"{kind:>10} {run_depth:>6} {rate:>11.3f} {stall:>7.4f} {max(result['histogram']):>8} "
               f"{result['overflow']:>9} {result['after_hold']:>11}")
         failed += result["overflow"] > 0 or result["after_hold"] > RESERVE
     print(f"{len(jobs) - failed} passed, {failed} failed")
-    return 1 if failed else 0
 
+    # the engine's own hold rule; sorted keys must run at the full lane rate,
+    # and the earlier mapping is run beside them on 8-byte keys
+    counter_cycles = arguments.cycles // 50
+    rows = [("random", "", [None], LANES, cycles), ("hot bank", "", [None], LANES, cycles)]
+    for lanes in (2, 1):
+        rows.append(("counter", "current", list(range(1, MAX_KEY_LENGTH + 1)), lanes, counter_cycles))
+    for lanes in (2, 1):
+        rows.append(("counter", "old", [8], lanes, counter_cycles))
+    jobs = [(kind, 21 + number, row_cycles, QUEUE_DEPTH,
+             dict(lanes=lanes, length=length, old_map=mapping == "old", threshold=THRESHOLD))
+            for number, (kind, mapping, lengths, lanes, row_cycles) in enumerate(rows) for length in lengths]
+    with Pool(arguments.jobs) as pool:
+        results = iter(pool.map(run, jobs))
+    print()
+    print(f"hold at {THRESHOLD} with the requests in flight, queues of {QUEUE_DEPTH}, "
+          f"{cycles} cycles, counter keys {counter_cycles} cycles a length")
+    print(f"{'traffic':>10} {'mapping':>8} {'lanes':>6} {'lengths':>8} {'keys/cycle':>11} {'hold':>7} "
+          f"{'max occ':>8} {'overflow':>9} {'rate':>6}")
+    sorted_failed = 0
+    for kind, mapping, lengths, lanes, row_cycles in rows:
+        group = [next(results) for _ in lengths]
+        rate = min(result["offered"] for result in group) / row_cycles
+        hold = max(result["held"] for result in group) / row_cycles
+        occupancy = max(max(result["histogram"]) for result in group)
+        overflow = sum(result["overflow"] for result in group)
+        span = "" if lengths[0] is None else f"{lengths[0]}-{lengths[-1]}" if len(lengths) > 1 else str(lengths[0])
+        full_rate = rate >= 0.99 * lanes
+        verdict = "" if not mapping else "full" if full_rate else "short"
+        print(f"{kind:>10} {mapping:>8} {lanes:>6} {span:>8} {rate:>11.3f} {hold:>7.4f} "
+              f"{occupancy:>8} {overflow:>9} {verdict:>6}")
+        sorted_failed += overflow > 0 or (mapping == "current" and not full_rate)
+    print(f"{len(rows) - sorted_failed} passed, {sorted_failed} failed")
+    return 1 if failed or sorted_failed else 0
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -276,36 +276,58 @@ picture: $(OUT)/$(PICTURE_STAGE).def
 	    openroad -no_init -exit flow/picture.tcl > $(OUT)/picture.log 2>&1
 	convert $(OUT)/$(PICTURE_STAGE)_full.png -resize 900x runs/sstb_$(REV)_$(PICTURE_STAGE).png
 
-# negative slack or route overflow fails unless signoff/pending lists it
+# negative slack or route overflow fails beyond what its row in signoff/pending lists
 .PHONY: flow-gate flow-gate-case flow-gate-route flow-gate-route-case
 flow-gate: $(OUT)/groute_cuts.rpt
 	python3 checks/flow_gate.py --revision $(REV) --stage place --slack $(OUT)/place_slack.rpt
 	python3 checks/flow_gate.py --revision $(REV) --stage groute --slack $(OUT)/groute_slack.rpt --route-log $(OUT)/groute.log
 
-# the routed design: slack, router markers, constraints that match nothing, and the counts of the final stage
+# the routed design: slack, router markers at the pins of the DEF, constraints that match nothing, and the
+# counts of the final stage with their names
 flow-gate-route: $(OUT)/final.def
 	python3 checks/flow_gate.py --revision $(REV) --stage route --slack $(OUT)/final_slack.rpt \
-	    --checks $(OUT)/final_checks.rpt --router-markers $(OUT)/$(ROUTED_DB:.odb=_drc.rpt) --stage-log $(OUT)/final.log
+	    --checks $(OUT)/final_checks.rpt --names $(OUT)/final_names.rpt \
+	    --router-markers $(OUT)/$(ROUTED_DB:.odb=_drc.rpt) --def $(OUT)/final.def --stage-log $(OUT)/final.log
 
+# a case must fail exactly the checks that its expected file names, and pass each check of its listed file
+# through its pending row
+expect_listed = if [ -f $(2)/listed ]; then \
+	    for check in $$(cat $(2)/listed); do \
+	        grep -q "^ok   $$check: .*pending row" $(1) || { cat $(1); echo "$(2): $$check did not pass on its row"; exit 1; }; \
+	    done; \
+	fi
+
+# trial routes with overflow or slack beyond their rows
+FLOW_GATE_CASES = flow_gate_bad flow_gate_over
 flow-gate-case: flow-gate-route-case
+	@mkdir -p $(BUILD)/cases; for name in $(FLOW_GATE_CASES); do \
+	    case=tests/cases/$$name; out=$(BUILD)/cases/$$name.out; \
+	    if python3 checks/flow_gate.py --revision a0 --stage groute --slack $$case/slack.rpt --route-log $$case/groute.log \
+	            --pending $$case/pending > $$out 2>&1; then \
+	        cat $$out; echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failures,$$out,$$case); \
+	    $(call expect_listed,$$out,$$case); \
+	done
 
-# a routed design with a fault of each kind but one, whose row the case's pending file lists
+# routed designs with faults beyond their rows; each case holds only the reports that it needs
+ROUTE_GATE_CASES = route_gate_bad route_gate_endpoints route_gate_markers route_gate_elsewhere route_gate_slack \
+    route_gate_unreadable
+ROUTE_GATE_INPUTS = final_checks.rpt:--checks final_names.rpt:--names route_drc.rpt:--router-markers \
+    final.def:--def final.log:--stage-log
 flow-gate-route-case:
-	@out=$(BUILD)/cases/route_gate_bad.out; mkdir -p $(BUILD)/cases; \
-	case=tests/cases/route_gate_bad; \
-	if python3 checks/flow_gate.py --revision a0 --stage route --slack $$case/final_slack.rpt --checks $$case/final_checks.rpt \
-	        --router-markers $$case/route_drc.rpt --stage-log $$case/final.log --pending $$case/pending > $$out 2>&1; then \
-	    cat $$out; echo "$$case: passed, but must fail"; exit 1; \
-	fi; \
-	grep '^FAIL' $$out | cut -d: -f1 | sed 's/^FAIL //' | sort > $$out.failed; \
-	if ! sort $$case/expected | cmp -s - $$out.failed; then cat $$out; echo "$$case: failed other checks than expected"; exit 1; fi; \
-	grep -q '^ok   router-markers: 1 (pending' $$out || { cat $$out; echo "$$case: the listed item did not pass"; exit 1; }; \
-	echo "$$case: refused as expected ($$(wc -l < $$out.failed) checks)"
-
-flow-gate-case:
-	@if python3 checks/flow_gate.py --revision a0 --stage groute --slack tests/cases/flow_gate_bad/slack.rpt \
-	    --route-log tests/cases/flow_gate_bad/groute.log --pending tests/cases/flow_gate_bad/pending; then \
-	    echo "tests/cases/flow_gate_bad: passed, but must fail"; exit 1; fi
+	@mkdir -p $(BUILD)/cases; for name in $(ROUTE_GATE_CASES); do \
+	    case=tests/cases/$$name; out=$(BUILD)/cases/$$name.out; options=""; \
+	    for input in $(ROUTE_GATE_INPUTS); do \
+	        if [ -f $$case/$${input%%:*} ]; then options="$$options $${input#*:} $$case/$${input%%:*}"; fi; \
+	    done; \
+	    if python3 checks/flow_gate.py --revision a0 --stage route --slack $$case/final_slack.rpt $$options \
+	            --pending $$case/pending > $$out 2>&1; then \
+	        cat $$out; echo "$$case: passed, but must fail"; exit 1; \
+	    fi; \
+	    $(call expect_failures,$$out,$$case); \
+	    $(call expect_listed,$$out,$$case); \
+	done
 
 # design checks of what sign-off does not measure; each takes REV and a stage's DEF or netlist
 STAGE ?= place

@@ -162,3 +162,91 @@ Hand-off views
 The constraints are read by ``tclsh`` with the timing commands replaced by ones that print what they set (``checks/constraints_stub.tcl``). The model gives the registers' earliest and latest arrival as its clock tree paths, but not the mean from which the budgets count, so the layout tool writes it beside each model (``sstb_REV_CORNER_clocks.txt``), with the register nearest it that the constraints take as their reference and that register's early and late arrival.
 
 The case ``views_bad`` is a small layout with its abstract as the layout tool writes it, before ``flow/abstract_lef.py``: every layer obstructed over the bounding box, the notch, M8 and M9 included. Its model, an excerpt of A0's at SS, times ``rec_valid`` by ``hclk``.
+
+Flow gates
+----------
+
+The gates judge each layout stage that CI runs against the open items in ``signoff/pending``. ``make flow-gate`` takes the placed design and the trial global route of its placement, and ``make flow-gate-route`` the routed design, through ``checks/flow_gate.py``. Each gate measures one figure or set of names and fails when the stage has more than its row lists. A gate whose figure is clean (a slack of at least 0, a count of 0) needs no row, and prints any row of its own as one that can go.
+
+A gate's row has the key ``sstb_REV-STAGE-CHECK``, with the stage ``place``, ``groute`` or ``route``. Its reason opens with a listing in braces, which the gate reads exactly, followed by the reason in words:
+
+.. code-block:: text
+
+   sstb_a0-place-slack  {slack at least -70.0 ps} placed WNS ...
+   sstb_a0-groute-overflow  {at most 68} 68 gcell edges ...
+   sstb_a0-route-unconstrained-endpoints  {names htrans[0]} htrans[0] is an unread input ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - stage
+     - measured
+     - listing
+   * - ``slack``
+     - ``place``, ``groute``, ``route``
+     - setup WNS of the stage's slack report
+     - ``{slack at least X ps}``
+   * - ``hold``
+     - ``route``
+     - hold WNS of ``final_slack.rpt``
+     - ``{slack at least X ps}``
+   * - ``overflow``
+     - ``groute``
+     - gcell edges over capacity in the trial route's log
+     - ``{at most N}``
+   * - ``unconstrained-endpoints``, ``unclocked-registers``, ``illegal-macros``, ``unconnected-supply-pins``, ``unrouted-nets``
+     - ``route``
+     - the names in ``final_names.rpt``
+     - ``{names A B ...}`` or ``{at most N}``
+   * - ``broken-grid-VDD``, ``broken-grid-VSS``
+     - ``route``
+     - 1 if the grid of the supply is broken
+     - ``{at most N}``
+   * - ``router-markers``
+     - ``route``
+     - the markers of the routed database's marker report
+     - ``{at most N markers of T or T on L between the obstruction and the pins P on x = X, within D um}``
+   * - ``unmatched-constraints``
+     - ``route``
+     - warnings of the final stage's log that an object was not found
+     - ``{at most N}`` or ``{names A B ...}``
+
+A slack passes when it is at least the bound, and a count when it is at most the bound. A list of names passes when every name measured is listed, so a new name fails even where the count stays the same. The final stage writes each name behind a nonzero count to ``final_names.rpt``, one kind and one name a line, beside the counts in ``final_checks.rpt``. The two must agree, and the routed design must also hold its 23 macros.
+
+A marker is at a listed place when its type is one of those listed and it lies on layer L, its sources are exactly one net and an obstruction, and the net is a pin of the routed DEF whose name matches P. That pin's shape on L must have an edge on x = X, and the marker's box must touch that edge and lie within D of the shape on every side. The count of markers must also be at most N. At a record pin the short lies on the pin's edge, while the end-of-line marker reaches 0.04 um past the pin along the edge on either side (the window of M4's end-of-line rule), which D allows for.
+
+A gate fails when a row of its stage has no listing that it can read, when the listing is of another form than its check takes, and when a row of its stage names no check. It also fails when a report is missing or holds a line that it does not understand.
+
+``make flow-gate-case`` runs the refused cases, each in ``tests/cases/``, and ``flow-gate-route-case`` those of the routed design alone. A case holds only the reports that it needs, and must fail exactly the checks in its ``expected`` file. The checks in its ``listed`` file must pass on their rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fails on
+     - passes on its row
+   * - ``flow_gate_bad``
+     - slack and overflow of a trial route, with no rows
+     -
+   * - ``flow_gate_over``
+     - 21 edges of overflow against ``{at most 20}``
+     - slack of -12.5 ps against -13.0 ps
+   * - ``route_gate_bad``
+     - negative setup and hold slack, unconstrained endpoints, an illegal macro, unconnected supply pins, a broken VSS grid, unrouted nets and an unmatched constraint, with no rows
+     - two markers at the pin ``rec_last``
+   * - ``route_gate_endpoints``
+     - two unconstrained endpoints of which the row names one, and three unrouted nets against ``{at most 2}``
+     - one unclocked register by name, one illegal macro by count
+   * - ``route_gate_markers``
+     - three markers at their pins against ``{at most 2 markers ...}``
+     - slack of -5.0 ps against -6.0 ps
+   * - ``route_gate_elsewhere``
+     - a short of ``rec_data[3]`` with the obstruction 13 um from its pin, and a short between two nets at a pin
+     -
+   * - ``route_gate_slack``
+     - setup WNS of -12.5 ps against -10.0 ps
+     - hold WNS of -3.1 ps against -4.0 ps
+   * - ``route_gate_unreadable``
+     - the row of one unconstrained endpoint in words alone, a count where the markers need their places, and a row of no check
+     -

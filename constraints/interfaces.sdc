@@ -38,10 +38,14 @@ set_input_delay {*}$core -max 305 [get_ports out_ready]
 set_input_delay {*}$core -min 0 [get_ports out_ready]
 
 # control port
-set control_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
+set control_inputs [get_ports {hsel haddr[*] htrans[1] hwrite hsize[*] hwdata[*] hready hresetn}]
 set control_outputs [get_ports {hreadyout hresp hrdata[*] irq}]
 set_input_delay {*}$fabric -max 1250 $control_inputs
 set_input_delay {*}$fabric -min 0 $control_inputs
+# htrans[0] is unread, so its pin ends its own path; against a reference register it would
+# count as an unconstrained endpoint, so it takes its budget against hclk alone
+set_input_delay -clock hclk -max 1250 [get_ports {htrans[0]}]
+set_input_delay -clock hclk -min 0 [get_ports {htrans[0]}]
 set_output_delay {*}$fabric -max 1250 $control_outputs
 set_output_delay {*}$fabric -min 0 $control_outputs
 

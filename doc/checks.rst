@@ -174,7 +174,7 @@ A gate's row has the key ``sstb_REV-STAGE-CHECK``, with the stage ``place``, ``g
 
    sstb_a0-place-slack  {slack at least -70.0 ps} placed WNS ...
    sstb_a0-groute-overflow  {at most 68} 68 gcell edges ...
-   sstb_a0-route-unconstrained-endpoints  {names htrans[0]} htrans[0] is an unread input ...
+   sstb_a0-route-router-markers  {at most 1072 markers of Short or Lef58SpacingEndOfLine on M4 between the obstruction and the pins rec_* on x = 145.152, within 0.04 um} the router counts ...
 
 .. list-table::
    :header-rows: 1

@@ -325,22 +325,25 @@ module control_port (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      file_done_event <= 1'b0;
       block_done_event <= 1'b0;
       key_event <= 2'd0;
-      drop_event <= 2'd0;
-      framing_event <= 1'b0;
       out_bytes_event <= 7'd0;
       stall_event <= 1'b0;
     end else begin
-      file_done_event <= event_file_done;
       block_done_event <= event_block_done;
       key_event <= event_keys;
-      drop_event <= event_drops;
-      framing_event <= event_framing;
       out_bytes_event <= event_out_bytes;
       stall_event <= event_stall;
     end
+  end
+
+  // the interrupt events load in reset too, so that an event that its unit
+  // raised in the cycle before a core reset still reaches interrupt_pending;
+  // the counters ignore them while the reset clears the counters
+  always_ff @(posedge clk) begin
+    file_done_event <= event_file_done;
+    drop_event <= event_drops;
+    framing_event <= event_framing;
   end
 
   // counters

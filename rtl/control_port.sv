@@ -102,6 +102,26 @@ module control_port (
   assign core_in_reset = !core_reset_n_hclk;
   assign fabric_in_reset = !fabric_reset_n_clk;
 
+  // core reset on clock edges
+  // the asynchronous assertion can reach the registers of one decision on
+  // either side of an edge, which is harmless only where the reset clears
+  // them all, so the state that survives a core reset takes these views,
+  // two or three cycles of their clock later
+  logic reset_clocked;
+  logic core_reset_clocked;
+
+  sync_bit u_reset_clocked_sync (
+    .clk (clk),
+    .d   (reset),
+    .q   (reset_clocked)
+  );
+
+  sync_bit u_core_reset_clocked_sync (
+    .clk (hclk),
+    .d   (core_in_reset),
+    .q   (core_reset_clocked)
+  );
+
   // request and acknowledge levels are cleared only when both domains are in
   // reset, so a reset of one side alone never shows the other a level change
   // that no transfer made
@@ -109,23 +129,25 @@ module control_port (
   logic core_both;
 
   assign fabric_both = !hresetn & core_in_reset;
-  assign core_both = reset & fabric_in_reset;
+  assign core_both = reset_clocked & fabric_in_reset;
 
-  // a side sends nothing while the other is in reset and for three cycles
-  // after, so a level that a reset forced is never taken for an acknowledge
+  // a side sends nothing while it sees the other in reset and for three
+  // cycles after, so a level that a reset forced is not taken for an
+  // acknowledge; the fabric side sees a core reset late, and a configuration
+  // sent meanwhile is sent again after the reset
   logic [1:0] core_guard_count;
   logic       core_guard;
   logic [1:0] fabric_guard_count;
   logic       fabric_guard;
 
   always_ff @(posedge hclk) begin
-    if (core_in_reset)
+    if (core_reset_clocked)
       core_guard_count <= 2'd3;
     else if (core_guard_count != 2'd0)
       core_guard_count <= core_guard_count - 2'd1;
   end
 
-  assign core_guard = core_in_reset | (core_guard_count != 2'd0);
+  assign core_guard = core_reset_clocked | (core_guard_count != 2'd0);
 
   always_ff @(posedge clk) begin
     if (fabric_in_reset)
@@ -219,7 +241,7 @@ module control_port (
 
   // a write in the cycle of a load misses the held copy and keeps it pending
   always_ff @(posedge hclk) begin
-    if (!hresetn | core_in_reset | config_write)
+    if (!hresetn | core_reset_clocked | config_write)
       config_pending <= 1'b1;
     else if (config_load)
       config_pending <= 1'b0;
@@ -474,8 +496,9 @@ module control_port (
   logic [31:0] held_stall_cycles;
   logic        held_file_open;
   logic [2:0]  held_interrupts;
+  logic        held_core_reset;
 
-  assign snapshot_load = !reset & !fabric_guard & (snapshot_request == snapshot_acknowledge_clk);
+  assign snapshot_load = !reset_clocked & !fabric_guard & (snapshot_request == snapshot_acknowledge_clk);
 
   always_ff @(posedge clk) begin
     if (core_both)
@@ -500,6 +523,9 @@ module control_port (
     held_out_bytes <= out_bytes;
     held_stall_cycles <= stall_cycles;
     held_file_open <= file_open;
+    // the reset as it asserts, which may be caught either way at its first
+    // edge, where the counters taken are still whole
+    held_core_reset <= reset;
     if (core_both)
       held_interrupts <= 3'd0;
     else
@@ -511,6 +537,7 @@ module control_port (
   logic        snapshot_acknowledge;
   logic        snapshot_receive;
   logic        snapshot_accept;
+  logic        fabric_reset_delayed;
   logic        counter_copy_clk;
   logic [31:0] copy_file_count;
   logic [31:0] copy_block_count;
@@ -541,9 +568,14 @@ module control_port (
 
   assign snapshot_receive = snapshot_request_hclk != snapshot_acknowledge;
 
-  // counters are not taken while the core is in reset, because a reset of
-  // both sides rewrites the held copy under way
-  assign snapshot_accept = snapshot_receive & !core_in_reset;
+  // the counters of a snapshot taken in a core reset may be cleared in part,
+  // and in the first cycle after hresetn a reset of both sides may still be
+  // rewriting the held copy, so neither is taken
+  always_ff @(posedge hclk) begin
+    fabric_reset_delayed <= !hresetn;
+  end
+
+  assign snapshot_accept = snapshot_receive & !held_core_reset & !fabric_reset_delayed;
 
   clock_gate u_counter_copy_gate (
     .clk         (hclk),
@@ -575,7 +607,6 @@ module control_port (
   // interrupt toggles, fabric side
   logic [2:0] interrupt_copy;
   logic [2:0] interrupt_seen;
-  logic       fabric_reset_delayed;
   logic       copy_valid;
   logic       seen_valid;
   logic [2:0] irq_set;
@@ -592,10 +623,6 @@ module control_port (
 
   // the core clears its toggles when it sees both resets, up to two core
   // cycles after hresetn rises, so one more fabric cycle is covered here
-  always_ff @(posedge hclk) begin
-    fabric_reset_delayed <= !hresetn;
-  end
-
   always_ff @(posedge hclk) begin
     if (core_in_reset & (!hresetn | fabric_reset_delayed))
       copy_valid <= 1'b0;
@@ -650,7 +677,7 @@ module control_port (
         INDEX_PARTITION_BLOCKS: hrdata = 32'(partition_blocks);
         INDEX_RESTART_INTERVAL: hrdata = 32'(restart_interval);
         INDEX_BITS_PER_KEY: hrdata = 32'(bits_per_key);
-        INDEX_STATUS: hrdata = {29'd0, config_busy, core_in_reset, copy_file_open};
+        INDEX_STATUS: hrdata = {29'd0, config_busy, core_reset_clocked, copy_file_open};
         INDEX_IRQ_STATUS: hrdata = 32'(irq_status);
         INDEX_IRQ_ENABLE: hrdata = 32'(irq_enable);
         INDEX_ID: hrdata = BLOCK_ID;

@@ -48,9 +48,9 @@ reason = "the hclk side holds the configuration while its request and the synchr
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.held_file_count", "u_control.held_block_count", "u_control.held_key_count", "u_control.held_drop_count", "u_control.held_stall_cycles", "u_control.held_out_bytes", "u_control.held_file_open", "u_control.held_interrupts"]
+from = ["u_control.held_file_count", "u_control.held_block_count", "u_control.held_key_count", "u_control.held_drop_count", "u_control.held_stall_cycles", "u_control.held_out_bytes", "u_control.held_file_open", "u_control.held_interrupts", "u_control.held_core_reset"]
 modes = ["func"]
-reason = "the core holds the counter snapshot and its interrupt event toggles while the snapshot request and the synchronized acknowledge differ, and the fabric side copies them only when the synchronized request differs from its acknowledge"
+reason = "the core holds the counter snapshot, its interrupt event toggles and its core reset bit while the snapshot request and the synchronized acknowledge differ, and the fabric side copies them only when the synchronized request differs from its acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -67,10 +67,39 @@ modes = ["func"]
 reason = "the fabric's reset state into clk, through a synchronizer that asserts at once and releases after two edges"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_control.u_reset_clocked_sync.first_stage", "u_control.u_core_reset_clocked_sync.first_stage"]
+modes = ["func"]
+reason = "the core reset after the reset synchronizer of each domain, through two more flops on clk and on hclk, so that the logic that keeps its state through a core reset sees it assert and release on clock edges"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
+to = ["open_files", "u_intake.*", "u_assembler.*", "u_filter.*", "u_index.*", "u_writer.*",
+    "u_control.file_count", "u_control.block_count", "u_control.key_count", "u_control.drop_count",
+    "u_control.out_bytes", "u_control.stall_cycles", "u_control.u_file_count_gate.*", "u_control.u_block_count_gate.*",
+    "u_control.u_key_count_gate.*", "u_control.u_drop_count_gate.*", "u_control.u_out_bytes_gate.*",
+    "u_control.u_stall_cycles_gate.*", "u_control.block_done_event", "u_control.key_event", "u_control.out_bytes_event",
+    "u_control.stall_event", "u_control.cfg_block_size", "u_control.cfg_partition_blocks",
+    "u_control.cfg_restart_interval", "u_control.cfg_bits_per_key", "u_control.key_capacity", "u_control.cfg_loaded",
+    "u_control.u_config_core_gate.*"]
 modes = ["func"]
-reason = "the synchronizer's output asserts with rst_n at once and is the synchronous reset of the core's registers and the gate of rec_ready and out_valid; its assertion is asynchronous to clk by design, and it lasts at least the reset's minimum length, so every register sees it at several edges, while its release is synchronous"
+reason = "the synchronizer's output asserts with rst_n at once and is the synchronous reset of the core's registers, of the counters and of the core's copy of the configuration, with their clock gates, and the gate of rec_ready and out_valid; its assertion is asynchronous to clk by design, and it lasts at least the reset's minimum length, so each of these registers sees it at several edges, while its release is synchronous. None of them holds state that survives a core reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_control.config_request", "u_control.snapshot_acknowledge", "u_control.copy_valid"]
+modes = ["func"]
+reason = "the fabric side's view of the core reset asserts at once and clears the transfer levels and the interrupt baseline only while hresetn is low or in the cycle after it rises, as the core clears its own levels and toggles in a reset of both domains; where a core reset meets the end of that window, the side that did not clear its level is in reset when the other's arrives and follows it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_control.held_core_reset"]
+modes = ["func"]
+reason = "the counter snapshot records the core reset as it asserts, so that the fabric side takes no counters that the reset may have cleared in part; counters taken at the reset's first edge are still whole, so either value is right there, and the bit is read as held data two fabric edges later at the earliest"
 
 [[allow]]
 what = "unread_input"

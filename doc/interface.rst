@@ -338,7 +338,7 @@ Each reset acts on its own domain. Neither stream accepts a transfer while the c
      - what it does
    * - ``rst_n`` alone
      - 4 cycles of ``clk`` and 2 cycles of ``hclk``
-     - ``rec_ready`` and ``out_valid`` fall as soon as ``rst_n`` is asserted. Every core register returns to its reset state, the open file is abandoned and its remaining beats are never sent, and the core counters return to zero. After release the core clears both filter sets and reloads the configuration from the control port, and ``rec_ready`` rises between 258 and 320 cycles of ``clk`` after release. The control port keeps its registers and answers transfers throughout; ``STATUS.CORE_RESET`` reads 1 while the core is in reset. No interrupt event is raised or lost by the reset itself.
+     - ``rec_ready`` and ``out_valid`` fall as soon as ``rst_n`` is asserted. Every core register returns to its reset state, the open file is abandoned and its remaining beats are never sent, and the core counters return to zero. After release the core clears both filter sets and reloads the configuration from the control port, and ``rec_ready`` rises between 258 and 320 cycles of ``clk`` after release. The control port keeps its registers and answers transfers throughout. ``STATUS.CORE_RESET``, taken from a register on ``hclk``, rises at the second or third rising edge of ``hclk`` after ``rst_n`` is asserted and falls at the fourth or fifth after its release, when the core has already left reset. No interrupt event is raised or lost by the reset itself.
    * - ``hresetn`` alone
      - 2 cycles of ``hclk`` and 4 cycles of ``clk``
      - Every control port register returns to its reset value and ``irq`` falls. ``hreadyout`` is high from the first rising edge of ``hclk`` in reset. The core goes on with the open file and its configuration, and the default configuration reaches the core for the next file. Interrupt events during the reset are lost, and none is raised by the reset itself. The counters read their core values again within 40 cycles of ``hclk`` after release. A transfer whose address phase is at the first rising edge of ``hclk`` after release is taken.

@@ -431,15 +431,33 @@ The clocks are asynchronous. The hold uncertainty of ``hclk`` is not given by th
 - Configuration crosses from ``hclk`` to ``clk`` as held registers qualified by a request level. The ``hclk`` side loads the held copy and inverts the request. The core copies the held registers when the synchronized request differs from its acknowledge, and then sets the acknowledge equal to it. The held copy changes only while request and synchronized acknowledge are equal.
 - Counters cross from ``clk`` to ``hclk`` as a held snapshot with the same request and acknowledge scheme, refreshed continuously. A counter event can be read about 7 cycles of ``hclk`` after it happens.
 - Interrupt events travel inside the counter snapshot, as one toggle for each kind that flips at most once in a snapshot, and every snapshot is taken. Two events of one kind in quick succession therefore never cancel, and ``FILE_DONE`` agrees with ``FILE_COUNT``.
+- The snapshot also holds the core reset as it stood when the snapshot was loaded. The ``hclk`` side takes the counters only from a snapshot loaded outside a core reset, and not in its first cycle after ``hresetn`` rises. A snapshot loaded as the reset asserts can hold counters that the reset has cleared in part, and in that first cycle a reset of both domains can still be rewriting the held copy. The interrupt toggles are taken from every snapshot.
 
-Each domain's reset state crosses to the other through a reset synchronizer that asserts at once. The request and acknowledge levels are cleared only when both domains are in reset, so a reset of one side alone leaves a handshake in progress intact and no copy is torn. While a side is in reset its receivers follow their synchronizers' outputs, so nothing is taken as new when it leaves reset. A sender starts no transfer while the other side is in reset and for three of its own cycles after. The ``hclk`` side starts a configuration transfer whenever the core leaves reset, so the core reloads the whole configuration, and ``cfg_loaded`` holds the intake until it has.
+Each domain's reset state crosses to the other through a reset synchronizer that asserts at once. The request and acknowledge levels are cleared only when both domains are in reset, so a reset of one side alone leaves a handshake in progress intact and no copy is torn. While a side is in reset its receivers follow their synchronizers' outputs, so nothing is taken as new when it leaves reset. A sender starts no transfer while it sees the other side in reset and for three of its own cycles after. The ``hclk`` side sees a core reset through its clocked view (section Resets), up to three of its cycles late. A configuration transfer that it starts in that time is acknowledged by the core without a copy, or copied if the core has already left reset, and the reload follows in either case. The ``hclk`` side starts a configuration transfer whenever the core leaves reset, so the core reloads the whole configuration, and ``cfg_loaded`` holds the intake until it has.
 
-Events that happen while the core is in reset are not counted. Events pending in the core at a core reset are still raised afterwards. Events that reach the ``hclk`` side while it is in reset, or in the three core cycles after, are lost.
+Events that happen while the core is in reset are not counted. An event is raised when the unit that detects it registers it. The output writer registers ``FILE_DONE`` at the edge that transfers the footer, and the intake registers ``RECORD_ERROR`` and ``FRAMING_ERROR`` a few cycles after the beat that carries them. An event registered at an edge before a core reset asserts passes to the pending events through registers that the core reset does not clear, and is raised on the ``hclk`` side after the reset. An error in a beat that the reset overtakes inside the intake is abandoned with its file and is not raised. At the edge at which ``rst_n`` asserts, each register takes the reset at that edge or at the next, so a footer at that edge and its ``FILE_DONE`` need not agree. Events that reach the ``hclk`` side while it is in reset, or in the three core cycles after, are lost.
 
 Resets
 ------
 
 The core reset ``rst_n`` is asserted asynchronously and released synchronously by ``reset_sync``. The core logic uses that output as a synchronous reset, because no scan flop of the kit has an asynchronous reset. ``rec_ready`` and ``out_valid`` are gated by the synchronizer's output, so neither stream accepts a transfer from the moment ``rst_n`` asserts. In ``test_mode`` the synchronizer is bypassed and ``rst_n`` drives the core reset directly.
+
+The asynchronous assertion can reach a register at any point of a cycle, so the registers of one decision can take it at different edges. That is harmless for the registers that the reset clears, since each of them sees it at several edges. The logic that keeps its state through a core reset takes the reset instead from a clocked view, two flops (``sync_bit``) on its own clock behind the asynchronous view, which asserts and releases on that clock's edges two or three cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - clock
+     - used by
+   * - ``reset_clocked``
+     - ``clk``
+     - the counter snapshot's load (the snapshot request, the snapshot's clock gate and the pending interrupt events), and the clear of the core's transfer levels and event toggles in a reset of both domains
+   * - ``core_reset_clocked``
+     - ``hclk``
+     - ``STATUS.CORE_RESET``, ``config_pending`` and the guard of the configuration transfer
+
+The ``hclk`` side clears its transfer levels and its interrupt baseline in a reset of both domains from the asynchronous view, so that it never sees the reset later than the core does.
 
 The fabric reset ``hresetn`` is released synchronously to ``hclk`` by the chip, as AHB-Lite defines it, so the fabric logic uses it directly as a synchronous reset and takes a transfer in the first cycle after release. ``hreadyout`` is high from the first rising edge of ``hclk`` with ``hresetn`` low.
 

@@ -273,13 +273,21 @@ proc balance_clock_taps {rounds estimate} {
 # its net and the pin, fastest first and stepping up the ladder, until the pin comes back above the floor. It runs after the evening out, which leaves this register
 # out. The hold and removal margin that this takes from the paths that it launches is left to the hold repair
 # that follows. Returns the clock nets whose pins changed.
+# the core reset synchronizer's second stage; the repairs may give its tied pin a tie cell named after it
+proc reset_stage_register {} {
+    foreach cell [get_cells u_reset.second_stage*] {
+        if {[get_pins -quiet [get_full_name $cell]/CLK] ne ""} { return $cell }
+    }
+    error "no register u_reset.second_stage"
+}
+
 proc advance_reset_stage {label estimate margin} {
     global reset_stage_lead reset_stage_skew balance_ladder reset_stage_aim
     if {!$reset_stage_aim} { return [advance_reset_stage_to_mean $label $estimate $margin] }
     set block [ord::get_db_block]
     set database [ord::get_db]
     eval $estimate
-    set cells [get_cells u_reset.second_stage*]
+    set cells [reset_stage_register]
     set name "[get_full_name $cells]/CLK"
     set arrivals {}
     foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
@@ -348,8 +356,8 @@ proc advance_reset_stage_to_mean {label estimate margin} {
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set floor [tcl::mathfunc::min {*}$arrivals]
-    set stage [$block findInst [get_full_name [get_cells u_reset.second_stage*]]]
-    set name "[get_full_name [get_cells u_reset.second_stage*]]/CLK"
+    set stage [$block findInst [get_full_name [reset_stage_register]]]
+    set name "[get_full_name [reset_stage_register]]/CLK"
     set pin [$stage findITerm CLK]
     set start [clock_arrival [get_pins $name] clk slow]
     set touched {}

@@ -27,5 +27,7 @@ set clock_pin_x [expr {0.6 * $outline_width}]
 
 # placement and routing
 set place_density 0.62
-set stream_register_strip 0
+# the output stream registers by their pins, as on B0: placed freely, those of out_offset stood up to 330 um
+# west of out_ready (run final-18)
+set stream_register_strip 12
 set top_routing_layer M7

@@ -223,6 +223,13 @@ module sstb_tb;
   bit [2:0] irq_expected = 0;
   bit [2:0] irq_event_seen = 0;
 
+  // record stream rules as the sender must keep them, followed over the beats taken
+  int stream_header = 0;
+  int stream_body = 0;
+  bit [23:0] stream_fields;
+  bit stream_resync = 0;
+  string framing_seen[int];
+
   // where the record that opens a block starts: start 0 at byte 0, start 0 behind a
   // straddling record, start 1, and header and key running into the next beat
   int close_kinds[4];
@@ -315,6 +322,7 @@ module sstb_tb;
       return;
     end
     have_offer = 0;
+    check_stream_rules(offer.tag);
     count_started += offer.starts;
     if (!beats_in.exists(offer.tag))
       beats_in[offer.tag] = 0;
@@ -337,6 +345,66 @@ module sstb_tb;
         measuring = 0;
       end
     end
+  endfunction
+
+  // the first four rules of the record input stream; a file that breaks one is followed again after rec_last
+  function automatic void check_stream_rules(int tag);
+    int size = rec_bytes;
+    int starts = 0;
+    string broken = "";
+    if (stream_resync) begin
+      if (rec_last === 1'b1)
+        stream_resync = 0;
+      return;
+    end
+    if (size < 1 || size > BEAT_BYTES)
+      broken = $sformatf("rec_bytes is %0d", size);
+    else if (rec_sop_valid == 2'b10)
+      broken = "start 1 is marked without start 0";
+    for (int p = 0; p < size && broken == ""; p++) begin
+      if (stream_header == 0 && stream_body == 0) begin
+        if (starts == 2)
+          broken = $sformatf("a third record starts at byte %0d", p);
+        else if (!rec_sop_valid[starts] || int'(rec_sop_pos[6 * starts +: 6]) != p)
+          broken = $sformatf("the record at byte %0d is not marked as start %0d", p, starts);
+        starts++;
+      end
+      if (stream_header < 3) begin
+        stream_fields[8 * stream_header +: 8] = rec_data[8 * p +: 8];
+        stream_header++;
+        if (stream_header == 3) begin
+          stream_body = int'(stream_fields[7:0]) + int'(stream_fields[23:8]);
+          if (stream_body == 0)
+            stream_header = 0;
+        end
+      end else begin
+        stream_body--;
+        if (stream_body == 0)
+          stream_header = 0;
+      end
+    end
+    for (int k = starts; k < 2 && broken == ""; k++)
+      if (rec_sop_valid[k])
+        broken = $sformatf("start %0d is marked at byte %0d, where no record starts", k, rec_sop_pos[6 * k +: 6]);
+    if (broken == "" && (stream_header != 0 || stream_body != 0)) begin
+      if (rec_last === 1'b1)
+        broken = $sformatf("the rec_last beat of %0d bytes ends inside a record", size);
+      else if (size < BEAT_BYTES)
+        broken = $sformatf("a beat of %0d bytes without rec_last ends inside a record", size);
+    end
+    if (broken != "") begin
+      if (!framing_seen.exists(tag))
+        framing_seen[tag] = $sformatf("beat %0d: %s", beats_in.exists(tag) ? beats_in[tag] : 0, broken);
+      stream_resync = rec_last !== 1'b1;
+      stream_header = 0;
+      stream_body = 0;
+    end
+  endfunction
+
+  function automatic void reset_stream_rules();
+    stream_header = 0;
+    stream_body = 0;
+    stream_resync = 0;
   endfunction
 
   function automatic void sample_output();
@@ -385,6 +453,10 @@ module sstb_tb;
     if (out_kind == KIND_FOOTER) begin
       if (out_last !== 1'b1)
         fail($sformatf("%s: footer beat without out_last", f.name()));
+      if (f.checked && framing_seen.exists(f.tag))
+        fail($sformatf("bench: %s was sent as legal, but its %s", f.name(), framing_seen[f.tag]));
+      if (!f.checked && !framing_seen.exists(f.tag))
+        fail($sformatf("bench: %s was sent with a framing error, but keeps every rule of the record stream", f.name()));
       if (f.last_part && !input_done.exists(f.tag))
         fail($sformatf("%s: footer went out before the file's rec_last beat was taken", f.name()));
       footer_cycle[f.tag] = clk_cycle;
@@ -784,6 +856,7 @@ module sstb_tb;
 
   task automatic assert_core_reset();
     rst_n = 1'b0;
+    reset_stream_rules();
     in_queue.delete();
     have_offer = 0;
     showing_junk = 0;

@@ -1804,6 +1804,7 @@ module sstb_tb;
     check_framing();
     check_clear_race();
     check_error_bursts();
+    check_short_beats();
   endtask
 
   task automatic check_registers();
@@ -1969,6 +1970,86 @@ module sstb_tb;
     check_irq("framing errors");
     clear_irq(3'h7);
     check_irq("all cleared");
+  endtask
+
+  // A beat shorter than 64 bytes and without rec_last that ends strictly inside a record is a framing error.
+  // The next beat carries on with the rest of the record, so the byte stream stays whole. Each file has one
+  // such beat among its 3rd to 12th, cut in a record's header, key or value, and a legal file follows it.
+  task automatic check_short_beats();
+    string parts[3] = '{"header", "key", "value"};
+    limit_ns += 12000.0 * clk_period;
+    ahb_write(REG_IRQ_ENABLE, 32'h7);
+    for (int trial = 0; trial < 6; trial++) begin
+      record_item records[$];
+      bytes_t previous;
+      beat_t beats[$];
+      bit [31:0] status;
+      longint read_edge;
+      string where;
+      int tag = next_tag++;
+      int part = trial % 3;
+      int cut_record = -1;
+      int cut_byte = 0;
+      int cut_beat = 0;
+      output_file placeholder = new(core_cfg, tag, 0);
+      wait_idle();
+      clear_irq(3'h7);
+      for (int i = 0; i < 40; i++) begin
+        previous = next_key(previous, 1, 24);
+        push_record(records, previous, random.range(0, 200));
+      end
+      frame(records, 0, random, tag, beats);
+
+      // a cut inside the chosen part of a record, at neither end of a beat
+      for (int attempt = 0; attempt < 400 && cut_record < 0; attempt++) begin
+        int n = random.below(records.size());
+        int low = (part == 0) ? 1 : (part == 1) ? 3 : 3 + records[n].key.size();
+        int high = (part == 0) ? 2 : (part == 1) ? 2 + records[n].key.size() : records[n].length() - 1;
+        int at = random.range(low, high);
+        int beat = records[n].beat + (records[n].position + at) / BEAT_BYTES;
+        if (high >= low && beat >= 2 && beat <= 11 && (records[n].position + at) % BEAT_BYTES != 0) begin
+          cut_record = n;
+          cut_byte = at;
+          cut_beat = beat;
+        end
+      end
+      if (cut_record < 0) begin
+        fail($sformatf("bench: no record of the short-beat file could be cut in its %s", parts[part]));
+        continue;
+      end
+      beats.delete();
+      frame(records, 0, random, tag, beats, cut_record, cut_byte);
+      if (beats[cut_beat].bytes >= BEAT_BYTES || beats[cut_beat].last)
+        fail("bench: the cut did not end a beat early");
+      foreach (beats[i])
+        in_queue.push_back(beats[i]);
+      expected.push_back(placeholder);
+      where = $sformatf("beat %0d of a file, %0d bytes without rec_last, ending %0d bytes into the %0d-byte record %0d (in its %s)",
+                        cut_beat + 1, beats[cut_beat].bytes, cut_byte, records[cut_record].length(), cut_record, parts[part]);
+
+      records.delete();
+      previous.delete();
+      random_records(40, 1, 24, 1, previous, records);
+      void'(send_file(records, 5));
+      wait_idle();
+      repeat (60)
+        @(posedge hclk);
+      ahb_read(REG_IRQ_STATUS, status, read_edge);
+      if (!status[FRAMING_ERROR])
+        fail($sformatf("a short beat that ends inside a record was taken without a framing error: %s; IRQ_STATUS reads 0x%0h",
+                       where, status));
+
+      // records of the broken file behind the faulty beat may be dropped, so RECORD_ERROR is free
+      if (status[FILE_DONE] !== 1'b1 || status[31:3] != 0)
+        fail($sformatf("%s: IRQ_STATUS reads 0x%08h after both footers", where, status));
+      @(negedge hclk);
+      if (irq !== 1'b1)
+        fail($sformatf("%s: irq is %b with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x7", where, irq, status));
+      irq_expected = status[2:0];
+      clear_irq(3'h7);
+      check_irq("short beat, cleared");
+    end
+    note("short beats: 6 files with a beat that ends inside a record, each followed by a legal file");
   endtask
 
   // a clearing write that meets a FILE_DONE event must leave the bit set

@@ -525,9 +525,10 @@ package sstb_tb_pkg;
     endfunction
   endclass
 
-  // pack records into beats: at most two starts a beat, junk above rec_bytes
+  // pack records into beats: at most two starts a beat, junk above rec_bytes; a cut ends a beat
+  // early, before byte cut_byte of record cut_record
   function automatic void frame(record_item records[$], int early_percent, prng random, int tag,
-                                ref beat_t beats[$]);
+                                ref beat_t beats[$], input int cut_record = -1, input int cut_byte = 0);
     beat_t beat;
     int position = 0;
     int first = beats.size();
@@ -552,6 +553,12 @@ package sstb_tb_pkg;
       push_le(header, r.value_length, 2);
       for (int i = 0; i < r.length(); i++) begin
         byte unsigned value;
+        if (n == cut_record && i == cut_byte && position > 0) begin
+          beat.bytes = position;
+          beats.push_back(beat);
+          start_beat(beat, random, tag);
+          position = 0;
+        end
         if (i < 3)
           value = header[i];
         else if (i < 3 + r.key.size())

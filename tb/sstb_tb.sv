@@ -1696,6 +1696,7 @@ module sstb_tb;
     check_full_index_partition();
     check_capacity_blocks();
     check_split_in_second_lane();
+    check_split_configuration();
   endtask
 
   // a full 128-slot index partition, then a one-block last partition right behind it
@@ -1731,6 +1732,69 @@ module sstb_tb;
     if (expected.size() != files + 2 || expected[files].partitions != 128 || expected[files + 1].records != 61
         || expected[files + 1].blocks < 2)
       fail("bench: the file split in the second lane does not have the intended shape");
+    wait_idle();
+  endtask
+
+  // The record that closes the 128th partition starts the next file, which keeps the configuration of the
+  // file before it. A register write reaches the core during the first file, long before the split: first
+  // PARTITION_BLOCKS alone, then the other three.
+  task automatic check_split_configuration();
+    limit_ns += 100000.0 * clk_period;
+    split_after_write(make_config(256, 1, 16, 10), make_config(256, 3, 16, 10));
+    split_after_write(make_config(256, 1, 1, 10), make_config(4096, 1, 5, 20));
+  endtask
+
+  // 127 records that each fill a block of 256 bytes, so each closes its partition; then a small record, and
+  // one of 247 bytes that closes the 128th partition and opens the next file as entry 0 of a 260-byte block
+  task automatic split_after_write(config_t cfg, config_t written);
+    record_item records[$];
+    output_file parts[$];
+    ahb_op_t ops[$];
+    longint unsigned number = 64'h0000_0900_0000_0000 + random.below(1 << 20);
+    int position = 0;
+    string kept = "";
+    int tag;
+    wait_idle();
+    write_config(cfg);
+    for (int i = 0; i < 127; i++)
+      push_counted(records, number, random.range(220, 239), position);
+    push_counted(records, number, 10, position);
+    push_counted(records, number, 235, position);
+    repeat (4)
+      push_counted(records, number, random.range(0, 20), position);
+    tag = send_file(records);
+    foreach (expected[i])
+      if (expected[i].tag == tag)
+        parts.push_back(expected[i]);
+    if (parts.size() != 2 || parts[0].partitions != 128 || parts[1].objects[0].size != 260
+        || parts[1].objects[1].kind != KIND_FILTER)
+      fail("bench: the file does not split at its 128th partition with the intended shape");
+
+    if (written.block_size != cfg.block_size) begin
+      ops.push_back(transfer(1'b1, REG_BLOCK_SIZE, written.block_size));
+      kept = $sformatf("%s%sBLOCK_SIZE %0d", kept, (kept == "") ? "" : ", ", cfg.block_size);
+    end
+    if (written.partition_blocks != cfg.partition_blocks) begin
+      ops.push_back(transfer(1'b1, REG_PARTITION_BLOCKS, written.partition_blocks));
+      kept = $sformatf("%s%sPARTITION_BLOCKS %0d", kept, (kept == "") ? "" : ", ", cfg.partition_blocks);
+    end
+    if (written.restart_interval != cfg.restart_interval) begin
+      ops.push_back(transfer(1'b1, REG_RESTART_INTERVAL, written.restart_interval));
+      kept = $sformatf("%s%sRESTART_INTERVAL %0d", kept, (kept == "") ? "" : ", ", cfg.restart_interval);
+    end
+    if (written.bits_per_key != cfg.bits_per_key) begin
+      ops.push_back(transfer(1'b1, REG_BITS_PER_KEY, written.bits_per_key));
+      kept = $sformatf("%s%sBITS_PER_KEY %0d", kept, (kept == "") ? "" : ", ", cfg.bits_per_key);
+    end
+    wait_accepted(tag);
+    ahb_run(ops);
+    foreach (ops[i])
+      note_register_write(ops[i].address, ops[i].data);
+    wait_config(ops[ops.size() - 1].done_edge, 1);
+    if (beats_in[tag] >= records[128].beat)
+      fail("bench: the configuration write reached the core only at the split");
+    parts[1].note = $sformatf("split off at the 128th partition, it keeps %s of the file before it, not what was written during that file",
+                              kept);
     wait_idle();
   endtask
 

@@ -262,6 +262,7 @@ package sstb_tb_pkg;
     bit last_part;
     int tag;
     int opened_blocks[$];
+    string note;
 
     // stream checker state
     int object_next[$];
@@ -276,6 +277,7 @@ package sstb_tb_pkg;
       tag = file_tag;
       checked = content_known;
       last_part = 1;
+      note = "";
       records = 0;
       blocks = 0;
       partitions = 0;
@@ -334,6 +336,8 @@ package sstb_tb_pkg;
       string text = $sformatf("file %0d", tag);
       if (!last_part)
         text = {text, " (split)"};
+      if (note != "")
+        text = {text, " (", note, ")"};
       return text;
     endfunction
   endclass

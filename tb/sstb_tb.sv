@@ -2305,6 +2305,7 @@ module sstb_tb;
     end
     clear_irq(3'h7);
     check_reset_sweeps();
+    check_events_before_reset();
   endtask
 
   task automatic small_file_nowait();
@@ -2850,6 +2851,143 @@ module sstb_tb;
     read_expect(REG_OUT_BYTES, count_out_bytes, where);
     if (count_files != files + 1 || count_out_bytes <= bytes)
       fail($sformatf("%s: counters did not advance (FILE_COUNT %0d, then %0d)", where, files, count_files));
+  endtask
+
+  // A one-record file whose footer the sink holds and then takes at the edge E, one period after the edge at
+  // which the bench saw it offered. rst_n falls at offset ns from E, before the transfer when negative.
+  task automatic reset_near_footer(real offset, output bit taken);
+    record_item records[$];
+    bytes_t previous;
+    longint footer_before = last_footer_cycle;
+    int stall_percent = out_stall_percent;
+    out_stall_percent = 0;
+    out_hold = 0;
+    sink_blocked = 1;
+    random_records(1, 1, 24, 1, previous, records);
+    void'(send_file(records));
+    do begin
+      @(posedge clk);
+      #0.001;
+    end while (!(out_valid === 1'b1 && out_kind === 3'(KIND_FOOTER)));
+    sink_blocked = 0;
+    #(clk_period - 0.001 + offset);
+    assert_core_reset();
+    taken = last_footer_cycle != footer_before;
+    out_stall_percent = stall_percent;
+    hold_for(4, 2);
+    @(posedge clk);
+    #(random_phase(clk_period));
+    release_core_reset();
+    wait_core_ready();
+  endtask
+
+  task automatic footer_reset_trial(real offset);
+    bit [31:0] status;
+    longint read_edge;
+    bit taken;
+    wait_idle();
+    clear_irq(3'h7);
+    reset_near_footer(offset, taken);
+    if (taken != (offset > 0))
+      fail($sformatf("bench: the footer was%s taken with rst_n falling %0.0f ps from its edge", choose(taken, "", " not"),
+                     offset * 1000.0));
+    repeat (60)
+      @(posedge hclk);
+    ahb_read(REG_IRQ_STATUS, status, read_edge);
+    if (taken && !status[FILE_DONE])
+      fail($sformatf("FILE_DONE lost by a core reset: the footer went out at the edge %0.0f ps before rst_n fell, and IRQ_STATUS reads 0x%0h",
+                     offset * 1000.0, status));
+    else if (status != 32'(taken))
+      fail($sformatf("rst_n %0.0f ps from the footer's edge: IRQ_STATUS reads 0x%08h, expected 0x%0h", offset * 1000.0,
+                     status, taken));
+    @(negedge hclk);
+    if (irq !== |(status[2:0] & irq_enable))
+      fail($sformatf("irq is %b with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", irq, status, irq_enable));
+    irq_expected = status[2:0];
+  endtask
+
+  // kind 0: a misframed first start, 1: a key length of 0, 2: a key out of order; each in a one-beat file
+  // taken into an idle intake, with rst_n falling in the cycle that follows the edge `cycles` after it
+  task automatic error_reset_trial(int kind, int cycles);
+    string names[3] = '{"FRAMING_ERROR of a misframed start", "RECORD_ERROR of a key length of 0",
+                        "RECORD_ERROR of a key out of order"};
+    record_item records[$];
+    longint unsigned number = 64'h0000_0A00_0000_0000 + random.below(1 << 20);
+    int position = 0;
+    int tag = next_tag;
+    int event_bit = (kind == 0) ? FRAMING_ERROR : RECORD_ERROR;
+    bit [2:0] required;
+    bit [2:0] open_bits = 0;
+    bit [31:0] status;
+    longint read_edge;
+    wait_idle();
+    clear_irq(3'h7);
+    if (kind == 0) begin
+      send_misframed_beat();
+    end else begin
+      bytes_t key;
+      record_item r;
+      push_counted(records, number, 9, position);
+      if (kind == 2)
+        key = records[0].key;
+      r = new(key, 9, random);
+      records.push_back(r);
+      void'(send_file(records));
+    end
+    while (!last_accept.exists(tag)) begin
+      @(posedge clk);
+      #0.001;
+    end
+    repeat (cycles)
+      @(posedge clk);
+    #(random_phase(clk_period));
+    assert_core_reset();
+    hold_for(4, 2);
+    @(posedge clk);
+    #(random_phase(clk_period));
+    release_core_reset();
+    wait_core_ready();
+    repeat (60)
+      @(posedge hclk);
+    ahb_read(REG_IRQ_STATUS, status, read_edge);
+
+    // footers that went out before the reset raise their events as the bench expects them
+    required = irq_expected;
+    if (cycles >= ((kind == 2) ? 3 : 2))
+      required[event_bit] = 1'b1;
+    else if (!required[event_bit])
+      open_bits[event_bit] = 1'b1;
+    if (required[event_bit] && !status[event_bit])
+      fail($sformatf("%s lost by a core reset: rst_n fell between edges %0d and %0d after its beat was taken, and IRQ_STATUS reads 0x%0h",
+                     names[kind], cycles, cycles + 1, status));
+    else if (((status[2:0] ^ required) & ~open_bits) != 0 || status[31:3] != 0)
+      fail($sformatf("%s, rst_n %0d cycles after its beat: IRQ_STATUS reads 0x%08h, expected 0x%0h", names[kind], cycles,
+                     status, required));
+    irq_expected = status[2:0];
+  endtask
+
+  // An event counts as raised before the reset, and must be set after it, when rst_n falls after the edge that
+  // registers it, which is the footer's transfer for FILE_DONE and, for a beat that carries rec_last into an
+  // idle intake, edge 2 after its acceptance for a framing error or a bad key length and edge 3 for a key out
+  // of order (the specification's Pipeline section decodes starts and headers at edge 1 and compares keys for
+  // the shared lengths of edge 3). A reset before that edge abandons the beat with its file, so either outcome
+  // is then allowed.
+  task automatic check_events_before_reset();
+    limit_ns += 45000.0 * clk_period;
+    ahb_write(REG_IRQ_ENABLE, 32'h7);
+
+    // within the cycle after the footer's transfer, the two seeds on alternate points, and just before it
+    for (int at = (seed % 2 == 1) ? 50 : 100; at <= 550; at += 100)
+      footer_reset_trial(at / 1000.0);
+    footer_reset_trial(-0.050);
+    for (int cycles = 1; cycles <= 6; cycles++)
+      footer_reset_trial(cycles * clk_period + random_phase(clk_period));
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int cycles = 0; cycles <= 5; cycles++)
+        error_reset_trial(kind, cycles);
+    clear_irq(3'h7);
+    note("events before a core reset: FILE_DONE around its footer's edge, and each error at 0 to 5 cycles after its beat");
   endtask
 
   // a reset of one domain alone at each core cycle of a transfer from the other; the two

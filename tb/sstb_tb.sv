@@ -651,6 +651,31 @@ module sstb_tb;
     end
   end
 
+  // hrdata changes only at hclk edges during a read's data phase. With zero delays it settles in the edge's
+  // own time step, which this block may see before or after the edge itself.
+  real hclk_rise = 0.0;
+  bit read_data_phase = 0;
+  bit [11:0] read_address = 0;
+  logic [31:0] hrdata_last = '0;
+
+  always @(posedge hclk) begin
+    hclk_rise = $realtime;
+    read_data_phase = hresetn === 1'b1 && hsel === 1'b1 && hready === 1'b1 && htrans[1] === 1'b1 && hwrite === 1'b0;
+    read_address = haddr;
+  end
+
+  always @(hrdata) begin
+    bit at_edge;
+    logic [31:0] changed;
+    at_edge = hclk === 1'b1 && ($realtime == hclk_rise || $realtime - hclk_rise > 0.75 * hclk_period);
+    changed = hrdata ^ hrdata_last;
+    if (read_data_phase && !at_edge && test_mode !== 1'b1)
+      fail($sformatf("hrdata changed from 0x%08h to 0x%08h %0.0f ps into the data phase of a read of 0x%03h, not at an hclk edge%s",
+                     hrdata_last, hrdata, ($realtime - hclk_rise) * 1000.0, read_address,
+                     choose(read_address == REG_STATUS && changed[1] === 1'b1, " (STATUS.CORE_RESET with rst_n)", "")));
+    hrdata_last = hrdata;
+  end
+
   // control port transfers
   typedef struct {
     bit select;
@@ -2306,6 +2331,8 @@ module sstb_tb;
     clear_irq(3'h7);
     check_reset_sweeps();
     check_events_before_reset();
+    check_status_reads_in_reset();
+    check_reset_phases();
   endtask
 
   task automatic small_file_nowait();
@@ -2988,6 +3015,48 @@ module sstb_tb;
         error_reset_trial(kind, cycles);
     clear_irq(3'h7);
     note("events before a core reset: FILE_DONE around its footer's edge, and each error at 0 to 5 cycles after its beat");
+  endtask
+
+  // rst_n falls inside the data phase of a STATUS read, at phases that the two seeds take in turn
+  task automatic check_status_reads_in_reset();
+    limit_ns += 6000.0 * clk_period;
+    for (int step = seed % 2; step < 12; step += 2) begin
+      ahb_op_t ops[$];
+      real phase = 0.100 + 0.200 * step;
+      wait_idle();
+      ops.push_back(transfer(1'b0, REG_STATUS));
+      @(posedge hclk);
+      fork
+        ahb_run(ops);
+        begin
+          @(negedge hclk);
+          @(posedge hclk);
+          #(phase);
+          assert_core_reset();
+        end
+      join
+      hold_for(4, 2);
+      @(posedge clk);
+      #(random_phase(clk_period));
+      release_core_reset();
+      wait_core_ready();
+      repeat (8)
+        @(posedge hclk);
+      read_expect(REG_STATUS, 0, $sformatf("after rst_n %0.0f ps into a STATUS read", phase * 1000.0));
+    end
+  endtask
+
+  // rst_n just before and just after the edges at which FILE_DONE is pending in the core, from the second
+  // after the footer's transfer on; with zero delays only the side of the edge matters, but a netlist with
+  // clock skew needs the steps
+  task automatic check_reset_phases();
+    real steps[6] = '{-0.020, -0.005, -0.001, 0.001, 0.005, 0.020};
+    limit_ns += 25000.0 * clk_period;
+    for (int edge_number = 2 + seed % 2; edge_number <= 9; edge_number += 2)
+      foreach (steps[i])
+        footer_reset_trial(edge_number * clk_period + steps[i]);
+    clear_irq(3'h7);
+    note("reset phases: FILE_DONE kept with rst_n 1 to 20 ps from each of the edges 2 to 9 after its footer");
   endtask
 
   // a reset of one domain alone at each core cycle of a transfer from the other; the two

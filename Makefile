@@ -218,6 +218,23 @@ model-test:
 	python3 model/sstb_model.py check tests/cases/basic tests/cases/restarts tests/cases/separators \
 	    tests/cases/long_values tests/cases/files tests/cases/top_full
 
+# the testbench's sorted counter keys with one record lane, where a beat of two starts takes two cycles; sign-off's
+# bench runs them with two lanes in its fullrate run, and refuses a bench that sets the design's parameters, so
+# the configuration tb/sstb_tb_one_lane.sv sets them for this run
+BENCH_FILES = tb/sstb_tb_pkg.sv tb/sstb_tb.sv
+
+.PHONY: bench-one-lane
+bench-one-lane:
+	@mkdir -p $(BUILD)/bench
+	@log=$(BUILD)/bench/one_lane.log; \
+	$(call simulate,sstb_tb_one_lane,$(SIM_MODELS) $(RTL) $(BENCH_FILES) tb/sstb_tb_one_lane.sv) \
+	    +test=counter_keys > $$log 2>&1; status=$$?; \
+	grep -E 'counter keys|FAIL' $$log; \
+	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	    echo "bench with one record lane: failed, see $$log"; exit 1; \
+	fi; \
+	echo "bench with one record lane: passed"
+
 # sign-off groups that CI runs on every landing, each into its own folder
 SIGNOFF_CONFIG = signoff/sstb_$(REV).toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -258,11 +275,11 @@ design-checks: check-scan-shift check-reset-x check-utilization check-slvt check
 signoff-early: $(OUT)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/place.def --out $(BUILD)/signoff-early/sstb_$(REV)
 
-# what CI runs: the model, the function checks of sign-off, the flow at full size to the routed design with
+# what CI runs: the model, the function checks of sign-off, the bench with one record lane, the flow at full size to the routed design with
 # its gates and the design checks, equivalence of the routed netlist and early sign-off of the placement;
 # then B0 from the same netlist through placement, with its floorplan check, pin comparison and early sign-off
 .PHONY: ci ci-b0
-ci: model-test signoff-ci groute check flow-gate flow-gate-case flow-gate-route equivalence signoff-early
+ci: model-test signoff-ci bench-one-lane groute check flow-gate flow-gate-case flow-gate-route equivalence signoff-early
 	$(MAKE) ci-b0 REV=b0
 
 ci-b0: check-floorplan signoff-early

@@ -1,4 +1,7 @@
-module sstb_tb;
+module sstb_tb #(
+  // the design's lane count; the configuration sstb_tb_one_lane sets both to 1
+  parameter int RECORD_LANES = 2
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -1404,6 +1407,7 @@ module sstb_tb;
     check_reset_bypass();
     check_shared_lengths();
     check_long_headers();
+    check_counter_keys();
   endtask
 
   // test_mode hands rst_n to the core without the synchronizer, so rec_ready rises two cycles sooner
@@ -1532,6 +1536,60 @@ module sstb_tb;
           fail($sformatf("no block was opened by a record at bytes %0d to %0d", 16 * i, 16 * i + 15));
     end
   endfunction
+
+  // Sorted keys that are consecutive big-endian integers of each length from 1 to 24 bytes, two records a
+  // beat with values of 0 to 3 bytes, offered every cycle into an always-ready sink. The 8-byte keys run
+  // 12,000 records and the other lengths 1,200 (256 for one byte).
+  task automatic check_counter_keys();
+    limit_ns += 60000.0 * clk_period;
+    counter_key_rate(8, 12000);
+    for (int length = 1; length <= MAX_KEY; length++)
+      if (length != 8)
+        counter_key_rate(length, (length == 1) ? 256 : 1200);
+  endtask
+
+  // a beat with two starts takes two cycles with one lane, so the limit is then 99% of 500 beats per kcycle
+  task automatic counter_key_rate(int length, int count);
+    record_item records[$];
+    bytes_t prefix;
+    longint unsigned number = 0;
+    int beats;
+    longint cycles;
+    real beat_rate;
+    real record_rate;
+    int beat_limit = (RECORD_LANES == 2) ? 990 : 495;
+    wait_idle();
+    if (length > 1 && length < 8)
+      number = random.next64() % ((64'd1 << (8 * length)) - count);
+    else if (length >= 8)
+      number = random.next64() >> 1;
+    repeat ((length > 8) ? length - 8 : 0)
+      prefix.push_back(8'(random.next32()));
+    for (int i = 0; i < count; i++) begin
+      bytes_t key = prefix;
+      record_item r;
+      push_be(key, number + i, (length > 8) ? 8 : length);
+      r = new(key, random.range(0, 3), random);
+      records.push_back(r);
+    end
+    measure_tag = send_file(records);
+    beats = queued_beats(measure_tag);
+    if (beats != (count + 1) / 2)
+      fail($sformatf("bench: %0d counter keys of %0d bytes take %0d beats", count, length, beats));
+    measure_from = beats / 8;
+    measure_to = beats - beats / 8;
+    measure_records = 0;
+    measure_stalls = 0;
+    wait_idle();
+    cycles = measure_end - measure_start;
+    beat_rate = 1000.0 * (measure_to - measure_from) / cycles;
+    record_rate = 1000.0 * measure_records / cycles;
+    note($sformatf("%0d-byte counter keys: %0.0f beats and %0.0f records per kcycle over beats %0d to %0d, %0d stall cycles",
+                   length, beat_rate, record_rate, measure_from, measure_to, measure_stalls));
+    if (beat_rate < beat_limit || record_rate < 2 * beat_limit)
+      fail($sformatf("sorted %0d-byte counter keys, two records a beat, run at %0.0f beats and %0.0f records per kcycle, below %0d and %0d with RECORD_LANES %0d",
+                     length, beat_rate, record_rate, beat_limit, 2 * beat_limit, RECORD_LANES));
+  endtask
 
   // random stalls on both streams, random shapes and configurations
   task automatic test_stalls();
@@ -3131,6 +3189,10 @@ module sstb_tb;
     case (test_name)
       "workload": test_workload();
       "fullrate": test_fullrate();
+      "counter_keys": begin
+        limit_ns = 0.0;
+        check_counter_keys();
+      end
       "stalls": test_stalls();
       "output_limited": test_output_limited();
       "closes": test_closes();

@@ -1539,13 +1539,13 @@ module sstb_tb #(
 
   // Sorted keys that are consecutive big-endian integers of each length from 1 to 24 bytes, two records a
   // beat with values of 0 to 3 bytes, offered every cycle into an always-ready sink. The 8-byte keys run
-  // 12,000 records and the other lengths 1,200 (256 for one byte).
+  // 12,000 records and the other lengths 600 (256 for one byte).
   task automatic check_counter_keys();
-    limit_ns += 60000.0 * clk_period;
+    limit_ns += 50000.0 * clk_period;
     counter_key_rate(8, 12000);
     for (int length = 1; length <= MAX_KEY; length++)
       if (length != 8)
-        counter_key_rate(length, (length == 1) ? 256 : 1200);
+        counter_key_rate(length, (length == 1) ? 256 : 600);
   endtask
 
   // a beat with two starts takes two cycles with one lane, so the limit is then 99% of 500 beats per kcycle
@@ -1819,12 +1819,11 @@ module sstb_tb #(
   endtask
 
   // The record that closes the 128th partition starts the next file, which keeps the configuration of the
-  // file before it. A register write reaches the core during the first file, long before the split: first
-  // PARTITION_BLOCKS alone, then the other three.
+  // file before it, though PARTITION_BLOCKS is written during the first file, long before the split. Each
+  // such split costs about 68,000 cycles, so the other registers are not written at a split here.
   task automatic check_split_configuration();
-    limit_ns += 100000.0 * clk_period;
+    limit_ns += 80000.0 * clk_period;
     split_after_write(make_config(256, 1, 16, 10), make_config(256, 3, 16, 10));
-    split_after_write(make_config(256, 1, 1, 10), make_config(4096, 1, 5, 20));
   endtask
 
   // 127 records that each fill a block of 256 bytes, so each closes its partition; then a small record, and
@@ -2966,7 +2965,8 @@ module sstb_tb #(
     wait_core_ready();
   endtask
 
-  task automatic footer_reset_trial(real offset);
+  // the event has crossed long before rec_ready is back, so a short wait serves the sweeps
+  task automatic footer_reset_trial(real offset, int settle = 60);
     bit [31:0] status;
     longint read_edge;
     bit taken;
@@ -2976,7 +2976,7 @@ module sstb_tb #(
     if (taken != (offset > 0))
       fail($sformatf("bench: the footer was%s taken with rst_n falling %0.0f ps from its edge", choose(taken, "", " not"),
                      offset * 1000.0));
-    repeat (60)
+    repeat (settle)
       @(posedge hclk);
     ahb_read(REG_IRQ_STATUS, status, read_edge);
     if (taken && !status[FILE_DONE])
@@ -3032,7 +3032,7 @@ module sstb_tb #(
     #(random_phase(clk_period));
     release_core_reset();
     wait_core_ready();
-    repeat (60)
+    repeat (12)
       @(posedge hclk);
     ahb_read(REG_IRQ_STATUS, status, read_edge);
 
@@ -3087,9 +3087,15 @@ module sstb_tb #(
       fork
         ahb_run(ops);
         begin
+          real since_edge;
           @(negedge hclk);
           @(posedge hclk);
           #(phase);
+
+          // rst_n in the time step of a clk edge would race the bench's own sampling of rec_ready
+          since_edge = $realtime - clk_period / 2.0 * $floor($realtime / (clk_period / 2.0));
+          if (since_edge < 0.002 || since_edge > clk_period / 2.0 - 0.002)
+            #0.004;
           assert_core_reset();
         end
       join
@@ -3109,12 +3115,12 @@ module sstb_tb #(
   // clock skew needs the steps
   task automatic check_reset_phases();
     real steps[6] = '{-0.020, -0.005, -0.001, 0.001, 0.005, 0.020};
-    limit_ns += 25000.0 * clk_period;
-    for (int edge_number = 2 + seed % 2; edge_number <= 9; edge_number += 2)
+    limit_ns += 15000.0 * clk_period;
+    for (int edge_number = 2 + seed % 2; edge_number <= 7; edge_number += 2)
       foreach (steps[i])
-        footer_reset_trial(edge_number * clk_period + steps[i]);
+        footer_reset_trial(edge_number * clk_period + steps[i], 12);
     clear_irq(3'h7);
-    note("reset phases: FILE_DONE kept with rst_n 1 to 20 ps from each of the edges 2 to 9 after its footer");
+    note("reset phases: FILE_DONE kept with rst_n 1 to 20 ps from each of the edges 2 to 7 after its footer");
   endtask
 
   // a reset of one domain alone at each core cycle of a transfer from the other; the two

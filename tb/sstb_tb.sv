@@ -1208,12 +1208,13 @@ module sstb_tb #(
     records.push_back(r);
   endfunction
 
-  // keys steered to one filter bank: the hash is linear, so two adjust bytes at the key's end pick h[10:0]
+  // keys steered to one filter bank: the filter word is linear in the key's bits, so two adjust bytes at the
+  // key's end pick it
   int steer[2048];
 
   function automatic bytes_t steered_key(longint unsigned number, int target);
     bytes_t key;
-    longint unsigned h;
+    int word;
     key.push_back(8'h6B);
     key.push_back(8'h65);
     key.push_back(8'h79);
@@ -1223,9 +1224,9 @@ module sstb_tb #(
     push_be(key, number, 8);
     key.push_back(8'h00);
     key.push_back(8'h00);
-    h = key_hash(key);
-    key[14] = 8'(steer[(target ^ int'(h[10:0])) & 2047] >> 8);
-    key[15] = 8'(steer[(target ^ int'(h[10:0])) & 2047]);
+    word = filter_word(key);
+    key[14] = 8'(steer[target ^ word] >> 8);
+    key[15] = 8'(steer[target ^ word]);
     return key;
   endfunction
 
@@ -1234,18 +1235,18 @@ module sstb_tb #(
   function automatic void build_steering();
     bytes_t key;
     int column[16];
-    longint unsigned base;
+    int base;
     int found = 0;
     repeat (16)
       key.push_back(8'h00);
-    base = key_hash(key);
+    base = filter_word(key);
     for (int j = 0; j < 16; j++) begin
       bytes_t probe = key;
       if (j < 8)
         probe[15] = 8'(1 << j);
       else
         probe[14] = 8'(1 << (j - 8));
-      column[j] = int'((key_hash(probe) ^ base) & 2047);
+      column[j] = filter_word(probe) ^ base;
     end
     foreach (steer[i])
       steer[i] = -1;
@@ -1901,7 +1902,7 @@ module sstb_tb #(
         else if (pick < 90)
           target = (word << 3) | bank;
         key = steered_key(number++, target);
-        if ((key_hash(key) & 2047) != target)
+        if (filter_word(key) != target)
           misses++;
         r = new(key, 13, random);
         records.push_back(r);
@@ -2731,7 +2732,7 @@ module sstb_tb #(
 
   function automatic bit filter_has(bytes_t image, int filter, bytes_t key);
     longint unsigned h = key_hash(key);
-    longint unsigned word = read_le(image, filter + 8 * int'(h[10:0]), 8);
+    longint unsigned word = read_le(image, filter + 8 * filter_word(key), 8);
     for (int f = 0; f < 6; f++)
       if (!word[int'((h >> (11 + 6 * f)) & 63)])
         return 0;

@@ -161,6 +161,18 @@ package sstb_tb_pkg;
     return crc64_step(crc, 8'(key.size()));
   endfunction
 
+  // the word of a key in its filter partition: bank h'[2:0] ^ k[2:0], where k is the key's last byte and h' the
+  // hash of the key with bits 0 to 2 of that byte cleared, and word h[10:3] within the bank
+  function automatic int filter_word(bytes_t key);
+    bytes_t masked = key;
+    longint unsigned h = key_hash(key);
+    longint unsigned h_masked;
+    bit [7:0] last = key[key.size() - 1];
+    masked[key.size() - 1] = last & 8'hF8;
+    h_masked = key_hash(masked);
+    return 8 * int'(h[10:3]) + int'(h_masked[2:0] ^ last[2:0]);
+  endfunction
+
   // byte strings
   function automatic int common_prefix(bytes_t a, bytes_t b);
     int n = (a.size() < b.size()) ? a.size() : b.size();
@@ -435,6 +447,7 @@ package sstb_tb_pkg;
       bit restart = (entries % cfg.restart_interval) == 0;
       int shared = restart ? 0 : common_prefix(r.key, last_key);
       longint unsigned h = key_hash(r.key);
+      int word = filter_word(r.key);
       if (restart)
         restarts.push_back(block.size());
       push_varint(block, shared);
@@ -449,7 +462,7 @@ package sstb_tb_pkg;
       have_key = 1;
       for (int f = 0; f < 6; f++) begin
         longint unsigned field_value = (h >> (11 + 6 * f)) & 63;
-        filter[h[10:0]] = filter[h[10:0]] | (64'd1 << field_value);
+        filter[word] = filter[word] | (64'd1 << field_value);
       end
       partition_keys++;
       file.records++;

@@ -1,4 +1,7 @@
-module sstb_tb;
+module sstb_tb #(
+  // the design's lane count; the configuration sstb_tb_one_lane sets both to 1
+  parameter int RECORD_LANES = 2
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -223,6 +226,13 @@ module sstb_tb;
   bit [2:0] irq_expected = 0;
   bit [2:0] irq_event_seen = 0;
 
+  // record stream rules as the sender must keep them, followed over the beats taken
+  int stream_header = 0;
+  int stream_body = 0;
+  bit [23:0] stream_fields;
+  bit stream_resync = 0;
+  string framing_seen[int];
+
   // where the record that opens a block starts: start 0 at byte 0, start 0 behind a
   // straddling record, start 1, and header and key running into the next beat
   int close_kinds[4];
@@ -315,6 +325,7 @@ module sstb_tb;
       return;
     end
     have_offer = 0;
+    check_stream_rules(offer.tag);
     count_started += offer.starts;
     if (!beats_in.exists(offer.tag))
       beats_in[offer.tag] = 0;
@@ -352,6 +363,66 @@ module sstb_tb;
           fail($sformatf("bench: %s was modelled with %s, but its first beat was taken with %s", expected[i].name(),
                          config_text(expected[i].cfg), config_text(core_cfg)));
       end
+  endfunction
+
+  // the first four rules of the record input stream; a file that breaks one is followed again after rec_last
+  function automatic void check_stream_rules(int tag);
+    int size = rec_bytes;
+    int starts = 0;
+    string broken = "";
+    if (stream_resync) begin
+      if (rec_last === 1'b1)
+        stream_resync = 0;
+      return;
+    end
+    if (size < 1 || size > BEAT_BYTES)
+      broken = $sformatf("rec_bytes is %0d", size);
+    else if (rec_sop_valid == 2'b10)
+      broken = "start 1 is marked without start 0";
+    for (int p = 0; p < size && broken == ""; p++) begin
+      if (stream_header == 0 && stream_body == 0) begin
+        if (starts == 2)
+          broken = $sformatf("a third record starts at byte %0d", p);
+        else if (!rec_sop_valid[starts] || int'(rec_sop_pos[6 * starts +: 6]) != p)
+          broken = $sformatf("the record at byte %0d is not marked as start %0d", p, starts);
+        starts++;
+      end
+      if (stream_header < 3) begin
+        stream_fields[8 * stream_header +: 8] = rec_data[8 * p +: 8];
+        stream_header++;
+        if (stream_header == 3) begin
+          stream_body = int'(stream_fields[7:0]) + int'(stream_fields[23:8]);
+          if (stream_body == 0)
+            stream_header = 0;
+        end
+      end else begin
+        stream_body--;
+        if (stream_body == 0)
+          stream_header = 0;
+      end
+    end
+    for (int k = starts; k < 2 && broken == ""; k++)
+      if (rec_sop_valid[k])
+        broken = $sformatf("start %0d is marked at byte %0d, where no record starts", k, rec_sop_pos[6 * k +: 6]);
+    if (broken == "" && (stream_header != 0 || stream_body != 0)) begin
+      if (rec_last === 1'b1)
+        broken = $sformatf("the rec_last beat of %0d bytes ends inside a record", size);
+      else if (size < BEAT_BYTES)
+        broken = $sformatf("a beat of %0d bytes without rec_last ends inside a record", size);
+    end
+    if (broken != "") begin
+      if (!framing_seen.exists(tag))
+        framing_seen[tag] = $sformatf("beat %0d: %s", beats_in.exists(tag) ? beats_in[tag] : 0, broken);
+      stream_resync = rec_last !== 1'b1;
+      stream_header = 0;
+      stream_body = 0;
+    end
+  endfunction
+
+  function automatic void reset_stream_rules();
+    stream_header = 0;
+    stream_body = 0;
+    stream_resync = 0;
   endfunction
 
   function automatic void sample_output();
@@ -400,6 +471,10 @@ module sstb_tb;
     if (out_kind == KIND_FOOTER) begin
       if (out_last !== 1'b1)
         fail($sformatf("%s: footer beat without out_last", f.name()));
+      if (f.checked && framing_seen.exists(f.tag))
+        fail($sformatf("bench: %s was sent as legal, but its %s", f.name(), framing_seen[f.tag]));
+      if (!f.checked && !framing_seen.exists(f.tag))
+        fail($sformatf("bench: %s was sent with a framing error, but keeps every rule of the record stream", f.name()));
       if (f.last_part && !input_done.exists(f.tag))
         fail($sformatf("%s: footer went out before the file's rec_last beat was taken", f.name()));
       footer_cycle[f.tag] = clk_cycle;
@@ -592,6 +667,31 @@ module sstb_tb;
       if (check_unknown && $isunknown({hreadyout, hresp, irq}))
         fail($sformatf("hreadyout %b, hresp %b, irq %b unknown after reset", hreadyout, hresp, irq));
     end
+  end
+
+  // hrdata changes only at hclk edges during a read's data phase. With zero delays it settles in the edge's
+  // own time step, which this block may see before or after the edge itself.
+  real hclk_rise = 0.0;
+  bit read_data_phase = 0;
+  bit [11:0] read_address = 0;
+  logic [31:0] hrdata_last = '0;
+
+  always @(posedge hclk) begin
+    hclk_rise = $realtime;
+    read_data_phase = hresetn === 1'b1 && hsel === 1'b1 && hready === 1'b1 && htrans[1] === 1'b1 && hwrite === 1'b0;
+    read_address = haddr;
+  end
+
+  always @(hrdata) begin
+    bit at_edge;
+    logic [31:0] changed;
+    at_edge = hclk === 1'b1 && ($realtime == hclk_rise || $realtime - hclk_rise > 0.75 * hclk_period);
+    changed = hrdata ^ hrdata_last;
+    if (read_data_phase && !at_edge && test_mode !== 1'b1)
+      fail($sformatf("hrdata changed from 0x%08h to 0x%08h %0.0f ps into the data phase of a read of 0x%03h, not at an hclk edge%s",
+                     hrdata_last, hrdata, ($realtime - hclk_rise) * 1000.0, read_address,
+                     choose(read_address == REG_STATUS && changed[1] === 1'b1, " (STATUS.CORE_RESET with rst_n)", "")));
+    hrdata_last = hrdata;
   end
 
   // control port transfers
@@ -799,6 +899,7 @@ module sstb_tb;
 
   task automatic assert_core_reset();
     rst_n = 1'b0;
+    reset_stream_rules();
     in_queue.delete();
     have_offer = 0;
     showing_junk = 0;
@@ -1122,12 +1223,13 @@ module sstb_tb;
     records.push_back(r);
   endfunction
 
-  // keys steered to one filter bank: the hash is linear, so two adjust bytes at the key's end pick h[10:0]
+  // keys steered to one filter bank: the filter word is linear in the key's bits, so two adjust bytes at the
+  // key's end pick it
   int steer[2048];
 
   function automatic bytes_t steered_key(longint unsigned number, int target);
     bytes_t key;
-    longint unsigned h;
+    int word;
     key.push_back(8'h6B);
     key.push_back(8'h65);
     key.push_back(8'h79);
@@ -1137,9 +1239,9 @@ module sstb_tb;
     push_be(key, number, 8);
     key.push_back(8'h00);
     key.push_back(8'h00);
-    h = key_hash(key);
-    key[14] = 8'(steer[(target ^ int'(h[10:0])) & 2047] >> 8);
-    key[15] = 8'(steer[(target ^ int'(h[10:0])) & 2047]);
+    word = filter_word(key);
+    key[14] = 8'(steer[target ^ word] >> 8);
+    key[15] = 8'(steer[target ^ word]);
     return key;
   endfunction
 
@@ -1148,18 +1250,18 @@ module sstb_tb;
   function automatic void build_steering();
     bytes_t key;
     int column[16];
-    longint unsigned base;
+    int base;
     int found = 0;
     repeat (16)
       key.push_back(8'h00);
-    base = key_hash(key);
+    base = filter_word(key);
     for (int j = 0; j < 16; j++) begin
       bytes_t probe = key;
       if (j < 8)
         probe[15] = 8'(1 << j);
       else
         probe[14] = 8'(1 << (j - 8));
-      column[j] = int'((key_hash(probe) ^ base) & 2047);
+      column[j] = filter_word(probe) ^ base;
     end
     foreach (steer[i])
       steer[i] = -1;
@@ -1321,6 +1423,7 @@ module sstb_tb;
     check_reset_bypass();
     check_shared_lengths();
     check_long_headers();
+    check_counter_keys();
   endtask
 
   // test_mode hands rst_n to the core without the synchronizer, so rec_ready rises two cycles sooner
@@ -1449,6 +1552,60 @@ module sstb_tb;
           fail($sformatf("no block was opened by a record at bytes %0d to %0d", 16 * i, 16 * i + 15));
     end
   endfunction
+
+  // Sorted keys that are consecutive big-endian integers of each length from 1 to 24 bytes, two records a
+  // beat with values of 0 to 3 bytes, offered every cycle into an always-ready sink. The 8-byte keys run
+  // 12,000 records and the other lengths 600 (256 for one byte).
+  task automatic check_counter_keys();
+    limit_ns += 50000.0 * clk_period;
+    counter_key_rate(8, 12000);
+    for (int length = 1; length <= MAX_KEY; length++)
+      if (length != 8)
+        counter_key_rate(length, (length == 1) ? 256 : 600);
+  endtask
+
+  // a beat with two starts takes two cycles with one lane, so the limit is then 99% of 500 beats per kcycle
+  task automatic counter_key_rate(int length, int count);
+    record_item records[$];
+    bytes_t prefix;
+    longint unsigned number = 0;
+    int beats;
+    longint cycles;
+    real beat_rate;
+    real record_rate;
+    int beat_limit = (RECORD_LANES == 2) ? 990 : 495;
+    wait_idle();
+    if (length > 1 && length < 8)
+      number = random.next64() % ((64'd1 << (8 * length)) - count);
+    else if (length >= 8)
+      number = random.next64() >> 1;
+    repeat ((length > 8) ? length - 8 : 0)
+      prefix.push_back(8'(random.next32()));
+    for (int i = 0; i < count; i++) begin
+      bytes_t key = prefix;
+      record_item r;
+      push_be(key, number + i, (length > 8) ? 8 : length);
+      r = new(key, random.range(0, 3), random);
+      records.push_back(r);
+    end
+    measure_tag = send_file(records);
+    beats = queued_beats(measure_tag);
+    if (beats != (count + 1) / 2)
+      fail($sformatf("bench: %0d counter keys of %0d bytes take %0d beats", count, length, beats));
+    measure_from = beats / 8;
+    measure_to = beats - beats / 8;
+    measure_records = 0;
+    measure_stalls = 0;
+    wait_idle();
+    cycles = measure_end - measure_start;
+    beat_rate = 1000.0 * (measure_to - measure_from) / cycles;
+    record_rate = 1000.0 * measure_records / cycles;
+    note($sformatf("%0d-byte counter keys: %0.0f beats and %0.0f records per kcycle over beats %0d to %0d, %0d stall cycles",
+                   length, beat_rate, record_rate, measure_from, measure_to, measure_stalls));
+    if (beat_rate < beat_limit || record_rate < 2 * beat_limit)
+      fail($sformatf("sorted %0d-byte counter keys, two records a beat, run at %0.0f beats and %0.0f records per kcycle, below %0d and %0d with RECORD_LANES %0d",
+                     length, beat_rate, record_rate, beat_limit, 2 * beat_limit, RECORD_LANES));
+  endtask
 
   // random stalls on both streams, random shapes and configurations
   task automatic test_stalls();
@@ -1640,6 +1797,7 @@ module sstb_tb;
     check_full_index_partition();
     check_capacity_blocks();
     check_split_in_second_lane();
+    check_split_configuration();
   endtask
 
   // a full 128-slot index partition, then a one-block last partition right behind it
@@ -1678,6 +1836,68 @@ module sstb_tb;
     wait_idle();
   endtask
 
+  // The record that closes the 128th partition starts the next file, which keeps the configuration of the
+  // file before it, though PARTITION_BLOCKS is written during the first file, long before the split. Each
+  // such split costs about 68,000 cycles, so the other registers are not written at a split here.
+  task automatic check_split_configuration();
+    limit_ns += 80000.0 * clk_period;
+    split_after_write(make_config(256, 1, 16, 10), make_config(256, 3, 16, 10));
+  endtask
+
+  // 127 records that each fill a block of 256 bytes, so each closes its partition; then a small record, and
+  // one of 247 bytes that closes the 128th partition and opens the next file as entry 0 of a 260-byte block
+  task automatic split_after_write(config_t cfg, config_t written);
+    record_item records[$];
+    output_file parts[$];
+    ahb_op_t ops[$];
+    longint unsigned number = 64'h0000_0900_0000_0000 + random.below(1 << 20);
+    int position = 0;
+    string kept = "";
+    int tag;
+    wait_idle();
+    write_config(cfg);
+    for (int i = 0; i < 127; i++)
+      push_counted(records, number, random.range(220, 239), position);
+    push_counted(records, number, 10, position);
+    push_counted(records, number, 235, position);
+    repeat (4)
+      push_counted(records, number, random.range(0, 20), position);
+    tag = send_file(records);
+    foreach (expected[i])
+      if (expected[i].tag == tag)
+        parts.push_back(expected[i]);
+    if (parts.size() != 2 || parts[0].partitions != 128 || parts[1].objects[0].size != 260
+        || parts[1].objects[1].kind != KIND_FILTER)
+      fail("bench: the file does not split at its 128th partition with the intended shape");
+
+    if (written.block_size != cfg.block_size) begin
+      ops.push_back(transfer(1'b1, REG_BLOCK_SIZE, written.block_size));
+      kept = $sformatf("%s%sBLOCK_SIZE %0d", kept, (kept == "") ? "" : ", ", cfg.block_size);
+    end
+    if (written.partition_blocks != cfg.partition_blocks) begin
+      ops.push_back(transfer(1'b1, REG_PARTITION_BLOCKS, written.partition_blocks));
+      kept = $sformatf("%s%sPARTITION_BLOCKS %0d", kept, (kept == "") ? "" : ", ", cfg.partition_blocks);
+    end
+    if (written.restart_interval != cfg.restart_interval) begin
+      ops.push_back(transfer(1'b1, REG_RESTART_INTERVAL, written.restart_interval));
+      kept = $sformatf("%s%sRESTART_INTERVAL %0d", kept, (kept == "") ? "" : ", ", cfg.restart_interval);
+    end
+    if (written.bits_per_key != cfg.bits_per_key) begin
+      ops.push_back(transfer(1'b1, REG_BITS_PER_KEY, written.bits_per_key));
+      kept = $sformatf("%s%sBITS_PER_KEY %0d", kept, (kept == "") ? "" : ", ", cfg.bits_per_key);
+    end
+    wait_accepted(tag);
+    ahb_run(ops);
+    foreach (ops[i])
+      note_register_write(ops[i].address, ops[i].data);
+    wait_config(ops[ops.size() - 1].done_edge, 1);
+    if (beats_in[tag] >= records[128].beat)
+      fail("bench: the configuration write reached the core only at the split");
+    parts[1].note = $sformatf("split off at the 128th partition, it keeps %s of the file before it, not what was written during that file",
+                              kept);
+    wait_idle();
+  endtask
+
   // one hot filter bank at a time, with repeated words
   task automatic test_hot_bank();
     record_item records[$];
@@ -1699,7 +1919,7 @@ module sstb_tb;
         else if (pick < 90)
           target = (word << 3) | bank;
         key = steered_key(number++, target);
-        if ((key_hash(key) & 2047) != target)
+        if (filter_word(key) != target)
           misses++;
         r = new(key, 13, random);
         records.push_back(r);
@@ -1748,6 +1968,7 @@ module sstb_tb;
     check_framing();
     check_clear_race();
     check_error_bursts();
+    check_short_beats();
   endtask
 
   task automatic check_registers();
@@ -1913,6 +2134,86 @@ module sstb_tb;
     check_irq("framing errors");
     clear_irq(3'h7);
     check_irq("all cleared");
+  endtask
+
+  // A beat shorter than 64 bytes and without rec_last that ends strictly inside a record is a framing error.
+  // The next beat carries on with the rest of the record, so the byte stream stays whole. Each file has one
+  // such beat among its 3rd to 12th, cut in a record's header, key or value, and a legal file follows it.
+  task automatic check_short_beats();
+    string parts[3] = '{"header", "key", "value"};
+    limit_ns += 12000.0 * clk_period;
+    ahb_write(REG_IRQ_ENABLE, 32'h7);
+    for (int trial = 0; trial < 6; trial++) begin
+      record_item records[$];
+      bytes_t previous;
+      beat_t beats[$];
+      bit [31:0] status;
+      longint read_edge;
+      string where;
+      int tag = next_tag++;
+      int part = trial % 3;
+      int cut_record = -1;
+      int cut_byte = 0;
+      int cut_beat = 0;
+      output_file placeholder = new(core_cfg, tag, 0);
+      wait_idle();
+      clear_irq(3'h7);
+      for (int i = 0; i < 40; i++) begin
+        previous = next_key(previous, 1, 24);
+        push_record(records, previous, random.range(0, 200));
+      end
+      frame(records, 0, random, tag, beats);
+
+      // a cut inside the chosen part of a record, at neither end of a beat
+      for (int attempt = 0; attempt < 400 && cut_record < 0; attempt++) begin
+        int n = random.below(records.size());
+        int low = (part == 0) ? 1 : (part == 1) ? 3 : 3 + records[n].key.size();
+        int high = (part == 0) ? 2 : (part == 1) ? 2 + records[n].key.size() : records[n].length() - 1;
+        int at = random.range(low, high);
+        int beat = records[n].beat + (records[n].position + at) / BEAT_BYTES;
+        if (high >= low && beat >= 2 && beat <= 11 && (records[n].position + at) % BEAT_BYTES != 0) begin
+          cut_record = n;
+          cut_byte = at;
+          cut_beat = beat;
+        end
+      end
+      if (cut_record < 0) begin
+        fail($sformatf("bench: no record of the short-beat file could be cut in its %s", parts[part]));
+        continue;
+      end
+      beats.delete();
+      frame(records, 0, random, tag, beats, cut_record, cut_byte);
+      if (beats[cut_beat].bytes >= BEAT_BYTES || beats[cut_beat].last)
+        fail("bench: the cut did not end a beat early");
+      foreach (beats[i])
+        in_queue.push_back(beats[i]);
+      expected.push_back(placeholder);
+      where = $sformatf("beat %0d of a file, %0d bytes without rec_last, ending %0d bytes into the %0d-byte record %0d (in its %s)",
+                        cut_beat + 1, beats[cut_beat].bytes, cut_byte, records[cut_record].length(), cut_record, parts[part]);
+
+      records.delete();
+      previous.delete();
+      random_records(40, 1, 24, 1, previous, records);
+      void'(send_file(records, 5));
+      wait_idle();
+      repeat (60)
+        @(posedge hclk);
+      ahb_read(REG_IRQ_STATUS, status, read_edge);
+      if (!status[FRAMING_ERROR])
+        fail($sformatf("a short beat that ends inside a record was taken without a framing error: %s; IRQ_STATUS reads 0x%0h",
+                       where, status));
+
+      // records of the broken file behind the faulty beat may be dropped, so RECORD_ERROR is free
+      if (status[FILE_DONE] !== 1'b1 || status[31:3] != 0)
+        fail($sformatf("%s: IRQ_STATUS reads 0x%08h after both footers", where, status));
+      @(negedge hclk);
+      if (irq !== 1'b1)
+        fail($sformatf("%s: irq is %b with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x7", where, irq, status));
+      irq_expected = status[2:0];
+      clear_irq(3'h7);
+      check_irq("short beat, cleared");
+    end
+    note("short beats: 6 files with a beat that ends inside a record, each followed by a legal file");
   endtask
 
   // a clearing write that meets a FILE_DONE event must leave the bit set
@@ -2104,6 +2405,9 @@ module sstb_tb;
     end
     clear_irq(3'h7);
     check_reset_sweeps();
+    check_events_before_reset();
+    check_status_reads_in_reset();
+    check_reset_phases();
   endtask
 
   task automatic small_file_nowait();
@@ -2471,7 +2775,7 @@ module sstb_tb;
 
   function automatic bit filter_has(bytes_t image, int filter, bytes_t key);
     longint unsigned h = key_hash(key);
-    longint unsigned word = read_le(image, filter + 8 * int'(h[10:0]), 8);
+    longint unsigned word = read_le(image, filter + 8 * filter_word(key), 8);
     for (int f = 0; f < 6; f++)
       if (!word[int'((h >> (11 + 6 * f)) & 63)])
         return 0;
@@ -2677,6 +2981,192 @@ module sstb_tb;
       fail($sformatf("%s: counters did not advance (FILE_COUNT %0d, then %0d)", where, files, count_files));
   endtask
 
+  // A one-record file whose footer the sink holds and then takes at the edge E, one period after the edge at
+  // which the bench saw it offered. rst_n falls at offset ns from E, before the transfer when negative.
+  task automatic reset_near_footer(real offset, output bit taken);
+    record_item records[$];
+    bytes_t previous;
+    longint footer_before = last_footer_cycle;
+    int stall_percent = out_stall_percent;
+    out_stall_percent = 0;
+    out_hold = 0;
+    sink_blocked = 1;
+    random_records(1, 1, 24, 1, previous, records);
+    void'(send_file(records));
+    do begin
+      @(posedge clk);
+      #0.001;
+    end while (!(out_valid === 1'b1 && out_kind === 3'(KIND_FOOTER)));
+    sink_blocked = 0;
+    #(clk_period - 0.001 + offset);
+    assert_core_reset();
+    taken = last_footer_cycle != footer_before;
+    out_stall_percent = stall_percent;
+    hold_for(4, 2);
+    @(posedge clk);
+    #(random_phase(clk_period));
+    release_core_reset();
+    wait_core_ready();
+  endtask
+
+  // the event has crossed long before rec_ready is back, so a short wait serves the sweeps
+  task automatic footer_reset_trial(real offset, int settle = 60);
+    bit [31:0] status;
+    longint read_edge;
+    bit taken;
+    wait_idle();
+    clear_irq(3'h7);
+    reset_near_footer(offset, taken);
+    if (taken != (offset > 0))
+      fail($sformatf("bench: the footer was%s taken with rst_n falling %0.0f ps from its edge", choose(taken, "", " not"),
+                     offset * 1000.0));
+    repeat (settle)
+      @(posedge hclk);
+    ahb_read(REG_IRQ_STATUS, status, read_edge);
+    if (taken && !status[FILE_DONE])
+      fail($sformatf("FILE_DONE lost by a core reset: the footer went out at the edge %0.0f ps before rst_n fell, and IRQ_STATUS reads 0x%0h",
+                     offset * 1000.0, status));
+    else if (status != 32'(taken))
+      fail($sformatf("rst_n %0.0f ps from the footer's edge: IRQ_STATUS reads 0x%08h, expected 0x%0h", offset * 1000.0,
+                     status, taken));
+    @(negedge hclk);
+    if (irq !== |(status[2:0] & irq_enable))
+      fail($sformatf("irq is %b with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", irq, status, irq_enable));
+    irq_expected = status[2:0];
+  endtask
+
+  // kind 0: a misframed first start, 1: a key length of 0, 2: a key out of order; each in a one-beat file
+  // taken into an idle intake, with rst_n falling in the cycle that follows the edge `cycles` after it
+  task automatic error_reset_trial(int kind, int cycles);
+    string names[3] = '{"FRAMING_ERROR of a misframed start", "RECORD_ERROR of a key length of 0",
+                        "RECORD_ERROR of a key out of order"};
+    record_item records[$];
+    longint unsigned number = 64'h0000_0A00_0000_0000 + random.below(1 << 20);
+    int position = 0;
+    int tag = next_tag;
+    int event_bit = (kind == 0) ? FRAMING_ERROR : RECORD_ERROR;
+    bit [2:0] required;
+    bit [2:0] open_bits = 0;
+    bit [31:0] status;
+    longint read_edge;
+    wait_idle();
+    clear_irq(3'h7);
+    if (kind == 0) begin
+      send_misframed_beat();
+    end else begin
+      bytes_t key;
+      record_item r;
+      push_counted(records, number, 9, position);
+      if (kind == 2)
+        key = records[0].key;
+      r = new(key, 9, random);
+      records.push_back(r);
+      void'(send_file(records));
+    end
+    while (!last_accept.exists(tag)) begin
+      @(posedge clk);
+      #0.001;
+    end
+    repeat (cycles)
+      @(posedge clk);
+    #(random_phase(clk_period));
+    assert_core_reset();
+    hold_for(4, 2);
+    @(posedge clk);
+    #(random_phase(clk_period));
+    release_core_reset();
+    wait_core_ready();
+    repeat (12)
+      @(posedge hclk);
+    ahb_read(REG_IRQ_STATUS, status, read_edge);
+
+    // footers that went out before the reset raise their events as the bench expects them
+    required = irq_expected;
+    if (cycles >= ((kind == 2) ? 3 : 2))
+      required[event_bit] = 1'b1;
+    else if (!required[event_bit])
+      open_bits[event_bit] = 1'b1;
+    if (required[event_bit] && !status[event_bit])
+      fail($sformatf("%s lost by a core reset: rst_n fell between edges %0d and %0d after its beat was taken, and IRQ_STATUS reads 0x%0h",
+                     names[kind], cycles, cycles + 1, status));
+    else if (((status[2:0] ^ required) & ~open_bits) != 0 || status[31:3] != 0)
+      fail($sformatf("%s, rst_n %0d cycles after its beat: IRQ_STATUS reads 0x%08h, expected 0x%0h", names[kind], cycles,
+                     status, required));
+    irq_expected = status[2:0];
+  endtask
+
+  // An event counts as raised before the reset, and must be set after it, when rst_n falls after the edge that
+  // registers it, which is the footer's transfer for FILE_DONE and, for a beat that carries rec_last into an
+  // idle intake, edge 2 after its acceptance for a framing error or a bad key length and edge 3 for a key out
+  // of order (the specification's Pipeline section decodes starts and headers at edge 1 and compares keys for
+  // the shared lengths of edge 3). A reset before that edge abandons the beat with its file, so either outcome
+  // is then allowed.
+  task automatic check_events_before_reset();
+    limit_ns += 45000.0 * clk_period;
+    ahb_write(REG_IRQ_ENABLE, 32'h7);
+
+    // within the cycle after the footer's transfer, the two seeds on alternate points, and just before it
+    for (int at = (seed % 2 == 1) ? 50 : 100; at <= 550; at += 100)
+      footer_reset_trial(at / 1000.0);
+    footer_reset_trial(-0.050);
+    for (int cycles = 1; cycles <= 6; cycles++)
+      footer_reset_trial(cycles * clk_period + random_phase(clk_period));
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int cycles = 0; cycles <= 5; cycles++)
+        error_reset_trial(kind, cycles);
+    clear_irq(3'h7);
+    note("events before a core reset: FILE_DONE around its footer's edge, and each error at 0 to 5 cycles after its beat");
+  endtask
+
+  // rst_n falls inside the data phase of a STATUS read, at phases that the two seeds take in turn
+  task automatic check_status_reads_in_reset();
+    limit_ns += 6000.0 * clk_period;
+    for (int step = seed % 2; step < 12; step += 2) begin
+      ahb_op_t ops[$];
+      real phase = 0.100 + 0.200 * step;
+      wait_idle();
+      ops.push_back(transfer(1'b0, REG_STATUS));
+      @(posedge hclk);
+      fork
+        ahb_run(ops);
+        begin
+          real since_edge;
+          @(negedge hclk);
+          @(posedge hclk);
+          #(phase);
+
+          // rst_n in the time step of a clk edge would race the bench's own sampling of rec_ready
+          since_edge = $realtime - clk_period / 2.0 * $floor($realtime / (clk_period / 2.0));
+          if (since_edge < 0.002 || since_edge > clk_period / 2.0 - 0.002)
+            #0.004;
+          assert_core_reset();
+        end
+      join
+      hold_for(4, 2);
+      @(posedge clk);
+      #(random_phase(clk_period));
+      release_core_reset();
+      wait_core_ready();
+      repeat (8)
+        @(posedge hclk);
+      read_expect(REG_STATUS, 0, $sformatf("after rst_n %0.0f ps into a STATUS read", phase * 1000.0));
+    end
+  endtask
+
+  // rst_n just before and just after the edges at which FILE_DONE is pending in the core, from the second
+  // after the footer's transfer on; with zero delays only the side of the edge matters, but a netlist with
+  // clock skew needs the steps
+  task automatic check_reset_phases();
+    real steps[6] = '{-0.020, -0.005, -0.001, 0.001, 0.005, 0.020};
+    limit_ns += 15000.0 * clk_period;
+    for (int edge_number = 2 + seed % 2; edge_number <= 7; edge_number += 2)
+      foreach (steps[i])
+        footer_reset_trial(edge_number * clk_period + steps[i], 12);
+    clear_irq(3'h7);
+    note("reset phases: FILE_DONE kept with rst_n 1 to 20 ps from each of the edges 2 to 7 after its footer");
+  endtask
+
   // a reset of one domain alone at each core cycle of a transfer from the other; the two
   // seeds take alternate cycles
   task automatic check_reset_sweeps();
@@ -2749,6 +3239,10 @@ module sstb_tb;
     case (test_name)
       "workload": test_workload();
       "fullrate": test_fullrate();
+      "counter_keys": begin
+        limit_ns = 0.0;
+        check_counter_keys();
+      end
       "stalls": test_stalls();
       "output_limited": test_output_limited();
       "closes": test_closes();

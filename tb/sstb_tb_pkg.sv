@@ -166,6 +166,18 @@ package sstb_tb_pkg;
     return crc64_step(crc, 8'(key.size()));
   endfunction
 
+  // the word of a key in its filter partition: bank h'[2:0] ^ k[2:0], where k is the key's last byte and h' the
+  // hash of the key with bits 0 to 2 of that byte cleared, and word h[10:3] within the bank
+  function automatic int filter_word(bytes_t key);
+    bytes_t masked = key;
+    longint unsigned h = key_hash(key);
+    longint unsigned h_masked;
+    bit [7:0] last = key[key.size() - 1];
+    masked[key.size() - 1] = last & 8'hF8;
+    h_masked = key_hash(masked);
+    return 8 * int'(h[10:3]) + int'(h_masked[2:0] ^ last[2:0]);
+  endfunction
+
   // byte strings
   function automatic int common_prefix(bytes_t a, bytes_t b);
     int n = (a.size() < b.size()) ? a.size() : b.size();
@@ -267,6 +279,7 @@ package sstb_tb_pkg;
     bit last_part;
     int tag;
     int opened_blocks[$];
+    string note;
 
     // stream checker state
     int object_next[$];
@@ -281,6 +294,7 @@ package sstb_tb_pkg;
       tag = file_tag;
       checked = content_known;
       last_part = 1;
+      note = "";
       records = 0;
       blocks = 0;
       partitions = 0;
@@ -339,6 +353,8 @@ package sstb_tb_pkg;
       string text = $sformatf("file %0d", tag);
       if (!last_part)
         text = {text, " (split)"};
+      if (note != "")
+        text = {text, " (", note, ")"};
       return text;
     endfunction
   endclass
@@ -436,6 +452,7 @@ package sstb_tb_pkg;
       bit restart = (entries % cfg.restart_interval) == 0;
       int shared = restart ? 0 : common_prefix(r.key, last_key);
       longint unsigned h = key_hash(r.key);
+      int word = filter_word(r.key);
       if (restart)
         restarts.push_back(block.size());
       push_varint(block, shared);
@@ -450,7 +467,7 @@ package sstb_tb_pkg;
       have_key = 1;
       for (int f = 0; f < 6; f++) begin
         longint unsigned field_value = (h >> (11 + 6 * f)) & 63;
-        filter[h[10:0]] = filter[h[10:0]] | (64'd1 << field_value);
+        filter[word] = filter[word] | (64'd1 << field_value);
       end
       partition_keys++;
       file.records++;
@@ -530,9 +547,10 @@ package sstb_tb_pkg;
     endfunction
   endclass
 
-  // pack records into beats: at most two starts a beat, junk above rec_bytes
+  // pack records into beats: at most two starts a beat, junk above rec_bytes; a cut ends a beat
+  // early, before byte cut_byte of record cut_record
   function automatic void frame(record_item records[$], int early_percent, prng random, int tag,
-                                ref beat_t beats[$]);
+                                ref beat_t beats[$], input int cut_record = -1, input int cut_byte = 0);
     beat_t beat;
     int position = 0;
     int first = beats.size();
@@ -557,6 +575,12 @@ package sstb_tb_pkg;
       push_le(header, r.value_length, 2);
       for (int i = 0; i < r.length(); i++) begin
         byte unsigned value;
+        if (n == cut_record && i == cut_byte && position > 0) begin
+          beat.bytes = position;
+          beats.push_back(beat);
+          start_beat(beat, random, tag);
+          position = 0;
+        end
         if (i < 3)
           value = header[i];
         else if (i < 3 + r.key.size())

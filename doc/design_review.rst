@@ -87,8 +87,8 @@ Every testbench run named below is one of the twelve runs of sign-off's bench, w
    * - DR15
      - serious
      - With 1 KiB blocks, one beat holds the last 16 bytes of a block that has 10 bytes left, a 32-byte record that opens the next block and the start of a record with a 1000-byte value that opens a third. The third block needs the first block's buffer, which cannot drain before the same beat's first bytes are written, so the beat hangs or overwrites the first block.
-     - A beat whose two records carry more than 231 bytes of key and value is decided in two passes, so the third block claims its buffer only after the first has gone out. The same beat arises with small records when the first record opens a block by size or restart count as the partition's last key and the second closes it by capacity. The intake splits only by size, so such a beat is decided in one pass, the first block's buffer takes the second record's block and the next slot meets its restart array. This is open.
-     - ``closes``: the beat as worked, the same with the third record's header and key running into the next beat, six of them in one file and eight chained beats in another, output checked and no hang; the capacity case at 32 bits a key fails (listed in ``signoff/pending``)
+     - A beat whose two records carry more than 231 bytes of key and value is decided in two passes, so the third block claims its buffer only after the first has gone out. The same beat arises with small records when the first record opens a block by size or restart count as the partition's last key and the second closes it by capacity. A beat in which the first record brings the partition to its key capacity is decided in two passes too.
+     - ``closes``: the beat as worked, the same with the third record's header and key running into the next beat, six of them in one file and eight chained beats in another, output checked and no hang; the capacity case at 32 bits a key passes
    * - DR16
      - serious
      - The filter fills in the middle of a data block, and the block's later keys go to the next partition's filter, where a reader of the block's own partition never looks for them.

@@ -168,7 +168,7 @@ The sender must keep these rules:
 - The first record of a file starts at byte 0 of a beat, and the beat that carries ``rec_last`` ends exactly with the last byte of the file's last record.
 - Keys are strictly increasing within a file, compared as unsigned byte strings, where a proper prefix is the smaller.
 
-A beat that breaks one of the first four rules is a framing error. The builder then sets ``FRAMING_ERROR`` in ``IRQ_STATUS``. The content of that file is unspecified from the faulty beat on, but the file still ends with a footer beat after ``rec_last``, every beat keeps the rules of the output stream, and the next file is built correctly.
+A beat that breaks one of the first four rules is a framing error. The builder then sets ``FRAMING_ERROR`` in ``IRQ_STATUS``. The content of that file is unspecified from the faulty beat on, but the file still ends with a footer beat after ``rec_last``, every beat keeps the rules of the output stream, and the next file is built correctly. Objects closed by records that start at least two beats before the faulty beat are written correctly.
 
 A record whose key length is 0 or above 24, whose value length is above 2048, or whose key is not greater than the last key accepted into the same file, is dropped. None of its bytes reach the file, ``DROP_COUNT`` counts it and ``RECORD_ERROR`` is set in ``IRQ_STATUS``. The record's extent is still taken from its header, so the stream stays in step. A file in which every record was dropped consists of its footer alone.
 
@@ -204,19 +204,19 @@ Each beat carries ``out_bytes`` bytes of one file, from file offset ``out_offset
 The order of beats follows these rules, and is otherwise free:
 
 - Every byte of a file is sent exactly once.
-- The beats of one object (a data block, a filter partition, an index partition, the top-level index) go out in ascending offset order. Data blocks go out in file order.
+- The beats of one object (a data block, a filter partition, an index partition, the top-level index) go out in ascending offset order. Data blocks go out in file order, each with its trailer before the next block's first beat.
 - Filter and index partitions may go out between the beats of later data blocks, at the offsets reserved for them.
 - Every beat of a file goes out before any beat of the next file, and the footer is the last beat of its file.
 
 Throughput
 ----------
 
-With an always-ready output, ``rec_ready`` stays high and the builder takes one beat and up to two records every cycle, as long as each input beat's records encode to at most 64 output bytes, counting the restart array, trailer and index slot of each block and the 16 KiB filter of each partition. The specification gives the rates for record shapes beyond that budget. ``rec_ready`` can also fall for a few cycles at a partition close, when the inactive filter set is not yet cleared.
+With an always-ready output, ``rec_ready`` stays high and the builder takes one beat and up to two records every cycle, as long as each input beat's records encode to at most 64 output bytes, counting the restart array, trailer and index slot of each block and the 16 KiB filter of each partition. The specification gives the rates for record shapes beyond that budget. ``rec_ready`` can also fall for a few cycles at a partition close, when the inactive filter set is not yet cleared, which takes at least 512 cycles after that set's own close.
 
 Register map
 ------------
 
-The control port is an AHB-Lite slave with 32-bit registers at word addresses. A transfer's address phase is taken at a rising edge of ``hclk`` where ``hsel``, ``hready`` and ``htrans[1]`` are high. Every transfer completes with zero wait states. A transfer with ``hsize`` other than 2 (a word) or with ``haddr[1:0]`` not zero gets the two-cycle ERROR response and has no effect. Addresses from 0x038 to 0xFFC read as zero and ignore writes, with an OKAY response. A write to a read-only register is ignored. A read returns the value that a write in the previous transfer left.
+The control port is an AHB-Lite slave with 32-bit registers at word addresses. A transfer's address phase is taken at a rising edge of ``hclk`` where ``hsel``, ``hready`` and ``htrans[1]`` are high. Every transfer completes with zero wait states. A transfer with ``hsize`` other than 2 (a word) or with ``haddr[1:0]`` not zero gets the two-cycle ERROR response at any address and has no effect. Addresses from 0x038 to 0xFFC read as zero and ignore writes, with an OKAY response. A write to a read-only register is ignored. A read returns the value that a write in the previous transfer left.
 
 .. list-table::
    :header-rows: 1
@@ -270,12 +270,12 @@ The control port is an AHB-Lite slave with 32-bit registers at word addresses. A
      - ``FILE_COUNT``
      - RO
      - 0
-     - files completed
+     - files whose footer has gone out
    * - 0x024
      - ``BLOCK_COUNT``
      - RO
      - 0
-     - data blocks completed
+     - data blocks whose trailer has gone out
    * - 0x028
      - ``KEY_COUNT``
      - RO

@@ -204,7 +204,7 @@ where *I* is the number of input beats and *O* the number of output beats over a
      - 1.13
      - about 884 beats, 27 records
 
-These figures come from the reference model (``model/sstb_model.py``) over long record streams of each shape.
+These figures come from the reference model (``model/sstb_model.py``) over long record streams of each shape. With ``RECORD_LANES`` = 1, a beat with two record starts takes two cycles, so the workload runs at 500 beats and 1,000 records per 1,000 cycles.
 
 Pipeline
 --------

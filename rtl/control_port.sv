@@ -102,13 +102,14 @@ module control_port (
   assign core_in_reset = !core_reset_n_hclk;
   assign fabric_in_reset = !fabric_reset_n_clk;
 
-  // core reset on clock edges
+  // resets on clock edges
   // the asynchronous assertion can reach the registers of one decision on
   // either side of an edge, which is harmless only where the reset clears
-  // them all, so the state that survives a core reset takes these views,
-  // two or three cycles of their clock later
+  // them all, so the state that survives a reset takes these views, two or
+  // three cycles of their clock later
   logic reset_clocked;
   logic core_reset_clocked;
+  logic fabric_reset_clocked;
 
   sync_bit u_reset_clocked_sync (
     .clk (clk),
@@ -122,6 +123,12 @@ module control_port (
     .q   (core_reset_clocked)
   );
 
+  sync_bit u_fabric_reset_clocked_sync (
+    .clk (clk),
+    .d   (fabric_in_reset),
+    .q   (fabric_reset_clocked)
+  );
+
   // request and acknowledge levels are cleared only when both domains are in
   // reset, so a reset of one side alone never shows the other a level change
   // that no transfer made
@@ -129,12 +136,13 @@ module control_port (
   logic core_both;
 
   assign fabric_both = !hresetn & core_in_reset;
-  assign core_both = reset_clocked & fabric_in_reset;
+  assign core_both = reset_clocked & fabric_reset_clocked;
 
   // a side sends nothing while it sees the other in reset and for three
   // cycles after, so a level that a reset forced is not taken for an
-  // acknowledge; the fabric side sees a core reset late, and a configuration
-  // sent meanwhile is sent again after the reset
+  // acknowledge; each side sees the other's reset late, and a configuration
+  // sent meanwhile is sent again after the reset, while a snapshot sent
+  // meanwhile is followed by the fabric side in its reset or taken after it
   logic [1:0] core_guard_count;
   logic       core_guard;
   logic [1:0] fabric_guard_count;
@@ -150,13 +158,13 @@ module control_port (
   assign core_guard = core_reset_clocked | (core_guard_count != 2'd0);
 
   always_ff @(posedge clk) begin
-    if (fabric_in_reset)
+    if (fabric_reset_clocked)
       fabric_guard_count <= 2'd3;
     else if (fabric_guard_count != 2'd0)
       fabric_guard_count <= fabric_guard_count - 2'd1;
   end
 
-  assign fabric_guard = fabric_in_reset | (fabric_guard_count != 2'd0);
+  assign fabric_guard = fabric_reset_clocked | (fabric_guard_count != 2'd0);
 
   // ahb address phase
   logic       transfer;
@@ -474,7 +482,11 @@ module control_port (
   assign interrupt_events = {framing_event, drop_event != 2'd0, file_done_event};
 
   // pending events survive a core reset so that none is lost by it, and are
-  // dropped while the fabric side is in reset, whose status is cleared anyway
+  // dropped while the fabric side is in reset, whose status is cleared anyway.
+  // A snapshot can still load at the first two or three edges after hresetn
+  // asserts, before the clocked view holds it, but an event that its unit
+  // registers at one of them reaches a snapshot three edges later at the
+  // earliest, so the snapshots carry no event from inside the reset
   always_ff @(posedge clk) begin
     if (fabric_guard)
       interrupt_pending <= 3'd0;
@@ -537,7 +549,8 @@ module control_port (
   logic        snapshot_acknowledge;
   logic        snapshot_receive;
   logic        snapshot_accept;
-  logic        fabric_reset_delayed;
+  logic [1:0]  fabric_reset_delayed;
+  logic        fabric_reset_recent;
   logic        counter_copy_clk;
   logic [31:0] copy_file_count;
   logic [31:0] copy_block_count;
@@ -569,13 +582,14 @@ module control_port (
   assign snapshot_receive = snapshot_request_hclk != snapshot_acknowledge;
 
   // the counters of a snapshot taken in a core reset may be cleared in part,
-  // and in the first cycle after hresetn a reset of both sides may still be
-  // rewriting the held copy, so neither is taken
+  // and in the first two cycles after hresetn a reset of both sides may still
+  // be rewriting the held copy, so neither is taken
   always_ff @(posedge hclk) begin
-    fabric_reset_delayed <= !hresetn;
+    fabric_reset_delayed <= {fabric_reset_delayed[0], !hresetn};
   end
 
-  assign snapshot_accept = snapshot_receive & !held_core_reset & !fabric_reset_delayed;
+  assign fabric_reset_recent = fabric_reset_delayed != 2'b00;
+  assign snapshot_accept = snapshot_receive & !held_core_reset & !fabric_reset_recent;
 
   clock_gate u_counter_copy_gate (
     .clk         (hclk),
@@ -621,10 +635,11 @@ module control_port (
     interrupt_seen <= interrupt_copy;
   end
 
-  // the core clears its toggles when it sees both resets, up to two core
-  // cycles after hresetn rises, so one more fabric cycle is covered here
+  // the core clears its toggles when it sees both resets, and its clocked
+  // view of hresetn releases at the fourth core edge after hresetn rises, so
+  // two more fabric cycles are covered here
   always_ff @(posedge hclk) begin
-    if (core_in_reset & (!hresetn | fabric_reset_delayed))
+    if (core_in_reset & (!hresetn | fabric_reset_recent))
       copy_valid <= 1'b0;
     else if (snapshot_receive)
       copy_valid <= 1'b1;

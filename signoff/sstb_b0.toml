@@ -59,12 +59,15 @@ to = ["u_reset.first_stage", "u_reset.second_stage", "u_control.u_core_reset_syn
 modes = ["func"]
 reason = "the core reset into clk, and the core's reset state into hclk, each through a synchronizer that asserts at once and releases after two edges"
 
+# hresetn is timed on hclk, so the check follows it through logic but not past the synchronizer's flops; it
+# reaches the clocked view's first stage where synthesis builds the test-mode bypass with a term of hresetn
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_control.u_fabric_reset_sync.first_stage", "u_control.u_fabric_reset_sync.second_stage"]
+to = ["u_control.u_fabric_reset_sync.first_stage", "u_control.u_fabric_reset_sync.second_stage",
+    "u_control.u_fabric_reset_clocked_sync.first_stage"]
 modes = ["func"]
-reason = "the fabric's reset state into clk, through a synchronizer that asserts at once and releases after two edges"
+reason = "the fabric's reset state into clk, through a synchronizer that asserts at once and releases after two edges. Its output asserts asynchronously to clk and reaches only the first stage of the clocked view (u_fabric_reset_clocked_sync), two more flops from which the logic of clk takes the fabric reset on clock edges"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -92,7 +95,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_control.config_request", "u_control.snapshot_acknowledge", "u_control.copy_valid"]
 modes = ["func"]
-reason = "the fabric side's view of the core reset asserts at once and clears the transfer levels and the interrupt baseline only while hresetn is low or in the cycle after it rises, as the core clears its own levels and toggles in a reset of both domains; where a core reset meets the end of that window, the side that did not clear its level is in reset when the other's arrives and follows it"
+reason = "the fabric side's view of the core reset asserts at once. It clears the transfer levels while hresetn is low, and the interrupt baseline also in the two cycles after hresetn rises, which covers every edge at which the core, through its clocked views of both resets, clears its own levels and toggles in a reset of both domains. Where a core reset meets the end of that window and only one side clears a level, the receiver of that transfer follows the change, copying at most the configuration last sent, and the next snapshot sets a new interrupt baseline"
 
 [[crossing]]
 scheme = "other"

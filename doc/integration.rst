@@ -230,7 +230,7 @@ Resets
      - the longer of the two
      - as each alone, and the core takes the default configuration
 
-A reset of one domain alone leaves any transfer between the domains intact, and neither side sends a new one while the other is in reset or for three of its own cycles after. In ``test_mode`` the core's synchronizer is bypassed, so ``rst_n`` drives the core reset directly.
+A reset of one domain alone leaves any transfer between the domains intact, and neither side starts a new one while it sees the other in reset or for three of its own cycles after. Each side sees the other's reset up to three of its own cycles late. In ``test_mode`` the core's synchronizer is bypassed, so ``rst_n`` drives the core reset directly.
 
 Hand-off files
 --------------

@@ -434,11 +434,11 @@ The clocks are asynchronous. The hold uncertainty of ``hclk`` is not given by th
 - Configuration crosses from ``hclk`` to ``clk`` as held registers qualified by a request level. The ``hclk`` side loads the held copy and inverts the request. The core copies the held registers when the synchronized request differs from its acknowledge, and then sets the acknowledge equal to it. The held copy changes only while request and synchronized acknowledge are equal.
 - Counters cross from ``clk`` to ``hclk`` as a held snapshot with the same request and acknowledge scheme, refreshed continuously. A counter event can be read about 7 cycles of ``hclk`` after it happens.
 - Interrupt events travel inside the counter snapshot, as one toggle for each kind that flips at most once in a snapshot, and every snapshot is taken. Two events of one kind in quick succession therefore never cancel, and ``FILE_DONE`` agrees with ``FILE_COUNT``.
-- The snapshot also holds the core reset as it stood when the snapshot was loaded. The ``hclk`` side takes the counters only from a snapshot loaded outside a core reset, and not in its first cycle after ``hresetn`` rises. A snapshot loaded as the reset asserts can hold counters that the reset has cleared in part, and in that first cycle a reset of both domains can still be rewriting the held copy. The interrupt toggles are taken from every snapshot.
+- The snapshot also holds the core reset as it stood when the snapshot was loaded. The ``hclk`` side takes the counters only from a snapshot loaded outside a core reset, and not in its first two cycles after ``hresetn`` rises. A snapshot loaded as the reset asserts can hold counters that the reset has cleared in part, and in those two cycles a reset of both domains can still be rewriting the held copy. The interrupt toggles are taken from every snapshot.
 
-Each domain's reset state crosses to the other through a reset synchronizer that asserts at once. The request and acknowledge levels are cleared only when both domains are in reset, so a reset of one side alone leaves a handshake in progress intact and no copy is torn. While a side is in reset its receivers follow their synchronizers' outputs, so nothing is taken as new when it leaves reset. A sender starts no transfer while it sees the other side in reset and for three of its own cycles after. The ``hclk`` side sees a core reset through its clocked view (section Resets), up to three of its cycles late. A configuration transfer that it starts in that time is acknowledged by the core without a copy, or copied if the core has already left reset, and the reload follows in either case. The ``hclk`` side starts a configuration transfer whenever the core leaves reset, so the core reloads the whole configuration, and ``cfg_loaded`` holds the intake until it has.
+Each domain's reset state crosses to the other through a reset synchronizer that asserts at once. The request and acknowledge levels are cleared only when both domains are in reset, so a reset of one side alone leaves a handshake in progress intact and no copy is torn. While a side is in reset its receivers follow their synchronizers' outputs, so nothing is taken as new when it leaves reset. A sender starts no transfer while it sees the other side in reset and for three of its own cycles after. The ``hclk`` side sees a core reset through its clocked view (section Resets), up to three of its cycles late. A configuration transfer that it starts in that time is acknowledged by the core without a copy, or copied if the core has already left reset, and the reload follows in either case. The core likewise sees a fabric reset up to three of its cycles late. A snapshot that it loads in that time is followed by the ``hclk`` side in reset, or taken after the release, and carries no event from inside the reset. The ``hclk`` side starts a configuration transfer whenever the core leaves reset, so the core reloads the whole configuration, and ``cfg_loaded`` holds the intake until it has.
 
-Events that happen while the core is in reset are not counted. An event is raised when the unit that detects it registers it. The output writer registers ``FILE_DONE`` at the edge that transfers the footer, and the intake registers ``RECORD_ERROR`` and ``FRAMING_ERROR`` a few cycles after the beat that carries them. An event registered at an edge before a core reset asserts passes to the pending events through registers that the core reset does not clear, and is raised on the ``hclk`` side after the reset. An error in a beat that the reset overtakes inside the intake is abandoned with its file and is not raised. At the edge at which ``rst_n`` asserts, each register takes the reset at that edge or at the next, so a footer at that edge and its ``FILE_DONE`` need not agree. Events that reach the ``hclk`` side while it is in reset, or in the three core cycles after, are lost.
+Events that happen while the core is in reset are not counted. An event is raised when the unit that detects it registers it. The output writer registers ``FILE_DONE`` at the edge that transfers the footer, and the intake registers ``RECORD_ERROR`` and ``FRAMING_ERROR`` a few cycles after the beat that carries them. An event registered at an edge before a core reset asserts passes to the pending events through registers that the core reset does not clear, and is raised on the ``hclk`` side after the reset. An error in a beat that the reset overtakes inside the intake is abandoned with its file and is not raised. At the edge at which ``rst_n`` asserts, each register takes the reset at that edge or at the next, so a footer at that edge and its ``FILE_DONE`` need not agree. Events that reach the ``hclk`` side while it is in reset are lost, and so are the events that the core registers from the assertion of ``hresetn`` until three core cycles after its clocked view of the fabric reset releases.
 
 Resets
 ------
@@ -459,10 +459,13 @@ The asynchronous assertion can reach a register at any point of a cycle, so the 
    * - ``core_reset_clocked``
      - ``hclk``
      - ``STATUS.CORE_RESET``, ``config_pending`` and the guard of the configuration transfer
+   * - ``fabric_reset_clocked``
+     - ``clk``
+     - the guard of the counter snapshot, which holds its load and clears the pending interrupt events, and with ``reset_clocked`` the clear of the core's transfer levels and event toggles in a reset of both domains
 
-The ``hclk`` side clears its transfer levels and its interrupt baseline in a reset of both domains from the asynchronous view, so that it never sees the reset later than the core does.
+The ``hclk`` side clears its transfer levels and its interrupt baseline in a reset of both domains from the asynchronous view, so that it never sees the reset later than the core does. It clears the baseline also in the two cycles after ``hresetn`` rises, because the core's clocked view of the fabric reset releases at the fourth core edge after ``hresetn`` rises.
 
-The fabric reset ``hresetn`` is released synchronously to ``hclk`` by the chip, as AHB-Lite defines it, so the fabric logic uses it directly as a synchronous reset and takes a transfer in the first cycle after release. ``hreadyout`` is high from the first rising edge of ``hclk`` with ``hresetn`` low.
+The fabric reset ``hresetn`` is released synchronously to ``hclk`` by the chip, as AHB-Lite defines it, so the fabric logic uses it directly as a synchronous reset and takes a transfer in the first cycle after release. ``hreadyout`` is high from the first rising edge of ``hclk`` with ``hresetn`` low. Its view on the core side (``u_fabric_reset_sync``) asserts asynchronously to ``clk`` and drives only the clocked view ``fabric_reset_clocked``, from which the core side takes the fabric reset.
 
 The minimum lengths in the interface document cover the synchronizer in each domain, one edge of the synchronous reset, and the other domain's view of the reset.
 

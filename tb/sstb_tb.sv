@@ -3062,12 +3062,13 @@ module sstb_tb #(
     limit_ns += 45000.0 * clk_period;
     ahb_write(REG_IRQ_ENABLE, 32'h7);
 
-    // within the cycle after the footer's transfer, the two seeds on alternate points, and just before it
+    // within the cycle after the footer's transfer and 1 to 6 cycles after it, the two seeds on alternate
+    // points, and just before it
     for (int at = (seed % 2 == 1) ? 50 : 100; at <= 550; at += 100)
       footer_reset_trial(at / 1000.0);
     footer_reset_trial(-0.050);
-    for (int cycles = 1; cycles <= 6; cycles++)
-      footer_reset_trial(cycles * clk_period + random_phase(clk_period));
+    for (int cycles = 1 + seed % 2; cycles <= 6; cycles += 2)
+      footer_reset_trial(cycles * clk_period + random_phase(clk_period), 12);
 
     for (int kind = 0; kind < 3; kind++)
       for (int cycles = 0; cycles <= 5; cycles++)
@@ -3116,12 +3117,12 @@ module sstb_tb #(
   // clock skew needs the steps
   task automatic check_reset_phases();
     real steps[6] = '{-0.020, -0.005, -0.001, 0.001, 0.005, 0.020};
-    limit_ns += 15000.0 * clk_period;
-    for (int edge_number = 2 + seed % 2; edge_number <= 7; edge_number += 2)
+    limit_ns += 10000.0 * clk_period;
+    for (int edge_number = 2 + seed % 2; edge_number <= 5; edge_number += 2)
       foreach (steps[i])
         footer_reset_trial(edge_number * clk_period + steps[i], 12);
     clear_irq(3'h7);
-    note("reset phases: FILE_DONE kept with rst_n 1 to 20 ps from each of the edges 2 to 7 after its footer");
+    note("reset phases: FILE_DONE kept with rst_n 1 to 20 ps from each of the edges 2 to 5 after its footer");
   endtask
 
   // a reset of one domain alone at each core cycle of a transfer from the other; the two

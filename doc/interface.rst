@@ -250,7 +250,7 @@ The control port is an AHB-Lite slave with 32-bit registers at word addresses. A
      - ``STATUS``
      - RO
      - 0
-     - [0] ``FILE_OPEN``: a file has begun and its footer has not gone out; [1] ``CORE_RESET``: the core clock domain is in reset; [2] ``CONFIG_PENDING``: a configuration transfer to the core is in progress
+     - [0] ``FILE_OPEN``: a file has begun and its footer has not gone out, and a file abandoned by a core reset is not open; [1] ``CORE_RESET``: the core clock domain is in reset; [2] ``CONFIG_PENDING``: a configuration transfer to the core is in progress, or due after a core reset
    * - 0x014
      - ``IRQ_STATUS``
      - RW1C
@@ -318,12 +318,12 @@ Unused bits read as zero. ``irq`` is high while any bit of ``IRQ_STATUS`` and it
 Configuration
 ~~~~~~~~~~~~~
 
-The four configuration registers are copied to the core domain by a handshake that starts after each write and ends within 12 cycles of ``hclk``. ``CONFIG_PENDING`` is high while it runs. The core takes the configuration that it holds when it accepts the first beat of a file, and keeps it for the whole file. A write therefore takes effect at the next file whose first beat is accepted after ``CONFIG_PENDING`` has fallen. Writes during a file never change that file.
+The four configuration registers are copied to the core domain by a handshake after a write. ``CONFIG_PENDING`` is high while it runs. A write during a transfer is copied by the next one, and ``CONFIG_PENDING`` falls within 12 cycles of ``hclk`` after the last write. The core takes the configuration that it holds when it accepts the first beat of a file, and keeps it for the whole file. A write therefore takes effect at the next file whose first beat is accepted after ``CONFIG_PENDING`` has fallen. Writes during a file never change that file.
 
 Counters
 ~~~~~~~~
 
-The counters count in the core domain and wrap at 2^32. The control port refreshes its copy of them continuously, so a read returns values at most 40 cycles of ``hclk`` old. Events while the core is in reset are not counted. Counts of two events in the same cycle, for example two accepted records, are both counted.
+The counters count in the core domain and wrap at 2^32. The control port refreshes its copy of them continuously, so a read returns values at most 40 cycles of ``hclk`` old. While the core is in reset, the counters and ``FILE_OPEN`` keep the values that they read when it began, and they follow the core again within 40 cycles of ``hclk`` after release. Events while the core is in reset are not counted. Counts of two events in the same cycle, for example two accepted records, are both counted.
 
 Resets
 ------
@@ -341,7 +341,7 @@ Each reset acts on its own domain. Neither stream accepts a transfer while the c
      - ``rec_ready`` and ``out_valid`` fall as soon as ``rst_n`` is asserted. Every core register returns to its reset state, the open file is abandoned and its remaining beats are never sent, and the core counters return to zero. After release the core clears both filter sets and reloads the configuration from the control port, and ``rec_ready`` rises between 258 and 320 cycles of ``clk`` after release. The control port keeps its registers and answers transfers throughout. ``STATUS.CORE_RESET``, taken from a register on ``hclk``, rises at the second or third rising edge of ``hclk`` after ``rst_n`` is asserted and falls at the fourth or fifth after its release, when the core has already left reset. No interrupt event is raised or lost by the reset itself.
    * - ``hresetn`` alone
      - 2 cycles of ``hclk`` and 4 cycles of ``clk``
-     - Every control port register returns to its reset value and ``irq`` falls. ``hreadyout`` is high from the first rising edge of ``hclk`` in reset. The core goes on with the open file and its configuration, and the default configuration reaches the core for the next file. Interrupt events during the reset are lost, and none is raised by the reset itself. The counters read their core values again within 40 cycles of ``hclk`` after release. A transfer whose address phase is at the first rising edge of ``hclk`` after release is taken.
+     - Every control port register returns to its reset value and ``irq`` falls. ``hreadyout`` is high from the first rising edge of ``hclk`` in reset. The core goes on with the open file and its configuration. The default configuration reaches the core within 12 cycles of ``hclk`` after release, and a file whose first beat is accepted before that keeps the configuration from before the reset. Interrupt events during the reset are lost, and none is raised by the reset itself. The counters and ``FILE_OPEN`` read their core values again within 40 cycles of ``hclk`` after release. A transfer whose address phase is at the first rising edge of ``hclk`` after release is taken.
    * - both
      - the longer of the two
-     - as each alone; the core takes the default configuration
+     - as each alone; the core takes the default configuration, and ``rec_ready`` rises 258 to 320 cycles of ``clk`` after the release of ``rst_n``, or within 12 cycles of ``hclk`` after the release of ``hresetn`` where that is later

@@ -1420,10 +1420,10 @@ module sstb_tb #(
       fail($sformatf("rec_ready fell for %0d cycles inside the output budget (%0d beats in %0d cycles)",
                      measure_stalls, beats - 1, measure_end - measure_start));
     report_closes(1);
-    check_reset_bypass();
-    check_shared_lengths();
-    check_long_headers();
-    check_counter_keys();
+    fork check_reset_bypass(); join
+    fork check_shared_lengths(); join
+    fork check_long_headers(); join
+    fork check_counter_keys(); join
   endtask
 
   // test_mode hands rst_n to the core without the synchronizer, so rec_ready rises two cycles sooner
@@ -1678,8 +1678,6 @@ module sstb_tb #(
   task automatic test_closes();
     record_item records[$];
     bytes_t previous;
-    config_t cfg;
-    int tag;
     limit_ns = 60000.0 * clk_period;
 
     // back-to-back short files, an empty one and the largest block
@@ -1702,11 +1700,23 @@ module sstb_tb #(
       void'(send_file(records));
     end
     wait_idle();
+    fork check_close_rules(); join
+    fork check_write_in_open_file(); join
+    wait_idle();
+    report_closes(0);
+    fork check_three_block_beats(); join
+    fork check_capacity_three_blocks(); join
+    fork check_capacity_three_blocks(32, 10); join
+    fork check_capacity_three_blocks(24, 32); join
+  endtask
+
+  task automatic check_close_rules();
+    record_item records[$];
+    bytes_t previous;
+    int tag;
 
     // block size, rec_last in mid-block
     write_config(make_config(256, 128, 16, 10));
-    records.delete();
-    previous.delete();
     random_records(300, 1, 24, 1, previous, records);
     void'(send_file(records));
 
@@ -1756,12 +1766,15 @@ module sstb_tb #(
       random_records(1, 24, 24, (i % 3 == 2) ? 1 : 2048, previous, records);
     end
     void'(send_file(records));
+  endtask
 
-    // a configuration write while a file is open changes only the next file
+  // a configuration write while a file is open changes only the next file
+  task automatic check_write_in_open_file();
+    record_item records[$];
+    bytes_t previous;
+    int tag;
     wait_input_idle();
     write_config(make_config(512, 2, 4, 12));
-    records.delete();
-    previous.delete();
     random_records(400, 1, 24, 1, previous, records);
     tag = send_file(records);
     wait_accepted(tag);
@@ -1770,12 +1783,6 @@ module sstb_tb #(
     previous.delete();
     random_records(100, 1, 24, 1, previous, records);
     void'(send_file(records));
-    wait_idle();
-    report_closes(0);
-    check_three_block_beats();
-    check_capacity_three_blocks();
-    check_capacity_three_blocks(32, 10);
-    check_capacity_three_blocks(24, 32);
   endtask
 
   // top-level index full at 128 one-block partitions, then a file right behind it
@@ -1794,10 +1801,10 @@ module sstb_tb #(
     random_records(20, 1, 24, 1, previous, records);
     void'(send_file(records));
     wait_idle();
-    check_full_index_partition();
-    check_capacity_blocks();
-    check_split_in_second_lane();
-    check_split_configuration();
+    fork check_full_index_partition(); join
+    fork check_capacity_blocks(); join
+    fork check_split_in_second_lane(); join
+    fork check_split_configuration(); join
   endtask
 
   // a full 128-slot index partition, then a one-block last partition right behind it
@@ -1929,7 +1936,7 @@ module sstb_tb #(
       fail($sformatf("bench: %0d steered keys miss their filter word", misses));
     void'(send_file(records));
     wait_idle();
-    check_partition_at_end();
+    fork check_partition_at_end(); join
   endtask
 
   // The record that closes a block and with it a partition of two blocks comes in the last beat
@@ -1962,13 +1969,13 @@ module sstb_tb #(
   // protocol errors and the control port
   task automatic test_errors();
     limit_ns = 40000.0 * clk_period;
-    check_registers();
-    check_file_open();
-    check_drops();
-    check_framing();
-    check_clear_race();
-    check_error_bursts();
-    check_short_beats();
+    fork check_registers(); join
+    fork check_file_open(); join
+    fork check_drops(); join
+    fork check_framing(); join
+    fork check_clear_race(); join
+    fork check_error_bursts(); join
+    fork check_short_beats(); join
   endtask
 
   task automatic check_registers();
@@ -2272,8 +2279,6 @@ module sstb_tb #(
     config_t first = make_config(1024, 4, 8, 16);
     config_t second = make_config(512, 2, 3, 24);
     record_item records[$];
-    bytes_t previous;
-    int tag;
     limit_ns = 80000.0 * clk_period;
 
     // the first file after a start from random state and random memories
@@ -2281,13 +2286,26 @@ module sstb_tb #(
     void'(send_file(records));
     wait_idle();
 
+    fork check_core_resets_in_traffic(first); join
+    fork check_fabric_resets_in_traffic(first); join
+    fork check_resets_in_transfers(first, second); join
+    fork check_events_then_resets(); join
+    fork check_reset_sweeps(); join
+    fork check_events_before_reset(); join
+    fork check_status_reads_in_reset(); join
+    fork check_reset_phases(); join
+  endtask
+
+  task automatic check_core_resets_in_traffic(config_t first);
+    record_item records[$];
+    bytes_t previous;
+
     // rst_n alone in mid-traffic
     write_config(first);
     ahb_write(REG_IRQ_ENABLE, 32'h7);
     clear_irq(3'h7);
     check_irq("before the core reset");
     out_stall_percent = 20;
-    records.delete();
     random_records(2000, 8, 24, 1, previous, records);
     void'(send_file(records));
     repeat (random.range(100, 400))
@@ -2327,10 +2345,14 @@ module sstb_tb #(
         @(posedge hclk);
       read_expect(REG_STATUS, 0, "after a long core reset");
     end
+  endtask
+
+  task automatic check_fabric_resets_in_traffic(config_t first);
+    record_item records[$];
+    bytes_t previous;
+    int tag;
 
     // hresetn alone in mid-traffic, then a write and a read at the first edge after release
-    records.delete();
-    previous.delete();
     random_records(1500, 8, 24, 1, previous, records);
     tag = send_file(records);
     wait_accepted(tag);
@@ -2359,7 +2381,9 @@ module sstb_tb #(
       @(posedge clk);
     core_reset_with_file(1);
     check_counters("both resets");
+  endtask
 
+  task automatic check_resets_in_transfers(config_t first, config_t second);
     // resets in each cycle of a configuration transfer
     for (int k = 0; k <= CONFIG_CYCLES + 1; k++) begin
       config_write_then_reset(k[0] ? first : second, k, 0);
@@ -2380,13 +2404,14 @@ module sstb_tb #(
     read_expect(REG_IRQ_ENABLE, 0, "after transfers offered in hresetn");
     wait_config(hclk_cycle);
     small_file("after transfers offered in hresetn");
+  endtask
 
+  task automatic check_events_then_resets();
     // interrupt events before each reset, odd and even counts
     ahb_write(REG_IRQ_ENABLE, 32'h7);
-    for (int events = 1; events <= 2; events++) begin
-      events_then_reset(events, 0);
-      events_then_reset(events, 1);
-    end
+    for (int events = 1; events <= 2; events++)
+      for (int kind = 0; kind < 2; kind++)
+        events_then_reset(events, kind);
 
     // a FILE_DONE event still crossing when rst_n is asserted
     for (int delay = 0; delay < 6; delay++) begin
@@ -2404,10 +2429,6 @@ module sstb_tb #(
       check_irq($sformatf("FILE_DONE %0d cycles before rst_n", delay));
     end
     clear_irq(3'h7);
-    check_reset_sweeps();
-    check_events_before_reset();
-    check_status_reads_in_reset();
-    check_reset_phases();
   endtask
 
   task automatic small_file_nowait();
@@ -3237,20 +3258,23 @@ module sstb_tb #(
     start_clocks();
     note($sformatf("run %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period, hclk_period));
     power_up();
+
+    // each test, and each check within a test, runs in a process of its own: Verilator inlines every task
+    // into the process that calls it, and one process that held them all compiled for over half an hour
     case (test_name)
-      "workload": test_workload();
-      "fullrate": test_fullrate();
+      "workload": fork test_workload(); join
+      "fullrate": fork test_fullrate(); join
       "counter_keys": begin
         limit_ns = 0.0;
-        check_counter_keys();
+        fork check_counter_keys(); join
       end
-      "stalls": test_stalls();
-      "output_limited": test_output_limited();
-      "closes": test_closes();
-      "top_full": test_top_full();
-      "hot_bank": test_hot_bank();
-      "errors": test_errors();
-      "resets": test_resets();
+      "stalls": fork test_stalls(); join
+      "output_limited": fork test_output_limited(); join
+      "closes": fork test_closes(); join
+      "top_full": fork test_top_full(); join
+      "hot_bank": fork test_hot_bank(); join
+      "errors": fork test_errors(); join
+      "resets": fork test_resets(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -161,8 +161,11 @@ package sstb_tb_pkg;
 
   function automatic longint unsigned key_hash(bytes_t key);
     longint unsigned crc = 0;
-    for (int i = 0; i < MAX_KEY; i++)
-      crc = crc64_step(crc, (i < key.size()) ? key[i] : 8'd0);
+    // bounds that depend on the key, so that Verilator does not unroll the hash into each caller
+    for (int i = 0; i < MAX_KEY && i < key.size(); i++)
+      crc = crc64_step(crc, key[i]);
+    for (int i = key.size(); i < MAX_KEY; i++)
+      crc = crc64_step(crc, 8'd0);
     return crc64_step(crc, 8'(key.size()));
   endfunction
 

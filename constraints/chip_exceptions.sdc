@@ -30,8 +30,8 @@ set_max_delay [expr {$sstb_control_input_delay + $sstb_core_period}] -ignore_clo
 set_false_path -hold -through $sstb_fabric_reset -to $sstb_core_clock
 
 # test controls into the fabric domain
-# scan_en and test_mode are timed by the core clock at the block and also reach the fabric's registers and
-# hrdata[1], where the block bounds them as a crossing to one fabric period without a hold requirement
+# scan_en and test_mode are timed by the core clock at the block and also reach the fabric's registers, where
+# the block bounds them as a crossing to one fabric period without a hold requirement
 set sstb_test_controls [get_pins [list $sstb_instance/scan_en $sstb_instance/test_mode]]
 set_max_delay $sstb_fabric_period -ignore_clock_latency \
     -from $sstb_core_clock -through $sstb_test_controls -to $sstb_fabric_clock

@@ -333,7 +333,7 @@ Each bound is a maximum delay with the clock latencies ignored, as in the block'
      - none
    * - ``scan_en``, ``test_mode``
      - ``clk``
-     - ``hclk``, ``hrdata[1]`` included
+     - ``hclk``
      - one ``hclk`` period (2,500 ps)
      - none
 
@@ -366,12 +366,6 @@ Open items
    * - The router counts markers where the record pins touch the notch's obstruction. Sign-off's routing check reads none.
      - 1,072 markers (536 shorts and 536 end-of-line faults on M4) in each revision
      - release 1.1
-   * - ``htrans[0]`` is not read, so it ends no timing path.
-     - 1 unconstrained endpoint
-     - release 1.1
-   * - A beat shorter than 64 bytes that ends inside a record is taken without a framing error, and no test covers it. A fix would be a new freeze of both revisions.
-     - 
-     - RTL of commit 77a24bf
    * - Equivalence rests part of its compare points on random simulation.
      - about 410 of 101,633 points on 20,000 cycles
      - final-4

@@ -531,7 +531,7 @@ Data flows from west to east along the upper arm, 0.4\ *H* tall, which carries e
      - 0 to 0.6\ *H*
      - index builder and its three macros, control port
 
-The record input pins lie on the notch's east-facing inner edge, the output stream pins on the east edge, and the AHB-Lite, interrupt, clock, reset and test pins on the south edge. The east strip (0.94\ *W* to *W*) holds standard cells only, so that revision B0 keeps the macro placement.
+The record input pins lie on the notch's east-facing inner edge, the output stream pins on the east edge, and the AHB-Lite, interrupt, clock, reset and test pins on the south edge. The east strip (0.94\ *W* to *W*) holds standard cells only, so that revision B0 keeps the macro placement. The registers that drive the output stream pins (``out_data``, ``out_offset``, ``out_bytes``, ``out_kind``, ``out_last`` and ``out_valid``, with the inverters behind their scan flops) are held in a region 12 um wide along the east edge, beside their pins. ``out_ready`` then reaches all of them over the edge alone, and their data cones, which have a whole cycle, stretch west instead.
 
 Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's supply pins, which the chip's M8 and M9 straps reach.
 
@@ -572,7 +572,7 @@ B0 is therefore planned from its own data flow. The intake, which feeds the whol
      - 0 to 131.76
      - 19,125
 
-The registers that drive the output stream pins (``out_data``, ``out_offset``, ``out_bytes``, ``out_kind``, ``out_last`` and ``out_valid``, with the inverters behind their scan flops) are held in a region 12 um wide along the east edge, beside their pins. ``out_ready`` then reaches all of them over the edge alone, and their data cones, which have a whole cycle, stretch west instead. B0 is placed at a target density of 0.74. The south, notch and west pins and every pin layer are exactly as in A0, and the east pins keep their order and their offsets along the edge, which the sign-off configuration's ``[frozen]`` table holds against A0's final DEF.
+As in A0, the output stream registers are held in the 12 um region along the east edge. B0 is placed at a target density of 0.74. The south, notch and west pins and every pin layer are exactly as in A0, and the east pins keep their order and their offsets along the edge, which the sign-off configuration's ``[frozen]`` table holds against A0's final DEF.
 
 Status of the freezes
 ~~~~~~~~~~~~~~~~~~~~~

@@ -97,3 +97,9 @@ final-17,a0,130583 cells,"extracted after ECO (release 1.1; the layout of final-
 b0-final-11,b0,130583 cells,"extracted after ECO (release 1.1; the layout of b0-final-10 again, 164,824 cells routed)",0.0,0.0,0.0,0.0,8.2,0,1072,26312.1,62.5,release_1_1.rst
 so-final-17,a0,130583 cells,whole sign-off with --release in release 1.1 (SIGNOFF PASS),,,0.5,,8.5,,,26424.3,,release_1_1.rst
 so-b0-final-11,b0,130583 cells,whole sign-off with --release in release 1.1 (SIGNOFF PASS),,,4.0,,7.9,,,26312.1,,release_1_1.rst
+final-18,a0,130853 cells,"extracted after ECO, RTL with the intake, filter bank and htrans[0] mends and the output stream registers placed freely",-24.1,-1289,-30.8,-6905,8.3,0,1072,26800.8,,layouts_1_2.rst
+final-19,a0,131794 cells,"extracted after ECO, as final-18 with the core reset mends and the stream registers in a 12 um strip by their pins",0.0,0.0,0.0,0.0,8.5,0,1072,26571.4,,layouts_1_2.rst
+b0-final-12,b0,131794 cells,"extracted after ECO, from final-19's netlist with B0's settings",0.0,0.0,0.0,0.0,7.6,0,1072,26149.8,,layouts_1_2.rst
+final-20,a0,130282 cells,"extracted after ECO, the RTL freeze of release 1.2 (commit e62c97f)",0.0,0.0,0.0,0.0,8.7,0,1072,26883.2,,layouts_1_2.rst
+b0-final-13,b0,130282 cells,"extracted after ECO, the RTL freeze of release 1.2 (commit e62c97f)",0.0,0.0,0.0,0.0,7.9,0,1072,26894.6,,layouts_1_2.rst
+b0-final-14,b0,130282 cells,"extracted after ECO, as b0-final-13 with the core reset synchronizer aimed ahead of the registers' mean",0.0,0.0,-5.9,-17.3,7.9,0,1072,26784.4,,layouts_1_2.rst

@@ -1,0 +1,109 @@
+Layouts of the RTL freeze of release 1.2
+========================================
+
+The RTL of release 1.1 (commit 77a24bf) broke the interface in five cases on input that the interface allows. The RTL freeze of release 1.2 (the RTL of commit e62c97f) mends them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault of 77a24bf
+     - mend
+     - test that fails on 77a24bf
+   * - A file split off at the 128th partition took a configuration written during the file before it.
+     - The intake keeps the open file's configuration through a file close, and decides the capacity split from it too.
+     - ``top_full`` (the split with a ``PARTITION_BLOCKS`` write), ``closes`` (the capacity beat with a ``BITS_PER_KEY`` write)
+   * - A beat shorter than 64 bytes that ended inside a record was taken without ``FRAMING_ERROR``.
+     - Every short beat is checked for its record end.
+     - ``errors``
+   * - ``FILE_DONE``, ``RECORD_ERROR`` and ``FRAMING_ERROR`` were lost when ``rst_n`` fell in the cycle after their unit registered them.
+     - The control port's event registers load through a core reset.
+     - ``resets`` (both seeds)
+   * - Sorted 8-byte counter keys ran at 687 beats per 1,000 cycles, since eight consecutive keys took one filter bank.
+     - The bank is *h'*\ [2:0] XOR the key's last byte's low three bits (specification, Filter partition).
+     - ``fullrate`` (counter keys of every length from 1 to 24 bytes), ``make bench-one-lane``
+   * - The asynchronous assertion of ``rst_n`` reached state that survives a core reset (the snapshot's request, gate and pending events) and ``STATUS.CORE_RESET`` on ``hrdata[1]``.
+     - Clocked views of the core reset on ``clk`` and ``hclk`` drive that state, and of the fabric reset on ``clk`` the same state's fabric guard; sign-off's ``rst_n`` waiver names only the registers that the reset clears.
+     - ``resets`` (``hrdata`` changes only at ``hclk`` edges); sign-off's crossing check on the RTL of 77a24bf with the narrowed waiver (18 unlisted crossings)
+
+Synthesis of the frozen RTL gives 130,282 cells and 32,802 registers, against 130,583 and 32,788 in release 1.1. The two revisions were laid out from that one netlist by ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` (started 15:47 UTC on 2026-12-25, layouts side by side at 8 threads each, A0 done at 16:00 and B0 at 16:07).
+
+A0: the output stream registers by their pins
+---------------------------------------------
+
+On the RTL before the control port's mends, A0 as laid out for release 1.1 ended at -30.78 ps of setup after the ECO rounds (run final-18), with some 700 endpoints near -23 ps behind the worst. The worst path ran from ``out_ready`` to ``u_writer.out_offset[3]``, whose register the placement had put at x 103 um, 330 um west of the pin::
+
+   305.0  671.7 v input external delay
+     9.5  681.2 v out_ready (in)
+    ...   (five inverters in a chain along the south of the die)
+    32.8  988.5 v remap49153/Y (AO221x1_ASAP7_75t_SL)
+          957.7   data required time
+          -30.8   slack (VIOLATED)
+
+The ECO's later capture clock is bounded by the output paths that these registers also launch, and the repair stopped on them. B0 has held the registers that drive the output stream pins in a strip 12 um wide at the east edge since its own floorplan; A0 now does the same (1,111 cells in the strip). On the same netlist A0 then placed at 0.00 ps (-24.10 without the strip), read -5.09 ps after the clock tree stage (-70.61 without), and closed at 0.00 ps of setup and +8.47 ps of hold after the ECO rounds (run final-19).
+
+In run final-19 the placement's repair gave the set pin of ``u_reset.second_stage`` a tie cell named after the flop, so the clock tree stage's query for that register found two cells and stopped. The balancing now takes the one with a clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision, netlist
+     - placed WNS
+     - after the tree
+     - after the trial route repair
+     - final setup, hold
+     - ``clk`` at SS, insertion and skew
+   * - final-18
+     - A0, 130,853 cells, stream registers placed freely
+     - -24.10 ps
+     - -70.61 ps
+     - -70.87 ps
+     - -30.78 ps, +8.34 ps
+     - 333.1 to 368.9 ps, 35.8 ps
+   * - final-19
+     - A0, 131,794 cells, the strip
+     - 0.00 ps
+     - -5.09 ps
+     - 0.00 ps
+     - 0.00 ps, +8.47 ps
+     - 331.9 to 358.6 ps, 26.7 ps
+   * - b0-final-12
+     - B0, final-19's netlist
+     - 0.00 ps
+     - 0.00 ps
+     - -0.25 ps
+     - 0.00 ps, +7.64 ps
+     - 346.1 to 376.8 ps, 30.7 ps
+   * - final-20
+     - A0, the freeze
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps, +8.74 ps
+     - 329.5 to 364.9 ps, 35.4 ps
+   * - b0-final-13
+     - B0, the freeze
+     - 0.00 ps
+     - -17.90 ps
+     - 0.00 ps
+     - 0.00 ps, +7.93 ps
+     - 302.9 to 338.9 ps, 36.0 ps
+   * - b0-final-14
+     - B0, the freeze, reset synchronizer aimed ahead
+     - 0.00 ps
+     - -0.42 ps
+     - 0.00 ps
+     - -5.85 ps, +7.94 ps
+     - 305.9 to 345.8 ps, 39.9 ps
+
+Setup and hold are the flow's own figures at SS and FF after the final extraction. Every run routed with 1,072 router markers at the record pins and no other, and with no unconstrained endpoint: ``htrans[0]``, unread, now takes its input budget against ``hclk`` alone.
+
+B0: stream outputs through the timing model
+-------------------------------------------
+
+Through B0's timing model at SS, the stream outputs read -12.59 ps, where flat timing of the same paths reads +0.65 ps (7.99 ps of clock reconvergence credit and 5.25 ps of model residual between them), so ``make boundary-timing`` fails on B0. ``make check-views`` fails on B0's SS port budgets for the same reason: ``out_valid``'s clock to output, 625.4 ps less an early arrival of 270.6 ps, is 354.8 ps against 351.0 ps. ``out_valid`` is gated by the core reset synchronizer's second stage, which B0 takes to the registers' mean, and at SS its path to the pin runs through eight inverters across the die. Aiming the stage 15 ps ahead of the mean as A0 does (run b0-final-14) moved it from 316.4 to 303.7 ps at the tree stage, but the ECO rounds then ended at -5.85 ps on internal paths (``u_filter.hold``, the assembler's run totals), so B0 keeps b0-final-13. A0 passes both checks: its worst setup through the model is +5.44 ps (``out_ready``, SS) and its worst hold +13.80 ps (stream outputs, FF).
+
+Trial route of the placement
+----------------------------
+
+CI's trial global route of A0's placement (``make groute``) reads -25.02 ps and 188 gcell edges over the adjusted capacity (103 on M6, 52 on M4), all with free tracks; the rows of ``signoff/pending`` carry these bounds. The same figures came out at 2 and at 8 threads.

@@ -107,3 +107,28 @@ Trial route of the placement
 ----------------------------
 
 CI's trial global route of A0's placement (``make groute``) reads -25.02 ps and 188 gcell edges over the adjusted capacity (103 on M6, 52 on M4), all with free tracks; the rows of ``signoff/pending`` carry these bounds. The same figures came out at 2 and at 8 threads.
+
+Sign-off
+--------
+
+After the layouts, ``make signoff`` ran A0's whole sign-off run with ``--record`` (run so-final-20, 16:01 to 18:58 UTC, 12 jobs):
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed, 642 s
+   PASS  equiv        6 of 6 items passed, 2576 s
+   PASS  bench        16 of 16 items passed, 3890 s
+   PASS  slack        42 of 42 items passed, 5858 s
+   PASS  ir           2 of 2 items passed, 8236 s
+   PASS  sdc          21 of 21 items passed, 10257 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=26883 wire_length_um=1.9673e+06 power_mw=226.07 period_ns=0.676 setup_slack_ns=0.005282 hold_slack_ns=0.008703 ...
+   SIGNOFF PASS sstb_a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup slack is +5.28 ps at SS in func mode, on ``out_valid`` (+0.50 ps in release 1.1), the worst hold +8.70 ps at FF, and the static drop 2.36% on VDD and 2.07% on VSS. The crossing check passes with the narrowed ``rst_n`` waiver on the routed netlist. A0's design checks that followed: scan shift through all eight chains and the reset check pass, utilization 58.8%, SLVT 25.7% (spares left out), and the clock tree check fails on ``clk`` at every corner (table above).
+
+The run took 177 minutes, against 101 in release 1.1: the bench's Verilator build took 65 of them, most of it one generated function of 16.7 MB that held every test. The testbench now runs each test in a process of its own, which brings that build to about 2 minutes with the same output in every run (commit 4cdde8c, made after this run).
+
+The same command then started B0's whole sign-off run, which was stopped after its lock check for want of time. B0 has no sign-off verdict on b0-final-13, and ``runs/signoff.csv`` keeps B0's rows of release 1.1. B0's own checks were run on its final netlist and DEF: scan shift through all eight chains and the reset check pass, utilization 63.2%, SLVT 25.0%, and the pin comparison against A0 passes (645 pins unchanged, 557 east pins moved by -26.352 um), on the final DEFs and on the abstracts. The integration trial passes on both revisions' views.
+
+Not run: B0's whole sign-off, the release run of the new freeze, and the clock trees' share of the power on these layouts.

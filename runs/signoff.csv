@@ -2,19 +2,19 @@ name,figure,value
 sstb_a0,bench_beats_per_kcycle,998
 sstb_a0,bench_cycles,8861
 sstb_a0,bench_keys_per_kcycle,1997
-sstb_a0,cell_area_um2,26424.3
+sstb_a0,cell_area_um2,26883.2
 sstb_a0,core_area_um2,95093.3
 sstb_a0,die_area_um2,95093.3
-sstb_a0,excepted_endpoints,6411
+sstb_a0,excepted_endpoints,6326
 sstb_a0,exceptions,12
-sstb_a0,hold_slack_ns,0.008489
+sstb_a0,hold_slack_ns,0.008703
 sstb_a0,max_delays_ns,16.352
 sstb_a0,period_ns,0.676
-sstb_a0,power_mw,221.929
-sstb_a0,setup_slack_ns,0.000502
-sstb_a0,synth_cells,130560
-sstb_a0,timed_endpoints,138264
-sstb_a0,wire_length_um,1.82474e+06
+sstb_a0,power_mw,226.07
+sstb_a0,setup_slack_ns,0.005282
+sstb_a0,synth_cells,130259
+sstb_a0,timed_endpoints,138320
+sstb_a0,wire_length_um,1.9673e+06
 sstb_b0,bench_beats_per_kcycle,998
 sstb_b0,bench_cycles,8861
 sstb_b0,bench_keys_per_kcycle,1997

@@ -95,13 +95,34 @@ In run final-19 the placement's repair gave the set pin of ``u_reset.second_stag
      - 0.00 ps
      - -5.85 ps, +7.94 ps
      - 305.9 to 345.8 ps, 39.9 ps
+   * - b0-final-15
+     - B0, the freeze, b0-final-13 with the last ECO stage
+     - 0.00 ps
+     - -17.90 ps
+     - 0.00 ps
+     - 0.00 ps, +7.93 ps
+     - 302.9 to 338.9 ps, 36.0 ps
 
 Setup and hold are the flow's own figures at SS and FF after the final extraction. Every run routed with 1,072 router markers at the record pins and no other, and with no unconstrained endpoint: ``htrans[0]``, unread, now takes its input budget against ``hclk`` alone.
 
 B0: stream outputs through the timing model
 -------------------------------------------
 
-Through B0's timing model at SS, the stream outputs read -12.59 ps, where flat timing of the same paths reads +0.65 ps (7.99 ps of clock reconvergence credit and 5.25 ps of model residual between them), so ``make boundary-timing`` fails on B0. ``make check-views`` fails on B0's SS port budgets for the same reason: ``out_valid``'s clock to output, 625.4 ps less an early arrival of 270.6 ps, is 354.8 ps against 351.0 ps. ``out_valid`` is gated by the core reset synchronizer's second stage, which B0 takes to the registers' mean, and at SS its path to the pin runs through eight inverters across the die. Aiming the stage 15 ps ahead of the mean as A0 does (run b0-final-14) moved it from 316.4 to 303.7 ps at the tree stage, but the ECO rounds then ended at -5.85 ps on internal paths (``u_filter.hold``, the assembler's run totals), so B0 keeps b0-final-13. A0 passes both checks: its worst setup through the model is +5.44 ps (``out_ready``, SS) and its worst hold +13.80 ps (stream outputs, FF).
+On b0-final-13, through B0's timing model at SS, the stream outputs read -12.59 ps, where flat timing of the same paths reads +0.65 ps (7.99 ps of clock reconvergence credit and 5.25 ps of model residual between them), so ``make boundary-timing`` failed on B0. ``make check-views`` failed on B0's SS port budgets for the same reason: ``out_valid``'s clock to output, 625.4 ps less an early arrival of 270.6 ps, was 354.8 ps against 351.0 ps. The path starts at the core reset synchronizer's second stage, at x 129 um, 280 um west of ``out_valid``; its gating term passes an OA222 and seven inverters across the die to an AND2 beside the output buffer, about 313 ps from the stage's clock pin at SS. The ECO's evening out had put a balance buffer (16.9 ps) ahead of the stage's leaf, so the stage's clock came at 337.6 ps, late-derated, against a reference register reached at 300.6 ps with its credit. Aiming the stage 15 ps ahead of the mean from the tree stage on, as A0 does (run b0-final-14), moved it from 316.4 to 303.7 ps there, but the ECO rounds then ended at -5.85 ps on internal paths (``u_filter.hold``, the assembler's run totals).
+
+The ECO rounds did not see the miss: they took another reference register for the port budgets (``u_intake.separator_queue[298]``, which shares 33.37 ps of credit with the stage's path) than the final stage took (``u_assembler.g_staging[0].held[372]``, 7.99 ps), so they read +27.85 ps on ``out_valid`` where the final stage read +0.65 ps. And the reset synchronizer's move (``advance_reset_stage`` in ``flow/clock_balance.tcl``) tests its margin on the first path that ``find_timing_paths`` gives to ``out_valid`` and ``rec_ready``, which is ``rst_n``'s bounded path (68.84 ps on B0, 79.80 ps on A0), not the stage's; so in both revisions the margin never held the stage back, and it moved by its arrival alone. That script is an input of the clock tree stage of both revisions, so it stays as it is in this freeze; the stage below passes it no margin and judges the ports by its own measure.
+
+Run b0-final-15 is b0-final-13 with a last ECO stage on its routed database (``flow/eco_reset_stage.tcl``, commit 29bda2d), whose result B0's final stage takes. On a fresh extraction with the constraints read after it, the stage's clock pin moves up the tree as A0's rule aims it, then the setup and hold repair runs with the budgets of the stream outputs and ``rec_ready`` tightened by the credit that their worst path takes in that session (33.37 ps) and 10 ps more, which is the model's residual and as much again; the changed cells and nets are placed and routed incrementally, and a second round repairs what the routes moved. The stage fails where the ports end under 7 ps without credit or any path is negative, and it writes the same database, byte for byte, in a second run at 8 threads.
+
+.. code-block:: text
+
+   eco reset before, budgets as constrained: stage clock 315.9 ps at SS, stream outputs and rec_ready 27.85 ps, -5.52 ps without the credit, worst setup 0.67 ps, worst hold 7.93 ps
+   clock balance eco_reset: reset synchronizer's second stage from 315.9 to 304.1 ps, aimed at 302.9 ps, registers' mean 316.5 ps, earliest 302.9 ps, latest 338.9 ps, floor 302.9 ps, out_valid and rec_ready 25.5 ps
+   eco reset: round 1, 49 nets routed again
+   eco reset: round 2, 0 nets routed again
+   eco reset after, budgets as constrained: stage clock 304.6 ps at SS, stream outputs and rec_ready 43.84 ps, 10.46 ps without the credit, worst setup 0.67 ps, worst hold 7.93 ps
+
+The stage's arrival is bounded by the earliest register (302.9 ps), so it moved 11.8 ps rather than to 15 ps ahead of the mean. The hold repair padded 44 narrow endpoints with 16 buffers and 7 resized cells, as the tool does at a hold margin of 0; the router kept its 1,072 markers at the record pins and added none. The final stage reads 0.00 ps of setup and +7.93 ps of hold, as on b0-final-13. Through the model B0's worst setup is now +3.76 ps (stream outputs at SS: +27.44 ps flat, 18.42 ps of credit against the final stage's reference, 5.26 ps of residual), so ``make boundary-timing`` passes on both revisions, and ``make check-views`` passes on B0 with ``out_valid`` at 609.4 ps less 271.1 ps, 338.2 ps within 351.0 ps. B0's worst hold through the model is +7.65 ps (control port inputs, FF). A0 passes both checks unchanged: its worst setup through the model is +5.44 ps (``out_ready``, SS) and its worst hold +13.80 ps (stream outputs, FF).
 
 Trial route of the placement
 ----------------------------

@@ -18,16 +18,16 @@ sstb_a0,wire_length_um,1.9673e+06
 sstb_b0,bench_beats_per_kcycle,998
 sstb_b0,bench_cycles,8861
 sstb_b0,bench_keys_per_kcycle,1997
-sstb_b0,cell_area_um2,26312.1
+sstb_b0,cell_area_um2,26896.1
 sstb_b0,core_area_um2,89344.4
 sstb_b0,die_area_um2,89344.4
-sstb_b0,excepted_endpoints,6411
+sstb_b0,excepted_endpoints,6326
 sstb_b0,exceptions,12
-sstb_b0,hold_slack_ns,0.007879
+sstb_b0,hold_slack_ns,0.007627
 sstb_b0,max_delays_ns,16.352
 sstb_b0,period_ns,0.676
-sstb_b0,power_mw,217.942
-sstb_b0,setup_slack_ns,0.004009
-sstb_b0,synth_cells,130560
-sstb_b0,timed_endpoints,138264
-sstb_b0,wire_length_um,1.93606e+06
+sstb_b0,power_mw,223.484
+sstb_b0,setup_slack_ns,0.005252
+sstb_b0,synth_cells,130259
+sstb_b0,timed_endpoints,138320
+sstb_b0,wire_length_um,1.89725e+06

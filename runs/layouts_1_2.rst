@@ -150,6 +150,20 @@ The worst setup slack is +5.28 ps at SS in func mode, on ``out_valid`` (+0.50 ps
 
 The run took 177 minutes, against 101 in release 1.1: the bench's Verilator build took 65 of them, most of it one generated function of 16.7 MB that held every test. The testbench now runs each test in a process of its own, which brings that build to about 2 minutes with the same output in every run (commit 4cdde8c, made after this run).
 
-The same command then started B0's whole sign-off run, which was stopped after its lock check for want of time. B0 has no sign-off verdict on b0-final-13, and ``runs/signoff.csv`` keeps B0's rows of release 1.1. B0's own checks were run on its final netlist and DEF: scan shift through all eight chains and the reset check pass, utilization 63.2%, SLVT 25.0%, and the pin comparison against A0 passes (645 pins unchanged, 557 east pins moved by -26.352 um), on the final DEFs and on the abstracts. The integration trial passes on both revisions' views.
+The same command then started B0's whole sign-off run on b0-final-13, which was stopped after its lock check for want of time. After B0's last ECO stage, ``make signoff-rev REV=b0 SIGNOFF_FLAGS=--record THREADS=8`` ran B0's whole sign-off on b0-final-15 (run so-b0-final-15, 19:40 to 21:00 UTC, 12 jobs, commit 29bda2d):
 
-Not run: B0's whole sign-off, the release run of the new freeze, and the clock trees' share of the power on these layouts.
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 168 s
+   PASS  equiv        6 of 6 items passed, 477 s
+   PASS  frozen       4 of 4 items passed, 623 s
+   PASS  slack        42 of 42 items passed, 1344 s
+   PASS  ir           2 of 2 items passed, 2068 s
+   PASS  sdc          21 of 21 items passed, 4727 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=26896 wire_length_um=1.8972e+06 power_mw=223.48 period_ns=0.676 setup_slack_ns=0.005252 hold_slack_ns=0.007627 ...
+   SIGNOFF PASS sstb_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst setup slack is +5.25 ps at SS in func mode (``u_intake.region_record[8]`` to ``u_assembler.s4_run_total[18]``; ``out_valid`` from the reset synchronizer reads +54.40 ps there), the worst hold +7.63 ps at FF, and the static drop 2.32% on VDD and 1.98% on VSS; the power on the workload at SS is 223.5 mW, of it 22.2 mW in the clock trees (A0: 226.1 mW and 23.8 mW in so-final-20). B0's design checks that followed: scan shift through all eight chains and the reset check pass, utilization 63.2%, SLVT 25.0% (41,707 of 167,106 cells, spares left out), and the clock tree check fails on ``clk`` at every corner (table above). The pin comparison against A0 passes on the final DEFs and on the abstracts (645 pins unchanged, 557 east pins moved by -26.352 um), and the integration trial passes on both revisions' views.
+
+Not run here: the release run of the new freeze (``runs/release_1_2.rst``).

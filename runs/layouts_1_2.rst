@@ -146,7 +146,7 @@ After the layouts, ``make signoff`` ran A0's whole sign-off run with ``--record`
    figures: ... cell_area_um2=26883 wire_length_um=1.9673e+06 power_mw=226.07 period_ns=0.676 setup_slack_ns=0.005282 hold_slack_ns=0.008703 ...
    SIGNOFF PASS sstb_a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The worst setup slack is +5.28 ps at SS in func mode, on ``out_valid`` (+0.50 ps in release 1.1), the worst hold +8.70 ps at FF, and the static drop 2.36% on VDD and 2.07% on VSS. The crossing check passes with the narrowed ``rst_n`` waiver on the routed netlist. A0's design checks that followed: scan shift through all eight chains and the reset check pass, utilization 58.8%, SLVT 25.7% (spares left out), and the clock tree check fails on ``clk`` at every corner (table above).
+The worst setup slack is +5.28 ps at SS in func mode (``u_writer.queue_eligible`` to ``u_writer.out_offset[28]``; +0.50 ps in release 1.1; ``out_valid`` from the reset synchronizer reads +73.88 ps there), the worst hold +8.70 ps at FF, and the static drop 2.36% on VDD and 2.07% on VSS. The crossing check passes with the narrowed ``rst_n`` waiver on the routed netlist. A0's design checks that followed: scan shift through all eight chains and the reset check pass, utilization 58.8%, SLVT 25.7% (spares left out), and the clock tree check fails on ``clk`` at every corner (table above).
 
 The run took 177 minutes, against 101 in release 1.1: the bench's Verilator build took 65 of them, most of it one generated function of 16.7 MB that held every test. The testbench now runs each test in a process of its own, which brings that build to about 2 minutes with the same output in every run (commit 4cdde8c, made after this run).
 

@@ -106,3 +106,5 @@ b0-final-14,b0,130282 cells,"extracted after ECO, as b0-final-13 with the core r
 so-final-20,a0,130282 cells,whole sign-off with --record on the RTL freeze of release 1.2 (SIGNOFF PASS),,,5.3,,8.7,,,26883.2,,layouts_1_2.rst
 b0-final-15,b0,130282 cells,"extracted after the last ECO stage on b0-final-13's routed database (core reset synchronizer's clock and the stream outputs' repair, commit 29bda2d)",0.0,0.0,0.0,0.0,7.9,0,1072,26896.1,,layouts_1_2.rst
 so-b0-final-15,b0,130282 cells,whole sign-off with --record on the RTL freeze of release 1.2 (SIGNOFF PASS),,,5.3,,7.6,,,26896.1,,layouts_1_2.rst
+so-rel12-a0,a0,130282 cells,"whole sign-off with --release in release 1.2 (SIGNOFF PASS; the layout of final-20 again, byte for byte)",,,5.3,,8.7,,,26883.2,,release_1_2.rst
+so-rel12-b0,b0,130282 cells,"whole sign-off with --release in release 1.2 (SIGNOFF PASS; the layout of b0-final-15 again, byte for byte)",,,5.3,,7.6,,,26896.1,,release_1_2.rst

@@ -82,11 +82,13 @@ def key_hash(key):
     return crc64(key.ljust(MAX_KEY_LENGTH, b"\0") + bytes([len(key)]))
 
 
-# the low three bits of the last byte pick the bank through an XOR, so that
-# eight consecutive keys take eight banks at every length
+# the bank is h'[2:0] XOR bits 0 to 2 of every key byte, where h' is the hash of the key with bits 0 to 2 of
+# every byte cleared, so that eight keys that differ only in the three low bits of any one byte take eight banks
 def filter_bank(key):
-    last = key[-1]
-    return (key_hash(key[:-1] + bytes([last & 0xF8])) ^ last) & 7
+    fold = 0
+    for byte in key:
+        fold ^= byte
+    return (key_hash(bytes(byte & 0xF8 for byte in key)) ^ fold) & 7
 
 
 def filter_probe(key):
@@ -804,9 +806,16 @@ def self_test():
     value = crc64(b"123456789")
     check(f"crc-64/ecma-182 of 123456789 is {value:#018x}, expected 0x6c40df5f0b497347", value == 0x6C40DF5F0B497347)
     check("varints of 127 and 2048", varint(127) == b"\x7f" and varint(2048) == b"\x80\x10")
-    spread = [len({filter_bank((8 * number + low).to_bytes(length, "big")) for low in range(8)}) == 8
-              for length in range(1, MAX_KEY_LENGTH + 1) for number in (0, 1, 0x1F)]
-    check("eight consecutive keys take eight banks, lengths 1 to 24", all(spread))
+    rng = random.Random(3)
+    spread = []
+    for length in range(1, MAX_KEY_LENGTH + 1):
+        for place in range(length):
+            for _ in range(4):
+                key = bytearray(rng.randbytes(length))
+                spread.append(len({filter_bank(bytes(key[:place]) + bytes([(key[place] & 0xF8) | low]) + bytes(key[place + 1:]))
+                                   for low in range(8)}) == 8)
+    check("eight keys that differ only in bits 0 to 2 of one byte take eight banks, every byte of lengths 1 to 24",
+          all(spread))
     rng = random.Random(5)
     banks = [filter_bank(rng.randbytes(rng.randint(1, MAX_KEY_LENGTH))) for _ in range(4096)]
     check("random keys spread evenly over the banks", all(412 <= banks.count(bank) <= 612 for bank in range(8)))

@@ -52,46 +52,24 @@ module hash_lane (
     return taps;
   endfunction
 
-  // the bank trees hash the message with the low three bits of the last key
-  // byte cleared, and stage 2 adds those bits back, so eight keys that differ
-  // only there take eight banks
-  logic [7:0]              length_low;
-  logic [3:0]              length_high;
-  logic [23:0]             last_byte;
-  logic [MESSAGE_BITS-1:0] bank_message;
-  logic [2:0]              last_bits_next;
-
-  // length decode, in two groups
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      length_low[i] = key_length[2:0] == 3'(i);
+  // the bank: bit i is bit i of the hash of the message with bits 0 to 2 of every key byte cleared (h'),
+  // XOR bit i of every key byte, so that eight keys that differ only in the three low bits of any one byte
+  // take eight banks. Both terms are XORs of message bits, so each bank bit is one tree with these taps
+  function automatic logic [MESSAGE_BITS-1:0] bank_taps(input logic [5:0] hash_bit, input logic [1:0] part);
+    logic [MESSAGE_BITS-1:0] taps;
+    taps = part_taps(hash_bit, part);
+    for (int n = 8; n < MESSAGE_BITS; n++) begin
+      if (n % 8 < 3) taps[n] = (n % 8 == int'(hash_bit)) && (n / PART_BITS == int'(part));
     end
-    for (int i = 0; i < 4; i++) begin
-      length_high[i] = key_length[4:3] == 2'(i);
-    end
-  end
-
-  always_comb begin
-    bank_message = message;
-    last_bits_next = '0;
-    for (int i = 0; i < 24; i++) begin
-      last_byte[i] = length_low[(i + 1) % 8] & length_high[(i + 1) / 8];
-      bank_message[8 * (24 - i) +: 3] = message[8 * (24 - i) +: 3] & ~{3{last_byte[i]}};
-      last_bits_next |= last_byte[i] ? key_data[8 * i +: 3] : 3'b0;
-    end
-  end
+    return taps;
+  endfunction
 
   logic [PARTS-1:0][HASH_BITS-1:0] part_next;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     for (genvar i = 0; i < HASH_BITS; i++) begin : g_tree
-      localparam logic [MESSAGE_BITS-1:0] TAPS = part_taps(6'(i), 2'(p));
-      if (i < 3) begin : g_bank
-        assign part_next[p][i] = ^(bank_message & TAPS);
-      end
-      else begin : g_field
-        assign part_next[p][i] = ^(message & TAPS);
-      end
+      localparam logic [MESSAGE_BITS-1:0] TAPS = (i < 3) ? bank_taps(6'(i), 2'(p)) : part_taps(6'(i), 2'(p));
+      assign part_next[p][i] = ^(message & TAPS);
     end
   end
 
@@ -99,7 +77,6 @@ module hash_lane (
   logic                            stage_valid;
   logic                            stage_clk;
   logic [PARTS-1:0][HASH_BITS-1:0] part_sum;
-  logic [2:0]                      last_bits;
 
   clock_gate u_stage_gate (
     .clk         (clk),
@@ -119,7 +96,6 @@ module hash_lane (
 
   always_ff @(posedge stage_clk) begin
     part_sum <= part_next;
-    last_bits <= last_bits_next;
   end
 
   // stage 2: bank, word and bit indices
@@ -145,7 +121,7 @@ module hash_lane (
   end
 
   always_ff @(posedge hash_clk) begin
-    hash_bank <= hash_value[2:0] ^ last_bits;
+    hash_bank <= hash_value[2:0];
     hash_word <= hash_value[10:3];
     hash_bits <= hash_value[46:11];
   end

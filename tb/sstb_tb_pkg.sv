@@ -169,16 +169,19 @@ package sstb_tb_pkg;
     return crc64_step(crc, 8'(key.size()));
   endfunction
 
-  // the word of a key in its filter partition: bank h'[2:0] ^ k[2:0], where k is the key's last byte and h' the
-  // hash of the key with bits 0 to 2 of that byte cleared, and word h[10:3] within the bank
+  // the word of a key in its filter partition: bank h'[2:0] ^ bits 0 to 2 of every key byte, where h' is the
+  // hash of the key with bits 0 to 2 of every byte cleared, and word h[10:3] within the bank
   function automatic int filter_word(bytes_t key);
     bytes_t masked = key;
     longint unsigned h = key_hash(key);
     longint unsigned h_masked;
-    bit [7:0] last = key[key.size() - 1];
-    masked[key.size() - 1] = last & 8'hF8;
+    bit [7:0] fold = 8'd0;
+    foreach (key[i]) begin
+      masked[i] = key[i] & 8'hF8;
+      fold ^= key[i];
+    end
     h_masked = key_hash(masked);
-    return 8 * int'(h[10:3]) + int'(h_masked[2:0] ^ last[2:0]);
+    return 8 * int'(h[10:3]) + int'(h_masked[2:0] ^ fold[2:0]);
   endfunction
 
   // byte strings

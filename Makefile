@@ -226,9 +226,10 @@ model-test:
 	python3 model/sstb_model.py check tests/cases/basic tests/cases/restarts tests/cases/separators \
 	    tests/cases/long_values tests/cases/files tests/cases/top_full
 
-# the testbench's sorted counter keys with one record lane, where a beat of two starts takes two cycles; sign-off's
-# bench runs them with two lanes in its fullrate run, and refuses a bench that sets the design's parameters, so
-# the configuration tb/sstb_tb_one_lane.sv sets them for this run
+# the testbench's sorted counter keys, and counter keys that end at every byte of every length before a constant
+# tail, with one record lane, where a beat of two starts takes two cycles; sign-off's bench runs them with two
+# lanes (the first in its fullrate run, the second in its hot_bank run), and refuses a bench that sets the
+# design's parameters, so the configuration tb/sstb_tb_one_lane.sv sets them for this run
 BENCH_FILES = tb/sstb_tb_pkg.sv tb/sstb_tb.sv
 
 .PHONY: bench-one-lane

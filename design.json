@@ -54,7 +54,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=fullrate",
+      "+test=fullrate +max_errors=20",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=stalls +seed=3",

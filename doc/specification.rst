@@ -81,12 +81,12 @@ Each partition has a filter of 2048 words of 64 bits (16 KiB). Word *w* lies at 
 Every key accepted into the partition is hashed to 64 bits *h* and sets six bits in one word:
 
 - the word is *w* = 8 h[10:3] + *g*, which is word h[10:3] of bank *g*, one of eight banks;
-- the bank is *g* = h'[2:0] XOR k[2:0], where *k* is the key's last byte (byte *L*-1 of a key of *L* bytes) and *h'* is the hash of the key with bits 0, 1 and 2 of that byte cleared;
+- the bank is *g* = h'[2:0] XOR k\ :sub:`0`\ [2:0] XOR k\ :sub:`1`\ [2:0] XOR ... XOR k\ :sub:`L-1`\ [2:0], where k\ :sub:`i` is byte *i* of a key of *L* bytes and *h'* is the hash of the key with bits 0, 1 and 2 of every byte cleared;
 - the bits are h[16:11], h[22:17], h[28:23], h[34:29], h[40:35] and h[46:41]; two fields may name the same bit.
 
 The hash is CRC-64 with the ECMA-182 polynomial 0x42F0E1EBA9EA3693, not reflected, with initial value 0 and no final XOR. It runs, most significant bit of each byte first, over 25 bytes: the key padded with zero bytes to 24, then the key length. Every bit of *h* and *h'* is therefore an XOR of key and length bits.
 
-Eight keys that differ only in the three low bits of their last byte fall in eight different banks, so sorted keys of any length spread evenly over the banks. Random keys are spread evenly as well.
+Eight keys that differ only in the three low bits of one byte, whichever byte it is, fall in eight different banks, so sorted keys that count up in any byte, followed by a constant tail of any length or by none, spread evenly over the banks. Random keys are spread evenly as well. Of bits 3 to 7 of the key bytes, twelve have no term in h'[2:0] (bit 5 of byte 0, bit 7 of byte 7, bits 6 and 7 of bytes 11 and 14, bits 3, 4 and 5 of byte 16, bit 5 of byte 19, bit 7 of byte 21 and bit 4 of byte 23), so keys that differ only in those bits share a bank.
 
 A reader computes *w* and the six bits in the same way and tests a key by checking its six bits. A key that was added always tests positive.
 
@@ -293,7 +293,7 @@ Bank *i* of both sets shares one queue and one read-modify-write engine, because
 
 A single-port bank completes one read-modify-write every two cycles: the head entry is read in one cycle and written back in the next. In one cycle, the queue selects the requests of both lanes that target its bank, compares their words with the word being read and the word being written back, and merges a match by OR into that word's write data. A bit set that targets a word in flight is therefore never lost or written twice. Requests to a word that is only queued take their own entry and their own read-modify-write, which gives the same result. Requests are registered twice on their way from the hash lanes, and the second register stands beside its bank.
 
-The intake stops taking beats while any queue, counted with the requests still in the hash lanes' second stage and the two request registers, holds 8 or more. At most 7 more requests can then reach a queue before it drains, and the queue is 16 entries deep, so a bit set is never dropped. The reference model's study (``model/filter_queue.py``) and a cycle model of this pipeline both saw at most 9 entries in a queue for two random keys a cycle, and 14 when every key targets one bank. Under this hold rule the study held the intake in 0.03% of cycles for random keys. Sorted keys (consecutive big-endian integers) of every length from 1 to 24 bytes left at most 2 entries in a queue at two keys a cycle and 1 at one key a cycle, and never held the intake.
+The intake stops taking beats while any queue, counted with the requests still in the hash lanes' second stage and the two request registers, holds 8 or more. At most 7 more requests can then reach a queue before it drains, and the queue is 16 entries deep, so a bit set is never dropped. The reference model's study (``model/filter_queue.py``) and a cycle model of this pipeline both saw at most 9 entries in a queue for two random keys a cycle, and 14 when every key targets one bank. Under this hold rule the study held the intake in 0.03% of cycles for random keys. Sorted keys that count up in any one byte of a key of any length from 1 to 24 bytes, as consecutive big-endian integers of up to 8 bytes ending at that byte and followed by a constant tail, left at most 2 entries in a queue at two keys a cycle and 1 at one key a cycle, and never held the intake, in each of the 300 shapes. The study also runs a bank of bits 0 to 2 of the last key byte alone, which bits 0 to 2 of key byte 7 do not reach, and requires it to come out short: on 9-byte keys whose counter ends at byte 7 it took 1.40 keys a cycle with two lanes and 0.90 with one.
 
 The closed set is read at one row a cycle, one cycle ahead of the drain register. A row that finds the register still full is read again, and the row read behind it is dropped. Rows that have gone out are cleared in the cycles without a read, so a filter partition goes out in 256 cycles when the output takes it at full rate, and the set is cleared at most 256 cycles later. A set therefore stays busy for at least 512 cycles after its partition closes, which matters only when partitions hold very few blocks.
 

@@ -64,24 +64,30 @@ def current_word(key):
     return filter_probe(key)[0]
 
 
-# the earlier mapping, with h[2:0] as the bank
-def old_word(key):
-    return key_hash(key) & 0x7FF
+# a bank of bits 0 to 2 of the last byte alone, which some key bytes do not reach: a bad input for the study
+def last_byte_word(key):
+    last = key[-1]
+    bank = (key_hash(key[:-1] + bytes([last & 0xF8])) ^ last) & 7
+    return (key_hash(key) & 0x7F8) | bank
 
 
-# consecutive big-endian integers from a random start
-def counter_keys(rng, length, word_of):
-    number = rng.getrandbits(8 * length)
+# consecutive big-endian integers of up to 8 bytes that end at byte last of the key, after random bytes and
+# before a constant random tail, from a random start
+def counter_keys(rng, length, last, word_of):
+    width = min(8, last + 1)
+    head = rng.randbytes(last + 1 - width)
+    tail = rng.randbytes(length - 1 - last)
+    number = rng.getrandbits(8 * width)
 
     def request():
         nonlocal number
-        number = (number + 1) % (1 << 8 * length)
-        return word_of(number.to_bytes(length, "big"))
+        number = (number + 1) % (1 << 8 * width)
+        return word_of(head + number.to_bytes(width, "big") + tail)
 
     return request
 
 
-def traffic(kind, rng, length, old_map):
+def traffic(kind, rng, length, last, mapping):
     if kind == "random":
         return lambda: rng.getrandbits(11)
     if kind == "hot bank":
@@ -89,15 +95,16 @@ def traffic(kind, rng, length, old_map):
     if kind == "one word":
         return lambda: 0x2A << 3
     if kind == "counter":
-        return counter_keys(rng, length, old_word if old_map else current_word)
+        return counter_keys(rng, length, length - 1 if last is None else last,
+                            last_byte_word if mapping == "last byte" else current_word)
     raise ValueError(kind)
 
 
-def simulate(kind, seed, cycles, depth=None, lanes=LANES, length=None, old_map=False, threshold=None):
+def simulate(kind, seed, cycles, depth=None, lanes=LANES, length=None, last=None, mapping="current", threshold=None):
     """Cycle-by-cycle run of the active set. Without depth the queues are unbounded and hold never rises.
     With a threshold, hold follows the filter engine's own rule instead of the reserve."""
     rng = random.Random(seed)
-    request = traffic(kind, rng, length, old_map)
+    request = traffic(kind, rng, length, last, mapping)
     banks = [Bank() for _ in range(BANKS)]
     counts = [0] * BANKS
     pipeline = [[] for _ in range(PIPELINE_STAGES)]
@@ -238,37 +245,38 @@ def main():
         failed += result["overflow"] > 0 or result["after_hold"] > RESERVE
     print(f"{len(jobs) - failed} passed, {failed} failed")
 
-    # the engine's own hold rule; sorted keys must run at the full lane rate,
-    # and the earlier mapping is run beside them on 8-byte keys
-    counter_cycles = arguments.cycles // 50
-    rows = [("random", "", [None], LANES, cycles), ("hot bank", "", [None], LANES, cycles)]
+    # the engine's own hold rule; sorted keys must run at the full lane rate with the counter ending at every byte
+    # of every length, followed by a constant tail; a bank of the last byte's bits alone is run beside them on
+    # 9-byte keys whose counter ends at byte 7, and must come out short
+    counter_cycles = arguments.cycles // 200
+    shapes = [(length, last) for length in range(1, MAX_KEY_LENGTH + 1) for last in range(length)]
+    rows = [("random", "", [(None, None)], LANES, cycles), ("hot bank", "", [(None, None)], LANES, cycles)]
     for lanes in (2, 1):
-        rows.append(("counter", "current", list(range(1, MAX_KEY_LENGTH + 1)), lanes, counter_cycles))
+        rows.append(("counter", "current", shapes, lanes, counter_cycles))
     for lanes in (2, 1):
-        rows.append(("counter", "old", [8], lanes, counter_cycles))
+        rows.append(("counter", "last byte", [(9, 7)], lanes, counter_cycles))
     jobs = [(kind, 21 + number, row_cycles, QUEUE_DEPTH,
-             dict(lanes=lanes, length=length, old_map=mapping == "old", threshold=THRESHOLD))
-            for number, (kind, mapping, lengths, lanes, row_cycles) in enumerate(rows) for length in lengths]
+             dict(lanes=lanes, length=length, last=last, mapping=mapping or "current", threshold=THRESHOLD))
+            for number, (kind, mapping, group, lanes, row_cycles) in enumerate(rows) for length, last in group]
     with Pool(arguments.jobs) as pool:
         results = iter(pool.map(run, jobs))
     print()
     print(f"hold at {THRESHOLD} with the requests in flight, queues of {QUEUE_DEPTH}, "
-          f"{cycles} cycles, counter keys {counter_cycles} cycles a length")
-    print(f"{'traffic':>10} {'mapping':>8} {'lanes':>6} {'lengths':>8} {'keys/cycle':>11} {'hold':>7} "
+          f"{cycles} cycles, counter keys {counter_cycles} cycles a shape")
+    print(f"{'traffic':>10} {'mapping':>10} {'lanes':>6} {'shapes':>7} {'keys/cycle':>11} {'hold':>7} "
           f"{'max occ':>8} {'overflow':>9} {'rate':>6}")
     sorted_failed = 0
-    for kind, mapping, lengths, lanes, row_cycles in rows:
-        group = [next(results) for _ in lengths]
-        rate = min(result["offered"] for result in group) / row_cycles
-        hold = max(result["held"] for result in group) / row_cycles
-        occupancy = max(max(result["histogram"]) for result in group)
-        overflow = sum(result["overflow"] for result in group)
-        span = "" if lengths[0] is None else f"{lengths[0]}-{lengths[-1]}" if len(lengths) > 1 else str(lengths[0])
+    for kind, mapping, group, lanes, row_cycles in rows:
+        results_of = [next(results) for _ in group]
+        rate = min(result["offered"] for result in results_of) / row_cycles
+        hold = max(result["held"] for result in results_of) / row_cycles
+        occupancy = max(max(result["histogram"]) for result in results_of)
+        overflow = sum(result["overflow"] for result in results_of)
         full_rate = rate >= 0.99 * lanes
         verdict = "" if not mapping else "full" if full_rate else "short"
-        print(f"{kind:>10} {mapping:>8} {lanes:>6} {span:>8} {rate:>11.3f} {hold:>7.4f} "
+        print(f"{kind:>10} {mapping:>10} {lanes:>6} {len(group) if mapping else '':>7} {rate:>11.3f} {hold:>7.4f} "
               f"{occupancy:>8} {overflow:>9} {verdict:>6}")
-        sorted_failed += overflow > 0 or (mapping == "current" and not full_rate)
+        sorted_failed += overflow > 0 or (mapping == "current" and not full_rate) or (mapping == "last byte" and full_rate)
     print(f"{len(rows) - sorted_failed} passed, {sorted_failed} failed")
     return 1 if failed or sorted_failed else 0
 

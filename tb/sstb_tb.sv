@@ -192,6 +192,11 @@ module sstb_tb #(
   longint stall_last = 0;
   bit measuring = 0;
 
+  // the cycle and record starts of each beat taken of one file
+  int beat_log_tag = -1;
+  longint beat_log_cycle[$];
+  int beat_log_starts[$];
+
   // output side
   output_file expected[$];
   bit hold_pending = 0;
@@ -337,6 +342,10 @@ module sstb_tb #(
     if (offer.last) begin
       last_accept[offer.tag] = clk_cycle;
       input_done[offer.tag] = 1;
+    end
+    if (offer.tag == beat_log_tag) begin
+      beat_log_cycle.push_back(clk_cycle);
+      beat_log_starts.push_back(offer.starts);
     end
     if (offer.tag == measure_tag) begin
       if (measuring)
@@ -1605,6 +1614,96 @@ module sstb_tb #(
     if (beat_rate < beat_limit || record_rate < 2 * beat_limit)
       fail($sformatf("sorted %0d-byte counter keys, two records a beat, run at %0.0f beats and %0.0f records per kcycle, below %0d and %0d with RECORD_LANES %0d",
                      length, beat_rate, record_rate, beat_limit, 2 * beat_limit, RECORD_LANES));
+  endtask
+
+  // Sorted keys whose counter ends at any byte, followed by a constant tail: one file for each key length from 1
+  // to 24 bytes, and in it one run of 128 keys for each byte at which the counter ends, two records a beat with
+  // values of 0 to 3 bytes, offered every cycle into an always-ready sink. In a run that ends at byte 0 the counter
+  // is byte 0. Elsewhere byte 0 numbers the run, so that the file stays sorted, and the counter is up to 8 bytes
+  // that end at the run's byte, after random bytes; the tail is random and the same in every key of the run. Each
+  // run is measured over its beats 8 to 56. The default configuration is written first.
+  localparam int TAIL_RUN_KEYS = 128;
+
+  task automatic check_counter_tails();
+    limit_ns += 40000.0 * clk_period;
+    in_gap_percent = 0;
+    in_junk_percent = 0;
+    out_stall_percent = 0;
+    out_burst_percent = 0;
+    wait_idle();
+    write_config(default_config());
+    for (int length = 1; length <= MAX_KEY; length++)
+      counter_tail_file(length);
+  endtask
+
+  task automatic counter_tail_file(int length);
+    record_item records[$];
+    int beats;
+    int run_beats = TAIL_RUN_KEYS / 2;
+    int beat_limit = (RECORD_LANES == 2) ? 990 : 495;
+    real lowest;
+    wait_idle();
+    for (int last = 0; last < length; last++) begin
+      bytes_t head;
+      bytes_t tail;
+      int width = (last == 0) ? 1 : ((last < 8) ? last : 8);
+      longint unsigned number;
+      if (last > 0)
+        head.push_back(8'(8'h80 + last));
+      while (head.size() < last + 1 - width)
+        head.push_back(8'(random.next32()));
+      while (tail.size() < length - 1 - last)
+        tail.push_back(8'(random.next32()));
+      if (width < 8)
+        number = random.next64() % ((64'd1 << (8 * width)) - TAIL_RUN_KEYS);
+      else
+        number = random.next64() >> 1;
+      if (last == 0)
+        number = number % 2;
+      for (int i = 0; i < TAIL_RUN_KEYS; i++) begin
+        bytes_t key = head;
+        record_item r;
+        push_be(key, number + i, width);
+        foreach (tail[t])
+          key.push_back(tail[t]);
+        r = new(key, random.range(0, 3), random);
+        records.push_back(r);
+      end
+    end
+    beat_log_cycle.delete();
+    beat_log_starts.delete();
+    beat_log_tag = send_file(records);
+    beats = queued_beats(beat_log_tag);
+    if (beats != length * run_beats)
+      fail($sformatf("bench: %0d-byte counter keys with tails take %0d beats", length, beats));
+    wait_idle();
+    beat_log_tag = -1;
+    if (beat_log_cycle.size() != beats) begin
+      fail($sformatf("bench: %0d of %0d beats of the %0d-byte counter keys with tails were seen", beat_log_cycle.size(),
+                     beats, length));
+      return;
+    end
+    lowest = 1000.0;
+    for (int last = 0; last < length; last++) begin
+      int from = last * run_beats + 8;
+      int to = last * run_beats + run_beats - 8;
+      longint cycles = beat_log_cycle[to] - beat_log_cycle[from];
+      int records_in = 0;
+      real beat_rate;
+      real record_rate;
+      for (int b = from + 1; b <= to; b++)
+        records_in += beat_log_starts[b];
+      beat_rate = 1000.0 * (to - from) / cycles;
+      record_rate = 1000.0 * records_in / cycles;
+      if (beat_rate < lowest)
+        lowest = beat_rate;
+      if (beat_rate < beat_limit || record_rate < 2 * beat_limit)
+        fail($sformatf("%0d-byte counter keys that end at byte %0d, with a %0d-byte constant tail, run at %0.0f beats and %0.0f records per kcycle, below %0d and %0d with RECORD_LANES %0d",
+                       length, last, length - 1 - last, beat_rate, record_rate, beat_limit, 2 * beat_limit,
+                       RECORD_LANES));
+    end
+    note($sformatf("%0d-byte counter keys with constant tails: %0d runs, counters ending at bytes 0 to %0d, the slowest at %0.0f beats per kcycle",
+                   length, length, length - 1, lowest));
   endtask
 
   // random stalls on both streams, random shapes and configurations
@@ -3267,12 +3366,16 @@ module sstb_tb #(
       "counter_keys": begin
         limit_ns = 0.0;
         fork check_counter_keys(); join
+        fork check_counter_tails(); join
       end
       "stalls": fork test_stalls(); join
       "output_limited": fork test_output_limited(); join
       "closes": fork test_closes(); join
       "top_full": fork test_top_full(); join
-      "hot_bank": fork test_hot_bank(); join
+      "hot_bank": begin
+        fork test_hot_bank(); join
+        fork check_counter_tails(); join
+      end
       "errors": fork test_errors(); join
       "resets": fork test_resets(); join
       default: fail($sformatf("unknown test %s", test_name));

@@ -19,7 +19,14 @@ set stream_register_strip 12
 # onto B0 (run b0-merged-1),
 # made the global-route repair give its setup gain back for the hold that it cost (-169 ps at the end) and left
 # touching nets that the final extraction refused; that cause is not yet found (runs/signoff_b0.rst)
+# The tree builder balances clk to 40 ps rather than A0's 20 ps. On the RTL freeze of release 1.3 it built B0's
+# tree 9 to 12 cells deep under the 20 ps limit (7 to 9 in release 1.2), at 335.6 to 353.4 ps, and warned that about
+# 51 ps would leave it room; the evening out then put 24,887 registers behind two delay buffers, the registers'
+# mean at 363.0 ps, and 5% OCV on that depth left setup at -8.57 ps after the ECO rounds. The evening out
+# (clock_balance.tcl) sets the skew after the tree is built, so the builder need not hold it as tightly: with
+# 40 ps the registers' mean after the evening out came to 323.8 ps, with 63 leaves left early against 358
 set stage_settings {
+    clock_skew_target 40
     clock_gate_cell ICGx1_ASAP7_75t_L
     clock_balance_window 20
     eco_hold_margin 0

@@ -91,16 +91,10 @@ $(OUT)/eco.digest: $(OUT)/route.odb FORCE
 $(OUT)/eco.odb: $(OUT)/eco.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
 
-# B0's last ECO on its routed database: the paths from the core reset synchronizer to the stream outputs and
-# rec_ready keep the margin that timing through its model takes (flow/eco_reset_stage.tcl)
-$(OUT)/eco_reset.digest: $(OUT)/eco.odb FORCE
-	$(call digest,$(OUT)/eco.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/eco_reset_stage.tcl flow/clock_arrival.tcl flow/clock_balance.tcl flow/vt_budget.tcl)
-
-$(OUT)/eco_reset.odb: $(OUT)/eco_reset.digest
-	$(LAYOUT_ENV) $(LAYOUT) flow/eco_reset_stage.tcl > $(OUT)/eco_reset.log 2>&1 || { tail -20 $(OUT)/eco_reset.log; exit 1; }
-
-# the routed database that the final stage takes: eco.odb (B0: eco_reset.odb), or route.odb without the ECO stage
-ROUTED_DB ?= $(if $(filter b0,$(REV)),eco_reset.odb,eco.odb)
+# the routed database that the final stage takes: eco.odb, or route.odb without the ECO stage. B0's last ECO
+# stage of release 1.2 (flow/eco_reset_stage.tcl, eco_reset.odb) ran at commit 2cc5efa; the layout of release 1.3
+# meets its margin without it, and the build no longer runs it
+ROUTED_DB ?= eco.odb
 
 $(OUT)/final.digest: $(OUT)/$(ROUTED_DB) FORCE
 	$(call digest,$(OUT)/$(ROUTED_DB) $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/final.tcl flow/routed_checks.tcl flow/supply_ends.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)

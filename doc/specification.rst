@@ -589,13 +589,13 @@ At the slow corner a scan flop's clock-to-output is 63 to 73 ps. A stage has 676
 Clock trees
 -----------
 
-Each clock has a tree of SLVT buffers (BUFx8 to BUFx24), built from its pin with clusters of at most 32 registers within 60 um. ``clk`` enters the south edge at 0.6\ *W*, where the farthest registers, at the northeast corner and at the west end of the foot, are about equally far. Before the tree is built, every clock gate of the RTL (ICGx1 in LVT) is replaced by the SLVT gate of twice the drive (ICGx2), which has the same function and pins. The tree builder balances the branches behind the clock gates against the free ones.
+Each clock has a tree of SLVT buffers (BUFx8 to BUFx24), built from its pin with clusters of at most 32 registers within 60 um. ``clk`` enters the south edge at 0.6\ *W*, where the farthest registers, at the northeast corner and at the west end of the foot, are about equally far. On A0, before the tree is built, every clock gate of the RTL (ICGx1 in LVT) is replaced by the SLVT gate of twice the drive (ICGx2), which has the same function and pins; B0 keeps the RTL's gate. The tree builder balances the branches behind the clock gates against the free ones.
 
 The memories are not sinks of the tree. Each memory's clock pin is driven by a buffer of its own beside the pin, fed from the net of the free-running tree whose arrival brings the memory's clock about 50 ps ahead of the registers' mean. A fakeram needs 50 ps of hold at its inputs, which the earlier clock covers without hold buffers, and its read paths, the longest of the design, gain the same time. The inputs of a memory lose it, and they come from registers with short paths.
 
-The tree builder's own tree is balanced to about 19 ps, but the clock gates, the memories' taps, legalization and routing spread the registers' arrivals to about 50 ps at the slow corner, and the earliest registers include the output stream's registers along the east edge, whose paths from ``out_ready`` then miss. The tree is therefore evened out twice by the same script (``flow/clock_balance.tcl``): in the clock tree stage on estimated wires, and in the first ECO round on the extracted routes. Each leaf of the tree whose registers arrive more than 15 ps before the 99.9th percentile of all arrivals gets a buffer ahead of its input, from a ladder of five buffers that add about 12 to 27 ps; a leaf that then arrives too late steps down the ladder, and one still early steps up. The memories count at their arrival plus their 50 ps advance, so they keep it.
+The tree builder balances its own tree to a limit of 20 ps on A0 and 40 ps on B0, where the tighter limit made the tree three cells deeper and about 40 ps later; it reached 18.3 and 25.3 ps. But the clock gates, the memories' taps, legalization and routing spread the registers' arrivals to about 50 ps at the slow corner, and the earliest registers include the output stream's registers along the east edge, whose paths from ``out_ready`` then miss. The tree is therefore evened out twice by the same script (``flow/clock_balance.tcl``): in the clock tree stage on estimated wires, and in the first ECO round on the extracted routes. Each leaf of the tree whose registers arrive more than 15 ps before the 99.9th percentile of all arrivals gets a buffer ahead of its input, from a ladder of five buffers that add about 12 to 27 ps; a leaf that then arrives too late steps down the ladder, and one still early steps up. The memories count at their arrival plus their 50 ps advance, so they keep it.
 
-The core reset synchronizer's second stage launches ``out_valid`` and ``rec_ready``, whose budgets count from the registers' mean arrival, and in both revisions it came out among the latest registers once the spare cells were placed (-7.1 ps on ``out_valid`` in A0 and -0.2 ps in B0, runs final-8 and b0-final-6); its path to ``out_valid`` carries about 317 ps of logic and wire. On A0 its clock pin is aimed 15 ps ahead of the registers' mean: it moves up the tree, one buffer at a time, while it arrives later than that, and where a step overshoots, delay buffers between its net and its pin bring it back to no earlier than the earliest register, or 27 ps after the latest one where that is later, so that the register never widens the skew beyond 27 ps on its own; the evening out leaves it out. This runs after the evening out of the clock tree stage and in each ECO round on the extracted wires. B0's ECO rounds keep the earlier rule, under which its ECO routes closed: the pin moves up while it arrives after the mean, no earlier than the earliest register. A last ECO stage on B0's routed database (``flow/eco_reset_stage.tcl``) then aims the pin as A0 aims it, which takes it to the earliest register's arrival, and repairs the stream outputs and ``rec_ready`` to 10 ps of setup slack without clock reconvergence credit, since the chip times them through the timing model, which gives none. The stream's registers that capture ``out_ready`` keep their clock in the clock tree stage; in A0's ECO rounds, those that miss setup from ``out_ready`` on the extracted wires are clocked later, each through a delay buffer of its own, by no more than the setup slack of the paths that they launch (``out_offset`` among them) allows, and no later than the latest register nor 20 ps after the mean (run final-16).
+The core reset synchronizer's second stage launches ``out_valid`` and ``rec_ready``, whose budgets count from the registers' mean arrival, and in both revisions it came out among the latest registers once the spare cells were placed (-7.1 ps on ``out_valid`` in A0 and -0.2 ps in B0, runs final-8 and b0-final-6); its path to ``out_valid`` carries about 317 ps of logic and wire. On A0 its clock pin is aimed 15 ps ahead of the registers' mean: it moves up the tree, one buffer at a time, while it arrives later than that, and where a step overshoots, delay buffers between its net and its pin bring it back to no earlier than the earliest register, or 27 ps after the latest one where that is later, so that the register never widens the skew beyond 27 ps on its own; the evening out leaves it out. This runs after the evening out of the clock tree stage and in each ECO round on the extracted wires. B0's ECO rounds keep the earlier rule, under which its ECO routes closed: the pin moves up while it arrives after the mean, no earlier than the earliest register. The chip times the stream outputs and ``rec_ready`` through the timing model, which gives no clock reconvergence credit; B0's ECO rounds leave them 11.09 ps of setup slack without that credit (run b0-final-18), and through the model they have 8.77 ps at SS. The stream's registers that capture ``out_ready`` keep their clock in the clock tree stage; in A0's ECO rounds, those that miss setup from ``out_ready`` on the extracted wires are clocked later, each through a delay buffer of its own, by no more than the setup slack of the paths that they launch (``out_offset`` among them) allows, and no later than the latest register nor 20 ps after the mean (run final-16).
 
 Clock buffers are kept off the rail ends. A rail end is the part of a row between its end and the nearest M5 strap that crosses the whole row, where the M1 and M2 rails are fed from one side only (section Power and IR drop). The tree builder places its buffers freely, and those on a rail end are then moved onto the strap, before the tree is evened out, so that the evening out sees their delays. The delay buffers that the evening out and the ECO rounds add are treated the same way. A buffer that the legalizer puts back on the end, for want of room, changes places with a nearby cell of at least its width. The final stage lists any clock buffer on a rail end in ``final_supply_ends.rpt``.
 

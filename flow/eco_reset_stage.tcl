@@ -1,4 +1,8 @@
-# A last ECO on B0's routed database (eco.odb), written as eco_reset.odb, which B0's final stage takes.
+# A last ECO on B0's routed database (eco.odb), written as eco_reset.odb, which B0's final stage took in release 1.2
+# (commit 2cc5efa, make views REV=b0). The layout of release 1.3 has its stream outputs and rec_ready at 11.09 ps
+# without the reconvergence credit after the ECO rounds (run b0-final-17), over this stage's margin, and passes
+# through its timing model at +8.77 ps without the stage, so the build no longer runs it; at commit 2cc5efa,
+# make views REV=b0 runs it.
 #
 # The chip times B0 through its timing model, which has no clock reconvergence credit and differs from flat
 # timing by a residual: on the layout of run b0-final-13 the stream outputs read +0.65 ps flat and -12.59 ps

@@ -108,3 +108,14 @@ b0-final-15,b0,130282 cells,"extracted after the last ECO stage on b0-final-13's
 so-b0-final-15,b0,130282 cells,whole sign-off with --record on the RTL freeze of release 1.2 (SIGNOFF PASS),,,5.3,,7.6,,,26896.1,,layouts_1_2.rst
 so-rel12-a0,a0,130282 cells,"whole sign-off with --release in release 1.2 (SIGNOFF PASS; the layout of final-20 again, byte for byte)",,,5.3,,8.7,,,26883.2,,release_1_2.rst
 so-rel12-b0,b0,130282 cells,"whole sign-off with --release in release 1.2 (SIGNOFF PASS; the layout of b0-final-15 again, byte for byte)",,,5.3,,7.6,,,26896.1,,release_1_2.rst
+final-21,a0,130034 cells,"extracted after ECO, the RTL freeze of release 1.3 (commit 362e5e1)",0.0,0.0,0.0,0.0,8.3,0,1072,26601.2,,layouts_1_3.rst
+b0-final-16,b0,130034 cells,"the RTL freeze of release 1.3 with B0's settings of release 1.2; setup -8.57 ps after the ECO rounds, stopped in the last ECO stage (stream outputs 3.60 ps without the credit against 7.00 ps)",0.0,0.0,-8.6,-22.0,7.8,0,1072,,,layouts_1_3.rst
+b0-cts-1,b0,130034 cells,"clock tree stage alone on b0-final-16's placement with A0's SLVT clock gates: registers' mean 349.7 ps after the evening out",,,,,,,,,,layouts_1_3.rst
+b0-cts-2,b0,130034 cells,"clock tree stage alone on b0-final-16's placement with the tree builder's limit at 40 ps: registers' mean 323.8 ps after the evening out, 63 leaves early",,,,,,,,,,layouts_1_3.rst
+b0-final-17,b0,130034 cells,"as b0-final-16 with the tree builder's limit at 40 ps (commit 97ea8e9), extracted after the last ECO stage",0.0,0.0,0.0,0.0,8.2,0,1072,26273.1,,layouts_1_3.rst
+b0-final-18,b0,130034 cells,"b0-final-17's ECO database, final stage without the last ECO stage",0.0,0.0,0.0,0.0,7.8,0,1072,26270.8,,layouts_1_3.rst
+so-final-21,a0,130034 cells,"whole sign-off with --record on the RTL freeze of release 1.3 (SIGNOFF FAIL: coverage, whose pending row came after the run read the file; open: bench, mutants, gatesim)",,,8.6,,8.2,,,26601.2,,layouts_1_3.rst
+so-cov-a0,a0,130034 cells,"signoff run --only coverage with coverage's pending row (open)",,,,,,,,,,layouts_1_3.rst
+so-b0-final-18,b0,130034 cells,"whole sign-off with --record on the RTL freeze of release 1.3 (SIGNOFF OPEN: bench, coverage, mutants, gatesim)",,,4.4,,7.5,,,26270.8,,layouts_1_3.rst
+clean-13,a0 b0,130034 cells,"fresh clone of commit 5e52837, synthesis and both layouts: the same netlist, DEFs, routed netlists and parasitics as final-21 and b0-final-18",,,,,,,,,,layouts_1_3.rst
+probe-cov-1,a0,130034 cells,"coverage and mutants on a scratch copy whose fullrate run notes its first check's stall: lines 99.73%, branches 99.47%, mutants 26 of 30 and 19 of 20 (not a sign-off)",,,,,,,,,,layouts_1_3.rst

@@ -2,32 +2,32 @@ name,figure,value
 sstb_a0,bench_beats_per_kcycle,998
 sstb_a0,bench_cycles,8861
 sstb_a0,bench_keys_per_kcycle,1997
-sstb_a0,cell_area_um2,26883.2
+sstb_a0,cell_area_um2,26601.2
 sstb_a0,core_area_um2,95093.3
 sstb_a0,die_area_um2,95093.3
 sstb_a0,excepted_endpoints,6326
 sstb_a0,exceptions,12
-sstb_a0,hold_slack_ns,0.008703
+sstb_a0,hold_slack_ns,0.008232
 sstb_a0,max_delays_ns,16.352
 sstb_a0,period_ns,0.676
-sstb_a0,power_mw,226.07
-sstb_a0,setup_slack_ns,0.005282
-sstb_a0,synth_cells,130259
-sstb_a0,timed_endpoints,138320
-sstb_a0,wire_length_um,1.9673e+06
+sstb_a0,power_mw,220.866
+sstb_a0,setup_slack_ns,0.00861
+sstb_a0,synth_cells,130011
+sstb_a0,timed_endpoints,138296
+sstb_a0,wire_length_um,1.97353e+06
 sstb_b0,bench_beats_per_kcycle,998
 sstb_b0,bench_cycles,8861
 sstb_b0,bench_keys_per_kcycle,1997
-sstb_b0,cell_area_um2,26896.1
+sstb_b0,cell_area_um2,26270.8
 sstb_b0,core_area_um2,89344.4
 sstb_b0,die_area_um2,89344.4
 sstb_b0,excepted_endpoints,6326
 sstb_b0,exceptions,12
-sstb_b0,hold_slack_ns,0.007627
+sstb_b0,hold_slack_ns,0.007459
 sstb_b0,max_delays_ns,16.352
 sstb_b0,period_ns,0.676
-sstb_b0,power_mw,223.484
-sstb_b0,setup_slack_ns,0.005252
-sstb_b0,synth_cells,130259
-sstb_b0,timed_endpoints,138320
-sstb_b0,wire_length_um,1.89725e+06
+sstb_b0,power_mw,220.37
+sstb_b0,setup_slack_ns,0.004405
+sstb_b0,synth_cells,130011
+sstb_b0,timed_endpoints,138296
+sstb_b0,wire_length_um,1.93325e+06

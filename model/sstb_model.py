@@ -82,13 +82,20 @@ def key_hash(key):
     return crc64(key.ljust(MAX_KEY_LENGTH, b"\0") + bytes([len(key)]))
 
 
-# the bank is h'[2:0] XOR bits 0 to 2 of every key byte, where h' is the hash of the key with bits 0 to 2 of
-# every byte cleared, so that eight keys that differ only in the three low bits of any one byte take eight banks
+# the 4-bit substitution of the bank, S(0) to S(15)
+BANK_SUBSTITUTION = [0xC, 0x5, 0x6, 0xB, 0x9, 0x0, 0xA, 0xD, 0x3, 0xE, 0xF, 0x8, 0x4, 0x7, 0x1, 0x2]
+
+
+# the bank: each of the eleven nibbles of hash bits 46 to 3 goes through the substitution, and bank bit b is the
+# XOR of bit (b + i) mod 4 of substituted nibble i over all nibbles
 def filter_bank(key):
-    fold = 0
-    for byte in key:
-        fold ^= byte
-    return (key_hash(bytes(byte & 0xF8 for byte in key)) ^ fold) & 7
+    hash_bits = key_hash(key) >> 3
+    bank = 0
+    for nibble_index in range(11):
+        substituted = BANK_SUBSTITUTION[(hash_bits >> (4 * nibble_index)) & 0xF]
+        for bank_bit in range(3):
+            bank ^= ((substituted >> ((bank_bit + nibble_index) % 4)) & 1) << bank_bit
+    return bank
 
 
 def filter_probe(key):
@@ -806,16 +813,29 @@ def self_test():
     value = crc64(b"123456789")
     check(f"crc-64/ecma-182 of 123456789 is {value:#018x}, expected 0x6c40df5f0b497347", value == 0x6C40DF5F0B497347)
     check("varints of 127 and 2048", varint(127) == b"\x7f" and varint(2048) == b"\x80\x10")
+    # eight keys in a row of a number that rises by a fixed step, at every byte of every length, before a
+    # constant tail, must not crowd into a few banks
     rng = random.Random(3)
-    spread = []
+    crowded = 0
+    runs = 0
     for length in range(1, MAX_KEY_LENGTH + 1):
         for place in range(length):
-            for _ in range(4):
-                key = bytearray(rng.randbytes(length))
-                spread.append(len({filter_bank(bytes(key[:place]) + bytes([(key[place] & 0xF8) | low]) + bytes(key[place + 1:]))
-                                   for low in range(8)}) == 8)
-    check("eight keys that differ only in bits 0 to 2 of one byte take eight banks, every byte of lengths 1 to 24",
-          all(spread))
+            width = min(8, place + 1)
+            for step in (1, 2, 4, 8, 16, 32, 64, 128, rng.randrange(3, 1000)):
+                if 32 * step >= 1 << 8 * width:
+                    continue
+                head = rng.randbytes(place + 1 - width)
+                tail = rng.randbytes(length - 1 - place)
+                number = rng.randrange((1 << 8 * width) - 32 * step)
+                for _ in range(4):
+                    banks = set()
+                    for _ in range(8):
+                        number += step
+                        banks.add(filter_bank(head + number.to_bytes(width, "big") + tail))
+                    runs += 1
+                    crowded += len(banks) <= 2
+    check(f"runs of eight keys of a number rising by a fixed step that take two banks or fewer: {crowded} of {runs}, "
+          f"at most 1 in 1000", crowded * 1000 <= runs)
     rng = random.Random(5)
     banks = [filter_bank(rng.randbytes(rng.randint(1, MAX_KEY_LENGTH))) for _ in range(4096)]
     check("random keys spread evenly over the banks", all(412 <= banks.count(bank) <= 612 for bank in range(8)))

@@ -39,44 +39,40 @@ module hash_lane (
     end
   end
 
-  // four parts of each tree in stage 1, joined in stage 2
-  localparam int PARTS = 4;
-  localparam int PART_BITS = (MESSAGE_BITS + PARTS - 1) / PARTS;
+  // the bank, word and bits come from hash bits 3 to 46
+  localparam int LOW_BIT = 3;
+  localparam int HASH_WIDTH = HASH_BITS - LOW_BIT;
+  localparam int NIBBLES = HASH_WIDTH / 4;
+  localparam logic [63:0] SUBSTITUTION = 64'h2174_8FE3_DA09_B65C;
 
-  function automatic logic [MESSAGE_BITS-1:0] part_taps(input logic [5:0] hash_bit, input logic [1:0] part);
-    logic [MESSAGE_BITS-1:0] taps;
-    taps = hash_taps(hash_bit);
-    for (int n = 0; n < MESSAGE_BITS; n++) begin
-      if (n / PART_BITS != int'(part)) taps[n] = 1'b0;
+  // the bank: each of the eleven nibbles of hash bits 46 to 3 goes through a 4-bit substitution, and bank
+  // bit b is the XOR of bit (b + i) mod 4 of substituted nibble i over all nibbles. The substitution is not
+  // linear, so no fixed pattern of key bits keeps eight keys in a few banks, as an XOR of key bits would
+  // for keys that rise by a fixed step
+  function automatic logic [2:0] bank_of(input logic [HASH_WIDTH-1:0] hash);
+    logic [2:0] bank;
+    logic [3:0] substituted;
+    bank = '0;
+    for (int i = 0; i < NIBBLES; i++) begin
+      substituted = SUBSTITUTION[4 * hash[4 * i +: 4] +: 4];
+      for (int b = 0; b < 3; b++) begin
+        bank[b] ^= substituted[(b + i) % 4];
+      end
     end
-    return taps;
+    return bank;
   endfunction
 
-  // the bank: bit i is bit i of the hash of the message with bits 0 to 2 of every key byte cleared (h'),
-  // XOR bit i of every key byte, so that eight keys that differ only in the three low bits of any one byte
-  // take eight banks. Both terms are XORs of message bits, so each bank bit is one tree with these taps
-  function automatic logic [MESSAGE_BITS-1:0] bank_taps(input logic [5:0] hash_bit, input logic [1:0] part);
-    logic [MESSAGE_BITS-1:0] taps;
-    taps = part_taps(hash_bit, part);
-    for (int n = 8; n < MESSAGE_BITS; n++) begin
-      if (n % 8 < 3) taps[n] = (n % 8 == int'(hash_bit)) && (n / PART_BITS == int'(part));
-    end
-    return taps;
-  endfunction
+  logic [HASH_WIDTH-1:0] hash_next;
 
-  logic [PARTS-1:0][HASH_BITS-1:0] part_next;
-
-  for (genvar p = 0; p < PARTS; p++) begin : g_part
-    for (genvar i = 0; i < HASH_BITS; i++) begin : g_tree
-      localparam logic [MESSAGE_BITS-1:0] TAPS = (i < 3) ? bank_taps(6'(i), 2'(p)) : part_taps(6'(i), 2'(p));
-      assign part_next[p][i] = ^(message & TAPS);
-    end
+  for (genvar i = 0; i < HASH_WIDTH; i++) begin : g_tree
+    localparam logic [MESSAGE_BITS-1:0] TAPS = hash_taps(6'(i + LOW_BIT));
+    assign hash_next[i] = ^(message & TAPS);
   end
 
-  // stage 1: partial sums
-  logic                            stage_valid;
-  logic                            stage_clk;
-  logic [PARTS-1:0][HASH_BITS-1:0] part_sum;
+  // stage 1: the hash
+  logic                  stage_valid;
+  logic                  stage_clk;
+  logic [HASH_WIDTH-1:0] hash_value;
 
   clock_gate u_stage_gate (
     .clk         (clk),
@@ -95,14 +91,11 @@ module hash_lane (
   end
 
   always_ff @(posedge stage_clk) begin
-    part_sum <= part_next;
+    hash_value <= hash_next;
   end
 
   // stage 2: bank, word and bit indices
-  logic                 hash_clk;
-  logic [HASH_BITS-1:0] hash_value;
-
-  assign hash_value = part_sum[0] ^ part_sum[1] ^ part_sum[2] ^ part_sum[3];
+  logic hash_clk;
 
   clock_gate u_hash_gate (
     .clk         (clk),
@@ -121,9 +114,9 @@ module hash_lane (
   end
 
   always_ff @(posedge hash_clk) begin
-    hash_bank <= hash_value[2:0];
-    hash_word <= hash_value[10:3];
-    hash_bits <= hash_value[46:11];
+    hash_bank <= bank_of(hash_value);
+    hash_word <= hash_value[7:0];
+    hash_bits <= hash_value[43:8];
   end
 
 endmodule

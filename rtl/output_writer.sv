@@ -990,17 +990,67 @@ module output_writer (
                      && !filter_pending
                      && (top_done || file_partitions == 8'd0);
 
-  // while the intake waits the output is the limit, and the filter goes ahead
-  // of the blocks so that its set is clear before the next partition closes
-  logic filter_first;
+  // While the intake waits, the filter goes ahead of the blocks so that its set is clear before the next
+  // partition closes. Between blocks a pending filter then holds the next block back, even in a cycle in
+  // which its next beat is not yet there. Within a block it goes ahead only once it has been pending for
+  // FILTER_PATIENCE cycles, and never within the block that was going out when it became pending: the
+  // intake may be waiting for that block's buffer, and the block takes at most a few dozen cycles more.
+  // Both decisions are registered from the next state, so the picks stay a few gates from flops
+  localparam int FILTER_PATIENCE = 32;
+  localparam int AGE_BITS = $clog2(FILTER_PATIENCE);
+  logic                block_open;
+  logic                block_before_filter;
+  logic [AGE_BITS-1:0] filter_age;
+  logic                filter_late;
+  logic                block_open_next;
+  logic                block_before_filter_next;
+  logic                filter_late_next;
+  logic                filter_pending_next;
+  logic                filter_between;
+  logic                filter_within;
+
+  always_comb begin
+    block_open_next = queue_pick ? !queue_head_trailer : block_open;
+    filter_pending_next = allocate_state == ALLOCATE_FILTER || (filter_pending && !filter_advance);
+    if (!filter_pending) begin
+      block_before_filter_next = block_open && !trailer_pop;
+      filter_late_next = 1'b0;
+    end
+    else begin
+      block_before_filter_next = block_before_filter && !trailer_pop;
+      filter_late_next = filter_late || filter_age == AGE_BITS'(FILTER_PATIENCE - 1);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    filter_first <= intake_waiting;
+    if (reset) begin
+      block_open <= 1'b0;
+      block_before_filter <= 1'b0;
+      filter_age <= '0;
+      filter_late <= 1'b0;
+      filter_between <= 1'b0;
+      filter_within <= 1'b0;
+    end
+    else begin
+      block_open <= block_open_next;
+      block_before_filter <= block_before_filter_next;
+      filter_late <= filter_late_next;
+      if (!filter_pending) begin
+        filter_age <= '0;
+      end
+      else if (!filter_late) begin
+        filter_age <= filter_age + AGE_BITS'(1);
+      end
+      filter_between <= intake_waiting && !block_open_next && filter_pending_next;
+      filter_within <= intake_waiting && filter_late_next && !block_before_filter_next;
+    end
   end
 
   assign index_pick = !skid_valid && index_held_valid;
-  assign filter_pick = !skid_valid && !index_held_valid && filter_eligible && (filter_first || !queue_eligible);
-  assign queue_pick = !skid_valid && !index_held_valid && queue_eligible && !(filter_first && filter_eligible);
+  assign filter_pick = !skid_valid && !index_held_valid && filter_eligible
+                    && (filter_between || filter_within || !queue_eligible);
+  assign queue_pick = !skid_valid && !index_held_valid && queue_eligible
+                   && !filter_between && !(filter_within && filter_eligible);
   assign footer_pick = !skid_valid && !index_held_valid && !queue_eligible && !filter_eligible && footer_ready;
   assign trailer_pop = queue_pick && queue_head_trailer;
   assign beat_push = queue_pick || index_pick || filter_pick || footer_pick;

@@ -220,23 +220,35 @@ model-test:
 	python3 model/sstb_model.py check tests/cases/basic tests/cases/restarts tests/cases/separators \
 	    tests/cases/long_values tests/cases/files tests/cases/top_full
 
-# the testbench's sorted counter keys, and counter keys that end at every byte of every length before a constant
-# tail, with one record lane, where a beat of two starts takes two cycles; sign-off's bench runs them with two
-# lanes (the first in its fullrate run, the second in its hot_bank run), and refuses a bench that sets the
-# design's parameters, so the configuration tb/sstb_tb_one_lane.sv sets them for this run
+# the testbench's sorted counter keys, and counter keys and stepped numbers that end at every byte of every length
+# before a constant tail, with one record lane, where a beat of two starts takes two cycles; sign-off's bench runs
+# them with two lanes (the first in its fullrate run, the others in its hot_bank run), and refuses a bench that sets
+# the design's parameters, so the configuration tb/sstb_tb_one_lane.sv sets them for this run. bench-rates runs
+# the long files of stepped numbers and of partitions that close at their key capacity, with two lanes and with
+# one, which are too long for sign-off's bench
 BENCH_FILES = tb/sstb_tb_pkg.sv tb/sstb_tb.sv
 
-.PHONY: bench-one-lane
-bench-one-lane:
+# $(1): log name, $(2): top, $(3): extra files, $(4): plusargs, $(5): what the run is
+define bench_run
 	@mkdir -p $(BUILD)/bench
-	@log=$(BUILD)/bench/one_lane.log; \
-	$(call simulate,sstb_tb_one_lane,$(SIM_MODELS) $(RTL) $(BENCH_FILES) tb/sstb_tb_one_lane.sv) \
-	    +test=counter_keys > $$log 2>&1; status=$$?; \
-	grep -E 'counter keys|FAIL' $$log; \
+	@log=$(BUILD)/bench/$(1).log; \
+	$(call simulate,$(2),$(SIM_MODELS) $(RTL) $(BENCH_FILES) $(3)) $(4) > $$log 2>&1; status=$$?; \
+	grep -E 'counter keys|stepped numbers with|keys, a number|capacity closes|FAIL' $$log; \
 	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
-	    echo "bench with one record lane: failed, see $$log"; exit 1; \
+	    echo "$(5): failed, see $$log"; exit 1; \
 	fi; \
-	echo "bench with one record lane: passed"
+	echo "$(5): passed"
+endef
+
+.PHONY: bench-one-lane bench-rates bench-rates-two-lanes bench-rates-one-lane
+bench-one-lane:
+	$(call bench_run,one_lane,sstb_tb_one_lane,tb/sstb_tb_one_lane.sv,+test=counter_keys,bench with one record lane)
+
+bench-rates: bench-rates-two-lanes bench-rates-one-lane
+bench-rates-two-lanes:
+	$(call bench_run,rates,sstb_tb,,+test=rates,long rate files with two record lanes)
+bench-rates-one-lane:
+	$(call bench_run,rates_one_lane,sstb_tb_one_lane,tb/sstb_tb_one_lane.sv,+test=rates,long rate files with one record lane)
 
 # sign-off groups that CI runs on every landing, each into its own folder
 SIGNOFF_CONFIG = signoff/sstb_$(REV).toml
@@ -282,7 +294,7 @@ signoff-early: $(OUT)/place.odb
 # its gates and the design checks, equivalence of the routed netlist and early sign-off of the placement;
 # then B0 from the same netlist through placement, with its floorplan check, pin comparison and early sign-off
 .PHONY: ci ci-b0
-ci: model-test signoff-ci bench-one-lane groute check flow-gate flow-gate-case flow-gate-route equivalence signoff-early
+ci: model-test signoff-ci bench-one-lane bench-rates groute check flow-gate flow-gate-case flow-gate-route equivalence signoff-early
 	$(MAKE) ci-b0 REV=b0
 
 ci-b0: check-floorplan signoff-early

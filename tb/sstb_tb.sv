@@ -1232,10 +1232,12 @@ module sstb_tb #(
     records.push_back(r);
   endfunction
 
-  // keys steered to one filter bank: the filter word is linear in the key's bits, so two adjust bytes at the
-  // key's end pick it
-  int steer[2048];
+  // keys steered to one filter bank: for each word within a bank, the values of the key's two adjust bytes
+  // that give it
+  int steer_words[256][$];
 
+  // The word within a bank is linear in the key bits, the bank is not: bytes 14 and 15 of a steered key are
+  // chosen among the 256 values that give the target word, until one gives the target bank too
   function automatic bytes_t steered_key(longint unsigned number, int target);
     bytes_t key;
     int word;
@@ -1248,9 +1250,15 @@ module sstb_tb #(
     push_be(key, number, 8);
     key.push_back(8'h00);
     key.push_back(8'h00);
-    word = filter_word(key);
-    key[14] = 8'(steer[target ^ word] >> 8);
-    key[15] = 8'(steer[target ^ word]);
+    word = filter_word(key) >> 3;
+    foreach (steer_words[(target >> 3) ^ word][i]) begin
+      int a = steer_words[(target >> 3) ^ word][i];
+      key[14] = 8'(a >> 8);
+      key[15] = 8'(a);
+      if (filter_word(key) == target)
+        return key;
+    end
+    fail($sformatf("bench: no value of bytes 14 and 15 steers key %0d to filter word %0d", number, target));
     return key;
   endfunction
 
@@ -1263,31 +1271,30 @@ module sstb_tb #(
     int found = 0;
     repeat (16)
       key.push_back(8'h00);
-    base = filter_word(key);
+    base = filter_word(key) >> 3;
     for (int j = 0; j < 16; j++) begin
       bytes_t probe = key;
       if (j < 8)
         probe[15] = 8'(1 << j);
       else
         probe[14] = 8'(1 << (j - 8));
-      column[j] = filter_word(probe) ^ base;
+      column[j] = (filter_word(probe) >> 3) ^ base;
     end
-    foreach (steer[i])
-      steer[i] = -1;
+    foreach (steer_words[i])
+      steer_words[i].delete();
     steer_low[0] = 0;
-    steer[0] = 0;
+    steer_words[0].push_back(0);
     for (int a = 1; a < 65536; a++) begin
       int bit_index = 0;
       while (((a >> bit_index) & 1) == 0)
         bit_index++;
       steer_low[a] = steer_low[a & (a - 1)] ^ column[bit_index];
-      if (steer[steer_low[a]] < 0) begin
-        steer[steer_low[a]] = a;
-        found++;
-      end
+      steer_words[steer_low[a]].push_back(a);
     end
-    if (found != 2047)
-      fail($sformatf("hash steering reaches only %0d of 2048 words", found + 1));
+    foreach (steer_words[i])
+      found += steer_words[i].size() > 0;
+    if (found != 256)
+      fail($sformatf("hash steering reaches only %0d of 256 words", found));
   endfunction
 
   // counters and interrupt
@@ -1408,26 +1415,58 @@ module sstb_tb #(
     $display("FIGURE keys_per_kcycle %0d", measure_records * 1000 / cycles);
   endtask
 
-  // long keys straddling beats and block closes at every place in a beat, with no stall
+  // Long keys straddling beats and block closes at every place in a beat. The interface, section Throughput: with
+  // an always-ready output, rec_ready stays high inside the output budget, but for a few cycles at a time when a
+  // filter bank's queue reaches the hold threshold, which random keys cause in about 0.03% of cycles
+  // (specification, section Filter engine). The queue study held the intake for at most 8 cycles at a time on
+  // random keys and 10 on sorted ones. So every fall of rec_ready here must last at most FULLRATE_LONGEST_HOLD
+  // cycles, and all of them together at most 1% of the cycles, which keeps the README's 990 beats per kcycle
+  localparam int FULLRATE_LONGEST_HOLD = 12;
+
   task automatic test_fullrate();
     record_item records[$];
     bytes_t previous;
     int tag;
     int beats;
+    int holds = 0;
+    int longest = 0;
+    int held = 0;
     limit_ns = 20000.0 * clk_period;
     write_config(make_config(1024, 128, 16, 10));
     random_records(3000, 24, 24, 1, previous, records);
+    beat_log_cycle.delete();
+    beat_log_starts.delete();
     tag = send_file(records, 10);
+    beat_log_tag = tag;
     beats = queued_beats(tag);
     measure_tag = tag;
     measure_from = 1;
     measure_to = beats;
     wait_idle();
-    note($sformatf("full rate: %0d beats taken in %0d cycles, %0d stall cycles", beats - 1, measure_end - measure_start,
-                   measure_stalls));
-    if (measure_stalls > 0 || measure_end - measure_start != beats - 1)
-      fail($sformatf("rec_ready fell for %0d cycles inside the output budget (%0d beats in %0d cycles)",
-                     measure_stalls, beats - 1, measure_end - measure_start));
+    beat_log_tag = -1;
+    if (beat_log_cycle.size() != beats)
+      fail($sformatf("bench: %0d of %0d beats of the full-rate file were seen", beat_log_cycle.size(), beats));
+    else
+      for (int b = 1; b < beats; b++) begin
+        int gap = int'(beat_log_cycle[b] - beat_log_cycle[b - 1]) - 1;
+        if (gap > 0) begin
+          holds++;
+          held += gap;
+          if (gap > longest)
+            longest = gap;
+        end
+      end
+    note($sformatf("full rate: %0d beats taken in %0d cycles, %0d stall cycles in %0d holds, the longest %0d cycles",
+                   beats - 1, measure_end - measure_start, measure_stalls, holds, longest));
+    if (held != measure_stalls || measure_end - measure_start != beats - 1 + held)
+      fail($sformatf("bench: the full-rate file's %0d beats took %0d cycles with %0d stall cycles, but the taken beats show %0d",
+                     beats - 1, measure_end - measure_start, measure_stalls, held));
+    if (longest > FULLRATE_LONGEST_HOLD)
+      fail($sformatf("rec_ready fell for %0d cycles in a row inside the output budget, more than the %0d of a filter hold",
+                     longest, FULLRATE_LONGEST_HOLD));
+    if (100 * held > measure_end - measure_start)
+      fail($sformatf("rec_ready fell for %0d of %0d cycles inside the output budget, more than 1%%",
+                     held, measure_end - measure_start));
     report_closes(1);
     fork check_reset_bypass(); join
     fork check_shared_lengths(); join
@@ -1565,16 +1604,52 @@ module sstb_tb #(
   // Sorted keys that are consecutive big-endian integers of each length from 1 to 24 bytes, two records a
   // beat with values of 0 to 3 bytes, offered every cycle into an always-ready sink. The 8-byte keys run
   // 12,000 records and the other lengths 600 (256 for one byte).
+  // Sorted counter keys of every length from 1 to 24 bytes, one file each, two records a beat. The 8-byte file
+  // is long and judged alone; the others are judged in groups of lengths in a row with at least 1,000 measured
+  // beats, the README's measure, since a hold of a few cycles where a bank's queue reaches the threshold
+  // (specification, section Filter engine) reads far below it over a few hundred beats
   task automatic check_counter_keys();
+    int beats;
+    int records;
+    longint cycles;
+    int group_beats = 0;
+    int group_records = 0;
+    longint group_cycles = 0;
+    int group_first = 1;
     limit_ns += 50000.0 * clk_period;
-    counter_key_rate(8, 12000);
-    for (int length = 1; length <= MAX_KEY; length++)
-      if (length != 8)
-        counter_key_rate(length, (length == 1) ? 256 : 600);
+    counter_key_rate(8, 12000, beats, records, cycles);
+    judge_rate("sorted 8-byte counter keys", beats, records, cycles);
+    for (int length = 1; length <= MAX_KEY; length++) begin
+      if (length == 8)
+        continue;
+      counter_key_rate(length, (length == 1) ? 256 : 600, beats, records, cycles);
+      group_beats += beats;
+      group_records += records;
+      group_cycles += cycles;
+      if ((group_beats >= 1000 && 226 * (MAX_KEY - length) >= 1000) || length == MAX_KEY) begin
+        judge_rate($sformatf("sorted counter keys of %0d to %0d bytes", group_first, length), group_beats,
+                   group_records, group_cycles);
+        group_beats = 0;
+        group_records = 0;
+        group_cycles = 0;
+        group_first = length + 1;
+      end
+    end
   endtask
 
   // a beat with two starts takes two cycles with one lane, so the limit is then 99% of 500 beats per kcycle
-  task automatic counter_key_rate(int length, int count);
+  function automatic void judge_rate(string shape, int beats, int records, longint cycles);
+    int beat_limit = (RECORD_LANES == 2) ? 990 : 495;
+    real beat_rate = 1000.0 * beats / cycles;
+    real record_rate = 1000.0 * records / cycles;
+    note($sformatf("%s: %0.1f beats and %0.1f records per kcycle over %0d beats", shape, beat_rate, record_rate, beats));
+    if (beat_rate < beat_limit || record_rate < 2 * beat_limit)
+      fail($sformatf("%s, two records a beat, run at %0.1f beats and %0.1f records per kcycle, below %0d and %0d with RECORD_LANES %0d",
+                     shape, beat_rate, record_rate, beat_limit, 2 * beat_limit, RECORD_LANES));
+  endfunction
+
+  task automatic counter_key_rate(int length, int count, output int measured_beats, output int measured_records,
+                                  output longint measured_cycles);
     record_item records[$];
     bytes_t prefix;
     longint unsigned number = 0;
@@ -1582,7 +1657,6 @@ module sstb_tb #(
     longint cycles;
     real beat_rate;
     real record_rate;
-    int beat_limit = (RECORD_LANES == 2) ? 990 : 495;
     wait_idle();
     if (length > 1 && length < 8)
       number = random.next64() % ((64'd1 << (8 * length)) - count);
@@ -1611,42 +1685,129 @@ module sstb_tb #(
     record_rate = 1000.0 * measure_records / cycles;
     note($sformatf("%0d-byte counter keys: %0.0f beats and %0.0f records per kcycle over beats %0d to %0d, %0d stall cycles",
                    length, beat_rate, record_rate, measure_from, measure_to, measure_stalls));
-    if (beat_rate < beat_limit || record_rate < 2 * beat_limit)
-      fail($sformatf("sorted %0d-byte counter keys, two records a beat, run at %0.0f beats and %0.0f records per kcycle, below %0d and %0d with RECORD_LANES %0d",
-                     length, beat_rate, record_rate, beat_limit, 2 * beat_limit, RECORD_LANES));
+    measured_beats = measure_to - measure_from;
+    measured_records = measure_records;
+    measured_cycles = cycles;
   endtask
 
-  // Sorted keys whose counter ends at any byte, followed by a constant tail: one file for each key length from 1
-  // to 24 bytes, and in it one run of 128 keys for each byte at which the counter ends, two records a beat with
-  // values of 0 to 3 bytes, offered every cycle into an always-ready sink. In a run that ends at byte 0 the counter
-  // is byte 0. Elsewhere byte 0 numbers the run, so that the file stays sorted, and the counter is up to 8 bytes
-  // that end at the run's byte, after random bytes; the tail is random and the same in every key of the run. Each
-  // run is measured over its beats 8 to 56. The default configuration is written first.
-  localparam int TAIL_RUN_KEYS = 128;
+  // Sorted keys that end in a number rising by a fixed step, followed by a constant tail: one file for each key
+  // length from 1 to 24 bytes, and in it one run of 48 keys for each byte at which the number ends, two records a
+  // beat with values of 0 to 3 bytes, offered every cycle into an always-ready sink. In a run that ends at byte 0
+  // the number is byte 0. Elsewhere byte 0 numbers the run, so that the file stays sorted, and the number is up to
+  // 8 bytes that end at the run's byte, after random bytes; the tail is random and the same in every key of the
+  // run. Each file is measured over its beats 8 to its last but 8, and the rate is judged over groups of files in
+  // a row with at least 1,000 such beats, the README's measure: a hold of a few cycles where a bank's queue reaches
+  // the threshold (specification, section Filter engine) reads far below it over a short run. Each run's own rate
+  // over its beats 4 to 20 is reported. The default configuration is written first. check_counter_tails steps by
+  // 1. check_step_tails steps by a number that depends on the key length and the byte: the steps of the
+  // specification's section Filter partition at their bytes, and else in turn a power of two from 2 to 128 or a
+  // random step of 3 to 999 (1 to 3 where the number is one byte, 1 where it is byte 0).
+  localparam int TAIL_RUN_KEYS = 48;
 
   task automatic check_counter_tails();
-    limit_ns += 40000.0 * clk_period;
+    sweep_files(0);
+  endtask
+
+  task automatic check_step_tails();
+    sweep_files(1);
+  endtask
+
+  task automatic sweep_files(bit stepped);
+    int beat_limit = (RECORD_LANES == 2) ? 990 : 495;
+    int group_beats = 0;
+    int group_records = 0;
+    longint group_cycles = 0;
+    int group_first = 1;
+    limit_ns += 25000.0 * clk_period;
     in_gap_percent = 0;
     in_junk_percent = 0;
     out_stall_percent = 0;
     out_burst_percent = 0;
     wait_idle();
     write_config(default_config());
-    for (int length = 1; length <= MAX_KEY; length++)
-      counter_tail_file(length);
+    for (int length = 1; length <= MAX_KEY; length++) begin
+      int file_beats;
+      int file_records;
+      longint file_cycles;
+      sweep_file(length, stepped, file_beats, file_records, file_cycles);
+      group_beats += file_beats;
+      group_records += file_records;
+      group_cycles += file_cycles;
+      // the last lengths join the group before them if they are too few for a group of their own
+      if ((group_beats >= 1000 && (length == MAX_KEY || sweep_beats(length + 1, MAX_KEY) >= 1000))
+          || length == MAX_KEY) begin
+        real beat_rate = 1000.0 * group_beats / group_cycles;
+        real record_rate = 1000.0 * group_records / group_cycles;
+        note($sformatf("%s with constant tails of %0d to %0d bytes: %0.1f beats and %0.1f records per kcycle over %0d beats",
+                       stepped ? "stepped numbers" : "counter keys", group_first, length, beat_rate, record_rate,
+                       group_beats));
+        if (beat_rate < beat_limit || record_rate < 2 * beat_limit)
+          fail($sformatf("%s with constant tails, keys of %0d to %0d bytes, run at %0.1f beats and %0.1f records per kcycle, below %0d and %0d with RECORD_LANES %0d",
+                         stepped ? "stepped numbers" : "counter keys", group_first, length, beat_rate, record_rate,
+                         beat_limit, 2 * beat_limit, RECORD_LANES));
+        group_beats = 0;
+        group_records = 0;
+        group_cycles = 0;
+        group_first = length + 1;
+      end
+    end
   endtask
 
-  task automatic counter_tail_file(int length);
+  // the measured beats of the sweep's files for key lengths first to last
+  function automatic int sweep_beats(int first, int last);
+    int total = 0;
+    for (int length = first; length <= last; length++)
+      total += length * TAIL_RUN_KEYS / 2 - 16;
+    return total;
+  endfunction
+
+  // the shapes that the specification's section Filter partition names: key length, last byte of the number, step
+  function automatic int named_step(int length, int last);
+    int shapes[19][3] = '{'{13, 12, 30}, '{19, 18, 31}, '{20, 18, 33}, '{17, 16, 8}, '{18, 16, 8}, '{14, 12, 60},
+                          '{18, 17, 17}, '{15, 14, 50}, '{8, 7, 60}, '{5, 4, 41}, '{22, 16, 4}, '{23, 22, 11},
+                          '{15, 14, 7}, '{16, 14, 9}, '{10, 9, 27}, '{24, 23, 100}, '{16, 14, 64}, '{12, 11, 64},
+                          '{9, 8, 60}};
+    foreach (shapes[i])
+      if (shapes[i][0] == length && shapes[i][1] == last)
+        return shapes[i][2];
+    return 0;
+  endfunction
+
+  function automatic int sweep_step(int length, int last, int width);
+    int step = named_step(length, last);
+    if (last == 0)
+      return 1;
+    if (width == 1)
+      return 1 + random.below(3);
+    if (step > 0)
+      return step;
+    if ((length + last) % 2 == 0)
+      return 2 << ((length + last) / 2 % 7);
+    return random.range(3, 999);
+  endfunction
+
+  task automatic sweep_file(int length, bit stepped, output int measured_beats, output int measured_records,
+                            output longint measured_cycles);
     record_item records[$];
     int beats;
     int run_beats = TAIL_RUN_KEYS / 2;
     int beat_limit = (RECORD_LANES == 2) ? 990 : 495;
+    int steps[$];
+    int lowest_run = 0;
+    int from;
+    int to;
+    int records_in = 0;
     real lowest;
+    real beat_rate;
+    real record_rate;
+    longint cycles;
+    string kind = stepped ? "stepped numbers" : "counter keys";
     wait_idle();
     for (int last = 0; last < length; last++) begin
       bytes_t head;
       bytes_t tail;
       int width = (last == 0) ? 1 : ((last < 8) ? last : 8);
+      int step = stepped ? sweep_step(length, last, width) : 1;
       longint unsigned number;
       if (last > 0)
         head.push_back(8'(8'h80 + last));
@@ -1655,15 +1816,16 @@ module sstb_tb #(
       while (tail.size() < length - 1 - last)
         tail.push_back(8'(random.next32()));
       if (width < 8)
-        number = random.next64() % ((64'd1 << (8 * width)) - TAIL_RUN_KEYS);
+        number = random.next64() % ((64'd1 << (8 * width)) - step * TAIL_RUN_KEYS);
       else
         number = random.next64() >> 1;
       if (last == 0)
         number = number % 2;
+      steps.push_back(step);
       for (int i = 0; i < TAIL_RUN_KEYS; i++) begin
         bytes_t key = head;
         record_item r;
-        push_be(key, number + i, width);
+        push_be(key, number + i * step, width);
         foreach (tail[t])
           key.push_back(tail[t]);
         r = new(key, random.range(0, 3), random);
@@ -1675,35 +1837,265 @@ module sstb_tb #(
     beat_log_tag = send_file(records);
     beats = queued_beats(beat_log_tag);
     if (beats != length * run_beats)
-      fail($sformatf("bench: %0d-byte counter keys with tails take %0d beats", length, beats));
+      fail($sformatf("bench: %0d-byte %s with tails take %0d beats", length, kind, beats));
     wait_idle();
     beat_log_tag = -1;
     if (beat_log_cycle.size() != beats) begin
-      fail($sformatf("bench: %0d of %0d beats of the %0d-byte counter keys with tails were seen", beat_log_cycle.size(),
-                     beats, length));
+      fail($sformatf("bench: %0d of %0d beats of the %0d-byte %s with tails were seen", beat_log_cycle.size(),
+                     beats, length, kind));
+      measured_beats = 0;
+      measured_records = 0;
+      measured_cycles = 1;
       return;
     end
     lowest = 1000.0;
     for (int last = 0; last < length; last++) begin
-      int from = last * run_beats + 8;
-      int to = last * run_beats + run_beats - 8;
-      longint cycles = beat_log_cycle[to] - beat_log_cycle[from];
-      int records_in = 0;
-      real beat_rate;
-      real record_rate;
-      for (int b = from + 1; b <= to; b++)
-        records_in += beat_log_starts[b];
-      beat_rate = 1000.0 * (to - from) / cycles;
-      record_rate = 1000.0 * records_in / cycles;
-      if (beat_rate < lowest)
-        lowest = beat_rate;
-      if (beat_rate < beat_limit || record_rate < 2 * beat_limit)
-        fail($sformatf("%0d-byte counter keys that end at byte %0d, with a %0d-byte constant tail, run at %0.0f beats and %0.0f records per kcycle, below %0d and %0d with RECORD_LANES %0d",
-                       length, last, length - 1 - last, beat_rate, record_rate, beat_limit, 2 * beat_limit,
-                       RECORD_LANES));
+      int run_from = last * run_beats + 4;
+      int run_to = last * run_beats + run_beats - 4;
+      real run_rate = 1000.0 * (run_to - run_from) / (beat_log_cycle[run_to] - beat_log_cycle[run_from]);
+      if (run_rate < lowest) begin
+        lowest = run_rate;
+        lowest_run = last;
+      end
     end
-    note($sformatf("%0d-byte counter keys with constant tails: %0d runs, counters ending at bytes 0 to %0d, the slowest at %0.0f beats per kcycle",
-                   length, length, length - 1, lowest));
+    from = 8;
+    to = beats - 8;
+    for (int b = from + 1; b <= to; b++)
+      records_in += beat_log_starts[b];
+    cycles = beat_log_cycle[to] - beat_log_cycle[from];
+    beat_rate = 1000.0 * (to - from) / cycles;
+    record_rate = 1000.0 * records_in / cycles;
+    measured_beats = to - from;
+    measured_records = records_in;
+    measured_cycles = cycles;
+    note($sformatf("%0d-byte %s with constant tails, steps %p: %0.1f beats and %0.1f records per kcycle over beats %0d to %0d, the slowest run at %0.0f (ending at byte %0d, step %0d)",
+                   length, kind, steps, beat_rate, record_rate, from, to, lowest, lowest_run, steps[lowest_run]));
+  endtask
+
+  // Long files of sorted keys that end in a number rising by a fixed step, of count records each,
+  // measured over their middle 70%: the shapes of the specification's section Filter partition, every power of
+  // two from 1 to 128 at bytes 4, 7, 11, 12, 14, 16, 19 and 23, and random steps at random bytes, with no tail, a
+  // one-byte tail or a longer one. Bytes 0 to the number are 0x21.
+  task automatic check_step_files(int count);
+    int shapes[19][3] = '{'{13, 12, 30}, '{19, 18, 31}, '{20, 18, 33}, '{17, 16, 8}, '{18, 16, 8}, '{14, 12, 60},
+                          '{18, 17, 17}, '{15, 14, 50}, '{8, 7, 60}, '{5, 4, 41}, '{22, 16, 4}, '{23, 22, 11},
+                          '{15, 14, 7}, '{16, 14, 9}, '{10, 9, 27}, '{24, 23, 100}, '{16, 14, 64}, '{12, 11, 64},
+                          '{9, 8, 60}};
+    int ends[8] = '{4, 7, 11, 12, 14, 16, 19, 23};
+    limit_ns += 2.0 * count * (19 + 64 + 24) * clk_period;
+    in_gap_percent = 0;
+    in_junk_percent = 0;
+    out_stall_percent = 0;
+    out_burst_percent = 0;
+    wait_idle();
+    write_config(default_config());
+    foreach (shapes[i])
+      step_file(shapes[i][0], shapes[i][1], shapes[i][2], count);
+    foreach (ends[i])
+      for (int e = 0; e < 8; e++)
+        step_file(ends[i] + 1 + (e % 2) * ((ends[i] < 23) ? 1 : 0), ends[i], 1 << e, count);
+    for (int i = 0; i < 24; i++) begin
+      int last = random.range(2, 23);
+      step_file(random.range(last + 1, MAX_KEY), last, random.range(2, 999), count);
+    end
+  endtask
+
+  // The specification's named stepped shapes, a file of 400 records each, judged together over the middle 70% of
+  // every file (2,520 beats), in the default configuration
+  task automatic check_named_steps();
+    int shapes[19][3] = '{'{13, 12, 30}, '{19, 18, 31}, '{20, 18, 33}, '{17, 16, 8}, '{18, 16, 8}, '{14, 12, 60},
+                          '{18, 17, 17}, '{15, 14, 50}, '{8, 7, 60}, '{5, 4, 41}, '{22, 16, 4}, '{23, 22, 11},
+                          '{15, 14, 7}, '{16, 14, 9}, '{10, 9, 27}, '{24, 23, 100}, '{16, 14, 64}, '{12, 11, 64},
+                          '{9, 8, 60}};
+    int total_beats = 0;
+    int total_records = 0;
+    longint total_cycles = 0;
+    limit_ns += 19.0 * 260.0 * clk_period;
+    in_gap_percent = 0;
+    in_junk_percent = 0;
+    out_stall_percent = 0;
+    out_burst_percent = 0;
+    wait_idle();
+    write_config(default_config());
+    foreach (shapes[i]) begin
+      int beats;
+      int records;
+      longint cycles;
+      step_file_rate(shapes[i][0], shapes[i][1], shapes[i][2], 400, 0, beats, records, cycles);
+      total_beats += beats;
+      total_records += records;
+      total_cycles += cycles;
+    end
+    judge_rate("the named stepped shapes, 400 records each", total_beats, total_records, total_cycles);
+  endtask
+
+  task automatic step_file(int length, int last, int step, int count, bit judge = 1);
+    int measured_beats;
+    int measured_records;
+    longint measured_cycles;
+    step_file_rate(length, last, step, count, judge, measured_beats, measured_records, measured_cycles);
+  endtask
+
+  task automatic step_file_rate(int length, int last, int step, int count, bit judge, output int measured_beats,
+                                output int measured_records, output longint measured_cycles);
+    record_item records[$];
+    bytes_t head;
+    bytes_t tail;
+    int width = (last < 8) ? last + 1 : 8;
+    int beats;
+    int from;
+    int to;
+    int records_in = 0;
+    int beat_limit = (RECORD_LANES == 2) ? 990 : 495;
+    real beat_rate;
+    real record_rate;
+    longint cycles;
+    longint unsigned number;
+    while (head.size() < last + 1 - width)
+      head.push_back(8'h21);
+    while (tail.size() < length - 1 - last)
+      tail.push_back(8'(random.next32()));
+    if (width < 8)
+      number = random.next64() % ((64'd1 << (8 * width)) - longint'(step) * count);
+    else
+      number = random.next64() >> 2;
+    for (int i = 0; i < count; i++) begin
+      bytes_t key = head;
+      record_item r;
+      push_be(key, number + longint'(i) * step, width);
+      foreach (tail[t])
+        key.push_back(tail[t]);
+      r = new(key, random.range(0, 3), random);
+      records.push_back(r);
+    end
+    wait_idle();
+    beat_log_cycle.delete();
+    beat_log_starts.delete();
+    beat_log_tag = send_file(records);
+    beats = queued_beats(beat_log_tag);
+    wait_idle();
+    beat_log_tag = -1;
+    if (beat_log_cycle.size() != beats) begin
+      fail($sformatf("bench: %0d of %0d beats of the stepped file were seen", beat_log_cycle.size(), beats));
+      measured_beats = 0;
+      measured_records = 0;
+      measured_cycles = 1;
+      return;
+    end
+    from = beats * 15 / 100;
+    to = beats - beats * 15 / 100;
+    for (int b = from + 1; b <= to; b++)
+      records_in += beat_log_starts[b];
+    cycles = beat_log_cycle[to] - beat_log_cycle[from];
+    beat_rate = 1000.0 * (to - from) / cycles;
+    record_rate = 1000.0 * records_in / cycles;
+    measured_beats = to - from;
+    measured_records = records_in;
+    measured_cycles = cycles;
+    note($sformatf("%0d-byte keys, a number ending at byte %0d rising by %0d: %0.1f beats and %0.1f records per kcycle over beats %0d to %0d",
+                   length, last, step, beat_rate, record_rate, from, to));
+    if (judge && (beat_rate < beat_limit || record_rate < 2 * beat_limit))
+      fail($sformatf("%0d-byte keys with a number ending at byte %0d rising by %0d run at %0.1f beats and %0.1f records per kcycle, below %0d and %0d with RECORD_LANES %0d",
+                     length, last, step, beat_rate, record_rate, beat_limit, 2 * beat_limit, RECORD_LANES));
+  endtask
+
+  // Long files of small records whose partitions close at their key capacity (specification, Close rules, rule 1),
+  // in the default configuration, offered every cycle into an always-ready sink, two records a beat. Each file is
+  // measured over its middle 80%, and every hold of rec_ready in it is read from the cycles of the taken beats.
+  // Shapes: 8-byte consecutive big-endian integers with no values (12.8 output bytes a beat), 16-byte counter keys
+  // with 12-byte values, 20-byte counter keys with 8-byte values, and sorted random keys of 8 to 20 bytes with values
+  // of 0 to 12 bytes.
+  task automatic check_capacity_closes(int count);
+    limit_ns += 3.0 * count * clk_period;
+    in_gap_percent = 0;
+    in_junk_percent = 0;
+    out_stall_percent = 0;
+    out_burst_percent = 0;
+    wait_idle();
+    write_config(default_config());
+    capacity_close_file("8-byte counter keys, no values", 0, count);
+  endtask
+
+  task automatic check_capacity_close_shapes(int count);
+    limit_ns += 9.0 * count * clk_period;
+    in_gap_percent = 0;
+    in_junk_percent = 0;
+    out_stall_percent = 0;
+    out_burst_percent = 0;
+    wait_idle();
+    write_config(default_config());
+    capacity_close_file("8-byte counter keys, no values", 0, count);
+    capacity_close_file("16-byte counter keys, 12-byte values", 1, count);
+    capacity_close_file("20-byte counter keys, 8-byte values", 2, count);
+    capacity_close_file("sorted random keys of 8 to 20 bytes, values of 0 to 12 bytes", 3, count);
+  endtask
+
+  task automatic capacity_close_file(string shape, int kind, int count);
+    record_item records[$];
+    bytes_t previous;
+    bytes_t prefix;
+    longint unsigned number = random.next64() >> 2;
+    int beats;
+    int from;
+    int to;
+    int records_in = 0;
+    int longest = 0;
+    int longest_at = 0;
+    int holds = 0;
+    int beat_limit = (RECORD_LANES == 2) ? 990 : 495;
+    real beat_rate;
+    real record_rate;
+    longint cycles;
+    output_file f;
+    repeat ((kind == 1) ? 8 : ((kind == 2) ? 12 : 0))
+      prefix.push_back(8'(random.next32()));
+    for (int i = 0; i < count; i++) begin
+      bytes_t key = prefix;
+      record_item r;
+      if (kind == 3) begin
+        previous = next_key(previous, 8, 20);
+        r = new(previous, random.range(0, 12), random);
+      end
+      else begin
+        push_be(key, number + i, 8);
+        r = new(key, (kind == 0) ? 0 : ((kind == 1) ? 12 : 8), random);
+      end
+      records.push_back(r);
+    end
+    wait_idle();
+    beat_log_cycle.delete();
+    beat_log_starts.delete();
+    beat_log_tag = send_file(records);
+    f = last_file_of(beat_log_tag);
+    beats = queued_beats(beat_log_tag);
+    wait_idle();
+    beat_log_tag = -1;
+    if (beat_log_cycle.size() != beats) begin
+      fail($sformatf("bench: %0d of %0d beats of the file of %s were seen", beat_log_cycle.size(), beats, shape));
+      return;
+    end
+    from = beats / 10;
+    to = beats - beats / 10;
+    for (int b = from + 1; b <= to; b++) begin
+      int gap = int'(beat_log_cycle[b] - beat_log_cycle[b - 1]) - 1;
+      records_in += beat_log_starts[b];
+      if (gap > 0)
+        holds++;
+      if (gap > longest) begin
+        longest = gap;
+        longest_at = b;
+      end
+    end
+    cycles = beat_log_cycle[to] - beat_log_cycle[from];
+    beat_rate = 1000.0 * (to - from) / cycles;
+    record_rate = 1000.0 * records_in / cycles;
+    note($sformatf("capacity closes, %s: %0d records in %0d beats and %0d partitions, %0.1f beats and %0.1f records per kcycle over beats %0d to %0d, %0d holds, the longest %0d cycles before beat %0d",
+                   shape, count, beats, f.partitions, beat_rate, record_rate, from, to, holds, longest, longest_at));
+    if (f.partitions < 2)
+      fail($sformatf("bench: the file of %s closed no partition at its key capacity", shape));
+    if (beat_rate < beat_limit)
+      fail($sformatf("%s, partitions closing at their key capacity, run at %0.1f beats per kcycle, below %0d with RECORD_LANES %0d",
+                     shape, beat_rate, beat_limit, RECORD_LANES));
   endtask
 
   // random stalls on both streams, random shapes and configurations
@@ -1807,6 +2199,7 @@ module sstb_tb #(
     fork check_capacity_three_blocks(); join
     fork check_capacity_three_blocks(32, 10); join
     fork check_capacity_three_blocks(24, 32); join
+    fork check_capacity_closes(16000); join
   endtask
 
   task automatic check_close_rules();
@@ -3367,6 +3760,12 @@ module sstb_tb #(
         limit_ns = 0.0;
         fork check_counter_keys(); join
         fork check_counter_tails(); join
+        fork check_step_tails(); join
+      end
+      "rates": begin
+        limit_ns = 0.0;
+        fork check_step_files(4000); join
+        fork check_capacity_close_shapes(40000); join
       end
       "stalls": fork test_stalls(); join
       "output_limited": fork test_output_limited(); join
@@ -3375,8 +3774,11 @@ module sstb_tb #(
       "hot_bank": begin
         fork test_hot_bank(); join
         fork check_counter_tails(); join
+        fork check_step_tails(); join
+        fork check_named_steps(); join
       end
       "errors": fork test_errors(); join
+
       "resets": fork test_resets(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase

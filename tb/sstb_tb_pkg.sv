@@ -169,19 +169,19 @@ package sstb_tb_pkg;
     return crc64_step(crc, 8'(key.size()));
   endfunction
 
-  // the word of a key in its filter partition: bank h'[2:0] ^ bits 0 to 2 of every key byte, where h' is the
-  // hash of the key with bits 0 to 2 of every byte cleared, and word h[10:3] within the bank
+  // the word of a key in its filter partition: bank bit b is the XOR over the eleven nibbles i of h[46:3] of bit
+  // (b + i) mod 4 of the nibble's substitution, and word h[10:3] within the bank
+  localparam bit [63:0] BANK_SUBSTITUTION = 64'h2174_8FE3_DA09_B65C;
+
   function automatic int filter_word(bytes_t key);
-    bytes_t masked = key;
     longint unsigned h = key_hash(key);
-    longint unsigned h_masked;
-    bit [7:0] fold = 8'd0;
-    foreach (key[i]) begin
-      masked[i] = key[i] & 8'hF8;
-      fold ^= key[i];
+    bit [2:0] bank = '0;
+    for (int i = 0; i < 11; i++) begin
+      bit [3:0] substituted = BANK_SUBSTITUTION[4 * h[4 * i + 3 +: 4] +: 4];
+      for (int b = 0; b < 3; b++)
+        bank[b] ^= substituted[(b + i) % 4];
     end
-    h_masked = key_hash(masked);
-    return 8 * int'(h[10:3]) + int'(h_masked[2:0] ^ fold[2:0]);
+    return 8 * int'(h[10:3]) + int'(bank);
   endfunction
 
   // byte strings

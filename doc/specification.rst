@@ -81,12 +81,12 @@ Each partition has a filter of 2048 words of 64 bits (16 KiB). Word *w* lies at 
 Every key accepted into the partition is hashed to 64 bits *h* and sets six bits in one word:
 
 - the word is *w* = 8 h[10:3] + *g*, which is word h[10:3] of bank *g*, one of eight banks;
-- the bank is *g* = h'[2:0] XOR k\ :sub:`0`\ [2:0] XOR k\ :sub:`1`\ [2:0] XOR ... XOR k\ :sub:`L-1`\ [2:0], where k\ :sub:`i` is byte *i* of a key of *L* bytes and *h'* is the hash of the key with bits 0, 1 and 2 of every byte cleared;
+- the bank is *g*, whose bit *b* (0, 1 or 2) is the XOR over *i* = 0 to 10 of bit (*b* + *i*) mod 4 of S(h[4\ *i*\ +6:4\ *i*\ +3]), where S is the 4-bit substitution that maps 0 to 15 to C, 5, 6, B, 9, 0, A, D, 3, E, F, 8, 4, 7, 1, 2 (hexadecimal);
 - the bits are h[16:11], h[22:17], h[28:23], h[34:29], h[40:35] and h[46:41]; two fields may name the same bit.
 
-The hash is CRC-64 with the ECMA-182 polynomial 0x42F0E1EBA9EA3693, not reflected, with initial value 0 and no final XOR. It runs, most significant bit of each byte first, over 25 bytes: the key padded with zero bytes to 24, then the key length. Every bit of *h* and *h'* is therefore an XOR of key and length bits.
+The hash is CRC-64 with the ECMA-182 polynomial 0x42F0E1EBA9EA3693, not reflected, with initial value 0 and no final XOR. It runs, most significant bit of each byte first, over 25 bytes: the key padded with zero bytes to 24, then the key length. Every bit of *h* is therefore an XOR of key and length bits.
 
-Eight keys that differ only in the three low bits of one byte, whichever byte it is, fall in eight different banks, so sorted keys that count up in any byte, followed by a constant tail of any length or by none, spread evenly over the banks. Random keys are spread evenly as well. Of bits 3 to 7 of the key bytes, twelve have no term in h'[2:0] (bit 5 of byte 0, bit 7 of byte 7, bits 6 and 7 of bytes 11 and 14, bits 3, 4 and 5 of byte 16, bit 5 of byte 19, bit 7 of byte 21 and bit 4 of byte 23), so keys that differ only in those bits share a bank.
+The bank is not an XOR of key bits: the substitution is not linear, and each bank bit takes a bit of the substitution of every nibble of h[46:3], so of every key bit. A bank that is an XOR of key bits sends eight keys in a row of a number that rises by a fixed step to one, two or three banks for many steps and bytes, because such keys differ from each other in a few fixed patterns of bits. With the substitution, sorted keys that end in a number rising by any fixed step, at any byte of a key of any length, followed by a constant tail or by none, fall in the banks as random keys do, and random keys are spread evenly. Section Filter engine gives the queue study's figures.
 
 A reader computes *w* and the six bits in the same way and tests a key by checking its six bits. A key that was added always tests positive.
 
@@ -293,7 +293,7 @@ Bank *i* of both sets shares one queue and one read-modify-write engine, because
 
 A single-port bank completes one read-modify-write every two cycles: the head entry is read in one cycle and written back in the next. In one cycle, the queue selects the requests of both lanes that target its bank, compares their words with the word being read and the word being written back, and merges a match by OR into that word's write data. A bit set that targets a word in flight is therefore never lost or written twice. Requests to a word that is only queued take their own entry and their own read-modify-write, which gives the same result. Requests are registered twice on their way from the hash lanes, and the second register stands beside its bank.
 
-The intake stops taking beats while any queue, counted with the requests still in the hash lanes' second stage and the two request registers, holds 8 or more. At most 7 more requests can then reach a queue before it drains, and the queue is 16 entries deep, so a bit set is never dropped. The reference model's study (``model/filter_queue.py``) and a cycle model of this pipeline both saw at most 9 entries in a queue for two random keys a cycle, and 14 when every key targets one bank. Under this hold rule the study held the intake in 0.03% of cycles for random keys. Sorted keys that count up in any one byte of a key of any length from 1 to 24 bytes, as consecutive big-endian integers of up to 8 bytes ending at that byte and followed by a constant tail, left at most 2 entries in a queue at two keys a cycle and 1 at one key a cycle, and never held the intake, in each of the 300 shapes. The study also runs a bank of bits 0 to 2 of the last key byte alone, which bits 0 to 2 of key byte 7 do not reach, and requires it to come out short: on 9-byte keys whose counter ends at byte 7 it took 1.40 keys a cycle with two lanes and 0.90 with one.
+The intake stops taking beats while any queue, counted with the requests still in the hash lanes' second stage and the two request registers, holds 8 or more. At most 7 more requests can then reach a queue before it drains, and the queue is 16 entries deep, so a bit set is never dropped. The reference model's study (``model/filter_queue.py``) and a cycle model of this pipeline both saw at most 9 entries in a queue for two random keys a cycle, and 14 when every key targets one bank. Under this hold rule the study held the intake in 0.03% of cycles for random keys, for at most 8 cycles at a time. Sorted keys behave as random keys do. Counter keys that count up in any one byte of a key of any length from 1 to 24 bytes, as consecutive big-endian integers of up to 8 bytes ending at that byte and followed by a constant tail, took at least 1.994 keys a cycle at two keys a cycle in each of the 300 shapes, holding the intake in 0.03% of cycles on average, for at most 10 cycles at a time, and leaving at most 8 entries in a queue, and 1.000 keys a cycle with one lane. Numbers that rise by a fixed step took at least 1.996 keys a cycle in each of 249 shapes, for at most 9 cycles at a time: the 18 named below, and at every other byte of every length a power of two from 2 to 128 or a random step of 3 to 999. The study also runs two bad banks and requires them to come out short: bits 0 to 2 of the last key byte alone, which bits 0 to 2 of key byte 7 do not reach, took 1.40 keys a cycle with two lanes and 0.90 with one on 9-byte keys whose counter ends at byte 7; and an XOR of key bits (the hash of the key with bits 0 to 2 of every byte cleared, XOR bits 0 to 2 of every key byte) took 1.537 keys a cycle on the named shapes. The named shapes, as key length, the byte at which the number ends and the step, are (13, 12, 30), (19, 18, 31), (20, 18, 33), (17, 16, 8), (18, 16, 8), (14, 12, 60), (18, 17, 17), (15, 14, 50), (8, 7, 60), (5, 4, 41), (22, 16, 4), (23, 22, 11), (15, 14, 7), (16, 14, 9), (10, 9, 27), (24, 23, 100), (16, 14, 64) and (12, 11, 64).
 
 The closed set is read at one row a cycle, one cycle ahead of the drain register. A row that finds the register still full is read again, and the row read behind it is dropped. Rows that have gone out are cleared in the cycles without a read, so a filter partition goes out in 256 cycles when the output takes it at full rate, and the set is cleared at most 256 cycles later. A set therefore stays busy for at least 512 cycles after its partition closes, which matters only when partitions hold very few blocks.
 
@@ -372,7 +372,7 @@ The block buffer macros stand in the block assembler. The output writer reads a 
      - index builder, intake
      - an index partition buffer, or the top-level index, has gone out and may fill again
 
-The writer's first read of a closed block comes three cycles after its done event, behind the writes of the last restart array chunk. The beat queue holds eight beats, and rows are read ahead into it while a trailer waits for its CRC, so that the next trailer is ready when it reaches the head. A trailer can leave in the cycle in which its CRC is finished. The writer sends index beats first, then data blocks, then filter beats, and the footer last. While ``rec_ready`` is low the output is the limit, and filter beats go ahead of data blocks, so that the closed filter set is cleared before the next partition closes.
+The writer's first read of a closed block comes three cycles after its done event, behind the writes of the last restart array chunk. The beat queue holds eight beats, and rows are read ahead into it while a trailer waits for its CRC, so that the next trailer is ready when it reaches the head. A trailer can leave in the cycle in which its CRC is finished. The writer sends index beats first, then data blocks, then filter beats, and the footer last. While ``rec_ready`` is low, filter beats go ahead of data blocks, so that the closed filter set is cleared before the next partition closes. Between blocks a pending filter partition then holds the next block back, even in a cycle in which its next beat is not yet there. Within a block it goes ahead only once it has been pending for 32 cycles, and never within the block that was going out when it became pending: at a partition close that comes while a block is still going out, the intake may be waiting for that block's buffer, which the filter would hold back. While ``rec_ready`` is high, filter beats take the cycles in which no data block beat is ready.
 
 The intake holds one credit for the free index partition buffer and one for the top-level index. It closes a partition only with an index buffer credit, the top-level credit and the filter engine's ``switch_ready``, and otherwise stops taking beats until they are there. A file close takes the top-level credit, and a partition close an index buffer credit.
 

@@ -71,9 +71,23 @@ def last_byte_word(key):
     return (key_hash(key) & 0x7F8) | bank
 
 
-# consecutive big-endian integers of up to 8 bytes that end at byte last of the key, after random bytes and
+# the bank of release 1.3, an XOR of key bits: h'[2:0] XOR bits 0 to 2 of every key byte, where h' hashes the key
+# with bits 0 to 2 of every byte cleared. Runs of eight keys of a number rising by a fixed step meet one to three
+# banks for many steps and bytes: a bad input for the study
+def xor_word(key):
+    fold = 0
+    for byte in key:
+        fold ^= byte
+    bank = (key_hash(bytes(byte & 0xF8 for byte in key)) ^ fold) & 7
+    return (key_hash(key) & 0x7F8) | bank
+
+
+WORDS = {"current": current_word, "last byte": last_byte_word, "xor": xor_word}
+
+
+# big-endian integers of up to 8 bytes that end at byte last of the key and rise by step, after random bytes and
 # before a constant random tail, from a random start
-def counter_keys(rng, length, last, word_of):
+def counter_keys(rng, length, last, word_of, step=1):
     width = min(8, last + 1)
     head = rng.randbytes(last + 1 - width)
     tail = rng.randbytes(length - 1 - last)
@@ -81,30 +95,36 @@ def counter_keys(rng, length, last, word_of):
 
     def request():
         nonlocal number
-        number = (number + 1) % (1 << 8 * width)
+        number = (number + step) % (1 << 8 * width)
         return word_of(head + number.to_bytes(width, "big") + tail)
 
     return request
 
 
-def traffic(kind, rng, length, last, mapping):
+def traffic(kind, rng, length, last, mapping, step=1):
     if kind == "random":
         return lambda: rng.getrandbits(11)
     if kind == "hot bank":
         return lambda: rng.getrandbits(8) << 3
     if kind == "one word":
         return lambda: 0x2A << 3
-    if kind == "counter":
-        return counter_keys(rng, length, length - 1 if last is None else last,
-                            last_byte_word if mapping == "last byte" else current_word)
+    if kind in ("counter", "stepped"):
+        return counter_keys(rng, length, length - 1 if last is None else last, WORDS[mapping], step)
     raise ValueError(kind)
 
 
-def simulate(kind, seed, cycles, depth=None, lanes=LANES, length=None, last=None, mapping="current", threshold=None):
+# the stepped shapes of the specification's section Filter partition: key length, last byte of the number, step
+NAMED_STEPS = [(13, 12, 30), (19, 18, 31), (20, 18, 33), (17, 16, 8), (18, 16, 8), (14, 12, 60), (18, 17, 17),
+               (15, 14, 50), (8, 7, 60), (5, 4, 41), (22, 16, 4), (23, 22, 11), (15, 14, 7), (16, 14, 9),
+               (10, 9, 27), (24, 23, 100), (16, 14, 64), (12, 11, 64)]
+
+
+def simulate(kind, seed, cycles, depth=None, lanes=LANES, length=None, last=None, mapping="current", threshold=None,
+             step=1):
     """Cycle-by-cycle run of the active set. Without depth the queues are unbounded and hold never rises.
     With a threshold, hold follows the filter engine's own rule instead of the reserve."""
     rng = random.Random(seed)
-    request = traffic(kind, rng, length, last, mapping)
+    request = traffic(kind, rng, length, last, mapping, step)
     banks = [Bank() for _ in range(BANKS)]
     counts = [0] * BANKS
     pipeline = [[] for _ in range(PIPELINE_STAGES)]
@@ -120,6 +140,8 @@ def simulate(kind, seed, cycles, depth=None, lanes=LANES, length=None, last=None
     held = 0
     overflow = 0
     after_hold = 0
+    stall_run = 0
+    longest_stall = 0
 
     for cycle in range(cycles):
         if threshold is None:
@@ -159,13 +181,16 @@ def simulate(kind, seed, cycles, depth=None, lanes=LANES, length=None, last=None
         if allowed:
             pipeline.insert(0, [request() for _ in range(lanes)])
             offered += lanes
+            stall_run = 0
         else:
             pipeline.insert(0, [])
             stalls += 1
+            stall_run += 1
+            longest_stall = max(longest_stall, stall_run)
 
     return dict(histogram=histogram, worst=worst_histogram, offered=offered, stalls=stalls, held=held, overflow=overflow,
                 served=sum(bank.served for bank in banks), merged=sum(bank.merged for bank in banks),
-                after_hold=after_hold)
+                after_hold=after_hold, longest_stall=longest_stall)
 
 
 def percentile(histogram, fraction):
@@ -246,37 +271,53 @@ def main():
     print(f"{len(jobs) - failed} passed, {failed} failed")
 
     # the engine's own hold rule; sorted keys must run at the full lane rate with the counter ending at every byte
-    # of every length, followed by a constant tail; a bank of the last byte's bits alone is run beside them on
-    # 9-byte keys whose counter ends at byte 7, and must come out short
+    # of every length, followed by a constant tail, and so must numbers rising by a fixed step: the named shapes,
+    # and at every byte of every length a power of two from 2 to 128 or a random step of 3 to 999 in turn. The bank
+    # of the last byte's bits alone is run beside them on 9-byte keys whose counter ends at byte 7, and the XOR bank
+    # of release 1.3 on the named shapes; both must come out short
     counter_cycles = arguments.cycles // 200
-    shapes = [(length, last) for length in range(1, MAX_KEY_LENGTH + 1) for last in range(length)]
-    rows = [("random", "", [(None, None)], LANES, cycles), ("hot bank", "", [(None, None)], LANES, cycles)]
+    shapes = [(length, last, 1) for length in range(1, MAX_KEY_LENGTH + 1) for last in range(length)]
+    step_rng = random.Random(41)
+    stepped = list(NAMED_STEPS)
+    for length in range(2, MAX_KEY_LENGTH + 1):
+        for last in range(1, length):
+            if (length, last) in {(named[0], named[1]) for named in NAMED_STEPS}:
+                continue
+            step = 2 << ((length + last) // 2 % 7) if (length + last) % 2 == 0 else step_rng.randrange(3, 1000)
+            if (1 << 8 * min(8, last + 1)) > 4 * step * counter_cycles:
+                stepped.append((length, last, step))
+    rows = [("random", "", [(None, None, 1)], LANES, cycles), ("hot bank", "", [(None, None, 1)], LANES, cycles)]
     for lanes in (2, 1):
         rows.append(("counter", "current", shapes, lanes, counter_cycles))
     for lanes in (2, 1):
-        rows.append(("counter", "last byte", [(9, 7)], lanes, counter_cycles))
+        rows.append(("stepped", "current", stepped, lanes, counter_cycles))
+    for lanes in (2, 1):
+        rows.append(("counter", "last byte", [(9, 7, 1)], lanes, counter_cycles))
+    rows.append(("stepped", "xor", NAMED_STEPS, 2, counter_cycles))
     jobs = [(kind, 21 + number, row_cycles, QUEUE_DEPTH,
-             dict(lanes=lanes, length=length, last=last, mapping=mapping or "current", threshold=THRESHOLD))
-            for number, (kind, mapping, group, lanes, row_cycles) in enumerate(rows) for length, last in group]
+             dict(lanes=lanes, length=length, last=last, mapping=mapping or "current", threshold=THRESHOLD, step=step))
+            for number, (kind, mapping, group, lanes, row_cycles) in enumerate(rows) for length, last, step in group]
     with Pool(arguments.jobs) as pool:
         results = iter(pool.map(run, jobs))
     print()
     print(f"hold at {THRESHOLD} with the requests in flight, queues of {QUEUE_DEPTH}, "
-          f"{cycles} cycles, counter keys {counter_cycles} cycles a shape")
+          f"{cycles} cycles, sorted keys {counter_cycles} cycles a shape")
     print(f"{'traffic':>10} {'mapping':>10} {'lanes':>6} {'shapes':>7} {'keys/cycle':>11} {'hold':>7} "
-          f"{'max occ':>8} {'overflow':>9} {'rate':>6}")
+          f"{'longest':>8} {'max occ':>8} {'overflow':>9} {'rate':>6}")
     sorted_failed = 0
     for kind, mapping, group, lanes, row_cycles in rows:
         results_of = [next(results) for _ in group]
         rate = min(result["offered"] for result in results_of) / row_cycles
-        hold = max(result["held"] for result in results_of) / row_cycles
+        hold = sum(result["held"] for result in results_of) / (row_cycles * len(group))
         occupancy = max(max(result["histogram"]) for result in results_of)
         overflow = sum(result["overflow"] for result in results_of)
+        longest = max(result["longest_stall"] for result in results_of)
         full_rate = rate >= 0.99 * lanes
         verdict = "" if not mapping else "full" if full_rate else "short"
         print(f"{kind:>10} {mapping:>10} {lanes:>6} {len(group) if mapping else '':>7} {rate:>11.3f} {hold:>7.4f} "
-              f"{occupancy:>8} {overflow:>9} {verdict:>6}")
-        sorted_failed += overflow > 0 or (mapping == "current" and not full_rate) or (mapping == "last byte" and full_rate)
+              f"{longest:>8} {occupancy:>8} {overflow:>9} {verdict:>6}")
+        sorted_failed += overflow > 0 or (mapping == "current" and not full_rate) or (mapping in ("last byte", "xor")
+                                                                                     and full_rate)
     print(f"{len(rows) - sorted_failed} passed, {sorted_failed} failed")
     return 1 if failed or sorted_failed else 0
 

@@ -2004,7 +2004,8 @@ module sstb_tb #(
   // measured over its middle 80%, and every hold of rec_ready in it is read from the cycles of the taken beats.
   // Shapes: 8-byte consecutive big-endian integers with no values (12.8 output bytes a beat), 16-byte counter keys
   // with 12-byte values, 20-byte counter keys with 8-byte values, and sorted random keys of 8 to 20 bytes with values
-  // of 0 to 12 bytes.
+  // of 0 to 12 bytes; and, for closes by block count, 16-byte counter keys with 48-byte values, a record a beat, whose
+  // partitions fill 128 blocks before their key capacity.
   task automatic check_capacity_closes(int count);
     limit_ns += 3.0 * count * clk_period;
     in_gap_percent = 0;
@@ -2017,7 +2018,7 @@ module sstb_tb #(
   endtask
 
   task automatic check_capacity_close_shapes(int count);
-    limit_ns += 9.0 * count * clk_period;
+    limit_ns += 11.0 * count * clk_period;
     in_gap_percent = 0;
     in_junk_percent = 0;
     out_stall_percent = 0;
@@ -2028,6 +2029,7 @@ module sstb_tb #(
     capacity_close_file("16-byte counter keys, 12-byte values", 1, count);
     capacity_close_file("20-byte counter keys, 8-byte values", 2, count);
     capacity_close_file("sorted random keys of 8 to 20 bytes, values of 0 to 12 bytes", 3, count);
+    capacity_close_file("16-byte counter keys, 48-byte values, partitions closing at 128 blocks", 4, 3 * count / 4);
   endtask
 
   task automatic capacity_close_file(string shape, int kind, int count);
@@ -2047,7 +2049,7 @@ module sstb_tb #(
     real record_rate;
     longint cycles;
     output_file f;
-    repeat ((kind == 1) ? 8 : ((kind == 2) ? 12 : 0))
+    repeat ((kind == 1 || kind == 4) ? 8 : ((kind == 2) ? 12 : 0))
       prefix.push_back(8'(random.next32()));
     for (int i = 0; i < count; i++) begin
       bytes_t key = prefix;
@@ -2058,7 +2060,7 @@ module sstb_tb #(
       end
       else begin
         push_be(key, number + i, 8);
-        r = new(key, (kind == 0) ? 0 : ((kind == 1) ? 12 : 8), random);
+        r = new(key, (kind == 0) ? 0 : ((kind == 1) ? 12 : ((kind == 4) ? 48 : 8)), random);
       end
       records.push_back(r);
     end

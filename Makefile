@@ -91,17 +91,18 @@ $(OUT)/eco.digest: $(OUT)/route.odb FORCE
 $(OUT)/eco.odb: $(OUT)/eco.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
 
-# B0's last ECO stage (flow/eco_setup_stage.tcl): setup repaired by sizing on the final stage's own timing
+# the last ECO stage (flow/eco_setup_stage.tcl): the reset synchronizer's clock and setup, on the final stage's own
+# timing
 $(OUT)/eco_setup.digest: $(OUT)/eco.odb FORCE
-	$(call digest,$(OUT)/eco.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/eco_setup_stage.tcl flow/vt_budget.tcl)
+	$(call digest,$(OUT)/eco.odb $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/eco_setup_stage.tcl flow/clock_arrival.tcl flow/clock_balance.tcl flow/vt_budget.tcl)
 
 $(OUT)/eco_setup.odb: $(OUT)/eco_setup.digest
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco_setup_stage.tcl > $(OUT)/eco_setup.log 2>&1 || { tail -20 $(OUT)/eco_setup.log; exit 1; }
 
-# the routed database that the final stage takes: eco.odb (B0: eco_setup.odb), or route.odb without the ECO stage.
-# B0's last ECO stage of release 1.2 (flow/eco_reset_stage.tcl, eco_reset.odb) ran at commit 2cc5efa; the layouts
-# of releases 1.3 and 1.4 meet its margin without it, and the build no longer runs it
-ROUTED_DB ?= $(if $(filter b0,$(REV)),eco_setup.odb,eco.odb)
+# the routed database that the final stage takes: eco_setup.odb, or route.odb without the ECO stages. B0's last
+# ECO stage of release 1.2 (flow/eco_reset_stage.tcl, eco_reset.odb) ran at commit 2cc5efa; the build no longer
+# runs it
+ROUTED_DB ?= eco_setup.odb
 
 $(OUT)/final.digest: $(OUT)/$(ROUTED_DB) FORCE
 	$(call digest,$(OUT)/$(ROUTED_DB) $(SDC_FILES) $(REV_FILES) flow/setup.tcl $(LAYOUT_HOOKS) flow/stages.tcl flow/final.tcl flow/routed_checks.tcl flow/supply_ends.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/cell_mix.tcl)

@@ -18,7 +18,7 @@ Every testbench run named below is one of the twelve runs of sign-off's bench. O
      - serious
      - A 24-byte key that starts late in a beat completes in the next beat, which already holds two starts, so three records finish in one beat and two lanes stall every other beat (667 beats per kcycle).
      - Each record is handled in its start beat's slot, from a window of the start beat and the next. The pipeline gained edge 7.
-     - ``fullrate``: 24-byte keys that straddle beats, checked for no stall at full rate
+     - ``fullrate``: 24-byte keys that straddle beats at full rate, where ``rec_ready`` may fall only for a filter hold (at most 12 cycles, 1% of the cycles in all)
    * - DR2
      - serious
      - Output bytes exceed input bytes when keys share little prefix or values are near 2 KiB, so the unconditional rate cannot hold on a 512-bit output.

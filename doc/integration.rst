@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The SSTable output builder (``sstb``) is a flat hardened block on the ASAP7 kit, clocked at 676 ps (``clk``) and 2.5 ns (``hclk``). It comes in two revisions laid out from one frozen netlist: A0 with the full L outline, and B0, which gives up a strip of 6% of the width along the east edge to the DMA writer. Each revision is handed over as its GDS, a LEF abstract, a Liberty timing model at SS, TT and FF, the routed netlist, its parasitics and the constraints it was closed with. The layouts, views and figures below are those of release 1.1, a clean build of both revisions from commit c86996a (layout runs final-17 and b0-final-11, the RTL of commit 77a24bf), unless a row names another run. Its routed databases are the same, byte for byte, as those of runs final-16 and b0-final-10 (commit 456eb98), so figures of those runs hold for the release as well. Release 1.1 has spare cells for metal-only changes and a new clock tree of ``clk``; its pins, its abstract and its supply straps are those of release 1.0. Release 1.2 (commit 2cc5efa) is laid out from the RTL of commit e62c97f, which mends five faults of the RTL of 77a24bf, with the same pins, abstracts and supply straps; its layouts are runs final-20 and b0-final-15, and their figures are in the records Layouts of the RTL freeze of release 1.2 and Release 1.2, not yet in these notes. Release 1.3 (commit 5e52837) is laid out from the RTL of commit 362e5e1, which changes the filter's bank select (and with it the content of every filter partition), with the same pins, abstracts and supply straps; its layouts are runs final-21 and b0-final-18, and their figures are in the record Layouts of the RTL freeze of release 1.3, not yet in these notes. The ports and their protocols are given in the interface document.
+The SSTable output builder (``sstb``) is a flat hardened block on the ASAP7 kit, clocked at 676 ps (``clk``) and 2.5 ns (``hclk``). It comes in two revisions laid out from one frozen netlist: A0 with the full L outline, and B0, which gives up a strip of 6% of the width along the east edge to the DMA writer. Each revision is handed over as its GDS, a LEF abstract, a Liberty timing model at SS, TT and FF, the routed netlist, its parasitics and the constraints it was closed with. The layouts, views and figures below are those of release 1.1, a clean build of both revisions from commit c86996a (layout runs final-17 and b0-final-11, the RTL of commit 77a24bf), unless a row names another run. Its routed databases are the same, byte for byte, as those of runs final-16 and b0-final-10 (commit 456eb98), so figures of those runs hold for the release as well. Release 1.1 has spare cells for metal-only changes and a new clock tree of ``clk``; its pins, its abstract and its supply straps are those of release 1.0. Release 1.2 (commit 2cc5efa) is laid out from the RTL of commit e62c97f, which mends five faults of the RTL of 77a24bf, with the same pins, abstracts and supply straps; its layouts are runs final-20 and b0-final-15, and their figures are in the records Layouts of the RTL freeze of release 1.2 and Release 1.2, not yet in these notes. Release 1.3 (commit 5e52837) is laid out from the RTL of commit 362e5e1, which changes the filter's bank select (and with it the content of every filter partition), with the same pins, abstracts and supply straps; its layouts are runs final-21 and b0-final-18, and their figures are in the record Layouts of the RTL freeze of release 1.3, not yet in these notes. Release 1.4 (commit b9dd0a1) is laid out from the RTL of commit 86108d3, which changes the filter's bank select again, and with it the content of every filter partition, and the order in which the output writer sends filter and data beats, with the same pins, abstracts and supply straps; its layouts are runs final-23 and b0-final-21, and their figures are in the record Layouts of the RTL freeze of release 1.4, not yet in these notes. The interface document's section Throughput gives what is left of ``rec_ready`` low at a partition close. The ports and their protocols are given in the interface document.
 
 Outline
 -------

@@ -119,3 +119,15 @@ so-cov-a0,a0,130034 cells,"signoff run --only coverage with coverage's pending r
 so-b0-final-18,b0,130034 cells,"whole sign-off with --record on the RTL freeze of release 1.3 (SIGNOFF OPEN: bench, coverage, mutants, gatesim)",,,4.4,,7.5,,,26270.8,,layouts_1_3.rst
 clean-13,a0 b0,130034 cells,"fresh clone of commit 5e52837, synthesis and both layouts: the same netlist, DEFs, routed netlists and parasitics as final-21 and b0-final-18",,,,,,,,,,layouts_1_3.rst
 probe-cov-1,a0,130034 cells,"coverage and mutants on a scratch copy whose fullrate run notes its first check's stall: lines 99.73%, branches 99.47%, mutants 26 of 30 and 19 of 20 (not a sign-off)",,,,,,,,,,layouts_1_3.rst
+mul-1,a0 b0,130817 cells,"placement with the bank as bits 43 to 41 of h[46:3] times 0xD1B54A32D19 and the writer's filter decisions combinational (stopped in the clock tree stage): A0 -49.05 ps from u_writer.filter_late to out_data[26], hash bank registers -29.4 ps",-49.1,-2236.4,,,,,,,,layouts_1_4.rst
+mul-2,a0 b0,132220 cells,"placement with the product's constant 0x225480C8043 and the writer's decisions registered (stopped in the clock tree stage): A0 -23.33 ps at the hash bank registers, B0 -166.46 ps from out_ready to out_offset[23]",-23.3,-96.6,,,,,,,,layouts_1_4.rst
+final-22,a0,130654 cells,"extracted after ECO, the RTL freeze of release 1.4 (commit 86108d3); out_valid -7.50 ps through the timing model at SS",0.0,0.0,0.0,0.0,9.3,0,1072,26856.1,58.8,layouts_1_4.rst
+final-23,a0,130654 cells,"final-22's ECO database through the last ECO stage (commit b9dd0a1): the reset synchronizer's stage from 344.4 to 331.6 ps, stream outputs +5.98 ps through the model",0.0,0.0,0.0,0.0,9.3,0,1072,26857.7,58.8,layouts_1_4.rst
+b0-final-19,b0,130654 cells,"the RTL freeze of release 1.4, extracted after the ECO rounds: -0.18 ps from u_writer.queue_eligible to skid_data[468]",0.0,0.0,-0.2,-0.2,7.3,0,1072,26153.3,62.3,layouts_1_4.rst
+b0-final-20,b0,130654 cells,"b0-final-19's ECO database through the last ECO stage, setup alone (commit a30a2fc); out_valid -5.63 ps through the timing model at SS",0.0,0.0,0.0,0.0,8.6,0,1072,26153.3,62.3,layouts_1_4.rst
+b0-final-21,b0,130654 cells,"b0-final-19's ECO database through the last ECO stage with the reset synchronizer's move (commit b9dd0a1): 329.0 to 317.6 ps, stream outputs +8.53 ps through the model",0.0,0.0,0.0,0.0,8.6,0,1072,26153.5,62.3,layouts_1_4.rst
+so-bench1,a0,130654 cells,"signoff run --only bench on the new bench: every run passes; FAIL on the fullrate row that nothing fails under, read before it was removed",,,,,,,,,,layouts_1_4.rst
+so-cov1,a0,130654 cells,"signoff run --only bench,coverage,mutants -j 6 at commit a30a2fc: PASS, lines 99.737%, branches 99.349%, mutants 26 of 30 and 19 of 20",,,,,,,,,,layouts_1_4.rst
+so-final-22,a0,130654 cells,"whole sign-off of final-22 with --record, stopped after 33 minutes when boundary timing found out_valid short through the model; every check that had finished passed (lock to corners, bench, coverage, equiv and slack among them)",,,,,,,,,,layouts_1_4.rst
+so-slack-b0,b0,130654 cells,"signoff run --only slack on b0-final-19, stopped unfinished when the last ECO stage was written",,,,,,,,,,layouts_1_4.rst
+clean-14,a0 b0,130654 cells,"fresh clone of commit b9dd0a1, synthesis and both layouts at low priority beside A0's sign-off: the same netlist, final DEFs, routed netlists and parasitics as final-23 and b0-final-21 (GDS not compared)",,,,,,,,,,layouts_1_4.rst

@@ -1,20 +1,20 @@
 name,figure,value
-sstb_a0,bench_beats_per_kcycle,998
-sstb_a0,bench_cycles,8861
-sstb_a0,bench_keys_per_kcycle,1997
-sstb_a0,cell_area_um2,26601.2
+sstb_a0,bench_beats_per_kcycle,997
+sstb_a0,bench_cycles,8864
+sstb_a0,bench_keys_per_kcycle,1995
+sstb_a0,cell_area_um2,26857.7
 sstb_a0,core_area_um2,95093.3
 sstb_a0,die_area_um2,95093.3
-sstb_a0,excepted_endpoints,6326
+sstb_a0,excepted_endpoints,6366
 sstb_a0,exceptions,12
-sstb_a0,hold_slack_ns,0.008232
+sstb_a0,hold_slack_ns,0.009276
 sstb_a0,max_delays_ns,16.352
 sstb_a0,period_ns,0.676
-sstb_a0,power_mw,220.866
-sstb_a0,setup_slack_ns,0.00861
-sstb_a0,synth_cells,130011
-sstb_a0,timed_endpoints,138296
-sstb_a0,wire_length_um,1.97353e+06
+sstb_a0,power_mw,225.173
+sstb_a0,setup_slack_ns,0.003072
+sstb_a0,synth_cells,130631
+sstb_a0,timed_endpoints,137180
+sstb_a0,wire_length_um,1.976e+06
 sstb_b0,bench_beats_per_kcycle,998
 sstb_b0,bench_cycles,8861
 sstb_b0,bench_keys_per_kcycle,1997

@@ -577,7 +577,7 @@ As in A0, the output stream registers are held in the 12 um region along the eas
 Status of the freezes
 ~~~~~~~~~~~~~~~~~~~~~
 
-- RTL freeze: the RTL of commit 86108d3, the freeze of release 1.4, which mends the filter's bank select and the output writer's order of the freeze of release 1.3 (the RTL of commit 362e5e1; ``runs/layouts_1_4.rst``). That freeze mended the bank select of release 1.2 (the RTL of commit e62c97f; ``runs/layouts_1_3.rst``), which in turn mended five faults of the freeze of releases 1.0 and 1.1 (the RTL of commit 77a24bf; ``runs/layouts_1_2.rst``). Both revisions are laid out from its one netlist, and each whole sign-off run proves the routed netlist equal to it. Release 1.1 (commit c86996a, record ``runs/release_1_1.rst``) changed the layouts of release 1.0 (commit 11f7953) alone: spare cells, the clock tree and the ECO rounds. Release 1.2 is commit 2cc5efa (record ``runs/release_1_2.rst``), release 1.3 is commit 5e52837 (record ``runs/layouts_1_3.rst``), and release 1.4 is commit aa3d012 (record ``runs/layouts_1_4.rst``).
+- RTL freeze: the RTL of commit 86108d3, the freeze of release 1.4, which mends the filter's bank select and the output writer's order of the freeze of release 1.3 (the RTL of commit 362e5e1; ``runs/layouts_1_4.rst``). That freeze mended the bank select of release 1.2 (the RTL of commit e62c97f; ``runs/layouts_1_3.rst``), which in turn mended five faults of the freeze of releases 1.0 and 1.1 (the RTL of commit 77a24bf; ``runs/layouts_1_2.rst``). Both revisions are laid out from its one netlist, and each whole sign-off run proves the routed netlist equal to it. Release 1.1 (commit c86996a, record ``runs/release_1_1.rst``) changed the layouts of release 1.0 (commit 11f7953) alone: spare cells, the clock tree and the ECO rounds. Release 1.2 is commit 2cc5efa (record ``runs/release_1_2.rst``), release 1.3 is commit 5e52837 (record ``runs/layouts_1_3.rst``), and release 1.4 is commit b9dd0a1 (record ``runs/layouts_1_4.rst``).
 - A0's outline: the die of 435.888 um by 218.16 um with the notch above, fixed at RTL freeze. The die goals of A0's sign-off configuration pass.
 - B0's outline and pins: the die of 409.536 um by 218.16 um. Sign-off's frozen check against A0's final DEF of the same build passes (ports, pins and pin order, the east pins excepted since they move with the edge), and the project's pin comparison passes on the final DEFs and on the abstracts.
 

@@ -129,6 +129,57 @@ On final-23 and b0-final-21:
 - hand-off views against the layout (``make check-views``): pass in both;
 - pins of B0 against A0 (final DEF and abstract): pass, 557 east pins moved by -26.352 um with the edge, 645 others unchanged.
 
+Sign-off
+--------
+
+Each revision's whole sign-off run, ``make signoff-rev REV=... SIGNOFF_FLAGS=--record THREADS=8`` (``signoff run signoff/sstb_REV.toml -j 12 --record``, then the design checks), one at a time on the layouts final-23 and b0-final-21:
+
+.. code-block:: text
+
+   so-final-23 (A0, commit b9dd0a1, 09:49 to 11:05 UTC)
+   SIGNOFF PASS sstb_a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   so-b0-final-21 (B0, commit 4b85dd6, 11:06 to 12:27 UTC)
+   SIGNOFF PASS sstb_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Commit 4b85dd6 differs from b9dd0a1 in records alone. Both runs wrote their main figures to ``runs/signoff.csv``, so record is not applicable in them. A first whole run on A0's final-22 (so-final-22) was stopped after 33 minutes, when boundary timing found ``out_valid`` short through the timing model; every check that had finished in it had passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - A0 (so-final-23)
+     - B0 (so-b0-final-21)
+   * - bench
+     - pass: 16 of 16 items; the runs took 36.7 s in all
+     - pass: 16 of 16 items; the runs took 44.8 s in all, which sign-off notes as over the 40 s it advises
+   * - coverage, mutants
+     - pass: lines 99.737%, branches 99.349%; 26 of 30 mutants and 19 of 20 in control logic
+     - pass: the same figures
+   * - gatesim
+     - pass: 24 of 24 items, the 12 runs on the synthesized and the routed netlist
+     - pass: 24 of 24 items
+   * - equivalence of the routed netlist with the synthesized netlist and with the RTL
+     - pass; 32,517 of 32,517 registers' next states, 592 of 592 outputs and 2,677 of 2,677 macro inputs equal to the synthesized netlist
+     - pass; the same counts
+   * - setup, worst over modes and corners
+     - +3.07 ps (func, SS), ``out_ready`` to ``u_writer.output_bytes[1]``; ``out_valid`` +58.2 ps
+     - +6.18 ps (func, SS), ``u_assembler.restart_count[12]`` to ``u_assembler.g_staging[1].staged_rotated[273]``; ``out_valid`` +61.7 ps
+   * - hold
+     - +9.28 ps (func and shift, FF)
+     - +8.53 ps (func and shift, FF)
+   * - static IR drop
+     - VDD 2.46%, VSS 2.37%
+     - VDD 2.21%, VSS 2.06%
+   * - power on the workload at SS
+     - 225.2 mW; the clock trees 24.08 mW by ``flow/clock_power.tcl`` on the same activity
+     - 218.3 mW; the clock trees 18.51 mW
+   * - DRC, LVS, routing, placement, grid, electrical, clocks, constraints, exceptions, crossings, macros, size, goals
+     - pass
+     - pass, frozen against A0's final DEF among them (4 of 4)
+
+The project's design checks after each run gave the figures of section The project's checks above: every one passes but the clock tree of ``clk`` at SS.
+
 Mutants
 -------
 

@@ -131,3 +131,5 @@ so-cov1,a0,130654 cells,"signoff run --only bench,coverage,mutants -j 6 at commi
 so-final-22,a0,130654 cells,"whole sign-off of final-22 with --record, stopped after 33 minutes when boundary timing found out_valid short through the model; every check that had finished passed (lock to corners, bench, coverage, equiv and slack among them)",,,,,,,,,,layouts_1_4.rst
 so-slack-b0,b0,130654 cells,"signoff run --only slack on b0-final-19, stopped unfinished when the last ECO stage was written",,,,,,,,,,layouts_1_4.rst
 clean-14,a0 b0,130654 cells,"fresh clone of commit b9dd0a1, synthesis and both layouts at low priority beside A0's sign-off: the same netlist, final DEFs, routed netlists and parasitics as final-23 and b0-final-21 (GDS not compared)",,,,,,,,,,layouts_1_4.rst
+so-final-23,a0,130654 cells,"whole sign-off with --record on final-23, commit b9dd0a1 (SIGNOFF PASS: 28 passed)",,,3.1,,9.3,,,26857.7,,layouts_1_4.rst
+so-b0-final-21,b0,130654 cells,"whole sign-off with --record on b0-final-21, commit 4b85dd6 (SIGNOFF PASS: 29 passed)",,,6.2,,8.5,,,26153.5,,layouts_1_4.rst

@@ -15,19 +15,19 @@ sstb_a0,setup_slack_ns,0.003072
 sstb_a0,synth_cells,130631
 sstb_a0,timed_endpoints,137180
 sstb_a0,wire_length_um,1.976e+06
-sstb_b0,bench_beats_per_kcycle,998
-sstb_b0,bench_cycles,8861
-sstb_b0,bench_keys_per_kcycle,1997
-sstb_b0,cell_area_um2,26270.8
+sstb_b0,bench_beats_per_kcycle,997
+sstb_b0,bench_cycles,8864
+sstb_b0,bench_keys_per_kcycle,1995
+sstb_b0,cell_area_um2,26153.5
 sstb_b0,core_area_um2,89344.4
 sstb_b0,die_area_um2,89344.4
-sstb_b0,excepted_endpoints,6326
+sstb_b0,excepted_endpoints,6366
 sstb_b0,exceptions,12
-sstb_b0,hold_slack_ns,0.007459
+sstb_b0,hold_slack_ns,0.008525
 sstb_b0,max_delays_ns,16.352
 sstb_b0,period_ns,0.676
-sstb_b0,power_mw,220.37
-sstb_b0,setup_slack_ns,0.004405
-sstb_b0,synth_cells,130011
-sstb_b0,timed_endpoints,138296
-sstb_b0,wire_length_um,1.93325e+06
+sstb_b0,power_mw,218.344
+sstb_b0,setup_slack_ns,0.006182
+sstb_b0,synth_cells,130631
+sstb_b0,timed_endpoints,137180
+sstb_b0,wire_length_um,1.85247e+06

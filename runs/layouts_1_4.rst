@@ -202,3 +202,8 @@ Mutants
      - with no key event and no reset the counter's next value is its value, so only power changes
 
 Each survivor was applied by hand to a scratch copy of the RTL, and the 12 runs of sign-off's bench passed on each with the cycle counts of the clean RTL. Lockstep copies of the original logic beside the mutated one, in further scratch copies, saw no difference at any port or memory within the interface's rules, also under core resets timed to bank pair 2's read and write phases and under random start states; a one-edge reset through ``test_mode``, outside the interface, does show mutant 6 in a filter word, and the clean RTL fails that run too. No check was added, since none can fail on these mutants; they stand in the draw as survivors.
+
+After the release: the split with every register written
+--------------------------------------------------------
+
+The ``top_full`` run's ``check_split_configuration`` wrote only ``PARTITION_BLOCKS`` during the file that splits at its 128th partition, so a split that took ``BLOCK_SIZE`` or ``RESTART_INTERVAL`` as written would have passed. It now writes all four registers in the one split (256, 1, 16, 10 held; 512, 3, 4, 20 written), and the second file's first block, restart points, partition close and filter each depend on a different one of them. The run's length did not change (217,296 cycles). The RTL of release 1.4 passes it. Two scratch copies of the RTL in which the open file's ``BLOCK_SIZE`` field, or its ``RESTART_INTERVAL`` field, follows the configuration in the intake's pipeline pass ``top_full`` with the bench of release 1.4 and fail it with this one: the first on a data beat of the file that splits (64 bytes where 48 were expected), the second on a footer (restart interval 4 where 16 was expected). The RTL, the layouts and their sign-off runs are unchanged.

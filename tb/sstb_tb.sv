@@ -2338,11 +2338,14 @@ module sstb_tb #(
   endtask
 
   // The record that closes the 128th partition starts the next file, which keeps the configuration of the
-  // file before it, though PARTITION_BLOCKS is written during the first file, long before the split. Each
-  // such split costs about 68,000 cycles, so the other registers are not written at a split here.
+  // file before it, though all four configuration registers are written during the first file, long before
+  // the split. Each such split costs about 68,000 cycles, so one split judges the four at once: the second
+  // file's first block of 260 bytes closes under BLOCK_SIZE 256 but not under 512, its five entries hold two
+  // restart points under RESTART_INTERVAL 4 but one under 16, its partition closes with the file under
+  // PARTITION_BLOCKS 1 but not under 3, and its filter has 10 bits a key, not 20.
   task automatic check_split_configuration();
     limit_ns += 80000.0 * clk_period;
-    split_after_write(make_config(256, 1, 16, 10), make_config(256, 3, 16, 10));
+    split_after_write(make_config(256, 1, 16, 10), make_config(512, 3, 4, 20));
   endtask
 
   // 127 records that each fill a block of 256 bytes, so each closes its partition; then a small record, and

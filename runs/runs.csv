@@ -133,3 +133,5 @@ so-slack-b0,b0,130654 cells,"signoff run --only slack on b0-final-19, stopped un
 clean-14,a0 b0,130654 cells,"fresh clone of commit b9dd0a1, synthesis and both layouts at low priority beside A0's sign-off: the same netlist, final DEFs, routed netlists and parasitics as final-23 and b0-final-21 (GDS not compared)",,,,,,,,,,layouts_1_4.rst
 so-final-23,a0,130654 cells,"whole sign-off with --record on final-23, commit b9dd0a1 (SIGNOFF PASS: 28 passed)",,,3.1,,9.3,,,26857.7,,layouts_1_4.rst
 so-b0-final-21,b0,130654 cells,"whole sign-off with --record on b0-final-21, commit 4b85dd6 (SIGNOFF PASS: 29 passed)",,,6.2,,8.5,,,26153.5,,layouts_1_4.rst
+integ-rel14,a0,130654 cells,"integration trial of final-23's hand-off views (make integration-trial REV=a0 THREADS=4 with INTEGRATION_VIEWS naming build/handoff/sstb_a0, so that no layout stage ran): passed with the abstract as written and as amended, 354 vias a rail, 1202 of 1202 pins, 0 route violations; rst_n -511.78/+363.07 ps and hresetn -1376.78/+746.08 ps without/with the chip's exceptions",,,,,,,,,,
+b0-integ-rel14,b0,130654 cells,"integration trial of b0-final-21's hand-off views (make integration-trial REV=b0 THREADS=4 with INTEGRATION_VIEWS naming build/handoff/sstb_b0, so that no layout stage ran): passed with the abstract as written and as amended, 324 vias a rail, 1202 of 1202 pins, 0 route violations; rst_n -480.34/+410.36 ps and hresetn -1387.47/+752.53 ps without/with the chip's exceptions",,,,,,,,,,

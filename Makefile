@@ -248,7 +248,7 @@ define bench_run
 	echo "$(5): passed"
 endef
 
-.PHONY: bench-one-lane bench-rates bench-rates-two-lanes bench-rates-one-lane
+.PHONY: bench-one-lane bench-rates bench-rates-two-lanes bench-rates-one-lane bench-close-rate
 bench-one-lane:
 	$(call bench_run,one_lane,sstb_tb_one_lane,tb/sstb_tb_one_lane.sv,+test=counter_keys,bench with one record lane)
 
@@ -257,6 +257,10 @@ bench-rates-two-lanes:
 	$(call bench_run,rates,sstb_tb,,+test=rates,long rate files with two record lanes)
 bench-rates-one-lane:
 	$(call bench_run,rates_one_lane,sstb_tb_one_lane,tb/sstb_tb_one_lane.sv,+test=rates,long rate files with one record lane)
+
+# every partition closing at its key capacity as a full block starts to go out; a listed miss, outside CI
+bench-close-rate:
+	$(call bench_run,close_rate,sstb_tb,,+test=close_rate,capacity closes behind a full block with two record lanes)
 
 # sign-off groups that CI runs on every landing, each into its own folder
 SIGNOFF_CONFIG = signoff/sstb_$(REV).toml

@@ -211,7 +211,7 @@ The order of beats follows these rules, and is otherwise free:
 Throughput
 ----------
 
-With an always-ready output, ``rec_ready`` stays high and the builder takes one beat and up to two records every cycle, as long as each input beat's records encode to at most 64 output bytes, counting the restart array, trailer and index slot of each block and the 16 KiB filter of each partition. The specification gives the rates for record shapes beyond that budget. ``rec_ready`` can also fall at a partition close, for two reasons. It stays low until the inactive filter set is cleared, which takes at least 512 cycles after that set's own close. And when the partition closes while a block is still going out, the block after the closing one needs that block's buffer, so ``rec_ready`` stays low until that block has gone out: up to about 135 cycles with 4 KiB blocks, for the rest of the block (up to 65 beats), the closing partition's index partition (up to 64 beats), which goes ahead of it, and the few cycles before the freed buffer takes the next block. ``rec_ready`` also falls for a few cycles at a time when a filter bank's queue reaches the hold threshold, which random keys cause in the share of cycles that the specification gives in section Filter engine; sorted keys do so in the same share.
+With an always-ready output, ``rec_ready`` stays high and the builder takes one beat and up to two records every cycle, as long as each input beat's records encode to at most 64 output bytes, counting the restart array, trailer and index slot of each block and the 16 KiB filter of each partition. The specification gives the rates for record shapes beyond that budget. ``rec_ready`` can also fall at a partition close, for two reasons. It stays low until the inactive filter set is cleared, which takes at least 512 cycles after that set's own close. And when the partition closes while a block is still going out, the block after the closing one needs that block's buffer, so ``rec_ready`` stays low until that block has been read out: up to 80 cycles with 4 KiB blocks, for the rest of the block (up to 65 beats), the index beats that go ahead of it (one in eight cycles at most, since each index beat takes four memory reads), and the few cycles before the block's first read and before the freed buffer takes the next block. ``rec_ready`` also falls for a few cycles at a time when a filter bank's queue reaches the hold threshold, which random keys cause in the share of cycles that the specification gives in section Filter engine; sorted keys do so in the same share.
 
 Register map
 ------------

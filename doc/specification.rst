@@ -372,7 +372,7 @@ The block buffer macros stand in the block assembler. The output writer reads a 
      - index builder, intake
      - an index partition buffer, or the top-level index, has gone out and may fill again
 
-The writer's first read of a closed block comes three cycles after its done event, behind the writes of the last restart array chunk. The beat queue holds eight beats, and rows are read ahead into it while a trailer waits for its CRC, so that the next trailer is ready when it reaches the head. A trailer can leave in the cycle in which its CRC is finished. The writer sends index beats first, then data blocks, then filter beats, and the footer last. While ``rec_ready`` is low, filter beats go ahead of data blocks, so that the closed filter set is cleared before the next partition closes. Between blocks a pending filter partition then holds the next block back, even in a cycle in which its next beat is not yet there. Within a block it goes ahead only once it has been pending for 32 cycles, and never within the block that was going out when it became pending: at a partition close that comes while a block is still going out, the intake may be waiting for that block's buffer, which the filter would hold back. While ``rec_ready`` is high, filter beats take the cycles in which no data block beat is ready.
+The writer's first read of a closed block comes three cycles after its done event, behind the writes of the last restart array chunk. The beat queue holds eight beats, and rows are read ahead into it while a trailer waits for its CRC, so that the next trailer is ready when it reaches the head. A trailer can leave in the cycle in which its CRC is finished. The writer sends index beats first, then data blocks, then filter beats, and the footer last. While ``rec_ready`` is low, filter beats go ahead of data blocks, so that the closed filter set is cleared before the next partition closes. Between blocks a pending filter partition then holds the next block back, even in a cycle in which its next beat is not yet there. Within a block it goes ahead only once it has been pending for 32 cycles. It never goes ahead of, or within, a block that the writer already held when it became pending, queued or going out. Those are the closing partition's own blocks, and the intake may be waiting for one of their buffers, which the filter would hold back. While ``rec_ready`` is high, filter beats take the cycles in which no data block beat is ready.
 
 The intake holds one credit for the free index partition buffer and one for the top-level index. It closes a partition only with an index buffer credit, the top-level credit and the filter engine's ``switch_ready``, and otherwise stops taking beats until they are there. A file close takes the top-level credit, and a partition close an index buffer credit.
 

@@ -993,17 +993,20 @@ module output_writer (
   // While the intake waits, the filter goes ahead of the blocks so that its set is clear before the next
   // partition closes. Between blocks a pending filter then holds the next block back, even in a cycle in
   // which its next beat is not yet there. Within a block it goes ahead only once it has been pending for
-  // FILTER_PATIENCE cycles, and never within the block that was going out when it became pending: the
-  // intake may be waiting for that block's buffer, and the block takes at most a few dozen cycles more.
+  // FILTER_PATIENCE cycles. It never goes ahead of, or within, a block that the writer already held when it
+  // became pending, queued or going out: those are the closing partition's own blocks, whose buffers the
+  // intake may be waiting for, and they take at most a few dozen cycles more.
   // Both decisions are registered from the next state, so the picks stay a few gates from flops
   localparam int FILTER_PATIENCE = 32;
   localparam int AGE_BITS = $clog2(FILTER_PATIENCE);
   logic                block_open;
-  logic                block_before_filter;
+  logic [3:0]          writer_blocks;
+  logic [3:0]          closing_blocks;
   logic [AGE_BITS-1:0] filter_age;
   logic                filter_late;
   logic                block_open_next;
-  logic                block_before_filter_next;
+  logic [3:0]          writer_blocks_next;
+  logic [3:0]          closing_blocks_next;
   logic                filter_late_next;
   logic                filter_pending_next;
   logic                filter_between;
@@ -1012,12 +1015,17 @@ module output_writer (
   always_comb begin
     block_open_next = queue_pick ? !queue_head_trailer : block_open;
     filter_pending_next = allocate_state == ALLOCATE_FILTER || (filter_pending && !filter_advance);
+    writer_blocks_next = writer_blocks + 4'(allocate_start && !event_empty) - 4'(trailer_pop);
+    if (allocate_state == ALLOCATE_FILTER) begin
+      closing_blocks_next = writer_blocks - 4'(trailer_pop);
+    end
+    else begin
+      closing_blocks_next = closing_blocks - 4'(trailer_pop && closing_blocks != 4'd0);
+    end
     if (!filter_pending) begin
-      block_before_filter_next = block_open && !trailer_pop;
       filter_late_next = 1'b0;
     end
     else begin
-      block_before_filter_next = block_before_filter && !trailer_pop;
       filter_late_next = filter_late || filter_age == AGE_BITS'(FILTER_PATIENCE - 1);
     end
   end
@@ -1025,7 +1033,8 @@ module output_writer (
   always_ff @(posedge clk) begin
     if (reset) begin
       block_open <= 1'b0;
-      block_before_filter <= 1'b0;
+      writer_blocks <= '0;
+      closing_blocks <= '0;
       filter_age <= '0;
       filter_late <= 1'b0;
       filter_between <= 1'b0;
@@ -1033,7 +1042,8 @@ module output_writer (
     end
     else begin
       block_open <= block_open_next;
-      block_before_filter <= block_before_filter_next;
+      writer_blocks <= writer_blocks_next;
+      closing_blocks <= closing_blocks_next;
       filter_late <= filter_late_next;
       if (!filter_pending) begin
         filter_age <= '0;
@@ -1041,8 +1051,8 @@ module output_writer (
       else if (!filter_late) begin
         filter_age <= filter_age + AGE_BITS'(1);
       end
-      filter_between <= intake_waiting && !block_open_next && filter_pending_next;
-      filter_within <= intake_waiting && filter_late_next && !block_before_filter_next;
+      filter_between <= intake_waiting && !block_open_next && filter_pending_next && closing_blocks_next == 4'd0;
+      filter_within <= intake_waiting && filter_late_next && closing_blocks_next == 4'd0;
     end
   end
 
@@ -1194,5 +1204,10 @@ module output_writer (
   // never more trailers or beats than the queue can hold
   assert property (@(posedge clk) disable iff (reset || $time == 0) !(trailer_push && trailer_count == (TRAILER_BITS + 1)'(TRAILER_DEPTH) && !trailer_pop));
   assert property (@(posedge clk) disable iff (reset || $time == 0) !(read_valid && queue_count == (QUEUE_BITS + 1)'(QUEUE_DEPTH) && !queue_pick));
+
+  // the block counts neither wrap nor fall below zero
+  assert property (@(posedge clk) disable iff (reset || $time == 0) !(writer_blocks == 4'd15 && allocate_start && !event_empty && !trailer_pop));
+  assert property (@(posedge clk) disable iff (reset || $time == 0) !(writer_blocks == 4'd0 && trailer_pop));
+  assert property (@(posedge clk) disable iff (reset || $time == 0) closing_blocks <= writer_blocks);
 
 endmodule

@@ -197,6 +197,17 @@ module sstb_tb #(
   longint beat_log_cycle[$];
   int beat_log_starts[$];
 
+  // input pauses before chosen beats, counted in beats taken from the input queue
+  longint offers_taken = 0;
+  int pause_before[longint];
+  int pause_left = 0;
+
+  // runs of rec_ready low, each with the cycle in which it ended
+  bit ready_low_logging = 0;
+  longint ready_low_since = -1;
+  int ready_low_length[$];
+  longint ready_low_end[$];
+
   // output side
   output_file expected[$];
   bit hold_pending = 0;
@@ -294,6 +305,13 @@ module sstb_tb #(
 
   function automatic void sample_input();
     bit taken = rec_valid === 1'b1 && rec_ready === 1'b1;
+    if (ready_low_logging && rec_ready !== 1'b1 && ready_low_since < 0)
+      ready_low_since = clk_cycle;
+    if (ready_low_since >= 0 && (rec_ready === 1'b1 || !ready_low_logging)) begin
+      ready_low_length.push_back(int'(clk_cycle - ready_low_since));
+      ready_low_end.push_back(clk_cycle);
+      ready_low_since = -1;
+    end
     if (check_unknown && $isunknown({rec_ready, out_valid}))
       fail($sformatf("rec_ready %b, out_valid %b unknown after reset", rec_ready, out_valid));
     if (edges_since_release == 1 && rec_valid === 1'b1) begin
@@ -613,8 +631,13 @@ module sstb_tb #(
     if (!have_offer && in_queue.size() > 0 && rst_n === 1'b1) begin
       offer = in_queue.pop_front();
       have_offer = 1;
+      if (pause_before.exists(offers_taken))
+        pause_left = pause_before[offers_taken];
+      offers_taken++;
     end
-    offer_now = have_offer && !random.chance(in_gap_percent);
+    offer_now = have_offer && pause_left == 0 && !random.chance(in_gap_percent);
+    if (pause_left > 0)
+      pause_left--;
     rec_valid = 1'b0;
     #0.001;
     ready_before = rec_ready;
@@ -2098,6 +2121,229 @@ module sstb_tb #(
     if (beat_rate < beat_limit)
       fail($sformatf("%s, partitions closing at their key capacity, run at %0.1f beats per kcycle, below %0d with RECORD_LANES %0d",
                      shape, beat_rate, beat_limit, RECORD_LANES));
+  endtask
+
+  // rec_ready low at a partition close behind a full 4 KiB block (interface, section Throughput)
+  localparam int CLOSE_HOLD_LIMIT = 80;
+
+  // The key that fills the partition opens a block behind a full one and the next key closes that one-record
+  // block, so the block after it waits for all 65 beats of the full block and for whatever the writer sends
+  // ahead of them. Of the 128-block partitions, the first file runs a little over the output budget, which
+  // leaves the full block queued behind the block ahead of it as the partition closes, and the second, a
+  // record a beat, closes as it starts to go out. The other two shapes stay inside the budget.
+  task automatic check_close_behind_full_block();
+    string shapes[4] = '{"full block queued behind the block ahead", "full block starting to go out",
+                         "full block, one record a beat, 32 bits a key", "full block, two records a beat, default configuration"};
+    int longest[4];
+    real rate;
+    limit_ns += 40000.0 * clk_period;
+    in_gap_percent = 0;
+    in_junk_percent = 0;
+    out_stall_percent = 0;
+    out_burst_percent = 0;
+    wait_idle();
+    write_config(make_config(4096, 128, 1, 32));
+    close_behind_full_block(shapes[0], 0, longest[0]);
+    close_behind_full_block(shapes[1], 100, longest[1]);
+    close_at_block_start(shapes[2], make_config(4096, 128, 16, 32), 47, 100, 1, 8, longest[2], rate);
+    close_at_block_start(shapes[3], default_config(), 82, 0, 0, 2, longest[3], rate);
+    foreach (longest[i])
+      if (longest[i] > CLOSE_HOLD_LIMIT)
+        fail($sformatf("partition close behind a %s: rec_ready low for %0d cycles, above the %0d cycles of the interface document, section Throughput",
+                       shapes[i], longest[i], CLOSE_HOLD_LIMIT));
+  endtask
+
+  // the rate of the README's configuration when every partition closes at its key capacity as a full block
+  // starts to go out, the alignment that holds the intake longest
+  task automatic check_close_rate();
+    int longest;
+    real rate;
+    int beat_limit = (RECORD_LANES == 2) ? 990 : 495;
+    close_at_block_start("full block, two records a beat, default configuration", default_config(), 82, 0, 0, 6,
+                         longest, rate);
+    if (rate < beat_limit)
+      fail($sformatf("partitions closing at their key capacity as a full block starts to go out run at %0.1f beats per kcycle, below %0d with RECORD_LANES %0d",
+                     rate, beat_limit, RECORD_LANES));
+  endtask
+
+  // Inside the output budget, partitions of blocks filled to exactly 4096 bytes and a capacity key that opens
+  // one more block, whose next record closes it and the partition as the full block starts to go out. With
+  // pauses, the input waits before that record for one cycle more in each partition, so that the filter
+  // becomes pending at every offset from the full block's first beat.
+  task automatic close_at_block_start(string shape, config_t cfg, int blocks, int early_percent, bit pauses,
+                                      int partitions, output int longest, output real beat_rate);
+    record_item records[$];
+    int trigger[$];
+    int starts[$];
+    longint unsigned number = 64'h0000_0b00_0000_0000 + random.below(1 << 20);
+    int capacity;
+    int tag;
+    int beats;
+    int from;
+    int to;
+    int records_in = 0;
+    longint base;
+    output_file f;
+    longest = 0;
+    in_gap_percent = 0;
+    in_junk_percent = 0;
+    out_stall_percent = 0;
+    out_burst_percent = 0;
+    wait_idle();
+    write_config(cfg);
+    capacity = CAPACITY_BITS / core_cfg.bits_per_key;
+    for (int p = 0; p < partitions; p++) begin
+      for (int b = 0; b < blocks; b++) begin
+        starts.push_back(records.size());
+        fill_exact_block(records, number, (capacity - 1) / blocks + ((b < (capacity - 1) % blocks) ? 1 : 0), core_cfg);
+      end
+      starts.push_back(records.size());
+      push_counted_key(records, number, 20);
+      trigger.push_back(records.size());
+    end
+    starts.push_back(records.size());
+    void'(starts.pop_front());
+    for (int i = 0; i < 200; i++)
+      push_counted_key(records, number, 20);
+    limit_ns += 1.2 * (records.size() / ((early_percent == 100 || RECORD_LANES == 1) ? 1 : 2) + 200 * partitions) * clk_period;
+
+    wait_idle();
+    base = offers_taken;
+    beat_log_cycle.delete();
+    beat_log_starts.delete();
+    ready_low_length.delete();
+    ready_low_end.delete();
+    pause_before.delete();
+    ready_low_logging = 1;
+    beat_log_tag = send_file(records, early_percent);
+    tag = beat_log_tag;
+    beats = queued_beats(tag);
+    if (pauses)
+      foreach (trigger[p])
+        pause_before[base + records[trigger[p]].beat] = p;
+    f = last_file_of(tag);
+    if (f.partitions != partitions + 1 || f.opened_blocks.size() < starts.size()
+        || f.opened_blocks[0:starts.size() - 1] != starts)
+      fail($sformatf("bench: the blocks of the file of %s do not open where they were filled", shape));
+    wait_idle();
+    ready_low_logging = 0;
+    beat_log_tag = -1;
+    pause_before.delete();
+    if (beat_log_cycle.size() != beats) begin
+      fail($sformatf("bench: %0d of %0d beats of the file of %s were seen", beat_log_cycle.size(), beats, shape));
+      return;
+    end
+
+    foreach (trigger[p]) begin
+      longint start = beat_log_cycle[records[trigger[p] - 1].beat];
+      longint stop = beat_log_cycle[records[trigger[p]].beat + 16];
+      int hold = 0;
+      foreach (ready_low_end[i])
+        if (ready_low_end[i] > start && ready_low_end[i] <= stop && ready_low_length[i] > hold)
+          hold = ready_low_length[i];
+      if (hold > longest)
+        longest = hold;
+    end
+
+    // rate from the first partition's close to the last one's, which spans whole partitions
+    from = records[trigger[0]].beat;
+    to = records[trigger[partitions - 1]].beat;
+    for (int i = from + 1; i <= to; i++)
+      records_in += beat_log_starts[i];
+    beat_rate = 1000.0 * (to - from) / (beat_log_cycle[to] - beat_log_cycle[from]);
+    note($sformatf("capacity closes, one-record block behind a %s: %0d partitions, rec_ready low for %0d cycles at most, %0.1f beats and %0.1f records per kcycle from the first close to the last",
+                   shape, partitions, longest, beat_rate, 1000.0 * records_in / (beat_log_cycle[to] - beat_log_cycle[from])));
+  endtask
+
+  // entries of counted keys whose values fill a block to exactly its size
+  function automatic void fill_exact_block(ref record_item records[$], ref longint unsigned number, input int entries,
+                                           input config_t cfg);
+    int overhead = 0;
+    int restarts = 0;
+    int values;
+    bytes_t previous;
+    for (int i = 0; i < entries; i++) begin
+      bytes_t key;
+      int shared = 0;
+      push_be(key, number + i, 8);
+      if (i % cfg.restart_interval == 0)
+        restarts++;
+      else
+        while (shared < 7 && key[shared] == previous[shared])
+          shared++;
+      overhead += 3 + 8 - shared;
+      previous = key;
+    end
+    values = cfg.block_size - overhead - 4 * restarts - 4 - 5;
+    for (int i = 0; i < entries; i++)
+      push_counted_key(records, number, values / entries + ((i < values % entries) ? 1 : 0));
+  endfunction
+
+  function automatic void push_counted_key(ref record_item records[$], ref longint unsigned number, input int value);
+    bytes_t key;
+    record_item r;
+    push_be(key, number, 8);
+    number++;
+    r = new(key, value, random);
+    records.push_back(r);
+  endfunction
+
+  task automatic close_behind_full_block(string shape, int early_percent, output int longest);
+    record_item records[$];
+    int capacity = CAPACITY_BITS / core_cfg.bits_per_key;
+    int size = core_cfg.block_size;
+    int bytes = 0;
+    int entries = 0;
+    int position = 0;
+    int starts = 0;
+    int beats;
+    int from;
+    int to;
+    int longest_at = 0;
+    output_file f;
+    longest = 0;
+
+    // 126 blocks of 32 entries of 127 bytes, then a block of 63 entries of 64 bytes, 4041 bytes in 65 beats
+    for (int i = 0; i < 126 * 32; i++)
+      push_sized(records, 118, bytes, entries, position, starts, size);
+    while (records.size() < capacity - 1)
+      push_sized(records, 55, bytes, entries, position, starts, size);
+
+    // the capacity key's entry is a byte too long for that block
+    push_sized(records, size - bytes - 8, bytes, entries, position, starts, size);
+    push_sized(records, 55, bytes, entries, position, starts, size);
+    for (int i = 0; i < 96; i++)
+      push_sized(records, 118, bytes, entries, position, starts, size);
+
+    wait_idle();
+    beat_log_cycle.delete();
+    beat_log_starts.delete();
+    beat_log_tag = send_file(records, early_percent);
+    f = last_file_of(beat_log_tag);
+    beats = queued_beats(beat_log_tag);
+    if (f.partitions != 2 || f.opened_blocks.size() < 128 || f.opened_blocks[126] != capacity - 1
+        || f.opened_blocks[127] != capacity || f.objects[126].size != 4041 || f.objects[129].kind != KIND_INDEX
+        || f.objects[129].size != 128 * SLOT_BYTES)
+      fail($sformatf("bench: the file of the %s does not close a one-record 128th block behind a full block", shape));
+    wait_idle();
+    beat_log_tag = -1;
+    if (beat_log_cycle.size() != beats) begin
+      fail($sformatf("bench: %0d of %0d beats of the file of the %s were seen", beat_log_cycle.size(), beats, shape));
+      return;
+    end
+
+    // from the capacity key's beat to well past the intake's depth behind the next key
+    from = records[capacity - 1].beat + 1;
+    to = records[capacity].beat + 16;
+    for (int b = from; b <= to; b++) begin
+      int gap = int'(beat_log_cycle[b] - beat_log_cycle[b - 1]) - 1;
+      if (gap > longest) begin
+        longest = gap;
+        longest_at = b;
+      end
+    end
+    note($sformatf("capacity closes, one-record block behind a %s: %0d records in %0d beats, the capacity key in beat %0d, the longest hold %0d cycles before beat %0d",
+                   shape, records.size(), beats, records[capacity - 1].beat, longest, longest_at));
   endtask
 
   // random stalls on both streams, random shapes and configurations
@@ -3771,6 +4017,11 @@ module sstb_tb #(
         limit_ns = 0.0;
         fork check_step_files(4000); join
         fork check_capacity_close_shapes(40000); join
+        fork check_close_behind_full_block(); join
+      end
+      "close_rate": begin
+        limit_ns = 0.0;
+        fork check_close_rate(); join
       end
       "stalls": fork test_stalls(); join
       "output_limited": fork test_output_limited(); join

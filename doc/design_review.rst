@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the timing, area, pin and power budgets. Each fault below was shown with a failing case, and the plan and the specification were fixed. DR14 records a later change to the filter engine in the same form, with its case worked by reasoning and the units' own tests, without a separate review. DR15 to DR19 were worked later as directed tests and assertions on the RTL, and their last column names the runs that show them. DR20 to DR23 come from a review, by reading only, of the plan for the designed clock tree, the boundary check through the timing models and the spare cells. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding; runs are recorded in ``runs/``.
 
-Every testbench run named below is one of the twelve runs of sign-off's bench. On the RTL frozen for release 1.4 (commit 86108d3), in the whole sign-off runs of both revisions with ``--record`` (so-final-23 and so-b0-final-21), the bench passes 16 of 16 items and the gate-level runs pass 24 of 24 items in each revision, the ``fullrate`` run among them, whose first check now allows ``rec_ready`` to fall for a filter hold (interface, section Throughput) and saw none. On the RTL frozen for release 1.3 (commit 362e5e1), in the runs so-final-21 and so-b0-final-18, that check still required no stall and failed once (1 cycle in 1,806), so the bench passed 15 of 16 items and the gate-level runs 22 of 24. The bench passed 16 of 16 items on the RTL frozen for release 1.2 (commit e62c97f) in the whole sign-off runs of both revisions with ``--record`` (so-final-20 and so-b0-final-15), where the gate-level runs of each routed netlist passed too (24 of 24 in each revision), and on the RTL frozen before it (commit 77a24bf) in the release run of release 1.1 (commit c86996a, layouts final-17 and b0-final-11, the same as final-16 and b0-final-10), as it did in release 1.0 (commit 11f7953), and where the gate-level runs of each routed netlist passed too (24 of 24 in each revision). The layout findings DR6 and DR7 were checked again on the routed layouts of both revisions in release 1.1, as their rows say.
+Every testbench run named below is one of the twelve runs of sign-off's bench. On the RTL frozen for release 1.5 (commit 9e36b89), in the whole sign-off runs of both revisions with ``--record`` (so-final-24 and so-b0-final-22), the bench passes 16 of 16 items and the gate-level runs pass 24 of 24 items in each revision, as they did on the RTL frozen for release 1.4 (commit 86108d3, runs so-final-23 and so-b0-final-21), the ``fullrate`` run among them, whose first check allows ``rec_ready`` to fall for a filter hold (interface, section Throughput) and saw none. On the RTL frozen for release 1.3 (commit 362e5e1), in the runs so-final-21 and so-b0-final-18, that check still required no stall and failed once (1 cycle in 1,806), so the bench passed 15 of 16 items and the gate-level runs 22 of 24. The bench passed 16 of 16 items on the RTL frozen for release 1.2 (commit e62c97f) in the whole sign-off runs of both revisions with ``--record`` (so-final-20 and so-b0-final-15), where the gate-level runs of each routed netlist passed too (24 of 24 in each revision), and on the RTL frozen before it (commit 77a24bf) in the release run of release 1.1 (commit c86996a, layouts final-17 and b0-final-11, the same as final-16 and b0-final-10), as it did in release 1.0 (commit 11f7953), and where the gate-level runs of each routed netlist passed too (24 of 24 in each revision). The layout findings DR6 and DR7 were checked again on the routed layouts of both revisions in release 1.1, as their rows say.
 
 .. list-table::
    :header-rows: 1

@@ -577,7 +577,7 @@ As in A0, the output stream registers are held in the 12 um region along the eas
 Status of the freezes
 ~~~~~~~~~~~~~~~~~~~~~
 
-- RTL freeze: the RTL of commit 86108d3, the freeze of release 1.4, which mends the filter's bank select and the output writer's order of the freeze of release 1.3 (the RTL of commit 362e5e1; ``runs/layouts_1_4.rst``). That freeze mended the bank select of release 1.2 (the RTL of commit e62c97f; ``runs/layouts_1_3.rst``), which in turn mended five faults of the freeze of releases 1.0 and 1.1 (the RTL of commit 77a24bf; ``runs/layouts_1_2.rst``). Both revisions are laid out from its one netlist, and each whole sign-off run proves the routed netlist equal to it. Release 1.1 (commit c86996a, record ``runs/release_1_1.rst``) changed the layouts of release 1.0 (commit 11f7953) alone: spare cells, the clock tree and the ECO rounds. Release 1.2 is commit 2cc5efa (record ``runs/release_1_2.rst``), release 1.3 is commit 5e52837 (record ``runs/layouts_1_3.rst``), and release 1.4 is commit b9dd0a1 (record ``runs/layouts_1_4.rst``).
+- RTL freeze: the RTL of commit 9e36b89, the freeze of release 1.5, which mends the output writer's order at a partition close of the freeze of release 1.4 (the RTL of commit 86108d3; ``runs/layouts_1_5.rst``). That freeze mended the filter's bank select and the writer's order of the freeze of release 1.3 (the RTL of commit 362e5e1; ``runs/layouts_1_4.rst``), which mended the bank select of release 1.2 (the RTL of commit e62c97f; ``runs/layouts_1_3.rst``), which in turn mended five faults of the freeze of releases 1.0 and 1.1 (the RTL of commit 77a24bf; ``runs/layouts_1_2.rst``). Both revisions are laid out from its one netlist, and each whole sign-off run proves the routed netlist equal to it. Release 1.1 (commit c86996a, record ``runs/release_1_1.rst``) changed the layouts of release 1.0 (commit 11f7953) alone: spare cells, the clock tree and the ECO rounds. Release 1.2 is commit 2cc5efa (record ``runs/release_1_2.rst``), release 1.3 is commit 5e52837 (record ``runs/layouts_1_3.rst``), release 1.4 is commit b9dd0a1 (record ``runs/layouts_1_4.rst``), and release 1.5's layouts are runs final-24 and b0-final-22 (record ``runs/layouts_1_5.rst``).
 - A0's outline: the die of 435.888 um by 218.16 um with the notch above, fixed at RTL freeze. The die goals of A0's sign-off configuration pass.
 - B0's outline and pins: the die of 409.536 um by 218.16 um. Sign-off's frozen check against A0's final DEF of the same build passes (ports, pins and pin order, the east pins excepted since they move with the edge), and the project's pin comparison passes on the final DEFs and on the abstracts.
 
@@ -595,7 +595,7 @@ The memories are not sinks of the tree. Each memory's clock pin is driven by a b
 
 The tree builder balances its own tree to a limit of 20 ps on A0 and 40 ps on B0, where the tighter limit made the tree three cells deeper and about 40 ps later; it reached 18.3 and 25.3 ps. But the clock gates, the memories' taps, legalization and routing spread the registers' arrivals to about 50 ps at the slow corner, and the earliest registers include the output stream's registers along the east edge, whose paths from ``out_ready`` then miss. The tree is therefore evened out twice by the same script (``flow/clock_balance.tcl``): in the clock tree stage on estimated wires, and in the first ECO round on the extracted routes. Each leaf of the tree whose registers arrive more than 15 ps before the 99.9th percentile of all arrivals gets a buffer ahead of its input, from a ladder of five buffers that add about 12 to 27 ps; a leaf that then arrives too late steps down the ladder, and one still early steps up. The memories count at their arrival plus their 50 ps advance, so they keep it.
 
-The core reset synchronizer's second stage launches ``out_valid`` and ``rec_ready``, whose budgets count from the registers' mean arrival, and in both revisions it came out among the latest registers once the spare cells were placed (-7.1 ps on ``out_valid`` in A0 and -0.2 ps in B0, runs final-8 and b0-final-6); its path to ``out_valid`` carries about 317 ps of logic and wire. On A0 its clock pin is aimed 15 ps ahead of the registers' mean: it moves up the tree, one buffer at a time, while it arrives later than that, and where a step overshoots, delay buffers between its net and its pin bring it back to no earlier than the earliest register, or 27 ps after the latest one where that is later, so that the register never widens the skew beyond 27 ps on its own; the evening out leaves it out. This runs after the evening out of the clock tree stage and in each ECO round on the extracted wires. B0's ECO rounds keep the earlier rule, under which its ECO routes closed: the pin moves up while it arrives after the mean, no earlier than the earliest register. The chip times the stream outputs and ``rec_ready`` through the timing model, which gives no clock reconvergence credit. The last ECO stage (``flow/eco_setup_stage.tcl``) therefore moves the pin up the tree once more on the routed database of both revisions, towards the same aim and within 3 ps of the floor, where a step below the floor takes a buffer of the evening out's ladder and stands if it still gains; through the models the stream outputs then have 5.98 ps (A0) and 8.53 ps (B0) at SS (runs final-23 and b0-final-21). The stream's registers that capture ``out_ready`` keep their clock in the clock tree stage; in A0's ECO rounds, those that miss setup from ``out_ready`` on the extracted wires are clocked later, each through a delay buffer of its own, by no more than the setup slack of the paths that they launch (``out_offset`` among them) allows, and no later than the latest register nor 20 ps after the mean (run final-16).
+The core reset synchronizer's second stage launches ``out_valid`` and ``rec_ready``, whose budgets count from the registers' mean arrival, and in both revisions it came out among the latest registers once the spare cells were placed (-7.1 ps on ``out_valid`` in A0 and -0.2 ps in B0, runs final-8 and b0-final-6); its path to ``out_valid`` carries about 317 ps of logic and wire. On A0 its clock pin is aimed 15 ps ahead of the registers' mean: it moves up the tree, one buffer at a time, while it arrives later than that, and where a step overshoots, delay buffers between its net and its pin bring it back to no earlier than the earliest register, or 27 ps after the latest one where that is later, so that the register never widens the skew beyond 27 ps on its own; the evening out leaves it out. This runs after the evening out of the clock tree stage and in each ECO round on the extracted wires. B0's ECO rounds keep the earlier rule, under which its ECO routes closed: the pin moves up while it arrives after the mean, no earlier than the earliest register. The chip times the stream outputs and ``rec_ready`` through the timing model, which gives no clock reconvergence credit. The last ECO stage (``flow/eco_setup_stage.tcl``) therefore moves the pin up the tree once more on the routed database of both revisions, towards the same aim and within 3 ps of the floor, where a step below the floor takes a buffer of the evening out's ladder and stands if it still gains; through the models the stream outputs then have 19.33 ps (A0) and 9.29 ps (B0) at SS (runs final-24 and b0-final-22). The stream's registers that capture ``out_ready`` keep their clock in the clock tree stage; in A0's ECO rounds, those that miss setup from ``out_ready`` on the extracted wires are clocked later, each through a delay buffer of its own, by no more than the setup slack of the paths that they launch (``out_offset`` among them) allows, and no later than the latest register nor 20 ps after the mean (run final-16).
 
 Clock buffers are kept off the rail ends. A rail end is the part of a row between its end and the nearest M5 strap that crosses the whole row, where the M1 and M2 rails are fed from one side only (section Power and IR drop). The tree builder places its buffers freely, and those on a rail end are then moved onto the strap, before the tree is evened out, so that the evening out sees their delays. The delay buffers that the evening out and the ECO rounds add are treated the same way. A buffer that the legalizer puts back on the end, for want of room, changes places with a nearby cell of at least its width. The final stage lists any clock buffer on a rail end in ``final_supply_ends.rpt``.
 

@@ -137,3 +137,7 @@ integ-rel14,a0,130654 cells,"integration trial of final-23's hand-off views (mak
 b0-integ-rel14,b0,130654 cells,"integration trial of b0-final-21's hand-off views (make integration-trial REV=b0 THREADS=4 with INTEGRATION_VIEWS naming build/handoff/sstb_b0, so that no layout stage ran): passed with the abstract as written and as amended, 324 vias a rail, 1202 of 1202 pins, 0 route violations; rst_n -480.34/+410.36 ps and hresetn -1387.47/+752.53 ps without/with the chip's exceptions",,,,,,,,,,
 final-24,a0,129918 cells,"extracted after the last ECO stage, the RTL freeze of release 1.5 (commit 9e36b89); placed -14.18 ps in the intake, trial route -40.93 ps and 417 edges over capacity; the reset synchronizer's stage 332.8 to 319.0 ps, stream outputs +19.33 ps through the model",-14.2,-30.1,0.0,0.0,8.4,0,1072,26489.5,58.3,layouts_1_5.rst
 b0-final-22,b0,129918 cells,"extracted after the last ECO stage, the RTL freeze of release 1.5 (commit 9e36b89); -8.26 ps after the clock tree, the last ECO stage from -0.95 to +2.32 ps with 461 cells changed; stream outputs +9.29 ps through the model",0.0,0.0,0.0,0.0,7.8,0,1072,25994.6,62.1,layouts_1_5.rst
+so-final-24,a0,129918 cells,"whole sign-off with --record on final-24, commit 9e36b89 (SIGNOFF PASS: 28 passed)",,,5.0,,8.3,,,26489.5,,layouts_1_5.rst
+so-b0-final-22,b0,129918 cells,"whole sign-off with --record on b0-final-22, the files of commit a281472 (SIGNOFF PASS: 29 passed)",,,4.7,,7.8,,,25994.6,,layouts_1_5.rst
+integ-rel15,a0,129918 cells,"integration trial of final-24's hand-off views (make integration-trial REV=a0 THREADS=4 with INTEGRATION_VIEWS naming build/handoff/sstb_a0, so that no layout stage ran): passed with the abstract as written and as amended, 354 vias a rail, 1202 of 1202 pins, 0 route violations; rst_n -428.78/+437.39 ps and hresetn -1424.06/+692.14 ps without/with the chip's exceptions",,,,,,,,,,
+b0-integ-rel15,b0,129918 cells,"integration trial of b0-final-22's hand-off views (make integration-trial REV=b0 THREADS=4 with INTEGRATION_VIEWS naming build/handoff/sstb_b0, so that no layout stage ran): passed with the abstract as written and as amended, 324 vias a rail, 1202 of 1202 pins, 0 route violations; rst_n -519.72/+359.61 ps and hresetn -1474.59/+654.71 ps without/with the chip's exceptions",,,,,,,,,,

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The SSTable output builder (``sstb``) is a flat hardened block on the ASAP7 kit, clocked at 676 ps (``clk``) and 2.5 ns (``hclk``). It comes in two revisions laid out from one frozen netlist: A0 with the full L outline, and B0, which gives up a strip of 6% of the width along the east edge to the DMA writer. Each revision is handed over as its GDS, a LEF abstract, a Liberty timing model at SS, TT and FF, the routed netlist, its parasitics and the constraints it was closed with. The layouts, views and figures below are those of release 1.4, commit b9dd0a1, laid out from the RTL of commit 86108d3 in runs final-23 (A0) and b0-final-21 (B0) and signed off in runs so-final-23 and so-b0-final-21, unless a row names another run. A fresh clone of commit b9dd0a1 gave the same netlist, final DEFs, routed netlists and parasitics as those two layouts (run clean-14). Release 1.1 added spare cells for metal-only changes and a new clock tree of ``clk``, and releases 1.2 to 1.4 changed the RTL, release 1.4 the filter's bank select and the order in which the output writer sends filter and data beats. The pins, the abstracts and the supply straps are those of release 1.0 in every release since (records Release 1.1, Release 1.2 and Layouts of the RTL freeze of release 1.4). The interface document's section Throughput gives what is left of ``rec_ready`` low at a partition close. The ports and their protocols are given in the interface document.
+The SSTable output builder (``sstb``) is a flat hardened block on the ASAP7 kit, clocked at 676 ps (``clk``) and 2.5 ns (``hclk``). It comes in two revisions laid out from one frozen netlist: A0 with the full L outline, and B0, which gives up a strip of 6% of the width along the east edge to the DMA writer. Each revision is handed over as its GDS, a LEF abstract, a Liberty timing model at SS, TT and FF, the routed netlist, its parasitics and the constraints it was closed with. The layouts, views and figures below are those of release 1.5, laid out from the RTL freeze of commit 9e36b89 in runs final-24 (A0) and b0-final-22 (B0) and signed off in runs so-final-24 and so-b0-final-22, unless a row names another run. Release 1.5 is commit a281472. A fresh clone of that commit, built by the project's CI command with build/ empty, gave the same netlist and the same final DEF, routed netlist and parasitics of A0 as run final-24, and the same placed DEF of B0 as run b0-final-22 (run clean-15). The fresh clone of release 1.4 (commit b9dd0a1, run clean-14) gave the same netlist, final DEFs, routed netlists and parasitics as its two layouts. Release 1.1 added spare cells for metal-only changes and a new clock tree of ``clk``, and releases 1.2 to 1.5 changed the RTL. Release 1.4 changed the filter's bank select and the order in which the output writer sends filter and data beats, and release 1.5 changed that order again, so that a filter partition waits behind every block of the closing partition (record Layouts of the RTL freeze of release 1.5, section The mend). The pins, the abstracts and the supply straps are those of release 1.0 in every release since (records Release 1.1, Release 1.2 and Layouts of the RTL freeze of release 1.4), and the abstracts of runs final-24 and b0-final-22 have the same pins, supply straps and obstructions as those of release 1.4. The interface document's section Throughput gives what is left of ``rec_ready`` low at a partition close. The ports and their protocols are given in the interface document.
 
 Outline
 -------
@@ -74,6 +74,16 @@ The chip must run M8 straps east to west over the block, one for each rail every
      - M8 straps, each rail
      - VDD drop
      - VSS drop
+   * - A0, final-24 (whole sign-off so-final-24, release 1.5)
+     - every 10.8 um
+     - every 21.6 um, at 5.4 and 16.2 um
+     - 2.16% (13.6 mV)
+     - 2.07% (13.1 mV)
+   * - B0, b0-final-22 (whole sign-off so-b0-final-22, release 1.5)
+     - every 10.8 um
+     - every 21.6 um, at 5.4 and 16.2 um
+     - 2.20% (13.9 mV)
+     - 2.15% (13.6 mV)
    * - A0, final-23 (whole sign-off so-final-23, release 1.4)
      - every 10.8 um
      - every 21.6 um, at 5.4 and 16.2 um
@@ -120,7 +130,7 @@ The chip must run M8 straps east to west over the block, one for each rail every
      - 4.94%
      - 3.97%
 
-A0 and B0 as released have the M7 straps every 10.8 um, like grid-1. In runs so-final-23 and so-b0-final-21 the worst point of each rail lies just east of the notch edge, at x 148.2 to 155.4 um and y 158.5 to 166.3 um. The IR check of each whole sign-off run, from the 354 feed points of each rail in A0 and the 324 in B0, is given in the records Release 1.0, Release 1.1 and Layouts of the RTL freeze of release 1.4 (section Sign-off).
+A0 and B0 as released have the M7 straps every 10.8 um, like grid-1. In runs so-final-24 and so-b0-final-22 the worst point of each rail lies just east of the notch edge, at x 146.8 to 154.1 um and y 156.3 to 168.5 um. The IR check of each whole sign-off run, from the 354 feed points of each rail in A0 and the 324 in B0, is given in the records Release 1.0, Release 1.1, Layouts of the RTL freeze of release 1.4 and Layouts of the RTL freeze of release 1.5 (section Sign-off). The drops and worst points of release 1.5 are those of ``build/signoff/sstb_a0/report.json`` and ``build/signoff/sstb_b0/report.json``.
 
 Clocks
 ------
@@ -136,37 +146,37 @@ Clocks
      - B0 insertion delay at the registers
      - B0 skew
    * - ``clk``, SS
-     - 331.7 to 362.7 ps (memories 240.9 to 316.2 ps)
-     - 31.0 ps
-     - 310.4 to 341.2 ps (memories 244.3 to 278.7 ps)
-     - 30.8 ps
+     - 319.1 to 357.1 ps (memories 232.2 to 297.0 ps)
+     - 38.0 ps
+     - 299.9 to 336.9 ps (memories 243.3 to 269.8 ps)
+     - 36.9 ps
    * - ``clk``, TT
-     - 256.2 to 281.5 ps (memories 183.8 to 237.1 ps)
-     - 25.4 ps
-     - 241.3 to 269.3 ps (memories 187.0 to 218.1 ps)
-     - 27.9 ps
+     - 248.1 to 278.1 ps (memories 176.6 to 231.7 ps)
+     - 30.0 ps
+     - 230.2 to 260.8 ps (memories 186.0 to 209.6 ps)
+     - 30.6 ps
    * - ``clk``, FF
-     - 216.0 to 239.4 ps (memories 151.9 to 193.9 ps)
-     - 23.4 ps
-     - 204.4 to 230.5 ps (memories 155.7 to 186.4 ps)
-     - 26.1 ps
+     - 209.3 to 239.0 ps (memories 145.8 to 197.7 ps)
+     - 29.8 ps
+     - 191.8 to 220.7 ps (memories 154.1 to 177.6 ps)
+     - 28.9 ps
    * - ``hclk``, SS
-     - 128.8 to 132.4 ps
-     - 3.6 ps
-     - 120.8 to 124.1 ps
-     - 3.3 ps
+     - 125.9 to 128.7 ps
+     - 2.8 ps
+     - 114.8 to 123.0 ps
+     - 8.2 ps
    * - ``hclk``, TT
-     - 98.5 to 102.3 ps
-     - 3.8 ps
-     - 89.4 to 93.4 ps
-     - 4.0 ps
+     - 96.2 to 98.3 ps
+     - 2.1 ps
+     - 87.7 to 93.0 ps
+     - 5.3 ps
    * - ``hclk``, FF
-     - 82.2 to 87.0 ps
-     - 4.8 ps
-     - 72.4 to 77.1 ps
-     - 4.6 ps
+     - 80.5 to 82.6 ps
+     - 2.0 ps
+     - 72.5 to 77.1 ps
+     - 4.5 ps
 
-The figures are from the final stage's clock report after extraction, ``build/sstb_a0/final_clock.rpt`` of run final-23 and ``build/sstb_b0/final_clock.rpt`` of run b0-final-21. ``clk`` has 32,220 registers and the 23 memories, and ``hclk`` 297 registers. The spare cells hold no flops. At SS ``clk`` misses the specification's 300 ps of insertion delay and 30 ps of skew in both revisions (specification, section Clock trees), and at TT and FF it meets both. ``hclk`` meets both at every corner. The project's clock tree check after each sign-off run gave the same verdicts (record Layouts of the RTL freeze of release 1.4, section The project's checks). The core reset synchronizer's second stage, which launches ``out_valid`` and ``rec_ready``, is clocked ahead of the registers' mean so that the port budgets, which count from the mean, are met through the timing models. The last ECO stage of runs final-23 and b0-final-21 moved it up the tree, from 344.4 to 331.6 ps on A0 and from 329.0 to 317.6 ps on B0. In release 1.1 (runs final-17 and b0-final-11) the skew at SS was 45.9 ps on A0 and 48.4 ps on B0, and ``clk`` missed 30 ps of skew at every corner.
+The figures are from the final stage's clock report after extraction, ``build/sstb_a0/final_clock.rpt`` of run final-24 and ``build/sstb_b0/final_clock.rpt`` of run b0-final-22. ``clk`` has 32,227 registers and the 23 memories, and ``hclk`` 297 registers. The spare cells hold no flops. At SS ``clk`` misses the specification's 300 ps of insertion delay and 30 ps of skew in both revisions (specification, section Clock trees). At TT it meets both on A0, where the skew is exactly 30.0 ps, and B0 misses the skew by 0.6 ps. At FF it meets both in both revisions. ``hclk`` meets both at every corner. The project's clock tree check gave the same verdicts on runs final-24 and b0-final-22 (record Layouts of the RTL freeze of release 1.5, section The project's checks), and again after sign-off runs so-final-24 and so-b0-final-22, where it failed on those rows alone. The core reset synchronizer's second stage, which launches ``out_valid`` and ``rec_ready``, is clocked ahead of the registers' mean so that the port budgets, which count from the mean, are met through the timing models. The last ECO stage of run final-24 moved it up the tree from 332.8 to 319.0 ps on A0. On B0 it already lay at 310.6 ps, ahead of its aim of 315.2 ps, and the last ECO stage of run b0-final-22 left it there. In release 1.4 (runs final-23 and b0-final-21) the skew of ``clk`` at SS was 31.0 ps on A0 and 30.8 ps on B0, and in release 1.1 (runs final-17 and b0-final-11) 45.9 ps and 48.4 ps.
 
 Port budgets
 ------------
@@ -273,7 +283,7 @@ Hand-off files
 
 The kit's extraction rules hold one process model, so the resistance and capacitance of the wires are the same at every corner: the SPEF of each corner is the one extraction of the routed database, and the corners differ in the cells' libraries alone.
 
-A model's clock tree paths are the earliest early arrival at any of the block's clock sinks, the memories included, and the latest late arrival, with the block's derates. The port budgets count from the mean arrival, which lies between them and which ``sstb_REV_CORNER_clocks.txt`` gives: at SS 318.0 ps for ``clk`` and 111.5 ps for ``hclk`` in A0, against tree paths of 202.8 to 362.0 ps and 101.3 to 121.8 ps, and 313.9 ps and 102.8 ps in B0, against 218.7 to 353.6 ps and 92.4 to 113.6 ps (runs final-23 and b0-final-21).
+A model's clock tree paths are the earliest early arrival at any of the block's clock sinks, the memories included, and the latest late arrival, with the block's derates. The port budgets count from the mean arrival, which lies between them and which ``sstb_REV_CORNER_clocks.txt`` gives: at SS 315.0 ps for ``clk`` and 108.9 ps for ``hclk`` in A0, against tree paths of 194.2 to 355.1 ps and 99.3 to 118.6 ps, and 292.7 ps and 102.0 ps in B0, against 207.3 to 336.5 ps and 88.8 to 113.4 ps (runs final-24 and b0-final-22).
 
 Timing views and abstract
 -------------------------
@@ -288,25 +298,25 @@ The timing models are ``sstb_a0_SS.lib`` to ``sstb_b0_FF.lib``, one for each rev
      - TT
      - FF
    * - A0, ``clk`` / ``hclk``
-     - 673.5 / 581.7 ps
-     - 588.5 / 432.1 ps
-     - 553.0 / 348.9 ps
+     - 672.7 / 547.9 ps
+     - 601.7 / 406.3 ps
+     - 556.8 / 327.6 ps
    * - B0, ``clk`` / ``hclk``
-     - 673.1 / 590.6 ps
-     - 584.3 / 439.0 ps
-     - 538.6 / 354.0 ps
+     - 673.9 / 596.6 ps
+     - 596.6 / 439.4 ps
+     - 555.3 / 353.2 ps
 
-The minimum periods are the ``minimum_period`` arcs of the clock pins in the models of runs final-23 and b0-final-21, as the view check reads them.
+The minimum periods are the ``minimum_period`` arcs of the clock pins in the models of runs final-24 and b0-final-22, as the view check reads them.
 
-Every arc of a model carries the block's derates (5% on cells and wires, early and late), its clock-to-output and clock tree delays as well as its checks, so the chip must exempt the model's cell from its own derates. Through the models, the boundary paths of both revisions at SS, TT and FF, ``rec_ready`` among them, agree with flat timing of the routed block within 4.59 ps on A0 and 2.67 ps on B0, apart from the credit described below, against a limit of 6.76 ps for ``clk`` and 25 ps for ``hclk``. The largest differences are in the record inputs at SS, setup on A0 and hold on B0. All 168 items of the check pass in the boundary timing of release 1.4, ``make boundary-timing`` on the views of runs final-23 and b0-final-21 (``build/boundary_timing.rst``, and record Layouts of the RTL freeze of release 1.4, section The project's checks).
+Every arc of a model carries the block's derates (5% on cells and wires, early and late), its clock-to-output and clock tree delays as well as its checks, so the chip must exempt the model's cell from its own derates. Through the models, the boundary paths of both revisions at SS, TT and FF, ``rec_ready`` among them, agree with flat timing of the routed block within 4.50 ps on A0 and 3.51 ps on B0, apart from the credit described below, against a limit of 6.76 ps for ``clk`` and 25 ps for ``hclk``. The largest differences are in the setup of the stream outputs, at SS on A0 and at FF on B0. All 168 items of the check pass in the boundary timing of release 1.5, ``make boundary-timing`` on the views of runs final-24 and b0-final-22 (``build/boundary_timing.rst``, and record Layouts of the RTL freeze of release 1.5, section The project's checks).
 
-A model's clock tree delays span all its sinks. The earliest are the memories, clocked ahead of the registers, so at SS the model's earliest delay lies 80.6 ps before the earliest port register on A0 (228.2 against 308.8 ps) and 65.9 ps on B0 (228.6 against 294.5 ps) in the boundary timing of release 1.4. The port budgets count from the registers' mean arrival, which the model does not carry. In release 1.4 the mean arrival of ``clk`` at SS is 318.0 ps on A0 and 313.9 ps on B0, and the register nearest it is reached at 297.1 ps (early) and 338.9 ps (late) on A0, and at 289.9 ps and 337.9 ps on B0, as the view sessions of runs final-23 and b0-final-21 give them without a driver on the clock pin (``sstb_REV_SS_clocks.txt``). Flat timing of the routed netlist with the clock pin's BUFx4 driver, reading the parasitics before the constraints, takes a reference register reached at 319.1 ps and 366.2 ps on A0, and at 299.6 ps and 349.8 ps on B0 (boundary timing of release 1.4).
+A model's clock tree delays span all its sinks. The earliest are the memories, clocked ahead of the registers, so at SS the model's earliest delay lies 76.8 ps before the earliest port register on A0 (220.55 against 297.3 ps) and 55.5 ps on B0 (230.81 against 286.3 ps) in the boundary timing of release 1.5. The port budgets count from the registers' mean arrival, which the model does not carry. In release 1.5 the mean arrival of ``clk`` at SS is 315.0 ps on A0 and 292.7 ps on B0, and the register nearest it is reached at 292.7 ps (early) and 337.3 ps (late) on A0, and at 270.3 ps and 315.1 ps on B0, as the view sessions of runs final-24 and b0-final-22 give them without a driver on the clock pin (``sstb_REV_SS_clocks.txt``). Flat timing of the routed netlist with the clock pin's BUFx4 driver, reading the parasitics before the constraints, takes a reference register reached at 316.3 ps and 363.7 ps on A0, and at 292.3 ps and 338.1 ps on B0 (boundary timing of release 1.5).
 
-Flat timing of the block credits an output's path with the clock path that its launching register shares with that reference register inside the block. A chip's register does not share it, so the chip sees an output's slack less that credit. In release 1.0, B0's stream outputs at SS read +37.52 ps flat and -4.18 ps through the model, since ``out_valid`` had 40.9 ps of credit, and the boundary timing check fails those views (its refused case ``boundary_timing_negative``). In the boundary timing of release 1.4 the credit at SS is 7.13 ps on A0 and 24.51 ps on B0 for the stream outputs, and 7.13 ps and 26.65 ps for ``rec_ready``. The stream outputs read +16.26 ps flat and +5.98 ps through the model on A0, and +33.72 ps and +8.53 ps on B0. ``rec_ready`` reads +76.84 ps and +67.00 ps on A0, and +81.12 ps and +54.16 ps on B0. Before the last ECO stage, ``out_valid`` read -7.50 ps through the model on A0 (run final-22) and -5.63 ps on B0 (run b0-final-20). No class of either revision has a negative slack through the models at any corner. The worst setup is +5.59 ps on A0 and +4.89 ps on B0, both from ``out_ready`` at SS, and the worst hold +14.19 ps on A0 and +10.04 ps on B0, both at the control port's inputs at FF.
+Flat timing of the block credits an output's path with the clock path that its launching register shares with that reference register inside the block. A chip's register does not share it, so the chip sees an output's slack less that credit. In release 1.0, B0's stream outputs at SS read +37.52 ps flat and -4.18 ps through the model, since ``out_valid`` had 40.9 ps of credit, and the boundary timing check fails those views (its refused case ``boundary_timing_negative``). In the boundary timing of release 1.5 the credit at SS is 7.51 ps on A0 and 25.44 ps on B0, the same for the stream outputs and ``rec_ready``. The stream outputs read +31.34 ps flat and +19.33 ps through the model on A0, and +38.19 ps and +9.29 ps on B0. ``rec_ready`` reads +79.98 ps and +68.35 ps on A0, and +81.87 ps and +53.40 ps on B0. In release 1.4, before its last ECO stage, ``out_valid`` read -7.50 ps through the model on A0 (run final-22) and -5.63 ps on B0 (run b0-final-20). No class of either revision has a negative slack through the models at any corner. The worst setup is +5.06 ps on A0 and +5.30 ps on B0, both from ``out_ready`` at SS. The worst hold is +12.16 ps on A0, at the record inputs at FF, and +10.42 ps on B0, at the control port's inputs at FF.
 
 The model writer leaves out path exceptions given with ``-through`` or ``-to``. The bounds on ``rst_n`` and ``hresetn`` and on the paths between the clocks are therefore absent from the models, whose arcs for those ports are those of an ordinary path and can be tighter than the block's own constraints. The memories have typical views only, so the delays of their paths in the SS and FF models are estimates.
 
-The abstract is written in a session of its own. The layout tool obstructs every layer of the kit over the block's bounding box, so ``flow/abstract_lef.py`` keeps its obstructions on M1 to M7 alone, cut to the two rectangles of the L and clipped to the outline, and the supply pins keep only their M7 straps. In the integration trial (run integ-views-1, and again on the views of release 1.4 in runs integ-rel14 and b0-integ-rel14), every crossing of the chip's M8 straps with the block's M7 straps got its via (354 for each rail in A0, 324 in B0), all 1,202 signal pins were reached, and the corner routed without a violation. The abstract as the layout tool writes it had failed the same trial (runs integ-written to integ-amended).
+The abstract is written in a session of its own. The layout tool obstructs every layer of the kit over the block's bounding box, so ``flow/abstract_lef.py`` keeps its obstructions on M1 to M7 alone, cut to the two rectangles of the L and clipped to the outline, and the supply pins keep only their M7 straps. In the integration trial (run integ-views-1, and again on the views of release 1.5 in runs integ-rel15 and b0-integ-rel15), every crossing of the chip's M8 straps with the block's M7 straps got its via (354 for each rail in A0, 324 in B0), all 1,202 signal pins were reached, and the corner routed without a violation. The abstract as the layout tool writes it had failed the same trial (runs integ-written to integ-amended).
 
 Exceptions for the chip
 -----------------------
@@ -349,7 +359,7 @@ Each bound is a maximum delay with the clock latencies ignored, as in the block'
      - one ``hclk`` period (2,500 ps)
      - none
 
-Through a model, a bound reads more slack than the block's own timing of the same path, because the model's setup arcs count from the clock pin and so take off the clock tree inside the block, which the block's bound leaves out. In release 1.0 at SS, ``rst_n`` to ``clk`` read +385.33 ps through the A0 model and +89.03 ps in flat timing of the routed block, and on ``rst_n`` and ``hresetn`` into ``clk`` and ``scan_en`` into ``hclk`` the difference lies between 296 and 469 ps in both revisions. The block's own part of each path meets its bound in flat timing, with the port's input delay outside the block and none for ``rst_n``. The integration trial fails unless each path of the table fails without the file and passes with it, and unless the file's bounds equal those of ``sstb_REV_func.sdc`` (record Integration trial of the hand-off views, section Exceptions for the chip). On the views of release 1.4 the trial passed in both revisions, with the abstract as written and as amended, which gave the same figures (runs integ-rel14 on A0 and b0-integ-rel14 on B0). The file's five bounds equal those of each revision's ``sstb_REV_func.sdc``. The worst setup slack of each path, with its corner:
+Through a model, a bound reads more slack than the block's own timing of the same path, because the model's setup arcs count from the clock pin and so take off the clock tree inside the block, which the block's bound leaves out. In release 1.0 at SS, ``rst_n`` to ``clk`` read +385.33 ps through the A0 model and +89.03 ps in flat timing of the routed block, and on ``rst_n`` and ``hresetn`` into ``clk`` and ``scan_en`` into ``hclk`` the difference lies between 296 and 469 ps in both revisions. The block's own part of each path meets its bound in flat timing, with the port's input delay outside the block and none for ``rst_n``. The integration trial fails unless each path of the table fails without the file and passes with it, and unless the file's bounds equal those of ``sstb_REV_func.sdc`` (record Integration trial of the hand-off views, section Exceptions for the chip). On the views of release 1.5 the trial passed in both revisions, with the abstract as written and as amended, which gave the same figures (runs integ-rel15 on A0 and b0-integ-rel15 on B0). The file's five bounds equal those of each revision's ``sstb_REV_func.sdc``. The worst setup slack of each path, with its corner:
 
 .. list-table::
    :header-rows: 1
@@ -358,17 +368,17 @@ Through a model, a bound reads more slack than the block's own timing of the sam
      - A0 without / with the file
      - B0 without / with the file
    * - ``rst_n`` into ``clk``
-     - -511.78 ps (SS) / +363.07 ps (SS)
-     - -480.34 ps (SS) / +410.36 ps (SS)
+     - -428.78 ps (SS) / +437.39 ps (SS)
+     - -519.72 ps (SS) / +359.61 ps (SS)
    * - ``hresetn`` into ``clk``
-     - -1,376.78 ps (SS) / +746.08 ps (FF)
-     - -1,387.47 ps (SS) / +752.53 ps (TT)
+     - -1,424.06 ps (SS) / +692.14 ps (SS)
+     - -1,474.59 ps (SS) / +654.71 ps (SS)
    * - ``scan_en`` into ``hclk``
-     - -898.95 ps (SS) / +1,698.39 ps (SS)
-     - -1,344.47 ps (SS) / +1,243.93 ps (SS)
+     - -780.81 ps (SS) / +1,814.46 ps (SS)
+     - -817.28 ps (SS) / +1,767.55 ps (SS)
    * - ``test_mode`` into ``hclk``
-     - -470.64 ps (SS) / +2,126.70 ps (SS)
-     - -562.75 ps (SS) / +2,025.66 ps (SS)
+     - -602.44 ps (SS) / +1,992.84 ps (SS)
+     - -544.67 ps (SS) / +2,040.17 ps (SS)
 
 Open items
 ----------
@@ -381,31 +391,31 @@ Open items
      - run
    * - The model writer leaves out the exceptions of the resets and the clock crossings. The hand-off carries them as ``sstb_REV_exceptions.sdc``.
      - 5 bounds, every path of the table failing without the file and passing with it
-     - integ-rel14, b0-integ-rel14
-   * - ``clk`` misses the plan's 300 ps of insertion delay and 30 ps of skew at SS in both revisions. It meets both at TT and FF.
-     - 362.7 ps (A0) and 341.2 ps (B0) at SS, skew 31.0 ps (A0) and 30.8 ps (B0) at SS
-     - final-23, b0-final-21
+     - integ-rel15, b0-integ-rel15
+   * - ``clk`` misses the plan's 300 ps of insertion delay and 30 ps of skew at SS in both revisions, and on B0 the skew at TT as well. It meets both at FF, and at TT on A0.
+     - 357.1 ps (A0) and 336.9 ps (B0) at SS, skew 38.0 ps (A0) and 36.9 ps (B0) at SS, 30.6 ps on B0 at TT
+     - final-24, b0-final-22
    * - B0 keeps clock tree and ECO settings of its own, those of b0-final-3 with the tree builder balancing ``clk`` to 40 ps since b0-final-17, because A0's settings made the trial route's repair take itself back on B0, and with a 20 ps window they gave more skew.
      - -169 ps after the trial route (b0-merged-1), skew 41.5 ps at SS (b0-merged-2), both before release 1.0
      - b0-merged-1, b0-merged-2
    * - The flow's extraction reads less setup slack than sign-off on the same paths.
      - 1.5 to 5 ps (before release 1.0)
      - final-4
-   * - Every drop figure rests on typical memory views and an assumed memory power. A0's VSS drop with M7 straps every 21.6 um had little margin. With the straps every 10.8 um, A0's VDD drop in release 1.4 is the closest to the limit of 3%.
-     - 2.46% and 2.37% on A0, 2.21% and 2.06% on B0, VDD first (release 1.4), against 2.95% on VSS with the sparser straps (final-4)
-     - so-final-23, so-b0-final-21, final-4
+   * - Every drop figure rests on typical memory views and an assumed memory power. A0's VSS drop with M7 straps every 21.6 um had little margin. With the straps every 10.8 um, B0's VDD drop in release 1.5 is the closest to the limit of 3%.
+     - 2.16% and 2.07% on A0, 2.20% and 2.15% on B0, VDD first (release 1.5), against 2.95% on VSS with the sparser straps (final-4)
+     - so-final-24, so-b0-final-22, final-4
    * - The router counts markers where the record pins touch the notch's obstruction. Sign-off's routing check reads none.
      - 1,072 markers (536 shorts and 536 end-of-line faults on M4) in each revision
-     - final-23, b0-final-21
+     - final-24, b0-final-22
    * - Equivalence of the netlist and the RTL rests part of its compare points on random simulation, and compares with ``scan_en`` at 0 and without the ``scan_out`` bits.
-     - 152 (A0) and 154 (B0) of 100,820 points on 64 random runs of 20,000 cycles, with no difference
-     - so-final-23, so-b0-final-21
+     - 145 of 100,841 points in each revision on 64 random runs of 20,000 cycles, with no difference
+     - so-final-24, so-b0-final-22
    * - The mutation check leaves survivors, none of which changes an output for any input that the interface allows.
      - 26 of 30 caught (19 of 20 in control logic)
-     - so-final-23, so-b0-final-21
+     - so-final-24, so-b0-final-22
    * - The block has about twice the planned number of cells, mostly registers, and a whole sign-off run of one revision is long.
-     - 171,556 (A0) and 162,732 (B0) routed cells, spares included, against 80,000 planned, 76 and 81 minutes a sign-off run
-     - final-23, b0-final-21, so-final-23, so-b0-final-21
-   * - The flow's trial global route of A0 carries negative slack and overflow, and the routed databases of both revisions carry negative slack before the ECO rounds, which the later stages recover.
-     - A0's trial route WNS -24.02 ps and 298 gcell edges over capacity, routed WNS -29.01 ps on A0 and -56.91 ps on B0 before the ECO rounds
-     - final-22, b0-final-19 (whose ECO databases final-23 and b0-final-21 take)
+     - 165,123 (A0) and 164,343 (B0) routed cells, spares included, against 80,000 planned, 91 and 83 minutes a sign-off run
+     - final-24, b0-final-22, so-final-24, so-b0-final-22
+   * - The flow's placement and trial global route of A0 carry negative slack and overflow, and the routed databases of both revisions carry negative slack before the ECO rounds, which the later stages recover.
+     - A0's placed WNS -14.18 ps, A0's trial route WNS -40.93 ps and 417 tracks of overflow on 414 gcell edges, routed WNS -21.57 ps on A0 and -50.66 ps on B0 before the ECO rounds
+     - final-24, b0-final-22

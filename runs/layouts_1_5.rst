@@ -155,3 +155,8 @@ Mutants
 -------
 
 The draw holds the same five survivors as release 1.4's, under new numbers since the writer's mutation sites changed: 0 (``rtl/block_assembler.sv:226``), 6 (``rtl/filter_bank.sv:145``), 17 (``rtl/record_intake.sv:127``, 18 in release 1.4), 25 (``rtl/block_assembler.sv:155``, 26 in release 1.4) and 94 (``rtl/control_port.sv:423``). None lies in code that this freeze changed, and the analysis of each in the record Layouts of the RTL freeze of release 1.4, section Mutants, holds. One mutant of the new code was drawn, 22 (``rtl/output_writer.sv:1034``, the registered between-blocks decision stuck at 1), and the ``workload`` run caught it.
+
+Rebuild
+-------
+
+``.ci/run`` on a fresh clone of commit a281472, with an empty HOME and build/ (run clean-15), passed in 46.8 minutes and rebuilt the same netlist, final DEF, routed netlist and parasitics of A0 as final-24, byte for byte, and the same placed DEF of B0 as b0-final-22. B0's later stages and both GDS files were not rebuilt there.

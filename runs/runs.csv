@@ -141,3 +141,4 @@ so-final-24,a0,129918 cells,"whole sign-off with --record on final-24, commit 9e
 so-b0-final-22,b0,129918 cells,"whole sign-off with --record on b0-final-22, the files of commit a281472 (SIGNOFF PASS: 29 passed)",,,4.7,,7.8,,,25994.6,,layouts_1_5.rst
 integ-rel15,a0,129918 cells,"integration trial of final-24's hand-off views (make integration-trial REV=a0 THREADS=4 with INTEGRATION_VIEWS naming build/handoff/sstb_a0, so that no layout stage ran): passed with the abstract as written and as amended, 354 vias a rail, 1202 of 1202 pins, 0 route violations; rst_n -428.78/+437.39 ps and hresetn -1424.06/+692.14 ps without/with the chip's exceptions",,,,,,,,,,
 b0-integ-rel15,b0,129918 cells,"integration trial of b0-final-22's hand-off views (make integration-trial REV=b0 THREADS=4 with INTEGRATION_VIEWS naming build/handoff/sstb_b0, so that no layout stage ran): passed with the abstract as written and as amended, 324 vias a rail, 1202 of 1202 pins, 0 route violations; rst_n -519.72/+359.61 ps and hresetn -1474.59/+654.71 ps without/with the chip's exceptions",,,,,,,,,,
+clean-15,a0 b0,129918 cells,"fresh clone of commit a281472 run by .ci/run with an empty HOME and build/ (make ci, 46.8 min, exit 0): the same netlist, A0 final DEF, routed netlist and parasitics as final-24 and the same B0 placed DEF as b0-final-22",,,,,,,,,,layouts_1_5.rst
